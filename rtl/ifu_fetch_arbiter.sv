@@ -1,0 +1,139 @@
+// Fetch arbiter and fetch port
+
+module ifu_fetch_arbiter
+  import ifu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [THREADS-1:0] fr_valid,
+  input  logic [THREADS-1:0][31:0] fr_pc,
+  input  logic [THREADS-1:0] fr_flush,
+  output logic [THREADS-1:0] fr_take,
+
+  input  logic [5:0] fetch_lead,
+  input  logic [THREADS-1:0][5:0] buffered,
+  input  logic [THREADS-1:0] line_returned,
+  output logic [THREADS-1:0] dropping,
+
+  output logic fetch_valid,
+  output logic [31:0] fetch_pc,
+  output logic [1:0] fetch_tid,
+  input  logic fetch_ready
+);
+
+  logic [THREADS-1:0] hold_valid;
+  logic [THREADS-1:0][31:0] hold_pc;
+  logic [THREADS-1:0][5:0] outstanding;
+  logic [THREADS-1:0][5:0] dropped;
+  logic [THREADS-1:0] eligible;
+  logic [THREADS-1:0] grant;
+  logic [1:0] grant_tid;
+  logic [1:0] last_tid;
+  logic grant_found;
+  logic port_free;
+  logic launch;
+
+  // take a request whenever the holding register is empty
+  assign fr_take = ~hold_valid;
+
+  // apply the lead rule to each waiting request
+  for (genvar t = 0; t < THREADS; t++) begin : g_eligible
+    logic [6:0] committed;
+    logic [6:0] in_flight;
+
+    assign committed = 7'(buffered[t]) + 7'(outstanding[t]);
+    assign in_flight = 7'(dropped[t]) + 7'(outstanding[t]);
+    assign eligible[t] = hold_valid[t] & ~fr_flush[t] & (committed < 7'(fetch_lead)) & (in_flight < 7'd32);
+    assign dropping[t] = dropped[t] != 6'd0;
+  end
+
+  ifu_top_round_robin u_round_robin (
+    .request(eligible),
+    .last(last_tid),
+    .grant(grant),
+    .index(grant_tid),
+    .found(grant_found)
+  );
+
+  // load the port when it is empty or accepted
+  assign port_free = ~fetch_valid | fetch_ready;
+  assign launch = port_free & grant_found;
+
+  // hold one request per thread
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (fr_flush[t] || (launch && grant[t])) begin
+          hold_valid[t] <= 1'b0;
+        end else if (fr_valid[t]) begin
+          hold_valid[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < THREADS; t++) begin
+      if (!hold_valid[t]) begin
+        hold_pc[t] <= fr_pc[t];
+      end
+    end
+  end
+
+  // count outstanding and dropped lines
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      dropped <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        logic [5:0] outstanding_next;
+        logic [5:0] dropped_next;
+
+        outstanding_next = outstanding[t];
+        dropped_next = dropped[t];
+        if (launch && grant[t]) begin
+          outstanding_next = outstanding_next + 6'd1;
+        end
+        if (line_returned[t] && dropping[t]) begin
+          dropped_next = dropped_next - 6'd1;
+        end else if (line_returned[t]) begin
+          outstanding_next = outstanding_next - 6'd1;
+        end
+
+        // a flush turns every line still due into a dropped one
+        if (fr_flush[t]) begin
+          dropped[t] <= dropped_next + outstanding_next;
+          outstanding[t] <= 6'd0;
+        end else begin
+          dropped[t] <= dropped_next;
+          outstanding[t] <= outstanding_next;
+        end
+      end
+    end
+  end
+
+  // present the chosen request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      last_tid <= 2'd3;
+    end else if (port_free) begin
+      fetch_valid <= grant_found;
+      if (grant_found) begin
+        last_tid <= grant_tid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      fetch_pc <= hold_pc[grant_tid];
+      fetch_tid <= grant_tid;
+    end
+  end
+
+endmodule
