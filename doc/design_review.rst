@@ -1,0 +1,257 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+writing it and were given only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets, and reported only the faults
+that they could show, each with its failing case.
+
+Each finding below is fixed in *Medaka-IFU specification* or *Medaka-IFU
+interface*. A bench run is named by its test (``test=workload``), and a flow run
+or script by its make target or file.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A redirect flushes a thread while old lines are in flight, and a line
+       read from the buffer or returned for an older request is taken as the
+       target's. Wrong words issue and are filled into the cache.
+     - serious
+     - The top turns the outstanding count into a drop count at the flush,
+       empties the queue and advances a flush epoch sent on ``lb_*``. The
+       partition drops lines of an old epoch. A fetch request is never
+       withdrawn.
+     - ``test=redirects``, with a redirect at the edge of a line return, a
+       fetch acceptance and a line bus transfer of the same thread
+   * - DR-2
+     - The loop-back choice is made two stages before issue from a state
+       updated at issue. A one-packet loop of count 3 runs five times, and a
+       loop set up just before its body runs once.
+     - serious
+     - A speculative loop state at packet select drives the choice, and a
+       committed copy follows at issue.
+     - ``test=loops``, counts 1 to 3, from the cache and from the aligner
+       path, and a setup packet followed at once by its body
+   * - DR-3
+     - Packets after a taken branch in a loop body are discarded by
+       execution, but their loop-end packet has already counted. Each taken
+       branch costs an iteration.
+     - serious
+     - Each packet carries a 2-bit issue tag. The redirect returns the causing
+       packet's tag, and the loop state is restored from a four-deep history.
+       Execution redirects before the fourth later packet is accepted.
+     - ``test=branches_in_loops``, with the redirect one, two and three
+       packets after the cause
+   * - DR-4
+     - A hit packet ties with the first packets after earlier misses of other
+       threads, and the round robin delays it to 6 or 7 cycles.
+     - serious
+     - Only the target packet of a redirect that hit has strict priority, and
+       there is at most one a cycle.
+     - ``test=hit_priority``, with the goal of at most 5 cycles
+   * - DR-5
+     - The AHB-Lite crossing sees only its own reset. An access hangs through
+       a core reset, a write after a fabric reset is lost, and a write is
+       replayed after a core reset.
+     - serious
+     - Each reset is synchronized into the other domain and clears both ends.
+       Accesses get ERROR while the core is in reset or the crossing is not
+       idle, and an interrupted access ends with ERROR.
+     - ``test=ahb``, ``test=resets``
+   * - DR-6
+     - A redirect is not ordered against a loop back, a cache stream step or
+       an earlier redirect. A loop-end packet held at the port loops back after
+       the redirect, and two redirects collide on the cache SRAMs.
+     - serious
+     - A redirect epoch goes with every lookup, stream step, loop back and
+       packet, and the redirect wins its cycle. The one stale packet at the
+       port is defined, and execution discards it.
+     - ``test=redirect_order``, with ``issue_ready`` low at the redirect edge
+   * - DR-7
+     - Four words without an end stall the aligner for good, and three words
+       with a duplex word make five ops, one of which is lost.
+     - serious
+     - The packet is cut at four words or four ops and marked illegal in slot
+       0. An illegal packet is never filled.
+     - ``test=illegal``
+   * - DR-8
+     - P3 stands against the top edge, so its north pins cannot be reached,
+       since the top has only vertical M7 over partitions. East-edge pins of P2
+       and P3 cannot be reached either.
+     - serious
+     - A strip above P3 carries its feed. Partition pins are on the north and
+       south edges only.
+     - ``make place`` (floorplan and pin placement), the top's global route
+   * - DR-9
+     - The 12 um channel between P2 and P3 must carry two line feeds,
+       AHB-Lite and P3's fetch requests, 374 signals against about 328 tracks.
+     - serious
+     - P3's feed runs in the strip above it, and AHB-Lite sits at the right
+       edge with a narrow link. The tracks of each channel and strip are
+       counted for each layer, which also moved P2's shared feed over P3 and
+       lowered P0 and P1.
+     - the track counts in the specification, the top's global route for
+       each channel
+   * - DR-10
+     - With P3 filling the part beside the notch, 45% of the height leaves
+       about 19 um for the P2 and P3 channel and the issue strip, where 32 um
+       are needed.
+     - serious
+     - P3's lower edge stands on the notch line, and the strips and the
+       outline are derived from the track counts (299.52 by 246.78 um).
+     - ``make place``, ``scripts/check_floorplan.tcl``, the outline goal at
+       RTL freeze
+   * - DR-11
+     - The line buffer budget counted only used lines. With a redirect every
+       16 packets and a 32-line lead, flushed lines need 1.31 accesses a
+       cycle.
+     - serious
+     - A fetch lead register (reset value 8), dropped returns without an SRAM
+       write, delivery reads before writes, and a redirect rate stated with
+       the workload.
+     - ``test=workload``, at least 0.95 packets a cycle
+   * - DR-12
+     - Between the assertion of a reset and the next edge, valid and ready
+       outputs still come from live registers, so that edge completes a
+       transfer into resetting logic.
+     - minor
+     - Port valid and ready outputs are gated by the synchronized reset, a
+       reset lasts four cycles, and the reset paths have a written exception.
+     - ``test=resets``, with an assertion that no valid or ready output is
+       high in reset
+   * - DR-13
+     - A loop of exactly 64 words evicts its own start with its parked
+       fall-through packet, and the parked lines are fetched again at every
+       exit.
+     - minor
+     - Only packets that pass packet select are filled, and a miss goes to
+       the aligner path without a restart when it holds the expected packet.
+     - ``test=loops``, loops of 64 words and of a few words, with ``HITS``
+       checked
+   * - DR-14
+     - If ``issue_ready`` depended on the presented packet's thread, one
+       stalled thread would block all four.
+     - minor
+     - ``issue_ready`` never depends on ``issue_tid`` or the packet, as an
+       interface rule.
+     - integration requirement in the interface, no test since the testbench
+       plays execution
+   * - DR-15
+     - Scan shift drives random enables and writes into every SRAM, so the tag
+       valid bits are random when test ends.
+     - minor
+     - The SRAM wrappers hold the enable low while ``scan_en`` is high, and
+       leaving test needs a functional reset.
+     - the scan shift simulation, which checks that no SRAM enable rises
+   * - DR-16
+     - M6 and M7 straps at the widths that the rules allow do not fit between
+       reserved tracks 0.32 um and 0.256 um apart.
+     - minor
+     - Narrow straps between the reserved tracks, and partition origins on the
+       strap pattern.
+     - the rule report on the routed databases, sign-off's grid check
+   * - DR-17
+     - Sign-off's utilization counts the macros, so 54% of the core less
+       macros reads as more than 60% there.
+     - minor
+     - The definition is stated, padding is not counted, and both figures are
+       reported.
+     - the utilization script on the placed partition
+   * - DR-18
+     - The fakeram Liberty gives each macro about 2.5 mW with a free-running
+       clock, and sign-off adds the assumed SRAM power to it.
+     - minor
+     - SRAM clocks are gated by their enables, and the drop analysis is stated
+       as conservative.
+     - sign-off's drop check at both levels
+   * - DR-19
+     - The plan gave 5% OCV for every path, but the SRAMs have typical views
+       only.
+     - minor
+     - The SRAMs are derated by 10%, and figures that rest on them are marked
+       as estimates.
+     - sign-off timing at both levels
+   * - DR-20
+     - Hold repair for scan shift adds about one buffer for every four scan
+       flops, which the budget left out.
+     - minor
+     - The partition size includes them.
+     - the utilization script after hold repair, at both levels
+
+Second look
+===========
+
+A second look at the corrected plan added these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - Two flushes close together. If a flush set the drop count to the
+       outstanding count, lines still due from the first flush would be taken
+       for the new path, and dropped plus outstanding lines could pass the
+       counters' range.
+     - serious
+     - A flush adds the outstanding count to the drop count, and new requests
+       stop while dropped plus outstanding lines reach 32, so no counter can
+       wrap.
+     - ``test=redirects``, ``test=backpressure``
+   * - S-2
+     - An invalidate clears the tags while lines fetched before it are still
+       queued. Packets decoded from them pass and are filled, so the old code
+       comes back from the cache.
+     - serious
+     - An invalidate also flushes each thread's line path and restarts fetch
+       at its expected PC, and nothing is filled during the sweep.
+     - ``test=invalidate``
+   * - S-3
+     - A reset clears one end of the handshake while the other end still shows
+       an old request or acknowledge through its synchronizer. A write is
+       performed twice, or an old acknowledge ends the next access.
+     - serious
+     - Either reset clears both ends, and after it each end waits for the
+       other's confirmation through a synchronizer before a new request.
+     - ``test=ahb``, ``test=resets``
+   * - S-4
+     - An address phase at the edge at which ``hresetn`` is high but the
+       synchronized reset is still low is lost, and the master sees OKAY for a
+       write that was never made.
+     - serious
+     - The address phase is recorded and answered with ERROR.
+     - ``test=resets``, with an access at the first edge after the fabric
+       reset
+   * - S-5
+     - After a core reset the instruction cache returns a line for a request
+       made before it, and the block takes it as the answer to a new request.
+       A thread starts on a wrong line.
+     - serious
+     - The core reset must also clear the cache's requests and returns for the
+       block, as an integration requirement.
+     - ``test=resets``, with an assertion that no line requested before a
+       core reset is offered after it
+   * - S-6
+     - The line buffer budget assumed the mean packet and used lines only.
+       With four-word packets, and a full alignment queue and lead wasted at
+       each redirect, a packet needs 1.6 SRAM accesses.
+     - serious
+     - A returned line bypasses the SRAM when its thread has nothing buffered
+       and holds a credit. The bound is stated for each case, and for four-word
+       packets in straight code it is 0.62 to 0.80 packets a cycle.
+     - ``test=workload``, and the budget in the specification

@@ -1,0 +1,1811 @@
+========================
+Medaka-IFU specification
+========================
+
+Medaka-IFU is the instruction front end of a four-thread VLIW DSP. It takes
+256-bit lines from the DSP's instruction cache, cuts them into packets of one
+to four 32-bit words, decodes each packet into four 56-bit slot ops and issues
+one 256-bit decoded packet per cycle to the execution slots. Each thread has a
+small decoded-packet cache for tight loops and two nested hardware loops.
+
+The block is closed on ASAP7 at 900 MHz in two levels. The thread partition
+``ifu_thread`` is hardened once and placed four times as ``u_thread0`` to
+``u_thread3``, one per thread. The top ``ifu_top`` holds the logic that the
+threads share, the line buffer SRAMs and the AHB-Lite configuration slave.
+What an integrator sees at the ports and registers is specified in
+*Medaka-IFU interface*. This document describes how the block works inside and
+derives its budgets and floorplan.
+
+Overview
+========
+
+Data flow
+---------
+
+::
+
+   fetch_*  <-- fetch arbiter <------------------- fetch sequencer (x4)
+   line_*   --> line buffer --> line delivery (lb_*) --> alignment queue
+                                                          |
+                                  aligner --> duplex expander and slot decoders
+                                                          |
+   redirect_* --> redirect register --> packet select <--> decoded-packet cache
+                                             |
+   issue_*  <-- issue register <-- scheduler <-- output buffer (x4)
+
+Each thread's fetch sequencer asks for one line at a time. The fetch arbiter
+in the top passes the four threads' requests to the fetch port, one a cycle.
+Lines come back on the line-return port and are written to the shared line
+buffer (32 lines for each thread), or go straight to their thread when it has
+nothing buffered. Line delivery sends one line a cycle on the shared line bus
+(``lb_*``) to a partition that has room in its alignment queue.
+
+In the partition the aligner finds the end of each packet from the parse bits
+and passes up to four words a cycle to the duplex expander and the four slot
+decoders. Packet select passes a decoded packet only if its PC is the thread's
+expected next PC, puts it into the two-entry output buffer and fills legal
+packets into the decoded-packet cache. On a redirect or a loop back the cache
+is looked up at the target, and the thread runs from the cache while it hits.
+The scheduler in the top takes one packet a cycle from the four partitions into
+the issue register, which drives the issue port.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Unit
+     - Level
+     - Function
+   * - Fetch arbiter
+     - top
+     - Holds one request per thread and passes one a cycle to the fetch port
+       in round-robin order, within the thread's fetch lead.
+   * - Line buffer
+     - top
+     - Four ``fakeram7_128x64`` side by side, one 256-bit line an address,
+       a 32-line circular queue for each thread.
+   * - Line delivery
+     - top
+     - Sends one line a cycle on ``lb_*`` to a thread that holds a queue
+       credit, with the thread's flush epoch.
+   * - Flush
+     - top
+     - Empties a thread's line path when its partition asks, and drops the
+       lines still due from the instruction cache.
+   * - Scheduler and issue
+     - top
+     - Takes one packet a cycle from the partitions into the issue register,
+       the target packet of a redirect that hit first.
+   * - Redirect input
+     - top
+     - Registers the redirect beside its pins and passes it to the partition
+       of ``redirect_tid``.
+   * - Configuration registers
+     - top
+     - Thread enables, start PCs, fetch lead, cache enable and invalidate,
+       packet counters, on ``clk``.
+   * - AHB-Lite slave
+     - top
+     - Bus interface on ``hclk``, reaching the registers through a
+       request and acknowledge crossing.
+   * - Fetch sequencer
+     - partition
+     - Next line address of its thread, restarts, and the flush request.
+   * - Alignment queue
+     - partition
+     - ``ALIGN_QUEUE_LINES`` lines of 256 bits (planned 6, accepted 4 to 7),
+       loaded through clock gates.
+   * - Aligner
+     - partition
+     - Finds the packet end, rotates up to four words into the aligned-packet
+       register and advances the start pointer in one cycle.
+   * - Duplex expander and slot decoders
+     - partition
+     - Split a duplex word into two sub-instructions and decode up to four
+       words into four 56-bit ops.
+   * - Decoded-packet cache
+     - partition
+     - 64 entries, direct mapped on ``PC[7:2]``, a ``fakeram7_64x256`` for
+       packets and a ``fakeram7_64x28`` for tag words.
+   * - Packet select
+     - partition
+     - Passes the packet at the expected PC of the current redirect epoch,
+       from the cache or from the decoders.
+   * - Hardware loops
+     - partition
+     - Loop 0 (inner) and loop 1 (outer), with a speculative state at
+       packet select, a committed state at issue and a four-deep history.
+   * - Output buffer
+     - partition
+     - Two packets, the partition's registered packet outputs and the issue
+       tag.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Used by
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - every register except the AHB-Lite slave's
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - the AHB-Lite slave, asynchronous to ``clk``
+
+Resets
+------
+
+``rst_n`` is the core reset and ``hresetn`` the fabric reset, both active low.
+Each is asserted asynchronously and released through a two-stage synchronizer
+(``ifu_reset_sync``) on its own clock in the top. The core reset is also
+synchronized on ``hclk`` and the fabric reset on ``clk``, so that each end of
+the AHB-Lite crossing sees both. Only these synchronizers use an asynchronous
+reset, because ASAP7 has no scan flop with one. Every other register that needs
+a reset takes the synchronized reset as a synchronous input, and datapath
+registers have no reset. Each partition gets the synchronized core reset on its
+``rst_n`` pin.
+
+Every valid and ready output of a port is ANDed with its domain's synchronized
+reset: ``fetch_valid``, ``line_ready`` and ``issue_valid`` with the core's, and
+``hreadyout`` with the fabric's. The synchronized reset falls together with the
+reset pin, so no port takes a transfer from the moment its reset is asserted
+until its logic has left reset.
+
+A reset must be held low for at least four cycles of its running clock, so that
+every register with a synchronous reset sees it at an edge.
+
+With ``test_mode`` high the synchronizers pass the reset pins straight through,
+and the tester controls every reset during scan. Shift leaves the registers in
+an arbitrary state, so you leave test with a functional reset, held for four
+cycles with ``test_mode`` low.
+
+Each reset alone
+----------------
+
+A core reset alone stops everything on ``clk``. A fabric reset alone stops only
+the AHB-Lite slave, and the threads run on with their configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Ports
+     - Core reset alone
+     - Fabric reset alone
+   * - Fetch request
+     - ``fetch_valid`` is low from the assertion. A request that was
+       presented is withdrawn, and the instruction cache must forget it.
+       After the release no request is made until a thread is enabled.
+     - No effect.
+   * - Line return
+     - ``line_ready`` is low from the assertion. The instruction cache must
+       clear the requests and returns that it holds for this block, so that
+       no line requested before the reset is offered after it.
+     - No effect.
+   * - Issue
+     - ``issue_valid`` is low from the assertion, and a presented packet is
+       withdrawn. After the release nothing is issued until a thread is
+       enabled.
+     - No effect.
+   * - Redirect
+     - Ignored during the reset. After it every thread is disabled, and a
+       redirect of a disabled thread is ignored.
+     - No effect.
+   * - AHB-Lite
+     - Every access gets the two-cycle ERROR response while the core is in
+       reset as seen on ``hclk``, and until the crossing is idle again. An
+       access that the reset interrupts ends with ERROR.
+     - ``hreadyout`` is low while the fabric logic is in reset. An address
+       phase taken at an edge at which ``hresetn`` is already high and the
+       synchronized reset is still low gets ERROR. Accesses then get ERROR
+       until the crossing is idle again.
+   * - Registers
+     - Back to their reset values. The tag initialization of every cache
+       runs again.
+     - Keep their values.
+
+How long the crossing takes to become idle again is bounded in *Medaka-IFU
+interface*, section *Resets*.
+
+Modes and scan
+--------------
+
+There are two timing modes, ``func`` and ``shift``. In ``shift`` the tester
+drives ``clk`` and ``hclk`` at 10 ns, with ``scan_en`` and ``test_mode`` at 1.
+Each scan chain stays in one clock domain and one level, so shift needs no
+lockup latch. A chain holds at most 800 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Scan bits
+     - Chains
+   * - ``[5:0]``
+     - thread 0 (``u_thread0``)
+   * - ``[11:6]``
+     - thread 1
+   * - ``[17:12]``
+     - thread 2
+   * - ``[23:18]``
+     - thread 3
+   * - ``[26:24]``
+     - the top's ``clk`` chains
+   * - ``[27]``
+     - the top's ``hclk`` chain
+
+In the RTL the top's own ``scan_out`` bits are tied to 0 and the partitions'
+scan ports are wired straight through. Scan stitching drives them. Clock gates
+(``ICGx2_ASAP7_75t_L`` behind ``ifu_clock_gate``) take ``scan_en`` on their
+test enable. Each SRAM wrapper holds its enable low while ``scan_en`` is high,
+so shift writes no SRAM. The cache's valid bits are in SRAM, and the tag
+initialization after the functional reset clears them.
+
+Timing
+------
+
+Setup is signed off at SS 0.63 V 100 C and hold at FF, with 33 ps setup and 8 ps
+hold uncertainty and 5% OCV. The fakeram7 views are typical only, so sign-off
+derates them by 10% at every corner, and every figure that rests on them is an
+estimate. Every port is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
+4 fF.
+
+The constraints carry these exceptions, each with its reason:
+
+* In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis,
+  because the chip ties them low outside test.
+* In ``func``, paths from ``rst_n`` and ``hresetn`` are bounded to one period of
+  their own clock, and their hold checks are dropped. They reach only the clear
+  pins of the reset synchronizers, which assert at once and release through two
+  flops, and an asynchronous assertion has no hold requirement. In ``shift`` the
+  bypass makes them ordinary inputs with the shift budget.
+* Paths between ``clk`` and ``hclk`` are bounded to one core period (1.111 ns),
+  and their hold checks between the unrelated clocks are dropped. Every crossing
+  goes through a synchronizer or carries data held stable until its acknowledge
+  is seen, and the bound keeps the handshake latency that the design assumes.
+
+Instruction encoding
+====================
+
+Every word holds its parse bits in ``[15:14]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``[15:14]``
+     - Meaning
+   * - ``11``
+     - End of the packet.
+   * - ``00``
+     - Duplex word. It ends the packet and holds two 13-bit sub-instructions.
+   * - ``10``
+     - Not the end. In word 0 of a packet it marks the end of loop 0, in word 1
+       the end of loop 1, and in any other word it means the same as ``01``.
+   * - ``01``
+     - Not the end.
+
+Normal words
+------------
+
+A normal word is any word whose parse bits are not ``00``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Use
+   * - ``[31:28]``
+     - ``iclass``
+     - instruction class
+   * - ``[27:22]``
+     - ``minor``
+     - opcode within the class
+   * - ``[21:17]``
+     - ``d``
+     - destination register, or immediate bits
+   * - ``[16]``
+     - ``x``
+     - immediate bit, or loop index
+   * - ``[15:14]``
+     - parse
+     - see above
+   * - ``[13:9]``
+     - ``s``
+     - first source register, or immediate bits
+   * - ``[8:4]``
+     - ``t``
+     - second source register, or immediate bits
+   * - ``[3:0]``
+     - ``u``
+     - immediate bits
+
+The class gives the unit and the fields of the decoded op. A dash means that the
+field is 0 and its enable bit (``rd_en``, ``rs_en``, ``rt_en`` or ``imm_en``) is
+0. Every listed field has its enable at 1. ``sext`` is a two's complement sign
+extension to the 25 bits of ``imm``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 8 8 8 36
+
+   * - ``iclass``
+     - Unit (code)
+     - opcode
+     - rd
+     - rs
+     - rt
+     - imm
+   * - ``0000``
+     - NOP (0)
+     - ``minor``
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``0001``
+     - ALU (1)
+     - ``minor``
+     - ``d``
+     - ``s``
+     - ``t``
+     - \-
+   * - ``0010``
+     - ALU (1)
+     - ``minor``
+     - ``d``
+     - ``s``
+     - \-
+     - ``sext({x,t,u})``, 10 bits
+   * - ``0011``
+     - MUL (2)
+     - ``minor``
+     - ``d``
+     - ``s``
+     - ``t``
+     - \-
+   * - ``0100``
+     - LOAD (3)
+     - ``minor``
+     - ``d``
+     - ``s``
+     - \-
+     - ``sext({x,t,u})``
+   * - ``0101``
+     - STORE (4)
+     - ``minor``
+     - \-
+     - ``s``
+     - ``d``
+     - ``sext({x,t,u})``
+   * - ``0110``
+     - ALU (1)
+     - ``minor``
+     - ``d``
+     - \-
+     - \-
+     - ``sext({x,s,t,u})``, 15 bits
+   * - ``0111``
+     - BRANCH (5)
+     - ``minor``
+     - \-
+     - \-
+     - \-
+     - ``sext({d,x,s,t,u,2'b00})``, a 22-bit byte offset
+   * - ``1000``
+     - LOOP (6)
+     - ``{5'b0,x}``
+     - \-
+     - \-
+     - \-
+     - loop setup, see below
+   * - ``1001``
+     - SYSTEM (7)
+     - ``minor``
+     - \-
+     - ``s``
+     - \-
+     - \-
+   * - ``1010`` to ``1111``
+     - ILLEGAL (15)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+Loop setup
+----------
+
+A word of class ``1000`` sets up hardware loop ``x`` (0 or 1).
+
+* The start offset is a signed 11-bit count of words, ``{minor,d}``
+  (``w[27:17]``). The loop starts at the PC of the packet that holds the word
+  plus four times the sign-extended offset.
+* The count is an unsigned 14-bit number, ``{s,t,u}`` (``w[13:9]``,
+  ``w[8:4]``, ``w[3:0]``).
+* The decoded op has unit LOOP, opcode ``{5'b0,x}``, ``imm_en`` at 1,
+  ``imm[24:14]`` the start offset and ``imm[13:0]`` the count. Its register
+  fields and their enables are 0.
+
+Duplex words
+------------
+
+A duplex word (parse ``00``) holds a group ``g`` in ``w[31:29]``, the high
+sub-instruction in ``w[28:16]`` and the low sub-instruction in ``w[12:0]``. Bit
+``w[13]`` is reserved and ignored. The high sub-instruction takes the
+lower-numbered slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``g``
+     - High sub-instruction
+     - Low sub-instruction
+   * - 0
+     - ALU
+     - ALU
+   * - 1
+     - LOAD
+     - ALU
+   * - 2
+     - LOAD
+     - LOAD
+   * - 3
+     - STORE
+     - ALU
+   * - 4
+     - STORE
+     - LOAD
+   * - 5 to 7
+     - ILLEGAL
+     - ILLEGAL
+
+A sub-instruction ``b[12:0]`` holds ``op4`` in ``b[12:9]``, ``a`` in ``b[8:5]``
+and ``c`` in ``b[4:0]``. Every sub-op has ``sub`` at 1 and opcode
+``{2'b11,op4}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Unit
+     - Fields
+   * - ALU
+     - ``rd = {1'b0,a}``. If ``op4[3]`` is 1, ``imm = sext(c)`` (5 bits),
+       otherwise ``rs = c``.
+   * - LOAD
+     - ``rd = {1'b0,a}``, ``rs = 29``, ``imm = zext(c) << 2``.
+   * - STORE
+     - ``rt = {1'b0,a}``, ``rs = 29``, ``imm = zext(c) << 2``.
+   * - ILLEGAL
+     - ``valid`` 1, ``sub`` 1, unit 15, every other field 0.
+
+Packet rules
+------------
+
+* A packet ends at the first word, counted from its start, whose parse bits are
+  ``11`` or ``00``. Its length is 1 to 4 words, and the next packet starts at
+  ``PC + 4 * length``.
+* Four words without an end are cut at four words.
+* A normal word gives one op and a duplex word two. A packet with more than
+  four ops, which happens only when the fourth word is a duplex word, is cut at
+  four ops. The low sub-instruction is dropped and the length stays 4.
+* A packet is illegal if it was cut either way or if any of its ops is ILLEGAL.
+  Slot 0's unit field of an illegal packet is forced to 15 and its other fields
+  are kept. Its loop-end marks are taken as 0, and it is never filled into the
+  decoded-packet cache.
+* ``loop0_end`` is set when the length is at least 2 and word 0 has parse bits
+  ``10``. ``loop1_end`` is set when the length is at least 3 and word 1 has parse
+  bits ``10``. A one-word packet therefore cannot end a loop.
+
+Since a duplex word always ends its packet, word ``n`` of a packet decodes
+into slot ``n``, and a duplex word's two sub-ops go to the last slot and the
+one after it.
+
+Decoded ops and packets
+=======================
+
+Op format
+---------
+
+Each slot holds a 56-bit op (``op_t`` in ``ifu_pkg``). An empty slot is all
+zeros. An ILLEGAL op has ``valid`` at 1, unit 15 and every other field 0, except
+that ``sub`` is 1 when it came from a duplex half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[55]``
+     - ``valid``
+     - the slot holds an op
+   * - ``[54]``
+     - ``sub``
+     - the op came from a duplex word
+   * - ``[53:50]``
+     - ``unit``
+     - NOP 0, ALU 1, MUL 2, LOAD 3, STORE 4, BRANCH 5, LOOP 6, SYSTEM 7,
+       ILLEGAL 15
+   * - ``[49:44]``
+     - ``opcode``
+     - from the class table or the sub-instruction
+   * - ``[43:39]``
+     - ``rd``
+     - destination register
+   * - ``[38:34]``
+     - ``rs``
+     - first source register
+   * - ``[33:29]``
+     - ``rt``
+     - second source register
+   * - ``[28]``
+     - ``rd_en``
+     - ``rd`` is used
+   * - ``[27]``
+     - ``rs_en``
+     - ``rs`` is used
+   * - ``[26]``
+     - ``rt_en``
+     - ``rt`` is used
+   * - ``[25]``
+     - ``imm_en``
+     - ``imm`` is used
+   * - ``[24:0]``
+     - ``imm``
+     - immediate
+
+Packet format
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Contents
+   * - ``[31:0]``
+     - header, ``{PC[31:2], tag[1:0]}``
+   * - ``[87:32]``
+     - slot 0
+   * - ``[143:88]``
+     - slot 1
+   * - ``[199:144]``
+     - slot 2
+   * - ``[255:200]``
+     - slot 3
+
+Slots fill in word order from slot 0, and unused slots are zero. At the issue
+port the two low header bits hold the packet's issue tag, its sequence number
+within its thread modulo 4. Inside the decoded-packet cache the same two bits
+hold the packet length minus one, and the output buffer replaces them with the
+tag when the packet leaves the partition.
+
+Units of the top
+================
+
+Fetch arbiter
+-------------
+
+Each thread has a holding register for one request. A partition's request
+(``fr_valid``, ``fr_pc``) is taken into it while it is empty (``fr_take``). The
+arbiter moves one held request a cycle to the fetch port register, in
+round-robin order, when the port register is empty or is accepted at that edge.
+The port register drives ``fetch_valid``, ``fetch_pc`` (``fr_pc`` unchanged) and
+``fetch_tid`` and holds them until ``fetch_ready``. A presented request is never
+withdrawn except by a core reset.
+
+A held request is moved only while the thread's lines stay within its budgets:
+
+* buffered plus outstanding lines are fewer than ``FETCH_LEAD`` (1 to 32, reset
+  value 8), and
+* dropped plus outstanding lines are fewer than 32.
+
+A request counts as outstanding from the edge at which it is moved to the port
+register, presented or accepted, until its line has left the line-return buffer.
+Since a flush only moves lines from outstanding to dropped, no counter passes
+32, and each fits in 6 bits.
+
+Line buffer
+-----------
+
+The line buffer is four ``fakeram7_128x64`` side by side. SRAM ``n`` holds
+bits ``[64n+63:64n]`` of every line, at address ``{tid, slot[4:0]}``, so each
+thread has a 32-line circular queue with its own write and read pointers. The
+fetch lead keeps a thread's buffered lines at or below 32.
+
+Returned lines enter a two-entry return buffer, and ``line_ready`` is high while
+its second entry is free. The head line of the buffer is handled in this order:
+
+1. If its thread's drop count is not zero, the line is dropped without an SRAM
+   write and the count falls by one.
+2. Otherwise, if its thread has no buffered line, holds a queue credit and the
+   line bus is free in that cycle, the line goes straight to the line bus
+   without an SRAM write.
+3. Otherwise it is written at the thread's write pointer, when no delivery read
+   takes the SRAMs in that cycle.
+
+A delivery read has the SRAMs before a write, and a line that cannot be written
+waits at the head of the return buffer.
+
+Line delivery
+-------------
+
+Each cycle, line delivery reads the oldest buffered line of one thread that has
+a buffered line and a queue credit, in round-robin order. The line reaches the
+line bus register one edge after the read. The line bus is shared by the four
+partitions. ``lb_data`` and ``lb_epoch`` go to all of them and ``lb_valid`` only
+to the partition of the line. ``lb_epoch`` is the thread's flush epoch when the
+line is read or bypassed.
+
+The top holds a credit count for each thread. It starts at
+``ALIGN_QUEUE_LINES`` after reset, falls by one for each line sent, and rises by
+the partition's ``lb_credit`` each cycle. A line is sent only against a credit.
+
+Flush
+-----
+
+A partition raises ``fr_flush`` for one cycle when its thread restarts. At the
+edge that samples it, the top:
+
+* empties the thread's queue in the line buffer,
+* adds the thread's outstanding count to its drop count and clears the
+  outstanding count,
+* discards the held request unless it has already reached the port register,
+* advances the thread's 3-bit flush epoch.
+
+A request presented at the fetch port stays presented until it is accepted, and
+its line is dropped like any other outstanding line. A line that has entered the
+return buffer but has not left it still counts as outstanding, so it is dropped
+too. A line that is on its way to the line bus at the flush edge carries the old
+epoch, and the partition drops it and returns its credit. The arbiter moves no
+request of a thread at that thread's flush edge.
+
+Because the drop count is added to and never overwritten, flushes in a row
+cannot lose a line that is still due. New requests stop while dropped plus
+outstanding reaches 32, so no counter can wrap.
+
+Scheduler and issue
+-------------------
+
+The issue register is the issue port. It loads when it is empty or when
+``issue_ready`` is high. The scheduler grants one partition among those with
+``pk_valid`` whose redirect is not in the redirect register:
+
+1. a partition with ``pk_hit`` (the target packet of a redirect that hit the
+   cache) first, the lowest-numbered if there are several,
+2. otherwise round-robin order, which moves on past each partition served.
+
+The take is ``pk_take[T] = grant[T] & free & !(redirect_valid &
+redirect_tid == T)``, where ``free`` means the issue register loads at this
+edge. The redirect port is a late input, so it only blocks the take and does not
+enter the grant. In the rare cycle in which it blocks the granted partition, no
+packet is taken. The top never takes a packet of a thread in the cycle in which
+that thread's ``rd_valid`` is high, and it never drops a packet it took. The
+issue register shows the partition's ``pk_data`` unchanged and keeps
+``pk_cached`` beside it for the hit counter.
+
+``iss_acc[T]`` is registered ``issue_valid & issue_ready & issue_tid == T``. The
+partition sees it one cycle after the acceptance, in the order in which it
+presented its packets.
+
+Redirect input
+--------------
+
+The redirect register beside the pins samples ``redirect_valid``,
+``redirect_pc`` and ``redirect_tid`` at edge ``k``. In the next cycle it drives
+``rd_valid`` of the partition of ``redirect_tid`` and the shared ``rd_pc``. A
+redirect can arrive every cycle.
+
+Configuration registers
+-----------------------
+
+The registers are on ``clk`` (map in *Medaka-IFU interface*, section
+*Registers*). They drive these partition inputs:
+
+* ``cfg_enable`` of thread ``n`` from ``CONTROL[n]``,
+* ``cfg_cache_enable`` of every thread from ``CONTROL[8]``,
+* ``cfg_start_pc`` of thread ``n`` from ``START_PCn[31:2]``,
+* ``cfg_invalidate`` of every thread, a one-cycle pulse for each write of 1 to
+  ``INVALIDATE[0]``.
+
+``ISSUED`` counts the packets accepted at the issue port, and ``HITS`` those
+among them that came from the cache. A write to either clears it. Each counter
+carries into its upper 16 bits one edge late to keep a 32-bit carry chain out of
+the cycle, and a read adds a pending carry, so the value read is exact.
+
+AHB-Lite slave and crossing
+---------------------------
+
+The slave sits at the right edge of the outline on ``hclk``. It reaches the
+registers over a registered link that carries a request, a word index
+(``haddr[11:2]``), the write flag, the write data, an acknowledge and the read
+data. Each access crosses to ``clk`` by a four-phase request and acknowledge,
+each level through an ``ifu_sync`` in the receiving domain. The register access
+happens on ``clk``, and the read data is held until the acknowledge has been seen
+on ``hclk``. The slave holds ``hreadyout`` low meanwhile, so an access takes
+about six ``hclk`` cycles.
+
+The crossing is reset from both sides. The assertion of either reset clears both
+ends of the handshake, and after either reset each end waits for the other's
+confirmation through a synchronizer before a new request. The fabric end offers
+the link once the core is out of reset as seen on ``hclk`` and no old request
+or acknowledge is up. The core end joins once it sees the offer with no request
+up, and the fabric end treats the link as ready once it sees the join. A request
+raised before a reset can therefore never be performed after it.
+
+An access whose address phase is sampled while the link is not ready gets the
+two-cycle ERROR response and raises no request. This covers the whole core
+reset as seen on ``hclk``, and the time until the link is ready again after
+either reset. An access waiting for its acknowledge when the core reset is
+asserted ends with ERROR, and its write may or may not have been performed. An
+address phase sampled at an edge at which ``hresetn`` is high but the
+synchronized fabric reset is still low is recorded. The slave holds it with
+``hreadyout`` low and ``hresp`` OKAY until its logic leaves reset, and then
+answers with the two-cycle ERROR response.
+
+Units of the partition
+======================
+
+Partition ports
+---------------
+
+The partition has pins on its north and south edges only. Every output is
+registered. Inputs may feed logic directly, because the top drives them from its
+own registers, except ``pk_take``, which the top forms from ``issue_ready`` and
+``redirect_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 8 8 59
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - synchronized core reset, used as a synchronous input
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 6
+     - north
+     - scan chain inputs, unused in the RTL
+   * - ``scan_out``
+     - out
+     - 6
+     - south
+     - scan chain outputs, 0 in the RTL
+   * - ``cfg_enable``
+     - in
+     - 1
+     - north
+     - thread enable, a level
+   * - ``cfg_start_pc``
+     - in
+     - 30
+     - north
+     - start PC ``[31:2]``, a level
+   * - ``cfg_cache_enable``
+     - in
+     - 1
+     - north
+     - decoded-packet cache enable, a level
+   * - ``cfg_invalidate``
+     - in
+     - 1
+     - north
+     - one-cycle pulse, invalidate the cache
+   * - ``fr_valid``
+     - out
+     - 1
+     - north
+     - a fetch request is presented
+   * - ``fr_pc``
+     - out
+     - 32
+     - north
+     - request PC, the restart PC itself for the first request after a
+       restart and line aligned after it
+   * - ``fr_take``
+     - in
+     - 1
+     - north
+     - the top takes the presented request at this edge
+   * - ``fr_flush``
+     - out
+     - 1
+     - north
+     - one-cycle pulse, the top flushes this thread's line path at the next
+       edge
+   * - ``lb_valid``
+     - in
+     - 1
+     - north
+     - a line for this thread is on ``lb_data``
+   * - ``lb_data``
+     - in
+     - 256
+     - north
+     - shared line bus
+   * - ``lb_epoch``
+     - in
+     - 3
+     - north
+     - flush epoch of the line
+   * - ``lb_credit``
+     - out
+     - 4
+     - north
+     - alignment-queue entries freed in this cycle
+   * - ``init_busy``
+     - out
+     - 1
+     - south
+     - cache tag initialization in progress
+   * - ``pk_valid``
+     - out
+     - 1
+     - south
+     - a packet is presented
+   * - ``pk_data``
+     - out
+     - 256
+     - south
+     - the presented packet, with the issue tag in ``[1:0]``
+   * - ``pk_hit``
+     - out
+     - 1
+     - south
+     - the packet is the target packet of a redirect that hit the cache
+   * - ``pk_cached``
+     - out
+     - 1
+     - south
+     - the packet came from the cache
+   * - ``pk_take``
+     - in
+     - 1
+     - south
+     - the top takes the presented packet at this edge
+   * - ``rd_valid``
+     - in
+     - 1
+     - south
+     - a redirect for this thread, one cycle after the edge that sampled it
+   * - ``rd_pc``
+     - in
+     - 32
+     - south
+     - redirect target ``[31:2]`` and the causing packet's tag ``[1:0]``
+   * - ``iss_acc``
+     - in
+     - 1
+     - south
+     - a packet of this thread was accepted at the issue port at the
+       previous edge
+
+Fetch sequencer
+---------------
+
+The fetch sequencer presents one request at a time and holds it until
+``fr_take``. The first request after a restart carries the restart PC itself,
+and the later ones carry the following line addresses in order. The thread
+restarts when it is enabled, at a redirect, at an invalidate, when it is
+disabled, and when packet select finds that the aligner path cannot supply the
+expected packet. At a restart the sequencer raises ``fr_flush`` for one cycle,
+advances its line epoch at the same edge and restarts the front of the partition
+at the new PC. From that cycle on it may drop its presented request, and it never
+raises ``fr_valid`` in the cycle in which ``fr_flush`` is high. A disabled thread
+requests nothing.
+
+While a loop runs from the cache, the aligner path holds the loop's fall-through
+packet and fetch stops once the alignment queue and the fetch lead are full. The
+sequencer is then parked at the fall-through address, and the lines after the
+loop are ready when it exits.
+
+Alignment queue
+---------------
+
+The queue holds ``ALIGN_QUEUE_LINES`` lines, written in arrival order through
+clock-gated loads. A line whose ``lb_epoch`` differs from the partition's line
+epoch is dropped, and its entry is credited back at once. ``lb_credit`` counts
+the entries that become free in a cycle, whether consumed by the aligner,
+dropped as stale or emptied by a restart. After a restart the first line
+accepted is the line that holds the restart PC, and the aligner starts at word
+``restart_pc[4:2]``.
+
+Aligner
+-------
+
+The aligner looks at the parse bits of up to four words from its start pointer,
+across two queue lines where a packet crosses a line boundary. In one cycle it
+finds the end, rotates the packet's words into the aligned-packet register and
+advances the start pointer by the length. If no end is found among the words
+present and fewer than four are present, it waits for the next line. If four
+words hold no end, it cuts the packet at four. This update of the start pointer
+is a one-cycle loop and the tightest path of the partition.
+
+Duplex expander and slot decoders
+---------------------------------
+
+The duplex expander splits a duplex word into its two sub-instructions and cuts
+at four ops. The four slot decoders decode at field level as given in
+*Instruction encoding*, and the illegal mark is applied to slot 0. The decoded
+packet (PC, length, four ops, illegal flag and loop-end marks) is registered
+and presented to packet select. The front delivers at most one packet a cycle.
+
+Decoded-packet cache
+--------------------
+
+The cache has 64 entries, direct mapped on ``PC[7:2]``. The
+``fakeram7_64x256`` holds the packet with ``[1:0]`` set to the length minus
+one, and the ``fakeram7_64x28`` holds the tag word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Tag word bits
+     - Contents
+   * - ``[27]``
+     - spare, written 0
+   * - ``[26]``
+     - valid
+   * - ``[25]``
+     - ``loop1_end``
+   * - ``[24]``
+     - ``loop0_end``
+   * - ``[23:0]``
+     - ``PC[31:8]``
+
+A lookup at PC hits when the entry at ``PC[7:2]`` is valid and its tag equals
+``PC[31:8]``, with the cache enabled and no tag initialization running.
+
+After reset, and at each ``cfg_invalidate``, the partition writes all 64 tag
+words to 0, one a cycle from entry 0, with ``init_busy`` high. The sweep takes 64
+cycles and one more for each redirect that arrives during it. Meanwhile every
+lookup misses and nothing is filled. A new ``cfg_invalidate`` during a sweep
+starts it again at entry 0. In an enabled thread an invalidate also flushes the
+line path and restarts fetch at the expected PC, so no packet decoded from a
+line fetched before the invalidate is ever filled.
+
+Both SRAMs are single ported. A redirect lookup has them first, and its address
+comes from the ``rd_pc`` pin through one multiplexer. A fill in the same cycle is
+dropped. Other lookups come before fills. A loop-back lookup is issued the cycle
+after the loop-end packet passes, so it follows that packet's fill. While a
+stream of hits runs, the next entry is read while the current one is tested, and
+a miss discards that read. A cache that is disabled (``cfg_cache_enable`` low)
+misses every lookup and fills nothing.
+
+Packet select
+-------------
+
+Each thread has one expected next PC and a redirect epoch. Packet select passes
+one packet a cycle, and only the packet at the expected PC of the current epoch.
+The thread takes its packets from one of two sources.
+
+* From the cache, after a redirect and after a loop back, while the cache is
+  enabled and not initializing. The thread stays with the cache while its
+  lookups hit. Meanwhile the aligner's packet is held, not consumed.
+* From the aligner path otherwise. A decoded packet whose PC is the expected PC
+  passes, and a legal one is filled into the cache when the cache is enabled and
+  not initializing.
+
+At a miss the thread goes back to the aligner path. If the aligner's next packet
+is then not the expected one, the fetch sequencer restarts at the expected PC.
+This happens, for example, at the first miss after a redirect hit, because the
+aligner path still holds the redirect target. Work of an older epoch changes
+neither the expected PC nor the loop state.
+
+A redirect wins every conflict in its cycle. At the edge at which ``rd_valid``
+is high (``k+1``) the partition:
+
+* advances its redirect epoch and discards every packet of the old epoch in the
+  output buffer, select, decoders and aligner,
+* restores the loop state from ``hist[rd_pc[1:0]]``,
+* sets the expected PC to ``rd_pc[31:2]``,
+* starts a lookup at ``rd_pc[7:2]``,
+* restarts fetch at the target (``fr_flush`` and a first request there).
+
+At ``k+2`` a hit puts the target packet into the empty output buffer with
+``pk_hit`` at 1.
+
+When ``cfg_enable`` rises the thread restarts at ``cfg_start_pc`` with its loop
+state cleared and its redirect epoch advanced. When it falls the thread discards
+its packets, raises ``fr_flush`` once and presents nothing more. A redirect acts
+only on a thread that was enabled in the cycle before, so a redirect of a
+disabled thread, or one that meets the enable at the same edge, is ignored.
+
+Output buffer
+-------------
+
+The output buffer holds two packets and drives ``pk_valid``, ``pk_data``,
+``pk_hit`` and ``pk_cached``. ``pk_take`` updates only its pointer and the issue
+tag count, because ``pk_take`` arrives late in the cycle. Packet select stalls
+on the buffer's registered fullness. The issue tag is a 2-bit count of the
+packets taken by the top, modulo 4, shown in ``pk_data[1:0]``. It is cleared by
+the core reset only. Since the top issues every packet it took, in order, the
+tag is the packet's sequence number in its thread modulo 4.
+
+Pipelines
+=========
+
+Redirect that hits the cache
+----------------------------
+
+A redirect that hits in the decoded-packet cache must reach the issue port
+within five cycles. Edge ``k`` samples ``redirect_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 15 73
+
+   * - Edge
+     - Level
+     - Action
+   * - ``k``
+     - top
+     - Redirect register beside the pins. No packet of the thread is taken.
+   * - ``k+1``
+     - partition
+     - Both cache SRAMs capture ``rd_pc[7:2]``, driven from the top's register
+       through the pin, one multiplexer and about five hold buffers (200 ps at
+       SS). Old packets are discarded and fetch restarts. No packet of the
+       thread is taken.
+   * - ``k+2``
+     - partition
+     - Tag compared, target packet into the output buffer with ``pk_hit``.
+   * - ``k+3``
+     - top
+     - The scheduler serves ``pk_hit`` first, and the packet enters the issue
+       register.
+   * - ``k+4``
+     - port
+     - Execution accepts the target packet (latency 4, one cycle of margin).
+
+Redirects arrive at most one a cycle and the hit path has a fixed length, so at
+most one hit packet becomes ready in a cycle, and its priority keeps the latency
+at 4 with ``issue_ready`` high. The first packet after a miss takes its turn in
+the round robin.
+
+Redirect that misses, and a line returned to issue
+--------------------------------------------------
+
+The planned stages below assume the instruction cache of the workload, which
+returns a line six cycles after it accepts the request, and ``fetch_ready`` high.
+The testbench measures only the figures of the workload, not these latencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 15 71
+
+   * - Edge
+     - Level
+     - Action
+   * - ``k+1``
+     - partition
+     - ``fr_flush`` raised, front restarted at the target.
+   * - ``k+2``
+     - partition, top
+     - Lookup misses. The top flushes the thread's line path. ``fr_valid``
+       rises with the target PC.
+   * - ``k+3``
+     - top
+     - Request taken into the holding register.
+   * - ``k+4``
+     - top
+     - Request in the fetch port register, ``fetch_valid`` high.
+   * - ``k+5``
+     - port
+     - The instruction cache accepts the request.
+   * - ``L = k+11``
+     - port, top
+     - The line is accepted at the line-return port into the return buffer.
+   * - ``L+1``
+     - top
+     - Line bus register, by the bypass since the thread has nothing buffered.
+       Through the SRAM the line reaches it at ``L+3`` at the earliest.
+   * - ``L+2``
+     - partition
+     - Alignment queue entry.
+   * - ``L+3``
+     - partition
+     - Aligned-packet register.
+   * - ``L+4``
+     - partition
+     - Decoded-packet register.
+   * - ``L+5``
+     - partition
+     - Packet select, output buffer. A legal packet is filled at the next edge.
+   * - ``L+6``
+     - top
+     - Issue register.
+   * - ``L+7``
+     - port
+     - Execution accepts the packet, 18 cycles after the redirect.
+
+Hardware loops
+==============
+
+Each thread has two loops, loop 0 (inner) and loop 1 (outer). The state of a
+loop is its start address ``SA`` (``PC[31:2]``) and its count ``LC`` (14 bits).
+
+Rules
+-----
+
+For each packet P that passes packet select, in program order:
+
+1. Loop ends are taken first, with the state from before P.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 50 50
+
+      * - Condition
+        - Action
+      * - ``loop0_end`` and ``LC0 > 1``
+        - ``LC0`` falls by one, next PC is ``SA0`` (loop back).
+      * - ``loop0_end`` and ``LC0 <= 1``
+        - ``LC0`` becomes 0, loop 0 falls through.
+      * - no loop-0 back taken, ``loop1_end`` and ``LC1 > 1``
+        - ``LC1`` falls by one, next PC is ``SA1``.
+      * - no loop-0 back taken, ``loop1_end`` and ``LC1 <= 1``
+        - ``LC1`` becomes 0, loop 1 falls through.
+      * - no loop back
+        - next PC is ``PC + 4 * length``.
+
+2. Then each LOOP op of P, in slot order, sets ``SAx`` to P's PC plus four times
+   its offset and ``LCx`` to its count. A later op for the same loop wins.
+
+A count of 0 or 1 runs the body once. An illegal packet changes nothing and
+falls through.
+
+Speculative and committed state
+-------------------------------
+
+The loop-back choice is made at packet select, since the next lookup cannot wait
+for the issue, so packet select keeps a speculative state and updates it for
+every packet it passes. The speculative state after each packet is kept with
+that packet until its acceptance is reported.
+
+The committed state is updated when ``iss_acc`` reports an acceptance, by copying
+the state kept with that packet, if the packet is of the current redirect epoch.
+The partition also writes ``hist[tag]`` at every acceptance with the committed
+state after it. An accepted packet of an older epoch, such as the one stale
+packet at the port, writes the unchanged committed state.
+
+A redirect with tag ``t`` (``rd_pc[1:0]``) restores both the committed and the
+speculative state from ``hist[t]``. A loop-end packet that causes a redirect has
+therefore counted its iteration, and the target runs with the count that the
+loop end left.
+
+Rules for execution and software
+--------------------------------
+
+The history holds four entries, indexed by tag. Execution must sample each
+redirect at least one cycle after the acceptance of its causing packet, so that
+``hist[t]`` has been written, and before the edge at which the fourth later
+packet of that thread is accepted, which would overwrite it.
+
+The block keeps one loop state for each thread and saves nothing when an
+interrupt is taken. The handler of an interrupt taken inside a hardware loop
+must therefore not use hardware loops, neither loop setup nor loop-end marks.
+The return from the handler is a redirect whose tag names a handler packet, and
+since the handler left the state alone it restores the interrupted loop's state.
+
+Workload and throughput
+=======================
+
+Workload
+--------
+
+Throughput is stated for one workload, which the testbench runs as
+``test=workload``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Threads
+     - All four enabled, each with its own code, ``CONTROL`` = ``0x10F``,
+       ``FETCH_LEAD`` at its reset value of 8.
+   * - Packet length
+     - 1, 2, 3 and 4 words with probabilities 20, 30, 30 and 20% (mean 2.5).
+   * - Duplex words
+     - One packet in ten ends with a duplex word, only in packets of one to
+       three words, so the code is legal.
+   * - Loops
+     - 2 to 12 packets long, counts 2 to 8.
+   * - Redirects
+     - A taken branch from the testbench's execution model, on average once in
+       32 accepted packets of each thread.
+   * - Instruction cache
+     - Returns the 32-byte line that contains ``fetch_pc``, in order for each
+       thread, six cycles after it accepts the request. ``fetch_ready`` is high.
+   * - Execution
+     - ``issue_ready`` high.
+   * - Measurement
+     - Packets accepted at the issue port divided by cycles, over cycles 2,000
+       to 12,000 after the core reset is released.
+
+The testbench reports ``FIGURE packets_per_cycle X`` for that window and
+``FIGURE redirect_hit_cycles N``, the worst redirect hit of the run, counted
+from the edge that samples ``redirect_valid`` to the edge that accepts the
+target packet with ``issue_ready`` high. The limits are at least 0.95 packets a
+cycle and at most 5 cycles. The figures hold only for this workload, and the
+measured ones are kept in the run records (``runs/``).
+
+Line buffer budget
+------------------
+
+The line buffer has one port, so each cycle allows one read or one write. A line
+that goes through the SRAM costs a write and a read, and a bypassed line costs
+nothing. A redirect wastes:
+
+* up to ``ALIGN_QUEUE_LINES`` lines already in the alignment queue, each a write
+  and a read when it came through the SRAM,
+* up to ``FETCH_LEAD`` buffered lines, a write each, counted together with the
+  outstanding lines, which are dropped at the port and cost nothing.
+
+Over the 32 packets between two redirects of a thread, with ``U`` lines used, of
+which ``B`` were bypassed, ``Q`` queue lines and ``L`` buffered lines wasted,
+the SRAM accesses per packet are ``(2(U - B) + 2Q + L) / 32``, and the line
+buffer bounds the throughput at one packet per access. The table takes the
+worst case for the waste (``Q`` = 6, ``L`` = 8). Loops lower the load, because
+packets from the decoded-packet cache use no line, so straight code is the worst
+case of the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 22 22
+
+   * - Case
+     - ``U``
+     - ``B``
+     - Accesses per packet
+     - Bound, packets a cycle
+   * - Workload mix, nothing bypassed
+     - 10
+     - 0
+     - 1.25
+     - 0.80
+   * - Workload mix, first six lines after each restart bypassed
+     - 10
+     - 6
+     - 0.875
+     - 1 (SRAM 88% busy)
+   * - Four-word packets, nothing bypassed
+     - 16
+     - 0
+     - 1.625
+     - 0.62
+   * - Four-word packets, first six lines bypassed
+     - 16
+     - 6
+     - 1.25
+     - 0.80
+   * - Four-word packets, no redirect, nothing bypassed
+     - 0.5 a packet
+     - 0
+     - 1.0
+     - 1.0
+
+After a restart a thread has nothing buffered and holds all its credits, so the
+first lines of the new path bypass the SRAM until its alignment queue is full.
+With that, the workload mix keeps the SRAM below 90% busy at one packet a cycle.
+Four-word packets from straight code with a redirect every 32 packets cannot be
+sustained at one packet a cycle. The line buffer holds them between 0.62 and 0.80
+packets a cycle, and only loops running from the decoded-packet cache lift them
+above that. The fetch and line-return ports carry the used and the wasted lines,
+0.75 lines a packet for the workload mix and 0.94 for four-word packets, both
+below the ports' one line a cycle.
+
+If you run branch-heavy code, lowering ``FETCH_LEAD`` saves one write for each
+line of lead at every redirect. The line-return latency of six cycles needs a
+lead of about four lines for a single thread to run at full rate.
+
+Sizes and margins
+=================
+
+The figures in this section are estimates until the first synthesis and
+placement. They use typical ASAP7 cell areas (about 0.1 um² for a logic cell and
+0.3 um² for a flop), and they will be replaced by the measured figures, which are
+kept in the run records (``runs/``).
+
+Partition size
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Item
+     - Count
+     - Area (um²)
+   * - Flops (alignment queue 1,536, aligned and decoded registers 440, output
+       buffer 516, loop state and history 880, control 330)
+     - 3,700
+     - 1,110
+   * - Other logic cells
+     - 20,300
+     - 2,030
+   * - Hold buffers, about five for each of the 300 SRAM inputs, since fakeram
+       needs 50 ps of hold
+     - 1,500
+     - 150
+   * - Hold buffers for scan shift, about one for every four scan flops
+     - 925
+     - 93
+   * - Tap cells, every 25 um in each of 333 rows
+     - 2,000
+     - 58
+   * - Cells counted for utilization
+     - 28,425
+     - 3,441
+   * - Core less macros at 54% utilization
+     -
+     - 6,372
+   * - ``fakeram7_64x256`` (33.25 x 46.8 um) and ``fakeram7_64x28``
+       (14.63 x 6.0 um)
+     -
+     - 1,644
+   * - Core
+     -
+     - 8,016
+
+A square core of that area is 89.5 um wide. With a margin of 1.08 um on each
+side for the pins, and rounded up to the 1.28 um period of the power straps, the
+partition is 92.16 um by 92.16 um (8,493 um²), with a core of 90 um by 90 um.
+Utilization is the standard cells with taps over the core less its macros, and
+padding, halos and fill are not counted. At the rounded size it is 53%.
+
+Padding of one site on each side of every cell with five or more signal pins
+(every scan flop and about 2,000 logic cells) takes another 166 um², which
+brings the placement density to 56%. Sign-off's own utilization counts the
+macros and reads about 63% for the same placement. The utilization script reports
+both.
+
+With ``ALIGN_QUEUE_LINES`` at 6 the partition is near its estimate of 24,000
+cells. Each line of the queue moves the count by about 260 flops and 400 logic
+cells, and the depth is set at the first synthesis to come nearest to the
+estimate, within 4 to 7.
+
+Top logic
+---------
+
+The top's own logic is estimated at 10,000 cells, plus about 1,460 hold buffers
+on the line buffer's 292 SRAM inputs and about 425 for scan shift. Its area is
+small against the room that the outline gives it, because the outline is set by
+the partitions, the routing and the notch.
+
+SLVT cells are held to at most 28% of the cells at each level, and LVT cells
+are unrestricted. A partition's scan chains hold about 620 flops each and the
+top's ``clk`` chains about 570.
+
+Signals between the top and a partition
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Edge
+     - Signals
+     - Made of
+   * - North, own
+     - 77
+     - ``lb_valid``, ``lb_credit``, ``fr_*`` (35), ``cfg_enable``,
+       ``cfg_start_pc`` (30), ``scan_in`` (6)
+   * - North, shared
+     - 263
+     - ``lb_data``, ``lb_epoch``, ``cfg_cache_enable``, ``cfg_invalidate``,
+       ``rst_n``, ``scan_en``
+   * - South, own
+     - 269
+     - ``pk_*`` (260, with ``pk_take``), ``rd_valid``, ``iss_acc``,
+       ``init_busy``, ``scan_out`` (6)
+   * - South, shared
+     - 32
+     - ``rd_pc``
+
+``clk`` is a clock net and is not counted. A shared bus needs its tracks once
+at any cut.
+
+Channels and strips
+-------------------
+
+The top routes only vertical M7 over a partition, so every horizontal bus uses
+the channels and strips. Tracks are counted on the horizontal layers M4
+(0.048 um pitch) and M6 (0.064 um), after the ASAP7 platform's global-route
+adjustment of 25% on every layer, which the flow keeps. M2 is left out of the
+count, as margin for cell pins and rails. That gives 27.3 usable horizontal
+tracks per um of height. Each region is counted at its worst vertical cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 8 8 10 24 12
+
+   * - Region
+     - Height (um)
+     - M4
+     - M6
+     - Usable
+     - Signals at the worst cut
+     - Fill
+   * - Channel over P0 and P1, at the notch corner
+     - 16.64
+     - 346
+     - 260
+     - 454
+     - P0's north 340, fetch port 36
+     - 83%
+   * - Channel between P2 and P3, at P2's west end
+     - 7.68
+     - 160
+     - 120
+     - 210
+     - P2's own north 71
+     - 34%
+   * - Strip above P3, at P3's west end
+     - 18.94
+     - 394
+     - 295
+     - 517
+     - P3's north 334, AHB-Lite link 79, scan for P0 and P1 12, top scan 4,
+       resets and test 4
+     - 84%
+   * - Issue strip under P1 and P2, at their channel
+     - 35.84
+     - 746
+     - 560
+     - 980
+     - P2 and P3 packet bus after a 2-to-1 premux 256, their control 14,
+       ``rd_pc`` 32, ``scan_out`` of P0 and P1 12, top 4
+     - 32%
+   * - Issue strip under P0 and P1, at their channel
+     - 26.88
+     - 560
+     - 420
+     - 735
+     - P0's south 301
+     - 41%
+
+Three choices make these counts fit, following review findings DR-8 to DR-10:
+
+* P0's whole north feed must pass the channel above it, where the notch leaves
+  no other room. That needs more than the 12 um that a channel between
+  partitions may have, so P0 and P1 stand 8.96 um lower than P2, and the channel
+  over them is 16.64 um high. It lies between P0 or P1 and the notch or the hub,
+  not between two partitions.
+* P2's shared north signals drop from the strip above P3 on M7 over P3, and only
+  its own 71 signals cross the channel between P2 and P3, which is 7.68 um high.
+* P3's south signals cross that channel and P2 on M7 to the issue strip, and a
+  2-to-1 premux under P2 halves the packet bus that runs on to the issue mux
+  under P1.
+
+Over each partition M7 (0.064 um pitch) has 1,440 tracks, of which a quarter
+are reserved, which leaves 810 usable after the adjustment. P2's shared feed
+uses 263 of them over P3 (32%), and P3's south signals 301 over P2 (37%).
+
+Outline
+-------
+
+The notch's shares of the width and the height fix the rest. The upper part
+(45% of the height) holds P3 and the strip above it. The lower part (55%) holds
+the issue strip, a partition and the channel between P2 and P3, so the issue
+strip gets the difference, which is more than its tracks need. The spare room
+holds the issue logic and the repeaters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Value (um)
+     - Derived from
+   * - Partition
+     - 92.16 x 92.16
+     - size above
+   * - Channels between P0 and P1, P1 and P2
+     - 7.68
+     - a few signals, power, the 3.84 um origin grid
+   * - Margins at the left and right edges
+     - 3.84
+     - pin access, power, the origin grid
+   * - Width
+     - 299.52
+     - 2 x 3.84 + 3 x 92.16 + 2 x 7.68
+   * - Notch width (40%)
+     - 119.81
+     - 0.4 x width
+   * - Issue strip, under P2 and under P0 and P1
+     - 35.84 and 26.88
+     - the notch ratio, more than the count needs
+   * - Channel between P2 and P3
+     - 7.68
+     - track count
+   * - Channel over P0 and P1
+     - 16.64
+     - track count
+   * - Notch line (P3's lower edge)
+     - 135.68
+     - 35.84 + 92.16 + 7.68
+   * - Strip above P3
+     - 18.94
+     - track count, and the 45% notch height
+   * - Height
+     - 246.78
+     - 135.68 + 92.16 + 18.94, 914 rows
+   * - Notch height (45%)
+     - 111.10
+     - height less notch line
+
+The outline is 299.52 um by 246.78 um, 60,600 um² less the notch. The first
+estimate of 286 um by 213 um left 11 um for the strip above P3, which cannot
+carry P3's north feed, and assumed a smaller partition. The outline joins the
+limits at RTL freeze, after the first synthesis has measured the partition.
+
+Partition port budgets
+----------------------
+
+The top's port budgets are in *Medaka-IFU interface*. The partition's are
+derived from them and from the top's routes, counted like the top's from the mean
+clock arrival at the registers. Of the 1,111 ps cycle, 1,078 ps remain after the
+setup uncertainty, and they are shared between the top and the partition. The
+minimum input and output delays are 0, so the partition fixes its own hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Inputs
+     - Input delay
+     - Partition keeps
+     - Reason
+   * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_*``, ``scan_in``
+     - 300 ps
+     - 778 ps
+     - Driven from top registers across the channels or the strip, with
+       repeaters.
+   * - ``rd_valid``, ``rd_pc``
+     - 400 ps
+     - 678 ps
+     - The redirect register sits beside the issue pins, and the wire to P3
+       runs over the whole height of P2 and its channel. Inside,
+       ``rd_pc[7:2]`` passes one multiplexer and about five hold buffers
+       (200 ps at SS) to both SRAMs, whose setup is derated by 10%.
+   * - ``pk_take``, ``iss_acc``
+     - 780 ps
+     - 298 ps
+     - ``issue_ready`` and ``redirect_valid`` reach the top's pins at 610 ps,
+       and 170 ps are left for the take and the route. Inside, ``pk_take``
+       updates only the output buffer's pointer and the tag count.
+   * - ``scan_en``
+     - held at 0
+     -
+     - As the top's ``scan_en`` in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Outputs
+     - Output delay
+     - Partition keeps
+     - Reason
+   * - every output
+     - 700 ps
+     - 378 ps
+     - Every output is registered. The top's longest use is the scheduler,
+       which decides from ``pk_valid`` and ``pk_hit`` and returns ``pk_take``
+       in the same cycle (378 + 402 + 298 ps).
+
+In ``shift`` the partition's scan ports have 3.5 ns each way of the 10 ns cycle,
+the top's 3.0 ns plus 0.5 ns for its routes, and every other port has 3.0 ns.
+
+Floorplan
+=========
+
+Top floorplan
+-------------
+
+The outline is an L with the top-left corner notched for the
+instruction-cache arrays. The width is the larger dimension, so the bottom edge
+is the long edge opposite the notch and the right edge is the short outer edge.
+The drawing is not to scale.
+
+::
+
+      246.78 +--------------------------+------------------+--------------------+
+             |                          |                  | strip above P3     |
+      227.84 |                          |                  +--------------------+
+             | notch                    | hub: line        |                    |
+             | (instruction-cache       | buffer column,   |                    |
+             | arrays)                  | fetch arbiter,   |        P3          |
+             |                          | registers        |                    |
+             |                          |                  |                    |
+      135.68 +--------------------------+------------------+--------------------+
+             | channel over P0 and P1 (16.64)              | channel (7.68)     |
+      128.00 |                                             +--------------------+
+      119.04 +--------------------+ +--------------------+ |                    |
+             |                    | |                    | |                    |
+             |         P0         | |         P1         | |         P2         |
+             |                    | |                    | |                    |
+             |                    | |                    | |                    |
+       35.84 |                    | |                    | +--------------------+
+       26.88 +--------------------+ +--------------------+                      |
+             | issue strip: P0's route, issue mux and registers under P1,       |
+             | P2 and P3 premux under P2                                        |
+           0 +------------------------------------------------------------------+
+             0                       119.81             203.52              299.52
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Block
+     - Origin, lower-left (um)
+     - Notes
+   * - P0 (``u_thread0``)
+     - 3.84, 26.88
+     - R0, like every partition
+   * - P1 (``u_thread1``)
+     - 103.68, 26.88
+     - its north pins lie under the hub
+   * - P2 (``u_thread2``)
+     - 203.52, 35.84
+     -
+   * - P3 (``u_thread3``)
+     - 203.52, 135.68
+     - lower edge on the notch line
+   * - Line buffer SRAMs
+     - 121.81, 137.68 upward, 23.6 um apart
+     - a column of four ``fakeram7_128x64``, mirrored (MY) so that their pins
+       face east toward the hub logic
+
+Placement rules:
+
+* The four partitions are one master in one orientation. Their origins lie on a
+  3.84 um grid in x, so that their M5 pins meet the top's tracks and the
+  reserved M7 pattern falls alike over every instance, and on a 1.28 um grid
+  in y, the period of their M6 strap pattern.
+* The line buffer SRAMs stand in a column against the notch's vertical inner
+  edge, where lines arrive. The line pins are on M6, which passes over the SRAMs.
+* The fetch arbiter and the fetch port register sit at the notch's inner corner,
+  beside the fetch pins, at the foot of the SRAM column.
+* The configuration registers sit in the hub. The AHB-Lite slave sits at the
+  right end of the strip above P3, beside its pins, and reaches the registers
+  through the link in the strip.
+* The issue register, the final issue mux, the redirect register and the
+  scheduler sit in the issue strip under P1, beside the issue and redirect pins.
+  The 2-to-1 premux of P2 and P3 sits under P2.
+* P2's shared north signals drop on M7 over P3, and P3's south signals drop on M7
+  over P2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Pins
+     - Edge
+     - Position
+   * - Fetch request (36)
+     - notch, horizontal inner edge
+     - next to the inner corner, on M5
+   * - Line return (260)
+     - notch, vertical inner edge
+     - along the line buffer column, on M6
+   * - Issue (260) and redirect (35)
+     - bottom edge
+     - under P1, on M5
+   * - AHB-Lite (88)
+     - right edge
+     - within the strip above P3
+   * - Scan, ``scan_en``, ``test_mode``, ``clk``, ``rst_n`` (60)
+     - right edge
+     - within the issue strip
+
+Partition floorplan
+-------------------
+
+Inside a partition the data flows from north to south: alignment queue, aligner,
+decoders, packet select and output buffer. Both cache SRAMs stand at the
+south-east corner of the core, the ``fakeram7_64x256`` in the corner and the
+``fakeram7_64x28`` above it against the east edge, 2 um apart and both in R0,
+so that their pins, which are all on their left edges, face the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Pins
+     - Edge
+     - Position
+   * - North (341)
+     - north
+     - on M5, at least two tracks apart, between 26 and 90 um from the west
+       corner, so that P0's feed stays short and P1's pins lie under the hub
+   * - South (301)
+     - south
+     - on M5, west of the SRAMs, with ``rd_pc`` at the east end next to them
+
+Power
+-----
+
+M8 and M9 carry the top's power. A partition's grid ends on minimum-width M6
+straps on the middle track between two reserved M6 tracks, VDD and VSS in
+neighbouring groups of five tracks, and the pattern repeats every 1.28 um. Wider
+straps do not fit between the reserved tracks. The top reaches the partition's
+straps from M8 through via stacks placed off its own reserved M7 tracks. The
+static drop limit of 3% for each rail is shared as 2% for the top and 1% for a
+partition, with 3.0 mW for each ``fakeram7_64x256``, 0.8 mW for each
+``fakeram7_64x28`` and 1.5 mW for each ``fakeram7_128x64``. Sign-off adds these
+to the power that the SRAMs' Liberty gives, so the drop analysis is
+conservative. Each SRAM's clock is gated by its enable.
+
+Manufacturability rules
+-----------------------
+
+The rules are applied by script from the installed kit at build time, from the
+first floorplan on. They only tighten the kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rule
+     - Top
+     - Partition
+   * - Clock nets above the last buffer level
+     - M6 and M7 only
+     - M5 and M6 only
+   * - Cells with five or more signal pins
+     - one site of padding each side
+     - the same
+   * - Tracks kept empty for chip-level routing
+     - every fourth M7 track over the whole outline
+     - every fifth M6 track over the partition
+   * - Signal layers
+     - M1 to M7
+     - M1 to M6
+
+Scan flops have five signal pins, so every scan flop is padded. A report on each
+routed database lists the exceptions to each rule, and it must show none. Its
+results, with the congestion, timing and drop figures, are kept in the run
+records (``runs/``).
