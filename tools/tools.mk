@@ -1,0 +1,56 @@
+# Tool commands of the flow
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+EQCHECK_EXE := eqcheck
+
+# synthesis
+# synth_run OUT_DIR TOP SDC FILES BLACKBOXES LIBS
+define synth_run
+	mkdir -p $(1)
+	cd $(1) && FLOW_SCAN_FREE=1 SYNTH_TOP=$(2) SYNTH_OUT=$(abspath $(1)) SYNTH_SDC=$(abspath $(3)) \
+	  SYNTH_FILES="$(abspath $(4))" SYNTH_BLACKBOXES="$(5)" SYNTH_LIBS="$(6)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(abspath $(1))/synth.log 2>&1
+endef
+
+# stock flow on the place and route tool
+# LEVEL is the list CONFIG WORK NICKNAME NETLIST. The synthesis results are
+# given, so make must not rebuild them.
+flow_args = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(word 1,$(1))) WORK_HOME=$(abspath $(word 2,$(1))) \
+  PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_NETLIST_FILES=$(abspath $(word 4,$(1))) \
+  OPENROAD_EXE=$(PNR_EXE) FLOW_SCAN_FREE=1 NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(abspath $(word 2,$(1)))/results/asap7/$(word 3,$(1))/base/1_2_yosys.v \
+  -o $(abspath $(word 2,$(1)))/results/asap7/$(word 3,$(1))/base/1_2_yosys.sdc
+
+# flow_run LEVEL TARGETS
+define flow_run
+	$(MAKE) --no-print-directory $(call flow_args,$(1)) $(2)
+endef
+
+# a script of our own in the flow's environment
+# flow_script LEVEL SCRIPT LOG_STEM
+define flow_script
+	$(MAKE) --no-print-directory $(call flow_args,$(1)) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3)
+endef
+
+# equivalence of the placed partition to its RTL
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level below.
+# eqcheck_thread DIR RTL_FILES LIBS
+define eqcheck_thread
+	rm -rf $(1)/eqcheck
+	mkdir -p $(1)/eqcheck/in
+	cp $(1)/placed.v $(1)/eqcheck/in/placed.v
+	cp -r $(1)/synth/stages $(1)/eqcheck/in/stages
+	$(SYNTH_EXE) ref --top ifu_thread $(foreach lib,$(3),--lib $(lib)) \
+	  -o $(1)/eqcheck/in/ref.v --findings $(1)/eqcheck/in/ref.findings $(abspath $(2)) > $(1)/eqcheck/ref.log 2>&1
+	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
+	  $(TOOLS_DIR)/eqcheck_thread.yaml > $(1)/eqcheck/job.yaml
+	cd $$(realpath $(1)/eqcheck) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -5 eqcheck.log; exit $$status
+endef
+comma := ,
+space := $(empty) $(empty)
