@@ -1,0 +1,58 @@
+# Thread partition, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they carry twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
+
+# test mode
+# Hold scan_en low, except in the layout flow, which leaves it free so that
+# its hold repair also covers the shift paths.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# port electrical environment
+# Timing views of the partition are written without port drivers, so that the top does not count the driver twice.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# north inputs from top registers across the channel
+set north_inputs [get_ports {rst_n cfg_enable cfg_start_pc[*] cfg_cache_enable cfg_invalidate fr_take lb_valid lb_data[*] lb_epoch[*] scan_in[*]}]
+set_input_delay {*}$outside -max 300 $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# redirect from the top register beside the issue pins
+# rd_pc addresses both cache SRAMs directly, and the wire to P3 runs the whole height of P2 and its channel.
+set redirect_inputs [get_ports {rd_valid rd_pc[*]}]
+set_input_delay {*}$outside -max 400 $redirect_inputs
+set_input_delay {*}$outside -min 0 $redirect_inputs
+
+# issue handshake from top logic behind issue_ready
+# issue_ready arrives 610 ps into the cycle at the top, so these leave the partition about 300 ps.
+set issue_inputs [get_ports {pk_take iss_acc}]
+set_input_delay {*}$outside -max 780 $issue_inputs
+set_input_delay {*}$outside -min 0 $issue_inputs
+
+# registered outputs to the top
+set registered_outputs [get_ports {fr_valid fr_pc[*] fr_flush lb_credit[*] init_busy pk_valid pk_data[*] pk_hit pk_cached scan_out[*]}]
+set_output_delay {*}$outside -max 700 $registered_outputs
+set_output_delay {*}$outside -min 0 $registered_outputs

@@ -1,0 +1,22 @@
+# Plan utilization
+
+# Standard cells and taps over the core less its macros, in percent. Fill and
+# decap cells are not counted, and padding is not area.
+proc plan_utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] eq "BLOCK"} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && ![string match "DECAP*" [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  return [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+}
