@@ -10,7 +10,7 @@ EQCHECK_THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: all synth place ci ci-flow eqcheck early check-floorplan abstract clean FORCE
+.PHONY: all synth place bench mutants ci ci-flow eqcheck early check-floorplan abstract clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -148,7 +148,16 @@ check-floorplan: $(THREAD_DIR)/placed.def $(TOP_DIR)/placed.def
 	$(call flow_script,$(TOP_ARGS),scripts/check_floorplan.tcl,check_floorplan) > $(TOP_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -h "^floorplan" $(TOP_DIR)/check_floorplan.log; exit $$status
 
-ci: ci-flow eqcheck early check-floorplan
+# sign-off checks that need only the sources, with an output folder each
+bench:
+	signoff run signoff/ifu_thread.toml --only lock,design,bench -j 4 --out build/signoff/bench-ifu_thread
+	signoff run signoff/ifu_top.toml --only lock,design,bench,goals -j 4 --out build/signoff/bench-ifu_top
+
+mutants:
+	signoff run signoff/ifu_thread.toml --only mutants -j 8 --out build/signoff/mutants-ifu_thread
+	signoff run signoff/ifu_top.toml --only mutants -j 8 --out build/signoff/mutants-ifu_top
+
+ci: bench mutants ci-flow eqcheck early check-floorplan
 
 clean:
 	rm -rf $(THREAD_DIR) $(TOP_DIR)

@@ -4,7 +4,7 @@ package ifu_pkg;
 
   // sizes
   localparam int THREADS = 4;
-  localparam int ALIGN_QUEUE_LINES = 6;
+  localparam int ALIGN_QUEUE_LINES = 7;
   localparam int LINE_BITS = 256;
   localparam int WORDS_PER_LINE = 8;
   localparam int OP_BITS = 56;
