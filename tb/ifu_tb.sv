@@ -705,7 +705,7 @@ module ifu_tb;
   endtask
 
   task automatic run_redirects();
-    build_programs("loop_mix");
+    build_programs("workload");
     exec.planned_max = 2;
     power_on_reset();
     configure(4'hF, 1);
@@ -897,38 +897,45 @@ module ifu_tb;
     end
     exec.stall = 0;
 
-    // Disable a thread with issue held, so that only the packet at the port may follow it
-    quiet_redirects();
-    exec.stall = 1;
-    run_cycles(10);
-    exec.stop_thread(2, issue_valid === 1'b1 && issue_tid == 2'd2);
-    write_control(4'b1011, 1);
-    exec.stall = 0;
-    run_cycles(50);
-    fetches_before = thread_fetches[2];
-    accepted_before = exec.accepted[2];
-    run_cycles(300);
-    if (thread_fetches[2] != fetches_before || exec.accepted[2] != accepted_before) begin
-      fail("thread 2 fetched or issued while disabled");
-    end
-    programs[2].start = programs[2].packet_starts[programs[2].packet_starts.size() / 2];
-    reg_write(ADDRESS_START_PC + 12'd8, {programs[2].start, 2'b00});
-    write_control(4'hF, 1);
-    resume_redirects();
-    run_with_progress(1000, "thread 2 restarted");
-
-    // disable thread 0 and enable it again at once at another start PC, issue held
+    // Disable threads 0 and 2 with issue held, so that only a packet at the port may follow
     quiet_redirects();
     exec.stall = 1;
     run_cycles(10);
     exec.stop_thread(0, issue_valid === 1'b1 && issue_tid == 2'd0);
-    write_control(4'b1110, 1);
-    programs[0].start = programs[0].packet_starts[programs[0].packet_starts.size() / 3];
-    reg_write(ADDRESS_START_PC, {programs[0].start, 2'b00});
+    exec.stop_thread(2, issue_valid === 1'b1 && issue_tid == 2'd2);
+    write_control(4'b1010, 1);
+    exec.stall = 0;
+    run_cycles(50);
+    fetches_before = thread_fetches[0] + thread_fetches[2];
+    accepted_before = exec.accepted[0] + exec.accepted[2];
+    run_cycles(300);
+    if (thread_fetches[0] + thread_fetches[2] != fetches_before ||
+        exec.accepted[0] + exec.accepted[2] != accepted_before) begin
+      fail("thread 0 or 2 fetched or issued while disabled");
+    end
+    for (int t = 0; t < 4; t += 2) begin
+      programs[t].start = programs[t].packet_starts[programs[t].packet_starts.size() / 2];
+      reg_write(ADDRESS_START_PC + 12'(4 * t), {programs[t].start, 2'b00});
+    end
+    write_control(4'hF, 1);
+    resume_redirects();
+    run_with_progress(1000, "threads 0 and 2 restarted");
+
+    // disable threads 1 and 3 and enable them again at once at other start PCs, issue held
+    quiet_redirects();
+    exec.stall = 1;
+    run_cycles(10);
+    exec.stop_thread(1, issue_valid === 1'b1 && issue_tid == 2'd1);
+    exec.stop_thread(3, issue_valid === 1'b1 && issue_tid == 2'd3);
+    write_control(4'b0101, 1);
+    for (int t = 1; t < 4; t += 2) begin
+      programs[t].start = programs[t].packet_starts[programs[t].packet_starts.size() / 3];
+      reg_write(ADDRESS_START_PC + 12'(4 * t), {programs[t].start, 2'b00});
+    end
     write_control(4'hF, 1);
     exec.stall = 0;
     resume_redirects();
-    run_with_progress(1000, "thread 0 restarted");
+    run_with_progress(1000, "threads 1 and 3 restarted");
 
     // turn the cache off and on while running
     write_control(4'hF, 0);

@@ -100,12 +100,13 @@ package ifu_tb_program;
     endfunction
 
     // Loop setup packet, placed at once before the body it starts, its setup op in any word
-    function void setup(bit index, int count, int length = 0);
-      int position;
+    function void setup(bit index, int count, int length = 0, int position = -1);
       if (length == 0) begin
         length = random.range(1, 4);
       end
-      position = random.range(0, length - 1);
+      if (position < 0) begin
+        position = random.range(0, length - 1);
+      end
       packet(length, 0, 2'b00, loop_word(index, length, count, PARSE_NOT_END), 1, position);
     endfunction
 
@@ -142,9 +143,10 @@ package ifu_tb_program;
     endfunction
 
     // Loop 1 around a loop 0; the outer end is its own packet or shares the inner end
-    function void nested(int inner_body, int inner_count, int outer_count, bit shared_end);
+    function void nested(int inner_body, int inner_count, int outer_count, bit shared_end,
+                         int inner_setup_length = 0, int inner_setup_position = -1);
       setup(1, outer_count);
-      setup(0, inner_count);
+      setup(0, inner_count, inner_setup_length, inner_setup_position);
       repeat (inner_body - 1) begin
         random_packet(2'b00);
       end
@@ -236,6 +238,7 @@ package ifu_tb_program;
       nested(1, 2, 2, 0);
       nested(2, 3, 3, 1);
       nested(1, 1, 3, 0);
+      nested(2, 2, 3, 0, 4, 3);
       straight(1);
       double_setup(2);
       random_packet(2'b01, 2);
