@@ -1401,10 +1401,34 @@ brings the placement density to 56%. Sign-off's own utilization counts the
 macros and reads about 63% for the same placement. The utilization script reports
 both.
 
-With ``ALIGN_QUEUE_LINES`` at 6 the partition is near its estimate of 24,000
-cells. Each line of the queue moves the count by about 260 flops and 400 logic
-cells, and the depth is set at the first synthesis to come nearest to the
-estimate, within 4 to 7.
+The depth of the alignment queue is set at the first synthesis to come nearest
+to the estimate of 24,000 cells, within 4 to 7 lines. The first synthesis gave
+far fewer cells than the estimate, so ``ALIGN_QUEUE_LINES`` is 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - First synthesis (cells)
+     - Run
+   * - ``ifu_thread``, six queue lines
+     - 24,000
+     - 10,275 (3,511 flops)
+     - R01
+   * - ``ifu_thread``, seven queue lines
+     - 24,000
+     - 10,769
+     - R02
+   * - ``ifu_top``, own logic
+     - 10,000
+     - 6,860
+     - R02
+
+The logic estimate above was about twice what the decoders, the aligner and
+the cache control need. No logic is added to reach the estimate. The partition
+is therefore placed on a smaller square than derived above (72.96 um at R01),
+at the same 54% utilization, and the outline shrinks with it.
 
 Top logic
 ---------
