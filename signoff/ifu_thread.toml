@@ -3,7 +3,8 @@ design = "designs/ifu_thread.json"
 
 [files]
 synth = "build/ifu_thread/synth/synth.v"
-def = "build/ifu_thread/placed.def"
+def = "build/ifu_thread/final.def"
+gds = "build/ifu_thread/ifu_thread.gds"
 
 [[mode]]
 name = "func"
@@ -60,6 +61,19 @@ input_ns = [0.0, 3.5]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 3.5]
+
+# every other port in shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# drive and load at every port, as at the top
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
 
 [[inserted]]
 hold = { scan_en = 0 }
