@@ -72,7 +72,10 @@
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=drop_bound",
+      "+test=invalidate",
+      "+test=four_word"
     ]
   },
   "macros": [

@@ -95,6 +95,13 @@ package ifu_ref_model;
       return filler(address);
     endfunction
 
+    function ifu_image copy();
+      ifu_image result;
+      result = new();
+      result.words = words;
+      return result;
+    endfunction
+
     function bit [255:0] line(bit [31:0] pc);
       bit [255:0] data;
       bit [29:0] base;
@@ -349,6 +356,14 @@ package ifu_ref_model;
       history[tag] = state;
       tag++;
       return packet;
+    endfunction
+
+    // accept a packet decoded from code that has since been changed
+    function void advance_with(packet_t packet);
+      pc = apply_loops(packet, state, last_looped);
+      committed = state;
+      history[tag] = state;
+      tag++;
     endfunction
 
     // accept a packet of an old epoch, which leaves the committed state alone

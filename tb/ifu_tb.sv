@@ -80,6 +80,9 @@ module ifu_tb;
   bit [3:0] enabled = 0;
   bit cache_on = 0;
   longint thread_fetches[4] = '{default: 0};
+  longint thread_progress_cycle[4] = '{default: 0};
+  bit [26:0] last_fetch_line[4];
+  longint fetch_restarts[4] = '{default: 0};
 
   // clocks
   initial begin
@@ -90,6 +93,9 @@ module ifu_tb;
   end
 
   always #1.25 hclk = !hclk;
+
+  longint hclk_edges = 0;
+  always @(posedge hclk) hclk_edges++;
 
   // Fabric: hready comes from this slave only in its data phase, as a default slave would drive it
   logic fabric_data_phase = 0;
@@ -231,6 +237,10 @@ module ifu_tb;
       if (fetch_taken) begin
         icache.fetch_taken(cycle, fetch_tid, fetch_pc);
         thread_fetches[fetch_tid]++;
+        if (fetch_pc[31:5] != last_fetch_line[fetch_tid] + 27'd1) begin
+          fetch_restarts[fetch_tid]++;
+        end
+        last_fetch_line[fetch_tid] = fetch_pc[31:5];
       end
       if (line_taken) begin
         icache.line_taken(cycle);
@@ -259,6 +269,16 @@ module ifu_tb;
       if (enabled != 0 && !exec.stall && cycle - last_progress_cycle > 3000) begin
         fail("no packet accepted for 3000 cycles");
         finish_run();
+      end
+
+      // every enabled thread must keep issuing while execution accepts
+      for (int t = 0; t < 4; t++) begin
+        if (!enabled[t] || exec.stall || (issue_valid === 1'b1 && issue_ready && issue_tid == 2'(t))) begin
+          thread_progress_cycle[t] = cycle;
+        end else if (cycle - thread_progress_cycle[t] > 2000) begin
+          fail($sformatf("thread %0d issued nothing for 2000 cycles", t));
+          thread_progress_cycle[t] = cycle;
+        end
       end
       if (errors + exec.errors + icache.errors > 60) begin
         finish_run();
@@ -401,22 +421,39 @@ module ifu_tb;
     end
   endtask
 
+  // Thread 0's code crosses word address 0x8000 and the others lie high in the
+  // address space, so that fetch and loop start addresses carry into the upper bits.
+  function bit [29:0] region(int tid);
+    case (tid)
+      0: return 30'h0000_7FC0;
+      1: return 30'h3FFF_E000;
+      2: return 30'h2AAA_A000;
+      default: return 30'h1555_4000;
+    endcase
+  endfunction
+
   // Build one program per thread, each in its own region
   task automatic build_programs(string kind);
     bit [29:0] start;
     for (int t = 0; t < 4; t++) begin
       images[t] = new();
-      start = 30'h0004_0000 * 30'(t + 1) + 30'(random.range(0, 7));
+      start = region(t) + 30'(random.range(0, 7));
       programs[t] = new(images[t], random, start);
       case (kind)
         "loops": programs[t].loop_catalogue(t % 2);
         "loop_mix": programs[t].loop_mix(300);
         "illegal": begin
+          programs[t].alignment_catalogue();
           if (t < 2) begin
             programs[t].random_data(700);
           end else begin
             programs[t].illegal_mix(250);
           end
+        end
+        "four_word": programs[t].four_word(400);
+        "straight": begin
+          programs[t].straight(400);
+          programs[t].wrap();
         end
         default: programs[t].workload(400);
       endcase
@@ -620,6 +657,7 @@ module ifu_tb;
     exec.recent_percent = 30;
     exec.loop_start_percent = 30;
     exec.skip_percent = 20;
+    exec.stale_cause_percent = 50;
     power_on_reset();
     configure(4'hF, 1);
     run_with_progress(6000, "loop redirects");
@@ -632,6 +670,7 @@ module ifu_tb;
     require_cover("redirect inside a running loop");
     require_cover("redirect with issue_ready low");
     require_cover("stale packet that loops back");
+    require_cover("redirect caused by a stale packet");
     require_progress(300);
   endtask
 
@@ -704,6 +743,53 @@ module ifu_tb;
     run_cycles(3);
   endtask
 
+  // A cached target that waits through an issue stall keeps its priority, so it is among
+  // the first two packets accepted when execution takes packets again
+  task automatic hit_priority_trial(int thread);
+    bit [29:0] target;
+    longint redirects_before;
+    longint total_before;
+    longint taken;
+    bit found;
+    quiet_redirects();
+    for (int i = 0; i < 200 && !(exec.eligible[thread] && exec.cached_target(thread, target)); i++) begin
+      next_cycle();
+    end
+    exec.stall = 1;
+    run_cycles(2);
+    redirects_before = exec.redirects;
+    if (!exec.cached_target(thread, target) || !exec.request_redirect(thread, target, 0)) begin
+      exec.stall = 0;
+      resume_redirects();
+      return;
+    end
+    for (int i = 0; i < 10 && exec.redirects == redirects_before; i++) begin
+      next_cycle();
+    end
+    run_cycles(4 + thread);
+    total_before = exec.accepted_total;
+    exec.stall = 0;
+    for (int i = 0; i < 20 && exec.accepted_total < total_before + 2; i++) begin
+      next_cycle();
+    end
+    if (exec.measure_hit[thread]) begin
+      taken = exec.accepted_total - total_before;
+      found = 0;
+      for (int i = 0; i < 2 && i < taken; i++) begin
+        if (exec.accept_tids[exec.accept_tids.size() - taken + i] == 2'(thread) &&
+            exec.accept_order[exec.accept_order.size() - taken + i].pc == target) begin
+          found = 1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("thread %0d cached target 0x%08h was not among the first two packets after an issue stall",
+                       thread, {target, 2'b00}));
+      end
+      exec.count("cached target waiting through an issue stall");
+    end
+    resume_redirects();
+  endtask
+
   task automatic run_redirects();
     build_programs("workload");
     exec.planned_max = 2;
@@ -719,12 +805,17 @@ module ifu_tb;
       coincidence_trial(trial % 4);
     end
     report_progress("redirect with fetch and line return");
+    for (int trial = 0; trial < 16; trial++) begin
+      hit_priority_trial(trial % 4);
+    end
+    report_progress("cached targets behind an issue stall");
     resume_redirects();
     exec.redirect_per_mille = 125;
     run_with_progress(1500, "frequent redirects");
     check_counters();
     require_cover("cached redirect against two miss restarts");
     require_cover("redirect with a fetch and a line return of its thread");
+    require_cover("cached target waiting through an issue stall");
     require_progress(300);
   endtask
 
@@ -740,6 +831,24 @@ module ifu_tb;
     require_cover("illegal packets");
     require_cover("illegal packets of four words");
     require_progress(300);
+  endtask
+
+  // Run a subset of the threads with lines piled up in the line buffer, so that line
+  // delivery serves each pair of threads on its own
+  task automatic run_subset(bit [3:0] threads);
+    quiet_redirects();
+    exec.stall = 1;
+    run_cycles(10);
+    for (int t = 0; t < 4; t++) begin
+      if (!threads[t] && enabled[t]) begin
+        exec.stop_thread(t, issue_valid === 1'b1 && issue_tid == 2'(t));
+      end
+    end
+    write_control(threads, 1);
+    run_cycles(150);
+    exec.stall = 0;
+    resume_redirects();
+    run_with_progress(2500, $sformatf("threads %b alone", threads));
   endtask
 
   // back pressure on every port
@@ -767,6 +876,15 @@ module ifu_tb;
     resume_redirects();
     run_with_progress(1000, "after a long issue stall");
     check_counters();
+
+    // pairs of neighbouring and opposite threads, and one thread alone
+    run_subset(4'b0011);
+    run_subset(4'b0101);
+    run_subset(4'b1001);
+    run_subset(4'b0100);
+    write_control(4'hF, 1);
+    run_with_progress(1000, "all threads again");
+    check_counters();
     require_progress(200);
   endtask
 
@@ -774,6 +892,8 @@ module ifu_tb;
   task automatic run_registers();
     bit [31:0] data;
     bit [31:0] counted;
+    longint before_access;
+    longint after_access;
     longint fetches_before;
     longint accepted_before;
     int polls;
@@ -943,7 +1063,184 @@ module ifu_tb;
     write_control(4'hF, 1);
     run_with_progress(800, "cache enabled");
     check_counters();
+
+    // Clear ISSUED during traffic. The clear wins over a count at its edge, so the packets
+    // accepted after the response count and those before the address phase do not.
+    for (int trial = 0; trial < 4; trial++) begin
+      run_cycles(97 + 31 * trial);
+      before_access = exec.accepted_total;
+      reg_write(ADDRESS_ISSUED, 0);
+      after_access = exec.accepted_total;
+      run_cycles(200);
+      quiet_redirects();
+      exec.stall = 1;
+      run_cycles(20);
+      reg_read(ADDRESS_ISSUED, data);
+      if (data < 32'(exec.accepted_total - after_access) || data > 32'(exec.accepted_total - before_access)) begin
+        fail($sformatf("ISSUED reads %0d after a clear during traffic, expected %0d to %0d", data,
+                       exec.accepted_total - after_access, exec.accepted_total - before_access));
+      end
+      exec.stall = 0;
+      resume_redirects();
+    end
+
+    // clear again with issue held, so that the bench counts exactly
+    quiet_redirects();
+    exec.stall = 1;
+    run_cycles(20);
+    reg_write(ADDRESS_ISSUED, 0);
+    exec.issued_count = 0;
+    exec.stall = 0;
+    resume_redirects();
+
+    // count past 65535 packets, reading during traffic across the carry into the upper half
+    while (exec.issued_count < 65536 - 250) begin
+      run_cycles(exec.issued_count < 65536 - 5500 ? 5000 : 100);
+      if (exec.issued_count < 65536 - 5500) begin
+        report_progress($sformatf("counting past 65535 packets, %0d so far", exec.issued_count));
+      end
+    end
+    for (int i = 0; i < 40; i++) begin
+      before_access = exec.issued_count;
+      reg_read(ADDRESS_ISSUED, data);
+      after_access = exec.issued_count;
+      if (data < 32'(before_access) || data > 32'(after_access)) begin
+        fail($sformatf("ISSUED reads %0d during traffic, expected %0d to %0d", data, before_access, after_access));
+      end
+    end
+    report_progress($sformatf("ISSUED read across its carry at %0d packets", exec.issued_count));
+    if (exec.issued_count < 65536 + 100) begin
+      fail($sformatf("only %0d packets counted, short of the carry into the upper half", exec.issued_count));
+    end
+    check_counters();
     require_progress(300);
+  endtask
+
+  // Start an access whose address phase is sampled at edge E1 or E2 after a reset pin
+  // rose at release_edges, and expect ERROR
+  task automatic access_after_release(longint release_edges, int edge_number, bit write, bit [11:0] address,
+                                      string why);
+    bit [31:0] unused;
+    bit error_response;
+    bit aborted;
+    while (hclk_edges < release_edges + longint'(edge_number - 1)) begin
+      @(posedge hclk);
+      #0.01;
+    end
+    #0.1;
+    ahb_address(write, address, SIZE_WORD);
+    ahb_finish(32'h0000_0003, unused, error_response, aborted);
+    if (!error_response || aborted) begin
+      fail($sformatf("%s at E%0d answered with OKAY, expected ERROR", why, edge_number));
+    end
+  endtask
+
+  // wait so that the next access is sampled at edge E16 or later
+  task automatic wait_until_served(longint release_edges);
+    while (hclk_edges < release_edges + 15) begin
+      @(posedge hclk);
+      #0.01;
+    end
+  endtask
+
+  // Assert the core reset at a chosen time into a write, release it at a chosen phase of hclk
+  // and check the accesses at E1 or E2 and from E16 on. The write must never land after the reset.
+  task automatic core_reset_phase(int phase);
+    bit [31:0] unused;
+    bit error_response;
+    bit aborted;
+    longint reset_edges;
+    longint response_edges;
+    longint release_edges;
+    configure(4'hF, 1);
+    run_cycles(100 + 13 * phase);
+    reset_edges = -1;
+    fork
+      begin
+        ahb_access(1, ADDRESS_FETCH_LEAD, 32'(3 + phase % 20), SIZE_WORD, unused, error_response, aborted);
+        response_edges = hclk_edges;
+      end
+      begin
+        @(negedge hclk);
+        #(1.35 + 0.97 * phase);
+        rst_n = 0;
+        reset_edges = hclk_edges;
+      end
+    join
+
+    // An acknowledge raised just before the reset still needs two synchronizer edges, one
+    // edge to end the wait and one for the master, so OKAY may end an access up to the
+    // fourth edge after the assertion. Any later end is an interrupted access.
+    if (reset_edges >= 0 && response_edges > reset_edges + 4) begin
+      exec.count("write interrupted by the core reset");
+      if (!error_response || aborted) begin
+        fail($sformatf("write ending %0d hclk edges after the core reset was asserted answered with OKAY",
+                       response_edges - reset_edges));
+      end
+    end
+    repeat (6) @(posedge clk);
+
+    // release at a phase of hclk that moves with each trial
+    @(posedge hclk);
+    #(0.15 + 0.31 * (phase % 7));
+    rst_n = 1;
+    release_edges = hclk_edges;
+    access_after_release(release_edges, 1 + phase % 2, phase % 3 != 0, ADDRESS_FETCH_LEAD, "access after the core reset");
+    wait_until_served(release_edges);
+    reg_expect(ADDRESS_FETCH_LEAD, 8);
+    reg_expect(ADDRESS_CONTROL, 0);
+    if (icache.fetches_since_reset != 0) begin
+      fail("fetch requests after the core reset without an enable");
+    end
+  endtask
+
+  // Assert the fabric reset at a chosen time into a write while the core runs. After the
+  // release, accesses at E1 or E2 get ERROR, and from E16 on every access is served and sees
+  // no old acknowledge or a second copy of the old write.
+  task automatic fabric_reset_phase(int phase);
+    bit [31:0] unused;
+    bit error_response;
+    bit aborted;
+    bit [31:0] known;
+    bit [31:0] fresh;
+    bit [31:0] data;
+    longint release_edges;
+    longint accepted_before;
+    known = 32'h0BAD_0000 | 32'(phase << 4);
+    fresh = 32'h0600_0000 | 32'(phase << 8);
+    reg_write(ADDRESS_START_PC + 12'h00C, known);
+    fork
+      begin
+        ahb_access(1, ADDRESS_START_PC + 12'h00C, 32'h0777_7770, SIZE_WORD, unused, error_response, aborted);
+      end
+      begin
+        @(negedge hclk);
+        #(1.35 + 1.07 * phase);
+        hresetn = 0;
+      end
+    join
+    accepted_before = exec.accepted_total;
+    repeat (4 + phase % 3) @(posedge hclk);
+    #(0.2 + 0.37 * (phase % 6));
+    hresetn = 1;
+    release_edges = hclk_edges;
+    access_after_release(release_edges, 1 + phase % 2, phase % 3 != 1, ADDRESS_START_PC + 12'h00C,
+                         "access after the fabric reset");
+    wait_until_served(release_edges);
+    if (exec.accepted_total - accepted_before < 5) begin
+      fail("traffic stopped during the fabric reset");
+    end
+
+    // the interrupted write may have landed, but never after a new one
+    reg_read(ADDRESS_START_PC + 12'h00C, data);
+    if (data != known && data != 32'h0777_7770) begin
+      fail($sformatf("START_PC3 reads 0x%08h after the fabric reset", data));
+    end
+    reg_write(ADDRESS_START_PC + 12'h00C, fresh);
+    reg_expect(ADDRESS_START_PC + 12'h00C, fresh);
+    reg_expect(ADDRESS_ID, ID_VALUE);
+    reg_expect(ADDRESS_START_PC + 12'h00C, fresh);
+    reg_write(ADDRESS_START_PC + 12'h00C, {programs[3].start, 2'b00});
   endtask
 
   // Core reset alone: during an access, during traffic, and an access at its release
@@ -1001,6 +1298,16 @@ module ifu_tb;
     configure(4'hF, 1);
     run_with_progress(1500, "after second core reset");
     check_counters();
+
+    // core resets at many phases of a write and of the fabric clock
+    for (int phase = 0; phase < 14; phase++) begin
+      core_reset_phase(phase);
+    end
+    report_progress("core resets at many phases");
+    require_cover("write interrupted by the core reset");
+    configure(4'hF, 1);
+    run_with_progress(1500, "after the last core reset");
+    check_counters();
     require_progress(300);
   endtask
 
@@ -1057,8 +1364,199 @@ module ifu_tb;
     repeat (16) @(posedge hclk);
     reg_expect(ADDRESS_ID, ID_VALUE);
     run_with_progress(1000, "after second fabric reset");
+
+    // fabric resets at many phases of a write while the core runs
+    for (int phase = 0; phase < 14; phase++) begin
+      fabric_reset_phase(phase);
+    end
+    report_progress("fabric resets at many phases");
+    reg_expect(ADDRESS_CONTROL, 32'h0000_010F);
+    run_with_progress(1000, "after the last fabric reset");
     check_counters();
     require_progress(300);
+  endtask
+
+  // One thread's next line is held back about 100 cycles while it is redirected every few
+  // cycles, so that its dropped and outstanding lines run into their bound of 32.
+  task automatic slow_line_storm(int thread, int gap);
+    longint fetches_before;
+    quiet_redirects();
+    icache.most_outstanding[thread] = 0;
+    icache.slow_requests[thread] = 1;
+    for (int i = 0; i < 300 && icache.slow_requests[thread] != 0; i++) begin
+      next_cycle();
+    end
+    exec.storm_tid = thread;
+    exec.storm_gap = gap;
+    exec.storm_next = 0;
+    exec.storm_on = 1;
+    fetches_before = thread_fetches[thread];
+    run_cycles(110);
+    exec.storm_on = 0;
+    $display("cycle %0d: thread %0d redirected every %0d cycles behind a slow line, %0d requests, at most %0d lines outstanding",
+             cycle, thread, gap, thread_fetches[thread] - fetches_before, icache.most_outstanding[thread]);
+    if (icache.most_outstanding[thread] >= 32) begin
+      exec.count("dropped and outstanding lines at their bound");
+    end
+    resume_redirects();
+    run_cycles(400);
+  endtask
+
+  // A redirect at every edge for one thread must not take issue cycles from the others
+  task automatic redirect_every_cycle(int thread);
+    longint accepted_before[4];
+    longint others;
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      accepted_before[t] = exec.accepted[t];
+    end
+    exec.storm_tid = thread;
+    exec.storm_gap = 1;
+    exec.storm_next = 0;
+    exec.storm_on = 1;
+    run_cycles(100);
+    exec.storm_on = 0;
+    others = 0;
+    for (int t = 0; t < 4; t++) begin
+      if (t != thread) begin
+        others += exec.accepted[t] - accepted_before[t];
+        if (exec.accepted[t] == accepted_before[t]) begin
+          fail($sformatf("thread %0d issued nothing in 100 cycles while thread %0d was redirected at every edge",
+                         t, thread));
+        end
+      end
+    end
+    $display("cycle %0d: thread %0d redirected at every edge for 100 cycles, the others issued %0d packets", cycle,
+             thread, others);
+    if (others < 50) begin
+      fail($sformatf("the other threads issued %0d packets in 100 cycles while thread %0d was redirected at every edge",
+                     others, thread));
+    end
+    resume_redirects();
+    run_cycles(300);
+  endtask
+
+  task automatic run_drop_bound();
+    build_programs("workload");
+    exec.planned_max = 2;
+    power_on_reset();
+    reg_write(ADDRESS_FETCH_LEAD, 32);
+    configure(4'hF, 1);
+    run_with_progress(1500, "warm-up, fetch lead 32");
+    for (int t = 0; t < 4; t++) begin
+      slow_line_storm(t, 5 + t % 2);
+    end
+    report_progress("redirects behind a slow line");
+    for (int t = 0; t < 4; t++) begin
+      redirect_every_cycle(t);
+    end
+    report_progress("redirect at every edge");
+    run_with_progress(1000, "after the storms");
+    check_counters();
+    require_cover("dropped and outstanding lines at their bound");
+    require_progress(300);
+  endtask
+
+  // Change the code under the running threads, invalidate, wait for the sweep and branch:
+  // no packet of the old code may follow, neither from a line nor from the packet cache.
+  task automatic change_code(int round);
+    bit [29:0] targets[4];
+    bit [31:0] data;
+    int polls;
+    bit sent;
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      if (!exec.cached_target(t, targets[t])) begin
+        targets[t] = programs[t].start;
+      end
+    end
+
+    // let old lines pile up in the line buffer and the queues
+    exec.stall = 1;
+    run_cycles(150);
+
+    // write new code over each thread's program
+    for (int t = 0; t < 4; t++) begin
+      exec.old_images[t] = images[t].copy();
+      exec.old_allowed[t] = 2 + int'(issue_valid === 1'b1 && issue_tid == 2'(t));
+      programs[t] = new(images[t], random, programs[t].start);
+      programs[t].straight(400);
+      programs[t].wrap();
+      exec.programs[t] = programs[t];
+    end
+    exec.cache_change(1, cycle, 400);
+    reg_write(ADDRESS_INVALIDATE, 1);
+    exec.stall = 0;
+    polls = 0;
+    do begin
+      reg_read(ADDRESS_INVALIDATE, data);
+      polls++;
+    end while (data != 0 && polls < 40);
+    if (data != 0) begin
+      fail("INVALIDATE still busy after 40 reads");
+    end
+    report_progress($sformatf("code changed and invalidated, round %0d", round));
+
+    // branch to packets that the caches held in the old code
+    for (int t = 0; t < 4; t++) begin
+      sent = 0;
+      for (int i = 0; i < 200 && !sent; i++) begin
+        sent = exec.request_redirect(t, targets[t], 0);
+        if (!sent) begin
+          next_cycle();
+        end
+      end
+      if (!sent) begin
+        fail($sformatf("thread %0d could not be redirected after the invalidate", t));
+      end
+    end
+    resume_redirects();
+    run_with_progress(1000, "after the branch into new code");
+  endtask
+
+  task automatic run_invalidate();
+    build_programs("straight");
+    exec.redirect_per_mille = 60;
+    exec.recent_percent = 70;
+    power_on_reset();
+    reg_write(ADDRESS_FETCH_LEAD, 32);
+    configure(4'hF, 1);
+    run_with_progress(1500, "straight code");
+    for (int round = 0; round < 3; round++) begin
+      change_code(round);
+    end
+    check_counters();
+    require_cover("packet of the old code after the invalidate");
+    require_progress(300);
+  endtask
+
+  // four-word packets of straight code at the workload's redirect rate; a figure only
+  task automatic run_four_word();
+    real rate;
+    build_programs("four_word");
+    exec.recent_percent = 0;
+    power_on_reset();
+    configure(4'hF, 1);
+    exec.window_start = release_cycle + 2000;
+    exec.window_end = release_cycle + 12000;
+    while (cycle < release_cycle + 12000) begin
+      run_cycles(1000);
+      report_progress("four-word packets");
+    end
+    rate = real'(exec.window_count) / 10000.0;
+    $display("FIGURE packets_per_cycle_four_word %0.4f", rate);
+
+    // In straight code a thread restarts fetch only at its enable, at a redirect, and once
+    // after the cache stream that a redirect hit
+    for (int t = 0; t < 4; t++) begin
+      $display("thread %0d: %0d fetch restarts for %0d redirects", t, fetch_restarts[t], exec.thread_redirects[t]);
+      if (fetch_restarts[t] > 2 * exec.thread_redirects[t] + 1) begin
+        fail($sformatf("thread %0d restarted fetch %0d times for %0d redirects in straight code", t,
+                       fetch_restarts[t], exec.thread_redirects[t]));
+      end
+    end
+    check_counters();
+    require_progress(1000);
   endtask
 
   // summary and verdict
@@ -1119,6 +1617,9 @@ module ifu_tb;
       "registers": run_registers();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
+      "drop_bound": run_drop_bound();
+      "invalidate": run_invalidate();
+      "four_word": run_four_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -40,6 +40,9 @@ package ifu_tb_env;
     int generation;
     int latency;
     int extra_latency;
+    int slow_requests[4];
+    int slow_latency;
+    int most_outstanding[4];
     int fetch_stall_percent;
     int line_gap_percent;
     int errors;
@@ -75,8 +78,11 @@ package ifu_tb_env;
       hold_fetch = 0;
       release_fetch = 0;
       force_line = 0;
+      slow_latency = 100;
       for (int t = 0; t < 4; t++) begin
         hold_lines[t] = 0;
+        slow_requests[t] = 0;
+        most_outstanding[t] = 0;
       end
       reset();
     endfunction
@@ -108,6 +114,10 @@ package ifu_tb_env;
       end
       request.pc = pc;
       request.ready = cycle + latency - 1 + random.range(0, extra_latency);
+      if (slow_requests[tid] > 0) begin
+        slow_requests[tid]--;
+        request.ready = cycle + slow_latency - 1;
+      end
       if (request.ready < last_ready[tid]) begin
         request.ready = last_ready[tid];
       end
@@ -118,6 +128,9 @@ package ifu_tb_env;
       outstanding[tid]++;
       fetches++;
       fetches_since_reset++;
+      if (outstanding[tid] > most_outstanding[tid]) begin
+        most_outstanding[tid] = outstanding[tid];
+      end
       if (outstanding[tid] > 32) begin
         error(cycle, $sformatf("thread %0d has %0d lines outstanding, above 32", tid, outstanding[tid]));
       end
@@ -143,7 +156,12 @@ package ifu_tb_env;
       return queue[tid].size() != 0 && queue[tid][0].ready <= cycle;
     endfunction
 
-    function void present(bit [1:0] tid);
+    // The cache must never offer a line that was requested before the last core reset
+    function void present(longint cycle, bit [1:0] tid);
+      if (queue[tid][0].generation != generation) begin
+        error(cycle, $sformatf("thread %0d line for 0x%08h offered after a core reset that came after its request",
+                               tid, queue[tid][0].pc));
+      end
       line_valid = 1;
       line_tid = tid;
       line_data = images[tid].line(queue[tid][0].pc);
@@ -164,7 +182,7 @@ package ifu_tb_env;
       end
       if (force_line) begin
         force_line = 0;
-        present(force_line_tid);
+        present(cycle, force_line_tid);
         return;
       end
       chosen = -1;
@@ -176,7 +194,7 @@ package ifu_tb_env;
         end
       end
       if (chosen >= 0 && !random.chance(line_gap_percent)) begin
-        present(2'(chosen));
+        present(cycle, 2'(chosen));
       end
     endfunction
   endclass
@@ -219,6 +237,21 @@ package ifu_tb_env;
     bit stale_looped[4];
     acceptance_t recent[4][$];
 
+    // directed stream of redirects to one thread
+    bit storm_on;
+    int storm_tid;
+    int storm_gap;
+    longint storm_next;
+
+    // redirects whose cause is the stale packet
+    int stale_cause_percent;
+    longint stale_accept_cycle[4];
+    bit [1:0] stale_accept_tag[4];
+
+    // code changed under a running thread: its packets decoded before the invalidate
+    ifu_image old_images[4];
+    int old_allowed[4];
+
     // redirect latency
     bit measuring[4];
     longint measure_start[4];
@@ -229,6 +262,10 @@ package ifu_tb_env;
     int worst_miss_latency;
     int miss_redirects;
 
+    // order of the latest acceptances
+    acceptance_t accept_order[$];
+    bit [1:0] accept_tids[$];
+
     // counts
     longint accepted[4];
     longint accepted_total;
@@ -237,6 +274,7 @@ package ifu_tb_env;
     longint window_end;
     longint window_count;
     longint redirects;
+    longint thread_redirects[4];
     int reached[string];
     int errors;
     bit edge_issue_ready;
@@ -258,6 +296,11 @@ package ifu_tb_env;
       loop_start_percent = 0;
       skip_percent = 0;
       stall = 0;
+      storm_on = 0;
+      storm_tid = 0;
+      storm_gap = 1;
+      storm_next = 0;
+      stale_cause_percent = 0;
       cache_enabled = 0;
       trust_cycle = 0;
       worst_hit_latency = 0;
@@ -272,6 +315,7 @@ package ifu_tb_env;
       redirects = 0;
       errors = 0;
       for (int t = 0; t < 4; t++) begin
+        thread_redirects[t] = 0;
         hit_models[t] = new();
         accepted[t] = 0;
         redirects_on[t] = 1;
@@ -315,10 +359,13 @@ package ifu_tb_env;
         eligible[t] = 0;
         wrap_due[t] = 0;
         stale[t] = 0;
+        stale_accept_cycle[t] = -1;
+        old_images[t] = null;
         measuring[t] = 0;
         recent[t].delete();
         forget_cache(t);
       end
+      storm_on = 0;
       issued_count = 0;
       cache_enabled = 0;
       issue_ready = 0;
@@ -334,6 +381,7 @@ package ifu_tb_env;
       pending[tid] = '0;
       eligible[tid] = 0;
       wrap_due[tid] = 0;
+      old_images[tid] = null;
       measuring[tid] = 0;
       recent[tid].delete();
       forget_cache(tid);
@@ -426,12 +474,21 @@ package ifu_tb_env;
 
     function void accept(longint cycle, bit [1:0] tid, bit [255:0] seen);
       packet_t packet;
+      packet_t old_packet;
       bit [255:0] expected;
       acceptance_t entry;
       int latency;
 
       accepted[tid]++;
       accepted_total++;
+      entry.pc = seen[31:2];
+      entry.cycle = cycle;
+      accept_order.push_back(entry);
+      accept_tids.push_back(tid);
+      if (accept_order.size() > 16) begin
+        void'(accept_order.pop_front());
+        void'(accept_tids.pop_front());
+      end
       issued_count++;
       if (cycle >= window_start && cycle < window_end) begin
         window_count++;
@@ -452,6 +509,8 @@ package ifu_tb_env;
       if (stale[tid]) begin
         expected = pack(stale_packet[tid], models[tid].tag);
         compare(cycle, tid, "stale", expected, seen);
+        stale_accept_cycle[tid] = cycle;
+        stale_accept_tag[tid] = models[tid].tag;
         models[tid].advance_stale();
         stale[tid] = 0;
         eligible[tid] = 0;
@@ -461,6 +520,25 @@ package ifu_tb_env;
         end
         last_accept_cycle[tid] = cycle;
         return;
+      end
+
+      // Take a packet of the old code while fewer than the allowed number came; the
+      // first packet of the new code ends the change.
+      if (old_images[tid] != null) begin
+        packet = models[tid].expected();
+        if (seen !== pack(packet, models[tid].tag)) begin
+          old_packet = decode_packet(old_images[tid], models[tid].pc);
+          if (old_allowed[tid] > 0 && seen === pack(old_packet, models[tid].tag)) begin
+            old_allowed[tid]--;
+            count("packet of the old code after the invalidate");
+            last_tag[tid] = models[tid].tag;
+            models[tid].advance_with(old_packet);
+            last_accept_cycle[tid] = cycle;
+            eligible[tid] = !pending[tid].active;
+            return;
+          end
+        end
+        old_images[tid] = null;
       end
 
       // check the next packet of the current path
@@ -523,6 +601,7 @@ package ifu_tb_env;
       pending_t fired;
       loop_state_t state;
       redirects++;
+      thread_redirects[tid]++;
       fired = pending[tid];
       if (!started[tid]) begin
         error(cycle, tid, "bench sent a redirect to a thread that is not running");
@@ -688,6 +767,21 @@ package ifu_tb_env;
         end
       end
 
+      // name a stale packet as the cause, with the loop start as target where a loop runs
+      for (int t = 0; t < 4; t++) begin
+        if (stale_cause_percent > 0 && started[t] && stale_accept_cycle[t] == cycle && !pending[t].active &&
+            redirects_on[t] && random.range(0, 99) < stale_cause_percent) begin
+          pending[t].active = 1;
+          pending[t].cause_tag = stale_accept_tag[t];
+          pending[t].cause_cycle = cycle;
+          pending[t].later = 0;
+          pending[t].planned = random.range(0, planned_max);
+          pending[t].target = models[t].state.count0 > 1 ? models[t].state.start0 : choose_target(t);
+          pending[t].ready_low = 0;
+          count("redirect caused by a stale packet");
+        end
+      end
+
       // One redirect an edge, the most urgent first. A redirect that holds issue goes out
       // early when its thread's loop-back packet waits at the port, which then goes stale.
       chosen = -1;
@@ -710,6 +804,14 @@ package ifu_tb_env;
         if (pending[chosen].ready_low) begin
           issue_ready = 0;
         end
+      end
+
+      // Redirect the storm thread every storm_gap edges, caused by its last packet
+      if (chosen < 0 && storm_on && cycle + 1 >= storm_next) begin
+        redirect_valid = 1;
+        redirect_tid = 2'(storm_tid);
+        redirect_pc = {choose_target(storm_tid), models[storm_tid].tag - 2'd1};
+        storm_next = cycle + 1 + storm_gap;
       end
 
       // Hold issue while a redirect is three packets late, so that no fourth later packet

@@ -158,6 +158,15 @@ package ifu_tb_program;
       end
     endfunction
 
+    // Loop 0 whose body sets up loop 1 from a word at a given position, so that the
+    // second pass takes the setup from the packet cache; loop 1 then runs once more
+    function void cached_outer_setup(int position);
+      setup(0, 2);
+      packet(4, 0, 2'b00, loop_word(1, 6, 2, PARSE_NOT_END), 1, position);
+      packet(2, 0, 2'b01);
+      random_packet(2'b10, 3);
+    endfunction
+
     // Loop whose body fills exactly the 64 entries of the packet cache
     function void loop_64_words(int count);
       int remaining;
@@ -240,6 +249,11 @@ package ifu_tb_program;
       nested(1, 1, 3, 0);
       nested(2, 2, 3, 0, 4, 3);
       straight(1);
+      for (int position = 0; position < 4; position++) begin
+        nested(1, 2, 2, 0, 4, position);
+        cached_outer_setup(position);
+      end
+      straight(1);
       double_setup(2);
       random_packet(2'b01, 2);
       straight(3);
@@ -247,6 +261,51 @@ package ifu_tb_program;
       straight(2);
       random_loop(4, 12, 2, 8);
       straight(2);
+    endfunction
+
+    // four-word packets of straight code, the worst case of the line buffer
+    function void four_word(int packets);
+      repeat (packets) begin
+        packet(4, 0, 2'b00);
+      end
+      wrap();
+    endfunction
+
+    // Packets of one to four words, a duplex end and the two cut shapes at every word of a line
+    function void alignment_catalogue();
+      bit [31:0] w;
+      for (int offset = 0; offset < 8; offset++) begin
+        for (int shape = 0; shape < 7; shape++) begin
+          while (cursor[2:0] != 3'(offset)) begin
+            packet(1, 0, 2'b00);
+          end
+          if (shape < 4) begin
+            packet(shape + 1, 0, 2'b00);
+          end else if (shape == 4) begin
+            packet(2, 1, 2'b00);
+          end else if (shape == 5) begin
+            // four words without an end
+            packet_starts.push_back(cursor);
+            repeat (4) begin
+              w = normal_word();
+              w[15:14] = random.chance(50) ? PARSE_NOT_END : PARSE_LOOP_END;
+              image.put(cursor, w);
+              cursor++;
+            end
+          end else begin
+            // three words and a duplex word
+            packet_starts.push_back(cursor);
+            repeat (3) begin
+              w = normal_word();
+              w[15:14] = PARSE_NOT_END;
+              image.put(cursor, w);
+              cursor++;
+            end
+            image.put(cursor, duplex_word());
+            cursor++;
+          end
+        end
+      end
     endfunction
 
     // Words of any kind, as if a branch went into data; loop counts kept small
