@@ -51,7 +51,7 @@ Findings
      - Each packet carries a 2-bit issue tag. The redirect returns the causing
        packet's tag, and the loop state is restored from a four-deep history.
        Execution redirects before the fourth later packet is accepted.
-     - ``test=branches_in_loops``, with the redirect one, two and three
+     - ``test=loop_redirects``, with the redirect one, two and three
        packets after the cause
    * - DR-4
      - A hit packet ties with the first packets after earlier misses of other
@@ -59,7 +59,7 @@ Findings
      - serious
      - Only the target packet of a redirect that hit has strict priority, and
        there is at most one a cycle.
-     - ``test=hit_priority``, with the goal of at most 5 cycles
+     - ``test=redirects``, with the goal of at most 5 cycles
    * - DR-5
      - The AHB-Lite crossing sees only its own reset. An access hangs through
        a core reset, a write after a fabric reset is lost, and a write is
@@ -68,7 +68,7 @@ Findings
      - Each reset is synchronized into the other domain and clears both ends.
        Accesses get ERROR while the core is in reset or the crossing is not
        idle, and an interrupted access ends with ERROR.
-     - ``test=ahb``, ``test=resets``
+     - ``test=registers``, ``test=core_reset``, ``test=fabric_reset``
    * - DR-6
      - A redirect is not ordered against a loop back, a cache stream step or
        an earlier redirect. A loop-end packet held at the port loops back after
@@ -77,7 +77,7 @@ Findings
      - A redirect epoch goes with every lookup, stream step, loop back and
        packet, and the redirect wins its cycle. The one stale packet at the
        port is defined, and execution discards it.
-     - ``test=redirect_order``, with ``issue_ready`` low at the redirect edge
+     - ``test=loop_redirects``, with ``issue_ready`` low at the redirect edge
    * - DR-7
      - Four words without an end stall the aligner for good, and three words
        with a duplex word make five ops, one of which is lost.
@@ -128,8 +128,8 @@ Findings
      - minor
      - Port valid and ready outputs are gated by the synchronized reset, a
        reset lasts four cycles, and the reset paths have a written exception.
-     - ``test=resets``, with an assertion that no valid or ready output is
-       high in reset
+     - ``test=core_reset`` and ``test=fabric_reset``, with an assertion that
+       no valid or ready output is high in reset
    * - DR-13
      - A loop of exactly 64 words evicts its own start with its parked
        fall-through packet, and the parked lines are fetched again at every
@@ -212,7 +212,7 @@ A second look at the corrected plan added these cases.
      - A flush adds the outstanding count to the drop count, and new requests
        stop while dropped plus outstanding lines reach 32, so no counter can
        wrap.
-     - ``test=redirects``, ``test=backpressure``
+     - ``test=drop_bound``, ``test=backpressure``
    * - S-2
      - An invalidate clears the tags while lines fetched before it are still
        queued. Packets decoded from them pass and are filled, so the old code
@@ -228,15 +228,16 @@ A second look at the corrected plan added these cases.
      - serious
      - Either reset clears both ends, and after it each end waits for the
        other's confirmation through a synchronizer before a new request.
-     - ``test=ahb``, ``test=resets``
+     - ``test=core_reset``, ``test=fabric_reset``, each with 14 reset
+       phases during a write
    * - S-4
      - An address phase at the edge at which ``hresetn`` is high but the
        synchronized reset is still low is lost, and the master sees OKAY for a
        write that was never made.
      - serious
      - The address phase is recorded and answered with ERROR.
-     - ``test=resets``, with an access at the first edge after the fabric
-       reset
+     - ``test=fabric_reset``, with an access at the first edge after the
+       fabric reset
    * - S-5
      - After a core reset the instruction cache returns a line for a request
        made before it, and the block takes it as the answer to a new request.
@@ -244,7 +245,7 @@ A second look at the corrected plan added these cases.
      - serious
      - The core reset must also clear the cache's requests and returns for the
        block, as an integration requirement.
-     - ``test=resets``, with an assertion that no line requested before a
+     - ``test=core_reset``, with an assertion that no line requested before a
        core reset is offered after it
    * - S-6
      - The line buffer budget assumed the mean packet and used lines only.
@@ -254,4 +255,5 @@ A second look at the corrected plan added these cases.
      - A returned line bypasses the SRAM when its thread has nothing buffered
        and holds a credit. The bound is stated for each case, and for four-word
        packets in straight code it is 0.62 to 0.80 packets a cycle.
-     - ``test=workload``, and the budget in the specification
+     - ``test=workload``, and ``test=four_word``, which prints
+       ``packets_per_cycle_four_word`` as a figure

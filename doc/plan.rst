@@ -1336,6 +1336,14 @@ above that. The fetch and line-return ports carry the used and the wasted lines,
 0.75 lines a packet for the workload mix and 0.94 for four-word packets, both
 below the ports' one line a cycle.
 
+The table gives worst-case bounds, and the bench does better. The run
+``test=four_word`` (bench at commit ddc5df2) measured 0.95 packets a cycle for
+four-word packets with one redirect in 31 packets. A thread whose alignment
+queue keeps up with its returns never holds a buffered line, so most of its
+lines bypass the SRAM, not only the first six after a restart, and a queue is
+seldom full when its thread is redirected. The figure is printed as
+``packets_per_cycle_four_word`` and has no limit.
+
 If you run branch-heavy code, lowering ``FETCH_LEAD`` saves one write for each
 line of lead at every redirect. The line-return latency of six cycles needs a
 lead of about four lines for a single thread to run at full rate.
