@@ -22,8 +22,14 @@ endef
 flow_args = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(word 1,$(1))) WORK_HOME=$(abspath $(word 2,$(1))) \
   PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_NETLIST_FILES=$(abspath $(word 4,$(1))) \
   OPENROAD_EXE=$(PNR_EXE) FLOW_SCAN_FREE=1 NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  CTS_ARGS="$(PNR_CTS_ARGS)" \
   -o $(abspath $(word 2,$(1)))/results/asap7/$(word 3,$(1))/base/1_2_yosys.v \
   -o $(abspath $(word 2,$(1)))/results/asap7/$(word 3,$(1))/base/1_2_yosys.sdc
+
+# The tree builder trades skew for slack unless a bound is given. With a
+# bound of 40 ps and the SRAM clock gates off the macro tree, the
+# partition's skew fell from 140 to 13 ps.
+PNR_CTS_ARGS := -max_skew 40
 
 # flow_run LEVEL TARGETS
 define flow_run
@@ -37,20 +43,44 @@ define flow_script
 endef
 
 # equivalence of the placed partition to its RTL
+# The scan outputs are taken off both sides, the netlist's by turning the
+# port into a wire, and scan_en is held at 0 by the job.
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one level below.
-# eqcheck_thread DIR RTL_FILES LIBS
-define eqcheck_thread
+# equivalence_thread DIR RTL_FILES LIBS
+define equivalence_thread
 	rm -rf $(1)/eqcheck
 	mkdir -p $(1)/eqcheck/in
-	cp $(1)/placed.v $(1)/eqcheck/in/placed.v
+	perl -0pe 's/,\s*scan_out\)/)/; s/\boutput (\[\d+:0\]) scan_out;/wire $$1 scan_out;/' $(1)/placed.v > $(1)/eqcheck/in/placed.v
 	cp -r $(1)/synth/stages $(1)/eqcheck/in/stages
-	$(SYNTH_EXE) ref --top ifu_thread $(foreach lib,$(3),--lib $(lib)) \
+	$(SYNTH_EXE) ref --top ifu_thread $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
 	  -o $(1)/eqcheck/in/ref.v --findings $(1)/eqcheck/in/ref.findings $(abspath $(2)) > $(1)/eqcheck/ref.log 2>&1
-	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
+	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  $(TOOLS_DIR)/eqcheck_thread.yaml > $(1)/eqcheck/job.yaml
 	cd $$(realpath $(1)/eqcheck) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -5 eqcheck.log; exit $$status
 endef
 comma := ,
 space := $(empty) $(empty)
+
+# four-state simulation
+# Registers and memories start unknown, and the cell models run without their
+# specify blocks. The simulator exits 1 on an $error.
+SIM_EXE := poppy
+
+# sim_four_state DIR TOP FILES
+define sim_four_state
+	cd $(1) && { $(SIM_EXE) sim --top $(2) -nospecify $(abspath $(3)); echo $$? > sim.status; } 2>&1 | tee sim.log
+	@exit $$(cat $(1)/sim.status)
+endef
+
+# project checks on the simulator
+# scan_shift_sim DIR LEVEL runs the shift harness that scripts/scan_shift.py
+# wrote into DIR. Only the harness's own PASS line passes.
+SIM_EXE ?= poppy
+DFT_THREADS ?= 4
+define scan_shift_sim
+	cd $(1) && $(SIM_EXE) sim -nospecify --threads $(DFT_THREADS) -f files.f --top ifu_scan_tb > sim.log 2>&1; \
+	  status=$$?; grep -h -i "^scan\|^error\|^fatal" sim.log | head -40; \
+	  if [ $$status -ne 0 ] || ! grep -q "^scan: PASS" sim.log; then echo "scan: FAIL $(2), see $(1)/sim.log"; exit 1; fi
+endef
