@@ -6,11 +6,11 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 SYNTH_THREADS ?= $(THREADS)
 FLOW_THREADS ?= $(THREADS)
-EQCHECK_THREADS ?= 4
+EQUIV_THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: all synth place bench mutants ci ci-flow eqcheck early check-floorplan abstract clean FORCE
+.PHONY: all synth place finish rules pictures bench mutants ci ci-flow equivalence early check-floorplan check-floorplan-thread check-floorplan-top xcheck signoff abstract clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,7 +73,8 @@ THREAD_FLOW := $(THREAD_DIR)/flow
 THREAD_RESULTS := $(THREAD_FLOW)/results/asap7/ifu_thread/base
 THREAD_ARGS := flow/ifu_thread/config.mk $(THREAD_FLOW) ifu_thread $(THREAD_DIR)/synth/synth.v
 COMMON_FLOW_SCRIPTS := flow/scripts/rules.tcl flow/scripts/pdn_util.tcl flow/scripts/routing_layers.tcl \
-  flow/scripts/parasitics.tcl flow/scripts/place_rules.tcl flow/scripts/export_placed.tcl scripts/utilization.tcl
+  flow/scripts/parasitics.tcl flow/scripts/place_rules.tcl flow/scripts/export_placed.tcl scripts/utilization.tcl \
+  flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
 THREAD_PLACE_INPUTS := $(THREAD_DIR)/synth/synth.v constraints/ifu_thread.func.sdc flow/ifu_thread/config.mk \
   $(COMMON_FLOW_SCRIPTS) $(wildcard flow/scripts/thread_*.tcl) tools/tools.mk
 $(THREAD_DIR)/place.stamp: $(THREAD_DIR)/synth/synth.v FORCE
@@ -89,11 +90,24 @@ $(THREAD_DIR)/placed.def: $(THREAD_DIR)/place.stamp
 	$(call flow_script,$(THREAD_ARGS),flow/scripts/export_placed.tcl,export) EXPORT_DIR=$(THREAD_DIR) > $(THREAD_DIR)/export.log 2>&1
 	@grep -h "^export:" $(THREAD_DIR)/export.log
 
-# partition abstract, one corner a session
-$(THREAD_DIR)/abstract.stamp: $(THREAD_DIR)/placed.def FORCE
-	$(call content_stamp,$(THREAD_DIR)/placed.def flow/scripts/write_abstract.tcl constraints/ifu_thread.func.sdc,)
+# partition layout from the clock tree to GDS
+# Each call starts again at the clock tree, since the flow's own make does
+# not see the hooks change.
+$(THREAD_DIR)/final.def: $(THREAD_DIR)/placed.def flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/export_final.tcl
+	@echo "finish: ifu_thread"
+	rm -f $(THREAD_RESULTS)/4_* $(THREAD_RESULTS)/5_* $(THREAD_RESULTS)/6_*
+	$(call flow_run,$(THREAD_ARGS),finish) > $(THREAD_DIR)/finish.log 2>&1
+	$(call flow_script,$(THREAD_ARGS),flow/scripts/export_final.tcl,export_final) EXPORT_DIR=$(THREAD_DIR) > $(THREAD_DIR)/export_final.log 2>&1
+	cp $(THREAD_RESULTS)/6_final.gds $(THREAD_DIR)/ifu_thread.gds
+	@grep -h "^export:" $(THREAD_DIR)/export_final.log
 
-$(THREAD_DIR)/ifu_thread.lef $(THREAD_DIR)/ifu_thread_slow.lib $(THREAD_DIR)/ifu_thread_fast.lib &: $(THREAD_DIR)/abstract.stamp
+# partition abstract, one corner a session
+# The views are written from the routed partition with its extracted
+# parasitics.
+$(THREAD_DIR)/abstract.stamp: $(THREAD_DIR)/final.def FORCE
+	$(call content_stamp,$(THREAD_DIR)/final.def flow/scripts/write_abstract.tcl constraints/ifu_thread.func.sdc,)
+
+$(THREAD_DIR)/ifu_thread.lef $(THREAD_DIR)/ifu_thread_slow.lib $(THREAD_DIR)/ifu_thread_fast.lib $(THREAD_DIR)/ifu_thread_typical.lib &: $(THREAD_DIR)/abstract.stamp
 	@echo "abstract: ifu_thread"
 	$(call flow_script,$(THREAD_ARGS),flow/scripts/write_abstract.tcl,abstract_slow) EXPORT_DIR=$(THREAD_DIR) \
 	  VIEW_CORNER=slow > $(THREAD_DIR)/abstract_slow.log 2>&1
@@ -126,15 +140,42 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/place.stamp
 
 place: $(THREAD_DIR)/placed.def $(TOP_DIR)/placed.def
 
+# top layout from the clock tree to GDS, merged with the partition's
+$(TOP_DIR)/final.def: $(TOP_DIR)/placed.def $(THREAD_DIR)/ifu_thread.gds flow/scripts/cts_prepare.tcl flow/scripts/final_layers.tcl \
+  flow/scripts/cts_repair.tcl flow/scripts/route_repair.tcl flow/scripts/export_final.tcl
+	@echo "finish: ifu_top"
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call flow_run,$(TOP_ARGS),finish) > $(TOP_DIR)/finish.log 2>&1
+	$(call flow_script,$(TOP_ARGS),flow/scripts/export_final.tcl,export_final) EXPORT_DIR=$(TOP_DIR) > $(TOP_DIR)/export_final.log 2>&1
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/ifu_top.gds
+	@grep -h "^export:" $(TOP_DIR)/export_final.log
+
+finish: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
+
+# manufacturability rule report of both routed levels
+rules: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
+	$(call flow_script,$(THREAD_ARGS),scripts/rule_report.tcl,rule_report) > $(THREAD_DIR)/rule_report.log 2>&1; \
+	  status=$$?; grep -h "^rules" $(THREAD_DIR)/rule_report.log; exit $$status
+	$(call flow_script,$(TOP_ARGS),scripts/rule_report.tcl,rule_report) > $(TOP_DIR)/rule_report.log 2>&1; \
+	  status=$$?; grep -h "^rules" $(TOP_DIR)/rule_report.log; exit $$status
+
+# pictures of the routed levels
+pictures: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(THREAD_DIR)/final.def LAYOUT_PICTURE=$(THREAD_DIR)/ifu_thread_routed.png \
+	  LAYOUT_RESOLUTION=0.05 openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(THREAD_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_DIR)/final.def LAYOUT_PICTURE=$(TOP_DIR)/ifu_top_routed.png \
+	  LAYOUT_RESOLUTION=0.15 EXTRA_LEFS=$(THREAD_DIR)/ifu_thread.lef \
+	  openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(TOP_DIR)/picture.log 2>&1
+
 # checks for continuous integration
 ci-flow: $(THREAD_DIR)/placed.def
 	@echo "ci-flow: checking the placed partition"
 	$(call flow_script,$(THREAD_ARGS),flow/scripts/flow_checks.tcl,flow_checks) > $(THREAD_DIR)/flow_checks.log 2>&1; \
 	  status=$$?; grep -h "^check" $(THREAD_DIR)/flow_checks.log; exit $$status
 
-eqcheck: $(THREAD_DIR)/placed.def
-	@echo "eqcheck: placed partition against the RTL"
-	$(call eqcheck_thread,$(THREAD_DIR),$(RTL_FILES),$(CELL_LIBS_SLOW) $(SLVT_LIBS_SLOW) $(THREAD_SRAM_LIBS))
+equivalence: $(THREAD_DIR)/placed.def
+	@echo "equivalence: placed partition against the RTL"
+	$(call equivalence_thread,$(THREAD_DIR),$(RTL_FILES),$(CELL_LIBS_SLOW) $(SLVT_LIBS_SLOW) $(THREAD_SRAM_LIBS))
 
 # The top is judged on its netlist, since its placed DEF needs the
 # partition's views, which only a later stage should be trusted for.
@@ -142,22 +183,130 @@ early: $(THREAD_DIR)/placed.def $(TOP_DIR)/synth/synth.v
 	signoff run signoff/ifu_thread.toml --early $(THREAD_DIR)/placed.def
 	signoff run signoff/ifu_top.toml --early $(TOP_DIR)/synth/synth.v
 
-check-floorplan: $(THREAD_DIR)/placed.def $(TOP_DIR)/placed.def
+# The top is placed on the routed partition's abstract, so CI checks the
+# partition alone and the top is checked in the full build.
+check-floorplan: check-floorplan-thread check-floorplan-top
+
+check-floorplan-thread: $(THREAD_DIR)/placed.def
 	$(call flow_script,$(THREAD_ARGS),scripts/check_floorplan.tcl,check_floorplan) > $(THREAD_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -h "^floorplan" $(THREAD_DIR)/check_floorplan.log; exit $$status
+
+check-floorplan-top: $(TOP_DIR)/placed.def
 	$(call flow_script,$(TOP_ARGS),scripts/check_floorplan.tcl,check_floorplan) > $(TOP_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -h "^floorplan" $(TOP_DIR)/check_floorplan.log; exit $$status
 
 # sign-off checks that need only the sources, with an output folder each
 bench:
-	signoff run signoff/ifu_thread.toml --only lock,design,bench -j 4 --out build/signoff/bench-ifu_thread
-	signoff run signoff/ifu_top.toml --only lock,design,bench,goals -j 4 --out build/signoff/bench-ifu_top
+	signoff run signoff/ifu_thread.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-ifu_thread
+	signoff run signoff/ifu_top.toml --only lock,design,bench,coverage,goals -j 4 --out build/signoff/bench-ifu_top
 
 mutants:
-	signoff run signoff/ifu_thread.toml --only mutants -j 8 --out build/signoff/mutants-ifu_thread
-	signoff run signoff/ifu_top.toml --only mutants -j 8 --out build/signoff/mutants-ifu_top
+	signoff run signoff/ifu_thread.toml --only mutants -j 6 --out build/signoff/mutants-ifu_thread
+	signoff run signoff/ifu_top.toml --only mutants -j 6 --out build/signoff/mutants-ifu_top
 
-ci: bench mutants ci-flow eqcheck early check-floorplan
+# Run the sign-off checks of the sources beside the layout checks, to keep CI
+# near 20 minutes; their output is printed when both are done.
+ci:
+	@mkdir -p build
+	@echo "ci: bench and mutants in the background, log build/ci-signoff.log"
+	@$(MAKE) --no-print-directory bench mutants > build/ci-signoff.log 2>&1 & signoff_job=$$!; \
+	  $(MAKE) --no-print-directory ci-flow equivalence early check-floorplan-thread; layout_status=$$?; \
+	  wait $$signoff_job; signoff_status=$$?; \
+	  cat build/ci-signoff.log; \
+	  echo "ci: layout checks exit $$layout_status, sign-off checks exit $$signoff_status"; \
+	  test $$layout_status -eq 0 -a $$signoff_status -eq 0
+
+# four-state check of the control outputs
+# Each level runs from its synthesized netlist, or from its RTL where the
+# netlist has not been built.
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v \
+  INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+XCHECK_MACROS := models/fakeram7_128x64.sv models/fakeram7_64x256.sv models/fakeram7_64x28.sv
+TOP_ONLY_RTL := $(addprefix rtl/,ifu_top.sv ifu_ahb_slave.sv ifu_config_regs.sv ifu_fetch_arbiter.sv \
+  ifu_issue_scheduler.sv ifu_line_buffer.sv ifu_line_sram.sv ifu_redirect_input.sv ifu_reset_sync.sv \
+  ifu_sync.sv ifu_top_round_robin.sv)
+
+ifneq ($(wildcard $(TOP_DIR)/synth/synth.v),)
+XCHECK_TOP := $(TOP_DIR)/synth/synth.v
+XCHECK_TOP_NOTE := the top from $(TOP_DIR)/synth/synth.v
+else
+XCHECK_TOP := $(TOP_ONLY_RTL) rtl/ifu_clock_gate.sv
+XCHECK_TOP_NOTE := the top from its RTL, since $(TOP_DIR)/synth/synth.v is missing
+endif
+ifneq ($(wildcard $(THREAD_DIR)/synth/synth.v),)
+XCHECK_THREAD := $(THREAD_DIR)/synth/synth.v
+XCHECK_THREAD_NOTE := the partition from $(THREAD_DIR)/synth/synth.v
+else
+XCHECK_THREAD := $(filter-out $(TOP_ONLY_RTL),$(RTL_FILES))
+XCHECK_THREAD_NOTE := the partition from its RTL, since $(THREAD_DIR)/synth/synth.v is missing
+endif
+XCHECK_DESIGN := rtl/ifu_pkg.sv $(filter-out rtl/ifu_pkg.sv,$(sort $(XCHECK_TOP) $(XCHECK_THREAD)))
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@echo "xcheck: $(XCHECK_TOP_NOTE)"
+	@echo "xcheck: $(XCHECK_THREAD_NOTE)"
+	tclsh scripts/xcheck_cells.tcl $(XCHECK_DIR)/cells.v $(XCHECK_CELL_MODELS)
+	$(call sim_four_state,$(XCHECK_DIR),ifu_xcheck_tb,$(XCHECK_CELL_MODELS) $(XCHECK_DIR)/cells.v \
+	  $(XCHECK_MACROS) $(XCHECK_DESIGN) tb/ifu_xcheck_tb.sv)
+
+# project checks on the routed levels
+DFT_DIR := $(BUILD)/dft
+
+# scan shift through every chain of both levels
+SCAN_THREAD_NETLIST ?= $(THREAD_DIR)/final.v
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/final.v
+
+.PHONY: scan-sim flat-timing
+
+scan-sim:
+	python3 scripts/scan_shift.py --top ifu_thread --netlist $(SCAN_THREAD_NETLIST) --out $(DFT_DIR)/scan/ifu_thread
+	$(call scan_shift_sim,$(DFT_DIR)/scan/ifu_thread,ifu_thread)
+	python3 scripts/scan_shift.py --top ifu_top --netlist $(SCAN_TOP_NETLIST) \
+	  --partition-netlist $(SCAN_THREAD_NETLIST) --out $(DFT_DIR)/scan/ifu_top
+	$(call scan_shift_sim,$(DFT_DIR)/scan/ifu_top,ifu_top)
+	@echo "scan: PASS ifu_thread and ifu_top"
+
+# flat timing of the top with the partition's netlist in each copy
+# Each level's netlist and parasitics come from its whole sign-off run.
+FLAT_THREAD_OUT ?= $(BUILD)/signoff/full-ifu_thread
+FLAT_TOP_OUT ?= $(BUILD)/signoff/full-ifu_top
+FLAT_THREAD_NETLIST ?= $(FLAT_THREAD_OUT)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_THREAD_PARASITICS ?= $(FLAT_THREAD_OUT)/parasitics
+FLAT_TOP_PARASITICS ?= $(FLAT_TOP_OUT)/parasitics
+FLAT_THREADS ?= 1
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+FLAT_STATUS := $(patsubst %,$(DFT_DIR)/flat/%.status,$(FLAT_SESSIONS))
+
+# One session a corner, so that no view of one corner leaks into the other.
+# Each session records its exit status, so that make -j runs them side by side
+# and the summary still sees every one.
+$(DFT_DIR)/flat/%.status: FORCE
+	@mkdir -p $(@D)
+	@echo "flat: $* started, log $(@D)/$*.log"
+	@session=$*; corner=$${session#*-}; process=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	  FLAT_MODE=$${session%-*} FLAT_CORNER=$$corner FLAT_THREAD_NETLIST=$(FLAT_THREAD_NETLIST) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_THREAD_SPEF=$(FLAT_THREAD_PARASITICS)/$$process.spef \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$process.spef \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(@D)/$*.log 2>&1; echo $$? > $@
+
+flat-timing: $(FLAT_STATUS)
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  log=$(DFT_DIR)/flat/$$session.log; grep -h "^flat: .*\(WNS\|FAIL\|PASS\)" $$log; \
+	  if [ "$$(cat $(DFT_DIR)/flat/$$session.status)" != 0 ]; then \
+	    status=1; grep -q "^flat: FAIL" $$log || echo "flat: FAIL $$session, see $$log"; \
+	  fi; \
+	done; exit $$status
+
+# whole sign-off of both levels, then the project's own checks
+signoff: finish
+	signoff run signoff/ifu_thread.toml -j 8 --out build/signoff/full-ifu_thread
+	signoff run signoff/ifu_top.toml -j 8 --out build/signoff/full-ifu_top
+	$(MAKE) --no-print-directory rules scan-sim xcheck check-floorplan
+	$(MAKE) --no-print-directory -j 4 flat-timing
 
 clean:
 	rm -rf $(THREAD_DIR) $(TOP_DIR)

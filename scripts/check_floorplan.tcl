@@ -213,7 +213,64 @@ proc check_padding {} {
   pass "$wide cells with five or more signal pins, $touching without padding"
 }
 
-# Scan chains: trace each listed scan input through scan flops to its output.
+# Clock port behind a net, through clock gates and buffers.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set terms [$net getBTerms]
+    if {[llength $terms] > 0} {
+      return [[lindex $terms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ($pin eq "CLK" || $input eq "")} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The next link of a chain from a net: the scan input of a scan flop, or an
+# output port, found through buffers and inverters.
+proc next_link {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach term [$net getBTerms] {
+        if {[string match "scan_out*" [$term getName]]} { return [list port [$term getName]] }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match "SDF*" [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+          continue
+        }
+        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return [list none ""]
+}
+
+# Scan chains: trace each scan input to its output through scan flops of one
+# clock, at most "most" flops long, and count every scan flop once.
+# chains is a list of clock:index,index,...
 proc check_scan {expected chains most} {
   set block [ord::get_db_block]
   set flops [lmap inst [$block getInsts] {
@@ -229,30 +286,53 @@ proc check_scan {expected chains most} {
     return
   }
   set longest 0
-  foreach chain $chains {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    while {$length <= $most + 1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
-          set next [$iterm getInst]
-        }
+  set traced 0
+  set count 0
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  foreach entry $chains {
+    lassign [split $entry :] clock indices
+    foreach chain [split $indices ,] {
+      incr count
+      set term [$block findBTerm "scan_in\[$chain\]"]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        fail "scan_in\[$chain\] is missing or unconnected"
+        continue
       }
-      if {$next eq ""} break
-      incr length
-      set net [[$next findITerm QN] getNet]
+      set link [next_link [$term getNet]]
+      set length 0
+      set clocks {}
+      while {[lindex $link 0] eq "flop" && $length <= $most} {
+        set inst [lindex $link 1]
+        incr length
+        set port [clock_port [[$inst findITerm CLK] getNet]]
+        if {$port ni $clocks} { lappend clocks $port }
+        set link [next_link [[$inst findITerm QN] getNet]]
+      }
+      if {[lindex $link 0] ne "port" || [lindex $link 1] ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends at [lindex $link 1], not scan_out\[$chain\], after $length flops"
+      }
+      if {$clocks ne [list $clock]} {
+        fail "chain $chain is clocked by [join $clocks {, }], not $clock alone"
+      }
+      if {$length > $most} {
+        fail "chain $chain has more than $most flops"
+      }
+      set longest [expr {max($longest, $length)}]
+      incr traced $length
     }
-    set end [lmap term [$net getBTerms] {$term getName}]
-    if {"scan_out\[$chain\]" ni $end} {
-      fail "chain $chain does not reach scan_out\[$chain\] after $length flops"
-    }
-    set longest [expr {max($longest, $length)}]
   }
-  if {$longest > $most} {
-    fail "a chain has $longest flops, more than $most"
+  if {$traced != [llength $flops]} {
+    fail "chains hold $traced flops of [llength $flops] scan flops"
   }
-  pass "[llength $chains] chains traced, longest $longest flops, [llength $flops] scan flops"
+  set unenabled 0
+  foreach inst $flops {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [clock_port $net] ne "scan_en"} { incr unenabled }
+  }
+  if {$unenabled > 0} {
+    fail "$unenabled scan flops not enabled from scan_en"
+  }
+  pass "$count chains traced, longest $longest flops, $traced of [llength $flops] scan flops, one clock each"
 }
 
 if {$level eq "ifu_thread"} {
@@ -313,7 +393,7 @@ if {$level eq "ifu_thread"} {
   # manufacturability rules
   check_reserved M6 5
   check_padding
-  check_scan $::env(SCAN_EXPECTED) {0 1 2 3 4 5} 800
+  check_scan $::env(SCAN_EXPECTED) $::env(SCAN_CHAINS) 800
 
 } elseif {$level eq "ifu_top"} {
 
@@ -348,9 +428,10 @@ if {$level eq "ifu_thread"} {
     fail "[llength $intruders] cells in the notch"
   }
   set blocked {}
+  set gap [expr {round($::env(NOTCH_OBSTRUCTION_GAP) * $dbu)}]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] == [$notch xMin] && [$box yMin] == [$notch yMin] && [$box xMax] == [$notch xMax] && [$box yMax] == [$notch yMax]} {
+    if {[$box xMin] == [$notch xMin] && [$box yMin] == [$notch yMin] + $gap && [$box xMax] == [$notch xMax] - $gap && [$box yMax] == [$notch yMax]} {
       lappend blocked [[$box getTechLayer] getName]
     }
   }
@@ -449,7 +530,7 @@ if {$level eq "ifu_thread"} {
   # manufacturability rules
   check_reserved M7 4
   check_padding
-  check_scan $::env(SCAN_EXPECTED) {24 25 26 27} 800
+  check_scan $::env(SCAN_EXPECTED) $::env(SCAN_CHAINS) 800
 
 } else {
   fail "unknown level $level"

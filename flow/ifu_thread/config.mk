@@ -35,6 +35,12 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/thread_floorplan.tcl
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 
+# scan
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk:0,1,2,3,4,5
+export SCAN_BAND = 2.7
+
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/thread_pdn.tcl
 export M5_STRAP_PITCH = 2.7
@@ -54,11 +60,24 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
-export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# clock tree and timing repair
+# The SDC is read again once the tree is built, because port budgets count
+# from the mean arrival at the registers.
+export LEVEL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# rule report
+# A clock wire off the trunk layers within 1 um of a pin of its net is the
+# way into that pin.
+export RULE_CLOCK_PORTS = clk
+export RULE_ACCESS_UM = 1.0
 
 # checks
 export UTILIZATION_TOLERANCE = 4.0
-export SCAN_EXPECTED = 0
+export SCAN_EXPECTED = 1

@@ -17,6 +17,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PARTITION_DIR)/ifu_thread.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PARTITION_DIR)/ifu_thread_slow.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PARTITION_DIR)/ifu_thread_typical.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PARTITION_DIR)/ifu_thread_fast.lib
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 export CLOCK_WIRE_LAYER = M6
@@ -26,11 +27,12 @@ export CORE_UTILIZATION = 30
 export TOP_CORE_MARGIN = 2.16
 export TOP_CHANNEL = 10.0
 export TOP_ISSUE_STRIP = 24.0
-export TOP_NOTCH_CHANNEL = 10.0
+export TOP_NOTCH_CHANNEL = 11.5
 export TOP_STRIP_ABOVE_P3 = 20.0
 export NOTCH_WIDTH_SHARE = 0.40
 export NOTCH_HEIGHT_SHARE = 0.45
 export NOTCH_HALO = 1.0
+export NOTCH_OBSTRUCTION_GAP = 0.1
 export SRAM_GAP = 2.0
 export FETCH_PIN_SPAN = 30.0
 export MACRO_ROWS_HALO_X = 2.0
@@ -38,6 +40,13 @@ export MACRO_ROWS_HALO_Y = 1.0
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
+
+# scan
+# Three chains on the core clock and one on the fabric clock.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk:24,25,26 hclk:27
+export SCAN_BAND = 2.7
 
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
@@ -56,7 +65,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export CLOCK_TRUNK_LAYERS = M6-M7
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTING_LAYER_ADJUSTMENT = 0.15
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 
 # placement
@@ -64,11 +73,33 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
-export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# clock tree and timing repair
+# The SDC is read again once the tree is built, because port budgets count
+# from the mean arrival at the registers. The tree builder balances the
+# partitions' clock pins by the tree delay that their views give.
+export LEVEL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 15
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# setup repair on the routed wires
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+
+# final report and stream out, with the partition's layout merged in
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl
+export ADDITIONAL_GDS = $(PARTITION_DIR)/ifu_thread.gds
+
+# rule report
+# A clock wire off the trunk layers within 1 um of a pin of its net is the
+# way into that pin.
+export RULE_CLOCK_PORTS = clk hclk
+export RULE_ACCESS_UM = 1.0
 
 # checks
 export UTILIZATION_TOLERANCE = 4.0
-export SCAN_EXPECTED = 0
+export SCAN_EXPECTED = 1

@@ -6,11 +6,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # measure standard cells and macros
+# Flops are counted at the size of their scan twins, which replace them
+# right after the floorplan.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive suffix]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_$suffix]
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]

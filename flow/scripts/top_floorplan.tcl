@@ -47,7 +47,9 @@ set height [expr {max(($partition_height + $::env(TOP_STRIP_ABOVE_P3) + $margin)
   ($margin + $::env(TOP_ISSUE_STRIP) + $partition_height + $::env(TOP_NOTCH_CHANNEL)) / (1.0 - $notch_share))}]
 set notch_y [snap_up [expr {$height * (1.0 - $notch_share)}] $y_step]
 set height [snap_up [expr {$notch_y / (1.0 - $notch_share)}] $y_step]
-set notch_x [snap_up [expr {$width * $::env(NOTCH_WIDTH_SHARE)}] $x_step]
+# The notch width is rounded to the nearest step, which keeps it within 1 %
+# of its share.
+set notch_x [expr {round($width * $::env(NOTCH_WIDTH_SHARE) / $x_step) * $x_step}]
 
 # The row of P0 to P2 hangs from the notch line, so the channel below P3
 # stays narrow and the issue strip takes what is left.
@@ -81,10 +83,14 @@ foreach row [$block getRows] {
 }
 
 # block the notch for placement and on every layer
+# The routing obstructions stand back from the inner edges by a spacing, so
+# that the fetch and line pins on those edges do not touch them.
 create_blockage -region [list 0 $notch_y $notch_x $height]
+set gap [expr {round($::env(NOTCH_OBSTRUCTION_GAP) * $dbu)}]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer 0 [expr {round($notch_y * $dbu)}] [expr {round($notch_x * $dbu)}] [expr {round($height * $dbu)}]
+    odb::dbObstruction_create $block $layer 0 [expr {round($notch_y * $dbu) + $gap}] \
+      [expr {round($notch_x * $dbu) - $gap}] [expr {round($height * $dbu)}]
   }
 }
 

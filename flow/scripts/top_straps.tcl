@@ -1,6 +1,7 @@
 # Top M6 straps and via stacks to the mesh
 
 source $::env(FLOW_SCRIPTS)/pdn_util.tcl
+source $::env(FLOW_SCRIPTS)/top_stacks.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,24 @@
+# Clock tree preparation
+
+source $::env(FLOW_SCRIPTS)/place_rules.tcl
+
+# detach the SRAM clock gates
+# A gate that clocks only an SRAM would go on the tree builder's macro tree
+# and fire about 150 ps before the registers. The gates are taken off the
+# clock here and hung on the register tree once it is built.
+set ::detached_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  set macros 0
+  set others 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} { incr macros } else { incr others }
+  }
+  if {$macros == 0 || $others > 0} continue
+  set clock [$inst findITerm CLK]
+  lappend ::detached_gates [list [$inst getName] [[$clock getNet] getName]]
+  $clock disconnect
+}
+puts "clock: [llength $::detached_gates] SRAM clock gates detached from the clock"

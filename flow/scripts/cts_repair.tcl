@@ -1,0 +1,62 @@
+# Timing repair after the clock tree
+
+# hang the SRAM clock gates on the register tree
+# Each gate joins the leaf net of the nearest register that the gate's own
+# clock reaches through buffers alone, never through another gate.
+set block [ord::get_db_block]
+proc ungated_from {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq $root} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+foreach detached $::detached_gates {
+  lassign $detached name root
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_distance 0
+  set verdicts [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $verdicts [$net getName]]} {
+      dict set verdicts [$net getName] [ungated_from $net $root]
+    }
+    if {![dict get $verdicts [$net getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$gate findITerm CLK] connect $best
+  puts [format "clock: %s on %s, %.1f um from its register" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# read the constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# free delay cells for hold repair
+# Each SRAM input needs about 50 ps of hold. The platform bars the weak
+# delay cells, which would otherwise meet it with fewer cells.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat "*/" $cell}]]
+}
+
+# repair and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose

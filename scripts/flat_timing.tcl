@@ -1,0 +1,261 @@
+# Flat timing across the hierarchy
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set project [file dirname [file dirname [file normalize [info script]]]]
+set failures {}
+set start [clock seconds]
+
+proc say {text} {
+  puts "flat: [expr {[clock seconds] - $::start}] s: $text"
+}
+
+proc fail {text} {
+  global failures
+  lappend failures $text
+  say "error: $text"
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    puts "flat: FAIL $::mode $::corner: missing $path"
+    exit 1
+  }
+  return $path
+}
+
+# pick the corner
+switch $corner {
+  slow { set process SS; set check max; set check_name setup }
+  fast { set process FF; set check min; set check_name hold }
+  default { puts "flat: FAIL: unknown corner $corner"; exit 1 }
+}
+say "mode $mode, $corner corner ($process), $check_name"
+
+# read the libraries
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach threshold {LVT SLVT} {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${threshold}_${process}_nldm_*.lib*]
+    if {[llength $found] != 1} {
+      puts "flat: FAIL $mode $corner: [llength $found] libraries for $group $threshold $process"
+      exit 1
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+# The fakeram7 views are typical only and serve every corner.
+foreach sram {fakeram7_64x256 fakeram7_64x28 fakeram7_128x64} {
+  read_liberty [need_file $lib_dir/$sram.lib]
+}
+
+# link both levels flat
+read_verilog [need_file $::env(FLAT_THREAD_NETLIST)]
+read_verilog [need_file $::env(FLAT_TOP_NETLIST)]
+link_design ifu_top
+say "linked ifu_top with ifu_thread from $::env(FLAT_THREAD_NETLIST)"
+
+# check that every cell has a timing view
+# Fill, decap and tap cells have no Liberty and are left as black boxes.
+set physical 0
+set unlinked {}
+foreach instance [get_cells -hierarchical *] {
+  if {[get_property $instance is_hierarchical]} continue
+  if {[$instance liberty_cell] ne "NULL"} continue
+  set master [get_property $instance ref_name]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    incr physical
+  } else {
+    lappend unlinked "[get_full_name $instance] ($master)"
+  }
+}
+say "$physical fill and tap cells without timing, [llength $unlinked] other cells without timing"
+if {[llength $unlinked] > 0} {
+  fail "[llength $unlinked] cells have no timing view, such as [lindex $unlinked 0]"
+}
+set threads [get_cells u_thread*]
+if {[llength $threads] != 4} {
+  fail "found [llength $threads] partition instances, expected 4"
+}
+
+# read the parasitics, the partition's once for each copy
+set thread_spef [need_file $::env(FLAT_THREAD_SPEF)]
+foreach thread [lsort [lmap instance $threads {get_full_name $instance}]] {
+  read_spef -path $thread $thread_spef
+  say "read $thread_spef for $thread"
+}
+set top_spef [need_file $::env(FLAT_TOP_SPEF)]
+read_spef $top_spef
+say "read $top_spef for ifu_top"
+
+# count driven nets without parasitics
+# A driver whose net has no load, such as an unused SRAM output bit, needs no
+# parasitics. The top's SPEF ends a net at a partition pin and the partition's
+# SPEF starts there, so a load across a partition pin is listed as missing from
+# the driver's network. Such loads are counted apart.
+proc level_of {name} {
+  if {[regexp {^(u_thread\d+)/} $name -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set missing {}
+set crossing 0
+set section ""
+set driver ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+    set section [expr {$partial eq "" ? "whole" : "partial"}]
+    continue
+  }
+  if {[string trim $line] eq ""} continue
+  if {$section eq "" || ![regexp {^( +)(\S+)$} $line -> indent name]} {
+    fail "unparsed line in the annotation report: $line"
+    continue
+  }
+  if {$section eq "partial"} {
+    if {[string length $indent] == 1} {
+      set driver $name
+    } elseif {[level_of $name] ne [level_of $driver]} {
+      incr crossing
+    } else {
+      lappend missing "$driver to $name"
+    }
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "unknown pin in the annotation report: $name"
+    continue
+  }
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend missing $name
+  }
+}
+set allowed 10
+say "$crossing loads across partition pins, [llength $missing] other loaded nets without parasitics (at most $allowed allowed)"
+if {[llength $missing] > $allowed} {
+  fail "[llength $missing] loaded nets have no parasitics, such as [lindex $missing 0]"
+}
+
+# read the mode's constraints on the built clock tree
+# The layout flow's switch that frees scan_en must be off here, so that func holds it at 0.
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+set ::clock_tree_built 1
+read_sdc [need_file $project/constraints/ifu_top.$mode.sdc]
+set_propagated_clock [all_clocks]
+say "read constraints/ifu_top.$mode.sdc"
+
+# move the shift constant from scan_en to the scan flops
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# which leaves every gated register untimed in shift. Holding the flops' SE
+# pins instead keeps the shift paths and frees the clock gates.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDFH* [get_property [$pin instance] ref_name]]} {
+      lappend scan_enables $pin
+    }
+  }
+  set_case_analysis 1 $scan_enables
+  say "scan_en held at 1 on [llength $scan_enables] scan flops instead of the port"
+}
+
+# count the endpoints without a constraint
+# In shift the clock gates' SE pins are left free on purpose and carry no
+# constraint, so they are counted apart.
+with_output_to_variable unconstrained_report { check_setup -verbose -unconstrained_endpoints }
+set unconstrained {}
+set free_gates 0
+foreach line [split $unconstrained_report \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend unconstrained $name
+  } elseif {$mode eq "shift" && [string match */SE $name] && [string match ICG* [get_property [$pin instance] ref_name]]} {
+    incr free_gates
+  } else {
+    lappend unconstrained $name
+  }
+}
+say "[llength $unconstrained] unconstrained endpoints, $free_gates free clock gate enables"
+if {[llength $unconstrained] > 0} {
+  fail "[llength $unconstrained] endpoints have no constraint, such as [lindex $unconstrained 0]"
+}
+
+# collect the path ends, SRAMs included
+set starts [all_registers -clock_pins]
+set ends [all_registers -data_pins]
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+say "[llength $starts] launching and [llength $ends] capturing pins, [llength $srams] SRAMs"
+
+# judge the register paths
+report_checks -path_delay $check -from $starts -to $ends -group_path_count 3 -fields {slew cap input_pins} -digits 1
+set failing_ends [find_timing_paths -path_delay $check -from $starts -to $ends -slack_max 0 \
+  -group_path_count 1000000 -endpoint_path_count 1]
+set failing [llength $failing_ends]
+set total 0.0
+foreach path_end $failing_ends {
+  set total [expr {$total + [get_property $path_end slack]}]
+}
+set worst_ends [find_timing_paths -path_delay $check -from $starts -to $ends -sort_by_slack]
+set worst none
+if {[llength $worst_ends] > 0} {
+  set worst [format %.1f [get_property [lindex $worst_ends 0] slack]]
+}
+
+# report register paths across the partition boundary
+set boundary [get_pins -quiet u_thread*/*]
+say "worst register paths across the [llength $boundary] partition pins"
+set boundary_ends [find_timing_paths -path_delay $check -from $starts -through $boundary -to $ends \
+  -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+set boundary_worst none
+if {[llength $boundary_ends] > 0} {
+  set boundary_worst [format %.1f [get_property [lindex $boundary_ends 0] slack]]
+}
+sta::report_path_ends $boundary_ends
+
+# report port paths for information
+# Their budgets refer to the mean clock arrival, which here counts the
+# partitions' registers too and so differs from the top's own view. Sign-off
+# judges them against that view, so they do not decide this check.
+say "worst port paths"
+set port_worst none
+foreach side {-from -to} ports [list [all_inputs] [all_outputs]] {
+  # Each search frees the path ends of the one before, so each is read at once.
+  set port_ends [find_timing_paths -path_delay $check $side $ports -sort_by_slack]
+  foreach path_end $port_ends {
+    set slack [get_property $path_end slack]
+    if {$port_worst eq "none" || $slack < $port_worst} {
+      set port_worst [format %.1f $slack]
+    }
+  }
+  sta::report_path_ends $port_ends
+}
+
+# print the summary
+if {$worst eq "none"} {
+  fail "no constrained register path"
+} elseif {$worst < 0} {
+  fail "negative $check_name slack on $failing register paths"
+}
+if {$boundary_worst eq "none"} {
+  fail "no timed register path across the partition boundary"
+}
+puts [format "flat: %s %s %s: WNS %s ps, TNS %.1f ps, %d failing endpoints, boundary worst %s ps, ports worst %s ps" \
+  $mode $corner $check_name $worst $total $failing $boundary_worst $port_worst]
+
+if {[llength $failures] > 0} {
+  puts "flat: FAIL $mode $corner: [join $failures {; }]"
+  exit 1
+}
+puts "flat: PASS $mode $corner"
+exit 0
