@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something is listed here, with its record. Figures
 are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for
-hold, from the flow's own timing unless the record says sign-off. Placement
+hold, from the flow's own timing unless the stage says sign-off, in which
+case they are sign-off's own. Placement
 figures use ideal clocks, and figures of the top rest on the partition's
 abstract, so both are estimates.
 
@@ -47,9 +48,39 @@ abstract, so both are estimates.
      - 
      - 
      - 10,769 cells
+   * - R03
+     - ``ifu_thread``
+     - GDS, sign-off
+     - +18
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 78.08 x 78.08 um
+   * - R04
+     - ``ifu_thread``
+     - GDS, sign-off PASS
+     - +56.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 78.08 x 78.08 um, 17,692 cells
+   * - R05
+     - ``ifu_top``
+     - GDS, sign-off FAIL
+     - -73.8
+     - -212.6
+     - +3.5
+     - 1,990 at global route, 0 after detailed route
+     - 0
+     - 261.12 x 226.56 um, 31,990 cells
 
 Records
 -------
 
 * *R01 first full-size placement*
 * *R02 alignment queue depth*
+* *R03 partition clock tree and SRAM clocks*
+* *R04 partition sign-off*
+* *R05 top to GDS*
