@@ -1484,85 +1484,56 @@ Channels and strips
 
 The top routes only vertical M7 over a partition, so every horizontal bus uses
 the channels and strips. Tracks are counted on the horizontal layers M4
-(0.048 um pitch) and M6 (0.064 um), after the ASAP7 platform's global-route
-adjustment of 25% on every layer, which the flow keeps. M2 is left out of the
-count, as margin for cell pins and rails. That gives 27.3 usable horizontal
-tracks per um of height. Each region is counted at its worst vertical cut.
+(0.048 um pitch) and M6 (0.064 um) after the top's global-route adjustment of
+15%, which gives 31.0 usable tracks per um of height. M2 is left out, as margin
+for cell pins and rails. Each region is counted at its worst vertical cut,
+with the heights of the routed top (run R05 of the run records).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 8 8 10 24 12
+   :widths: 34 10 10 30 10
 
    * - Region
      - Height (um)
-     - M4
-     - M6
-     - Usable
+     - Usable tracks
      - Signals at the worst cut
      - Fill
-   * - Channel over P0 and P1, at the notch corner
-     - 16.64
-     - 346
-     - 260
-     - 454
-     - P0's north 340, fetch port 36
-     - 83%
-   * - Channel between P2 and P3, at P2's west end
-     - 7.68
-     - 160
-     - 120
-     - 210
-     - P2's own north 71
-     - 34%
-   * - Strip above P3, at P3's west end
-     - 18.94
-     - 394
-     - 295
-     - 517
-     - P3's north 334, AHB-Lite link 79, scan for P0 and P1 12, top scan 4,
-       resets and test 4
-     - 84%
-   * - Issue strip under P1 and P2, at their channel
-     - 35.84
-     - 746
-     - 560
-     - 980
-     - P2 and P3 packet bus after a 2-to-1 premux 256, their control 14,
-       ``rd_pc`` 32, ``scan_out`` of P0 and P1 12, top 4
-     - 32%
-   * - Issue strip under P0 and P1, at their channel
-     - 26.88
-     - 560
-     - 420
-     - 735
-     - P0's south 301
-     - 41%
+   * - Channel over P0 and P1, under the notch
+     - 11.52
+     - 357
+     - P0's north feed, about 340
+     - 95%
+   * - Channel between P2 and P3
+     - 11.52
+     - 357
+     - P2's north feed, about 340
+     - 95%
+   * - Strip above P3
+     - 24.32
+     - 754
+     - P3's north feed 334, the AHB-Lite link 79, scan and resets
+     - 57%
+   * - Issue strip, under P1 and P2
+     - 34.56
+     - 1,071
+     - P2's and P3's packet buses and control, about 530, and ``rd_pc`` 32
+     - 53%
 
-Three choices make these counts fit, following review findings DR-8 to DR-10:
-
-* P0's whole north feed must pass the channel above it, where the notch leaves
-  no other room. That needs more than the 12 um that a channel between
-  partitions may have, so P0 and P1 stand 8.96 um lower than P2, and the channel
-  over them is 16.64 um high. It lies between P0 or P1 and the notch or the hub,
-  not between two partitions.
-* P2's shared north signals drop from the strip above P3 on M7 over P3, and only
-  its own 71 signals cross the channel between P2 and P3, which is 7.68 um high.
-* P3's south signals cross that channel and P2 on M7 to the issue strip, and a
-  2-to-1 premux under P2 halves the packet bus that runs on to the issue mux
-  under P1.
-
-Over each partition M7 (0.064 um pitch) has 1,440 tracks, of which a quarter
-are reserved, which leaves 810 usable after the adjustment. P2's shared feed
-uses 263 of them over P3 (32%), and P3's south signals 301 over P2 (37%).
+The two channels are full. They hold because P3's feed runs in the strip
+above it (review finding DR-8) and P3's south signals cross P2 on M7, so each
+channel carries one partition's feed (DR-9). At 10.24 um the channel between
+P2 and P3 overflowed at P3's lower-left corner (138% at global route), and at
+11.52 um, the widest step under the 12 um limit, the top routes with no
+violation. The channels between P0 and P1 and between P1 and P2 carry only
+power and a few signals and are 10.24 um wide.
 
 Outline
 -------
 
-The notch's shares of the width and the height fix the rest. The upper part
-(45% of the height) holds P3 and the strip above it. The lower part (55%) holds
-the issue strip, a partition and the channel between P2 and P3, so the issue
-strip gets the difference, which is more than its tracks need. The spare room
-holds the issue logic and the repeaters.
+The partition is 78.08 um square. Its size follows from the measured cell
+count at 54% utilization, rounded up to the 1.28 um period of the power
+straps. The rest of the outline follows from the partition, the track counts
+and the notch's shares.
 
 .. list-table::
    :header-rows: 1
@@ -1572,46 +1543,33 @@ holds the issue logic and the repeaters.
      - Value (um)
      - Derived from
    * - Partition
-     - 92.16 x 92.16
-     - size above
-   * - Channels between P0 and P1, P1 and P2
-     - 7.68
-     - a few signals, power, the 3.84 um origin grid
-   * - Margins at the left and right edges
-     - 3.84
-     - pin access, power, the origin grid
+     - 78.08 x 78.08
+     - measured size
+   * - Partition origins (x)
+     - 3.84, 92.16, 180.48
+     - edge margin 3.84, channels 10.24
    * - Width
-     - 299.52
-     - 2 x 3.84 + 3 x 92.16 + 2 x 7.68
-   * - Notch width (40%)
-     - 119.81
-     - 0.4 x width
-   * - Issue strip, under P2 and under P0 and P1
-     - 35.84 and 26.88
-     - the notch ratio, more than the count needs
-   * - Channel between P2 and P3
-     - 7.68
-     - track count
-   * - Channel over P0 and P1
-     - 16.64
-     - track count
+     - 261.12
+     - 3 x 78.08 + 2 x 10.24 + 2 x 3.84, on the 3.84 um grid
+   * - Issue strip
+     - 34.56
+     - track count and issue logic
    * - Notch line (P3's lower edge)
-     - 135.68
-     - 35.84 + 92.16 + 7.68
+     - 124.16
+     - 34.56 + 78.08 + 11.52
    * - Strip above P3
-     - 18.94
-     - track count, and the 45% notch height
+     - 24.32
+     - track count, and the notch's 45%
    * - Height
-     - 246.78
-     - 135.68 + 92.16 + 18.94, 914 rows
-   * - Notch height (45%)
-     - 111.10
-     - height less notch line
+     - 226.56
+     - 124.16 + 78.08 + 24.32
+   * - Notch
+     - 103.68 x 102.40
+     - 39.7% of the width on the placement grid, 45.2% of the height
 
-The outline is 299.52 um by 246.78 um, 60,600 um² less the notch. The first
-estimate of 286 um by 213 um left 11 um for the strip above P3, which cannot
-carry P3's north feed, and assumed a smaller partition. The outline joins the
-limits at RTL freeze, after the first synthesis has measured the partition.
+The outline is 261.12 um by 226.56 um, 48,540 um² less the notch. The first
+estimate of 286 um by 213 um assumed a larger partition and left too little
+height for the strip above P3. The outline joins the limits at RTL freeze.
 
 Partition port budgets
 ----------------------
@@ -1684,28 +1642,24 @@ The drawing is not to scale.
 
 ::
 
-      246.78 +--------------------------+------------------+--------------------+
-             |                          |                  | strip above P3     |
-      227.84 |                          |                  +--------------------+
-             | notch                    | hub: line        |                    |
-             | (instruction-cache       | buffer column,   |                    |
-             | arrays)                  | fetch arbiter,   |        P3          |
-             |                          | registers        |                    |
-             |                          |                  |                    |
-      135.68 +--------------------------+------------------+--------------------+
-             | channel over P0 and P1 (16.64)              | channel (7.68)     |
-      128.00 |                                             +--------------------+
-      119.04 +--------------------+ +--------------------+ |                    |
-             |                    | |                    | |                    |
-             |         P0         | |         P1         | |         P2         |
-             |                    | |                    | |                    |
-             |                    | |                    | |                    |
-       35.84 |                    | |                    | +--------------------+
-       26.88 +--------------------+ +--------------------+                      |
-             | issue strip: P0's route, issue mux and registers under P1,       |
-             | P2 and P3 premux under P2                                        |
-           0 +------------------------------------------------------------------+
-             0                       119.81             203.52              299.52
+      226.56 +-----------------------+-------------------+--------------------+
+             |                       |                   | strip above P3     |
+      202.24 |                       |                   +--------------------+
+             | notch                 | hub: line buffer  |                    |
+             | (instruction-cache    | column, fetch     |        P3          |
+             | arrays)               | arbiter,          |                    |
+             |                       | registers         |                    |
+      124.16 +-----------------------+-------------------+--------------------+
+             | channel over P0 and P1 (11.52)            | channel (11.52)    |
+      112.64 +------------------+ +------------------+ +--------------------+
+             |                  | |                  | |                    |
+             |        P0        | |        P1        | |         P2         |
+             |                  | |                  | |                    |
+       34.56 +------------------+ +------------------+ +--------------------+
+             | issue strip: issue mux, scheduler, issue and redirect        |
+             | registers under P1                                           |
+           0 +--------------------------------------------------------------+
+             0                     103.68               180.48          261.12
 
 .. list-table::
    :header-rows: 1
@@ -1715,20 +1669,20 @@ The drawing is not to scale.
      - Origin, lower-left (um)
      - Notes
    * - P0 (``u_thread0``)
-     - 3.84, 26.88
+     - 3.84, 34.56
      - R0, like every partition
    * - P1 (``u_thread1``)
-     - 103.68, 26.88
+     - 92.16, 34.56
      - its north pins lie under the hub
    * - P2 (``u_thread2``)
-     - 203.52, 35.84
+     - 180.48, 34.56
      -
    * - P3 (``u_thread3``)
-     - 203.52, 135.68
+     - 180.48, 124.16
      - lower edge on the notch line
    * - Line buffer SRAMs
-     - 121.81, 137.68 upward, 23.6 um apart
-     - a column of four ``fakeram7_128x64``, mirrored (MY) so that their pins
+     - 105.84, 127.44 upward, 23.76 um apart
+     - a column of four ``fakeram7_128x64``, flipped (FN) so that their pins
        face east toward the hub logic
 
 Placement rules:
@@ -1744,11 +1698,10 @@ Placement rules:
 * The configuration registers sit in the hub. The AHB-Lite slave sits at the
   right end of the strip above P3, beside its pins, and reaches the registers
   through the link in the strip.
-* The issue register, the final issue mux, the redirect register and the
-  scheduler sit in the issue strip under P1, beside the issue and redirect pins.
-  The 2-to-1 premux of P2 and P3 sits under P2.
-* P2's shared north signals drop on M7 over P3, and P3's south signals drop on M7
-  over P2.
+* The issue register, the issue mux, the redirect register and the scheduler
+  sit in the issue strip under P1, beside the issue and redirect pins.
+* P3's north feed runs in the strip above it, and its south signals drop on M7
+  over P2 to the issue strip.
 
 .. list-table::
    :header-rows: 1
