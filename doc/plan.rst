@@ -1744,8 +1744,8 @@ so that their pins, which are all on their left edges, face the logic.
      - Position
    * - North (341)
      - north
-     - on M5, at least two tracks apart, between 26 and 90 um from the west
-       corner, so that P0's feed stays short and P1's pins lie under the hub
+     - on M5, spread over the edge by the pin placer, with each bus kept in
+       bit order
    * - South (301)
      - south
      - on M5, west of the SRAMs, with ``rd_pc`` at the east end next to them
