@@ -214,7 +214,12 @@ ci:
 	  wait $$signoff_job; signoff_status=$$?; \
 	  cat build/ci-signoff.log; \
 	  echo "ci: layout checks exit $$layout_status, sign-off checks exit $$signoff_status"; \
-	  test $$layout_status -eq 0 -a $$signoff_status -eq 0
+	  passed=0; failed=0; \
+	  for status in $$layout_status $$signoff_status; do \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "ci: $$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
 
 # four-state check of the control outputs
 # Each level runs from its synthesized netlist, or from its RTL where the

@@ -73,8 +73,9 @@ This runs, in order:
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, routing layers, chains)
 
-The sign-off checks of the sources run beside the layout checks, so CI takes
-about 25 minutes on 15 cores.
+The sign-off checks of the sources run beside the layout checks, so CI took
+about 10 minutes on 15 cores. It ends with a line that counts the two groups
+that passed and failed.
 
 ## Building
 
