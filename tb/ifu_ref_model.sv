@@ -113,7 +113,7 @@ package ifu_ref_model;
     endfunction
   endclass
 
-  // field helpers
+  // field extraction
   function automatic bit [24:0] sign_extend(bit [24:0] value, int width);
     bit [24:0] result;
     result = value;
@@ -419,7 +419,7 @@ package ifu_ref_model;
     endfunction
   endclass
 
-  // self-test helpers
+  // self-test procedures
   function automatic bit [31:0] loop_word(bit index, int offset, int count, bit [1:0] parse);
     bit [10:0] offset_bits;
     bit [13:0] count_bits;

@@ -403,7 +403,7 @@ module ifu_tb;
     end
   endtask
 
-  // cycle helpers
+  // cycle tasks
   task automatic next_cycle();
     @(posedge clk);
     #0.05;

@@ -1,4 +1,4 @@
-# Power grid helpers
+# Power grid procedures
 
 # Centres of the tracks of a layer that fall on a given slot of a group of
 # "period" tracks, every "step" groups, within lo..hi (database units). Track 0

@@ -42,8 +42,8 @@ estimates. The top's figures rest on the partition's abstract and timing
 views.
 
 Run records are in `runs/`. The specification is `doc/plan.rst`, the
-integration view `doc/interface.rst` and the review of the plan
-`doc/design_review.rst`.
+integration view `doc/interface.rst`, the review of the plan
+`doc/design_review.rst`, and the project's own checks `doc/checks.rst`.
 
 ## Tools
 
