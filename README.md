@@ -41,16 +41,16 @@ Figures of paths through the SRAMs rest on their typical-only views and are
 estimates. The top's figures rest on the partition's abstract and timing
 views.
 
-Run records are in `runs/`. The specification is `doc/plan.rst`, the
-integration view `doc/interface.rst`, the review of the plan
-`doc/design_review.rst`, and the project's own checks `doc/checks.rst`.
+Run records are in `runs/`. The folder `doc/` holds *Medaka-IFU
+specification*, *Medaka-IFU interface*, *Design review* and *Medaka-IFU own
+checks*.
 
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every level
 and is the only sign-off: a level is signed off when `signoff run` prints
 SIGNOFF PASS. Synthesis, layout, simulation and equivalence run on the tools
-named in `tools/README.rst`, which also gives their versions. The layout flow
+named in the notes in `tools/`, which also give their versions. The layout flow
 is OpenROAD-flow-scripts with the project's own hooks, and the bench also
 runs in Verilator.
 
