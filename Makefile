@@ -10,7 +10,7 @@ EQUIV_THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: all synth place finish rules pictures bench mutants ci ci-flow equivalence early check-floorplan check-floorplan-thread check-floorplan-top xcheck signoff abstract clean FORCE
+.PHONY: all synth place finish rules pictures bench mutants ci ci-flow equivalence early check-floorplan check-floorplan-thread check-floorplan-top xcheck signoff handoff abstract clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -200,7 +200,7 @@ check-floorplan-top: $(TOP_DIR)/placed.def
 # sign-off checks that need only the sources, with an output folder each
 bench:
 	signoff run signoff/ifu_thread.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-ifu_thread
-	signoff run signoff/ifu_top.toml --only lock,design,bench,coverage,goals -j 4 --out build/signoff/bench-ifu_top
+	signoff run signoff/ifu_top.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-ifu_top
 
 mutants:
 	signoff run signoff/ifu_thread.toml --only mutants -j 6 --out build/signoff/mutants-ifu_thread
@@ -308,12 +308,33 @@ flat-timing: $(FLAT_STATUS)
 	  fi; \
 	done; exit $$status
 
-# whole sign-off of both levels, then the project's own checks
+# whole sign-off of both levels, then the project's own checks and the views
+# Every step runs, and the summary fails if any of them failed. RELEASE=1
+# applies the release bars, and RECORD=1 writes the figures into
+# runs/signoff.csv instead of comparing them.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_STEPS := signoff-ifu_thread signoff-ifu_top rules scan-sim xcheck check-floorplan flat-timing handoff
+
 signoff: finish
-	signoff run signoff/ifu_thread.toml -j 8 --out build/signoff/full-ifu_thread
-	signoff run signoff/ifu_top.toml -j 8 --out build/signoff/full-ifu_top
-	$(MAKE) --no-print-directory rules scan-sim xcheck check-floorplan
-	$(MAKE) --no-print-directory -j 4 flat-timing
+	@mkdir -p $(BUILD)/steps
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step, log build/steps/$$step.log"; \
+	  if [ $$step = flat-timing ]; then jobs="-j 4"; else jobs=; fi; \
+	  $(MAKE) --no-print-directory $$jobs $$step > $(BUILD)/steps/$$step.log 2>&1; result=$$?; \
+	  tail -n 3 $(BUILD)/steps/$$step.log | sed "s/^/  /"; \
+	  echo "signoff: $$step exit $$result"; echo $$result > $(BUILD)/steps/$$step.status; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do echo "signoff: $$step $$( [ "$$(cat $(BUILD)/steps/$$step.status)" = 0 ] && echo passed || echo FAILED )"; done; \
+	exit $$status
+
+.PHONY: signoff-ifu_thread signoff-ifu_top
+signoff-ifu_thread: $(THREAD_DIR)/final.def
+	signoff run signoff/ifu_thread.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full-ifu_thread
+
+signoff-ifu_top: $(TOP_DIR)/final.def
+	signoff run signoff/ifu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full-ifu_top
 
 clean:
 	rm -rf $(THREAD_DIR) $(TOP_DIR)

@@ -32,3 +32,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at RTL freeze: 78.08 um by 78.08 um, the strap-period step nearest to 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6097

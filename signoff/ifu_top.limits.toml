@@ -82,3 +82,8 @@ min = 0.95
 [[goal]]
 figure = "bench_max_redirect_hit_cycles"
 max = 5
+
+# outline at RTL freeze: the bounding box of the L-shaped die, 261.12 um by 226.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 59160
