@@ -1,7 +1,13 @@
 # Export of a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(PROJECT_ROOT)/scripts/utilization.tcl
 
 set out $::env(EXPORT_DIR)
@@ -11,13 +17,24 @@ file mkdir $out
 write_def $out/final.def
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $out/final.v
 
-# extracted parasitics, one corner at a time
+# extracted parasitics at each corner
 set spef $::env(RESULTS_DIR)/6_final.spef
-if {[file exists $spef]} {
-  read_spef $spef
-} else {
-  estimate_parasitics -global_routing
+if {![file exists $spef]} {
+  puts "export: FAIL missing $spef"
+  exit 1
 }
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# read the functional constraints on the routed tree, as sign-off does
+# The SDC that the flow saves holds the reference pins chosen before routing,
+# so the port budgets would count from a stale clock arrival. Scan enable is
+# held at 0 here, as in the functional mode of sign-off.
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 
 # cell figures
 set block [ord::get_db_block]
@@ -49,3 +66,7 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "export: setup worst slack %.1f ps, total negative slack %.1f ps" $setup_wns $setup_tns]
 puts [format "export: hold worst slack %.1f ps, total negative slack %.1f ps" $hold_wns $hold_tns]
+
+# worst paths, for comparison with sign-off
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -fields {slew cap} -digits 1
