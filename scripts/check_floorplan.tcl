@@ -338,12 +338,22 @@ proc check_scan {expected chains most} {
 if {$level eq "ifu_thread"} {
 
   # utilization by the plan's definition
+  # The outline is the size step nearest to the target, so the utilization
+  # may stand off the target by half the change that one step makes towards
+  # it, with the core grown or shrunk by a step on both sides.
   set utilization [plan_utilization]
   set target $::env(THREAD_UTILIZATION)
-  if {abs($utilization - $target) > $::env(UTILIZATION_TOLERANCE)} {
-    fail [format "utilization %.1f %% is off the %s %% target" $utilization $target]
+  set step [expr {round($::env(THREAD_SIZE_STEP) * $dbu)}]
+  set direction [expr {$utilization > $target ? 1 : -1}]
+  set neighbour [plan_utilization [expr {$direction * $step}]]
+  set tolerance [expr {abs($utilization - $neighbour) / 2.0}]
+  if {abs($utilization - $target) > $tolerance} {
+    fail [format "utilization %.2f %% is %.2f points off the %s %% target, more than half a size step (%.2f points)" \
+      $utilization [expr {abs($utilization - $target)}] $target $tolerance]
+  } else {
+    pass [format "utilization %.2f %% (target %s %%, within %.2f points, half the step to %.2f %%; cells and taps over the core less its macros)" \
+      $utilization $target $tolerance $neighbour]
   }
-  pass [format "utilization %.1f %% (target %s %%, cells and taps over the core less its macros)" $utilization $target]
 
   # SRAMs at the south-east corner, in R0, stacked
   set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \

@@ -1,12 +1,12 @@
 # Plan utilization
 
 # Standard cells and taps over the core less its macros, in percent. Fill and
-# decap cells are not counted, and padding is not area.
-proc plan_utilization {} {
+# decap cells are not counted, and padding is not area. A growth in database
+# units gives the figure for a core that much wider and taller.
+proc plan_utilization {{growth 0}} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set core_area [expr {double([$core dx] + $growth) * ([$core dy] + $growth)}]
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {

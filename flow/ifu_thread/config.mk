@@ -79,5 +79,4 @@ export RULE_CLOCK_PORTS = clk
 export RULE_ACCESS_UM = 1.0
 
 # checks
-export UTILIZATION_TOLERANCE = 4.0
 export SCAN_EXPECTED = 1

@@ -112,7 +112,6 @@ export RULE_CLOCK_PORTS = clk hclk
 export RULE_ACCESS_UM = 1.0
 
 # checks
-export UTILIZATION_TOLERANCE = 4.0
 # outline at RTL freeze, width and height in um
 export FROZEN_OUTLINE = 261.12 226.56
 export SCAN_EXPECTED = 1
