@@ -49,12 +49,70 @@ Flat timing
 
 ``make flat-timing`` reads the top's and the partition's final netlists, links
 the top flat with the partition's netlist in each copy, reads each level's
-parasitics (the partition's once for each instance), and reports setup at the
+parasitics (the partition's once for each instance), and times setup at the
 slow corner and hold at the fast corner in each mode, one corner a session.
-It fails on negative slack on register paths, on a missing file, on a cell
-without timing and on more than ten loaded nets without parasitics. Port paths
-are printed but not judged, because the flat mean clock arrival at the
-registers includes the partitions' flops, which the top's own budgets do not.
+Register paths and port paths are both judged, the port paths against the
+budgets in the top's SDC for the mode. A session fails on negative slack on
+either, on a missing file, on a cell without timing and on more than ten
+loaded nets without parasitics.
+
+Each port budget is referred to the clock arrival at one register, the one
+nearest the mean arrival of its clock. At the top's sign-off the partitions and
+SRAMs are macros, so the mean counts the top's own registers alone. Flat, the
+SDC's ``at_mean_arrival`` would also count every partition flop and SRAM, and
+its choice would move to a partition flop whose clock arrives 40 to 65 ps
+earlier. The script therefore reads a copy of the SDC in which each
+``at_mean_arrival`` call goes to its own procedure. That procedure makes the
+same choice among the registers outside ``u_thread*``, leaves the SRAMs out,
+and prints the pin, its arrival and the mean. The SDC files are not changed.
+
+On the R06 top the script chose the sign-off's reference pins, and their
+arrivals agree with the sign-off's to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Corner
+     - ``clk``
+     - ``hclk``
+   * - slow
+     - ``u_line_buffer.credit[2]$_SDFF_PP1_/CLK``, 390.2 ps
+     - ``u_fabric_reset.second_stage$_DFF_PN0_/CLK``, 69.2 ps
+   * - fast
+     - ``u_line_buffer.credit[3]$_SDFF_PP0_/CLK``, 247.7 ps
+     - ``u_ahb_slave.access_write_data[19]$_DFFE_PP_/CLK``, 41.6 ps
+
+The four sessions passed with these worst slacks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Session
+     - Register paths
+     - Port paths
+   * - ``func`` setup, slow
+     - +25.6 ps
+     - +25.7 ps
+   * - ``func`` hold, fast
+     - +6.5 ps
+     - +6.2 ps
+   * - ``shift`` setup, slow
+     - +8914.6 ps
+     - +3475.3 ps
+   * - ``shift`` hold, fast
+     - +6.5 ps
+     - +6.2 ps
+
+The port check was seen to fail on a copy of the script whose procedure kept
+the partition flops and SRAMs. It then chose ``u_thread0/u_front.dp_ops[207]``
+for ``clk`` at the fast corner, as the SDC's own call does, and the fast
+``func`` session failed with a hold slack of -34.3 ps on 543 port endpoints.
+The worst of them, from ``line_data[242]`` to
+``u_line_buffer.head_data[242]``, was launched at 190.8 ps instead of 231.3 ps.
+With the top's reference that path meets hold by 6.2 ps, the top's sign-off
+figure.
 
 Four-state check
 ----------------

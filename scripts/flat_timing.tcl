@@ -144,13 +144,67 @@ if {[llength $missing] > $allowed} {
   fail "[llength $missing] loaded nets have no parasitics, such as [lindex $missing 0]"
 }
 
+# take each port budget's reference from the top's own registers
+# At the top's sign-off the partitions and SRAMs are macros, so the mean clock
+# arrival counts the top's registers alone. Flat, the SDC's at_mean_arrival
+# would count every partition flop and SRAM too, so the SDC is read with its
+# calls sent here instead. The register nearest the mean is chosen, ties by
+# name, as at sign-off.
+proc top_arrival_reference {clock_name} {
+  global references
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_thread* $name] || [get_property [$pin instance] is_memory]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    if {max(abs($early), abs($late)) > 1e6} continue
+    lappend arrivals [list $name $pin [expr {($early + $late) / 2}]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no top register has an arrival of $clock_name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 2}]] / [llength $arrivals]}]
+  set ranked [lmap arrival $arrivals {list [expr {abs([lindex $arrival 2] - $mean)}] {*}$arrival}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name pin arrival
+  dict set references $clock_name $name
+  say [format "%s reference %s at %.2f ps, mean %.2f ps over %d top registers" \
+    $clock_name $name $arrival $mean [llength $arrivals]]
+  return [list -clock $clock_name -reference_pin $pin]
+}
+
 # read the mode's constraints on the built clock tree
 # The layout flow's switch that frees scan_en must be off here, so that func holds it at 0.
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built 1
-read_sdc [need_file $project/constraints/ifu_top.$mode.sdc]
+set sdc [need_file $project/constraints/ifu_top.$mode.sdc]
+set stream [open $sdc]
+set sdc_text [read $stream]
+close $stream
+if {[regexp {\mmean_clock_arrival\M} $sdc_text]} {
+  puts "flat: FAIL $mode $corner: $sdc uses mean_clock_arrival, which counts the partitions' flops"
+  exit 1
+}
+set calls [regsub -all {\mat_mean_arrival\M} $sdc_text top_arrival_reference sdc_text]
+set stream [file tempfile flat_sdc flat_timing.sdc]
+puts -nonewline $stream $sdc_text
+close $stream
+set references {}
+set sdc_status [catch {read_sdc $flat_sdc} sdc_error]
+file delete $flat_sdc
+if {$sdc_status} {
+  puts "flat: FAIL $mode $corner: reading $sdc: $sdc_error"
+  exit 1
+}
 set_propagated_clock [all_clocks]
-say "read constraints/ifu_top.$mode.sdc"
+say "read constraints/ifu_top.$mode.sdc, port budgets referred to the top's registers"
+if {$calls == 0 || [dict size $references] == 0} {
+  fail "no port budget reference was taken from the top's registers ($calls at_mean_arrival calls in $sdc)"
+}
 
 # move the shift constant from scan_en to the scan flops
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
@@ -223,15 +277,23 @@ if {[llength $boundary_ends] > 0} {
 }
 sta::report_path_ends $boundary_ends
 
-# report port paths for information
-# Their budgets refer to the mean clock arrival, which here counts the
-# partitions' registers too and so differs from the top's own view. Sign-off
-# judges them against that view, so they do not decide this check.
+# judge the port paths
+# Each search frees the path ends of the one before, so each is read at once.
 say "worst port paths"
 set port_worst none
-foreach side {-from -to} ports [list [all_inputs] [all_outputs]] {
-  # Each search frees the path ends of the one before, so each is read at once.
-  set port_ends [find_timing_paths -path_delay $check $side $ports -sort_by_slack]
+set port_total 0.0
+set port_failing {}
+foreach side {-from -to} ports [list [all_inputs -no_clocks] [all_outputs]] {
+  foreach path_end [find_timing_paths -path_delay $check $side $ports -slack_max 0 \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {$endpoint ni $port_failing} {
+      lappend port_failing $endpoint
+      set port_total [expr {$port_total + [get_property $path_end slack]}]
+    }
+  }
+  set port_ends [find_timing_paths -path_delay $check $side $ports -group_path_count 3 -endpoint_path_count 1 \
+    -sort_by_slack]
   foreach path_end $port_ends {
     set slack [get_property $path_end slack]
     if {$port_worst eq "none" || $slack < $port_worst} {
@@ -250,8 +312,15 @@ if {$worst eq "none"} {
 if {$boundary_worst eq "none"} {
   fail "no timed register path across the partition boundary"
 }
-puts [format "flat: %s %s %s: WNS %s ps, TNS %.1f ps, %d failing endpoints, boundary worst %s ps, ports worst %s ps" \
-  $mode $corner $check_name $worst $total $failing $boundary_worst $port_worst]
+if {$port_worst eq "none"} {
+  fail "no constrained port path"
+} elseif {$port_worst < 0} {
+  fail "negative $check_name slack on [llength $port_failing] port paths, such as [lindex $port_failing 0]"
+}
+puts [format "flat: %s %s %s: WNS %s ps, TNS %.1f ps, %d failing endpoints, boundary worst %s ps" \
+  $mode $corner $check_name $worst $total $failing $boundary_worst]
+puts [format "flat: %s %s %s: ports WNS %s ps, TNS %.1f ps, %d failing endpoints" \
+  $mode $corner $check_name $port_worst $port_total [llength $port_failing]]
 
 if {[llength $failures] > 0} {
   puts "flat: FAIL $mode $corner: [join $failures {; }]"
