@@ -83,6 +83,8 @@ module ifu_tb;
   longint thread_progress_cycle[4] = '{default: 0};
   bit [26:0] last_fetch_line[4];
   longint fetch_restarts[4] = '{default: 0};
+  longint last_redirect_cycle[4] = '{default: -10000};
+  bit [3:0] fetch_closed = 4'hF;
 
   // clocks
   initial begin
@@ -209,6 +211,7 @@ module ifu_tb;
       fetch_waiting = 0;
       issue_waiting = 0;
       enabled = 0;
+      fetch_closed = 4'hF;
       cache_on = 0;
     end else if (judge) begin
       if (core_was_reset) begin
@@ -232,12 +235,17 @@ module ifu_tb;
         fail($sformatf("issue packet of thread %0d withdrawn or changed before issue_ready", waiting_issue_tid));
       end
 
+      // no new request of a thread whose disable has been answered
+      if (fetch_valid === 1'b1 && !fetch_waiting && fetch_closed[fetch_tid]) begin
+        fail($sformatf("new fetch request 0x%08h of thread %0d, which is disabled", fetch_pc, fetch_tid));
+      end
+
       fetch_taken = fetch_valid === 1'b1 && fetch_ready;
       line_taken = line_valid && line_ready === 1'b1;
       if (fetch_taken) begin
         icache.fetch_taken(cycle, fetch_tid, fetch_pc);
         thread_fetches[fetch_tid]++;
-        if (fetch_pc[31:5] != last_fetch_line[fetch_tid] + 27'd1) begin
+        if (fetch_pc[4:0] != 5'd0 || fetch_pc[31:5] != last_fetch_line[fetch_tid] + 27'd1) begin
           fetch_restarts[fetch_tid]++;
         end
         last_fetch_line[fetch_tid] = fetch_pc[31:5];
@@ -251,6 +259,7 @@ module ifu_tb;
         last_progress_cycle = cycle;
       end
       if (redirect_valid) begin
+        last_redirect_cycle[redirect_tid] = cycle;
         exec.redirect_sampled(cycle, redirect_tid, redirect_pc,
                               issue_valid === 1'b1 && !issue_ready && issue_tid == redirect_tid);
         if (fetch_taken && fetch_tid == redirect_tid && line_taken && line_tid == redirect_tid) begin
@@ -479,7 +488,9 @@ module ifu_tb;
     repeat (20) @(posedge hclk);
   endtask
 
-  // thread enables and cache enable; a rising enable restarts the thread's stream
+  // Thread enables and cache enable; a rising enable restarts the thread's stream. A falling
+  // enable stops the thread in the models only after the response, because the bus does not
+  // show the clk edge of the write, and a packet taken for the issue port by then may follow.
   task automatic write_control(bit [3:0] threads, bit cache);
     for (int t = 0; t < 4; t++) begin
       if (threads[t] && !enabled[t]) begin
@@ -489,7 +500,14 @@ module ifu_tb;
     if (cache != cache_on) begin
       exec.cache_change(cache, cycle, 200);
     end
+    fetch_closed &= ~threads;
     reg_write(ADDRESS_CONTROL, {23'd0, cache, 4'd0, threads});
+    for (int t = 0; t < 4; t++) begin
+      if (enabled[t] && !threads[t]) begin
+        exec.stop_thread(t, issue_valid === 1'b1 && issue_tid == 2'(t));
+      end
+    end
+    fetch_closed = ~threads;
     enabled = threads;
     cache_on = cache;
   endtask
@@ -839,11 +857,6 @@ module ifu_tb;
     quiet_redirects();
     exec.stall = 1;
     run_cycles(10);
-    for (int t = 0; t < 4; t++) begin
-      if (!threads[t] && enabled[t]) begin
-        exec.stop_thread(t, issue_valid === 1'b1 && issue_tid == 2'(t));
-      end
-    end
     write_control(threads, 1);
     run_cycles(150);
     exec.stall = 0;
@@ -1021,8 +1034,6 @@ module ifu_tb;
     quiet_redirects();
     exec.stall = 1;
     run_cycles(10);
-    exec.stop_thread(0, issue_valid === 1'b1 && issue_tid == 2'd0);
-    exec.stop_thread(2, issue_valid === 1'b1 && issue_tid == 2'd2);
     write_control(4'b1010, 1);
     exec.stall = 0;
     run_cycles(50);
@@ -1045,8 +1056,6 @@ module ifu_tb;
     quiet_redirects();
     exec.stall = 1;
     run_cycles(10);
-    exec.stop_thread(1, issue_valid === 1'b1 && issue_tid == 2'd1);
-    exec.stop_thread(3, issue_valid === 1'b1 && issue_tid == 2'd3);
     write_control(4'b0101, 1);
     for (int t = 1; t < 4; t += 2) begin
       programs[t].start = programs[t].packet_starts[programs[t].packet_starts.size() / 3];
@@ -1063,6 +1072,18 @@ module ifu_tb;
     write_control(4'hF, 1);
     run_with_progress(800, "cache enabled");
     check_counters();
+
+    // Clear each thread's enable while packets flow. Once the write is answered, only the
+    // packet already at the issue port may follow, and the thread presents no new request.
+    for (int t = 0; t < 4; t++) begin
+      quiet_redirects();
+      write_control(4'hF & ~(4'b0001 << t), 1);
+      run_cycles(100);
+      write_control(4'hF, 1);
+      resume_redirects();
+      run_cycles(200);
+    end
+    report_progress("each thread disabled while packets flow");
 
     // Clear ISSUED during traffic. The clear wins over a count at its edge, so the packets
     // accepted after the response count and those before the address phase do not.
@@ -1514,6 +1535,56 @@ module ifu_tb;
     run_with_progress(1000, "after the branch into new code");
   endtask
 
+  // Invalidate while packets flow in straight code, away from any redirect. Each running thread
+  // must restart fetch exactly once, at its next expected PC, so a packet that passed packet
+  // select at the write edge is never fetched again.
+  task automatic invalidate_in_flow(bit [3:0] threads, int trial);
+    longint restarts_before[4];
+    longint enable_cycle;
+    longint restarts;
+    bit [31:0] data;
+    int polls;
+
+    // restart the chosen threads at their start, with issue held while the enables change
+    quiet_redirects();
+    exec.stall = 1;
+    run_cycles(10);
+    write_control(4'h0, 1);
+    write_control(threads, 1);
+    enable_cycle = cycle;
+    exec.stall = 0;
+    run_cycles(100 + 7 * trial);
+
+    // invalidate and wait for the sweep
+    for (int t = 0; t < 4; t++) begin
+      restarts_before[t] = fetch_restarts[t];
+    end
+    exec.cache_change(1, cycle, 400);
+    reg_write(ADDRESS_INVALIDATE, 1);
+    polls = 0;
+    do begin
+      reg_read(ADDRESS_INVALIDATE, data);
+      polls++;
+    end while (data != 0 && polls < 40);
+    if (data != 0) begin
+      fail("INVALIDATE still busy after 40 reads");
+    end
+    run_cycles(60);
+
+    // judge threads with no redirect since their enable, such as a wrap branch
+    for (int t = 0; t < 4; t++) begin
+      if (threads[t] && last_redirect_cycle[t] < enable_cycle) begin
+        restarts = fetch_restarts[t] - restarts_before[t];
+        exec.count("one fetch restart for an invalidate in flow");
+        $display("cycle %0d: invalidate in flow, thread %0d restarted fetch %0d times", cycle, t, restarts);
+        if (restarts != 1) begin
+          fail($sformatf("thread %0d restarted fetch %0d times for one invalidate in straight code", t,
+                         restarts));
+        end
+      end
+    end
+  endtask
+
   task automatic run_invalidate();
     build_programs("straight");
     exec.redirect_per_mille = 60;
@@ -1525,8 +1596,15 @@ module ifu_tb;
     for (int round = 0; round < 3; round++) begin
       change_code(round);
     end
+    for (int trial = 0; trial < 12; trial++) begin
+      invalidate_in_flow(trial < 4 ? 4'hF : 4'b0001 << (trial % 4), trial);
+    end
+    report_progress("invalidates in flow");
+    write_control(4'hF, 1);
+    resume_redirects();
     check_counters();
     require_cover("packet of the old code after the invalidate");
+    require_cover("one fetch restart for an invalidate in flow");
     require_progress(300);
   endtask
 
