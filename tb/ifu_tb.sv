@@ -1397,12 +1397,16 @@ module ifu_tb;
     require_progress(300);
   endtask
 
-  // One thread's next line is held back about 100 cycles while it is redirected every few
+  // One thread's next line is held back about 300 cycles while it is redirected every few
   // cycles, so that its dropped and outstanding lines run into their bound of 32.
   task automatic slow_line_storm(int thread, int gap);
     longint fetches_before;
     quiet_redirects();
     icache.most_outstanding[thread] = 0;
+
+    // Hold the line long enough for about 32 redirects. While the other three threads fetch at
+    // every turn of the port, this thread gets only one request between redirects.
+    icache.slow_latency = 300;
     icache.slow_requests[thread] = 1;
     for (int i = 0; i < 300 && icache.slow_requests[thread] != 0; i++) begin
       next_cycle();
@@ -1412,7 +1416,7 @@ module ifu_tb;
     exec.storm_next = 0;
     exec.storm_on = 1;
     fetches_before = thread_fetches[thread];
-    run_cycles(110);
+    run_cycles(280);
     exec.storm_on = 0;
     $display("cycle %0d: thread %0d redirected every %0d cycles behind a slow line, %0d requests, at most %0d lines outstanding",
              cycle, thread, gap, thread_fetches[thread] - fetches_before, icache.most_outstanding[thread]);
@@ -1428,6 +1432,10 @@ module ifu_tb;
     longint accepted_before[4];
     longint others;
     quiet_redirects();
+
+    // Wait for the other threads to finish earlier restarts before counting. With a fetch lead
+    // of 32, a restarted thread can wait behind up to 128 due lines at the line-return port.
+    run_cycles(150);
     for (int t = 0; t < 4; t++) begin
       accepted_before[t] = exec.accepted[t];
     end
