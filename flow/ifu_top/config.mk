@@ -56,6 +56,9 @@ export M6_STRAP_GROUPS = 4
 export STRAP_KEEPOUT = 0.5
 export MESH_WIDTH = 1.6
 export MESH_PITCH = 12.8
+# M9 carries power only, so its straps stand at half the M8 pitch. Each
+# partition's current then reaches an M9 strap within 3.2 um along M8.
+export M9_PITCH = 6.4
 # The mesh stands three partition pin pitches (3.84 um) lower than half its
 # pitch, so that a VDD and a VSS strap lie inside the channel over P0 and P1,
 # clear of the notch. A VDD strap across the notch's edge was cut away there,

@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_
 # net and gets two rows of via stacks.
 add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET) -nets VDD
 add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) -offset $::env(M8_VSS_OFFSET) -nets VSS
-add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -pitch $::env(M9_PITCH) -offset $::env(MESH_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
