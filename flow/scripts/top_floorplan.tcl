@@ -83,15 +83,21 @@ foreach row [$block getRows] {
 }
 
 # block the notch for placement and on every layer
-# The routing obstructions stand back from the inner edges by a spacing, so
-# that the fetch and line pins on those edges do not touch them.
+# The routing obstructions are flush with the notch's inner edges, so that
+# no wire enters the notch. A layer that carries pins on an edge stands back
+# from that edge by a spacing, so that the pins do not touch the obstruction:
+# the line pins' layer on the vertical edge, the fetch pins' on the
+# horizontal one. With a gap on every layer, wires on M2 to M5 ran inside it.
 create_blockage -region [list 0 $notch_y $notch_x $height]
 set gap [expr {round($::env(NOTCH_OBSTRUCTION_GAP) * $dbu)}]
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer 0 [expr {round($notch_y * $dbu) + $gap}] \
-      [expr {round($notch_x * $dbu) - $gap}] [expr {round($height * $dbu)}]
+  if {[$layer getType] ne "ROUTING"} {
+    continue
   }
+  set gap_x [expr {[$layer getName] eq $::env(NOTCH_LINE_PIN_LAYER) ? $gap : 0}]
+  set gap_y [expr {[$layer getName] eq $::env(NOTCH_FETCH_PIN_LAYER) ? $gap : 0}]
+  odb::dbObstruction_create $block $layer 0 [expr {round($notch_y * $dbu) + $gap_y}] \
+    [expr {round($notch_x * $dbu) - $gap_x}] [expr {round($height * $dbu)}]
 }
 
 # place the partitions, all in R0

@@ -59,8 +59,8 @@ set line_ports [list [get_ports line_valid] [get_ports line_ready] [get_ports li
 for {set bit 255} {$bit >= 0} {incr bit -1} {
   lappend line_ports [get_ports line_data\[$bit\]]
 }
-set tracks [free_tracks M6 [expr {$notch_y + 1.0}] [expr {$height - 1.0}] 20 {2 7}]
-spread_pins $line_ports M6 $tracks [expr {$notch_x + 0.2}] 0
+set tracks [free_tracks $::env(NOTCH_LINE_PIN_LAYER) [expr {$notch_y + 1.0}] [expr {$height - 1.0}] 20 {2 7}]
+spread_pins $line_ports $::env(NOTCH_LINE_PIN_LAYER) $tracks [expr {$notch_x + 0.2}] 0
 
 # fetch request on the notch's horizontal inner edge, near the inner corner
 # The pins are on M7, clear of the reserved tracks (every fourth).
@@ -68,8 +68,8 @@ set fetch_ports [list [get_ports fetch_valid] [get_ports fetch_ready] [get_ports
 for {set bit 31} {$bit >= 0} {incr bit -1} {
   lappend fetch_ports [get_ports fetch_pc\[$bit\]]
 }
-set tracks [free_tracks M7 [expr {$notch_x - $::env(FETCH_PIN_SPAN)}] [expr {$notch_x - 1.0}] 4 {0}]
-spread_pins $fetch_ports M7 $tracks [expr {$notch_y - 0.2}] 1
+set tracks [free_tracks $::env(NOTCH_FETCH_PIN_LAYER) [expr {$notch_x - $::env(FETCH_PIN_SPAN)}] [expr {$notch_x - 1.0}] 4 {0}]
+spread_pins $fetch_ports $::env(NOTCH_FETCH_PIN_LAYER) $tracks [expr {$notch_y - 0.2}] 1
 
 # issue and redirect on the bottom edge
 set_io_pin_constraint -pin_names [get_ports {issue_* redirect_*}] -region bottom:*
