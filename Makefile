@@ -336,6 +336,40 @@ signoff-ifu_thread: $(THREAD_DIR)/final.def
 signoff-ifu_top: $(TOP_DIR)/final.def
 	signoff run signoff/ifu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full-ifu_top
 
+# hand-off views of both routed levels, the partition first
+HANDOFF_DIR := $(BUILD)/handoff
+PYTHON_EXE ?= python3
+HANDOFF_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
+HANDOFF_SRAM_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram7_128x64.lef fakeram7_64x256.lef fakeram7_64x28.lef)
+HANDOFF_CHECK := $(PYTHON_EXE) scripts/check_handoff_layout.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+handoff: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
+	rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/ifu_thread $(HANDOFF_DIR)/ifu_top
+	$(call flow_script,$(THREAD_ARGS),scripts/handoff_views.tcl,handoff_views) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_thread \
+	  HANDOFF_EXACT_LAYERS="M6 M7 M8 M9" > $(HANDOFF_DIR)/ifu_thread/views.log 2>&1
+	$(PYTHON_EXE) scripts/handoff_gds.py --top ifu_thread --gds $(THREAD_DIR)/ifu_thread.gds \
+	  --out $(HANDOFF_DIR)/ifu_thread/ifu_thread.gds --lef $(HANDOFF_DIR)/ifu_thread/ifu_thread.lef $(HANDOFF_SRAM_LEFS) \
+	  --layers $(HANDOFF_LAYERS) > $(HANDOFF_DIR)/ifu_thread/gds.log 2>&1
+	$(call flow_script,$(TOP_ARGS),scripts/handoff_views.tcl,handoff_views) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
+	  HANDOFF_EXACT_LAYERS="M6 M7 M8 M9" HANDOFF_DEF=$(TOP_DIR)/final.def \
+	  HANDOFF_BLOCK_LEFS=$(HANDOFF_DIR)/ifu_thread/ifu_thread.lef > $(HANDOFF_DIR)/ifu_top/views.log 2>&1
+	$(PYTHON_EXE) scripts/handoff_gds.py --top ifu_top --gds $(TOP_DIR)/ifu_top.gds \
+	  --out $(HANDOFF_DIR)/ifu_top/ifu_top.gds --lef $(HANDOFF_DIR)/ifu_top/ifu_top.lef \
+	  --lef $(HANDOFF_DIR)/ifu_thread/ifu_thread.lef $(HANDOFF_SRAM_LEFS) --layers $(HANDOFF_LAYERS) \
+	  > $(HANDOFF_DIR)/ifu_top/gds.log 2>&1
+	@grep -h "^handoff: \(die\|notch\|M[0-9]\|instances\)" $(HANDOFF_DIR)/ifu_thread/views.log $(HANDOFF_DIR)/ifu_top/views.log
+	$(HANDOFF_CHECK) --level ifu_thread --lef $(HANDOFF_DIR)/ifu_thread/ifu_thread.lef \
+	  --gds $(HANDOFF_DIR)/ifu_thread/ifu_thread.gds --def $(THREAD_DIR)/final.def --free M6:5:outline \
+	  > $(HANDOFF_DIR)/ifu_thread/check.log 2>&1; \
+	  status=$$?; grep -h "FAIL\|PASS" $(HANDOFF_DIR)/ifu_thread/check.log; exit $$status
+	$(HANDOFF_CHECK) --level ifu_top --lef $(HANDOFF_DIR)/ifu_top/ifu_top.lef \
+	  --gds $(HANDOFF_DIR)/ifu_top/ifu_top.gds --def $(TOP_DIR)/final.def --notch \
+	  --block-def ifu_thread=$(THREAD_DIR)/final.def --free M7:4:outline --free M6:5:ifu_thread \
+	  > $(HANDOFF_DIR)/ifu_top/check.log 2>&1; \
+	  status=$$?; grep -h "FAIL\|PASS" $(HANDOFF_DIR)/ifu_top/check.log; exit $$status
+
 clean:
 	rm -rf $(THREAD_DIR) $(TOP_DIR)
 
