@@ -336,15 +336,30 @@ signoff-ifu_thread: $(THREAD_DIR)/final.def
 signoff-ifu_top: $(TOP_DIR)/final.def
 	signoff run signoff/ifu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full-ifu_top
 
+# static drop maps of the top from its sign-off run, and the partition's
+# cells added after placement, for the run records
+.PHONY: drop-maps added-cells
+drop-maps:
+	python3 scripts/drop_map.py $(FLAT_TOP_OUT)/ir/VDD.voltage.csv $(TOP_DIR)/drop_vdd.png
+	python3 scripts/drop_map.py --ground $(FLAT_TOP_OUT)/ir/VSS.voltage.csv $(TOP_DIR)/drop_vss.png
+
+added-cells: $(THREAD_DIR)/final.def
+	$(call flow_script,$(THREAD_ARGS),scripts/added_cells.tcl,added_cells) PLACED_DEF=$(THREAD_DIR)/placed.def \
+	  > $(THREAD_DIR)/added_cells.log 2>&1; status=$$?; grep -h "^added" $(THREAD_DIR)/added_cells.log; exit $$status
+
 # hand-off views of both routed levels, the partition first
+# The SPEF of each corner is sign-off's own extraction, and the partition's
+# Liberty is the view that the top was built and signed off with.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SIGNOFF := $(BUILD)/signoff
+HANDOFF_SESSIONS := func-slow func-fast shift-slow shift-fast
 PYTHON_EXE ?= python3
 HANDOFF_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 HANDOFF_SRAM_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram7_128x64.lef fakeram7_64x256.lef fakeram7_64x28.lef)
 HANDOFF_CHECK := $(PYTHON_EXE) scripts/check_handoff_layout.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-handoff: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
+handoff: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def rules
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/ifu_thread $(HANDOFF_DIR)/ifu_top
 	$(call flow_script,$(THREAD_ARGS),scripts/handoff_views.tcl,handoff_views) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_thread \
@@ -369,6 +384,45 @@ handoff: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 	  --block-def ifu_thread=$(THREAD_DIR)/final.def --free M7:4:outline --free M6:5:ifu_thread \
 	  > $(HANDOFF_DIR)/ifu_top/check.log 2>&1; \
 	  status=$$?; grep -h "FAIL\|PASS" $(HANDOFF_DIR)/ifu_top/check.log; exit $$status
+	cp $(HANDOFF_SIGNOFF)/full-ifu_thread/parasitics/SS.spef $(HANDOFF_DIR)/ifu_thread/ifu_thread_slow.spef
+	cp $(HANDOFF_SIGNOFF)/full-ifu_thread/parasitics/FF.spef $(HANDOFF_DIR)/ifu_thread/ifu_thread_fast.spef
+	cp $(HANDOFF_SIGNOFF)/full-ifu_top/parasitics/SS.spef $(HANDOFF_DIR)/ifu_top/ifu_top_slow.spef
+	cp $(HANDOFF_SIGNOFF)/full-ifu_top/parasitics/FF.spef $(HANDOFF_DIR)/ifu_top/ifu_top_fast.spef
+	cp $(THREAD_DIR)/ifu_thread_slow.lib $(THREAD_DIR)/ifu_thread_fast.lib $(HANDOFF_DIR)/ifu_thread/
+	$(call flow_script,$(TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_slow) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
+	  VIEW_CORNER=slow HANDOFF_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_slow.spef > $(HANDOFF_DIR)/ifu_top/liberty_slow.log 2>&1
+	$(call flow_script,$(TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_fast) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
+	  VIEW_CORNER=fast HANDOFF_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_fast.spef > $(HANDOFF_DIR)/ifu_top/liberty_fast.log 2>&1
+	HANDOFF_LEVEL=ifu_thread HANDOFF_DIR=$(HANDOFF_DIR)/ifu_thread HANDOFF_DEF=$(THREAD_DIR)/final.def \
+	  HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/ifu_thread/ifu_thread_slow.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/ifu_thread/ifu_thread_fast.spef \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/ifu_thread/sdc.log 2>&1; \
+	  status=$$?; grep -h "^handoff:" $(HANDOFF_DIR)/ifu_thread/sdc.log; exit $$status
+	HANDOFF_LEVEL=ifu_top HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top HANDOFF_DEF=$(TOP_DIR)/final.def HANDOFF_LEFS=$(THREAD_DIR)/ifu_thread.lef \
+	  HANDOFF_SLOW_LIBS=$(HANDOFF_DIR)/ifu_thread/ifu_thread_slow.lib HANDOFF_FAST_LIBS=$(HANDOFF_DIR)/ifu_thread/ifu_thread_fast.lib \
+	  HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_slow.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_fast.spef \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/ifu_top/sdc.log 2>&1; \
+	  status=$$?; grep -h "^handoff:" $(HANDOFF_DIR)/ifu_top/sdc.log; exit $$status
+	@status=0; for level in ifu_thread ifu_top; do for session in $(HANDOFF_SESSIONS); do \
+	  corner=$${session#*-}; log=$(HANDOFF_DIR)/$$level/sdc_check_$$session.log; \
+	  HANDOFF_LEVEL=$$level HANDOFF_MODE=$${session%-*} HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/$$level \
+	  HANDOFF_LIBS="$$(if [ $$level = ifu_top ]; then echo $(HANDOFF_DIR)/ifu_thread/ifu_thread_$$corner.lib; fi)" \
+	  HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/full-$$level/layout/final.v SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/full-$$level/report.json \
+	  sta -no_splash -threads 1 -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; result=$$?; \
+	  grep -h "^handoff-check: .*\(worst\|sign-off\|FAIL\|PASS\)" $$log; \
+	  if [ $$result -ne 0 ] || ! grep -q "^handoff-check: .*: PASS$$" $$log; then \
+	    status=1; grep -q "^handoff-check: .*FAIL" $$log || echo "handoff-check: FAIL $$level $$session, see $$log"; \
+	  fi; \
+	done; done; exit $$status
+	for level in ifu_thread ifu_top; do \
+	  { grep -h "^rules" $(BUILD)/$$level/rule_report.log; cat $(BUILD)/$$level/flow/reports/asap7/$$level/base/rule_report.txt; } \
+	    > $(HANDOFF_DIR)/$$level/$${level}_rules.rpt; \
+	done
+	@status=0; for level in ifu_thread ifu_top; do for view in .gds .lef .v .pg.v _slow.lib _fast.lib _slow.spef _fast.spef \
+	  .func.sdc .shift.sdc _rules.rpt; do \
+	  file=$(HANDOFF_DIR)/$$level/$$level$$view; \
+	  if [ -s $$file ]; then echo "handoff: wrote $$file, $$(stat -c %s $$file) bytes"; \
+	  else echo "handoff: FAIL $$file is missing or empty"; status=1; fi; \
+	done; done; exit $$status
 
 clean:
 	rm -rf $(THREAD_DIR) $(TOP_DIR)
