@@ -29,6 +29,12 @@ partitions' places and channels, and that the die is the outline at RTL freeze
 (261.12 by 226.56 um). That last test was seen to fail when given a frozen
 height of 220 um.
 
+The partition's utilization may stand off its 54% target by half the change
+that one 1.28 um step of the outline makes towards the target, which the
+check computes from the placed core (1.25 points on the placed partition;
+the derivation is in the specification's Outline section). The check was seen
+to fail with a target of 56.5%.
+
 Scan shift simulation
 ---------------------
 
@@ -149,3 +155,69 @@ The check was seen to fail on a copy of the top's netlist in which
 ``fetch_valid`` was driven unknown. Data outputs (``fetch_pc``,
 ``issue_packet``, ``hrdata``) are not checked, because datapath registers have
 no reset.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that you hand to chip integration into
+``build/handoff/ifu_thread/`` and ``build/handoff/ifu_top/``, from each
+level's routed layout and its sign-off run, and then checks them.
+``make signoff`` runs it after sign-off. The target lists every file that it
+wrote and fails when a view is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - How it is made
+   * - ``L.gds``
+     - The level's stream, with every block's outline on the kit's boundary
+       layer (100/0) and the die area redrawn as the L. The top's stream
+       holds the partitions and the SRAM cells, which hold only their outline
+       because the kit has no layout for them.
+   * - ``L.lef``
+     - The abstract written from the routed level, without the floorplan's
+       routing obstructions over the notch and the free tracks. M1 to M5 are
+       closed over the outline and M6 to M9 keep their own shapes. The top
+       gives its bounding box as SIZE and the L as OVERLAP rectangles.
+   * - ``L.v``, ``L.pg.v``
+     - The netlist without fill, decap and tap cells, and the netlist with
+       every cell and its supply connections.
+   * - ``L_slow.lib``, ``L_fast.lib``
+     - Timing models, one corner a session, without port drivers. The
+       partition's are the views that the top was built and signed off with.
+   * - ``L_slow.spef``, ``L_fast.spef``
+     - Sign-off's own extraction at SS and FF. ASAP7 has one RC set, so both
+       are the same.
+   * - ``L.func.sdc``, ``L.shift.sdc``
+     - The level's constraints with each port budget resolved to a reference
+       register of the routed tree, and every exception with its reason.
+   * - ``L_rules.rpt``
+     - The manufacturability rule report of the routed level.
+
+``scripts/check_handoff_layout.py`` reads each level's hand-off LEF and GDS
+with its routed DEF. It fails when the LEF's outline or the GDS's boundary
+differs from the die less the notch, when a pin, obstruction, shape or
+instance lies in the notch, when an M6 or M7 obstruction covers a free track
+where the GDS has no metal, when metal of the GDS lies outside the abstract,
+and on any input it can't read. It was seen to fail on the as-built abstracts,
+whose obstructions close every layer over the whole die, on a stream with an
+M8 rectangle in the notch, on a LEF cut short, and on the top routed with the
+notch's obstructions 0.1 um short of its edges, whose M2 to M5 wires and 14
+vias reached up to 77 nm into the notch.
+
+``scripts/check_handoff_sdc.tcl`` reads each level's hand-off netlist,
+Liberty, SPEF and constraints in a plain timer session with no sign-off
+helper, one mode and corner a session. It fails on an unmatched object or a
+read warning, on a loaded net without parasitics, on an unconstrained
+endpoint, and when its worst setup or hold differs from sign-off's by more
+than 1 ps. The constraint writer loads both corners and takes for each clock
+the register nearest the mean at both, where sign-off picks one at each
+corner alone, so a port budget may differ from sign-off's by a fraction of a
+picosecond. The check was seen to fail on a misspelt pin and port, a missing
+SPEF, and the partition's constraints written with the top's parasitics.
+
+In shift, OpenSTA passes no clock edge through a clock gate whose SE is held
+at 1, so the check holds the scan flops' SE pins and the partitions'
+``scan_en`` pins at 1 instead of the port, as flat timing does.

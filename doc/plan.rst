@@ -264,19 +264,78 @@ derates them by 10% at every corner, and every figure that rests on them is an
 estimate. Every port is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 4 fF.
 
-The constraints carry these exceptions, each with its reason:
+The top's constraints carry twelve path exceptions and four case-analysis
+settings, and the partition's carry one case-analysis setting in each mode and
+no path exception. The table gives the endpoints that each path exception
+covers in sign-off's slow-corner session of its mode (run R06). Together they
+cover 1,894 endpoints, the figure that sign-off records.
 
-* In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis,
-  because the chip ties them low outside test.
-* In ``func``, paths from ``rst_n`` and ``hresetn`` are bounded to one period of
-  their own clock, and their hold checks are dropped. They reach only the clear
-  pins of the reset synchronizers, which assert at once and release through two
-  flops, and an asynchronous assertion has no hold requirement. In ``shift`` the
-  bypass makes them ordinary inputs with the shift budget.
-* Paths between ``clk`` and ``hclk`` are bounded to one core period (1.111 ns),
-  and their hold checks between the unrelated clocks are dropped. Every crossing
-  goes through a synchronizer or carries data held stable until its acknowledge
-  is seen, and the bound keeps the handshake latency that the design assumes.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 12 40
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Reason
+   * - ``func``
+     - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - \-
+     - The chip ties both low outside test.
+   * - ``func``
+     - ``set_max_delay 1111`` from ``rst_n``
+     - 388
+     - ``rst_n`` reaches only the clear pins of the core reset synchronizers,
+       which assert at once and release through two flops. The bound keeps the
+       assertion within one core period.
+   * - ``func``
+     - ``set_max_delay 2500`` from ``hresetn``
+     - 21
+     - The same for the fabric reset, within one fabric period.
+   * - ``func``
+     - ``set_false_path -hold`` from ``rst_n`` and from ``hresetn``
+     - 388 and 21
+     - An asynchronous assertion has no hold requirement.
+   * - ``func``
+     - ``set_max_delay 1111`` from ``clk`` to ``hclk``
+     - 34
+     - Every crossing passes a two-flop synchronizer or carries data held
+       stable until its acknowledge is seen. One core period keeps the
+       handshake latency that the design assumes.
+   * - ``func``
+     - ``set_false_path -hold`` from ``clk`` to ``hclk``
+     - 34
+     - The clocks are unrelated, so a hold check between them has no meaning.
+   * - ``func``
+     - ``set_max_delay 1111`` and ``set_false_path -hold`` from ``hclk`` to
+       ``clk``
+     - 232 each
+     - The same crossings in the other direction.
+   * - ``shift``
+     - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - \-
+     - Every flop shifts, and the resets bypass their synchronizers, so
+       ``rst_n`` and ``hresetn`` are ordinary inputs with the shift budget.
+   * - ``shift``
+     - ``set_max_delay 10000`` and ``set_false_path -hold`` from ``clk`` to
+       ``hclk``
+     - 37 each
+     - The synchronizers still join the clocks in shift. The bound is one
+       shift period, and hold is dropped because the tester may skew the two
+       clocks.
+   * - ``shift``
+     - ``set_max_delay 10000`` and ``set_false_path -hold`` from ``hclk`` to
+       ``clk``
+     - 235 each
+     - The same crossings in the other direction.
+
+No exception covers a path inside one clock. In sign-off's reports each
+clock-to-clock exception starts and ends on different clocks, and the reset
+exceptions start at the reset ports, which carry no input delay in ``func``.
+There is no multicycle path. The layout flow reads the functional constraints
+with ``scan_en`` free and a zero minimum input delay on the resets in place of
+their hold exceptions, so that its hold repair also covers the shift paths and
+the synchronizers' removal check.
 
 Instruction encoding
 ====================
@@ -1572,6 +1631,16 @@ The outline is 261.12 um by 226.56 um, 48,540 um² less the notch. The first
 estimate of 286 um by 213 um assumed a larger partition and left too little
 height for the strip above P3. The outline joins the limits at RTL freeze.
 
+The partition's utilization counts standard cells and taps over the core less
+its two SRAMs (1,644 um²). Its core is 75.92 um square inside a 1.08 um margin,
+so the free area is 5,764 - 1,644 = 4,120 um², and the placed partition reads
+54.97%. One 1.28 um step of the outline changes the core side to 77.20 um or
+74.64 um, and the free area to 4,316 um² or 3,927 um², which gives 52.47% or
+57.67%. Because the outline is the step nearest to 54%, the utilization may
+stand off the target by half the change that one step makes towards it, here
+(54.97 - 52.47) / 2 = 1.25 points. The floorplan check computes this bound
+from the placed database and fails beyond it.
+
 Partition port budgets
 ----------------------
 
@@ -1697,11 +1766,17 @@ Placement rules:
   edge, where lines arrive. The line pins are on M6, which passes over the SRAMs.
 * The fetch arbiter and the fetch port register sit at the notch's inner corner,
   beside the fetch pins, at the foot of the SRAM column.
-* The configuration registers sit in the hub. The AHB-Lite slave sits at the
-  right end of the strip above P3, beside its pins, and reaches the registers
-  through the link in the strip.
+* The notch holds no cell, wire, via or strap. Routing obstructions close it
+  on every layer, flush with its inner edges, except that M6 stands back
+  0.1 um from the vertical edge and M7 from the horizontal edge, so that the
+  line and fetch pins on those edges do not touch an obstruction.
+* The AHB-Lite slave and the configuration registers sit at the right end of
+  the issue strip, where the placer takes them beside the AHB-Lite pins. An
+  earlier plan put the slave and its pins in the strip above P3; held there by
+  pin regions, the top missed setup by 42.6 ps on the redirect path to P3, so
+  the pin placer keeps them.
 * The issue register, the issue mux, the redirect register and the scheduler
-  sit in the issue strip under P1, beside the issue and redirect pins.
+  sit in the issue strip under P1 and P2, beside the issue and redirect pins.
 * P3's north feed runs in the strip above it, and its south signals drop on M7
   over P2 to the issue strip.
 
@@ -1714,19 +1789,21 @@ Placement rules:
      - Position
    * - Fetch request (36)
      - notch, horizontal inner edge
-     - next to the inner corner, on M5
+     - next to the inner corner, on M7
    * - Line return (260)
      - notch, vertical inner edge
      - along the line buffer column, on M6
    * - Issue (260) and redirect (35)
      - bottom edge
-     - under P1, on M5
+     - under P1 and the left part of P2 (x from 108 to 192 um), on M5
    * - AHB-Lite (88)
      - right edge
-     - within the strip above P3
+     - below P3 (y from 0 to 123 um), on M4, placed by the pin placer
+       next to the AHB-Lite slave
    * - Scan, ``scan_en``, ``test_mode``, ``clk``, ``rst_n`` (60)
      - right edge
-     - within the issue strip
+     - along the whole edge, on M4, placed by the pin placer next to the
+       logic that each serves
 
 Partition floorplan
 -------------------
@@ -1746,11 +1823,12 @@ so that their pins, which are all on their left edges, face the logic.
      - Position
    * - North (341)
      - north
-     - on M5, spread over the edge by the pin placer, with each bus kept in
-       bit order
+     - on M5, spread over the edge by the pin placer, with ``lb_data`` kept
+       in bit order
    * - South (301)
      - south
-     - on M5, west of the SRAMs, with ``rd_pc`` at the east end next to them
+     - on M5, west of the SRAMs, spread by the pin placer, with ``pk_data``
+       kept in bit order
 
 Power
 -----
