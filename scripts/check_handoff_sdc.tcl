@@ -174,6 +174,9 @@ set end [get_full_name [get_property $worst endpoint]]
 report_checks -path_delay $check -fields {slew cap input_pins} -digits 2
 say [format "worst %s %.2f ps, %s to %s" $side $slack $start $end]
 
+# list the five worst endpoints of each path group
+report_checks -path_delay $check -group_path_count 5 -endpoint_path_count 1 -format summary -digits 2
+
 # compare with sign-off
 # Sign-off reports setup, output and recovery checks apart, and hold,
 # output hold and removal, so the least of each three is compared. Sign-off
