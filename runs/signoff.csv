@@ -19,16 +19,16 @@ ifu_top,bench_cycles,12185
 ifu_top,bench_packets_per_cycle,0.993
 ifu_top,bench_packets_per_cycle_four_word,0.9517
 ifu_top,bench_redirect_hit_cycles,4
-ifu_top,cell_area_um2,2637.55
+ifu_top,cell_area_um2,2554.55
 ifu_top,core_area_um2,57056.9
 ifu_top,die_area_um2,59159.3
 ifu_top,excepted_endpoints,1894
 ifu_top,exceptions,16
-ifu_top,hold_slack_ns,0.006211
+ifu_top,hold_slack_ns,0.01008
 ifu_top,max_delays_ns,13.611
 ifu_top,period_ns,1.111
-ifu_top,power_mw,51.7736
-ifu_top,setup_slack_ns,0.010824
+ifu_top,power_mw,51.0225
+ifu_top,setup_slack_ns,0.010597
 ifu_top,synth_cells,6832
 ifu_top,timed_endpoints,10634
-ifu_top,wire_length_um,410519
+ifu_top,wire_length_um,404568
