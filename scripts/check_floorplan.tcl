@@ -437,12 +437,17 @@ if {$level eq "ifu_thread"} {
   if {[llength $intruders] > 0} {
     fail "[llength $intruders] cells in the notch"
   }
+  # Each layer is closed flush with the notch's inner edges, except the
+  # layers of the line and fetch pins, which stand back from their edge.
   set blocked {}
   set gap [expr {round($::env(NOTCH_OBSTRUCTION_GAP) * $dbu)}]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] == [$notch xMin] && [$box yMin] == [$notch yMin] + $gap && [$box xMax] == [$notch xMax] - $gap && [$box yMax] == [$notch yMax]} {
-      lappend blocked [[$box getTechLayer] getName]
+    set layer [[$box getTechLayer] getName]
+    set gap_x [expr {$layer eq $::env(NOTCH_LINE_PIN_LAYER) ? $gap : 0}]
+    set gap_y [expr {$layer eq $::env(NOTCH_FETCH_PIN_LAYER) ? $gap : 0}]
+    if {[$box xMin] == [$notch xMin] && [$box yMin] == [$notch yMin] + $gap_y && [$box xMax] == [$notch xMax] - $gap_x && [$box yMax] == [$notch yMax]} {
+      lappend blocked $layer
     }
   }
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
