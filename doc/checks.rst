@@ -66,14 +66,14 @@ Each port budget is referred to the clock arrival at one register, the one
 nearest the mean arrival of its clock. At the top's sign-off the partitions and
 SRAMs are macros, so the mean counts the top's own registers alone. Flat, the
 SDC's ``at_mean_arrival`` would also count every partition flop and SRAM, and
-its choice would move to a partition flop whose clock arrives 40 to 65 ps
-earlier. The script therefore reads a copy of the SDC in which each
+its choice would move to a partition flop whose clock arrives about 40 ps
+earlier (run R06). The script therefore reads a copy of the SDC in which each
 ``at_mean_arrival`` call goes to its own procedure. That procedure makes the
 same choice among the registers outside ``u_thread*``, leaves the SRAMs out,
 and prints the pin, its arrival and the mean. The SDC files are not changed.
 
-On the R06 top the script chose the sign-off's reference pins, and their
-arrivals agree with the sign-off's to 0.1 ps:
+On the top of run R07 the script chose the sign-off's reference pins, and
+their arrivals agree with the sign-off's to 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -83,13 +83,13 @@ arrivals agree with the sign-off's to 0.1 ps:
      - ``clk``
      - ``hclk``
    * - slow
-     - ``u_line_buffer.credit[2]$_SDFF_PP1_/CLK``, 390.2 ps
-     - ``u_fabric_reset.second_stage$_DFF_PN0_/CLK``, 69.2 ps
+     - ``u_line_buffer.spare_data[24]$_DFFE_PP_/CLK``, 370.5 ps
+     - ``u_ahb_slave.access_write_data[17]$_DFFE_PP_/CLK``, 66.1 ps
    * - fast
-     - ``u_line_buffer.credit[3]$_SDFF_PP0_/CLK``, 247.7 ps
-     - ``u_ahb_slave.access_write_data[19]$_DFFE_PP_/CLK``, 41.6 ps
+     - ``u_line_buffer.spare_tid[1]$_DFFE_PP_/CLK``, 223.0 ps
+     - ``u_ahb_slave.hrdata[8]$_DFFE_PP_/CLK``, 39.2 ps
 
-The four sessions passed with these worst slacks:
+In run R07 the four sessions passed with these worst slacks:
 
 .. list-table::
    :header-rows: 1
@@ -99,26 +99,29 @@ The four sessions passed with these worst slacks:
      - Register paths
      - Port paths
    * - ``func`` setup, slow
-     - +25.6 ps
-     - +25.7 ps
+     - +34.3 ps
+     - +19.2 ps
    * - ``func`` hold, fast
-     - +6.5 ps
-     - +6.2 ps
+     - +7.3 ps
+     - +10.1 ps
    * - ``shift`` setup, slow
-     - +8914.6 ps
-     - +3475.3 ps
+     - +8923.3 ps
+     - +3488.2 ps
    * - ``shift`` hold, fast
-     - +6.5 ps
-     - +6.2 ps
+     - +7.3 ps
+     - +10.1 ps
+
+Hold across a partition pin reads 2.8 ps less than at the top's own
+sign-off (+10.1 ps), which times the partition by its timing view.
 
 The port check was seen to fail on a copy of the script whose procedure kept
-the partition flops and SRAMs. It then chose ``u_thread0/u_front.dp_ops[207]``
-for ``clk`` at the fast corner, as the SDC's own call does, and the fast
-``func`` session failed with a hold slack of -34.3 ps on 543 port endpoints.
-The worst of them, from ``line_data[242]`` to
+the partition flops and SRAMs. On the top of run R06 it then chose
+``u_thread0/u_front.dp_ops[207]`` for ``clk`` at the fast corner, as the SDC's
+own call does, and the fast ``func`` session failed with a hold slack of
+-34.3 ps on 543 port endpoints. The worst of them, from ``line_data[242]`` to
 ``u_line_buffer.head_data[242]``, was launched at 190.8 ps instead of 231.3 ps.
-With the top's reference that path meets hold by 6.2 ps, the top's sign-off
-figure.
+With the top's reference that path meets hold by 6.2 ps, the sign-off figure
+of run R06.
 
 Four-state check
 ----------------

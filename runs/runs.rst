@@ -18,7 +18,7 @@ abstract, so both are estimates.
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
-     - Overflow
+     - Overflow at global route (tracks)
      - DRC
      - Area
    * - R01
@@ -54,7 +54,7 @@ abstract, so both are estimates.
      - +18
      - 0
      - +10.9
-     - 0
+     - not kept
      - 0
      - 78.08 x 78.08 um
    * - R04
@@ -63,7 +63,7 @@ abstract, so both are estimates.
      - +56.5
      - 0
      - +6.9
-     - 0
+     - not kept
      - 0
      - 78.08 x 78.08 um, 17,692 cells
    * - R05
@@ -72,7 +72,7 @@ abstract, so both are estimates.
      - -73.8
      - -212.6
      - +3.5
-     - 1,990 at global route, 0 after detailed route
+     - 1,990
      - 0
      - 261.12 x 226.56 um, 31,990 cells
    * - R06
@@ -81,7 +81,7 @@ abstract, so both are estimates.
      - +34.3
      - 0
      - +9.1
-     - not recorded at global route, 0 after detailed route
+     - 2, read from the identical rebuild of R07
      - 0
      - 78.08 x 78.08 um, 17,546 cells
    * - R06
@@ -90,9 +90,27 @@ abstract, so both are estimates.
      - +10.8
      - 0
      - +6.2
-     - not recorded at global route, 0 after detailed route
+     - not kept: the top's flow folder was placed again before it was read
      - 0
      - 261.12 x 226.56 um, 24,764 cells
+   * - R07
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release
+     - +34.3
+     - 0
+     - +9.1
+     - 2
+     - 0
+     - 78.08 x 78.08 um, 17,546 cells
+   * - R07
+     - ``ifu_top``
+     - GDS, sign-off PASS at release
+     - +10.6
+     - 0
+     - +10.1
+     - 1,852, all on edges with free tracks
+     - 0
+     - 261.12 x 226.56 um, 23,560 cells
 
 Records
 -------
@@ -103,3 +121,4 @@ Records
 * *R04 partition sign-off*
 * *R05 top to GDS*
 * *R06 top closure on the final partition*
+* *R07 release from a fresh clone*

@@ -1,0 +1,662 @@
+============================
+Medaka-IFU integration notes
+============================
+
+Medaka-IFU is delivered as one hard block, ``ifu_top``, built on ASAP7. It is
+an L-shaped layout in a 261.12 um by 226.56 um bounding box, with its top-left
+corner left empty for the instruction-cache arrays. It holds four copies of
+the hardened thread partition ``ifu_thread``, the line buffer SRAMs and the
+logic that the threads share. You place it with the notch against the cache
+arrays, feed it on M9 and route your own wires over it on the tracks it keeps
+free. The ports, protocols and registers are specified in *Medaka-IFU
+interface*, and how the block works inside in *Medaka-IFU specification*.
+
+Where a figure depends on a build, it is taken from run R07.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/``, and ``make signoff`` runs it after sign-off. The
+views are written from each level's routed layout of the same build that
+sign-off judged, except the SPEF, which is sign-off's own extraction. In the
+table, ``L`` stands for ``ifu_top`` or ``ifu_thread``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - File
+     - Contents
+     - Corner
+   * - ``L.gds``
+     - Layout of the routed level. The top's stream holds the partitions'
+       layouts and the SRAM cells, and its boundary is the L outline. The
+       kit's fakeram7 SRAMs have no layout, so their cells hold only an
+       outline.
+     -
+   * - ``L.lef``
+     - Abstract with pins and obstructions. No obstruction covers a free
+       track (see *Tracks kept free*). The top's supply pins are on M9, and
+       its outline is given by OVERLAP rectangles with nothing in the notch.
+       The partition's supply pins are on M6.
+     -
+   * - ``L_slow.lib``
+     - Timing model, written in a session of its own. The ports carry no
+       driver, so that your drivers are not counted twice.
+     - SS, 0.63 V, 100 C
+   * - ``L_fast.lib``
+     - The same at the fast corner.
+     - FF, 0.77 V, 0 C
+   * - ``L.v``
+     - Netlist without physical-only cells (fill, decap, taps).
+     -
+   * - ``L.pg.v``
+     - Netlist with every cell and its supply connections.
+     -
+   * - ``L_slow.spef``, ``L_fast.spef``
+     - The sign-off extraction. One set of RC rules serves both corners, so
+       the two files hold the same parasitics.
+     - SS, FF
+   * - ``L.func.sdc``, ``L.shift.sdc``
+     - Standalone constraints of each mode. Each port budget names its
+       reference pin in the built clock tree, and each exception carries its
+       reason.
+     - both
+   * - ``L_rules.rpt``
+     - Manufacturability rule report of the routed level, with zero
+       exceptions for each rule.
+     -
+
+Some figures of these views are estimates:
+
+* Every path through an SRAM. The fakeram7 views exist at the typical corner
+  only (0.7 V, 25 C), and sign-off derates them by 10% at every corner.
+* The top's timing and its timing models. At the top each partition is timed
+  by its own timing model, not by its netlist. Flat timing of the whole
+  hierarchy cross-checks the register and port paths (see *Checks on the
+  views*).
+* Power and static drop. They rest on assumed SRAM powers (see *Power*) and
+  on activity from a simulation without cell delays.
+
+Outline and pins
+================
+
+Outline
+-------
+
+The notch is blocked for placement and for routing on every layer in the
+block's flow, and the block's rows stop 1 um short of it. The routing
+obstructions are flush with the notch's inner edges, except on the two layers
+that carry pins there. M6 stands 0.1 um back from the vertical edge and M7
+from the horizontal edge, so that the pins do not touch the obstructions. The
+hand-off LEF and GDS hold nothing in the notch, which the notch check confirms
+(see *Checks on the views*). The fetch and line-return pins lie on its inner
+edges, on the block's side, so the cache arrays face them directly. The area
+inside the L is 48,542 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+     - Notes
+   * - Bounding box
+     - 0, 0
+     - 261.12, 226.56
+     -
+   * - Notch
+     - 0, 124.16
+     - 103.68, 226.56
+     - 103.68 x 102.40 um, for the instruction-cache arrays
+   * - Outline, lower rectangle
+     - 0, 0
+     - 261.12, 124.16
+     - OVERLAP in the abstract
+   * - Outline, upper rectangle
+     - 103.68, 124.16
+     - 261.12, 226.56
+     - OVERLAP in the abstract
+   * - ``u_thread0`` (P0)
+     - 3.84, 34.56
+     - 81.92, 112.64
+     - R0, like every partition
+   * - ``u_thread1`` (P1)
+     - 92.16, 34.56
+     - 170.24, 112.64
+     -
+   * - ``u_thread2`` (P2)
+     - 180.48, 34.56
+     - 258.56, 112.64
+     -
+   * - ``u_thread3`` (P3)
+     - 180.48, 124.16
+     - 258.56, 202.24
+     - lower edge on the notch line
+   * - Line buffer SRAMs
+     - 105.84, 127.44
+     - 122.56, 220.32
+     - four ``fakeram7_128x64`` in a column, FN, 23.76 um apart
+
+Top pins
+--------
+
+Positions are pin centres in the top's coordinates. The pins on the notch's
+edges are 0.4 um long, and those on the outer edges 0.084 um. The pin placer
+spread the groups of the right edge over the whole edge and mixed them, so
+take each pin's place from the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 7 35 20
+
+   * - Group (pins)
+     - Edge
+     - Layer
+     - Extent (um)
+     - Budget in ``func`` (ps)
+   * - Fetch request (36)
+     - notch, horizontal inner edge (y = 124.16)
+     - M7
+     - x 73.68 to 101.84, from ``fetch_valid``, ``fetch_ready`` and
+       ``fetch_tid`` at the west end to ``fetch_pc[31]`` to ``fetch_pc[0]``
+     - outputs 445, ``fetch_ready`` 390
+   * - Line return (260)
+     - notch, vertical inner edge (x = 103.68)
+     - M6
+     - y 125.20 to 225.17, from ``line_valid``, ``line_ready`` and
+       ``line_tid`` at the foot to ``line_data[255]`` to ``line_data[0]``
+     - inputs 390, ``line_ready`` 445
+   * - Issue (260) and redirect (35)
+     - bottom
+     - M5
+     - x 108.01 to 191.92. ``issue_packet`` lies in two runs, x 108.01 to
+       150.25 and 170.99 to 191.92, with the redirect pins and the issue
+       handshake between them (156.68 to 161.29)
+     - issue outputs 555, ``issue_ready`` and redirect inputs 610
+   * - AHB-Lite (88, with ``hclk`` and ``hresetn``)
+     - right
+     - M4
+     - y 0.78 to 122.32, ``hclk`` at 33.52
+     - 1000 each way, on ``hclk``
+   * - Scan, ``scan_en``, ``test_mode``, ``clk``, ``rst_n`` (60)
+     - right
+     - M4
+     - y 1.07 to 202.48, ``clk`` at 113.58, ``rst_n`` at 6.06,
+       ``test_mode`` at 6.83, ``scan_en`` at 157.07
+     - ``scan_*[26:0]`` 555 on ``clk``, ``scan_*[27]`` 1250 on ``hclk``,
+       ``scan_en`` and ``test_mode`` held at 0
+
+The budgets are those of the top's functional constraints. An input budget is
+the time that your driving side may use after the clock edge, and an output
+budget the time that your receiving side needs before the next edge. Both are
+counted from the clock's mean arrival at the top's registers, not from the
+clock pin. The constraints take the register nearest that mean as the
+reference pin, and the table gives sign-off's choice at each corner. Every
+minimum delay is 0, so an input must hold its value until the edge reaches
+that reference, and an output keeps its value at least that long. In
+``shift`` every port has 3000 ps each way. ``rst_n`` and ``hresetn`` carry no
+budget in ``func`` (see *Resets*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 55 23
+
+   * - Corner
+     - Clock
+     - Reference pin at sign-off (run R07)
+     - Arrival after the clock pin
+   * - slow
+     - ``clk``
+     - ``u_line_buffer.spare_data[24]$_DFFE_PP_/CLK``
+     - 370.5 ps
+   * - slow
+     - ``hclk``
+     - ``u_ahb_slave.access_write_data[17]$_DFFE_PP_/CLK``
+     - 66.1 ps
+   * - fast
+     - ``clk``
+     - ``u_line_buffer.spare_tid[1]$_DFFE_PP_/CLK``
+     - 223.0 ps
+   * - fast
+     - ``hclk``
+     - ``u_ahb_slave.hrdata[8]$_DFFE_PP_/CLK``
+     - 39.2 ps
+
+Partition pins
+--------------
+
+You need these only to read the partition's own views. Every signal pin is on
+M5, 0.084 um long, on the north or south edge. Positions are in the
+partition's coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Edge (pins)
+     - Extent (um)
+     - Budget in ``func`` (ps)
+   * - North (341)
+     - x 0.78 to 77.29. All but six pins lie within 16.24 to 48.30, with
+       ``lb_data[0]`` to ``lb_data[255]`` in order from 23.72 to 48.20.
+       ``scan_in[5:4]`` stand at the west end and ``scan_in[3:0]`` at the
+       east end.
+     - inputs 300, outputs 700
+   * - South (301)
+     - x 10.28 to 43.12, west of the packet SRAM, with ``pk_data[0]`` to
+       ``pk_data[255]`` in order from 14.89 to 39.37
+     - ``rd_valid`` and ``rd_pc`` 400, ``pk_take`` and ``iss_acc`` 780,
+       outputs 700
+
+In ``shift`` the partition's scan ports have 3500 ps each way and every other
+port 3000 ps.
+
+Power
+=====
+
+The block has one supply, VDD and VSS at 0.7 V nominal, the voltage of
+sign-off's drop analysis. Its supply pins are the top's M9 straps, and M8 and
+M9 carry nothing but power. Connect every M9 strap, 40 of each rail, because
+the drop was analysed with an ideal supply on each of them. Power in run R07
+was 51.0 mW at the typical corner, 8.2 mW of it in each partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 10 10 20 38
+
+   * - Layer
+     - Rail
+     - Width (um)
+     - Pitch per rail (um)
+     - First strap centre (um)
+     - Extent (um)
+   * - M9, vertical
+     - VSS
+     - 1.6
+     - 6.4
+     - x = 4.72
+     - y 10.64 to 217.04. Straps west of x = 104 stop at y = 114.64, below
+       the notch.
+   * - M9, vertical
+     - VDD
+     - 1.6
+     - 6.4
+     - x = 7.92
+     - y 3.92 to 223.12. Straps west of x = 104 stop at y = 120.72.
+   * - M8, horizontal
+     - VDD
+     - 1.6
+     - 12.8
+     - y = 4.72
+     - x 7.12 to 258.32, from x = 109.52 above the notch line
+   * - M8, horizontal
+     - VSS
+     - 1.6
+     - 12.8
+     - y = 11.44
+     - x 3.92 to 255.12, from x = 106.32 above the notch line
+
+VDD and VSS alternate on M9, a strap every 3.2 um. The M8 VSS straps stand
+0.32 um further from the VDD straps than half the pitch, the offset between
+the partitions' VDD and VSS pins. Inside each partition the grid ends on
+minimum-width M6 straps (0.032 um) on a 1.28 um pitch, VDD at y = 1.424 um and
+VSS at y = 1.744 um from the partition's origin, which the top reaches from
+M8 through via stacks.
+
+The drop analysis adds an assumed power for each SRAM to what the SRAM's
+Liberty gives, 21.2 mW in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - SRAM
+     - Place and count
+     - Assumed power each
+   * - ``fakeram7_64x256``
+     - one in each partition, 4
+     - 3.0 mW
+   * - ``fakeram7_64x28``
+     - one in each partition, 4
+     - 0.8 mW
+   * - ``fakeram7_128x64``
+     - line buffer in the top, 4
+     - 1.5 mW
+
+The specification limits the static drop to 3% of each rail and shares it
+between the levels. Sign-off counts it from ideal supplies on the M9 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Share
+     - Limit
+     - At 0.7 V
+     - Run R07
+   * - Top, from the M9 pins to its cells and the partitions' M6 pins
+     - 2%
+     - 14 mV
+     - 1.72% on VDD, 1.72% on VSS
+   * - Partition, from its M6 pins to its cells
+     - 1%
+     - 7 mV
+     - 0.30% on VDD, 0.31% on VSS
+   * - Block, from the M9 pins
+     - 3%
+     - 21 mV
+     -
+
+The block spends its whole 3% below its M9 pins. Any drop in your grid above
+those pins comes on top of it and must be covered by the chip's own budget.
+Timing was signed off at the corners' own voltages, 0.63 V and 0.77 V.
+
+Tracks kept free
+================
+
+Two sets of tracks are kept free for your routing. No wire, via or
+obstruction of the block lies on them. Both are tracks of the kit's grid,
+0.064 um apart on M6 and M7, counted from the first track at 0.016 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 60
+
+   * - Layer
+     - Direction
+     - Tracks
+     - Where (um)
+   * - M7
+     - vertical
+     - every fourth, 1,020 in all
+     - x = 0.016 + 0.256 k (k = 0 to 1019). West of x = 103.68 they run from
+       y = 0 to the notch line at 124.16, elsewhere over the full height.
+   * - M6
+     - horizontal
+     - every fifth over each partition, 244 a partition
+     - y = 0.016 + 0.32 k (k = 0 to 243) from the partition's origin, across
+       its full width. In the top that is y = 34.576 + 0.32 k over P0 to P2
+       and y = 124.176 + 0.32 k over P3.
+
+Every partition origin lies on a multiple of 0.32 um, so the free M6 tracks
+are also every fifth M6 track of the top's own grid. The top routes no M6 over
+a partition, and it places its via stacks to the partitions' M6 straps on M7
+tracks that are not free.
+
+In the hand-off abstracts the free tracks show as gaps. The top's abstract
+closes M1 to M5 over the outline and gives its M6 to M9 shapes as drawn, so
+the free M7 tracks, and the free M6 tracks over the partitions, lie between
+obstructions. The partition's abstract closes M1 to M5 and gives its M6 shapes
+as drawn, with the free tracks open between them. The partition abstract that
+the top's own layout flow reads closes the whole of M6, so it must not be used
+for chip routing.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 14 32
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Pin
+     - Notes
+   * - ``clk``
+     - 1111 ps (900 MHz)
+     - 10 ns (100 MHz)
+     - right edge, y = 113.58
+     - every register except the AHB-Lite slave's
+   * - ``hclk``
+     - 2500 ps (400 MHz)
+     - 10 ns (100 MHz)
+     - right edge, y = 33.52
+     - the AHB-Lite slave, asynchronous to ``clk``
+
+Sign-off assumed 33 ps of setup and 8 ps of hold uncertainty on both clocks,
+with 5% on-chip variation. The clocks may come from unrelated sources. Every
+path between them passes a two-flop synchronizer or carries data held until
+its acknowledge, and the constraints bound it to 1111 ps in ``func`` and
+10 ns in ``shift``, with no hold check.
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-stage synchronizer on its own clock, so you may drive both
+edges of either without regard to the clocks. In ``func`` the reset ports
+carry no input delay, and their paths to the synchronizers are bounded to one
+period of their own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 20 30
+
+   * - Reset
+     - Clears
+     - Hold low at least
+     - Outputs held low
+   * - ``rst_n``
+     - Everything on ``clk``, the configuration registers included. The
+       threads are disabled after it.
+     - 4 cycles of ``clk``
+     - ``fetch_valid``, ``line_ready`` and ``issue_valid``
+   * - ``hresetn``
+     - The AHB-Lite slave only. The threads run on with their
+       configuration.
+     - 4 cycles of ``hclk``
+     - ``hreadyout``
+
+Each listed output is low from the assertion of its reset until two edges of
+its clock after the pin rises. A core reset withdraws a presented fetch
+request and a presented packet. While the core is in reset, and after either
+reset until the crossing is idle again, AHB-Lite accesses get the two-cycle
+ERROR response. From the sixteenth ``hclk`` edge after the later reset pin
+rises every access is served (*Medaka-IFU interface*, section *Resets*).
+
+With ``test_mode`` high the synchronizers pass the reset pins straight
+through, and the tester controls both resets.
+
+Requirements on the neighbours
+==============================
+
+*Medaka-IFU interface*, section *Integration requirements*, states what the
+blocks around Medaka-IFU must do. The requirements on the hardware are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Neighbour
+     - Requirement
+   * - Instruction cache
+     - Return, for each accepted request, the 32-byte line that contains
+       ``fetch_pc``, exactly once, even when the block no longer wants it.
+   * - Instruction cache
+     - Return the lines of each thread in the order of its requests. Lines of
+       different threads may come in any order.
+   * - Instruction cache
+     - On the block's core reset, forget a presented request and clear the
+       requests and returns held for the block, so that no line requested
+       before the reset is offered after it. ``fetch_valid`` and
+       ``line_ready`` are low from the assertion.
+   * - Execution
+     - Sample each redirect at least one cycle after the edge that accepted
+       its causing packet, and before the edge that accepts the fourth later
+       packet of the same thread.
+   * - Execution
+     - Never let ``issue_ready`` depend on ``issue_tid`` or on the packet.
+   * - Execution
+     - Discard the stale packet, the one packet of the redirected thread that
+       was presented and not accepted at the edge that sampled the redirect,
+       and count a packet as issued only at an edge at which ``issue_valid``
+       and ``issue_ready`` are both high.
+   * - Bus fabric
+     - ``hreadyout`` is low while the fabric reset is asserted and for two
+       ``hclk`` edges after it. The interconnect must not take its bus ready
+       from this slave during the fabric reset, and its default slave must
+       drive the bus ready then.
+
+Scan
+====
+
+The block has 28 scan chains, each on one clock and in one level, so shift
+needs no lockup latch. Every scan port is on the right edge. ASAP7's scan
+flops invert, so the trace of each chain gives whether it passes the shifted
+data true or inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 10 26 30
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains
+     - Clock
+     - Flops (run R07)
+     - Output polarity
+   * - ``[5:0]``
+     - ``u_thread0``
+     - ``clk``
+     - 628, 629, 629, 628, 629, 629
+     - true on bits 0 and 3, inverted on the others
+   * - ``[11:6]``
+     - ``u_thread1``
+     - ``clk``
+     - as ``u_thread0``
+     - true on bits 6 and 9, inverted on the others
+   * - ``[17:12]``
+     - ``u_thread2``
+     - ``clk``
+     - as ``u_thread0``
+     - true on bits 12 and 15, inverted on the others
+   * - ``[23:18]``
+     - ``u_thread3``
+     - ``clk``
+     - as ``u_thread0``
+     - true on bits 18 and 21, inverted on the others
+   * - ``[26:24]``
+     - top
+     - ``clk``
+     - 546, 547, 547
+     - true on bit 24, inverted on bits 25 and 26
+   * - ``[27]``
+     - top
+     - ``hclk``
+     - 87
+     - inverted
+
+The longest chain has 629 flops, within the specification's limit of 800.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 22 46
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Notes
+   * - ``func``
+     - 0
+     - 0
+     - 1111 ps and 2500 ps
+     - Tie both low outside test.
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns each, from the tester
+     - The resets bypass their synchronizers. Every port has 3000 ps each
+       way.
+
+The constraints define only these two modes, so a capture cycle with
+``scan_en`` low and ``test_mode`` high is not timed by the block. The clock
+gates take ``scan_en`` on their test enable, and each SRAM's enable is held
+low while ``scan_en`` is high, so shift writes no SRAM. Shift leaves the
+registers in an arbitrary state, so you leave test with a functional reset,
+held for four cycles with ``test_mode`` low.
+
+Checks on the views
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 40 16
+
+   * - Check
+     - Level
+     - Result
+     - Run
+   * - Sign-off (``signoff run``)
+     - ``ifu_thread``
+     - SIGNOFF PASS with the release bars, setup +34.3 ps, hold +9.1 ps
+     - R07
+   * - Sign-off (``signoff run``)
+     - ``ifu_top``
+     - SIGNOFF PASS with the release bars, setup +10.6 ps, hold +10.1 ps
+     - R07
+   * - Manufacturability rule report
+     - both
+     - zero exceptions for each rule
+     - R07
+   * - Scan shift simulation
+     - both
+     - every chain without a mismatch (6 at the partition, 28 at the top,
+       18,885 bits at the top), no SRAM enabled in shift
+     - R07
+   * - Flat timing
+     - ``ifu_top`` with four partitions
+     - ``func`` register paths +34.3 ps setup and +7.3 ps hold, port paths
+       +19.2 ps and +10.1 ps; ``shift`` passes
+     - R07
+   * - Standalone SDC check
+     - both
+     - every mode and corner read with no unmatched object, worst slack
+       within 0.7 ps of sign-off's
+     - R07
+   * - Notch check
+     - ``ifu_top``
+     - PASS, no pin, obstruction, shape or instance of the LEF or GDS in the
+       notch
+     - R07
+
+These were not run on the delivered views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Not run
+     - Reason
+   * - LVS of the merged hand-off GDS beyond sign-off's own
+     - The kit has no LVS deck. Sign-off traces metal and vias to the cells'
+       pins and extracts no device. At the top it traces each partition to
+       its pins only, and it takes the SRAMs as black boxes with their LEF
+       pins.
+   * - DRC of the whole die
+     - Sign-off's deck ran on a sample of windows (125 of 621 at the top and
+       36 of 64 at the partition in run R07), and it does not judge the rules
+       that stock blocks break too.
+   * - Antenna check
+     - The kit has no antenna rules.
+   * - Chip-level timing with your parasitics
+     - The views rest on the block's own extraction, with a ``BUFx4`` driver
+       and 4 fF at every port. Coupling to your wires over the free tracks
+       is not in them.
+   * - Timing over RC corners
+     - One set of RC rules serves the slow and the fast corner.
+   * - SRAM timing at SS and FF
+     - The fakeram7 views are typical only.
+   * - Capture timing in test
+     - The constraints define ``func`` and ``shift`` only.
+   * - Dynamic drop
+     - Sign-off analyses the static drop, with ideal supplies on the M9 pins.
+   * - Equivalence in shift
+     - Equivalence is checked with ``scan_en`` at 0, and ``scan_out`` is not
+       compared. The scan shift simulation covers the chains.

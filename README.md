@@ -8,46 +8,62 @@ one 256-bit decoded packet a cycle to the execution slots. Each thread has a
 The block is closed on ASAP7 at 900 MHz as the top `ifu_top` with four copies
 of one hardened thread partition, `ifu_thread`.
 
-![Routed top, run R06](runs/pictures/r06_ifu_top_routed.png)
+![Routed top, run R07](runs/pictures/r07_ifu_top_routed.png)
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for the
-partition `ifu_thread` and for the top `ifu_top` (run R06), and the project's
-own checks pass on that build. `signoff/pending` is empty. The figures below
-come from that run unless a row names another source.
+Release 1.0 is commit 0ddd2a6. Run R07 built it from a fresh clone and
+gave SIGNOFF PASS with the release bars (`signoff run --release`) at
+`ifu_thread` and at `ifu_top`, with the record judged against
+`runs/signoff.csv`. The project's own checks and the hand-off views passed on
+that build, and `signoff/pending` is empty. The figures below come from that
+run unless a row names another source.
 
 RTL freeze is declared at commit 0fb2673, the last change to `rtl/`. From
 that commit on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message. The outline at freeze is 261.12 um
 by 226.56 um, with the top-left corner notched 39.7 % of the width by 45.2 %
-of the height, and the top's floorplan check fails on any other die.
+of the height for the instruction-cache arrays, and the specification's
+limits hold it as a die area goal at each level.
 
 ## Targets and results
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (run R07) | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns | partition +34.3 ps; top +10.8 ps | sign-off, run R06 |
-| Hold at FF | no negative slack | partition +9.1 ps; top +6.2 ps | sign-off, run R06 |
-| Flat timing across the hierarchy | no negative slack | func +25.6 ps setup, +6.5 ps hold on register paths; port paths reported, not judged | `scripts/flat_timing.tcl` on the R06 top, with parasitics extracted by OpenROAD |
-| Sustained throughput | at least 0.95 packets a cycle | 0.993 | bench `test=workload`, run R06 |
-| Redirect hit to issue | at most 5 cycles | 4 | bench, run R06 |
-| Partition utilization | 54 % | 55.0 % placed, 67.7 % routed | run R06 |
-| Channels between partitions | at most 12 um | 10.24, 10.24 and 11.52 um | run R06 |
-| SLVT share of cells | at most 28 % | 1.5 % partition, 10.8 % top | run R06 |
-| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.91 % on VDD, 1.76 % on VSS | sign-off, run R06 |
-| Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels | `make rules`, run R06 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off, run R06 |
-| Partition size | estimate 24,000 cells | 10,689 synthesized, 17,546 placed | run R06 |
-| Top size | estimate 10,000 cells | 6,832 synthesized, 24,764 placed | run R06 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 18 of 20 at the top, 30 and 20 at the partition | sign-off, run R06 |
-| Coverage | 90 % of lines and branches | 99.7 % and 99.3 % | sign-off, run R06 |
+| Core clock, setup at SS | 1.111 ns | partition +34.3 ps; top +10.6 ps | sign-off |
+| Hold at FF | no negative slack | partition +9.1 ps; top +10.1 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | func +34.3 ps setup and +7.3 ps hold on register paths, +19.2 ps and +10.1 ps on port paths; shift passes | `make flat-timing` |
+| Sustained throughput | at least 0.95 packets a cycle | 0.993 | bench `test=workload` |
+| Redirect hit to issue | at most 5 cycles | 4 | bench |
+| Placed instances, whole design | about 106,000 | 93,744 (4 x 17,546 and 23,560) | flow export |
+| SRAM macros | 12 | 12 (two in each partition, four in the top) | layout |
+| Outline | 78.08 um square partition; 261.12 x 226.56 um top | die area 6,096.5 and 59,159 um² | sign-off goals |
+| Partition utilization | 54 % | 55.0 % placed, 67.7 % routed | floorplan check, flow export |
+| Channels between partitions | at most 12 um | 10.24, 10.24 and 11.52 um | floorplan check |
+| SLVT share of cells | at most 28 % | 1.5 % partition, 9.2 % top | flow export |
+| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.72 % on VDD and VSS | sign-off |
+| Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels | `make rules` |
+| Notch and free tracks in the hand-off views | empty | nothing in the notch, no obstruction over a free track | `make handoff` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | sign-off |
+| Coverage | 90 % of lines and branches | 99.7 % and 99.3 % at the top | sign-off |
 
 Figures of paths through the SRAMs rest on their typical-only views and are
 estimates. The top's figures rest on the partition's abstract and timing
 views.
 
+## Open items
+
+- Control mutant 93 at the top survives. It delays the fetch stop at a
+  disable by one cycle, which the interface specification leaves free, so no
+  check drawn from it can catch the mutant (run R07).
+- The flow's own timing reads about 6 ps more pessimistic than sign-off's on
+  the partition, because the place and route tool's extraction gives about
+  10 % more wire capacitance (run R07).
+- Hold buffers on the partition's shift paths are 3.4 times the
+  specification's estimate (run R07). They were left as they are.
+
 Run records are in `runs/`. The folder `doc/` holds *Medaka-IFU
-specification*, *Medaka-IFU interface*, *Design review* and *Medaka-IFU own
-checks*.
+specification*, *Medaka-IFU interface*, *Medaka-IFU integration notes*,
+*Design review* and *Medaka-IFU own checks*.
 
 ## Tools
 
@@ -56,7 +72,8 @@ and is the only sign-off: a level is signed off when `signoff run` prints
 SIGNOFF PASS. Synthesis, layout, simulation and equivalence run on the tools
 named in the notes in `tools/`, which also give their versions. The layout flow
 is OpenROAD-flow-scripts with the project's own hooks, and the bench also
-runs in Verilator.
+runs in Verilator. OpenROAD, OpenSTA and KLayout with its Python module write
+and check the hand-off views.
 
 ## Test command
 
@@ -66,7 +83,7 @@ make ci
 
 This runs, in order:
 
-- `signoff run --only lock,design,bench,coverage` at both levels, and the goals at the top
+- `signoff run --only lock,design,bench,coverage` at both levels
 - `signoff run --only mutants` at both levels
 - the partition's flow through placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
@@ -77,9 +94,10 @@ This runs, in order:
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, routing layers, chains)
 
-The sign-off checks of the sources run beside the layout checks, so CI took
-about 10 minutes on 15 cores. It ends with a line that counts the two groups
-that passed and failed.
+The die area goals need a layout, so CI leaves them to the whole run. The
+sign-off checks of the sources run beside the layout checks, and CI took
+about CI_MINUTES minutes on 15 cores. It ends with a line that counts the two
+groups that passed and failed.
 
 ## Building
 
@@ -88,14 +106,17 @@ that passed and failed.
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement |
 | `make finish` | both levels to GDS, with the partition's abstract and views written from its routed database |
-| `make signoff` | everything above, the whole `signoff run` at both levels, and the project's own checks |
+| `make signoff` | everything above, the whole `signoff run` at both levels, the project's own checks and the hand-off views; `RELEASE=1` applies the release bars and `RECORD=1` writes `runs/signoff.csv` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the rule report of both levels in `build/handoff/`, and their checks |
 | `make rules` | manufacturability rule report on both routed databases |
 | `make scan-sim` | scan shift simulation through every chain of both levels, with the SRAM enables watched |
 | `make xcheck` | four-state simulation in which no control output may be unknown after reset |
-| `make flat-timing` | flat timing of the top with the partition's netlist, both modes, slow and fast corners |
-| `make pictures` | pictures of both routed levels |
+| `make flat-timing` | flat timing of the top with the partition's netlist, both modes, slow and fast corners, register and port paths |
+| `make pictures`, `make drop-maps`, `make added-cells` | pictures of both routed levels, the top's static drop maps, and the partition's cells added after placement |
 
-Outputs go to `build/`, which is not committed.
+Outputs go to `build/`, which is not committed. From an empty `build/` on 15
+cores, the build to GDS took 9.5 minutes and the sign-off steps after it 43
+minutes (run R07).
 
 ## Layout of the repository
 
@@ -106,9 +127,9 @@ Outputs go to `build/`, which is not committed.
 | `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout settings and scripts for each level |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the hand-off writers and the record tools |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/` | design descriptions read by sign-off |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes, own checks and design review |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | tool command lines, synthesis script and tool notes |
