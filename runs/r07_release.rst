@@ -14,8 +14,8 @@ That first pass failed one step: the floorplan check still held the top's
 notch obstructions to the old rule, 0.1 um back on every layer, and failed on
 all nine layers. The check was brought to the flush rule (0ddd2a6), which
 changes no build input, and ``make signoff RELEASE=1`` ran again on the same
-build. Both passes gave the results below; the second passed every step
-(43 minutes).
+build. Both passes gave the results below; the first took 43 minutes and
+the second, which passed every step, 50.
 
 Results
 -------
@@ -123,6 +123,9 @@ sign-off, on a path across a partition pin.
 
 Pictures: ``pictures/r07_ifu_top_routed.png`` and
 ``pictures/r07_ifu_thread_routed.png``.
+
+CI (``.ci/run``) passed on a clean clone of the commit that adds this record,
+in 7.5 minutes.
 
 What was not run: LVS beyond sign-off's tracing (the kit has no LVS deck),
 DRC outside sign-off's sampled windows, and any timing of the delivered views

@@ -96,7 +96,7 @@ This runs, in order:
 
 The die area goals need a layout, so CI leaves them to the whole run. The
 sign-off checks of the sources run beside the layout checks, and CI took
-about CI_MINUTES minutes on 15 cores. It ends with a line that counts the two
+about 8 minutes on 15 cores. It ends with a line that counts the two
 groups that passed and failed.
 
 ## Building
@@ -116,7 +116,7 @@ groups that passed and failed.
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
 cores, the build to GDS took 9.5 minutes and the sign-off steps after it 43
-minutes (run R07).
+to 50 minutes (run R07).
 
 ## Layout of the repository
 
