@@ -267,8 +267,8 @@ estimate. Every port is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 The top's constraints carry twelve path exceptions and four case-analysis
 settings, and the partition's carry one case-analysis setting in each mode and
 no path exception. The table gives the endpoints that each path exception
-covers in sign-off's slow-corner session of its mode (run R06). Together they
-cover 1,894 endpoints, the figure that sign-off records.
+covers in sign-off's slow-corner session of its mode, alike in runs R06 and
+R07. Together they cover 1,894 endpoints, the figure that sign-off records.
 
 .. list-table::
    :header-rows: 1
