@@ -60,7 +60,7 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and timing repair
@@ -70,7 +70,10 @@ export LEVEL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
+export SCAN_HOLD_MARGIN = 6
+export SCAN_REORDER = 1
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # rule report
 # A clock wire off the trunk layers within 1 um of a pin of its net is the

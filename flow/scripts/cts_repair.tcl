@@ -49,6 +49,17 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# order the scan chains along the built tree
+if {[info exists ::env(SCAN_REORDER)]} {
+  source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+  estimate_parasitics -placement
+}
+
+# repair hold by path class
+if {[info exists ::env(SCAN_HOLD_MARGIN)]} {
+  source $::env(FLOW_SCRIPTS)/hold_classes.tcl
+}
+
 # free delay cells for hold repair
 # Each SRAM input needs about 50 ps of hold. The platform bars the weak
 # delay cells, which would otherwise meet it with fewer cells.

@@ -1,5 +1,7 @@
 # Scan chain stitching by location
 
+source $::env(FLOW_SCRIPTS)/scan_pairs.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -136,22 +138,8 @@ foreach entry $::env(SCAN_CHAINS) {
       foreach flop $along { lappend order [lindex $flop 0] }
     }
 
-    # Put each synchronizer's second stage right behind its first, so that
-    # no chain takes a first stage's output anywhere else.
-    set names [lmap inst $order {$inst getName}]
-    foreach inst $order {
-      set name [$inst getName]
-      set cut [string first ".first_stage" $name]
-      if {$cut < 0} continue
-      set partner [lsearch -glob $names "[string range $name 0 [expr {$cut - 1}]].sync_out*"]
-      if {$partner < 0} continue
-      set partner_inst [lindex $order $partner]
-      set order [lreplace $order $partner $partner]
-      set names [lreplace $names $partner $partner]
-      set at [expr {[lsearch -exact $names $name] + 1}]
-      set order [linsert $order $at $partner_inst]
-      set names [linsert $names $at [$partner_inst getName]]
-    }
+    # keep each synchronizer's stages together
+    set order [keep_sync_pairs $order]
 
     # connect the chain between buffers at its ports
     set previous [[[port_buffer "scan_in\[$chain\]" [lindex $order 0]] findITerm Y] getNet]
