@@ -74,7 +74,7 @@ THREAD_RESULTS := $(THREAD_FLOW)/results/asap7/ifu_thread/base
 THREAD_ARGS := flow/ifu_thread/config.mk $(THREAD_FLOW) ifu_thread $(THREAD_DIR)/synth/synth.v
 COMMON_FLOW_SCRIPTS := flow/scripts/rules.tcl flow/scripts/pdn_util.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/parasitics.tcl flow/scripts/place_rules.tcl flow/scripts/export_placed.tcl scripts/utilization.tcl \
-  flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
+  flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_pairs.tcl
 THREAD_PLACE_INPUTS := $(THREAD_DIR)/synth/synth.v constraints/ifu_thread.func.sdc flow/ifu_thread/config.mk \
   $(COMMON_FLOW_SCRIPTS) $(wildcard flow/scripts/thread_*.tcl) tools/tools.mk
 $(THREAD_DIR)/place.stamp: $(THREAD_DIR)/synth/synth.v FORCE
@@ -94,6 +94,7 @@ $(THREAD_DIR)/placed.def: $(THREAD_DIR)/place.stamp
 # Each call starts again at the clock tree, since the flow's own make does
 # not see the hooks change.
 $(THREAD_DIR)/final.def: $(THREAD_DIR)/placed.def flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/reset_delay.tcl \
+  flow/scripts/scan_reorder.tcl flow/scripts/hold_classes.tcl flow/scripts/grt_prepare.tcl \
   tools/trunk_layers.tcl flow/scripts/export_final.tcl
 	@echo "finish: ifu_thread"
 	rm -f $(THREAD_RESULTS)/4_* $(THREAD_RESULTS)/5_* $(THREAD_RESULTS)/6_*
@@ -314,7 +315,7 @@ flat-timing: $(FLAT_STATUS)
 # runs/signoff.csv instead of comparing them.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_STEPS := signoff-ifu_thread signoff-ifu_top rules scan-sim xcheck check-floorplan flat-timing handoff
+SIGNOFF_STEPS := signoff-ifu_thread signoff-ifu_top rules scan-sim xcheck check-floorplan flat-timing handoff check-cases
 
 signoff: finish
 	@mkdir -p $(BUILD)/steps
@@ -343,9 +344,12 @@ drop-maps:
 	python3 scripts/drop_map.py $(FLAT_TOP_OUT)/ir/VDD.voltage.csv $(TOP_DIR)/drop_vdd.png
 	python3 scripts/drop_map.py --ground $(FLAT_TOP_OUT)/ir/VSS.voltage.csv $(TOP_DIR)/drop_vss.png
 
-added-cells: $(THREAD_DIR)/final.def
+added-cells: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 	$(call flow_script,$(THREAD_ARGS),scripts/added_cells.tcl,added_cells) PLACED_DEF=$(THREAD_DIR)/placed.def \
-	  > $(THREAD_DIR)/added_cells.log 2>&1; status=$$?; grep -h "^added" $(THREAD_DIR)/added_cells.log; exit $$status
+	  > $(THREAD_DIR)/added_cells.log 2>&1; status=$$?; echo "ifu_thread:"; grep -h "^added" $(THREAD_DIR)/added_cells.log; \
+	  test $$status -eq 0 || exit $$status
+	$(call flow_script,$(TOP_ARGS),scripts/added_cells.tcl,added_cells) PLACED_DEF=$(TOP_DIR)/placed.def \
+	  > $(TOP_DIR)/added_cells.log 2>&1; status=$$?; echo "ifu_top:"; grep -h "^added" $(TOP_DIR)/added_cells.log; exit $$status
 
 # hand-off views of both routed levels, the partition first
 # The SPEF of each corner is sign-off's own extraction, and the partition's
@@ -428,3 +432,5 @@ clean:
 	rm -rf $(THREAD_DIR) $(TOP_DIR)
 
 FORCE:
+
+include tests/cases.mk

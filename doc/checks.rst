@@ -3,8 +3,9 @@ Medaka-IFU own checks
 =====================
 
 The sign-off command judges each level. The checks below cover what it does
-not measure, and each was seen to fail once on a bad input. Their results are
-in the run records.
+not measure. Their results are in the run records. Each check is also kept
+with bad inputs on which it must fail, and ``make check-cases`` runs them (see
+the section Bad inputs).
 
 Manufacturability rule report
 -----------------------------
@@ -14,9 +15,10 @@ lists the exceptions to each rule of the specification: clock nets above the
 last buffer level on other layers than the level allows, cells with five or
 more signal pins without a free site on each side, and any wire or via on a
 reserved track (every fourth M7 track over the top's outline, every fifth M6
-track over the partition). Zero exceptions are required for each rule. The
-report was seen to fail all three rules on a copy with a strap on a reserved
-M6 track and a scan flop pushed against its neighbour.
+track over the partition). Zero exceptions are required for each rule. Each
+rule is made to fail on its own copy of the routed partition, with a clock
+trunk wire on M3, a scan flop pushed against its neighbour, or a strap on a
+reserved M6 track.
 
 Floorplan and scan check
 ------------------------
@@ -26,14 +28,19 @@ Floorplan and scan check
 macro corners, orientations and keep-outs, pin sides and layers, the reserved
 tracks, padding, and the scan chains. At the top it also checks the notch, the
 partitions' places and channels, and that the die is the outline at RTL freeze
-(261.12 by 226.56 um). That last test was seen to fail when given a frozen
-height of 220 um.
+(261.12 by 226.56 um). The notch test is made to fail on a copy of the
+placed top whose notch obstructions stand 0.1 um back from the notch's inner
+edges, and the outline test with a frozen height of 220 um.
 
 The partition's utilization may stand off its 54% target by half the change
 that one 1.28 um step of the outline makes towards the target, which the
 check computes from the placed core (1.25 points on the placed partition;
-the derivation is in the specification's Outline section). The check was seen
-to fail with a target of 56.5%.
+the derivation is in the specification's Outline section). The check is made
+to fail with a target of 56.5%. The partition of run R07 (54.97%) misses that
+target by 1.53 points, only 0.18 more than the tolerance of 1.35 points
+towards a smaller outline, so this case will pass the check, and fail
+``make check-cases``, if a rebuild raises the utilization by a fifth of a
+point.
 
 Scan shift simulation
 ---------------------
@@ -46,9 +53,9 @@ no chain or a missing chain. It then shifts a seeded random stream through
 every chain at 10 ns with ``scan_en`` and ``test_mode`` high, checks every
 ``scan_out`` against it (ASAP7's scan flops invert, so each chain's parity is
 taken from the trace), and checks that no SRAM enable is ever high while
-``scan_en`` is high. It was seen to fail on a copy with one scan input
-reconnected, on a tag SRAM enable tied to a live signal, and on a clock gate
-whose test pin was not held in shift.
+``scan_en`` is high. It is made to fail on copies of the partition's netlist
+with one scan input reconnected, with the tag SRAM's enable tied to a live
+signal, and with a clock gate whose test pin is not held in shift.
 
 Flat timing
 -----------
@@ -114,14 +121,17 @@ In run R07 the four sessions passed with these worst slacks:
 Hold across a partition pin reads 2.8 ps less than at the top's own
 sign-off (+10.1 ps), which times the partition by its timing view.
 
-The port check was seen to fail on a copy of the script whose procedure kept
-the partition flops and SRAMs. On the top of run R06 it then chose
+The port check is made to fail with a copy of the script whose procedure
+keeps the partition flops and SRAMs. On the top of run R06 it then chose
 ``u_thread0/u_front.dp_ops[207]`` for ``clk`` at the fast corner, as the SDC's
 own call does, and the fast ``func`` session failed with a hold slack of
 -34.3 ps on 543 port endpoints. The worst of them, from ``line_data[242]`` to
 ``u_line_buffer.head_data[242]``, was launched at 190.8 ps instead of 231.3 ps.
 With the top's reference that path meets hold by 6.2 ps, the sign-off figure
-of run R06.
+of run R06. On the build of run R07 the copy chose
+``u_thread0/u_front.u_align_queue.g_line[6].stored[13]$_DFF_P_/CLK`` at
+171.2 ps instead of 223.0 ps, and 552 port endpoints failed hold, the worst
+at -40.8 ps.
 
 Four-state check
 ----------------
@@ -154,8 +164,8 @@ the same function, into ``build/xcheck/cells.v``. The SRAMs use the models in
 ``models/``. Timing checks and cell delays are off, so the check says nothing
 about glitches or hold.
 
-The check was seen to fail on a copy of the top's netlist in which
-``fetch_valid`` was driven unknown. Data outputs (``fetch_pc``,
+The check is made to fail on a copy of the top's netlist in which
+``fetch_valid`` is driven unknown. Data outputs (``fetch_pc``,
 ``issue_packet``, ``hrdata``) are not checked, because datapath registers have
 no reset.
 
@@ -204,11 +214,12 @@ with its routed DEF. It fails when the LEF's outline or the GDS's boundary
 differs from the die less the notch, when a pin, obstruction, shape or
 instance lies in the notch, when an M6 or M7 obstruction covers a free track
 where the GDS has no metal, when metal of the GDS lies outside the abstract,
-and on any input it can't read. It was seen to fail on the as-built abstracts,
-whose obstructions close every layer over the whole die, on a stream with an
-M8 rectangle in the notch, on a LEF cut short, and on the top routed with the
-notch's obstructions 0.1 um short of its edges, whose M2 to M5 wires and 14
-vias reached up to 77 nm into the notch.
+and on any input it can't read. It failed on the top routed with the notch's
+obstructions 0.1 um short of its edges, whose M2 to M5 wires and 14 vias
+reached up to 77 nm into the notch. It is made to fail on the partition's
+as-built abstract, whose obstructions close every layer over the whole die, on
+the partition's abstract cut short, and on copies of the top's stream with an
+M8 square in the notch or with M2 to M5 wires that reach 77 nm into it.
 
 ``scripts/check_handoff_sdc.tcl`` reads each level's hand-off netlist,
 Liberty, SPEF and constraints in a plain timer session with no sign-off
@@ -218,9 +229,137 @@ endpoint, and when its worst setup or hold differs from sign-off's by more
 than 1 ps. The constraint writer loads both corners and takes for each clock
 the register nearest the mean at both, where sign-off picks one at each
 corner alone, so a port budget may differ from sign-off's by a fraction of a
-picosecond. The check was seen to fail on a misspelt pin and port, a missing
-SPEF, and the partition's constraints written with the top's parasitics.
+picosecond. The check is made to fail on the partition's constraints with a
+misspelt pin or a misspelt port, on a missing SPEF, and on constraints whose
+port budgets count from the clock port instead of the reference register. It
+also failed on the partition's constraints written with the top's parasitics,
+which the constraint writer now refuses, because 18,261 loaded nets then have
+no parasitics.
 
 In shift, OpenSTA passes no clock edge through a clock gate whose SE is held
 at 1, so the check holds the scan flops' SE pins and the partitions'
 ``scan_en`` pins at 1 instead of the port, as flat timing does.
+
+Bad inputs
+----------
+
+Each check in this document is kept with bad inputs on which it must fail.
+``make check-cases`` makes each bad input from the built views in a folder of
+its own under ``build/cases/``, runs the check on it as the Makefile runs that
+check, and passes the case only when the check exits non-zero and prints the
+expected message. A check that passes, stops without the message, or can't
+run because an input is missing fails its case, and any failed case fails the
+target. The target prints a line for each case as it ends, and a summary. The
+build's own folders are only read.
+
+The cases read the placed and routed layouts, the netlists, the parasitics of
+the sign-off runs and the hand-off views, so they need a build that has been
+through ``make signoff``. To run them on another build, give its folder and a
+folder for the cases, as in
+``make check-cases BUILD=/path/to/build CASES_DIR=/path/to/scratch``.
+The cases run one after another with at most four threads each
+(``CASE_THREADS``). On the build of run R07 the target took 5 to 7 minutes,
+3 to 4 of them in the flat timing case. ``make check-cases-good`` runs the same
+checks in the same way on the good inputs, and each must pass.
+
+The generators are in ``tests/cases/`` and the cases, with their expected
+messages, in ``tests/cases.mk``. Most bad inputs are made from the built
+views, so they stay valid after a rebuild. The layout edits run in the flow's
+environment (``def_edit.tcl``), the netlist, stream and constraint edits are
+small Python scripts, and the flat timing case patches a copy of its script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 38 26
+
+   * - Case
+     - Check
+     - Bad input
+     - Expected message
+   * - ``rules-reserved-strap``
+     - ``make rules``
+     - Routed partition with a 5 um VDD strap on a reserved M6 track
+     - ``wires or vias on reserved M6 tracks``
+   * - ``rules-padding``
+     - ``make rules``
+     - Routed partition with a scan flop pushed east against its neighbour
+     - ``cells without padding``
+   * - ``rules-clock-layer``
+     - ``make rules``
+     - Routed partition with a 2 um M3 wire on the ``clk`` trunk net, far from
+       its pins
+     - ``clock wires off M5/M6``
+   * - ``floorplan-frozen-height``
+     - ``make check-floorplan``
+     - Placed top held to a frozen outline of 261.12 by 220 um
+     - ``not the frozen outline 261.12 x 220.00 um``
+   * - ``floorplan-notch-gap``
+     - ``make check-floorplan``
+     - Placed top with its notch obstructions 0.1 um back from the notch's
+       inner edges
+     - ``the notch is open on M2``
+   * - ``floorplan-utilization``
+     - ``make check-floorplan``
+     - Placed partition held to a utilization target of 56.5%
+     - ``points off the 56.5 % target``
+   * - ``scan-reconnected-input``
+     - ``make scan-sim``
+     - Partition netlist with a scan flop's SI taken from its own D
+     - ``is broken after``
+   * - ``scan-tag-enable``
+     - ``make scan-sim``
+     - Partition netlist with the tag SRAM's ``ce_in`` driven by a scan flop's
+       output
+     - ``ce_in of u_packet_cache.u_tag_sram.u_sram is``
+   * - ``scan-gate-test``
+     - ``make scan-sim``
+     - Partition netlist with the SE pin of an align queue clock gate tied low
+     - ``scan_out is``
+   * - ``flat-reference-procedure``
+     - ``make flat-timing``
+     - Copy of the script whose reference procedure keeps the partition flops
+       and SRAMs, in the fast ``func`` session
+     - ``negative hold slack on``
+   * - ``xcheck-fetch-valid``
+     - ``make xcheck``
+     - Top netlist with ``fetch_valid`` cut from its driver and driven unknown
+     - ``samples with an unknown control output``
+   * - ``handoff-layout-as-built``
+     - Hand-off layout
+     - The partition's as-built abstract in place of the hand-off abstract
+     - ``M6 obstructions cover``
+   * - ``handoff-layout-lef-cut``
+     - Hand-off layout
+     - First half of the partition's hand-off abstract
+     - ``cut short``
+   * - ``handoff-layout-notch-box``
+     - Hand-off layout
+     - Top stream with a 1 um M8 square in the middle of the notch
+     - ``GDS layer 80/0 has 1.000 um2 in the notch``
+   * - ``handoff-layout-notch-wires``
+     - Hand-off layout
+     - Top stream with M2 to M5 wires that reach 77 nm into the notch
+     - ``GDS layer 20/0 has 0.003 um2 in the notch``
+   * - ``handoff-sdc-misspelt-pin``
+     - Hand-off timing
+     - Partition's ``func`` constraints with the reference pin misspelt
+     - ``not found``
+   * - ``handoff-sdc-misspelt-port``
+     - Hand-off timing
+     - Partition's ``func`` constraints with ``scan_en`` misspelt
+     - ``not found``
+   * - ``handoff-sdc-no-spef``
+     - Hand-off timing
+     - Partition's views without the fast SPEF
+     - ``FAIL missing``
+   * - ``handoff-sdc-no-reference``
+     - Hand-off timing
+     - Partition's ``func`` constraints with every port budget counted from
+       the clock port instead of the reference register
+     - ``differs from sign-off's``
+
+The hand-off timing cases run the fast ``func`` session of the partition. The
+notch wires stand in for the top routed with its notch obstructions 0.1 um
+short, which can't be made again without routing the top, and the budgets
+counted from the clock port stand in for the constraints written with the
+top's parasitics, which the writer now refuses.

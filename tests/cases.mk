@@ -1,0 +1,215 @@
+# Bad inputs of the own checks
+
+# Each case makes its input from the built views in its own folder under
+# CASES_DIR and runs its check there. A bad case passes only when the check
+# fails with the expected message, and a good case only when the check
+# passes. The build folders are only read.
+CASES_DIR ?= $(BUILD)/cases
+CASE_THREADS ?= 4
+CASE_RUN := sh tests/cases/run_case.sh
+# The sub-make is named through a variable of its own, so that make -n only
+# prints the cases instead of running them.
+CASE_MAKE = $(MAKE) -s --no-print-directory
+
+CASES := rules-reserved-strap rules-padding rules-clock-layer \
+  floorplan-frozen-height floorplan-notch-gap floorplan-utilization \
+  scan-reconnected-input scan-tag-enable scan-gate-test \
+  flat-reference-procedure \
+  xcheck-fetch-valid \
+  handoff-layout-as-built handoff-layout-lef-cut handoff-layout-notch-box handoff-layout-notch-wires \
+  handoff-sdc-misspelt-pin handoff-sdc-misspelt-port handoff-sdc-no-spef handoff-sdc-no-reference
+
+GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
+  handoff-layout-good handoff-layout-notch-good handoff-sdc-good
+
+# expected messages
+CASE_EXPECT_rules-reserved-strap := wires or vias on reserved M6 tracks
+CASE_EXPECT_rules-padding := cells without padding
+CASE_EXPECT_rules-clock-layer := clock wires off M5/M6
+CASE_EXPECT_floorplan-frozen-height := not the frozen outline 261.12 x 220.00 um
+CASE_EXPECT_floorplan-notch-gap := the notch is open on M2
+CASE_EXPECT_floorplan-utilization := points off the 56.5 % target
+CASE_EXPECT_scan-reconnected-input := is broken after
+CASE_EXPECT_scan-tag-enable := ce_in of u_packet_cache.u_tag_sram.u_sram is
+CASE_EXPECT_scan-gate-test := scan_out is
+CASE_EXPECT_flat-reference-procedure := negative hold slack on
+CASE_EXPECT_xcheck-fetch-valid := samples with an unknown control output
+CASE_EXPECT_handoff-layout-as-built := M6 obstructions cover
+CASE_EXPECT_handoff-layout-lef-cut := cut short
+CASE_EXPECT_handoff-layout-notch-box := GDS layer 80/0 has 1.000 um2 in the notch
+CASE_EXPECT_handoff-layout-notch-wires := GDS layer 20/0 has 0.003 um2 in the notch
+CASE_EXPECT_handoff-sdc-misspelt-pin := not found
+CASE_EXPECT_handoff-sdc-misspelt-port := not found
+CASE_EXPECT_handoff-sdc-no-spef := FAIL missing
+CASE_EXPECT_handoff-sdc-no-reference := differs from sign-off's
+
+.PHONY: check-cases check-cases-good $(addprefix case-,$(CASES) $(GOOD_CASES))
+
+# case_summary NAMES
+define case_summary
+	@passed=0; failed=0; for name in $(1); do \
+	  if grep -q "^PASS" $(CASES_DIR)/$$name/result 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$@: $$name FAILED"; fi; \
+	done; \
+	echo "$@: $$passed of $(words $(1)) cases passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+check-cases: $(addprefix case-,$(CASES))
+	$(call case_summary,$(CASES))
+
+check-cases-good: $(addprefix case-,$(GOOD_CASES))
+	$(call case_summary,$(GOOD_CASES))
+
+$(addprefix case-,$(CASES)): case-%:
+	@$(CASE_RUN) bad $* $(CASES_DIR) "$(CASE_EXPECT_$*)" $(CASE_MAKE)
+
+$(addprefix case-,$(GOOD_CASES)): case-%:
+	@$(CASE_RUN) good $* $(CASES_DIR) "" $(CASE_MAKE)
+
+# Layout scripts of the cases run in the flow's environment, with the work
+# folder in the case's folder.
+case-input-% case-check-%: FLOW_THREADS = $(CASE_THREADS)
+case_thread_level = flow/ifu_thread/config.mk $(CASES_DIR)/$(1)/flow ifu_thread $(THREAD_DIR)/synth/synth.v
+case_top_level = flow/ifu_top/config.mk $(CASES_DIR)/$(1)/flow ifu_top $(TOP_DIR)/synth/synth.v
+
+# manufacturability rule report on edits of the routed partition
+CASE_EDIT_reserved-strap := CASE_LAYER=M6 CASE_PERIOD=5
+CASE_EDIT_clock-layer := CASE_LAYER=M3 CASE_CLOCK_PORT=clk
+
+case-input-rules-good:
+	ln -s $(THREAD_DIR)/final.def $(CASES_DIR)/rules-good/final.def
+
+case-input-rules-%:
+	$(call flow_script,$(call case_thread_level,rules-$*),tests/cases/def_edit.tcl,def_edit) CASE_EDIT=$* \
+	  CASE_DEF=$(THREAD_DIR)/final.def CASE_OUT=$(CASES_DIR)/rules-$*/final.def $(CASE_EDIT_$*)
+
+case-check-rules-%:
+	$(call flow_script,$(call case_thread_level,rules-$*),scripts/rule_report.tcl,rule_report) \
+	  CHECK_DEF=$(CASES_DIR)/rules-$*/final.def
+
+# floorplan check of the placed levels against a wrong frozen outline or
+# target, and of the top with its notch obstructions pulled back
+CASE_FLOORPLAN_frozen-height := FROZEN_OUTLINE="261.12 220.00"
+CASE_FLOORPLAN_utilization := THREAD_UTILIZATION=56.5
+CASE_FLOORPLAN_notch-gap := CHECK_DEF=$(CASES_DIR)/floorplan-notch-gap/placed.def
+
+case-input-floorplan-good-top case-input-floorplan-frozen-height:
+	test -s $(TOP_DIR)/placed.def
+	test -s $(THREAD_DIR)/ifu_thread.lef
+
+case-input-floorplan-notch-gap:
+	$(call flow_script,$(call case_top_level,floorplan-notch-gap),tests/cases/def_edit.tcl,def_edit) CASE_EDIT=notch-gap \
+	  CASE_GAP=0.1 CASE_DEF=$(TOP_DIR)/placed.def CASE_OUT=$(CASES_DIR)/floorplan-notch-gap/placed.def PARTITION_DIR=$(THREAD_DIR)
+
+case-input-floorplan-good-thread case-input-floorplan-utilization:
+	test -s $(THREAD_DIR)/placed.def
+
+case-check-floorplan-good-top case-check-floorplan-frozen-height case-check-floorplan-notch-gap: case-check-floorplan-%:
+	$(call flow_script,$(call case_top_level,floorplan-$*),scripts/check_floorplan.tcl,check_floorplan) \
+	  CHECK_DEF=$(TOP_DIR)/placed.def PARTITION_DIR=$(THREAD_DIR) $(CASE_FLOORPLAN_$*)
+
+case-check-floorplan-good-thread case-check-floorplan-utilization: case-check-floorplan-%:
+	$(call flow_script,$(call case_thread_level,floorplan-$*),scripts/check_floorplan.tcl,check_floorplan) \
+	  CHECK_DEF=$(THREAD_DIR)/placed.def $(CASE_FLOORPLAN_$*)
+
+# scan shift on edits of the routed partition's netlist
+case-input-scan-good:
+	ln -s $(SCAN_THREAD_NETLIST) $(CASES_DIR)/scan-good/ifu_thread.v
+
+case-input-scan-reconnected-input:
+	python3 tests/cases/netlist_edit.py reconnect-scan-input $(SCAN_THREAD_NETLIST) \
+	  $(CASES_DIR)/scan-reconnected-input/ifu_thread.v
+
+case-input-scan-tag-enable:
+	python3 tests/cases/netlist_edit.py tie-sram-enable --name u_tag_sram $(SCAN_THREAD_NETLIST) \
+	  $(CASES_DIR)/scan-tag-enable/ifu_thread.v
+
+case-input-scan-gate-test:
+	python3 tests/cases/netlist_edit.py free-gate-test --name u_align_queue $(SCAN_THREAD_NETLIST) \
+	  $(CASES_DIR)/scan-gate-test/ifu_thread.v
+
+case-check-scan-%:
+	python3 scripts/scan_shift.py --top ifu_thread --netlist $(CASES_DIR)/scan-$*/ifu_thread.v \
+	  --out $(CASES_DIR)/scan-$*/ifu_thread
+	$(call scan_shift_sim,$(CASES_DIR)/scan-$*/ifu_thread,ifu_thread)
+
+# flat timing of the fast func session with a copy of the script, patched so
+# that its reference procedure keeps the partition flops and SRAMs
+CASE_FLAT_PATCH_reference-procedure := tests/cases/flat-reference-procedure.patch
+
+case-input-flat-%:
+	mkdir -p $(CASES_DIR)/flat-$*/tree/scripts
+	cp scripts/flat_timing.tcl $(CASES_DIR)/flat-$*/tree/scripts/
+	ln -s $(PROJECT_ROOT)/constraints $(CASES_DIR)/flat-$*/tree/constraints
+	$(if $(CASE_FLAT_PATCH_$*),cd $(CASES_DIR)/flat-$*/tree && patch -p1 < $(PROJECT_ROOT)/$(CASE_FLAT_PATCH_$*))
+
+case-check-flat-%:
+	FLAT_MODE=func FLAT_CORNER=fast FLAT_THREAD_NETLIST=$(FLAT_THREAD_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_THREAD_SPEF=$(FLAT_THREAD_PARASITICS)/FF.spef FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/FF.spef \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit $(CASES_DIR)/flat-$*/tree/scripts/flat_timing.tcl
+
+# four-state check with the top's netlist driving fetch_valid unknown
+case-input-xcheck-good:
+	ln -s $(TOP_DIR)/synth/synth.v $(CASES_DIR)/xcheck-good/ifu_top.v
+
+case-input-xcheck-fetch-valid:
+	python3 tests/cases/netlist_edit.py drive-unknown --port fetch_valid $(TOP_DIR)/synth/synth.v \
+	  $(CASES_DIR)/xcheck-fetch-valid/ifu_top.v
+
+case-check-xcheck-%:
+	tclsh scripts/xcheck_cells.tcl $(CASES_DIR)/xcheck-$*/cells.v $(XCHECK_CELL_MODELS)
+	$(call sim_four_state,$(CASES_DIR)/xcheck-$*,ifu_xcheck_tb,$(XCHECK_CELL_MODELS) $(CASES_DIR)/xcheck-$*/cells.v \
+	  $(XCHECK_MACROS) $(patsubst $(TOP_DIR)/synth/synth.v,$(CASES_DIR)/xcheck-$*/ifu_top.v,$(XCHECK_DESIGN)) \
+	  tb/ifu_xcheck_tb.sv)
+
+# hand-off layout check on the as-built abstract, a cut abstract and streams
+# with metal in the notch
+CASE_THREAD_LAYOUT := --level ifu_thread --def $(THREAD_DIR)/final.def --free M6:5:outline
+CASE_TOP_LAYOUT := --level ifu_top --lef $(HANDOFF_DIR)/ifu_top/ifu_top.lef --def $(TOP_DIR)/final.def --notch \
+  --block-def ifu_thread=$(THREAD_DIR)/final.def --free M7:4:outline --free M6:5:ifu_thread
+
+case-input-handoff-layout-good:
+	ln -s $(HANDOFF_DIR)/ifu_thread/ifu_thread.lef $(CASES_DIR)/handoff-layout-good/
+
+case-input-handoff-layout-as-built:
+	cp $(THREAD_DIR)/ifu_thread.lef $(CASES_DIR)/handoff-layout-as-built/
+
+case-input-handoff-layout-lef-cut:
+	lines=$$(wc -l < $(HANDOFF_DIR)/ifu_thread/ifu_thread.lef) && \
+	  head -n $$((lines / 2)) $(HANDOFF_DIR)/ifu_thread/ifu_thread.lef > $(CASES_DIR)/handoff-layout-lef-cut/ifu_thread.lef
+
+case-check-handoff-layout-good case-check-handoff-layout-as-built case-check-handoff-layout-lef-cut: case-check-handoff-layout-%:
+	$(HANDOFF_CHECK) $(CASE_THREAD_LAYOUT) --lef $(CASES_DIR)/handoff-layout-$*/ifu_thread.lef \
+	  --gds $(HANDOFF_DIR)/ifu_thread/ifu_thread.gds
+
+case-input-handoff-layout-notch-good:
+	ln -s $(HANDOFF_DIR)/ifu_top/ifu_top.gds $(CASES_DIR)/handoff-layout-notch-good/
+
+case-input-handoff-layout-notch-box:
+	$(PYTHON_EXE) tests/cases/gds_edit.py --gds $(HANDOFF_DIR)/ifu_top/ifu_top.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --box M8 --out $(CASES_DIR)/handoff-layout-notch-box/ifu_top.gds
+
+case-input-handoff-layout-notch-wires:
+	$(PYTHON_EXE) tests/cases/gds_edit.py --gds $(HANDOFF_DIR)/ifu_top/ifu_top.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --wires M2,M3,M4,M5 --depth 0.077 --out $(CASES_DIR)/handoff-layout-notch-wires/ifu_top.gds
+
+case-check-handoff-layout-notch-%:
+	$(HANDOFF_CHECK) $(CASE_TOP_LAYOUT) --gds $(CASES_DIR)/handoff-layout-notch-$*/ifu_top.gds
+
+# stand-alone timing of the partition's hand-off views, fast corner in func
+CASE_SDC_EDIT_misspelt-pin := misspell-pin
+CASE_SDC_EDIT_misspelt-port := misspell-port
+CASE_SDC_EDIT_no-reference := drop-reference
+
+case-input-handoff-sdc-%:
+	mkdir -p $(CASES_DIR)/handoff-sdc-$*/views
+	$(if $(filter no-spef,$*),,ln -s $(HANDOFF_DIR)/ifu_thread/ifu_thread_fast.spef $(CASES_DIR)/handoff-sdc-$*/views/)
+	$(if $(CASE_SDC_EDIT_$*),python3 tests/cases/sdc_edit.py $(CASE_SDC_EDIT_$*),cp) \
+	  $(HANDOFF_DIR)/ifu_thread/ifu_thread.func.sdc $(CASES_DIR)/handoff-sdc-$*/views/ifu_thread.func.sdc
+
+case-check-handoff-sdc-%:
+	HANDOFF_LEVEL=ifu_thread HANDOFF_MODE=func HANDOFF_CORNER=fast HANDOFF_DIR=$(CASES_DIR)/handoff-sdc-$*/views HANDOFF_LIBS= \
+	  HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/full-ifu_thread/layout/final.v \
+	  SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/full-ifu_thread/report.json \
+	  sta -no_splash -threads 1 -exit scripts/check_handoff_sdc.tcl
