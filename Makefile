@@ -351,6 +351,17 @@ added-cells: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 	$(call flow_script,$(TOP_ARGS),scripts/added_cells.tcl,added_cells) PLACED_DEF=$(TOP_DIR)/placed.def \
 	  > $(TOP_DIR)/added_cells.log 2>&1; status=$$?; echo "ifu_top:"; grep -h "^added" $(TOP_DIR)/added_cells.log; exit $$status
 
+# hold paths of the routed partition against sign-off's view, and the
+# earliest arrivals at the partitions' pins in the top
+HOLD_SIGNOFF_DIR ?= $(BUILD)/signoff/full-ifu_thread
+.PHONY: hold-paths
+hold-paths: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
+	$(call flow_script,$(THREAD_ARGS),scripts/hold_paths.tcl,hold_paths) HOLD_DIR=$(THREAD_DIR)/hold_paths \
+	  HOLD_SIGNOFF_DIR=$(abspath $(HOLD_SIGNOFF_DIR)) HOLD_TOP_RESULTS=$(TOP_RESULTS) \
+	  HOLD_TOP_SDC=$(PROJECT_ROOT)/constraints/ifu_top.func.sdc \
+	  HOLD_TOP_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(THREAD_DIR)/ifu_thread_fast.lib" \
+	  > $(THREAD_DIR)/hold_paths.log 2>&1; status=$$?; grep -h "^hold" $(THREAD_DIR)/hold_paths.log; exit $$status
+
 # hand-off views of both routed levels, the partition first
 # The SPEF of each corner is sign-off's own extraction, and the partition's
 # Liberty is the view that the top was built and signed off with.

@@ -79,6 +79,101 @@ Some figures of these views are estimates:
 * Power and static drop. They rest on assumed SRAM powers (see *Power*) and
   on activity from a simulation without cell delays.
 
+Technology LEF
+--------------
+
+The top's abstract gives its L outline as two OBS rectangles on the layer
+OVERLAP, (0, 0) to (261.12, 124.16) and (103.68, 124.16) to (261.12, 226.56).
+The kit's technology LEF (``asap7_tech_1x_201209.lef``) has its OVERLAP layer
+commented out, so you must define the layer in the technology LEF that you
+read before the abstract. The kit's own three lines, uncommented in place
+ahead of the first implant layer, are enough:
+
+::
+
+   LAYER OVERLAP
+     TYPE OVERLAP ;
+   END OVERLAP
+
+Without the layer, a reader that skips unknown layers loses the outline and
+takes the 261.12 um by 226.56 um box, notch included, as the block. OpenROAD
+(26Q2) loses more. It drops every obstruction of the macro, all 33,067 on
+OVERLAP, the implant layers and M1 to M9, and keeps only the pins. With the
+layer defined it reads them all. If you cannot change your technology LEF,
+delete the OVERLAP group from a copy of the abstract. The other obstructions
+are then read, and they already leave the notch open on every layer, but your
+placer sees a rectangle, so you must place the cache arrays in the notch
+yourself and waive their overlap with the block's box.
+
+Timing models
+-------------
+
+The top's timing models are written from the functional constraints as the
+layout flow reads them, with ``scan_en`` free and a zero minimum input delay
+on the resets in place of their hold exceptions. Only the functional mode is
+in them. ``test_mode`` was held at 0, so the reset bypass of ``shift`` has no
+arc, and you must time ``shift`` with the netlists, the SPEF and
+``ifu_top.shift.sdc``. Its four clock-crossing exceptions also cover three
+paths from ``rst_n`` to ``hclk`` registers and three from ``hresetn`` to
+``clk`` registers.
+
+The model writer leaves out every exception that has a ``-to``, and the
+hand-off log warns of it at each corner. These are the four clock-crossing
+exceptions of ``func``. In sign-off every path that they cover runs between
+two registers inside the block, and a timing model holds no such path, so none
+of the model's arcs is changed by their absence. They matter where a pin of
+the model has arcs to both clocks, because your timer then sees a crossing at
+that pin. Three pins have them, ``rst_n``, ``hresetn`` and ``scan_en``. The
+table assumes that you launch ``rst_n`` and ``scan_en`` on the clock that
+feeds ``clk`` and ``hresetn`` on the one that feeds ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - Exception left out
+     - Pins whose arcs it would cover
+     - Effect on those arcs
+   * - ``set_max_delay -ignore_clock_latency 1111`` from ``clk`` to ``hclk``
+     - ``rst_n`` and ``scan_en``, setup to ``hclk``
+     - Timed at the nearest pair of edges of the two clocks, which for
+       periods of 1111 ps and 2500 ps can be 1 ps apart. That is pessimistic
+       against the 1111 ps bound. Under an asynchronous clock group they are
+       not timed at all, which is optimistic.
+   * - ``set_false_path -hold`` from ``clk`` to ``hclk``
+     - ``rst_n`` and ``scan_en``, hold to ``hclk``
+     - Checked where sign-off checked nothing, which is pessimistic.
+   * - ``set_max_delay -ignore_clock_latency 1111`` from ``hclk`` to ``clk``
+     - ``hresetn``, setup to ``clk``
+     - As the first row.
+   * - ``set_false_path -hold`` from ``hclk`` to ``clk``
+     - ``hresetn``, hold to ``clk``
+     - As the second row.
+
+The same three pins carry checks that sign-off did not make in ``func``,
+because of how the models were written. ``scan_en`` has setup and hold arcs
+to both clocks, where sign-off held it at 0, and ``rst_n`` and ``hresetn``
+have hold arcs to both clocks, where sign-off dropped the hold from both reset
+pins.
+
+The crossings inside the block need nothing from you. Apply these exceptions
+in your functional constraints, with ``u_ifu`` standing for the block's
+instance:
+
+::
+
+   set_case_analysis 0 [get_pins {u_ifu/scan_en u_ifu/test_mode}]
+   set_false_path -to [get_pins {u_ifu/rst_n u_ifu/hresetn}]
+   set_false_path -through [get_pins {u_ifu/rst_n u_ifu/hresetn}]
+
+The case analysis takes the place of the block's own. The false paths take
+the place of the reset exceptions and of the crossings at the reset pins.
+Sign-off already bounded every path from either reset pin to one period of
+its clock, so the block asks nothing of the arrival at these pins (see
+*Resets*). The arcs from ``rst_n`` to ``fetch_valid``, ``line_ready`` and
+``issue_valid``, and from ``hresetn`` to ``hreadyout`` and ``hresp``, carry the
+asynchronous assertion and are covered by the second false path.
+
 Outline and pins
 ================
 

@@ -1700,6 +1700,27 @@ minimum input and output delays are 0, so the partition fixes its own hold.
 In ``shift`` the partition's scan ports have 3.5 ns each way of the 10 ns cycle,
 the top's 3.0 ns plus 0.5 ns for its routes, and every other port has 3.0 ns.
 
+The scan ports also carry a budget in ``func``, 555 ps each way on the top's
+``scan_*[26:0]`` and 300 ps in and 700 ps out on the partition's, though no
+scan data is captured there. Sign-off times every port in every mode, and
+holding ``scan_en`` at 0 does not remove the path from a ``scan_in`` port. The
+kit's ``SDFHx*`` flops give ``SI`` setup and hold checks under ``when``
+conditions that need ``SE`` high, and one more setup and hold check with no
+condition. That check times the path to the first flop of each chain, and the
+partition's timing model carries it as a plain arc on ``scan_in``. In run R07 this is the
+top's worst setup path, +10.6 ps from ``scan_in[5]`` to P0's ``scan_in[5]``.
+The port lies on the right edge at y = 113.29 um and P0's pin at the
+partition's west end, at (4.62, 112.60) um in the top, so the route crosses
+256 um and its ten buffers take 274 ps. A pin on the left edge beside P0 would
+shorten the route to about 5 um and could gain up to about 250 ps on
+``scan_in[5]`` and ``scan_in[4]``. Repair may pad a short route for hold,
+though, as it did the 80 um route from ``scan_in[17]`` to P2, which also
+takes 274 ps, and the scan ports would leave the one edge that the floorplan
+gives to every test port. The pins therefore stay on the right edge. If the
+functional budget ever binds, lower it instead, which costs the chip nothing
+because ``scan_in`` is unused outside ``shift``. Nothing was changed for
+release 1.1, because run R07 did not need this slack.
+
 Floorplan
 =========
 
