@@ -249,7 +249,16 @@ lockup latch. A chain holds at most 800 flops.
      - the top's ``hclk`` chain
 
 In the RTL the top's own ``scan_out`` bits are tied to 0 and the partitions'
-scan ports are wired straight through. Scan stitching drives them. Clock gates
+scan ports are wired straight through. Scan stitching drives them.
+
+The chains are first stitched by place after global placement. In the
+partition they are stitched again once the clock tree is built. Each chain
+keeps its first and last flop, next to its ports, and takes its other flops
+leaf by leaf of the tree, from north to south, and on each leaf from the
+latest clock arrival to the earliest. A link whose two flops share a leaf
+gets the full common-path credit and launches no earlier than it captures,
+so it needs no hold buffer for skew. Only the links between leaves, about
+260 of the 3,772, carry skew. Clock gates
 (``ICGx2_ASAP7_75t_L`` behind ``ifu_clock_gate``) take ``scan_en`` on their
 test enable. Each SRAM wrapper holds its enable low while ``scan_en`` is high,
 so shift writes no SRAM. The cache's valid bits are in SRAM, and the tag
@@ -1497,6 +1506,49 @@ The logic estimate above was about twice what the decoders, the aligner and
 the cache control need. No logic is added to reach the estimate. The partition
 is therefore placed on a smaller square than derived above (72.96 um at R01),
 at the same 54% utilization, and the outline shrinks with it.
+
+Hold repair
+-----------
+
+Sign-off applies the 8 ps hold uncertainty. The layout flow repairs each
+endpoint to a margin above that, in two passes: after the clock tree, on
+placement estimates of the wires, and after global routing, on the global
+router's parasitics. The margin covers the difference between the flow's
+view at the repair and sign-off's extraction, plus 3 ps that sign-off must
+still read so that a rebuild keeps its hold slack positive.
+
+The difference was measured on the partition of release 1.0, endpoint by
+endpoint, between placement estimates with the flow's constraints and
+sign-off's parasitics and constraints. Over the 200 worst endpoints of each
+class, which are the ones that a repair sets, the flow read at most 2.4 ps
+more than sign-off on shift links and at most 8.8 ps more on input ports. The
+routed view agreed with sign-off within 2.3 ps in every class. The margins
+are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Largest difference (ps)
+     - Margin (ps)
+   * - Shift links (a scan flop's output to the next scan input)
+     - 2.4
+     - 6
+   * - Every other endpoint (input ports, registers, SRAM inputs)
+     - 8.8
+     - 12
+
+The repair first runs with the shift links excluded, at the larger margin,
+and then repairs hold alone at the smaller one. The kit's delay cells
+(``HB1xp67`` to ``HB4xp67``) are free for hold repair. The partition's
+minimum input delays stay at 0, as the specification's limits require, so
+each input port fixes its own hold inside the partition, although the top's
+registers arrive at least 66 ps after the partition's reference clock.
+
+The SRAMs' clock gates are hung on the register tree after it is built, two
+levels above the leaf of their nearest register. On a leaf, the gate's own
+delay clocked each SRAM about 34 ps after the registers that feed it, and its
+50 ps of hold then needed three to five buffers an input.
 
 Top logic
 ---------

@@ -73,6 +73,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 12
 export SCAN_HOLD_MARGIN = 6
 export SCAN_REORDER = 1
+export SRAM_GATE_LEVELS = 2
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # rule report

@@ -39,8 +39,26 @@ foreach detached $::detached_gates {
       set best_distance $distance
     }
   }
+
+  # climb the tree towards its root
+  # An SRAM needs 50 ps of hold and its gate adds its own delay, so a gate on
+  # a register leaf clocks the SRAM about 34 ps after the registers that feed
+  # it. Each level climbed takes one buffer's delay off that.
+  set climbed 0
+  if {[info exists ::env(SRAM_GATE_LEVELS)]} {
+    while {$climbed < $::env(SRAM_GATE_LEVELS) && [$best getName] ne $root} {
+      set driver ""
+      foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} break
+      set best [[$driver findITerm A] getNet]
+      incr climbed
+    }
+  }
   [$gate findITerm CLK] connect $best
-  puts [format "clock: %s on %s, %.1f um from its register" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "clock: %s on %s, %.1f um from its register, %d levels above its leaf" $name [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $climbed]
 }
 
 # read the constraints against the built tree
