@@ -111,6 +111,42 @@ abstract, so both are estimates.
      - 1,852, all on edges with free tracks
      - 0
      - 261.12 x 226.56 um, 23,560 cells
+   * - R08 T1
+     - ``ifu_thread``
+     - GDS, sign-off timing and power PASS
+     - +75.9
+     - 0
+     - +8.9
+     - not kept: the flow folder was built again for T2
+     - not run
+     - 78.08 x 78.08 um, 13,811 cells
+   * - R08 T1
+     - ``ifu_top``
+     - GDS, sign-off timing and power PASS
+     - +15.9
+     - 0
+     - +13.7
+     - not kept: the flow folder was built again for T2
+     - not run
+     - 261.12 x 226.56 um, 25,729 cells
+   * - R08 T2
+     - ``ifu_thread``
+     - GDS, sign-off timing and power PASS
+     - +69.6
+     - 0
+     - +8.7
+     - 0
+     - not run
+     - 78.08 x 78.08 um, 12,949 cells
+   * - R08 T2
+     - ``ifu_top``
+     - GDS, sign-off timing and power PASS
+     - +28.2
+     - 0
+     - +11.1
+     - 2,310
+     - not run
+     - 261.12 x 226.56 um, 24,915 cells
 
 Records
 -------
@@ -122,3 +158,4 @@ Records
 * *R05 top to GDS*
 * *R06 top closure on the final partition*
 * *R07 release from a fresh clone*
+* *R08 hold repair of the partition*
