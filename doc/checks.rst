@@ -36,7 +36,8 @@ The partition's utilization may stand off its 54% target by half the change
 that one 1.28 um step of the outline makes towards the target, which the
 check computes from the placed core (1.25 points on the placed partition;
 the derivation is in the specification's Outline section). The check is made
-to fail with a target of 56.5%. The partition of run R07 (54.97%) misses that
+to fail with a target of 56.5%. The partition of runs R07 and R09 (54.97%), placed
+the same in both, misses that
 target by 1.53 points, only 0.18 more than the tolerance of 1.35 points
 towards a smaller outline, so this case will pass the check, and fail
 ``make check-cases``, if a rebuild raises the utilization by a fifth of a
@@ -79,7 +80,7 @@ earlier (run R06). The script therefore reads a copy of the SDC in which each
 same choice among the registers outside ``u_thread*``, leaves the SRAMs out,
 and prints the pin, its arrival and the mean. The SDC files are not changed.
 
-On the top of run R07 the script chose the sign-off's reference pins, and
+On the top of run R09 the script chose the sign-off's reference pins, and
 their arrivals agree with the sign-off's to 0.1 ps:
 
 .. list-table::
@@ -90,13 +91,13 @@ their arrivals agree with the sign-off's to 0.1 ps:
      - ``clk``
      - ``hclk``
    * - slow
-     - ``u_line_buffer.spare_data[24]$_DFFE_PP_/CLK``, 370.5 ps
-     - ``u_ahb_slave.access_write_data[17]$_DFFE_PP_/CLK``, 66.1 ps
+     - ``u_line_buffer.lb_data[204]$_DFFE_PP_/CLK``, 314.2 ps
+     - ``u_ahb_slave.hrdata[8]$_DFFE_PP_/CLK``, 59.7 ps
    * - fast
-     - ``u_line_buffer.spare_tid[1]$_DFFE_PP_/CLK``, 223.0 ps
-     - ``u_ahb_slave.hrdata[8]$_DFFE_PP_/CLK``, 39.2 ps
+     - ``u_issue_scheduler.issue_packet[219]$_DFFE_PP_/CLK``, 185.9 ps
+     - ``u_ahb_slave.access_index[2]$_DFFE_PP_/CLK``, 33.4 ps
 
-In run R07 the four sessions passed with these worst slacks:
+In run R09 the four sessions passed with these worst slacks:
 
 .. list-table::
    :header-rows: 1
@@ -106,20 +107,20 @@ In run R07 the four sessions passed with these worst slacks:
      - Register paths
      - Port paths
    * - ``func`` setup, slow
-     - +34.3 ps
-     - +19.2 ps
+     - +31.7 ps
+     - +26.5 ps
    * - ``func`` hold, fast
-     - +7.3 ps
-     - +10.1 ps
+     - +8.7 ps
+     - +11.1 ps
    * - ``shift`` setup, slow
-     - +8923.3 ps
-     - +3488.2 ps
+     - +8920.7 ps
+     - +3487.5 ps
    * - ``shift`` hold, fast
-     - +7.3 ps
-     - +10.1 ps
+     - +8.7 ps
+     - +11.1 ps
 
-Hold across a partition pin reads 2.8 ps less than at the top's own
-sign-off (+10.1 ps), which times the partition by its timing view.
+Flat hold on register paths equals the partition's own sign-off figure
+(+8.7 ps), and on port paths the top's (+11.1 ps).
 
 The port check is made to fail with a copy of the script whose procedure
 keeps the partition flops and SRAMs. On the top of run R06 it then chose
@@ -258,8 +259,8 @@ through ``make signoff``. To run them on another build, give its folder and a
 folder for the cases, as in
 ``make check-cases BUILD=/path/to/build CASES_DIR=/path/to/scratch``.
 The cases run one after another with at most four threads each
-(``CASE_THREADS``). On the build of run R07 the target took 5 to 7 minutes,
-3 to 4 of them in the flat timing case. ``make check-cases-good`` runs the same
+(``CASE_THREADS``). On the builds of runs R07 and R09 the target took 5 to 7
+minutes, 3 to 4 of them in the flat timing case. ``make check-cases-good`` runs the same
 checks in the same way on the good inputs, and each must pass.
 
 The generators are in ``tests/cases/`` and the cases, with their expected

@@ -11,7 +11,7 @@ arrays, feed it on M9 and route your own wires over it on the tracks it keeps
 free. The ports, protocols and registers are specified in *Medaka-IFU
 interface*, and how the block works inside in *Medaka-IFU specification*.
 
-Where a figure depends on a build, it is taken from run R07.
+Where a figure depends on a build, it is taken from run R09.
 
 Hand-off views
 ==============
@@ -301,24 +301,24 @@ budget in ``func`` (see *Resets*).
 
    * - Corner
      - Clock
-     - Reference pin at sign-off (run R07)
+     - Reference pin at sign-off (run R09)
      - Arrival after the clock pin
    * - slow
      - ``clk``
-     - ``u_line_buffer.spare_data[24]$_DFFE_PP_/CLK``
-     - 370.5 ps
+     - ``u_line_buffer.lb_data[204]$_DFFE_PP_/CLK``
+     - 314.2 ps
    * - slow
      - ``hclk``
-     - ``u_ahb_slave.access_write_data[17]$_DFFE_PP_/CLK``
-     - 66.1 ps
+     - ``u_ahb_slave.hrdata[8]$_DFFE_PP_/CLK``
+     - 59.7 ps
    * - fast
      - ``clk``
-     - ``u_line_buffer.spare_tid[1]$_DFFE_PP_/CLK``
-     - 223.0 ps
+     - ``u_issue_scheduler.issue_packet[219]$_DFFE_PP_/CLK``
+     - 185.9 ps
    * - fast
      - ``hclk``
-     - ``u_ahb_slave.hrdata[8]$_DFFE_PP_/CLK``
-     - 39.2 ps
+     - ``u_ahb_slave.access_index[2]$_DFFE_PP_/CLK``
+     - 33.4 ps
 
 Partition pins
 --------------
@@ -355,8 +355,8 @@ Power
 The block has one supply, VDD and VSS at 0.7 V nominal, the voltage of
 sign-off's drop analysis. Its supply pins are the top's M9 straps, and M8 and
 M9 carry nothing but power. Connect every M9 strap, 40 of each rail, because
-the drop was analysed with an ideal supply on each of them. Power in run R07
-was 51.0 mW at the typical corner, 8.2 mW of it in each partition.
+the drop was analysed with an ideal supply on each of them. Power in run R09
+was 50.1 mW at the typical corner, 8.0 mW of it in each partition.
 
 .. list-table::
    :header-rows: 1
@@ -431,11 +431,11 @@ between the levels. Sign-off counts it from ideal supplies on the M9 pins:
    * - Share
      - Limit
      - At 0.7 V
-     - Run R07
+     - Run R09
    * - Top, from the M9 pins to its cells and the partitions' M6 pins
      - 2%
      - 14 mV
-     - 1.72% on VDD, 1.72% on VSS
+     - 1.68% on VDD, 1.68% on VSS
    * - Partition, from its M6 pins to its cells
      - 1%
      - 7 mV
@@ -614,7 +614,7 @@ data true or inverted.
    * - ``scan_in``, ``scan_out`` bits
      - Chains
      - Clock
-     - Flops (run R07)
+     - Flops (run R09)
      - Output polarity
    * - ``[5:0]``
      - ``u_thread0``
@@ -690,36 +690,36 @@ Checks on the views
      - Run
    * - Sign-off (``signoff run``)
      - ``ifu_thread``
-     - SIGNOFF PASS with the release bars, setup +34.3 ps, hold +9.1 ps
-     - R07
+     - SIGNOFF PASS with the release bars, setup +69.6 ps, hold +8.7 ps
+     - R09
    * - Sign-off (``signoff run``)
      - ``ifu_top``
-     - SIGNOFF PASS with the release bars, setup +10.6 ps, hold +10.1 ps
-     - R07
+     - SIGNOFF PASS with the release bars, setup +28.2 ps, hold +11.1 ps
+     - R09
    * - Manufacturability rule report
      - both
      - zero exceptions for each rule
-     - R07
+     - R09
    * - Scan shift simulation
      - both
      - every chain without a mismatch (6 at the partition, 28 at the top,
        18,885 bits at the top), no SRAM enabled in shift
-     - R07
+     - R09
    * - Flat timing
      - ``ifu_top`` with four partitions
-     - ``func`` register paths +34.3 ps setup and +7.3 ps hold, port paths
-       +19.2 ps and +10.1 ps; ``shift`` passes
-     - R07
+     - ``func`` register paths +31.7 ps setup and +8.7 ps hold, port paths
+       +26.5 ps and +11.1 ps; ``shift`` passes
+     - R09
    * - Standalone SDC check
      - both
      - every mode and corner read with no unmatched object, worst slack
-       within 0.7 ps of sign-off's
-     - R07
+       within 1.0 ps of sign-off's
+     - R09
    * - Notch check
      - ``ifu_top``
      - PASS, no pin, obstruction, shape or instance of the LEF or GDS in the
        notch
-     - R07
+     - R09
 
 These were not run on the delivered views:
 
@@ -736,7 +736,7 @@ These were not run on the delivered views:
        pins.
    * - DRC of the whole die
      - Sign-off's deck ran on a sample of windows (125 of 621 at the top and
-       36 of 64 at the partition in run R07), and it does not judge the rules
+       36 of 64 at the partition in run R09), and it does not judge the rules
        that stock blocks break too.
    * - Antenna check
      - The kit has no antenna rules.

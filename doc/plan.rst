@@ -1759,8 +1759,8 @@ holding ``scan_en`` at 0 does not remove the path from a ``scan_in`` port. The
 kit's ``SDFHx*`` flops give ``SI`` setup and hold checks under ``when``
 conditions that need ``SE`` high, and one more setup and hold check with no
 condition. That check times the path to the first flop of each chain, and the
-partition's timing model carries it as a plain arc on ``scan_in``. In run R07 this is the
-top's worst setup path, +10.6 ps from ``scan_in[5]`` to P0's ``scan_in[5]``.
+partition's timing model carries it as a plain arc on ``scan_in``. In run R07 this was
+the top's worst setup path, +10.6 ps from ``scan_in[5]`` to P0's ``scan_in[5]``.
 The port lies on the right edge at y = 113.29 um and P0's pin at the
 partition's west end, at (4.62, 112.60) um in the top, so the route crosses
 256 um and its ten buffers take 274 ps. A pin on the left edge beside P0 would
@@ -1771,7 +1771,8 @@ takes 274 ps, and the scan ports would leave the one edge that the floorplan
 gives to every test port. The pins therefore stay on the right edge. If the
 functional budget ever binds, lower it instead, which costs the chip nothing
 because ``scan_in`` is unused outside ``shift``. Nothing was changed for
-release 1.1, because run R07 did not need this slack.
+release 1.1. Its run R09 did not need this slack, and its top's worst setup
+path is another, +28.2 ps from ``issue_ready`` to P3's ``pk_take``.
 
 Floorplan
 =========
