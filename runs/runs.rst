@@ -147,6 +147,24 @@ abstract, so both are estimates.
      - 2,310
      - not run
      - 261.12 x 226.56 um, 24,915 cells
+   * - R09
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release
+     - +69.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 78.08 x 78.08 um, 12,949 cells
+   * - R09
+     - ``ifu_top``
+     - GDS, sign-off PASS at release
+     - +28.2
+     - 0
+     - +11.1
+     - 2,310
+     - 0
+     - 261.12 x 226.56 um, 24,915 cells
 
 Records
 -------
@@ -159,3 +177,4 @@ Records
 * *R06 top closure on the final partition*
 * *R07 release from a fresh clone*
 * *R08 hold repair of the partition*
+* *R09 release 1.1 from a fresh clone*

@@ -8,14 +8,21 @@ one 256-bit decoded packet a cycle to the execution slots. Each thread has a
 The block is closed on ASAP7 at 900 MHz as the top `ifu_top` with four copies
 of one hardened thread partition, `ifu_thread`.
 
-![Routed top, run R07](runs/pictures/r07_ifu_top_routed.png)
+![Routed top, run R09](runs/pictures/r09_ifu_top_routed.png)
 
-Release 1.0 is commit 0ddd2a6. Run R07 built it from a fresh clone and
+Release 1.1 is commit 702733e. Run R09 built it from a fresh clone and
 gave SIGNOFF PASS with the release bars (`signoff run --release`) at
 `ifu_thread` and at `ifu_top`, with the record judged against
-`runs/signoff.csv`. The project's own checks and the hand-off views passed on
-that build, and `signoff/pending` is empty. The figures below come from that
-run unless a row names another source.
+`runs/signoff.csv` and the testbench equal to the specification's locked
+copy. The project's own checks, the bad inputs of those checks and the
+hand-off views passed on that build, and `signoff/pending` is empty. The
+figures below come from that run unless a row names another source. Release
+1.1 changes the partition's scan chain order, its hold repair and its SRAM
+clocks (run R08), and recovers most of the cells that release 1.0 added for
+hold.
+
+Release 1.0 is commit 0ddd2a6 (run R07), and it still builds from that
+commit.
 
 RTL freeze is declared at commit 0fb2673, the last change to `rtl/`. From
 that commit on, an RTL change needs a reason from a report, a review or a
@@ -26,40 +33,46 @@ limits hold it as a die area goal at each level.
 
 ## Targets and results
 
-| Target | Specification | Measured (run R07) | Source |
-|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns | partition +34.3 ps; top +10.6 ps | sign-off |
-| Hold at FF | no negative slack | partition +9.1 ps; top +10.1 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | func +34.3 ps setup and +7.3 ps hold on register paths, +19.2 ps and +10.1 ps on port paths; shift passes | `make flat-timing` |
-| Sustained throughput | at least 0.95 packets a cycle | 0.993 | bench `test=workload` |
-| Redirect hit to issue | at most 5 cycles | 4 | bench |
-| Placed instances, whole design | about 106,000 | 93,744 (4 x 17,546 and 23,560) | flow export |
-| SRAM macros | 12 | 12 (two in each partition, four in the top) | layout |
-| Outline | 78.08 um square partition; 261.12 x 226.56 um top | die area 6,096.5 and 59,159 um² | sign-off goals |
-| Partition utilization | 54 % | 55.0 % placed, 67.7 % routed | floorplan check, flow export |
-| Channels between partitions | at most 12 um | 10.24, 10.24 and 11.52 um | floorplan check |
-| SLVT share of cells | at most 28 % | 1.5 % partition, 9.2 % top | flow export |
-| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.72 % on VDD and VSS | sign-off |
-| Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels | `make rules` |
-| Notch and free tracks in the hand-off views | empty | nothing in the notch, no obstruction over a free track | `make handoff` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | sign-off |
-| Coverage | 90 % of lines and branches | 99.7 % and 99.3 % at the top | sign-off |
+| Target | Specification | Measured (run R09) | Release 1.0 (R07) | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.111 ns | partition +69.6 ps; top +28.2 ps | +34.3 ps; +10.6 ps | sign-off |
+| Hold at FF, each mode | no negative slack | partition +8.7 ps; top +11.1 ps | +9.1 ps; +10.1 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | func +31.7 ps setup and +8.7 ps hold on register paths, +26.5 ps and +11.1 ps on port paths; shift passes | +34.3 and +7.3; +19.2 and +10.1 | `make flat-timing` |
+| Sustained throughput | at least 0.95 packets a cycle | 0.993 | 0.993 | bench `test=workload` |
+| Redirect hit to issue | at most 5 cycles | 4 | 4 | bench |
+| Hold buffers on the partition's shift paths | about 925 | 208 | 3,104 | `make added-cells` |
+| Cells added to the partition after placement | | 1,261 | 5,868 | `make added-cells` |
+| Power at TT on the workload | | partition 8.02 mW (2.57 mW without its SRAMs); top 50.1 mW | 8.19 (2.75); 51.0 | sign-off |
+| Placed instances, whole design | about 106,000 | 76,711 (4 x 12,949 and 24,915) | 93,744 | flow export |
+| Cell area | | partition 2,337.8 um²; top 2,568.2 um² | 2,760.6; 2,554.5 | sign-off |
+| SRAM macros | 12 | 12 (two in each partition, four in the top) | 12 | layout |
+| Outline | 78.08 um square partition; 261.12 x 226.56 um top | die area 6,096.5 and 59,159 um² | same | sign-off goals |
+| Partition utilization | 54 % | 55.0 % placed, 57.4 % routed | 55.0; 67.7 | floorplan check, flow export |
+| Channels between partitions | at most 12 um | 10.24, 10.24 and 11.52 um | same | floorplan check |
+| SLVT share of cells | at most 28 % | 1.3 % partition, 9.3 % top | 1.5; 9.2 | flow export |
+| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.68 % on VDD and VSS | 0.31; 1.72 | sign-off |
+| Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels | zero | `make rules` |
+| Notch and free tracks in the hand-off views | empty | nothing in the notch, no obstruction over a free track | same | `make handoff` |
+| Bad inputs of the own checks | each check fails | 19 of 19 | not kept | `make check-cases` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | same | sign-off |
+| Coverage | 90 % of lines and branches | 99.7 % and 99.3 % at the top | same | sign-off |
 
 Figures of paths through the SRAMs rest on their typical-only views and are
-estimates. The top's figures rest on the partition's abstract and timing
-views.
+estimates, as are the power figures, which add an assumed power for each
+SRAM. The top's figures rest on the partition's abstract and timing views.
 
 ## Open items
 
 - Control mutant 93 at the top survives. It delays the fetch stop at a
   disable by one cycle, which the interface specification leaves free, so no
-  check drawn from it can catch the mutant (run R07).
+  check drawn from it can catch the mutant (run R07, and again in R09).
+- The partition's 582 hold buffers after input ports stay. The
+  specification's limits hold each input's minimum delay at 0, although the
+  top's registers arrive at least 66 ps later (run R08).
 - The flow's own timing reads about 6 ps more pessimistic than sign-off's on
-  the partition, because the place and route tool's extraction gives about
-  10 % more wire capacitance (run R07).
-- Hold buffers on the partition's shift paths are 3.4 times the
-  specification's estimate (run R07). They were left as they are.
+  the partition's setup, because the place and route tool's extraction gives
+  about 10 % more wire capacitance (run R07).
 
 Run records are in `runs/`. The folder `doc/` holds *Medaka-IFU
 specification*, *Medaka-IFU interface*, *Medaka-IFU integration notes*,
@@ -96,7 +109,7 @@ This runs, in order:
 
 The die area goals need a layout, so CI leaves them to the whole run. The
 sign-off checks of the sources run beside the layout checks, and CI took
-about 8 minutes on 15 cores. It ends with a line that counts the two
+about 7 minutes on 15 cores. It ends with a line that counts the two
 groups that passed and failed.
 
 ## Building
@@ -112,11 +125,13 @@ groups that passed and failed.
 | `make scan-sim` | scan shift simulation through every chain of both levels, with the SRAM enables watched |
 | `make xcheck` | four-state simulation in which no control output may be unknown after reset |
 | `make flat-timing` | flat timing of the top with the partition's netlist, both modes, slow and fast corners, register and port paths |
-| `make pictures`, `make drop-maps`, `make added-cells` | pictures of both routed levels, the top's static drop maps, and the partition's cells added after placement |
+| `make pictures`, `make drop-maps`, `make added-cells` | pictures of both routed levels, the top's static drop maps, and the cells added after placement at both levels |
+| `make hold-paths` | the partition's hold paths by class, against sign-off's view, and the earliest arrivals at the partitions' pins |
+| `make check-cases` | every own check on its kept bad inputs, each of which must fail it |
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
-cores, the build to GDS took 9.5 minutes and the sign-off steps after it 43
-to 50 minutes (run R07).
+cores, the build to GDS took 8.0 minutes and the sign-off steps after it 46.5
+minutes (run R09).
 
 ## Layout of the repository
 
@@ -124,10 +139,11 @@ to 50 minutes (run R07).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the SRAM macros and the clock gate cell |
-| `tb/` | reference model and self-checking testbench |
+| `tb/` | reference model and self-checking testbench, held equal to the specification's locked copy |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout settings and scripts for each level |
 | `scripts/` | the project's own checks, the hand-off writers and the record tools |
+| `tests/` | the own checks' bad inputs and their make include |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | specification, interface, integration notes, own checks and design review |
