@@ -159,16 +159,37 @@ proc inst_of {name} {
   return [dict get $::insts $name]
 }
 
-# find what drives a net: a port, a cell or nothing
+# find what drives a net: a port, a cell and its output pin, or nothing
 proc net_driver {net} {
   foreach term [$net getBTerms] {
     if {[$term getIoType] eq "INPUT"} { return [list port [$term getName]] }
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [list inst [$iterm getInst]] }
+    if {[$iterm isOutputSignal]} { return [list inst [$iterm getInst] [[$iterm getMTerm] getName]] }
   }
   return none
 }
+
+# find the input of a cell that a shift link passes through
+# A buffer, a delay cell (HB*) or an inverter is any cell of one signal
+# input and one signal output, whatever its name or master's family, so
+# that the flow's hold, repair and port buffers and its inverter pairs are
+# all followed. Any other cell gives "".
+proc link_input {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $::link_inputs $name]} {
+    set inputs {}
+    set others {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$mterm getIoType] eq "INPUT"} { lappend inputs [$mterm getName] } else { lappend others [$mterm getIoType] }
+    }
+    dict set ::link_inputs $name [expr {[llength $inputs] == 1 && $others eq "OUTPUT" ? [lindex $inputs 0] : ""}]
+  }
+  return [dict get $::link_inputs $name]
+}
+set link_inputs {}
 
 # follow a hold buffer back to its source, buffers after a port counting as the port
 proc chain_source {inst} {
@@ -272,35 +293,58 @@ foreach inst [$block getInsts] {
 if {[dict size $buffer_class] == 0} { fail "no hold buffers (hold<n>) in the routed partition" }
 say "hold buffers: [dict size $buffer_class] ([join [lmap {class count} $classes { string cat "$count $class" }] {, }])"
 
-# trace each scan input back to the flop or port that feeds it
+# trace each scan input back to the flop's QN or the port that feeds it,
+# through every buffer, delay cell and inverter on the way
+# A scan input that reaches neither is a link left undecomposed, and fails.
 set links {}
 set scan_inputs {}
+set undecomposed {}
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm SI] getNet]
   set holds {}
   set others 0
-  while {1} {
-    lassign [net_driver $net] kind driver
-    if {$kind ne "inst" || ![is_buffer $driver]} break
+  while {[llength $holds] + $others < 64} {
+    lassign [expr {$net eq "NULL" ? "none" : [net_driver $net]}] kind driver pin
+    if {$kind ne "inst"} break
+    set input [link_input $driver]
+    if {$input eq ""} break
     if {[is_hold_buffer $driver]} { lappend holds [$driver getName] } else { incr others }
-    set net [[$driver findITerm A] getNet]
+    set net [[$driver findITerm $input] getNet]
   }
   set capture [bare [$inst getName]]
-  if {$kind eq "inst" && [string match "SDFH*" [[$driver getMaster] getName]]} {
+  if {$kind eq "inst" && [string match "SDFH*" [[$driver getMaster] getName]] && $pin eq "QN"} {
     dict set links $capture/SI [list launch [bare [$driver getName]] capture $capture holds $holds others $others]
   } elseif {$kind eq "port"} {
     dict set scan_inputs $driver [list capture $capture holds $holds]
+  } else {
+    set through "[expr {[llength $holds] + $others}] buffers"
+    if {$kind eq "inst"} {
+      set source "[bare [$driver getName]]/$pin ([[$driver getMaster] getName])"
+    } else {
+      set source "no driver"
+    }
+    lappend undecomposed "$capture/SI reaches $source after $through"
   }
 }
 say "shift links: [dict size $links] from flops, [dict size $scan_inputs] from scan_in ports"
+if {[llength $undecomposed] > 0} {
+  fail "[llength $undecomposed] shift links left undecomposed, for example [lindex $undecomposed 0]"
+}
 
 # collect the ports behind hold buffers
-set ports {}
+# A hold buffer of the port class can also lie on a scan_in port's chain,
+# when a buffer of another name stands between it and the scan input, so
+# each port counts each of its buffers once.
+set behind {}
 dict for {name class} $buffer_class {
-  if {$class eq "port"} { dict incr ports [lindex [dict get $source_of $name] 1] }
+  if {$class eq "port"} { dict set behind [lindex [dict get $source_of $name] 1] $name 1 }
 }
-dict for {port chain} $scan_inputs { dict incr ports $port [llength [dict get $chain holds]] }
+dict for {port chain} $scan_inputs {
+  if {![dict exists $behind $port]} { dict set behind $port {} }
+  foreach name [dict get $chain holds] { dict set behind $port $name 1 }
+}
+set ports [dict map {port names} $behind { dict size $names }]
 say "input ports with hold buffers: [dict size $ports], [dict size $scan_inputs] of them scan_in ports whose buffers count as shift"
 
 # split a path into its delays
@@ -512,8 +556,10 @@ spread "clock to QN + wire" [lmap delay [values $rows $link_columns bare_clock_t
   expr {$delay + $wire}
 }]
 
-# count the links by clock relation
-dict for {relation entries} $relations {
+# count the links by clock relation, in a fixed order
+foreach relation {"same leaf" "same branch" "across branches"} {
+  if {![dict exists $relations $relation]} continue
+  set entries [dict get $relations $relation]
   set skews [lmap entry $entries { lindex $entry 0 }]
   set short [llength [lmap entry $entries { if {[lindex $entry 1] >= $margin} continue; set entry }]]
   set buffered [llength [lmap entry $entries { if {[lindex $entry 2] == 0} continue; set entry }]]
