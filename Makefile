@@ -74,8 +74,8 @@ THREAD_RESULTS := $(THREAD_FLOW)/results/asap7/ifu_thread/base
 THREAD_ARGS := flow/ifu_thread/config.mk $(THREAD_FLOW) ifu_thread $(THREAD_DIR)/synth/synth.v
 COMMON_FLOW_SCRIPTS := flow/scripts/rules.tcl flow/scripts/pdn_util.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/parasitics.tcl flow/scripts/place_rules.tcl flow/scripts/export_placed.tcl scripts/utilization.tcl \
-  flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_pairs.tcl
-THREAD_PLACE_INPUTS := $(THREAD_DIR)/synth/synth.v constraints/ifu_thread.func.sdc flow/ifu_thread/config.mk \
+  flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_pairs.tcl flow/scripts/spare_cells.tcl
+THREAD_PLACE_INPUTS := $(THREAD_DIR)/synth/synth.v constraints/ifu_thread.func.sdc flow/ifu_thread/config.mk flow/spares.mk \
   $(COMMON_FLOW_SCRIPTS) $(wildcard flow/scripts/thread_*.tcl) tools/tools.mk
 $(THREAD_DIR)/place.stamp: $(THREAD_DIR)/synth/synth.v FORCE
 	$(call content_stamp,$(THREAD_PLACE_INPUTS),$(FLOW_DONT_USE) $(FLOW_THREADS))
@@ -124,7 +124,7 @@ abstract: $(THREAD_DIR)/ifu_thread.lef
 TOP_FLOW := $(TOP_DIR)/flow
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/ifu_top/base
 TOP_ARGS := flow/ifu_top/config.mk $(TOP_FLOW) ifu_top $(TOP_DIR)/synth/synth.v
-TOP_PLACE_INPUTS := $(TOP_DIR)/synth/synth.v constraints/ifu_top.func.sdc flow/ifu_top/config.mk \
+TOP_PLACE_INPUTS := $(TOP_DIR)/synth/synth.v constraints/ifu_top.func.sdc flow/ifu_top/config.mk flow/spares.mk \
   $(COMMON_FLOW_SCRIPTS) $(wildcard flow/scripts/top_*.tcl) tools/tools.mk $(THREAD_DIR)/ifu_thread.lef \
   $(THREAD_DIR)/ifu_thread_slow.lib $(THREAD_DIR)/ifu_thread_fast.lib
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/synth/synth.v $(THREAD_DIR)/ifu_thread.lef FORCE
@@ -162,13 +162,20 @@ rules: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 	$(call flow_script,$(TOP_ARGS),scripts/rule_report.tcl,rule_report) > $(TOP_DIR)/rule_report.log 2>&1; \
 	  status=$$?; grep -h "^rules" $(TOP_DIR)/rule_report.log; exit $$status
 
-# pictures of the routed levels
+# pictures of the routed levels, and of their spare cells and groups
 pictures: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(THREAD_DIR)/final.def LAYOUT_PICTURE=$(THREAD_DIR)/ifu_thread_routed.png \
 	  LAYOUT_RESOLUTION=0.05 openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(THREAD_DIR)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_DIR)/final.def LAYOUT_PICTURE=$(TOP_DIR)/ifu_top_routed.png \
 	  LAYOUT_RESOLUTION=0.15 EXTRA_LEFS=$(THREAD_DIR)/ifu_thread.lef \
 	  openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(TOP_DIR)/picture.log 2>&1
+	python3 scripts/spare_picture.py $(THREAD_DIR)/final.def $(THREAD_DIR)/ifu_thread_spares.png --scale 10 \
+	  --config flow/ifu_thread/config.mk --config flow/spares.mk $(addprefix --lef ,$(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  $(PLATFORM_DIR)/lef/fakeram7_64x28.lef)
+	python3 scripts/spare_picture.py $(TOP_DIR)/final.def $(TOP_DIR)/ifu_top_spares.png --scale 4 \
+	  --config flow/ifu_top/config.mk --config flow/spares.mk $(addprefix --lef ,$(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	  $(THREAD_DIR)/ifu_thread.lef)
+PICTURE_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # checks for continuous integration
 ci-flow: $(THREAD_DIR)/placed.def
@@ -197,6 +204,50 @@ check-floorplan-thread: $(THREAD_DIR)/placed.def
 check-floorplan-top: $(TOP_DIR)/placed.def
 	$(call flow_script,$(TOP_ARGS),scripts/check_floorplan.tcl,check_floorplan) > $(TOP_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -h "^floorplan" $(TOP_DIR)/check_floorplan.log; exit $$status
+
+# spare cells of both routed levels against their plan
+# Both levels are checked before the target fails, and a level whose log
+# has no PASS line fails.
+.PHONY: check-spares
+check-spares: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
+	status=0; \
+	  $(call flow_script,$(THREAD_ARGS),scripts/check_spares.tcl,check_spares) > $(THREAD_DIR)/check_spares.log 2>&1 || status=1; \
+	  $(call flow_script,$(TOP_ARGS),scripts/check_spares.tcl,check_spares) > $(TOP_DIR)/check_spares.log 2>&1 || status=1; \
+	  for dir in $(THREAD_DIR) $(TOP_DIR); do \
+	    echo "$$(basename $$dir):"; grep -h "^spares" $$dir/check_spares.log; \
+	    if ! grep -q "^spares: PASS" $$dir/check_spares.log; then \
+	      status=1; grep -q "^spares FAIL" $$dir/check_spares.log || echo "spares FAIL: no result, see $$dir/check_spares.log"; \
+	    fi; \
+	  done; exit $$status
+
+# metal-only change trial on a copy of the routed partition
+# The change runs as the flow variant eco in a work folder of its own, so
+# that the partition's build is only read.
+ECO_DIR := $(BUILD)/eco/ifu_thread
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/ifu_thread
+ECO_ARGS := flow/ifu_thread/config.mk $(ECO_FLOW) ifu_thread $(THREAD_DIR)/synth/synth.v
+ECO_CHANGES ?= tests/eco/inverter_pair.changes
+ECO_THREADS ?= 4
+
+.PHONY: eco-trial
+eco-trial: FLOW_THREADS = $(ECO_THREADS)
+eco-trial:
+	@echo "eco: ifu_thread with $(ECO_CHANGES)"
+	@test -s $(THREAD_RESULTS)/6_final.odb -a -s $(THREAD_DIR)/final.def || \
+	  { echo "eco: FAIL no routed partition in $(THREAD_DIR)"; exit 1; }
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_RESULTS)/base
+	cp $(THREAD_RESULTS)/6_final.odb $(THREAD_RESULTS)/6_final.sdc $(ECO_RESULTS)/base/
+	cp $(THREAD_DIR)/final.def $(ECO_DIR)/start.def
+	$(call flow_script,$(ECO_ARGS),flow/scripts/eco_metal.tcl,eco_metal) FLOW_VARIANT=eco \
+	  ECO_CHANGES=$(abspath $(ECO_CHANGES)) > $(ECO_DIR)/eco_metal.log 2>&1; \
+	  status=$$?; grep -h "^eco:" $(ECO_DIR)/eco_metal.log; exit $$status
+	$(call flow_run,$(ECO_ARGS),do-6_report do-gds) FLOW_VARIANT=eco > $(ECO_DIR)/finish.log 2>&1
+	$(call flow_script,$(ECO_ARGS),flow/scripts/export_final.tcl,export_final) FLOW_VARIANT=eco \
+	  EXPORT_DIR=$(ECO_DIR) > $(ECO_DIR)/export_final.log 2>&1
+	cp $(ECO_RESULTS)/eco/6_final.gds $(ECO_DIR)/ifu_thread.gds
+	@grep -h "^export:" $(ECO_DIR)/export_final.log
 
 # sign-off checks that need only the sources, with an output folder each
 bench:
@@ -315,7 +366,7 @@ flat-timing: $(FLAT_STATUS)
 # runs/signoff.csv instead of comparing them.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_STEPS := signoff-ifu_thread signoff-ifu_top rules scan-sim xcheck check-floorplan flat-timing handoff check-cases
+SIGNOFF_STEPS := signoff-ifu_thread signoff-ifu_top rules scan-sim xcheck check-floorplan check-spares flat-timing handoff check-cases
 
 signoff: finish
 	@mkdir -p $(BUILD)/steps

@@ -1954,3 +1954,312 @@ Scan flops have five signal pins, so every scan flop is padded. A report on each
 routed database lists the exceptions to each rule, and it must show none. Its
 results, with the congestion, timing and drop figures, are kept in the run
 records (``runs/``).
+
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a functional fix after
+tape-out can be made in the metal and via layers alone. Release 1.2 places
+them, and every later metal-only change must use them as they are.
+
+Group mix
+---------
+
+Every group at both levels holds the same 15 cells, 1.91 um² in all. The mix
+covers what a late front-end fix usually needs: a register or two, a few
+gates to decode a new condition, a select and a compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a register, with a hold multiplexer where it needs an enable; every
+       register of both levels is ``SDFHx1`` or ``SDFHx2``, which differ
+       only in drive
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - decode
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - decode, and/or terms
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - two-input multiplexer, with one spare inverter on the select, since the
+       kit has no multiplexer cell
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - compare, parity
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - inversion, multiplexer select
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a long new connection, or a delay on a hold path
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant 1 for a changed input
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every spare input of the group low
+
+Every spare is of the low threshold (``_L``), like nearly all of the logic
+around it, so the SLVT share does not move. The mix has no clock gate. A
+gated register would have to move a register's clock pin from its leaf to a
+new gate, which changes the clock tree that a metal-only change must keep, so
+a new register with an enable takes a spare flop and the ``AO22`` as a hold
+multiplexer instead. The asynchronous-reset flop ``DFFASRHQNx1`` serves only
+the reset synchronizers, which a fix does not add, and has no spare either.
+
+Distance to a group
+-------------------
+
+A spare gate joins a path through a detour, from the path's driver to the
+spare and on to the loads. At most 10 % of the 1.111 ns cycle (111 ps) may
+go into that detour on a path of the slow corner. You can assume the weakest
+usual driver on both legs, an x1 gate, since the spares are x1.
+
+From the SS Liberty, ``NAND2x1_ASAP7_75t_L`` takes 16.2 ps into one input
+pin (0.6 fF) and adds 5.1 ps for each further fF on its rising output. The
+signal wire of the layout's estimates has 0.173 fF and 32.3 ohm per um. A leg
+of length L therefore costs 0.88 ps/um times L for the load on its driver,
+plus the wire's own delay of 0.0028 ps/um² times L squared. Each leg is at
+most the distance D from the path to its group, so the detour costs
+
+  2 x (0.88 D + 0.0028 D²) + 16.2 ps
+
+which reaches 111 ps at D = 46 um. Every point of each level's
+standard-cell area must lie within 40 um of a group's point, measured as
+wire runs (Manhattan), which leaves about 15 ps of that budget for the
+detour's vias and bends.
+
+Groups
+------
+
+The groups stand along the units, so that a fix finds a group beside the
+logic that it changes. In the partition the data flows from north to south.
+Each group stands in two rows at its point, given in the level's own
+coordinates, and every spare must lie within 5 um of that point.
+
+.. list-table:: Partition groups
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Group
+     - Point (um)
+     - Units beside it
+   * - ``queue_w``
+     - 14, 66
+     - alignment queue, west half, and the fetch sequencer
+   * - ``queue_e``
+     - 52, 66
+     - alignment queue, east half, and the cache tags
+   * - ``aligner``
+     - 30, 50
+     - aligner, duplex expander, first decoders
+   * - ``decode``
+     - 14, 30
+     - slot decoders and loop state
+   * - ``buffer``
+     - 26, 12
+     - packet select and output buffer
+
+.. list-table:: Top groups
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Group
+     - Point (um)
+     - Units beside it
+   * - ``strip_w``, ``strip_p0``
+     - 24, 18 and 70, 18
+     - issue strip under P0
+   * - ``issue``
+     - 116, 18
+     - issue mux and issue register
+   * - ``sched``
+     - 162, 18
+     - thread scheduler and redirect input
+   * - ``config``
+     - 208, 18
+     - configuration registers
+   * - ``ahb``
+     - 248, 18
+     - AHB-Lite slave; its flops are on ``hclk``
+   * - ``ch_p0``, ``ch_p1``, ``ch_p2``, ``ch_e``
+     - 30, 118; 88, 118; 196, 118; 245, 118
+     - the channel over the partitions
+   * - ``fetch``
+     - 140, 118
+     - fetch arbiter, at the notch's inner corner
+   * - ``gap01``, ``gap12``
+     - 87, 73 and 175, 73
+     - the vertical channels between P0 and P1 and between P1 and P2
+   * - ``hub_sw``, ``hub_se``, ``hub_nw``, ``hub_ne``
+     - 140, 150; 168, 150; 140, 200; 168, 200
+     - the hub beside the line buffer SRAMs
+   * - ``p3_w``, ``p3_e``
+     - 205, 214 and 245, 214
+     - the strip above P3
+
+Five groups cover the partition with 35.4 um to spare at the farthest point
+and nineteen cover the top with 38.8 um, both within 40 um.
+
+Count and utilization
+---------------------
+
+The partition's placed utilization must stay within 1.25 points of 54 %
+(section Outline), that is at most 55.25 %. Release 1.1 placed it at
+54.97 %, so the spares had 0.28 points of the 4,112 um² that the
+utilization counts, or 11.5 um². Six groups (11.46 um²) would leave nothing
+for the next build, so the partition has five (9.55 um²), which the coverage
+above allows. Its placed utilization with them is 55.20 %.
+
+Synthesis was measured for the room first. An area goal gave the same area
+within 0.9 um². Freeing the kit's small cells (``*xp*``), which the flow
+bars, saved 160 um², but the outline is sized from the synthesized area, so
+it would lose one 1.28 um step and no longer be the outline of the limits. At
+the frozen outline the utilization would then fall to about 51.8 %, below
+the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Spare area (um²)
+     - Share of placed standard cells
+   * - ``ifu_thread``
+     - 5
+     - 75
+     - 9.55
+     - SHARE_THREAD
+   * - ``ifu_top``
+     - 19
+     - 285
+     - 36.3
+     - SHARE_TOP
+
+The partition's share is below the usual 1 to 2 % because of its utilization
+bound. Each partition copy carries its own five groups, so the whole block
+has 20 partition groups and 19 top groups.
+
+How the spares are kept
+-----------------------
+
+The layout flow adds the spares right after global placement, ahead of scan
+stitching, each group's cells side by side on free legal sites in two rows at
+its point, with one free site on each side of a cell of five or more signal
+pins, as the placement padding rule asks. Their
+names say where they are and what they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Spare cell
+     - ``spare_<group>_<kind>_<n>``, with kind the cell name before its drive
+       (``sdfh``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``ao22``,
+       ``xor2``, ``inv``, ``buf``, ``tiehi``)
+   * - Holding tie cell
+     - ``spare_<group>_tie``
+   * - Tie net
+     - ``spare_<group>_lo``
+
+Every input of a spare gate, and each spare flop's ``D``, is on the group's
+tie net. Every output but a spare flop's is open. Every spare but the flops,
+and every tie net, is marked ``dont_touch``, so that repair, buffering and
+resizing leave them, and filler insertion does not replace a placed cell.
+Each spare is fixed (``FIRM``) where it is added, so that the later
+placement steps and the repair move the other cells round it, and the clock
+tree preparation counts them again before the tree is built.
+
+Clock and scan
+--------------
+
+The spare flops are clocked from ``clk`` (``hclk`` in the ``ahb`` group) and
+sit on the clock tree, and they are stitched into the scan chains like every
+other scan flop. A fix that uses a spare flop then changes neither the tree
+nor a chain. The tree stays balanced as built, and the new register can be
+tested through its chain. The flops are not ``dont_touch``, because the tree
+builder and the chain ordering must connect their clock and scan pins.
+
+Their cost, from sign-off's power of run R10 at TT on the workload, is
+CLOCKPOWER. The chains are then CHAINS.
+
+One master placed four times
+----------------------------
+
+The partition's spares are part of its one master, so a change to them
+changes all four copies. A fix inside the partition therefore applies to
+every thread. The partition has no thread number among its ports, so a fix
+that must concern one thread only cannot be made inside it as a metal-only
+change. You can make such a fix at the top, with the top's spares on that
+copy's ports, or as a fix to all four threads that the top's configuration
+enables for one. A new partition master for one copy needs new base layers.
+
+Metal-only change
+-----------------
+
+The start of every metal-only change is release 1.2's routed database of
+each level. You rebuild it from the release commit with ``make finish`` at
+eight threads, which repeats the layout exactly (runs R08 and R09 gave
+byte-identical routed DEFs from two clones). The release's RTL and scripts
+stay as they are, so that this rebuild stays possible.
+
+1. Write the RTL change as a patch in ``eco/``, which make applies to a copy
+   of the RTL, and synthesize the copy. Its netlist is the reference of the
+   equivalence check. Test changes are patches in ``eco/`` too.
+2. Write the change list from the difference between the old and the new
+   netlist, register by register. Each new or changed gate maps onto a spare
+   of the same function in the nearest group, within 40 um of its loads, and
+   each new register onto a spare flop. A line ``net NAME`` makes a new net,
+   ``connect INSTANCE PIN NET`` moves one pin onto a net and
+   ``disconnect INSTANCE PIN`` takes it off, for example
+   ``connect spare_decode_nand2_0 A u_front.n123``. Only spare pins and the
+   inputs of other cells may change.
+3. Apply the list with the scripted stage ``flow/scripts/eco_metal.tcl`` on
+   the routed database ``6_final.odb``, in a flow variant of its own (``make
+   eco-trial`` shows the calls). The stage first checks every line against
+   the database and refuses the whole list on the first fault, before it
+   changes anything. It then clears ``dont_touch`` on the spares and tie
+   nets that the list names, makes the connections, destroys the wires of
+   each net whose pins changed and routes those nets again with incremental
+   global and detailed routing. It fails if a cell was added, moved, resized
+   or removed, if a net is left unrouted or if the router reports a
+   violation. The flow's report and stream-out stages then run on the
+   variant.
+4. Sign the changed layout off with a sign-off configuration of its own,
+   with the same limits, its own targets and a ``[frozen]`` section that
+   names the release database as ``start`` and keeps ``base_layers``,
+   ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``ports``. The
+   equivalence check compares the changed layout with the new synthesis, and
+   the RTL check with the patched RTL.
+5. Run the spare check on the changed database. It fails on each spare that
+   the list used and names it, and must find every other spare as it was.
+   The check does not read the change list, so the spares that it names are
+   compared with the list by hand, until a change teaches the check to take
+   the list.
+
+The stage was tried on the partition of this release's build with a change
+that leaves the function as it was: the two spare inverters of the
+``aligner`` group put in series into the ``D`` input of one decoded-op
+register (``tests/eco/inverter_pair.changes``). The stage added, moved and
+resized no cell, rerouted four nets and left no routing violation. Sign-off,
+run with ``signoff/ifu_thread_eco.toml`` and only its ``frozen``,
+``equiv`` and timing checks, passed ``base_layers``, ``pins``,
+``pin_order``, ``outline``, ``clock_tree`` and ``ports`` with no change,
+proved the changed netlist equal to the partition's synthesis, and gave the
+same setup and hold slack as the base (run R10). Its other checks were not
+run on the trial. A list with a pin that the cell lacks is refused, and
+``make check-cases`` keeps that input.
+
+A change inside the partition also needs the partition's new abstract and
+timing views at the top, and the top's GDS merge then takes the new
+partition GDS.

@@ -120,3 +120,12 @@ export RULE_ACCESS_UM = 1.0
 # outline at RTL freeze, width and height in um
 export FROZEN_OUTLINE = 261.12 226.56
 export SCAN_EXPECTED = 1
+
+# spare cells
+# The groups are placed as the specification's Spare cells section gives;
+# the mix and the distances that both levels share are in flow/spares.mk.
+# The group beside the AHB-Lite slave is clocked by hclk.
+export SPARE_GROUPS = strip_w:24,18 strip_p0:70,18 issue:116,18 sched:162,18 config:208,18 ahb:248,18:hclk \
+  ch_p0:30,118 ch_p1:88,118 fetch:140,118 ch_p2:196,118 ch_e:245,118 gap01:87,73 gap12:175,69 \
+  hub_sw:136,162 hub_se:168,150 hub_nw:132,214 hub_ne:165,200 p3_w:205,214 p3_e:245,214
+include $(PROJECT_ROOT)/flow/spares.mk

@@ -22,3 +22,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock disconnect
 }
 puts "clock: [llength $::detached_gates] SRAM clock gates detached from the clock"
+
+# the spare cells are fixed where they were added; count them, and fix any
+# that a placement step freed, before the tree is built
+set fixed 0
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "spare_*" [$inst getName]]} {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      incr freed
+    }
+    incr fixed
+  }
+}
+puts "spare: $fixed spare cells fixed, $freed of them fixed again here"

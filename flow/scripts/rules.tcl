@@ -3,20 +3,25 @@
 # Pad every cell with five or more signal pins by one site on each side. The
 # masters are counted from the libraries loaded now, so a new cell type is
 # caught without a list.
+# A master with five or more signal pins gets one free site on each side.
+proc is_wide_master {master} {
+  if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} {
+    return 0
+  }
+  set signal_pins 0
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] in {SIGNAL CLOCK}} {
+      incr signal_pins
+    }
+  }
+  return [expr {$signal_pins >= 5}]
+}
+
 proc pad_wide_cells {} {
   set padded {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-      if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} {
-        continue
-      }
-      set signal_pins 0
-      foreach term [$master getMTerms] {
-        if {[$term getSigType] in {SIGNAL CLOCK}} {
-          incr signal_pins
-        }
-      }
-      if {$signal_pins >= 5} {
+      if {[is_wide_master $master]} {
         lappend padded [$master getName]
       }
     }

@@ -2,6 +2,11 @@
 
 source $::env(FLOW_SCRIPTS)/scan_pairs.tcl
 
+# spare cells first, so that their flops join the chains
+if {[info exists ::env(SPARE_GROUPS)]} {
+  source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
