@@ -6,15 +6,18 @@
 set results $::env(RESULTS_DIR)
 set placed_def $::env(PLACED_DEF)
 
-# read the placed instance names from the placed DEF
+# read the placed instance names from the placed DEF, and the masters of the spares
 set placed_names {}
+set placed_spares {}
 set in_components 0
 set file [open $placed_def]
 while {[gets $file line] >= 0} {
   if {[regexp {^COMPONENTS } $line]} { set in_components 1; continue }
   if {[regexp {^END COMPONENTS} $line]} break
-  if {$in_components && [regexp {^\s*-\s+(\S+)\s+\S+} $line -> name]} {
-    dict set placed_names [string map {\\ {}} $name] 1
+  if {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+    set name [string map {\\ {}} $name]
+    dict set placed_names $name 1
+    if {[string match "spare_*" $name]} { dict set placed_spares $name $master }
   }
 }
 close $file
@@ -133,3 +136,28 @@ foreach kind [lsort [dict keys $counts]] {
   }
 }
 puts [format "added: %-40s %6d cells %8.1f um2" "all but fill and decap" $total_count $total_area]
+
+# compare the spare cells of both databases
+set routed_spares {}
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]]} { dict set routed_spares [$inst getName] [[$inst getMaster] getName] }
+}
+set spares_added [llength [lmap name [dict keys $routed_spares] {
+  if {[dict exists $placed_spares $name]} continue
+  set name
+}]]
+set spares_removed 0
+set spares_resized 0
+dict for {name master} $placed_spares {
+  if {![dict exists $routed_spares $name]} {
+    incr spares_removed
+  } elseif {[dict get $routed_spares $name] ne $master} {
+    incr spares_resized
+  }
+}
+puts [format "added: %-40s %6d placed, %d routed, %d added, %d removed, %d resized" "spare cells" \
+  [dict size $placed_spares] [dict size $routed_spares] $spares_added $spares_removed $spares_resized]
+if {$spares_added + $spares_removed + $spares_resized > 0} {
+  puts "added: FAIL spare cells were added, removed or resized after placement"
+  exit 1
+}
