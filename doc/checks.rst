@@ -36,12 +36,45 @@ The partition's utilization may stand off its 54% target by half the change
 that one 1.28 um step of the outline makes towards the target, which the
 check computes from the placed core (1.25 points on the placed partition;
 the derivation is in the specification's Outline section). The check is made
-to fail with a target of 56.5%. The partition of runs R07 and R09 (54.97%), placed
-the same in both, misses that
-target by 1.53 points, only 0.18 more than the tolerance of 1.35 points
-towards a smaller outline, so this case will pass the check, and fail
-``make check-cases``, if a rebuild raises the utilization by a fifth of a
-point.
+to fail with a target of 57%. The partition of run R10 (55.20% with its
+spare cells) misses that target by 1.80 points, 0.44 more than the tolerance
+towards a smaller outline. The same case used a target of 56.5% on runs R07
+and R09 (54.97%), which the spare cells brought within the tolerance.
+
+Spare cell check
+----------------
+
+``make check-spares`` reads each routed level with ``scripts/check_spares.tcl``
+and holds its spare cells to the plan in the specification's Spare cells
+section, which the level's layout settings carry (``SPARE_GROUPS``,
+``SPARE_MIX``, ``SPARE_TIE``, ``SPARE_DISTANCE``, ``SPARE_SPREAD``). It fails
+on a spare that is missing, extra or of another cell than planned, on a spare
+that is not fixed or stands more than 5 um from its group's point, and on a
+spare input that is not on its group's tie net. A tie net must be driven by
+its tie cell alone and read by nothing but its group's spares, and a spare
+gate's output must have no load. Every spare but the flops, and every tie
+net, must be ``dont_touch``. A spare flop must be clocked from its group's
+clock port through the tree, take ``scan_en`` and a chain's scan input, and
+feed nothing but the next scan input or a ``scan_out`` buffer. Last, it
+samples every row of the level at 1 um and fails on a point farther than
+40 um from every group's point, measured as wire runs.
+
+It is made to fail on copies of the routed partition with a spare resized,
+with a functional input moved onto a spare's output, and with a buffer hung
+on a tie net (cases ``spares-resized``, ``spares-used`` and
+``spares-lo-buffer``).
+
+Metal-only change stage
+-----------------------
+
+The metal-only change stage, ``flow/scripts/eco_metal.tcl``, checks its
+change list against the routed database before it changes anything, and
+refuses the whole list on the first line that names a missing instance, pin
+or net, a supply pin or net, an output of a cell that is not a spare, an
+input left open or a net that exists already. After routing it fails on any
+cell added, moved, resized or removed, on an unrouted net and on a routing
+violation. It is made to fail on a list that names a pin the cell lacks
+(case ``eco-unknown-pin``, with ``tests/eco/unknown_pin.changes``).
 
 Scan shift simulation
 ---------------------
@@ -301,8 +334,8 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - ``the notch is open on M2``
    * - ``floorplan-utilization``
      - ``make check-floorplan``
-     - Placed partition held to a utilization target of 56.5%
-     - ``points off the 56.5 % target``
+     - Placed partition held to a utilization target of 57%
+     - ``points off the 57 % target``
    * - ``scan-reconnected-input``
      - ``make scan-sim``
      - Partition netlist with a scan flop's SI taken from its own D
@@ -358,6 +391,25 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - Partition's ``func`` constraints with every port budget counted from
        the clock port instead of the reference register
      - ``differs from sign-off's``
+   * - ``spares-resized``
+     - ``make check-spares``
+     - Routed partition with ``spare_decode_nand2_0`` swapped for
+       ``NAND2x2_ASAP7_75t_L``
+     - ``spare_decode_nand2_0 is resized to NAND2x2_ASAP7_75t_L``
+   * - ``spares-used``
+     - ``make check-spares``
+     - Routed partition with a functional input moved onto the output of
+       ``spare_decode_nand2_1``
+     - ``spare_decode_nand2_1/Y is read by``
+   * - ``spares-lo-buffer``
+     - ``make check-spares``
+     - Routed partition with a buffer hung on the tie net ``spare_decode_lo``
+     - ``net spare_decode_lo also connects eco_buffer/A``
+   * - ``eco-unknown-pin``
+     - metal-only change stage
+     - Change list that connects the pin ``Z`` of the spare inverter
+       ``spare_aligner_inv_0``, which has none
+     - ``has no pin Z``
 
 The hand-off timing cases run the fast ``func`` session of the partition. The
 notch wires stand in for the top routed with its notch obstructions 0.1 um

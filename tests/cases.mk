@@ -17,10 +17,11 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   flat-reference-procedure \
   xcheck-fetch-valid \
   handoff-layout-as-built handoff-layout-lef-cut handoff-layout-notch-box handoff-layout-notch-wires \
-  handoff-sdc-misspelt-pin handoff-sdc-misspelt-port handoff-sdc-no-spef handoff-sdc-no-reference
+  handoff-sdc-misspelt-pin handoff-sdc-misspelt-port handoff-sdc-no-spef handoff-sdc-no-reference \
+  spares-resized spares-used spares-lo-buffer eco-unknown-pin
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
-  handoff-layout-good handoff-layout-notch-good handoff-sdc-good
+  handoff-layout-good handoff-layout-notch-good handoff-sdc-good spares-good-thread
 
 # expected messages
 CASE_EXPECT_rules-reserved-strap := wires or vias on reserved M6 tracks
@@ -28,7 +29,7 @@ CASE_EXPECT_rules-padding := cells without padding
 CASE_EXPECT_rules-clock-layer := clock wires off M5/M6
 CASE_EXPECT_floorplan-frozen-height := not the frozen outline 261.12 x 220.00 um
 CASE_EXPECT_floorplan-notch-gap := the notch is open on M2
-CASE_EXPECT_floorplan-utilization := points off the 56.5 % target
+CASE_EXPECT_floorplan-utilization := points off the 57 % target
 CASE_EXPECT_scan-reconnected-input := is broken after
 CASE_EXPECT_scan-tag-enable := ce_in of u_packet_cache.u_tag_sram.u_sram is
 CASE_EXPECT_scan-gate-test := scan_out is
@@ -42,6 +43,10 @@ CASE_EXPECT_handoff-sdc-misspelt-pin := not found
 CASE_EXPECT_handoff-sdc-misspelt-port := not found
 CASE_EXPECT_handoff-sdc-no-spef := FAIL missing
 CASE_EXPECT_handoff-sdc-no-reference := differs from sign-off's
+CASE_EXPECT_spares-resized := spare_decode_nand2_0 is resized to NAND2x2_ASAP7_75t_L
+CASE_EXPECT_spares-used := spare_decode_nand2_1/Y is read by
+CASE_EXPECT_spares-lo-buffer := net spare_decode_lo also connects eco_buffer/A
+CASE_EXPECT_eco-unknown-pin := has no pin Z
 
 .PHONY: check-cases check-cases-good $(addprefix case-,$(CASES) $(GOOD_CASES))
 
@@ -91,7 +96,7 @@ case-check-rules-%:
 # floorplan check of the placed levels against a wrong frozen outline or
 # target, and of the top with its notch obstructions pulled back
 CASE_FLOORPLAN_frozen-height := FROZEN_OUTLINE="261.12 220.00"
-CASE_FLOORPLAN_utilization := THREAD_UTILIZATION=56.5
+CASE_FLOORPLAN_utilization := THREAD_UTILIZATION=57
 CASE_FLOORPLAN_notch-gap := CHECK_DEF=$(CASES_DIR)/floorplan-notch-gap/placed.def
 
 case-input-floorplan-good-top case-input-floorplan-frozen-height:
@@ -213,3 +218,33 @@ case-check-handoff-sdc-%:
 	  HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/full-ifu_thread/layout/final.v \
 	  SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/full-ifu_thread/report.json \
 	  sta -no_splash -threads 1 -exit scripts/check_handoff_sdc.tcl
+
+# spare cell check on edits of the routed partition's database
+CASE_SPARES_EDIT_resized := CASE_EDIT=resized CASE_SPARE=spare_decode_nand2_0 CASE_MASTER=NAND2x2_ASAP7_75t_L
+CASE_SPARES_EDIT_used := CASE_EDIT=used CASE_SPARE=spare_decode_nand2_1
+CASE_SPARES_EDIT_lo-buffer := CASE_EDIT=lo-buffer CASE_SPARE=spare_decode_nand2_1
+
+case-input-spares-good-thread:
+	test -s $(THREAD_RESULTS)/6_final.odb
+	ln -s $(THREAD_RESULTS)/6_final.odb $(CASES_DIR)/spares-good-thread/6_final.odb
+
+case-input-spares-%:
+	$(call flow_script,$(call case_thread_level,spares-$*),tests/cases/spare_edit.tcl,spare_edit) $(CASE_SPARES_EDIT_$*) \
+	  CASE_ODB=$(THREAD_RESULTS)/6_final.odb CASE_OUT=$(CASES_DIR)/spares-$*/6_final.odb
+
+case-check-spares-%:
+	$(call flow_script,$(call case_thread_level,spares-$*),scripts/check_spares.tcl,check_spares) \
+	  CHECK_ODB=$(CASES_DIR)/spares-$*/6_final.odb
+
+# metal-only change stage on a change list that names a pin the cell lacks
+# The stage must refuse the list before it changes anything.
+ECO_CASE_BASE := $(CASES_DIR)/eco-unknown-pin/flow/results/asap7/ifu_thread/base
+
+case-input-eco-unknown-pin:
+	test -s $(THREAD_RESULTS)/6_final.odb
+	mkdir -p $(ECO_CASE_BASE)
+	ln -s $(THREAD_RESULTS)/6_final.odb $(THREAD_RESULTS)/6_final.sdc $(ECO_CASE_BASE)/
+
+case-check-eco-unknown-pin:
+	$(call flow_script,$(call case_thread_level,eco-unknown-pin),flow/scripts/eco_metal.tcl,eco_metal) \
+	  FLOW_VARIANT=eco ECO_CHANGES=$(abspath tests/eco/unknown_pin.changes)
