@@ -677,6 +677,49 @@ low while ``scan_en`` is high, so shift writes no SRAM. Shift leaves the
 registers in an arbitrary state, so you leave test with a functional reset,
 held for four cycles with ``test_mode`` low.
 
+Spare cells
+===========
+
+Both levels carry spare cells for a fix in the metal and via layers alone.
+Every group holds the same 15 cells: two ``SDFHx1``, two ``NAND2x1``, two
+``NOR2x1``, one each of ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x2`` and
+``BUFx2``, two ``INVx1`` and a ``TIEHIx1``, all of the ``_ASAP7_75t_L``
+threshold, with a ``TIELOx1`` that holds every spare input low. The groups
+and their points are in the specification's Spare cells section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Where
+   * - ``ifu_thread``
+     - 5
+     - 75 in each copy, 300 in the four
+     - along the partition's units, north to south
+   * - ``ifu_top``
+     - 19
+     - 285
+     - issue strip, channels, hub and the strip above P3
+
+You find a spare by its name in the netlists (``L.v``, ``L.pg.v``), the DEF
+and the GDS: ``spare_<group>_<kind>_<n>``, with its tie cell
+``spare_<group>_tie`` and tie net ``spare_<group>_lo``. In the chip's netlist
+a partition's spares are ``u_thread<n>/spare_*``. A partition's spares lie at
+the same place in each copy, at the copy's origin plus their place in the
+partition, since every copy is placed in R0. The abstracts (``L.lef``) do not
+show them, because the partition's cells lie under its obstructions, and the
+timing models carry no arc through them.
+
+The spare flops are on the clock tree and in the scan chains. The other
+spares' outputs are open and their inputs tied, so they take only leakage.
+They are ``dont_touch`` in the layout databases. If your own flow reads the
+netlists again, keep every ``spare_*`` cell and net, or a later metal-only fix
+finds no spare. A change to a partition's spares changes all four copies,
+so a fix for one thread alone is made with the top's spares on that copy's
+ports.
+
 Checks on the views
 ===================
 
