@@ -350,6 +350,7 @@ $(DFT_DIR)/flat/%.status: FORCE
 	  FLAT_MODE=$${session%-*} FLAT_CORNER=$$corner FLAT_THREAD_NETLIST=$(FLAT_THREAD_NETLIST) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_THREAD_SPEF=$(FLAT_THREAD_PARASITICS)/$$process.spef \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$process.spef \
+	  FLAT_SIGNOFF_SDC=$(FLAT_TOP_OUT)/timing/$${session%-*}/$$process/effective.sdc \
 	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(@D)/$*.log 2>&1; echo $$? > $@
 
 flat-timing: $(FLAT_STATUS)

@@ -155,6 +155,11 @@ In run R09 the four sessions passed with these worst slacks:
 Flat hold on register paths equals the partition's own sign-off figure
 (+8.7 ps), and on port paths the top's (+11.1 ps).
 
+The script also holds each chosen register to sign-off's: the register that
+sign-off's own constraints of the top name for the clock at that mode and
+corner must have its clock arrive, in the flat session, within 1 ps of the
+chosen one's, or the session fails.
+
 The port check is made to fail with a copy of the script whose procedure
 keeps the partition flops and SRAMs. On the top of run R06 it then chose
 ``u_thread0/u_front.dp_ops[207]`` for ``clk`` at the fast corner, as the SDC's
@@ -165,7 +170,12 @@ With the top's reference that path meets hold by 6.2 ps, the sign-off figure
 of run R06. On the build of run R07 the copy chose
 ``u_thread0/u_front.u_align_queue.g_line[6].stored[13]$_DFF_P_/CLK`` at
 171.2 ps instead of 223.0 ps, and 552 port endpoints failed hold, the worst
-at -40.8 ps.
+at -40.8 ps. On the build of run R10 the copy chose
+``u_thread3/u_front.u_align_queue.g_line[5].stored[251]$_DFF_P_/CLK`` at
+188.2 ps, where the partitions' flops had moved close to the top's mean, the
+port paths still met hold by 1.3 ps, and the case failed: the check passed
+on the bad input. The comparison with sign-off's reference above was added
+for that, and the case now expects its message.
 
 Four-state check
 ----------------
@@ -260,12 +270,18 @@ Liberty, SPEF and constraints in a plain timer session with no sign-off
 helper, one mode and corner a session. It fails on an unmatched object or a
 read warning, on a loaded net without parasitics, on an unconstrained
 endpoint, and when its worst setup or hold differs from sign-off's by more
-than 1 ps. The constraint writer loads both corners and takes for each clock
-the register nearest the mean at both, where sign-off picks one at each
-corner alone, so a port budget may differ from sign-off's by a fraction of a
-picosecond. The check is made to fail on the partition's constraints with a
-misspelt pin or a misspelt port, on a missing SPEF, and on constraints whose
-port budgets count from the clock port instead of the reference register. It
+than 1 ps plus the reference register's distance from the mean arrival at
+that corner. The constraint writer loads both corners and takes for each
+clock the register nearest the mean at both, where sign-off picks one at each
+corner alone, so a port budget differs from sign-off's by up to that
+distance, which the constraints give in a comment for each clock and corner
+to 0.1 ps. The check reads it there and fails where the comment is missing.
+On the top of run R10 the reference of ``clk`` lay 1.0 ps before the mean at
+the fast corner; the worst hold differed from sign-off's by -1.18 ps, and the
+check with the 1 ps alone failed. The check is made to fail on the
+partition's constraints with a misspelt pin or a misspelt port, on a missing
+SPEF, on constraints whose port budgets count from the clock port instead of
+the reference register, and on constraints without the distance comments. It
 also failed on the partition's constraints written with the top's parasitics,
 which the constraint writer now refuses, because 18,261 loaded nets then have
 no parasitics.
@@ -353,7 +369,7 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - ``make flat-timing``
      - Copy of the script whose reference procedure keeps the partition flops
        and SRAMs, in the fast ``func`` session
-     - ``negative hold slack on``
+     - ``from sign-off's reference``
    * - ``xcheck-fetch-valid``
      - ``make xcheck``
      - Top netlist with ``fetch_valid`` cut from its driver and driven unknown
@@ -391,6 +407,11 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - Partition's ``func`` constraints with every port budget counted from
        the clock port instead of the reference register
      - ``differs from sign-off's``
+   * - ``handoff-sdc-no-distance``
+     - Hand-off timing
+     - Partition's ``func`` constraints without the comment lines that give
+       each reference register's distance from the mean
+     - ``no reference register with its distance from the mean``
    * - ``spares-resized``
      - ``make check-spares``
      - Routed partition with ``spare_decode_nand2_0`` swapped for

@@ -177,12 +177,34 @@ say [format "worst %s %.2f ps, %s to %s" $side $slack $start $end]
 # list the five worst endpoints of each path group
 report_checks -path_delay $check -group_path_count 5 -endpoint_path_count 1 -format summary -digits 2
 
+# the reference registers' distance from the mean clock arrival
+# Sign-off picks a reference register at each corner alone, right at the
+# mean, and these constraints pick one for both corners, which the hand-off
+# constraints name with its distance from the mean at each corner, in ps to
+# one decimal (slow, then fast). A port path moves by up to that distance.
+set handle [open $sdc]
+set sdc_lines [split [read $handle] \n]
+close $handle
+set offset -1.0
+foreach line $sdc_lines {
+  if {![regexp {^#\s+(\w+)\s+(\S+/CLK)\s+([-+][0-9.]+)\s+([-+][0-9.]+)\s*$} $line -> ref_clock ref_pin at_slow at_fast]} {
+    continue
+  }
+  set distance [expr {abs($corner eq "slow" ? $at_slow : $at_fast)}]
+  say [format "reference of %s: %s, %.1f ps from the mean at this corner" $ref_clock $ref_pin $distance]
+  if {$distance > $offset} {
+    set offset $distance
+  }
+}
+if {$offset < 0} {
+  fail "no reference register with its distance from the mean in $sdc"
+}
+
 # compare with sign-off
 # Sign-off reports setup, output and recovery checks apart, and hold,
-# output hold and removal, so the least of each three is compared. Sign-off
-# picks a reference register at each corner alone and these constraints pick
-# one for both, which moves a port path by a fraction of a picosecond, so 1 ps
-# is allowed by default.
+# output hold and removal, so the least of each three is compared. 1 ps is
+# allowed by default, plus the reference registers' largest distance from the
+# mean at this corner and half of its printed last digit.
 set report_file [need_file $::env(SIGNOFF_REPORT)]
 set handle [open $report_file]
 set report [json::json2dict [read $handle]]
@@ -205,10 +227,12 @@ if {$reference eq ""} {
   fail "no $side item for $mode at $process in $report_file"
 }
 
+set allowed [expr {$tolerance + $offset + 0.05}]
 set difference [expr {$slack - $reference}]
 say [format "sign-off %s %.2f ps (%s), difference %+.2f ps" $side $reference $reference_text $difference]
-if {abs($difference) > $tolerance} {
-  fail [format "worst %s differs from sign-off's by %+.2f ps, more than %.2f" $side $difference $tolerance]
+if {abs($difference) > $allowed} {
+  fail [format "worst %s differs from sign-off's by %+.2f ps, more than %.2f (%.2f and the reference's %.1f)" \
+    $side $difference $allowed $tolerance $offset]
 }
 say "PASS"
 exit 0

@@ -206,6 +206,48 @@ if {$calls == 0 || [dict size $references] == 0} {
   fail "no port budget reference was taken from the top's registers ($calls at_mean_arrival calls in $sdc)"
 }
 
+# hold each reference to sign-off's
+# Sign-off's own constraints of the top at this mode and corner name the
+# register that each clock's port budgets count from. In this session the
+# chosen register's clock must arrive within 1 ps of that register's, or the
+# port paths are judged against another budget than sign-off's.
+set signoff_sdc [need_file $::env(FLAT_SIGNOFF_SDC)]
+set stream [open $signoff_sdc]
+set signoff_refs {}
+foreach line [split [read $stream] \n] {
+  if {![regexp {\-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> ref_clock ref_pin]} continue
+  if {[dict exists $signoff_refs $ref_clock] && [dict get $signoff_refs $ref_clock] ne $ref_pin} {
+    close $stream
+    fail "$signoff_sdc names two reference pins for $ref_clock"
+  }
+  dict set signoff_refs $ref_clock $ref_pin
+}
+close $stream
+proc mean_arrival {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { fail "no pin $pin_name in the flat design" }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    fail "no clock arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2}]
+}
+dict for {clock_name name} $references {
+  if {![dict exists $signoff_refs $clock_name]} {
+    fail "sign-off's constraints $signoff_sdc name no reference pin for $clock_name"
+  }
+  set chosen [mean_arrival $name]
+  set theirs [mean_arrival [dict get $signoff_refs $clock_name]]
+  set gap [expr {$chosen - $theirs}]
+  say [format "%s reference %s at %.2f ps, sign-off's %s at %.2f ps here, %+.2f ps apart" \
+    $clock_name $name $chosen [dict get $signoff_refs $clock_name] $theirs $gap]
+  if {abs($gap) > 1.0} {
+    fail [format "%s reference %s arrives %+.2f ps from sign-off's reference %s, more than 1.00" \
+      $clock_name $name $gap [dict get $signoff_refs $clock_name]]
+  }
+}
+
 # move the shift constant from scan_en to the scan flops
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
 # which leaves every gated register untimed in shift. Holding the flops' SE

@@ -17,7 +17,7 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   flat-reference-procedure \
   xcheck-fetch-valid \
   handoff-layout-as-built handoff-layout-lef-cut handoff-layout-notch-box handoff-layout-notch-wires \
-  handoff-sdc-misspelt-pin handoff-sdc-misspelt-port handoff-sdc-no-spef handoff-sdc-no-reference \
+  handoff-sdc-misspelt-pin handoff-sdc-misspelt-port handoff-sdc-no-spef handoff-sdc-no-reference handoff-sdc-no-distance \
   spares-resized spares-used spares-lo-buffer eco-unknown-pin
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
@@ -33,7 +33,7 @@ CASE_EXPECT_floorplan-utilization := points off the 57 % target
 CASE_EXPECT_scan-reconnected-input := is broken after
 CASE_EXPECT_scan-tag-enable := ce_in of u_packet_cache.u_tag_sram.u_sram is
 CASE_EXPECT_scan-gate-test := scan_out is
-CASE_EXPECT_flat-reference-procedure := negative hold slack on
+CASE_EXPECT_flat-reference-procedure := from sign-off's reference
 CASE_EXPECT_xcheck-fetch-valid := samples with an unknown control output
 CASE_EXPECT_handoff-layout-as-built := M6 obstructions cover
 CASE_EXPECT_handoff-layout-lef-cut := cut short
@@ -43,6 +43,7 @@ CASE_EXPECT_handoff-sdc-misspelt-pin := not found
 CASE_EXPECT_handoff-sdc-misspelt-port := not found
 CASE_EXPECT_handoff-sdc-no-spef := FAIL missing
 CASE_EXPECT_handoff-sdc-no-reference := differs from sign-off's
+CASE_EXPECT_handoff-sdc-no-distance := no reference register with its distance from the mean
 CASE_EXPECT_spares-resized := spare_decode_nand2_0 is resized to NAND2x2_ASAP7_75t_L
 CASE_EXPECT_spares-used := spare_decode_nand2_1/Y is read by
 CASE_EXPECT_spares-lo-buffer := net spare_decode_lo also connects eco_buffer/A
@@ -152,6 +153,7 @@ case-input-flat-%:
 case-check-flat-%:
 	FLAT_MODE=func FLAT_CORNER=fast FLAT_THREAD_NETLIST=$(FLAT_THREAD_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_THREAD_SPEF=$(FLAT_THREAD_PARASITICS)/FF.spef FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/FF.spef \
+	  FLAT_SIGNOFF_SDC=$(FLAT_TOP_OUT)/timing/func/FF/effective.sdc \
 	  sta -no_splash -threads $(FLAT_THREADS) -exit $(CASES_DIR)/flat-$*/tree/scripts/flat_timing.tcl
 
 # four-state check with the top's netlist driving fetch_valid unknown
@@ -206,6 +208,7 @@ case-check-handoff-layout-notch-%:
 CASE_SDC_EDIT_misspelt-pin := misspell-pin
 CASE_SDC_EDIT_misspelt-port := misspell-port
 CASE_SDC_EDIT_no-reference := drop-reference
+CASE_SDC_EDIT_no-distance := drop-distance
 
 case-input-handoff-sdc-%:
 	mkdir -p $(CASES_DIR)/handoff-sdc-$*/views

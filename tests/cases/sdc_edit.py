@@ -20,7 +20,7 @@ def misspell(name):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("edit", choices=["misspell-pin", "misspell-port", "drop-reference"])
+parser.add_argument("edit", choices=["misspell-pin", "misspell-port", "drop-reference", "drop-distance"])
 parser.add_argument("sdc")
 parser.add_argument("out")
 arguments = parser.parse_args()
@@ -52,6 +52,14 @@ elif arguments.edit == "drop-reference":
     if count == 0:
         raise SystemExit("case: FAIL no reference pin in the constraints")
     say(f"reference pin taken off {count} port budgets")
+
+elif arguments.edit == "drop-distance":
+    # take off the comment lines that give each reference register's distance
+    # from the mean clock arrival
+    text, count = re.subn(r"(?m)^#\s+\w+\s+\S+/CLK\s+[-+][0-9.]+\s+[-+][0-9.]+\s*\n", "", text)
+    if count == 0:
+        raise SystemExit("case: FAIL no reference distance in the constraints")
+    say(f"{count} reference distance lines taken off")
 
 Path(arguments.out).write_text(text)
 say(f"wrote {arguments.out}")
