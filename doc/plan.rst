@@ -2097,17 +2097,21 @@ coordinates, and every spare must lie within 5 um of that point.
      - 140, 118
      - fetch arbiter, at the notch's inner corner
    * - ``gap01``, ``gap12``
-     - 87, 73 and 175, 73
+     - 87, 73 and 175, 69
      - the vertical channels between P0 and P1 and between P1 and P2
    * - ``hub_sw``, ``hub_se``, ``hub_nw``, ``hub_ne``
-     - 140, 150; 168, 150; 140, 200; 168, 200
-     - the hub beside the line buffer SRAMs
+     - 136, 162; 168, 150; 132, 214; 165, 200
+     - the hub beside the line buffer SRAMs, kept about 8 um or more east of
+       their pin edge: a trial with ``hub_nw`` at 126, 210, 3.4 um from that
+       edge, left the top with 1,572 hold buffers at the SRAM inputs instead
+       of 75 (run R10)
    * - ``p3_w``, ``p3_e``
      - 205, 214 and 245, 214
      - the strip above P3
 
-Five groups cover the partition with 35.4 um to spare at the farthest point
-and nineteen cover the top with 38.8 um, both within 40 um.
+In run R10 the farthest point of the partition's rows lies 35.77 um from a
+group and the farthest of the top's 39.00 um, both within 40 um, and no
+spare stands more than 3.2 um from its group's point.
 
 Count and utilization
 ---------------------
@@ -2133,17 +2137,17 @@ the bound.
      - Groups
      - Spare cells
      - Spare area (um²)
-     - Share of placed standard cells
+     - Share of placed standard cells (run R10)
    * - ``ifu_thread``
      - 5
      - 75
      - 9.55
-     - SHARE_THREAD
+     - 0.59 % of 12,820
    * - ``ifu_top``
      - 19
      - 285
      - 36.3
-     - SHARE_TOP
+     - 1.09 % of 26,180
 
 The partition's share is below the usual 1 to 2 % because of its utilization
 bound. Each partition copy carries its own five groups, so the whole block
@@ -2190,8 +2194,18 @@ nor a chain. The tree stays balanced as built, and the new register can be
 tested through its chain. The flops are not ``dont_touch``, because the tree
 builder and the chain ordering must connect their clock and scan pins.
 
-Their cost, from sign-off's power of run R10 at TT on the workload, is
-CLOCKPOWER. The chains are then CHAINS.
+Their cost, from sign-off's power of run R10 at TT on the workload: the ten
+spare flops of a partition draw 0.011 mW, all of it internal power of their
+clock pins, since their data input is held low, and the top's 38 draw
+0.042 mW. The clock network of the partition draws 0.613 mW against 0.584 mW
+in release 1.1 (run R09), and the top's 1.209 mW against 1.066 mW, because
+its tree now reaches groups in the channels and strips that have few other
+flops near them. The other spares draw only leakage, 0.05 uW in a partition
+and 0.18 uW at the top.
+
+The partition keeps six chains, now of 3,782 flops with the longest at 631;
+the top's own four chains hold 1,765 flops with the longest at 559, and the
+whole design's 28 chains stay at most 631 flops long (run R10).
 
 One master placed four times
 ----------------------------

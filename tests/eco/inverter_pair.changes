@@ -1,9 +1,9 @@
 # Inverter pair on a decoded-op register
 
 # The pair of the aligner group goes into the D input of
-# u_front.dp_ops[167], whose net _07508_ comes from _14399_ (OR2x2) about
-# 18 um from the group. Sign-off of the base build gave that input 525 ps
-# of setup slack and 102 ps of hold slack, the worst of every corner and mode.
+# u_front.dp_ops[167], whose net _07508_ comes from _14399_ (OR2x2) a few um
+# from the group. Two inverters in series keep the function, so the
+# partition's own synthesis stays the reference of the equivalence check.
 
 net eco_dp_ops_167_inverted
 net eco_dp_ops_167_d
