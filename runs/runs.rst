@@ -165,6 +165,24 @@ abstract, so both are estimates.
      - 2,310
      - 0
      - 261.12 x 226.56 um, 24,915 cells
+   * - R10
+     - ``ifu_thread``
+     - GDS with spares, sign-off PASS, recorded
+     - +69.7
+     - 0
+     - +4.8
+     - 2
+     - 0
+     - 78.08 x 78.08 um, 12,820 cells
+   * - R10
+     - ``ifu_top``
+     - GDS with spares, sign-off PASS, recorded
+     - +15.0
+     - 0
+     - +12.7
+     - 2,350
+     - 0
+     - 261.12 x 226.56 um, 26,180 cells
 
 Records
 -------
@@ -178,3 +196,4 @@ Records
 * *R07 release from a fresh clone*
 * *R08 hold repair of the partition*
 * *R09 release 1.1 from a fresh clone*
+* *R10 spare cells at both levels*

@@ -3,32 +3,32 @@ ifu_thread,bench_cycles,12185
 ifu_thread,bench_packets_per_cycle,0.993
 ifu_thread,bench_packets_per_cycle_four_word,0.9517
 ifu_thread,bench_redirect_hit_cycles,4
-ifu_thread,cell_area_um2,2337.76
+ifu_thread,cell_area_um2,2334.77
 ifu_thread,core_area_um2,5756.26
 ifu_thread,die_area_um2,6096.49
 ifu_thread,excepted_endpoints,0
 ifu_thread,exceptions,2
-ifu_thread,hold_slack_ns,0.008662
+ifu_thread,hold_slack_ns,0.004842
 ifu_thread,period_ns,1.111
-ifu_thread,power_mw,8.02058
-ifu_thread,setup_slack_ns,0.069585
+ifu_thread,power_mw,8.04351
+ifu_thread,setup_slack_ns,0.069651
 ifu_thread,synth_cells,10689
-ifu_thread,timed_endpoints,16031
-ifu_thread,wire_length_um,103598
+ifu_thread,timed_endpoints,16051
+ifu_thread,wire_length_um,103371
 ifu_top,bench_cycles,12185
 ifu_top,bench_packets_per_cycle,0.993
 ifu_top,bench_packets_per_cycle_four_word,0.9517
 ifu_top,bench_redirect_hit_cycles,4
-ifu_top,cell_area_um2,2568.18
+ifu_top,cell_area_um2,2698.69
 ifu_top,core_area_um2,57056.9
 ifu_top,die_area_um2,59159.3
 ifu_top,excepted_endpoints,1894
 ifu_top,exceptions,16
-ifu_top,hold_slack_ns,0.011126
+ifu_top,hold_slack_ns,0.012679
 ifu_top,max_delays_ns,13.611
 ifu_top,period_ns,1.111
-ifu_top,power_mw,50.0751
-ifu_top,setup_slack_ns,0.028198
+ifu_top,power_mw,50.5178
+ifu_top,setup_slack_ns,0.015015
 ifu_top,synth_cells,6832
-ifu_top,timed_endpoints,10634
-ifu_top,wire_length_um,405859
+ifu_top,timed_endpoints,10710
+ifu_top,wire_length_um,425348
