@@ -6,9 +6,10 @@ both levels and records sign-off's figures of the result. The build ran from
 an empty ``build/`` at the pinned thread count of 8, and ``make signoff
 RECORD=1`` then ran the whole ``signoff run`` at both levels with
 ``--record``, which wrote ``runs/signoff.csv``, and every own check on that
-build. The record's sources are those of commit 2da0927 with
-``tests/eco/inverter_pair.changes`` reworded. Release 1.2 is built from them
-in run R11.
+build. The build's layout sources are those of commit 2da0927, which later
+commits leave unchanged; the hand-off and flat timing checks changed after
+it (section Other checks) and ran again on the same build. Release 1.2 is
+built from the same sources in run R11.
 
 Trials
 ------
