@@ -183,6 +183,24 @@ abstract, so both are estimates.
      - 2,350
      - 0
      - 261.12 x 226.56 um, 26,180 cells
+   * - R11
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release
+     - +69.7
+     - 0
+     - +4.8
+     - 2
+     - 0
+     - 78.08 x 78.08 um, 12,820 cells
+   * - R11
+     - ``ifu_top``
+     - GDS, sign-off PASS at release
+     - +15.0
+     - 0
+     - +12.7
+     - 2,350
+     - 0
+     - 261.12 x 226.56 um, 26,180 cells
 
 Records
 -------
@@ -197,3 +215,4 @@ Records
 * *R08 hold repair of the partition*
 * *R09 release 1.1 from a fresh clone*
 * *R10 spare cells at both levels*
+* *R11 release 1.2 from a fresh clone*

@@ -8,21 +8,22 @@ one 256-bit decoded packet a cycle to the execution slots. Each thread has a
 The block is closed on ASAP7 at 900 MHz as the top `ifu_top` with four copies
 of one hardened thread partition, `ifu_thread`.
 
-![Routed top, run R09](runs/pictures/r09_ifu_top_routed.png)
+![Routed top with its spare cell groups in red, run R11](runs/pictures/r11_ifu_top_spares.png)
 
-Release 1.1 is commit 702733e. Run R09 built it from a fresh clone and
+Release 1.2 is commit 7fe8862. Run R11 built it from a fresh clone and
 gave SIGNOFF PASS with the release bars (`signoff run --release`) at
 `ifu_thread` and at `ifu_top`, with the record judged against
 `runs/signoff.csv` and the testbench equal to the specification's locked
 copy. The project's own checks, the bad inputs of those checks and the
 hand-off views passed on that build, and `signoff/pending` is empty. The
 figures below come from that run unless a row names another source. Release
-1.1 changes the partition's scan chain order, its hold repair and its SRAM
-clocks (run R08), and recovers most of the cells that release 1.0 added for
-hold.
+1.2 adds groups of spare cells to both levels, so that a later functional fix
+can be made in the metal and via layers alone, and it is the base-layer
+release that such a fix must use unchanged (specification, section Spare
+cells).
 
-Release 1.0 is commit 0ddd2a6 (run R07), and it still builds from that
-commit.
+Release 1.1 is commit 702733e (run R09), and release 1.0 is commit 0ddd2a6
+(run R07); both still build from their commits.
 
 RTL freeze is declared at commit 0fb2673, the last change to `rtl/`. From
 that commit on, an RTL change needs a reason from a report, a review or a
@@ -33,30 +34,31 @@ limits hold it as a die area goal at each level.
 
 ## Targets and results
 
-| Target | Specification | Measured (run R09) | Release 1.0 (R07) | Source |
+| Target | Specification | Release 1.2 (run R11) | Release 1.1 (R09) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns | partition +69.6 ps; top +28.2 ps | +34.3 ps; +10.6 ps | sign-off |
-| Hold at FF, each mode | no negative slack | partition +8.7 ps; top +11.1 ps | +9.1 ps; +10.1 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | func +31.7 ps setup and +8.7 ps hold on register paths, +26.5 ps and +11.1 ps on port paths; shift passes | +34.3 and +7.3; +19.2 and +10.1 | `make flat-timing` |
+| Core clock, setup at SS | 1.111 ns | partition +69.7 ps; top +15.0 ps | +69.6 ps; +28.2 ps | sign-off |
+| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | partition +4.8 ps; top +12.7 ps | +8.7 ps; +11.1 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | func +22.4 ps setup and +10.1 ps hold on register paths, +30.1 ps and +7.6 ps on port paths; shift passes | +31.7 and +8.7; +26.5 and +11.1 | `make flat-timing` |
 | Sustained throughput | at least 0.95 packets a cycle | 0.993 | 0.993 | bench `test=workload` |
 | Redirect hit to issue | at most 5 cycles | 4 | 4 | bench |
-| Hold buffers on the partition's shift paths | about 925 | 208 | 3,104 | `make added-cells` |
-| Cells added to the partition after placement | | 1,261 | 5,868 | `make added-cells` |
-| Power at TT on the workload | | partition 8.02 mW (2.57 mW without its SRAMs); top 50.1 mW | 8.19 (2.75); 51.0 | sign-off |
-| Placed instances, whole design | about 106,000 | 76,711 (4 x 12,949 and 24,915) | 93,744 | flow export |
-| Cell area | | partition 2,337.8 um²; top 2,568.2 um² | 2,760.6; 2,554.5 | sign-off |
+| Spare cells | groups of 15 along the units; every point within 40 um of a group | partition 75 in 5 groups (0.59 %), worst point 35.8 um; top 285 in 19 groups (1.09 %), 39.0 um; none used, resized or removed | none | `make check-spares`, `make added-cells` |
+| Hold buffers on the partition's shift paths | about 925 | 168 | 208 | `make added-cells` |
+| Cells added to the partition after placement | | 1,069 | 1,261 | `make added-cells` |
+| Power at TT on the workload | | partition 8.04 mW (2.60 mW without its SRAMs); top 50.5 mW | 8.02 (2.57); 50.1 | sign-off |
+| Placed instances, whole design | about 106,000 | 77,460 (4 x 12,820 and 26,180) | 76,711 | flow export |
+| Cell area | | partition 2,334.8 um²; top 2,698.7 um² | 2,337.8; 2,568.2 | sign-off |
 | SRAM macros | 12 | 12 (two in each partition, four in the top) | 12 | layout |
 | Outline | 78.08 um square partition; 261.12 x 226.56 um top | die area 6,096.5 and 59,159 um² | same | sign-off goals |
-| Partition utilization | 54 % | 55.0 % placed, 57.4 % routed | 55.0; 67.7 | floorplan check, flow export |
+| Partition utilization | 54 %, within 1.25 points | 55.20 % placed with the spares, 57.3 % routed | 54.97; 57.4 | floorplan check, flow export |
 | Channels between partitions | at most 12 um | 10.24, 10.24 and 11.52 um | same | floorplan check |
-| SLVT share of cells | at most 28 % | 1.3 % partition, 9.3 % top | 1.5; 9.2 | flow export |
-| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.68 % on VDD and VSS | 0.31; 1.72 | sign-off |
+| SLVT share of cells | at most 28 % | 1.3 % partition, 14.2 % top | 1.3; 9.3 | flow export |
+| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.69 % | 0.31; 1.68 | sign-off |
 | Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels | zero | `make rules` |
 | Notch and free tracks in the hand-off views | empty | nothing in the notch, no obstruction over a free track | same | `make handoff` |
-| Bad inputs of the own checks | each check fails | 19 of 19 | not kept | `make check-cases` |
+| Bad inputs of the own checks | each check fails | 24 of 24 | 19 of 19 | `make check-cases` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | same | sign-off |
-| Coverage | 90 % of lines and branches | 99.7 % and 99.3 % at the top | same | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | sign-off |
+| Coverage | 90 % of lines and branches | 99.7 % and 99.3 % at the top | 99.7 % and 99.3 % at the top | sign-off |
 
 Figures of paths through the SRAMs rest on their typical-only views and are
 estimates, as are the power figures, which add an assumed power for each
@@ -66,10 +68,19 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 
 - Control mutant 93 at the top survives. It delays the fetch stop at a
   disable by one cycle, which the interface specification leaves free, so no
-  check drawn from it can catch the mutant (run R07, and again in R09).
-- The partition's 582 hold buffers after input ports stay. The
+  check drawn from it can catch the mutant (run R07, and again in R09 and R11).
+- The partition's 409 hold buffers after input ports stay. The
   specification's limits hold each input's minimum delay at 0, although the
-  top's registers arrive at least 66 ps later (run R08).
+  top's registers arrive at least 66 ps later (run R08). Its worst hold path,
+  at +4.8 ps, is such an input, `scan_in[0]` (run R10).
+- The partition's spare cells are 0.59 % of its placed cells, below the
+  usual 1 to 2 %, because its utilization bound left room for five groups
+  only (specification, section Spare cells).
+- The spare check does not read a change list: after a metal-only change it
+  names the used spares, and they are compared with the list by hand. The
+  metal-only change stage was tried on the partition only, with a change that
+  keeps the function, and sign-off of that trial ran its frozen,
+  equivalence and timing checks only (run R10).
 - The flow's own timing reads about 6 ps more pessimistic than sign-off's on
   the partition's setup, because the place and route tool's extraction gives
   about 10 % more wire capacitance (run R07).
@@ -109,7 +120,7 @@ This runs, in order:
 
 The die area goals need a layout, so CI leaves them to the whole run. The
 sign-off checks of the sources run beside the layout checks, and CI took
-about 7 minutes on 15 cores. It ends with a line that counts the two
+about 9 minutes on 15 cores (run R11). It ends with a line that counts the two
 groups that passed and failed.
 
 ## Building
@@ -125,13 +136,16 @@ groups that passed and failed.
 | `make scan-sim` | scan shift simulation through every chain of both levels, with the SRAM enables watched |
 | `make xcheck` | four-state simulation in which no control output may be unknown after reset |
 | `make flat-timing` | flat timing of the top with the partition's netlist, both modes, slow and fast corners, register and port paths |
-| `make pictures`, `make drop-maps`, `make added-cells` | pictures of both routed levels, the top's static drop maps, and the cells added after placement at both levels |
+| `make pictures`, `make drop-maps`, `make added-cells` | pictures of both routed levels and of their spare cells, the top's static drop maps, and the cells added after placement at both levels, spares apart |
+| `make check-spares` | the spare cells of both routed levels against the specification's plan: count by group and kind, place, tie inputs, open outputs, and the distance from every row point to a group |
+| `make eco-trial` | the metal-only change stage on a copy of the routed partition, with the change list in `ECO_CHANGES` (by default an inverter pair that keeps the function) |
 | `make hold-paths` | the partition's hold paths by class, against sign-off's view, and the earliest arrivals at the partitions' pins |
 | `make check-cases` | every own check on its kept bad inputs, each of which must fail it |
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
-cores, the build to GDS took 8.0 minutes and the sign-off steps after it 46.5
-minutes (run R09).
+cores, the build to GDS took 14.7 minutes, with a CI run sharing the
+machine, and the sign-off steps after it 69.4 minutes (run R11); in run R09,
+alone on the machine and without spares, they took 8.0 and 46.5 minutes.
 
 ## Layout of the repository
 
