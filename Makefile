@@ -496,4 +496,5 @@ clean:
 
 FORCE:
 
+include eco/eco.mk
 include tests/cases.mk

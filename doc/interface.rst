@@ -346,7 +346,8 @@ The registers are on ``clk``, at word-aligned byte addresses.
      - ``CONTROL``
      - RW
      - 0
-     - ``[3:0]`` thread enable, ``[8]`` cache enable
+     - ``[3:0]`` thread enable, ``[8]`` cache enable, ``[15:12]`` cache
+       disable of threads 0 to 3 (release 1.3 on)
    * - ``0x008``
      - ``INVALIDATE``
      - W1, RO
@@ -384,6 +385,25 @@ read-only register has no effect, except that any write to ``ISSUED`` or
   the issue port, and its lines still due are discarded.
 * ``CONTROL[8]`` enables the four decoded-packet caches. While it is 0 every
   lookup misses and nothing is filled, and the contents are kept.
+* ``CONTROL[12+n]`` disables the decoded-packet cache of thread ``n`` alone
+  (release 1.3 on; in release 1.2 the bits read 0 and ignore writes). Thread
+  ``n``'s cache is enabled when ``CONTROL[8]`` is 1 and ``CONTROL[12+n]`` is 0.
+  A disabled thread's cache behaves exactly as all four do with ``CONTROL[8]``
+  at 0: every lookup of that thread misses, nothing is filled, and the
+  contents are kept, so that the entries are found again once the cache is
+  enabled. The other threads keep their caches. The bits read back at their
+  places and are 0 after a core reset. With ``[15:12]`` at 0 the block behaves
+  as release 1.2 in every cycle.
+* A write to ``CONTROL`` takes effect for all its bits at the ``clk`` edge at
+  which it is performed, and each thread's cache follows its enable from the
+  cycle after that edge. A lookup is made in one cycle and tested in the next,
+  and it can hit only if the thread's cache is enabled in both: a lookup that
+  the edge finds in flight misses when the write disables that cache, and after
+  a write that enables it the first lookups are those made after the edge. A
+  fill is written in one cycle, and only if the cache is enabled in that cycle.
+  The bus does not show that edge, so the order of the write and a lookup or
+  fill in flight is free. Either order costs at most a later hit, and never a
+  wrong packet.
 * A write of 1 to ``INVALIDATE[0]`` clears all four caches. ``INVALIDATE[0]``
   reads 1 until every cache has finished, at least 64 cycles of ``clk``. It also
   reads 1 after a core reset, while the caches clear themselves.
@@ -427,8 +447,10 @@ rises.
      - ``hreadyout`` low while the fabric logic is in reset, then ERROR for
        every access, as below.
    * - Registers
-     - Reset values.
-     - Kept. The threads run on.
+     - Reset values. ``CONTROL[15:12]`` is 0, so every thread's cache is
+       again under ``CONTROL[8]`` alone, which is 0 too.
+     - Kept, ``CONTROL[15:12]`` too. The threads run on, and their caches
+       stay enabled or disabled as they were.
 
 Let ``E1`` be the first ``hclk`` edge after the later of the two reset pins
 has risen, ``E2`` the next one, and so on.
