@@ -34,3 +34,45 @@ $(ECO_TOP_DIR)/synth/synth.v: $(ECO_TOP_DIR)/synth.stamp
 
 .PHONY: eco-synth
 eco-synth: $(ECO_TOP_DIR)/synth/synth.v
+
+# change list from the difference of the two syntheses and the spare plan
+# The list is checked against the patched synthesis on a copy of the routed
+# netlist before it is written.
+ECO_TOP_PLAN := eco/cache_disable.plan
+ECO_TOP_CHANGES := $(ECO_TOP_DIR)/changes.txt
+ECO_CHECK_LIBS := $(CELL_LIBS_SLOW) $(SLVT_LIBS_SLOW)
+
+$(ECO_TOP_CHANGES): $(ECO_TOP_DIR)/synth/synth.v $(TOP_SYNTH_INPUTS) $(TOP_DIR)/final.def $(ECO_TOP_PLAN) scripts/eco_changes.py
+	@echo "eco: change list for ifu_top from $(ECO_TOP_PLAN)"
+	python3 scripts/eco_changes.py --old $(TOP_DIR)/synth/synth.v --new $(ECO_TOP_DIR)/synth/synth.v \
+	  --routed $(TOP_DIR)/final.v --plan $(ECO_TOP_PLAN) $(addprefix --lib ,$(CELL_LIBS_SLOW)) \
+	  $(addprefix --check-lib ,$(ECO_CHECK_LIBS)) --out $@.new > $(ECO_TOP_DIR)/changes.log 2>&1; \
+	  status=$$?; grep -h "^eco-changes: \(difference\|the \|wrote\|FAIL\|PASS\)" $(ECO_TOP_DIR)/changes.log; \
+	  test $$status -eq 0 && grep -q "^eco-changes: PASS" $(ECO_TOP_DIR)/changes.log
+	mv $@.new $@
+
+.PHONY: eco-changes
+eco-changes: $(ECO_TOP_CHANGES)
+
+# metal-only change of the routed top, as the flow variant eco
+ECO_TOP_FLOW := $(ECO_TOP_DIR)/flow
+ECO_TOP_RESULTS := $(ECO_TOP_FLOW)/results/asap7/ifu_top
+ECO_TOP_ARGS := flow/ifu_top/config.mk $(ECO_TOP_FLOW) ifu_top $(TOP_DIR)/synth/synth.v
+
+$(ECO_TOP_DIR)/final.def: $(ECO_TOP_CHANGES) $(TOP_DIR)/final.def flow/scripts/eco_metal.tcl flow/scripts/export_final.tcl
+	@echo "eco: ifu_top with $(ECO_TOP_CHANGES)"
+	rm -rf $(ECO_TOP_FLOW) $(ECO_TOP_DIR)/start.def $(ECO_TOP_DIR)/final.def
+	mkdir -p $(ECO_TOP_RESULTS)/base
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/base/
+	cp $(TOP_DIR)/final.def $(ECO_TOP_DIR)/start.def
+	$(call flow_script,$(ECO_TOP_ARGS),flow/scripts/eco_metal.tcl,eco_metal) FLOW_VARIANT=eco \
+	  ECO_CHANGES=$(abspath $(ECO_TOP_CHANGES)) > $(ECO_TOP_DIR)/eco_metal.log 2>&1; \
+	  status=$$?; grep -h "^eco:" $(ECO_TOP_DIR)/eco_metal.log | grep -v "^eco: \(connect\|disconnect\) "; exit $$status
+	$(call flow_run,$(ECO_TOP_ARGS),do-6_report do-gds) FLOW_VARIANT=eco > $(ECO_TOP_DIR)/finish.log 2>&1
+	$(call flow_script,$(ECO_TOP_ARGS),flow/scripts/export_final.tcl,export_final) FLOW_VARIANT=eco \
+	  EXPORT_DIR=$(ECO_TOP_DIR) > $(ECO_TOP_DIR)/export_final.log 2>&1
+	cp $(ECO_TOP_RESULTS)/eco/6_final.gds $(ECO_TOP_DIR)/ifu_top.gds
+	@grep -h "^export:" $(ECO_TOP_DIR)/export_final.log
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP_DIR)/final.def
