@@ -175,6 +175,12 @@ foreach net $cleared_nets {
   $net setDoNotTouch 0
 }
 
+# route in the level's own layers, with the clock trunks held to theirs
+# The partition trial touched no net near a clock trunk, but the router
+# also reroutes neighbours, so the layer rules of the full flow apply here.
+source_env_var_if_exists FASTROUTE_TCL
+source_env_var_if_exists TRUNK_LAYERS_TCL
+
 global_route -start_incremental
 
 # apply the list
@@ -258,9 +264,14 @@ foreach name [dict keys $wires_before] {
   if {![dict exists $wires_after $name]} { lappend rerouted $name }
 }
 set dbu [$block getDbUnitsPerMicron]
+# A net that the list leaves with its driver alone has no wire.
 foreach name [lsort [dict keys $touched_nets]] {
-  set length [lindex [dict get $wires_after $name] 0]
-  puts [format "eco: net %s, %.2f um of wire" $name [expr {$length / double($dbu)}]]
+  if {[dict exists $wires_after $name]} {
+    set length [lindex [dict get $wires_after $name] 0]
+    puts [format "eco: net %s, %.2f um of wire" $name [expr {$length / double($dbu)}]]
+  } else {
+    puts "eco: net $name, no wire, [llength [[$block findNet $name] getITerms]] pins left"
+  }
 }
 set others {}
 foreach name $rerouted {
