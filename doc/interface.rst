@@ -397,13 +397,16 @@ read-only register has no effect, except that any write to ``ISSUED`` or
 * A write to ``CONTROL`` takes effect for all its bits at the ``clk`` edge at
   which it is performed, and each thread's cache follows its enable from the
   cycle after that edge. A lookup is made in one cycle and tested in the next,
-  and it can hit only if the thread's cache is enabled in both: a lookup that
-  the edge finds in flight misses when the write disables that cache, and after
-  a write that enables it the first lookups are those made after the edge. A
-  fill is written in one cycle, and only if the cache is enabled in that cycle.
-  The bus does not show that edge, so the order of the write and a lookup or
-  fill in flight is free. Either order costs at most a later hit, and never a
-  wrong packet.
+  and it hits only if the thread's cache is enabled in the cycle in which it
+  is tested. The lookups of a stream of hits and of a loop back are made only
+  while the cache is enabled, but a redirect's lookup is made whatever the
+  enable. A lookup that the edge finds in flight therefore misses when the
+  write disables the cache, and a redirect that reaches the thread in the
+  cycle before the edge that enables its cache can hit in the cycle after it.
+  A fill is written in one cycle, and only if the cache is enabled in that
+  cycle. The same holds for ``CONTROL[8]``. The bus does not show that edge,
+  so the order of the write and a lookup or fill in flight is free. Either
+  order gives the right packets, with one hit more or less.
 * A write of 1 to ``INVALIDATE[0]`` clears all four caches. ``INVALIDATE[0]``
   reads 1 until every cache has finished, at least 64 cycles of ``clk``. It also
   reads 1 after a core reset, while the caches clear themselves.
@@ -524,6 +527,10 @@ Where requests meet
        its address phase and at its response.
    * - Write to ``INVALIDATE`` while a cache is initializing
      - That cache starts its initialization again.
+   * - Write to ``CONTROL`` and a lookup or fill of a thread whose cache
+       enable it changes
+     - The order is free, as in *Registers*. A lookup tested after the edge
+       uses the new enable, and the packets are right in either order.
    * - Lines of different threads at the line-return port
      - Any interleaving is allowed.
    * - AHB-Lite access and a reset
@@ -573,6 +580,13 @@ Software
   then branch, so that no packet decoded from the old code is issued.
 * The handler of an interrupt taken inside a hardware loop must not use
   hardware loops, neither loop setup nor loop-end marks.
+* Write 0 to ``CONTROL[15:12]`` unless a thread's cache must be disabled.
+  Software written for release 1.2 that writes ones there disables caches on
+  release 1.3. The ``ID`` register is the same in both releases, so software
+  can tell release 1.3 only by writing a disable bit and reading it back.
+* A disabled cache keeps its entries, so enabling it again finds those that
+  the thread left. To drop them, write 1 to ``INVALIDATE[0]``, which clears
+  all four caches.
 
 Performance
 ===========

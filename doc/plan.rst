@@ -792,7 +792,9 @@ The registers are on ``clk`` (map in *Medaka-IFU interface*, section
 *Registers*). They drive these partition inputs:
 
 * ``cfg_enable`` of thread ``n`` from ``CONTROL[n]``,
-* ``cfg_cache_enable`` of every thread from ``CONTROL[8]``,
+* ``cfg_cache_enable`` of every thread from ``CONTROL[8]``, and from release
+  1.3 on of thread ``n`` from ``CONTROL[8]`` and ``CONTROL[12+n]`` (section
+  *Per-thread cache disable*),
 * ``cfg_start_pc`` of thread ``n`` from ``START_PCn[31:2]``,
 * ``cfg_invalidate`` of every thread, a one-cycle pulse for each write of 1 to
   ``INVALIDATE[0]``.
@@ -1541,9 +1543,13 @@ are therefore:
 The repair first runs with the shift links excluded, at the larger margin,
 and then repairs hold alone at the smaller one. The kit's delay cells
 (``HB1xp67`` to ``HB4xp67``) are free for hold repair. The partition's
-minimum input delays stay at 0, as the specification's limits require, so
-each input port fixes its own hold inside the partition, although the top's
-registers arrive at least 66 ps after the partition's reference clock.
+minimum input delays are 0, so each input port fixes its own hold inside the
+partition, although the top's registers arrive at least 66 ps after the
+partition's reference clock. The limits set no partition port budget. The
+zero is the partition's own budget, chosen in section *Partition port
+budgets* and carried by its sign-off configuration. Budgets derived from the
+top's earliest arrivals would change the partition's base layers, so they
+wait for a later base-layer release.
 
 The SRAMs' clock gates are hung on the register tree after it is built, two
 levels above the leaf of their nearest register. On a leaf, the gate's own
@@ -2255,11 +2261,11 @@ stay as they are, so that this rebuild stays possible.
    ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``ports``. The
    equivalence check compares the changed layout with the new synthesis, and
    the RTL check with the patched RTL.
-5. Run the spare check on the changed database. It fails on each spare that
-   the list used and names it, and must find every other spare as it was.
-   The check does not read the change list, so the spares that it names are
-   compared with the list by hand, until a change teaches the check to take
-   the list.
+5. Run the spare check on the changed database with the change list
+   (``make check-spares`` with ``THREAD_SPARE_CHANGES`` or
+   ``TOP_SPARE_CHANGES``, described in *Medaka-IFU own checks*). It holds
+   every spare and pin that the list names to the list, and must find every
+   other spare as it was.
 
 The stage was tried on the partition of this release's build with a change
 that leaves the function as it was: the two spare inverters of the
@@ -2277,3 +2283,140 @@ run on the trial. A list with a pin that the cell lacks is refused, and
 A change inside the partition also needs the partition's new abstract and
 timing views at the top, and the top's GDS merge then takes the new
 partition GDS.
+
+Per-thread cache disable
+========================
+
+Release 1.3 is the first functional metal-only change. It lets software turn
+off one thread's decoded-packet cache while the other threads keep theirs,
+to work round a loop that misbehaves in the cache on one thread. The register
+bits are in *Medaka-IFU interface*, section *Registers*: ``CONTROL[15:12]``
+disable the caches of threads 0 to 3, and thread ``n``'s cache is enabled when
+``CONTROL[8]`` is 1 and ``CONTROL[12+n]`` is 0. The partition master is not
+changed. The change is made at the top, on each partition's existing
+``cfg_cache_enable`` pin (section *One master placed four times*), in the
+metal and via layers of release 1.2's routed top.
+
+RTL change
+----------
+
+The patch ``eco/rtl.patch`` changes the configuration registers and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Next value at each ``clk`` edge, 0 in core reset
+   * - ``cfg_cache_enable`` (``CONTROL[8]``)
+     - ``access_write_data[8]`` on a write to ``CONTROL``, else kept
+   * - ``cache_disable[n]`` (``CONTROL[12+n]``)
+     - ``access_write_data[12+n]`` on a write to ``CONTROL``, else kept
+   * - ``thread_cache_enable[n]``
+     - the next ``cfg_cache_enable`` and not the next ``cache_disable[n]``
+
+``thread_cache_enable[n]`` drives partition ``n``'s ``cfg_cache_enable`` pin in
+place of the shared ``cfg_cache_enable``. It is a register of its own rather
+than a gate after the two registers, because the shared net is the top's
+worst setup path in release 1.2, and a gate on it would have missed timing.
+Loaded from the next values, it changes at the same edge as the register
+bits, so every lookup sees the same enable as with a gate, and with
+``CONTROL[15:12]`` at 0 the block behaves as release 1.2 in every cycle.
+``CONTROL`` reads ``cache_disable`` at ``[15:12]``.
+
+Timing of the split net
+-----------------------
+
+In run R11 the top's worst setup path is ``u_config_regs.cfg_cache_enable``
+to ``u_thread3/cfg_cache_enable`` at +15.0 ps. From sign-off's report at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Time (ps)
+   * - Launch clock at the register, ten tree levels
+     - 338.8
+   * - Clock to output, an inverter and eight buffers over about 190 um
+       from the register (189, 17) to the pin of P3 (229, 202)
+     - 380.4
+   * - Arrival at ``u_thread3/cfg_cache_enable``
+     - 719.2
+   * - Capture at the partition's clock pin, four tree levels, less the
+       uncertainty, plus the reconvergence credit
+     - 1,248.7
+   * - Setup inside the partition, from its timing view
+     - 514.5
+
+The partition keeps 778 ps of the cycle for this input (section *Partition
+port budgets*), so the top has little room for the long wire. A spare gate on
+it would add its own 16 ps and a detour (section *Distance to a group*), and
+the path would fail. With ``thread_cache_enable[n]`` in the group nearest to
+each pin, the pin's path is the register's clock to output, one inverter and
+at most 30 um of wire, and the long wire moves to the register's input, which
+has most of the cycle.
+
+In release 1.1 (run R09) the top's worst setup path was ``issue_ready`` to
+``u_thread3/pk_take`` at +28.2 ps, and this path was not among the three
+worst, all at +47.9 ps or more. Run R09's path reports are not kept, so the
+split of the change between the clock and the data path was not measured.
+The reading of run R11 points at the clock: the launch register sits in the
+south strip, whose five spare groups added ten flops to that part of the
+tree, the tree grew from 91 to 149 buffers, and the register's leaf is ten
+levels below the root while the partition's clock pin is four.
+
+Spare mapping
+-------------
+
+The change list is written by ``scripts/eco_changes.py`` from the plan
+``eco/cache_disable.plan``. The script first takes the difference between
+release 1.2's synthesis and the patched one by random simulation of every
+register's next value, every macro input and every output (8,192 states, with
+the bits of a bus taking small numbers in half of them so that index decodes
+are hit). The difference is 8 new registers and 8 changed points, the four
+partition enables and ``access_read_data[15:12]``, and the plan must cover
+exactly that. The script then finds the plan's anchors in the routed top by
+structure, from the registers' names, and applies the list to a copy of the
+routed netlist, which must equal the patched synthesis at every point before
+the list is written.
+
+The spare flops have only ``QN``, and every register keeps its polarity, so
+each flop holds its register's value and its ``QN`` is inverted where the
+value is needed. Each disable takes one multiplexer cell (``AO22``, or
+``AOI22`` with an inverter), a ``NOR2`` for the reset and a ``NAND2`` that
+forms the enable's next value with the next ``CONTROL[8]``. The read-back
+ORs each disable, gated by the access to ``CONTROL``, into the read data
+register's input. The ORs of bits 12 and 14 are an ``XOR2`` and an ``AO22``
+with tied-high inputs, which is exact because the read value of those bits is
+0 whenever ``CONTROL`` is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Group
+     - Spares
+     - Use
+   * - ``sched``
+     - 2 ``SDFH``, ``AO22``, ``AOI22``, ``INV``, 2 ``NOR2``, 2 ``NAND2``
+     - ``cache_disable[0]`` and ``[1]`` with their next values, and the
+       next enables of threads 0 and 1
+   * - ``config``
+     - 2 ``SDFH``, ``AOI22``, 2 ``INV``, 2 ``NOR2``, 2 ``NAND2``, ``XOR2``,
+       ``OAI22``, ``AO22``, ``TIEHI``
+     - ``cache_disable[2]`` and ``[3]``, the next values of disable 2 and
+       enable 2, the ``CONTROL`` read select, and the read-back of bits 12 to
+       14
+   * - ``ahb``
+     - ``AO22``, 2 ``NOR2``, ``NAND2``, ``INV``, ``OAI22``
+     - the next values of disable 3 and enable 3, and the read-back of bit
+       15; its flops are on ``hclk`` and stay unused
+   * - ``ch_p0``, ``fetch``, ``ch_e``, ``p3_e``
+     - ``SDFH`` and 2 ``INV`` each
+     - ``thread_cache_enable[0]`` to ``[3]`` beside partitions P0 to P3
+
+The existing nets that gain loads are ``CONTROL[8]``'s next value, the
+``CONTROL`` write select and its inverse, the synchronized reset, the access
+and index select and ``access_write_data[15:12]``. The enables' next values
+run 121 to 233 um from the strip to the channel groups, on new nets driven
+by a spare ``NAND2`` and received by a spare inverter.

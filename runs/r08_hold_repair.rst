@@ -99,8 +99,9 @@ The 612 port buffers come from the partition's minimum input delay of 0.
 The top's registers and ports arrive at the partition's pins at least 144.8 ps
 after its clock pin, which stands for a minimum input delay of at least
 66.2 ps at every buffered port, more than any of them needs. The
-specification's limits hold the partition's minimum input delays at 0 (the
-first figure of each input budget), so this was not used.
+partition's own port budgets hold its minimum input delays at 0 (the first
+figure of each input budget), and changing them would change the base
+layers, so this was not used.
 
 Of the 1,421 buffers on other paths, 1,404 lie on paths that end at SRAM
 inputs. An SRAM needs 50 ps of hold, and its clock gate, hung on the leaf of

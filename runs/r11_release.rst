@@ -105,7 +105,7 @@ of 55.20 % stays within the specification's bound of 55.25 %.
 
 The partition's worst hold path is now ``scan_in[0]`` to the scan input of
 the first flop of chain 0, at +4.8 ps in both modes, where R09 had +8.7 ps
-on a shift link; its input delay is held at 0 by the specification's limits.
+on a shift link; its minimum input delay is 0, the partition's own budget.
 The top's worst setup path is ``u_config_regs.cfg_cache_enable`` to
 ``u_thread3/cfg_cache_enable`` at +15.0 ps, and its worst hold path
 ``hwdata[30]`` to ``u_ahb_slave.access_write_data[30]`` at +12.7 ps.

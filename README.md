@@ -69,17 +69,18 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 - Control mutant 93 at the top survives. It delays the fetch stop at a
   disable by one cycle, which the interface specification leaves free, so no
   check drawn from it can catch the mutant (run R07, and again in R09 and R11).
-- The partition's 409 hold buffers after input ports stay. The
-  specification's limits hold each input's minimum delay at 0, although the
-  top's registers arrive at least 66 ps later (run R08). Its worst hold path,
-  at +4.8 ps, is such an input, `scan_in[0]` (run R10).
+- The partition's 409 hold buffers after input ports stay. Each input's
+  minimum delay is 0, the partition's own budget (specification, section
+  Partition port budgets), although the top's registers arrive at least 66 ps
+  later (run R08); the limits set no partition port budget. Budgets derived
+  from those arrivals would change the partition's base layers, so they wait
+  for a later base-layer release. Its worst hold path, at +4.8 ps, is such an
+  input, `scan_in[0]` (run R10).
 - The partition's spare cells are 0.59 % of its placed cells, below the
   usual 1 to 2 %, because its utilization bound left room for five groups
   only (specification, section Spare cells).
-- The spare check does not read a change list: after a metal-only change it
-  names the used spares, and they are compared with the list by hand. The
-  metal-only change stage was tried on the partition only, with a change that
-  keeps the function, and sign-off of that trial ran its frozen,
+- The metal-only change stage was tried on the partition only, with a change
+  that keeps the function, and sign-off of that trial ran its frozen,
   equivalence and timing checks only (run R10).
 - The flow's own timing reads about 6 ps more pessimistic than sign-off's on
   the partition's setup, because the place and route tool's extraction gives
@@ -137,7 +138,7 @@ groups that passed and failed.
 | `make xcheck` | four-state simulation in which no control output may be unknown after reset |
 | `make flat-timing` | flat timing of the top with the partition's netlist, both modes, slow and fast corners, register and port paths |
 | `make pictures`, `make drop-maps`, `make added-cells` | pictures of both routed levels and of their spare cells, the top's static drop maps, and the cells added after placement at both levels, spares apart |
-| `make check-spares` | the spare cells of both routed levels against the specification's plan: count by group and kind, place, tie inputs, open outputs, and the distance from every row point to a group |
+| `make check-spares` | the spare cells of both routed levels against the specification's plan: count by group and kind, place, tie inputs, open outputs, and the distance from every row point to a group. After a metal-only change, `THREAD_SPARE_CHANGES` or `TOP_SPARE_CHANGES` names a level's change list and `THREAD_SPARE_ODB` or `TOP_SPARE_ODB` its changed database, and the used spares and listed pins are held to the list |
 | `make eco-trial` | the metal-only change stage on a copy of the routed partition, with the change list in `ECO_CHANGES` (by default an inverter pair that keeps the function) |
 | `make hold-paths` | the partition's hold paths by class, against sign-off's view, and the earliest arrivals at the partitions' pins |
 | `make check-cases` | every own check on its kept bad inputs, each of which must fail it |
