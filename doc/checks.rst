@@ -59,10 +59,62 @@ feed nothing but the next scan input or a ``scan_out`` buffer. Last, it
 samples every row of the level at 1 um and fails on a point farther than
 40 um from every group's point, measured as wire runs.
 
+After a metal-only change you give the check the changed database of the
+level and the change list that the metal-only change stage applied to it.
+For the partition's trial this is::
+
+  make check-spares THREAD_SPARE_CHANGES=tests/eco/inverter_pair.changes \
+    THREAD_SPARE_ODB=build/eco/ifu_thread/flow/results/asap7/ifu_thread/eco/6_final.odb
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 30 20
+
+   * - Make variable
+     - Script variable
+     - Meaning
+     - Default
+   * - ``THREAD_SPARE_ODB``, ``TOP_SPARE_ODB``
+     - ``CHECK_ODB``
+     - Database of the level
+     - The level's routed ``6_final.odb``
+   * - ``THREAD_SPARE_CHANGES``, ``TOP_SPARE_CHANGES``
+     - ``ECO_CHANGES``
+     - Change list of the level
+     - None
+
+A level without a list is checked as release 1.2 placed it, as above. With a
+list, the check reads the lines as the stage does, so a pin goes by the last
+line that names it, and every pin that the list names must be on its listed
+net, or open after ``disconnect``. This holds for the inputs of other cells
+too, such as a register's ``D`` or a partition pin. A spare that the list
+names counts as used. Its listed pins are judged by the list alone, and its
+other pins must be as release 1.2 left them: inputs on the tie net, gate
+outputs without a load, and a flop's ``CLK``, ``SE``, ``SI`` and ``QN`` on
+the clock tree and scan chain. A used spare need not be ``dont_touch``,
+because the stage clears the mark on the spares that it changes. Every other
+spare is held to release 1.2, and a spare found connected without a line
+fails with the note that it is not in the change list. The count, the places
+and the coverage are checked as without a list, and a used spare still counts
+in its group. The check prints a line for each used spare with its listed
+pins as found and whether it matches the list.
+
+The check also fails on a list that it can't read or that connects nothing,
+on a line with an unknown keyword or the wrong number of names, on an
+instance or pin that is not in the database, and on a ``net`` line whose net
+is not in the database.
+
 It is made to fail on copies of the routed partition with a spare resized,
 with a functional input moved onto a spare's output, and with a buffer hung
 on a tie net (cases ``spares-resized``, ``spares-used`` and
-``spares-lo-buffer``).
+``spares-lo-buffer``). With the inverter pair's list, it is made to fail on
+the trial with the second inverter's output taken off its net, on release
+1.2's partition, which has none of the listed connections, and on the trial
+with a functional input moved onto an unlisted spare's output. It is also
+made to fail on the trial with a list that names a pin the cell lacks and
+with a list line that has lost its net. The cases make the trial again, as
+``make eco-trial`` does, in ``build/cases/eco-trial/``, and the trial with
+its own list must pass (case ``spares-eco-good``).
 
 Metal-only change stage
 -----------------------
@@ -426,6 +478,31 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - ``make check-spares``
      - Routed partition with a buffer hung on the tie net ``spare_decode_lo``
      - ``net spare_decode_lo also connects eco_buffer/A``
+   * - ``spares-eco-open``
+     - ``make check-spares``
+     - Inverter pair trial with ``spare_aligner_inv_1/Y`` taken off its net,
+       against the pair's list
+     - ``spare_aligner_inv_1/Y is open, not on eco_dp_ops_167_d as listed``
+   * - ``spares-eco-not-made``
+     - ``make check-spares``
+     - Routed partition of release 1.2 against the inverter pair's list
+     - ``spare_aligner_inv_0/A is on net spare_aligner_lo, not _07508_ as
+       listed``
+   * - ``spares-eco-unlisted``
+     - ``make check-spares``
+     - Inverter pair trial with a functional input moved onto the output of
+       ``spare_decode_nand2_1``, against the pair's list
+     - ``spare_decode_nand2_1 is not in the change list``
+   * - ``spares-eco-unknown-pin``
+     - ``make check-spares``
+     - Inverter pair trial against ``tests/eco/unknown_pin.changes``, which
+       names the pin ``Z`` of ``spare_aligner_inv_0``
+     - ``spare_aligner_inv_0 (INVx1_ASAP7_75t_L) has no pin Z``
+   * - ``spares-eco-short-line``
+     - ``make check-spares``
+     - Inverter pair trial against a copy of the pair's list whose line for
+       ``spare_aligner_inv_1/A`` has no net
+     - ``(connect): expected 3 names, got 2``
    * - ``eco-unknown-pin``
      - metal-only change stage
      - Change list that connects the pin ``Z`` of the spare inverter

@@ -2,10 +2,12 @@
 
 set failures 0
 set shown {}
-proc fail {step text} {
-  global failures shown
+set problems {}
+proc fail {step text {spare ""}} {
+  global failures shown problems
   incr failures
   dict incr shown $step
+  if {$spare ne ""} { dict incr problems $spare }
   if {[dict get $shown $step] <= 10} { puts "spares FAIL: $text" }
 }
 
@@ -22,12 +24,23 @@ proc give_up {text} {
   exit 1
 }
 
+proc count_of {count word} {
+  return "$count $word[expr {$count == 1 ? "" : "s"}]"
+}
+
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 proc is_flop {inst} {
   return [string match "SDF*" [[$inst getMaster] getName]]
+}
+
+# say that a spare pin found off its release 1.2 connection is not listed
+proc unlisted {name pin} {
+  if {$::list_name eq ""} { return "" }
+  if {[dict exists $::used $name]} { return ", but $name/$pin is not in the change list" }
+  return ", but $name is not in the change list"
 }
 
 # read the groups and the mix
@@ -116,7 +129,7 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $planned $name] group kind planned_master
   if {$master ne $planned_master} {
-    fail count "$name is resized to $master from the planned $planned_master"
+    fail count "$name is resized to $master from the planned $planned_master" $name
   }
   dict set found $name $inst
   dict incr table [list $group $kind $master]
@@ -152,6 +165,101 @@ dict for {key count} $totals {
 }
 puts "spares: [dict size $found] of [dict size $planned] planned spare cells found, $extra other instances named spare_*"
 
+# read the change list named by ECO_CHANGES
+# Each pin is held to its last line, since the metal-only change stage
+# applies the lines in order. The steps below leave every listed pin to
+# this one and hold the other pins of a used spare to release 1.2.
+set list_name ""
+set listed {}
+set used {}
+if {[info exists ::env(ECO_CHANGES)] && [string trim $::env(ECO_CHANGES)] ne ""} {
+  set list_name $::env(ECO_CHANGES)
+  if {![file isfile $list_name] || ![file readable $list_name]} {
+    give_up "no readable change list $list_name"
+  }
+  set channel [open $list_name]
+  set lines [split [read $channel] \n]
+  close $channel
+  puts "spares: change list $list_name"
+
+  set new_nets 0
+  set number 0
+  foreach line $lines {
+    incr number
+    set words [regexp -all -inline {\S+} [regsub {(^|\s)#.*$} $line ""]]
+    if {[llength $words] == 0} continue
+    set words [lassign $words keyword]
+    set where "line $number ($keyword)"
+
+    if {$keyword eq "net"} {
+      if {[llength $words] != 1} {
+        fail list "$where: expected one net name, got [llength $words]"
+      } elseif {[$block findNet [lindex $words 0]] eq "NULL"} {
+        fail list "$where: net [lindex $words 0] is not in the database"
+      } else {
+        incr new_nets
+      }
+      continue
+    }
+    if {$keyword ni {connect disconnect}} {
+      fail list "line $number: unknown keyword \"$keyword\""
+      continue
+    }
+
+    set wanted [expr {$keyword eq "connect" ? 3 : 2}]
+    if {[llength $words] != $wanted} {
+      fail list "$where: expected $wanted names, got [llength $words]"
+      continue
+    }
+    lassign $words inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      fail list "$where: no instance $inst_name"
+      continue
+    }
+    if {[$inst findITerm $pin_name] eq "NULL"} {
+      fail list "$where: $inst_name ([[$inst getMaster] getName]) has no pin $pin_name"
+      continue
+    }
+
+    # keep the names as the database spells them, with its escapes
+    set inst_name [$inst getName]
+    set net [expr {$keyword eq "connect" ? [$block findNet $net_name] : "NULL"}]
+    if {$net ne "NULL"} { set net_name [$net getName] }
+    dict set listed $inst_name/$pin_name [list $inst_name $pin_name $net_name $number]
+    set pins [expr {[dict exists $used $inst_name] ? [dict get $used $inst_name] : {}}]
+    if {[dict exists $found $inst_name] && $pin_name ni $pins} {
+      dict lappend used $inst_name $pin_name
+    }
+  }
+  if {[dict size $listed] == 0} {
+    fail list "the change list connects nothing"
+  }
+
+  # hold every listed pin to its net
+  set matched 0
+  set other_pins 0
+  dict for {key entry} $listed {
+    lassign $entry inst_name pin_name net_name number
+    if {![dict exists $found $inst_name]} { incr other_pins }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {$actual eq $net_name} {
+      incr matched
+    } elseif {$net_name eq ""} {
+      fail list "$key is on net $actual, not open as listed (line $number)" $inst_name
+    } elseif {$actual eq ""} {
+      fail list "$key is open, not on $net_name as listed (line $number)" $inst_name
+    } else {
+      fail list "$key is on net $actual, not $net_name as listed (line $number)" $inst_name
+    }
+  }
+  close_step list
+  puts "spares: change list: [count_of [dict size $listed] "listed pin"], $matched as listed,\
+    [expr {[dict size $listed] - $other_pins}] on spares ([dict size $used] used), $other_pins on other cells,\
+    [count_of $new_nets "new net"]"
+}
+
 # hold each spare to its group's point
 set fixed 0
 set worst_spread -1.0
@@ -164,7 +272,7 @@ dict for {name inst} $found {
   if {$status in {FIRM LOCKED}} {
     incr fixed
   } else {
-    fail place "$name is $status, not FIXED"
+    fail place "$name is $status, not FIXED" $name
   }
   set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
@@ -172,7 +280,7 @@ dict for {name inst} $found {
   set spread [expr {abs($x - $group_x) + abs($y - $group_y)}]
   if {$spread > $spread_limit} {
     fail place [format "%s has its centre at (%.2f, %.2f) um, %.2f um from the point of group %s, more than %s um" \
-      $name $x $y $spread $group $spread_limit]
+      $name $x $y $spread $group $spread_limit] $name
   }
   if {$spread > $worst_spread} {
     set worst_spread $spread
@@ -202,19 +310,21 @@ foreach group [dict keys $groups] {
     if {[lindex [dict get $planned $name] 0] ne $group} continue
     if {$name eq $tie_name} {
       foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { dict set expected $name/[[$iterm getMTerm] getName] output }
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal] && ![dict exists $listed $name/$pin]} { dict set expected $name/$pin output }
       }
       continue
     }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
+      if {[dict exists $listed $name/$pin]} continue
       if {[$iterm isInputSignal] && (![is_flop $inst] || $pin eq "D")} {
         dict set expected $name/$pin input
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-          fail tie "$name/$pin is unconnected, not on $lo_name"
+          fail tie "$name/$pin is unconnected, not on $lo_name[unlisted $name $pin]" $name
         } elseif {[$net getName] ne $lo_name} {
-          fail tie "$name/$pin is on net [$net getName], not $lo_name"
+          fail tie "$name/$pin is on net [$net getName], not $lo_name[unlisted $name $pin]" $name
         } else {
           incr tied
         }
@@ -233,7 +343,7 @@ foreach group [dict keys $groups] {
         }]
         set ports [lmap term [$net getBTerms] { $term getName }]
         if {[llength $others] + [llength $ports] > 0} {
-          fail used "$name/$pin is read by [join [concat $others $ports] {, }] on net [$net getName]"
+          fail used "$name/$pin is read by [join [concat $others $ports] {, }] on net [$net getName][unlisted $name $pin]" $name
         } else {
           incr free_outputs
         }
@@ -254,6 +364,7 @@ foreach group [dict keys $groups] {
   set drivers 0
   foreach iterm [$lo getITerms] {
     set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $listed $key]} continue
     if {[dict exists $expected $key]} {
       if {[dict get $expected $key] eq "output"} { incr drivers }
       continue
@@ -269,12 +380,13 @@ foreach group [dict keys $groups] {
 }
 
 # check dont_touch on every spare gate and tie
+# The metal-only change stage clears it on the spares that the list uses.
 dict for {name inst} $found {
-  if {[is_flop $inst]} continue
+  if {[is_flop $inst] || [dict exists $used $name]} continue
   if {[$inst isDoNotTouch]} {
     incr untouchable
   } else {
-    fail tie "$name is not dont_touch"
+    fail tie "$name is not dont_touch[unlisted $name {}]" $name
   }
 }
 close_step tie
@@ -323,6 +435,7 @@ proc trace_back {net} {
 }
 
 # find every pin or port that a net reaches through link cells
+# Pins that the change list names are left out, since the list judges them.
 proc trace_forward {net} {
   set sinks {}
   set todo [list $net]
@@ -338,6 +451,7 @@ proc trace_forward {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      if {[dict exists $::listed [$inst getName]/[[$iterm getMTerm] getName]]} continue
       if {[link_input $inst] ne ""} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
@@ -362,42 +476,49 @@ dict for {name inst} $found {
   lassign [dict get $planned $name] group
   set clock [lindex [dict get $groups $group] 2]
 
-  lassign [trace_back [[$inst findITerm CLK] getNet]] kind source depth
-  if {$kind ne "port" || $source ne $clock} {
-    fail flop "$name/CLK is clocked from $source, not from port $clock through clock buffers"
-  } else {
-    lappend clock_depths $depth
+  if {![dict exists $listed $name/CLK]} {
+    lassign [trace_back [[$inst findITerm CLK] getNet]] kind source depth
+    if {$kind ne "port" || $source ne $clock} {
+      fail flop "$name/CLK is clocked from $source, not from port $clock through clock buffers[unlisted $name CLK]" $name
+    } else {
+      lappend clock_depths $depth
+    }
   }
 
-  lassign [trace_back [[$inst findITerm SE] getNet]] kind source
-  if {$kind ne "port" || $source ne "scan_en"} {
-    fail flop "$name/SE comes from $source, not from port scan_en through buffers"
+  if {![dict exists $listed $name/SE]} {
+    lassign [trace_back [[$inst findITerm SE] getNet]] kind source
+    if {$kind ne "port" || $source ne "scan_en"} {
+      fail flop "$name/SE comes from $source, not from port scan_en through buffers[unlisted $name SE]" $name
+    }
   }
 
-  lassign [trace_back [[$inst findITerm SI] getNet]] kind source depth driver
-  if {!($kind eq "port" && [string match "scan_in*" $source])
-      && !($kind eq "pin" && [is_flop [$driver getInst]] && [[$driver getMTerm] getName] eq "QN")} {
-    fail flop "$name/SI comes from $source, not from a scan flop's QN or a scan_in port"
+  if {![dict exists $listed $name/SI]} {
+    lassign [trace_back [[$inst findITerm SI] getNet]] kind source depth driver
+    if {!($kind eq "port" && [string match "scan_in*" $source])
+        && !($kind eq "pin" && [is_flop [$driver getInst]] && [[$driver getMTerm] getName] eq "QN")} {
+      fail flop "$name/SI comes from $source, not from a scan flop's QN or a scan_in port[unlisted $name SI]" $name
+    }
   }
 
+  if {[dict exists $listed $name/QN]} continue
   set output [$inst findITerm QN]
   set sinks [expr {[$output getNet] eq "NULL" ? {} : [trace_forward [$output getNet]]}]
   if {[llength $sinks] == 0} {
-    fail flop "$name/QN reaches no scan input"
+    fail flop "$name/QN reaches no scan input[unlisted $name QN]" $name
   }
   foreach sink $sinks {
     lassign $sink kind target
     if {$kind eq "none"} {
-      fail flop "$name/QN reaches $target"
+      fail flop "$name/QN reaches $target[unlisted $name QN]" $name
       continue
     }
     if {$kind eq "port"} {
-      if {![string match "scan_out*" $target]} { fail flop "$name/QN reaches port $target" }
+      if {![string match "scan_out*" $target]} { fail flop "$name/QN reaches port $target[unlisted $name QN]" $name }
       continue
     }
     set pin [[$target getMTerm] getName]
     if {![is_flop [$target getInst]] || $pin ne "SI"} {
-      fail flop "$name/QN is read by [[$target getInst] getName]/$pin ([[[$target getInst] getMaster] getName])"
+      fail flop "$name/QN is read by [[$target getInst] getName]/$pin ([[[$target getInst] getMaster] getName])[unlisted $name QN]" $name
     }
   }
 }
@@ -473,9 +594,27 @@ if {$samples == 0} {
     $samples [llength [$block getRows]] $beyond $distance_limit $worst_point $worst_distance $worst_group]
 }
 
+# report each spare that the list uses
+dict for {name pins} $used {
+  set inst [dict get $found $name]
+  set connections [lmap pin $pins {
+    set net [[$inst findITerm $pin] getNet]
+    expr {$net eq "NULL" ? "$pin open" : "$pin on [$net getName]"}
+  }]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $problems $name]} {
+    puts "spares: used $name ($master) does not match the list,\
+      [count_of [dict get $problems $name] problem]: [join $connections {, }]"
+  } else {
+    puts "spares: used $name ($master) matches the list: [join $connections {, }]"
+  }
+}
+
+set against [expr {$list_name eq "" ? "" : " against [file tail $list_name]"}]
 if {$failures > 0} {
-  puts "spares FAIL: $failures [expr {$failures == 1 ? "problem" : "problems"}] in [file tail $odb]"
+  puts "spares FAIL: [count_of $failures problem] in [file tail $odb]$against"
   exit 1
 }
-puts [format "spares: PASS %d spare cells in %d groups, worst spread %.2f um, worst coverage distance %.2f um" \
-  [dict size $found] [dict size $groups] $worst_spread $worst_distance]
+set note [expr {$list_name eq "" ? "" : ", [dict size $used] used as listed in [file tail $list_name]"}]
+puts [format "spares: PASS %d spare cells in %d groups, worst spread %.2f um, worst coverage distance %.2f um%s" \
+  [dict size $found] [dict size $groups] $worst_spread $worst_distance $note]

@@ -18,10 +18,13 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   xcheck-fetch-valid \
   handoff-layout-as-built handoff-layout-lef-cut handoff-layout-notch-box handoff-layout-notch-wires \
   handoff-sdc-misspelt-pin handoff-sdc-misspelt-port handoff-sdc-no-spef handoff-sdc-no-reference handoff-sdc-no-distance \
-  spares-resized spares-used spares-lo-buffer eco-unknown-pin
+  spares-resized spares-used spares-lo-buffer \
+  spares-eco-open spares-eco-not-made spares-eco-unlisted spares-eco-unknown-pin spares-eco-short-line \
+  eco-unknown-pin eco-scan-pin plan-swapped
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
-  handoff-layout-good handoff-layout-notch-good handoff-sdc-good spares-good-thread
+  handoff-layout-good handoff-layout-notch-good handoff-sdc-good spares-good-thread \
+  spares-eco-good
 
 # expected messages
 CASE_EXPECT_rules-reserved-strap := wires or vias on reserved M6 tracks
@@ -47,7 +50,14 @@ CASE_EXPECT_handoff-sdc-no-distance := no reference register with its distance f
 CASE_EXPECT_spares-resized := spare_decode_nand2_0 is resized to NAND2x2_ASAP7_75t_L
 CASE_EXPECT_spares-used := spare_decode_nand2_1/Y is read by
 CASE_EXPECT_spares-lo-buffer := net spare_decode_lo also connects eco_buffer/A
+CASE_EXPECT_spares-eco-open := spare_aligner_inv_1/Y is open, not on eco_dp_ops_167_d as listed
+CASE_EXPECT_spares-eco-not-made := spare_aligner_inv_0/A is on net spare_aligner_lo, not _07508_ as listed
+CASE_EXPECT_spares-eco-unlisted := spare_decode_nand2_1 is not in the change list
+CASE_EXPECT_spares-eco-unknown-pin := spare_aligner_inv_0 (INVx1_ASAP7_75t_L) has no pin Z
+CASE_EXPECT_spares-eco-short-line := (connect): expected 3 names, got 2
 CASE_EXPECT_eco-unknown-pin := has no pin Z
+CASE_EXPECT_eco-scan-pin := spare_aligner_sdfh_0/SE is a clock or scan pin
+CASE_EXPECT_plan-swapped := the changed layout's netlist differs from the patched synthesis
 
 .PHONY: check-cases check-cases-good $(addprefix case-,$(CASES) $(GOOD_CASES))
 
@@ -239,15 +249,64 @@ case-check-spares-%:
 	$(call flow_script,$(call case_thread_level,spares-$*),scripts/check_spares.tcl,check_spares) \
 	  CHECK_ODB=$(CASES_DIR)/spares-$*/6_final.odb
 
-# metal-only change stage on a change list that names a pin the cell lacks
-# The stage must refuse the list before it changes anything.
-ECO_CASE_BASE := $(CASES_DIR)/eco-unknown-pin/flow/results/asap7/ifu_thread/base
+# spare check with a change list, on the inverter pair of make eco-trial
+# The trial is made again in a folder of the cases, shared by the cases
+# below, so that they need no earlier run of make eco-trial.
+CASE_ECO_DIR := $(CASES_DIR)/eco-trial/ifu_thread
+CASE_ECO_ODB := $(CASE_ECO_DIR)/flow/results/asap7/ifu_thread/eco/6_final.odb
+CASE_ECO_CHANGES := tests/eco/inverter_pair.changes
+CASE_SPARES_ECO_EDIT_open := CASE_EDIT=opened CASE_SPARE=spare_aligner_inv_1 CASE_PIN=Y
+CASE_SPARES_ECO_EDIT_unlisted := CASE_EDIT=used CASE_SPARE=spare_decode_nand2_1
+CASE_SPARES_ECO_CHANGES_unknown-pin := tests/eco/unknown_pin.changes
+CASE_SPARES_ECO_CHANGES_short-line := $(CASES_DIR)/spares-eco-short-line/short_line.changes
 
-case-input-eco-unknown-pin:
+$(CASE_ECO_ODB): $(THREAD_RESULTS)/6_final.odb $(CASE_ECO_CHANGES) flow/scripts/eco_metal.tcl
+	$(CASE_MAKE) eco-trial ECO_DIR=$(CASE_ECO_DIR) ECO_CHANGES=$(CASE_ECO_CHANGES)
+
+case-input-spares-eco-good case-input-spares-eco-unknown-pin: case-input-spares-eco-%: $(CASE_ECO_ODB)
+	ln -s $(CASE_ECO_ODB) $(CASES_DIR)/spares-eco-$*/6_final.odb
+
+case-input-spares-eco-not-made:
 	test -s $(THREAD_RESULTS)/6_final.odb
-	mkdir -p $(ECO_CASE_BASE)
-	ln -s $(THREAD_RESULTS)/6_final.odb $(THREAD_RESULTS)/6_final.sdc $(ECO_CASE_BASE)/
+	ln -s $(THREAD_RESULTS)/6_final.odb $(CASES_DIR)/spares-eco-not-made/6_final.odb
 
-case-check-eco-unknown-pin:
-	$(call flow_script,$(call case_thread_level,eco-unknown-pin),flow/scripts/eco_metal.tcl,eco_metal) \
-	  FLOW_VARIANT=eco ECO_CHANGES=$(abspath tests/eco/unknown_pin.changes)
+# drop the net from the second inverter's input line
+case-input-spares-eco-short-line: $(CASE_ECO_ODB)
+	ln -s $(CASE_ECO_ODB) $(CASES_DIR)/spares-eco-short-line/6_final.odb
+	sed '/^connect spare_aligner_inv_1 A /s/ [^ ]*$$//' $(CASE_ECO_CHANGES) > $(CASE_SPARES_ECO_CHANGES_short-line)
+	grep -qx "connect spare_aligner_inv_1 A" $(CASE_SPARES_ECO_CHANGES_short-line)
+
+case-input-spares-eco-open case-input-spares-eco-unlisted: case-input-spares-eco-%: $(CASE_ECO_ODB)
+	$(call flow_script,$(call case_thread_level,spares-eco-$*),tests/cases/spare_edit.tcl,spare_edit) $(CASE_SPARES_ECO_EDIT_$*) \
+	  CASE_ODB=$(CASE_ECO_ODB) CASE_OUT=$(CASES_DIR)/spares-eco-$*/6_final.odb
+
+case-check-spares-eco-%:
+	$(call flow_script,$(call case_thread_level,spares-eco-$*),scripts/check_spares.tcl,check_spares) \
+	  CHECK_ODB=$(CASES_DIR)/spares-eco-$*/6_final.odb \
+	  ECO_CHANGES=$(abspath $(or $(CASE_SPARES_ECO_CHANGES_$*),$(CASE_ECO_CHANGES)))
+
+# metal-only change stage on change lists that it must refuse
+# The stage must refuse each list before it changes anything.
+CASE_ECO_LIST_unknown-pin := tests/eco/unknown_pin.changes
+CASE_ECO_LIST_scan-pin := tests/eco/scan_pin.changes
+
+case-input-eco-%:
+	test -s $(THREAD_RESULTS)/6_final.odb
+	mkdir -p $(CASES_DIR)/eco-$*/flow/results/asap7/ifu_thread/base
+	ln -s $(THREAD_RESULTS)/6_final.odb $(THREAD_RESULTS)/6_final.sdc $(CASES_DIR)/eco-$*/flow/results/asap7/ifu_thread/base/
+
+case-check-eco-%:
+	$(call flow_script,$(call case_thread_level,eco-$*),flow/scripts/eco_metal.tcl,eco_metal) \
+	  FLOW_VARIANT=eco ECO_CHANGES=$(abspath $(CASE_ECO_LIST_$*))
+
+# change list of the top from a plan with two write data bits swapped
+# The list applied to the routed netlist must then differ from the patched
+# synthesis, and nothing is written.
+case-input-plan-swapped: $(ECO_TOP_DIR)/synth/synth.v
+	sed -e 's/A2=wdn12/A2=wdn_first/; s/A2=wdn13/A2=wdn12/; s/A2=wdn_first/A2=wdn13/' $(ECO_TOP_PLAN) \
+	  > $(CASES_DIR)/plan-swapped/swapped.plan
+
+case-check-plan-swapped:
+	python3 scripts/eco_changes.py --old $(TOP_DIR)/synth/synth.v --new $(ECO_TOP_DIR)/synth/synth.v \
+	  --routed $(TOP_DIR)/final.v --plan $(CASES_DIR)/plan-swapped/swapped.plan $(addprefix --lib ,$(CELL_LIBS_SLOW)) \
+	  $(addprefix --check-lib ,$(ECO_CHECK_LIBS)) --out $(CASES_DIR)/plan-swapped/changes.txt

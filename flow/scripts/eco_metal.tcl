@@ -94,6 +94,10 @@ foreach line $lines {
     fail "$where: $inst_name ([[$inst getMaster] getName]) has no pin $pin_name"
   }
   if {[$iterm getSigType] in {POWER GROUND}} { fail "$where: $inst_name/$pin_name is a supply pin" }
+  if {[$iterm isClocked] || [$iterm getSigType] eq "CLOCK"
+      || ([string match "SDF*" [[$inst getMaster] getName]] && $pin_name in {SE SI})} {
+    fail "$where: $inst_name/$pin_name is a clock or scan pin, which keeps its tree and chain"
+  }
   if {[is_spare $inst_name]} {
     dict set named_spares $inst_name 1
   } elseif {![$iterm isInputSignal]} {

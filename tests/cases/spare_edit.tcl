@@ -85,6 +85,20 @@ switch $::env(CASE_EDIT) {
     puts "case: eco_buffer hung on [$lo getName]"
   }
 
+  opened {
+    # take one pin of the spare off its net, as if a listed change was lost
+    set iterm [$spare findITerm $::env(CASE_PIN)]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "[$spare getName] has no pin $::env(CASE_PIN) on a net"
+    }
+    set before [[$iterm getNet] getName]
+    set untouchable [$spare isDoNotTouch]
+    $spare setDoNotTouch 0
+    $iterm disconnect
+    $spare setDoNotTouch $untouchable
+    puts "case: [$spare getName]/$::env(CASE_PIN) taken off $before"
+  }
+
   default {
     error "unknown edit $::env(CASE_EDIT)"
   }
