@@ -142,6 +142,14 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/place.stamp
 
 place: $(THREAD_DIR)/placed.def $(TOP_DIR)/placed.def
 
+# the routed top that the rule report and the hand-off read
+# A metal-only change of the top names its own level here, so that it goes
+# through the same steps.
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_TOP_ARGS ?= $(TOP_ARGS)
+HANDOFF_TOP_VARIANT ?= base
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/full-ifu_top
+
 # top layout from the clock tree to GDS, merged with the partition's
 $(TOP_DIR)/final.def: $(TOP_DIR)/placed.def $(THREAD_DIR)/ifu_thread.gds flow/scripts/cts_prepare.tcl flow/scripts/final_layers.tcl \
   flow/scripts/cts_repair.tcl flow/scripts/reset_delay.tcl tools/trunk_layers.tcl flow/scripts/route_repair.tcl tools/routed_repair.tcl \
@@ -156,11 +164,11 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/placed.def $(THREAD_DIR)/ifu_thread.gds flow/sc
 finish: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 
 # manufacturability rule report of both routed levels
-rules: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
+rules: $(THREAD_DIR)/final.def $(HANDOFF_TOP_DIR)/final.def
 	$(call flow_script,$(THREAD_ARGS),scripts/rule_report.tcl,rule_report) > $(THREAD_DIR)/rule_report.log 2>&1; \
 	  status=$$?; grep -h "^rules" $(THREAD_DIR)/rule_report.log; exit $$status
-	$(call flow_script,$(TOP_ARGS),scripts/rule_report.tcl,rule_report) > $(TOP_DIR)/rule_report.log 2>&1; \
-	  status=$$?; grep -h "^rules" $(TOP_DIR)/rule_report.log; exit $$status
+	$(call flow_script,$(HANDOFF_TOP_ARGS),scripts/rule_report.tcl,rule_report) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) \
+	  > $(HANDOFF_TOP_DIR)/rule_report.log 2>&1; status=$$?; grep -h "^rules" $(HANDOFF_TOP_DIR)/rule_report.log; exit $$status
 
 # pictures of the routed levels, and of their spare cells and groups
 pictures: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
@@ -207,12 +215,23 @@ check-floorplan-top: $(TOP_DIR)/placed.def
 
 # spare cells of both routed levels against their plan
 # Both levels are checked before the target fails, and a level whose log
-# has no PASS line fails.
+# has no PASS line fails. After a metal-only change, give a level its
+# changed database and its change list, as in
+#   make check-spares THREAD_SPARE_CHANGES=tests/eco/inverter_pair.changes \
+#     THREAD_SPARE_ODB=build/eco/ifu_thread/flow/results/asap7/ifu_thread/eco/6_final.odb
+# A level without a list is held to release 1.2.
+THREAD_SPARE_ODB ?= $(THREAD_RESULTS)/6_final.odb
+THREAD_SPARE_CHANGES ?=
+TOP_SPARE_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_SPARE_CHANGES ?=
+
 .PHONY: check-spares
 check-spares: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 	status=0; \
-	  $(call flow_script,$(THREAD_ARGS),scripts/check_spares.tcl,check_spares) > $(THREAD_DIR)/check_spares.log 2>&1 || status=1; \
-	  $(call flow_script,$(TOP_ARGS),scripts/check_spares.tcl,check_spares) > $(TOP_DIR)/check_spares.log 2>&1 || status=1; \
+	  $(call flow_script,$(THREAD_ARGS),scripts/check_spares.tcl,check_spares) CHECK_ODB=$(abspath $(THREAD_SPARE_ODB)) \
+	    ECO_CHANGES=$(abspath $(THREAD_SPARE_CHANGES)) > $(THREAD_DIR)/check_spares.log 2>&1 || status=1; \
+	  $(call flow_script,$(TOP_ARGS),scripts/check_spares.tcl,check_spares) CHECK_ODB=$(abspath $(TOP_SPARE_ODB)) \
+	    ECO_CHANGES=$(abspath $(TOP_SPARE_CHANGES)) > $(TOP_DIR)/check_spares.log 2>&1 || status=1; \
 	  for dir in $(THREAD_DIR) $(TOP_DIR); do \
 	    echo "$$(basename $$dir):"; grep -h "^spares" $$dir/check_spares.log; \
 	    if ! grep -q "^spares: PASS" $$dir/check_spares.log; then \
@@ -426,7 +445,7 @@ HANDOFF_SRAM_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram7_128x64.lef 
 HANDOFF_CHECK := $(PYTHON_EXE) scripts/check_handoff_layout.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-handoff: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def rules
+handoff: $(THREAD_DIR)/final.def $(HANDOFF_TOP_DIR)/final.def rules
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/ifu_thread $(HANDOFF_DIR)/ifu_top
 	$(call flow_script,$(THREAD_ARGS),scripts/handoff_views.tcl,handoff_views) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_thread \
@@ -434,10 +453,10 @@ handoff: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def rules
 	$(PYTHON_EXE) scripts/handoff_gds.py --top ifu_thread --gds $(THREAD_DIR)/ifu_thread.gds \
 	  --out $(HANDOFF_DIR)/ifu_thread/ifu_thread.gds --lef $(HANDOFF_DIR)/ifu_thread/ifu_thread.lef $(HANDOFF_SRAM_LEFS) \
 	  --layers $(HANDOFF_LAYERS) > $(HANDOFF_DIR)/ifu_thread/gds.log 2>&1
-	$(call flow_script,$(TOP_ARGS),scripts/handoff_views.tcl,handoff_views) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
-	  HANDOFF_EXACT_LAYERS="M6 M7 M8 M9" HANDOFF_DEF=$(TOP_DIR)/final.def \
+	$(call flow_script,$(HANDOFF_TOP_ARGS),scripts/handoff_views.tcl,handoff_views) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) \
+	  HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top HANDOFF_EXACT_LAYERS="M6 M7 M8 M9" HANDOFF_DEF=$(HANDOFF_TOP_DIR)/final.def \
 	  HANDOFF_BLOCK_LEFS=$(HANDOFF_DIR)/ifu_thread/ifu_thread.lef > $(HANDOFF_DIR)/ifu_top/views.log 2>&1
-	$(PYTHON_EXE) scripts/handoff_gds.py --top ifu_top --gds $(TOP_DIR)/ifu_top.gds \
+	$(PYTHON_EXE) scripts/handoff_gds.py --top ifu_top --gds $(HANDOFF_TOP_DIR)/ifu_top.gds \
 	  --out $(HANDOFF_DIR)/ifu_top/ifu_top.gds --lef $(HANDOFF_DIR)/ifu_top/ifu_top.lef \
 	  --lef $(HANDOFF_DIR)/ifu_thread/ifu_thread.lef $(HANDOFF_SRAM_LEFS) --layers $(HANDOFF_LAYERS) \
 	  > $(HANDOFF_DIR)/ifu_top/gds.log 2>&1
@@ -447,24 +466,24 @@ handoff: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def rules
 	  > $(HANDOFF_DIR)/ifu_thread/check.log 2>&1; \
 	  status=$$?; grep -h "FAIL\|PASS" $(HANDOFF_DIR)/ifu_thread/check.log; exit $$status
 	$(HANDOFF_CHECK) --level ifu_top --lef $(HANDOFF_DIR)/ifu_top/ifu_top.lef \
-	  --gds $(HANDOFF_DIR)/ifu_top/ifu_top.gds --def $(TOP_DIR)/final.def --notch \
+	  --gds $(HANDOFF_DIR)/ifu_top/ifu_top.gds --def $(HANDOFF_TOP_DIR)/final.def --notch \
 	  --block-def ifu_thread=$(THREAD_DIR)/final.def --free M7:4:outline --free M6:5:ifu_thread \
 	  > $(HANDOFF_DIR)/ifu_top/check.log 2>&1; \
 	  status=$$?; grep -h "FAIL\|PASS" $(HANDOFF_DIR)/ifu_top/check.log; exit $$status
 	cp $(HANDOFF_SIGNOFF)/full-ifu_thread/parasitics/SS.spef $(HANDOFF_DIR)/ifu_thread/ifu_thread_slow.spef
 	cp $(HANDOFF_SIGNOFF)/full-ifu_thread/parasitics/FF.spef $(HANDOFF_DIR)/ifu_thread/ifu_thread_fast.spef
-	cp $(HANDOFF_SIGNOFF)/full-ifu_top/parasitics/SS.spef $(HANDOFF_DIR)/ifu_top/ifu_top_slow.spef
-	cp $(HANDOFF_SIGNOFF)/full-ifu_top/parasitics/FF.spef $(HANDOFF_DIR)/ifu_top/ifu_top_fast.spef
+	cp $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_DIR)/ifu_top/ifu_top_slow.spef
+	cp $(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef $(HANDOFF_DIR)/ifu_top/ifu_top_fast.spef
 	cp $(THREAD_DIR)/ifu_thread_slow.lib $(THREAD_DIR)/ifu_thread_fast.lib $(HANDOFF_DIR)/ifu_thread/
-	$(call flow_script,$(TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_slow) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
+	$(call flow_script,$(HANDOFF_TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_slow) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
 	  VIEW_CORNER=slow HANDOFF_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_slow.spef > $(HANDOFF_DIR)/ifu_top/liberty_slow.log 2>&1
-	$(call flow_script,$(TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_fast) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
+	$(call flow_script,$(HANDOFF_TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_fast) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
 	  VIEW_CORNER=fast HANDOFF_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_fast.spef > $(HANDOFF_DIR)/ifu_top/liberty_fast.log 2>&1
 	HANDOFF_LEVEL=ifu_thread HANDOFF_DIR=$(HANDOFF_DIR)/ifu_thread HANDOFF_DEF=$(THREAD_DIR)/final.def \
 	  HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/ifu_thread/ifu_thread_slow.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/ifu_thread/ifu_thread_fast.spef \
 	  openroad -no_splash -no_init -threads 4 -exit scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/ifu_thread/sdc.log 2>&1; \
 	  status=$$?; grep -h "^handoff:" $(HANDOFF_DIR)/ifu_thread/sdc.log; exit $$status
-	HANDOFF_LEVEL=ifu_top HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top HANDOFF_DEF=$(TOP_DIR)/final.def HANDOFF_LEFS=$(THREAD_DIR)/ifu_thread.lef \
+	HANDOFF_LEVEL=ifu_top HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top HANDOFF_DEF=$(HANDOFF_TOP_DIR)/final.def HANDOFF_LEFS=$(THREAD_DIR)/ifu_thread.lef \
 	  HANDOFF_SLOW_LIBS=$(HANDOFF_DIR)/ifu_thread/ifu_thread_slow.lib HANDOFF_FAST_LIBS=$(HANDOFF_DIR)/ifu_thread/ifu_thread_fast.lib \
 	  HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_slow.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_fast.spef \
 	  openroad -no_splash -no_init -threads 4 -exit scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/ifu_top/sdc.log 2>&1; \
@@ -473,17 +492,18 @@ handoff: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def rules
 	  corner=$${session#*-}; log=$(HANDOFF_DIR)/$$level/sdc_check_$$session.log; \
 	  HANDOFF_LEVEL=$$level HANDOFF_MODE=$${session%-*} HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/$$level \
 	  HANDOFF_LIBS="$$(if [ $$level = ifu_top ]; then echo $(HANDOFF_DIR)/ifu_thread/ifu_thread_$$corner.lib; fi)" \
-	  HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/full-$$level/layout/final.v SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/full-$$level/report.json \
+	  signoff_dir=$$(if [ $$level = ifu_top ]; then echo $(HANDOFF_TOP_SIGNOFF); else echo $(HANDOFF_SIGNOFF)/full-$$level; fi); \
+	  HANDOFF_NETLIST=$$signoff_dir/layout/final.v SIGNOFF_REPORT=$$signoff_dir/report.json \
 	  sta -no_splash -threads 1 -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; result=$$?; \
 	  grep -h "^handoff-check: .*\(worst\|sign-off\|FAIL\|PASS\)" $$log; \
 	  if [ $$result -ne 0 ] || ! grep -q "^handoff-check: .*: PASS$$" $$log; then \
 	    status=1; grep -q "^handoff-check: .*FAIL" $$log || echo "handoff-check: FAIL $$level $$session, see $$log"; \
 	  fi; \
 	done; done; exit $$status
-	for level in ifu_thread ifu_top; do \
-	  { grep -h "^rules" $(BUILD)/$$level/rule_report.log; cat $(BUILD)/$$level/flow/reports/asap7/$$level/base/rule_report.txt; } \
-	    > $(HANDOFF_DIR)/$$level/$${level}_rules.rpt; \
-	done
+	{ grep -h "^rules" $(THREAD_DIR)/rule_report.log; cat $(THREAD_FLOW)/reports/asap7/ifu_thread/base/rule_report.txt; } \
+	  > $(HANDOFF_DIR)/ifu_thread/ifu_thread_rules.rpt
+	{ grep -h "^rules" $(HANDOFF_TOP_DIR)/rule_report.log; \
+	  cat $(HANDOFF_TOP_DIR)/flow/reports/asap7/ifu_top/$(HANDOFF_TOP_VARIANT)/rule_report.txt; } > $(HANDOFF_DIR)/ifu_top/ifu_top_rules.rpt
 	@status=0; for level in ifu_thread ifu_top; do for view in .gds .lef .v .pg.v _slow.lib _fast.lib _slow.spef _fast.spef \
 	  .func.sdc .shift.sdc _rules.rpt; do \
 	  file=$(HANDOFF_DIR)/$$level/$$level$$view; \

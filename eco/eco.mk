@@ -76,3 +76,48 @@ $(ECO_TOP_DIR)/final.def: $(ECO_TOP_CHANGES) $(TOP_DIR)/final.def flow/scripts/e
 
 .PHONY: eco-top
 eco-top: $(ECO_TOP_DIR)/final.def
+
+# sign-off and the own checks of the changed top
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/full-ifu_top_eco
+ECO_TOP_ODB := $(ECO_TOP_RESULTS)/eco/6_final.odb
+ECO_DFT_DIR := $(BUILD)/eco/dft
+ECO_HANDOFF_DIR := $(BUILD)/eco/handoff
+ECO_LEVEL := HANDOFF_TOP_DIR=$(ECO_TOP_DIR) HANDOFF_TOP_ARGS="$(ECO_TOP_ARGS)" HANDOFF_TOP_VARIANT=eco \
+  HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF_OUT)
+
+.PHONY: signoff-ifu_top_eco eco-rules eco-check-spares eco-scan-sim eco-xcheck eco-flat-timing eco-handoff eco-layers
+signoff-ifu_top_eco: $(ECO_TOP_DIR)/final.def
+	signoff run signoff/ifu_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full-ifu_top_eco
+
+eco-rules: $(ECO_TOP_DIR)/final.def
+	$(MAKE) --no-print-directory rules $(ECO_LEVEL)
+
+# Every spare and pin that the list names is held to it, every other spare to release 1.2.
+eco-check-spares: $(ECO_TOP_DIR)/final.def
+	$(MAKE) --no-print-directory check-spares TOP_SPARE_ODB=$(ECO_TOP_ODB) TOP_SPARE_CHANGES=$(ECO_TOP_CHANGES)
+
+eco-scan-sim: $(ECO_TOP_DIR)/final.def
+	python3 scripts/scan_shift.py --top ifu_top --netlist $(ECO_TOP_DIR)/final.v \
+	  --partition-netlist $(THREAD_DIR)/final.v --out $(ECO_DFT_DIR)/scan/ifu_top
+	$(call scan_shift_sim,$(ECO_DFT_DIR)/scan/ifu_top,ifu_top)
+	@echo "scan: PASS ifu_top with the metal-only change"
+
+eco-xcheck: $(ECO_TOP_DIR)/synth/synth.v
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(BUILD)/eco/xcheck XCHECK_TOP=$(ECO_TOP_DIR)/synth/synth.v \
+	  XCHECK_TOP_NOTE="the patched top from $(ECO_TOP_DIR)/synth/synth.v"
+
+eco-flat-timing: $(ECO_TOP_DIR)/final.def
+	$(MAKE) --no-print-directory -j 4 flat-timing DFT_DIR=$(ECO_DFT_DIR) FLAT_TOP_OUT=$(ECO_SIGNOFF_OUT)
+
+eco-handoff: $(ECO_TOP_DIR)/final.def
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR) $(ECO_LEVEL)
+	$(MAKE) --no-print-directory eco-layers
+
+# mask layers of the changed top's stream against release 1.2's
+eco-layers:
+	$(PYTHON_EXE) scripts/gds_layers.py --top ifu_top --before $(HANDOFF_DIR)/ifu_top/ifu_top.gds \
+	  --after $(ECO_HANDOFF_DIR)/ifu_top/ifu_top.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(ECO_HANDOFF_DIR)/layers.txt; status=$$?; cat $(ECO_HANDOFF_DIR)/layers.txt; exit $$status
+
+ECO_SIGNOFF_STEPS := eco-top signoff-ifu_top_eco eco-rules eco-check-spares eco-scan-sim eco-xcheck eco-flat-timing eco-handoff
+SIGNOFF_STEPS += $(ECO_SIGNOFF_STEPS)

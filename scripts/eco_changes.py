@@ -14,6 +14,7 @@ SUFFIX = re.compile(r"\$_[A-Z0-9_]+$")
 WIDTH = 2048
 PASSES = 4
 DENSITIES = (0.05, 0.2, 0.5, 0.8, 0.95)
+EXHAUSTIVE_LEAVES = 22
 
 
 def fail(text):
@@ -235,6 +236,121 @@ def signatures(netlist, functions, seed, constants=None):
     return points
 
 
+# leaves of every net's cone, by the names that both netlists share
+class Cones:
+    def __init__(self, netlist, functions, constants):
+        self.netlist = netlist
+        self.functions = functions
+        self.constants = constants
+        self.keys = {}
+        for port, direction in netlist.ports.items():
+            if direction == "input" and port not in constants:
+                self.keys[port] = port
+        for name, (cell, pins) in netlist.instances.items():
+            if REGISTER.match(cell):
+                self.keys[pins["QN"]] = f"{base_name(name)}.QN"
+            elif cell not in functions and cell != "ASSIGN":
+                for pin, net in pins.items():
+                    if not (net in netlist.driver or netlist.ports.get(net) == "input"):
+                        self.keys[net] = f"{name}.{pin}"
+        self.memo = {}
+
+    def leaves(self, net, stack=None):
+        if net in self.memo:
+            return self.memo[net]
+        if net in self.keys:
+            found = frozenset([self.keys[net]])
+        elif net in self.constants or net in ("1'b0", "1'b1") or net not in self.netlist.driver:
+            found = frozenset()
+        else:
+            name, _ = self.netlist.driver[net]
+            found = frozenset()
+            for pin, input_net in self.netlist.instances[name][1].items():
+                if pin not in OUTPUT_PINS:
+                    found |= self.leaves(input_net)
+        self.memo[net] = found
+        return found
+
+    # every value of the cone's leaves at once, leaf i taking bit i of the state
+    def evaluate(self, net, order):
+        width = 1 << len(order)
+        mask = (1 << width) - 1
+        values = {"1'b0": 0, "1'b1": mask}
+        for port, level in self.constants.items():
+            values[port] = mask if level else 0
+        position = {key: index for index, key in enumerate(order)}
+        for leaf_net, key in self.keys.items():
+            if key in position:
+                block = 1 << position[key]
+                pattern = ((1 << block) - 1) << block
+                length = 2 * block
+                while length < width:
+                    pattern |= pattern << length
+                    length *= 2
+                values[leaf_net] = pattern & mask
+
+        def value(net):
+            if net in values:
+                return values[net]
+            if net not in self.netlist.driver:
+                values[net] = 0
+                return 0
+            name, pin = self.netlist.driver[net]
+            cell, pins = self.netlist.instances[name]
+            if cell == "ASSIGN":
+                result = value(pins["A"])
+            elif cell not in self.functions:
+                result = 0
+            else:
+                function = self.functions[cell][pin].strip()
+                if function in ("0", "1"):
+                    result = mask if function == "1" else 0
+                else:
+                    inputs = {input_pin: value(input_net) for input_pin, input_net in pins.items()
+                              if input_pin not in OUTPUT_PINS}
+                    result = eval(python_expression(function), {}, {"v": inputs}) & mask
+            values[net] = result
+            return result
+
+        return value(net)
+
+
+def point_nets(netlist, functions):
+    nets = {}
+    for name, (cell, pins) in netlist.instances.items():
+        if REGISTER.match(cell):
+            nets[f"register {base_name(name)}"] = pins["D"]
+        elif cell not in functions and cell != "ASSIGN":
+            for pin, net in pins.items():
+                if net in netlist.driver or netlist.ports.get(net) == "input":
+                    nets[f"pin {name}/{pin}"] = net
+    for port, direction in netlist.ports.items():
+        if direction == "output":
+            nets[f"port {port}"] = port
+    return nets
+
+
+# compare the points that random states found equal over every state of
+# their cones, where a cone has few enough leaves
+def exhaustive(first, first_functions, second, second_functions, points, constants):
+    first_cones = Cones(first, first_functions, constants)
+    second_cones = Cones(second, second_functions, constants)
+    first_nets = point_nets(first, first_functions)
+    second_nets = point_nets(second, second_functions)
+    differing = []
+    complete = 0
+    for point in points:
+        if point not in first_nets or point not in second_nets:
+            continue
+        order = sorted(first_cones.leaves(first_nets[point]) | second_cones.leaves(second_nets[point]))
+        if len(order) > EXHAUSTIVE_LEAVES:
+            continue
+        complete += 1
+        if first_cones.evaluate(first_nets[point], order) != second_cones.evaluate(second_nets[point], order):
+            differing.append(point)
+    return complete, differing
+
+
 def difference(old, new, functions):
     old_points = {}
     new_points = {}
@@ -244,8 +360,11 @@ def difference(old, new, functions):
                 points.setdefault(point, []).append(word)
     added = sorted(point for point in new_points if point not in old_points)
     removed = sorted(point for point in old_points if point not in new_points)
-    changed = sorted(point for point in new_points if point in old_points and new_points[point] != old_points[point])
-    return added, removed, changed
+    changed = [point for point in new_points if point in old_points and new_points[point] != old_points[point]]
+    alike = [point for point in new_points if point in old_points and point not in changed]
+    complete, differing = exhaustive(old, functions, new, functions, alike, {})
+    say(f"{complete} of {len(alike)} points that random states found alike compared over every state of their cones")
+    return added, removed, sorted(changed + differing)
 
 
 # read the spare plan
@@ -494,6 +613,11 @@ def main():
                 elif routed_points[point] != word:
                     failures.append(f"{point} differs")
                 compared += 1
+        alike = [point for point in new_points if not point.startswith("port scan_out")
+                 and not any(failure.startswith(point + " ") for failure in failures)]
+        complete, differing = exhaustive(routed, routed_functions, new, functions, alike, {"scan_en": 0})
+        failures += [f"{point} differs over every state of its cone" for point in differing]
+        say(f"{complete} points compared over every state of their cones of at most {EXHAUSTIVE_LEAVES} leaves")
         for failure in sorted(set(failures))[:20]:
             say(f"  {failure}")
         if failures:
