@@ -269,13 +269,16 @@ eco-trial:
 	@grep -h "^export:" $(ECO_DIR)/export_final.log
 
 # sign-off checks that need only the sources, with an output folder each
-bench:
+# The changed top's bench and mutants run on the patched copies.
+bench: eco-sources
 	signoff run signoff/ifu_thread.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-ifu_thread
 	signoff run signoff/ifu_top.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-ifu_top
+	signoff run signoff/ifu_top_eco.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-ifu_top_eco
 
-mutants:
+mutants: eco-sources
 	signoff run signoff/ifu_thread.toml --only mutants -j 6 --out build/signoff/mutants-ifu_thread
 	signoff run signoff/ifu_top.toml --only mutants -j 6 --out build/signoff/mutants-ifu_top
+	signoff run signoff/ifu_top_eco.toml --only mutants -j 6 --out build/signoff/mutants-ifu_top_eco
 
 # Run the sign-off checks of the sources beside the layout checks, to keep CI
 # near 20 minutes; their output is printed when both are done.
@@ -369,7 +372,7 @@ $(DFT_DIR)/flat/%.status: FORCE
 	  FLAT_MODE=$${session%-*} FLAT_CORNER=$$corner FLAT_THREAD_NETLIST=$(FLAT_THREAD_NETLIST) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_THREAD_SPEF=$(FLAT_THREAD_PARASITICS)/$$process.spef \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$process.spef \
-	  FLAT_SIGNOFF_SDC=$(FLAT_TOP_OUT)/timing/$${session%-*}/$$process/effective.sdc \
+	  FLAT_SIGNOFF_SDC=$(FLAT_TOP_OUT)/timing/$${session%-*}/$$process/effective.sdc FLAT_THROUGH="$(FLAT_THROUGH)" \
 	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(@D)/$*.log 2>&1; echo $$? > $@
 
 flat-timing: $(FLAT_STATUS)

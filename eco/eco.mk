@@ -107,7 +107,12 @@ eco-xcheck: $(ECO_TOP_DIR)/synth/synth.v
 	  XCHECK_TOP_NOTE="the patched top from $(ECO_TOP_DIR)/synth/synth.v"
 
 eco-flat-timing: $(ECO_TOP_DIR)/final.def
-	$(MAKE) --no-print-directory -j 4 flat-timing DFT_DIR=$(ECO_DFT_DIR) FLAT_TOP_OUT=$(ECO_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory -j 4 flat-timing DFT_DIR=$(ECO_DFT_DIR) FLAT_TOP_OUT=$(ECO_SIGNOFF_OUT) \
+	  FLAT_THROUGH="$(ECO_FLAT_THROUGH)"
+
+# the partition enables that the change splits
+ECO_FLAT_THROUGH := u_thread0/cfg_cache_enable u_thread1/cfg_cache_enable u_thread2/cfg_cache_enable \
+  u_thread3/cfg_cache_enable
 
 eco-handoff: $(ECO_TOP_DIR)/final.def
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR) $(ECO_LEVEL)

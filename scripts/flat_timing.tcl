@@ -345,6 +345,25 @@ foreach side {-from -to} ports [list [all_inputs -no_clocks] [all_outputs]] {
   sta::report_path_ends $port_ends
 }
 
+# report the paths through the pins that FLAT_THROUGH names
+# Each pin must carry a timed path, or the report is missing.
+if {[info exists ::env(FLAT_THROUGH)]} {
+  foreach name $::env(FLAT_THROUGH) {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      fail "no pin $name to report paths through"
+      continue
+    }
+    set path_ends [find_timing_paths -path_delay $check -through $pins -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+      fail "no timed path through $name"
+      continue
+    }
+    say [format "worst path through %s: %.1f ps" $name [get_property [lindex $path_ends 0] slack]]
+    sta::report_path_ends $path_ends
+  }
+}
+
 # print the summary
 if {$worst eq "none"} {
   fail "no constrained register path"
