@@ -258,3 +258,176 @@ A second look at the corrected plan added these cases.
        packets in straight code it is 0.62 to 0.80 packets a cycle.
      - ``test=workload``, and ``test=four_word``, which prints
        ``packets_per_cycle_four_word`` as a figure
+
+Per-thread cache disable
+========================
+
+The per-thread cache disable of release 1.3 and its metal-only change plan
+were reviewed by a reviewer who had only the change's requirements and the
+plan. The cases below are the ones that changed the plan or the interface, or
+that need a test or a run. A finding marked *as planned* was worked to the
+end and found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - A redirect's lookup reads the cache whatever the enable and is tested
+       in the next cycle with that cycle's enable. A write that enables the
+       cache at the edge between them lets a lookup made while it was
+       disabled hit, which the first interface text ruled out.
+     - minor
+     - The interface states that a lookup hits when the cache is enabled in
+       the cycle in which it is tested, and that a redirect's lookup is made
+       whatever the enable. Release 1.2 behaves so for ``CONTROL[8]`` too.
+     - reading of the packet select and packet cache RTL; no bench run
+       places the write at that edge, since the bus does not show it
+   * - R13-2
+     - A write that disables or enables a cache against stream lookups, a
+       loop back and a fill.
+     - as planned
+     -
+     - ``test=cache_disable``
+   * - R13-3
+     - One write that changes ``CONTROL[8]`` and ``CONTROL[12+n]`` together,
+       and ``CONTROL[15:12]`` at 0 in every cycle.
+     - as planned
+     - The enable register loads the next values of both.
+     - sign-off's equivalence and RTL checks of the changed top,
+       ``test=cache_disable`` and every release 1.2 run on the patched RTL
+   * - R13-4
+     - The interface's table of requests that meet had no row for a
+       ``CONTROL`` write and a lookup, and the specification's section on the
+       configuration registers still named one shared enable.
+     - minor
+     - Both are written.
+     -
+   * - R13-5
+     - The release 1.2 bench writes ones to ``CONTROL[15:12]`` and expects
+       0, and nothing tests the new bits.
+     - serious
+     - The bench patch ``eco/tb.patch`` gives the reference model the bits
+       and adds ``test=cache_disable``.
+     - ``test=registers`` and ``test=cache_disable`` on the patched RTL
+   * - R13-6
+     - Setup and hold at the four partition pins, now driven by a register
+       beside each.
+     - as planned
+     -
+     - sign-off slack of the changed top, and flat timing through the four
+       pins
+   * - R13-7
+     - Hold at the pins and at the new registers rests on the spare flops'
+       clock arrival, which the plan did not give.
+     - risk
+     - The hold misses that sign-off found (the reset into two disable
+       flops, -2.4 ps in shift at FF) were mended with the groups' spare
+       buffers.
+     - sign-off slack of the changed top in both modes at FF
+   * - R13-8
+     - The enables' next values cross 121 to 233 um of new wire from an x1
+       ``NAND2``. The plan gave no figure for these paths or for their slew.
+     - risk
+     - Thread 0's 233 um net broke the slew limit (0.45 ns against 0.32) and
+       is repeated in ``gap01``.
+     - sign-off slack and electrical checks of the changed top
+   * - R13-9
+     - The 40 um budget was applied to the new pins, where it does not bind,
+       and not to the existing nets that gain loads (the write select and
+       its inverse, ``CONTROL[8]``'s next value, the reset, the write data
+       bits and the read data inputs), several of which now run 40 to 100 um
+       further.
+     - risk
+     - The specification lists those nets with their new wire and the
+       slack that sign-off gives them.
+     - sign-off slack of the changed top
+   * - R13-10
+     - The release 1.2 path was given as about 190 um, the straight line. As
+       wire runs it is about 225 um.
+     - minor
+     - Corrected.
+     -
+   * - R13-11
+     - Several new nets run between groups more than 40 um apart
+       (``sched`` to ``config`` for two disables, ``config`` to ``ahb``).
+     - risk
+     - The specification names them as exceptions to the rule, with their
+       slack.
+     - sign-off slack of the changed top
+   * - R13-12
+     - The change uses 42 spares in eight groups. ``config`` and ``sched``
+       keep no flop and ``ahb`` has no flop on ``clk``, so a later fix of the
+       configuration registers or the scheduler has no spare flop within
+       40 um.
+     - risk
+     - The specification states what is left.
+     -
+   * - R13-13
+     - The plan's table left out the two spare buffers that the mapping uses.
+     - minor
+     - The table names them.
+     -
+   * - R13-14
+     - The ``CONTROL`` read select must be the whole decode of index 1, and
+       the change list's anchors are found by structure.
+     - as planned
+     -
+     - the change list's own comparison with the patched synthesis, and
+       sign-off's equivalence check
+   * - R13-15
+     - The spare flops keep their ``spare_*`` names, and the equivalence
+       check must pair them with the new registers.
+     - as planned
+     - Sign-off pairs renamed registers itself, and needed no map.
+     - sign-off's equivalence and RTL checks of the changed top
+   * - R13-16
+     - A core reset alone and a fabric reset alone in traffic, and an access
+       in the first cycle after each.
+     - as planned
+     -
+     - ``test=cache_disable`` and ``test=core_reset,fabric_reset``
+   * - R13-17
+     - The used spare flops stay in their chains, and their chain links now
+       also carry functional loads.
+     - as planned
+     -
+     - ``make eco-scan-sim``, and sign-off slack in ``shift``
+   * - R13-18
+     - Release 1.2's test patterns expect the spare flops to capture 0.
+     - risk
+     - The integration notes say that the patterns must be generated again.
+     -
+   * - R13-19
+     - The old shared enable's inverter and buffers are left driving nets
+       with no load, which no check names.
+     - risk
+     - The integration notes list them, and the change stage reports the
+       three nets it leaves without a wire.
+     - the change stage's log
+   * - R13-20
+     - Thread 0's enable net crosses the crowded channel over P0 and P1, and
+       the reserved M7 tracks and the antenna rule must hold.
+     - risk
+     -
+     - the change stage's router (no violation), ``make eco-rules``, and
+       sign-off's routing, antenna and DRC checks
+   * - R13-21
+     - Software written for release 1.2 that writes ones to
+       ``CONTROL[15:12]`` disables caches on release 1.3, and the ``ID`` is
+       unchanged.
+     - risk
+     - The interface's software requirements say so, and how to tell the
+       releases apart.
+     -
+   * - R13-22
+     - A plan line that used one of the ``ahb`` group's ``hclk`` flops would
+       put a register on the wrong clock.
+     - as planned
+     -
+     - sign-off's equivalence check, which compares each register's clock

@@ -2337,8 +2337,8 @@ to ``u_thread3/cfg_cache_enable`` at +15.0 ps. From sign-off's report at SS:
      - Time (ps)
    * - Launch clock at the register, ten tree levels
      - 338.8
-   * - Clock to output, an inverter and eight buffers over about 190 um
-       from the register (189, 17) to the pin of P3 (229, 202)
+   * - Clock to output, an inverter and eight buffers over about 225 um of
+       wire run from the register (189, 17) to the pin of P3 (229, 202)
      - 380.4
    * - Arrival at ``u_thread3/cfg_cache_enable``
      - 719.2
@@ -2386,9 +2386,11 @@ value is needed. Each disable takes one multiplexer cell (``AO22``, or
 ``AOI22`` with an inverter), a ``NOR2`` for the reset and a ``NAND2`` that
 forms the enable's next value with the next ``CONTROL[8]``. The read-back
 ORs each disable, gated by the access to ``CONTROL``, into the read data
-register's input. The ORs of bits 12 and 14 are an ``XOR2`` and an ``AO22``
-with tied-high inputs, which is exact because the read value of those bits is
-0 whenever ``CONTROL`` is read.
+register's input. The OR of bit 12 is an ``XOR2``, which is exact because
+the read value of that bit is 0 whenever ``CONTROL`` is read, and the OR of
+bit 14 is an ``AO22`` with each input on both pins of an AND pair. A tie-high
+would serve there too, but sign-off counts a spare tie cell whose output was
+open as a cell added once it is connected, so the mapping uses none.
 
 .. list-table::
    :header-rows: 1
@@ -2402,18 +2404,33 @@ with tied-high inputs, which is exact because the read value of those bits is
      - ``cache_disable[0]`` and ``[1]`` with their next values, and the
        next enables of threads 0 and 1
    * - ``config``
-     - 2 ``SDFH``, ``AOI22``, 2 ``INV``, 2 ``NOR2``, 2 ``NAND2``, ``XOR2``,
-       ``OAI22``, ``AO22``, ``TIEHI``
+     - 2 ``SDFH``, ``AOI22``, 2 ``INV``, ``BUF``, 2 ``NOR2``, 2 ``NAND2``,
+       ``XOR2``, ``OAI22``, ``AO22``
      - ``cache_disable[2]`` and ``[3]``, the next values of disable 2 and
        enable 2, the ``CONTROL`` read select, and the read-back of bits 12 to
        14
    * - ``ahb``
-     - ``AO22``, 2 ``NOR2``, ``NAND2``, ``INV``, ``OAI22``
+     - ``AO22``, ``BUF``, 2 ``NOR2``, ``NAND2``, ``INV``, ``OAI22``
      - the next values of disable 3 and enable 3, and the read-back of bit
        15; its flops are on ``hclk`` and stay unused
    * - ``ch_p0``, ``fetch``, ``ch_e``, ``p3_e``
      - ``SDFH`` and 2 ``INV`` each
      - ``thread_cache_enable[0]`` to ``[3]`` beside partitions P0 to P3
+   * - ``gap01``
+     - ``BUF``
+     - a repeater on thread 0's 233 um next enable, whose slew was 0.45 ns
+       against the limit of 0.32 without it
+
+The buffers of ``config`` and ``ahb`` delay the reset into the disable flops
+of those groups. The reset reaches them about 60 ps after the ``rst_n`` pin
+at FF while their clock arrives 51 ps after the reference register's, and
+without the buffers hold in ``shift`` at FF missed by 2.4 ps (run R12).
+
+The change uses 42 spares in eight groups. ``config`` keeps only its tie
+cells, ``sched`` its ``OAI22``, ``XOR2``, an inverter and its buffer, and
+``ahb`` has no flop on ``clk``, so a later fix of the configuration registers
+or the scheduler finds no spare flop within 40 um. The nearest free flops
+are in ``issue``, ``gap12`` and the channel groups.
 
 The existing nets that gain loads are ``CONTROL[8]``'s next value, the
 ``CONTROL`` write select and its inverse, the synchronized reset, the access
