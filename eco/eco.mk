@@ -126,3 +126,10 @@ eco-layers:
 
 ECO_SIGNOFF_STEPS := eco-top signoff-ifu_top_eco eco-rules eco-check-spares eco-scan-sim eco-xcheck eco-flat-timing eco-handoff
 SIGNOFF_STEPS += $(ECO_SIGNOFF_STEPS)
+
+# picture of the changed top, the used spares in green
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP_DIR)/final.def
+	python3 scripts/spare_picture.py $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/ifu_top_eco_spares.png --scale 4 \
+	  --config flow/ifu_top/config.mk --config flow/spares.mk --used $(ECO_TOP_CHANGES) \
+	  $(addprefix --lef ,$(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(THREAD_DIR)/ifu_thread.lef)

@@ -28,7 +28,19 @@ def main():
     parser.add_argument("--config", action="append", required=True,
                         help="layout settings that hold SPARE_GROUPS and SPARE_DISTANCE, once for each file")
     parser.add_argument("--scale", type=float, default=8.0, help="pixels per um")
+    parser.add_argument("--used", help="change list whose spares are drawn apart, in green")
     args = parser.parse_args()
+
+    # read the spares that a change list uses
+    used = set()
+    if args.used:
+        with open(args.used) as changes:
+            for line in changes:
+                words = line.split("#", 1)[0].split()
+                if words[:1] in (["connect"], ["disconnect"]) and len(words) > 1 and words[1].startswith("spare_"):
+                    used.add(words[1])
+        if not used:
+            sys.exit(f"spare_picture: FAIL {args.used} uses no spare")
 
     # read the groups from the settings, lines joined
     settings = ""
@@ -65,7 +77,10 @@ def main():
     spares = [c for c in cells if c[0].startswith("spare_")]
     if not spares:
         sys.exit("spare_picture: FAIL no spare cells in the layout")
-    print(f"spare_picture: {len(cells)} cells, {len(spares)} spares")
+    missing = used - {c[0] for c in spares}
+    if missing:
+        sys.exit(f"spare_picture: FAIL the change list names spares that the layout lacks, such as {sorted(missing)[0]}")
+    print(f"spare_picture: {len(cells)} cells, {len(spares)} spares, {len(used)} of them used")
 
     # paint macros, cells and spares
     scale = args.scale
@@ -102,7 +117,11 @@ def main():
         box(gx - 0.6, gy - 0.6, gx + 0.6, gy + 0.6, (40, 90, 220))
 
     for name, master, x, y, w, h in spares:
-        box(x, y, x + w, y + h, (220, 0, 0), grow=1)
+        if name not in used:
+            box(x, y, x + w, y + h, (220, 0, 0), grow=1)
+    for name, master, x, y, w, h in spares:
+        if name in used:
+            box(x, y, x + w, y + h, (0, 150, 0), grow=2)
 
     # write the picture
     portable = args.picture + ".ppm"
