@@ -27,14 +27,19 @@ def layer_names(path):
     return names
 
 
+ROUTING = re.compile(r"^(M|V)\d+(\.|$)")
+
+
 # shapes and placements of every cell, by layer
-def contents(path, top):
+# A cell whose shapes are all on metal and via layers (a via) counts its
+# placements on those layers. Every other cell's placements are base layers.
+def contents(path, top, names):
     layout = db.Layout()
     layout.read(path)
     if not layout.has_cell(top):
         fail(f"{path} has no cell {top}")
     shapes = {}
-    placements = {}
+    cell_layers = {}
     for cell in layout.each_cell():
         for index in layout.layer_indexes():
             info = layout.get_info(index)
@@ -42,7 +47,24 @@ def contents(path, top):
             found = [str(shape) for shape in cell.shapes(index).each()]
             if found:
                 shapes.setdefault(key, {})[cell.name] = sorted(found)
-        placements[cell.name] = sorted(f"{instance.cell.name} {instance.cplx_trans}" for instance in cell.each_inst())
+                cell_layers.setdefault(cell.name, set()).add(key)
+    routing_only = {name for name, keys in cell_layers.items()
+                    if all(ROUTING.match(names.get(key, "")) for key in keys)}
+    placements = {}
+    for cell in layout.each_cell():
+        for instance in cell.each_inst():
+            child = instance.cell.name
+            place = f"{cell.name}: {child} {instance.cplx_trans}"
+            if child in routing_only:
+                for key in cell_layers[child]:
+                    shapes.setdefault(key, {}).setdefault(f"{cell.name} vias", []).append(place)
+            else:
+                placements.setdefault(cell.name, []).append(place)
+    for key in shapes:
+        for cell in shapes[key]:
+            shapes[key][cell].sort()
+    for cell in placements:
+        placements[cell].sort()
     return shapes, placements
 
 
@@ -55,8 +77,8 @@ def main():
     arguments = parser.parse_args()
 
     names = layer_names(arguments.layer_map)
-    before_shapes, before_places = contents(arguments.before, arguments.top)
-    after_shapes, after_places = contents(arguments.after, arguments.top)
+    before_shapes, before_places = contents(arguments.before, arguments.top, names)
+    after_shapes, after_places = contents(arguments.after, arguments.top, names)
     say(f"{arguments.before} against {arguments.after}")
 
     # compare the cell placements, which hold the base layers of every cell
@@ -64,7 +86,8 @@ def main():
              if before_places.get(name) != after_places.get(name)]
     for name in moved[:10]:
         say(f"cell {name} places other cells differently")
-    say(f"{len(set(before_places) | set(after_places))} cells, {len(moved)} with changed placements")
+    say(f"{len(set(before_places) | set(after_places))} cells that place others, {len(moved)} with changed placements"
+        " of cells other than vias")
 
     # compare the shapes of each layer, cell by cell
     changed = []

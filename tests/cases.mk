@@ -20,7 +20,7 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   handoff-sdc-misspelt-pin handoff-sdc-misspelt-port handoff-sdc-no-spef handoff-sdc-no-reference handoff-sdc-no-distance \
   spares-resized spares-used spares-lo-buffer \
   spares-eco-open spares-eco-not-made spares-eco-unlisted spares-eco-unknown-pin spares-eco-short-line \
-  eco-unknown-pin eco-scan-pin plan-swapped
+  eco-unknown-pin eco-scan-pin plan-swapped layers-moved-cell
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
   handoff-layout-good handoff-layout-notch-good handoff-sdc-good spares-good-thread \
@@ -58,6 +58,7 @@ CASE_EXPECT_spares-eco-short-line := (connect): expected 3 names, got 2
 CASE_EXPECT_eco-unknown-pin := has no pin Z
 CASE_EXPECT_eco-scan-pin := spare_aligner_sdfh_0/SE is a clock or scan pin
 CASE_EXPECT_plan-swapped := the changed layout's netlist differs from the patched synthesis
+CASE_EXPECT_layers-moved-cell := cells place other cells differently, so more than metal and via layers changed
 
 .PHONY: check-cases check-cases-good $(addprefix case-,$(CASES) $(GOOD_CASES))
 
@@ -310,3 +311,12 @@ case-check-plan-swapped:
 	python3 scripts/eco_changes.py --old $(TOP_DIR)/synth/synth.v --new $(ECO_TOP_DIR)/synth/synth.v \
 	  --routed $(TOP_DIR)/final.v --plan $(CASES_DIR)/plan-swapped/swapped.plan $(addprefix --lib ,$(CELL_LIBS_SLOW)) \
 	  $(addprefix --check-lib ,$(ECO_CHECK_LIBS)) --out $(CASES_DIR)/plan-swapped/changes.txt
+
+# stream of the top with one cell moved by a site, against release 1.2's
+case-input-layers-moved-cell:
+	$(PYTHON_EXE) tests/cases/gds_edit.py --gds $(HANDOFF_DIR)/ifu_top/ifu_top.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --shift NAND2x1_ASAP7_75t_L --out $(CASES_DIR)/layers-moved-cell/ifu_top.gds
+
+case-check-layers-moved-cell:
+	$(PYTHON_EXE) scripts/gds_layers.py --top ifu_top --before $(HANDOFF_DIR)/ifu_top/ifu_top.gds \
+	  --after $(CASES_DIR)/layers-moved-cell/ifu_top.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt

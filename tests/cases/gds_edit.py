@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Bad hand-off streams with metal in the notch
+# Bad hand-off streams
 
 import argparse
 import re
@@ -19,6 +19,7 @@ parser.add_argument("--layer-map", required=True, help="the kit's KLayout techno
 parser.add_argument("--box", metavar="LAYER", help="a 1 um square on LAYER in the middle of the notch")
 parser.add_argument("--wires", metavar="LAYER,...", help="wires on each LAYER that cross an inner edge of the notch")
 parser.add_argument("--depth", type=float, default=0.077, help="how far the wires reach into the notch, in um")
+parser.add_argument("--shift", metavar="CELL", help="move the top's first placement of CELL by one site")
 arguments = parser.parse_args()
 
 with open(arguments.layer_map) as handle:
@@ -72,6 +73,15 @@ if arguments.wires:
             x = vertical_edge + into_x * step
             y1, y2 = sorted((horizontal_edge - into_y * length, horizontal_edge + into_y * depth))
             add(layer_name, db.Box(x - width // 2, y1, x + width // 2, y2))
+
+# one placement moved by a site, as a base layer change would
+if arguments.shift:
+    placements = [instance for instance in top.each_inst() if instance.cell.name == arguments.shift]
+    if not placements:
+        say(f"FAIL the top places no {arguments.shift}")
+        sys.exit(1)
+    placements[0].transform(db.Trans(round(0.054 * units), 0))
+    say(f"moved a placement of {arguments.shift} by 0.054 um")
 
 layout.write(arguments.out)
 say(f"wrote {arguments.out}")
