@@ -2432,6 +2432,39 @@ cells, ``sched`` its ``OAI22``, ``XOR2``, an inverter and its buffer, and
 or the scheduler finds no spare flop within 40 um. The nearest free flops
 are in ``issue``, ``gap12`` and the channel groups.
 
+Testbench change
+----------------
+
+The patch ``eco/tb.patch`` gives the reference model the disable bits and
+adds the run ``test=cache_disable``. Each thread runs a loop of six to ten
+packets from its decoded-packet cache. For each thread in turn, the
+testbench disables that thread's cache in the middle of its loop and enables
+it again while the other three keep hitting, and it compares every issued
+packet and the ``HITS`` register with the reference model. A disabled cache
+gets no hit, not even at a redirect to a packet that it still holds, so that
+packet must wait for its line from the instruction cache. Once the cache is
+enabled again, its kept entries hit from the next loop back on. With
+``CONTROL[8]`` at 0 no thread hits, whatever its own bit. The run also reads
+every bit back, with bits 11:9, 7:4 and 31:16 at 0, and checks the reset
+value. A fabric reset alone in traffic keeps the bits, and a core reset alone
+clears them. After each of these resets a write at E1 gets ERROR and changes
+nothing, and a read at E16, the first edge at which the bus must be served,
+returns the expected value.
+
+The bus does not show the ``clk`` edge of a write to ``CONTROL``, so a packet
+accepted from the address phase to 40 cycles after the response may have met
+either state of its thread's cache, and for those packets any ``HITS`` value
+in the range passes. When one thread's cache is enabled again, that thread
+has nothing in flight, so the count after the write is exact.
+
+The bench has at most twelve runs, so the patched bench runs several tests in
+one run when they are named together, each from its own power-on reset with
+fresh models, the same seed and the clock phase that time 0 had.
+``test=core_reset,fabric_reset`` runs the two reset tests so, and each prints
+the same log as alone. ``test=registers`` takes the expected value of
+``CONTROL`` from the reference model, since release 1.2's bench expected the
+bits 15:12 that it writes as ones to read 0.
+
 The existing nets that gain loads are ``CONTROL[8]``'s next value, the
 ``CONTROL`` write select and its inverse, the synchronized reset, the access
 and index select and ``access_write_data[15:12]``. The enables' next values
