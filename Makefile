@@ -478,9 +478,11 @@ handoff: $(THREAD_DIR)/final.def $(HANDOFF_TOP_DIR)/final.def rules
 	cp $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_DIR)/ifu_top/ifu_top_slow.spef
 	cp $(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef $(HANDOFF_DIR)/ifu_top/ifu_top_fast.spef
 	cp $(THREAD_DIR)/ifu_thread_slow.lib $(THREAD_DIR)/ifu_thread_fast.lib $(HANDOFF_DIR)/ifu_thread/
-	$(call flow_script,$(HANDOFF_TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_slow) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
+	$(call flow_script,$(HANDOFF_TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_slow) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) \
+	  HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
 	  VIEW_CORNER=slow HANDOFF_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_slow.spef > $(HANDOFF_DIR)/ifu_top/liberty_slow.log 2>&1
-	$(call flow_script,$(HANDOFF_TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_fast) HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
+	$(call flow_script,$(HANDOFF_TOP_ARGS),scripts/handoff_liberty.tcl,handoff_liberty_fast) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) \
+	  HANDOFF_DIR=$(HANDOFF_DIR)/ifu_top \
 	  VIEW_CORNER=fast HANDOFF_SPEF=$(HANDOFF_DIR)/ifu_top/ifu_top_fast.spef > $(HANDOFF_DIR)/ifu_top/liberty_fast.log 2>&1
 	HANDOFF_LEVEL=ifu_thread HANDOFF_DIR=$(HANDOFF_DIR)/ifu_thread HANDOFF_DEF=$(THREAD_DIR)/final.def \
 	  HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/ifu_thread/ifu_thread_slow.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/ifu_thread/ifu_thread_fast.spef \
