@@ -125,8 +125,40 @@ refuses the whole list on the first line that names a missing instance, pin
 or net, a supply pin or net, an output of a cell that is not a spare, an
 input left open or a net that exists already. After routing it fails on any
 cell added, moved, resized or removed, on an unrouted net and on a routing
-violation. It is made to fail on a list that names a pin the cell lacks
-(case ``eco-unknown-pin``, with ``tests/eco/unknown_pin.changes``).
+violation. It also refuses a clock pin and a scan flop's scan enable or
+scan input, which keep their tree and chain. It is made to fail on a list that
+names a pin the cell lacks (case ``eco-unknown-pin``, with
+``tests/eco/unknown_pin.changes``) and on one that moves a spare flop's scan
+enable (case ``eco-scan-pin``).
+
+Change list of the top
+----------------------
+
+``scripts/eco_changes.py`` (``make eco-changes``) derives the top's change
+list and checks it before it writes anything. It takes the difference of
+release 1.2's and the patched synthesis by simulating every register's next
+value, every macro input and every output over 8,192 random states, with the
+bits of a bus taking small numbers in half of them, and compares every point
+whose cone has at most 22 leaves over all the states of its cone. The plan
+must stand for exactly the new registers (its ``for=`` names) and move exactly
+the changed points. The script then applies the list to a copy of the routed
+netlist, with scan held off, and fails if any point differs from the patched
+synthesis. It is made to fail on the plan with two write data bits swapped
+(case ``plan-swapped``). The random states alone had passed that plan, which
+is why the cones are compared over all their states. Points with larger cones
+rest on the random states, and sign-off's equivalence check of the changed
+top is the proof.
+
+Mask layer count
+----------------
+
+``scripts/gds_layers.py`` (``make eco-layers``) compares two streams of a
+level, cell by cell and layer by layer, and prints the shapes removed and
+added on each layer. A cell whose shapes lie on metal and via layers alone is
+a via, and its placements count on those layers. Every other placement is
+part of the base layers, and the count fails if any of them differs. It is
+made to fail on the top's hand-off stream with one ``NAND2x1`` moved by a site
+(case ``layers-moved-cell``).
 
 Scan shift simulation
 ---------------------
@@ -153,7 +185,10 @@ slow corner and hold at the fast corner in each mode, one corner a session.
 Register paths and port paths are both judged, the port paths against the
 budgets in the top's SDC for the mode. A session fails on negative slack on
 either, on a missing file, on a cell without timing and on more than ten
-loaded nets without parasitics.
+loaded nets without parasitics. With ``FLAT_THROUGH`` it also reports the
+worst path through each pin named there, and fails if a pin is missing or
+carries no timed path. ``make eco-flat-timing`` names the four partition
+cache enables that release 1.3 splits.
 
 Each port budget is referred to the clock arrival at one register, the one
 nearest the mean arrival of its clock. At the top's sign-off the partitions and
@@ -508,6 +543,22 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - Change list that connects the pin ``Z`` of the spare inverter
        ``spare_aligner_inv_0``, which has none
      - ``has no pin Z``
+   * - ``eco-scan-pin``
+     - metal-only change stage
+     - Change list that moves the scan enable of ``spare_aligner_sdfh_0``
+       onto its group's tie net
+     - ``spare_aligner_sdfh_0/SE is a clock or scan pin``
+   * - ``plan-swapped``
+     - change list of the top
+     - The top's spare plan with the write data bits of threads 0 and 1
+       swapped
+     - ``the changed layout's netlist differs from the patched synthesis``
+   * - ``layers-moved-cell``
+     - mask layer count
+     - The top's hand-off stream with one ``NAND2x1`` placement moved by
+       0.054 um, against the same stream
+     - ``cells place other cells differently, so more than metal and via
+       layers changed``
 
 The hand-off timing cases run the fast ``func`` session of the partition. The
 notch wires stand in for the top routed with its notch obstructions 0.1 um

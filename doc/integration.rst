@@ -720,6 +720,34 @@ finds no spare. A change to a partition's spares changes all four copies,
 so a fix for one thread alone is made with the top's spares on that copy's
 ports.
 
+Release 1.3
+===========
+
+Release 1.3 adds the per-thread cache disable, ``CONTROL[15:12]``
+(*Medaka-IFU interface*, section *Registers*), as a metal-only change of the
+top on release 1.2's base layers. ``make handoff`` writes release 1.2's views
+into ``build/handoff/`` and ``make eco-handoff`` the changed top's into
+``build/eco/handoff/``, through the same steps. What changes for you:
+
+* The register bits. Software written for release 1.2 that writes ones to
+  ``CONTROL[15:12]`` disables caches on release 1.3 (*Medaka-IFU interface*,
+  section *Software*).
+* The top's GDS differs from release 1.2's on the metal and via layers M1 to
+  M7 and V1 to V6 only. No cell is added, moved, resized or removed, and M8,
+  M9 and every base layer are unchanged. ``make eco-layers`` counts the
+  shapes of each layer in both streams (run R12).
+* The top's netlists, SPEF, constraints and timing models are new. The ports,
+  pins, outline, abstract and power grid are those of release 1.2.
+* The partition's views are unchanged. Every copy keeps its GDS, LEF,
+  Liberty, netlist and SPEF of release 1.2.
+* The change uses 42 of the top's 285 spares, in eight groups (specification,
+  section *Per-thread cache disable*). Eight spare flops now hold functional
+  state, so test patterns made for release 1.2 expect the wrong capture
+  values there and must be generated again. The chains and their order are
+  unchanged.
+* The old shared enable's inverter and buffers stay in place and drive three
+  nets with no load. They cost leakage only.
+
 Checks on the views
 ===================
 

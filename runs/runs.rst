@@ -202,6 +202,16 @@ abstract, so both are estimates.
      - 0
      - 261.12 x 226.56 um, 26,180 cells
 
+   * - R12
+     - ``ifu_top``, changed
+     - metal-only change, sign-off recorded
+     - +31.8
+     - 0
+     - +7.8
+     - 1,659 in the change's global route
+     - 0
+     - 261.12 x 226.56 um, 26,180 cells, 42 spares used
+
 Records
 -------
 
@@ -216,3 +226,4 @@ Records
 * *R09 release 1.1 from a fresh clone*
 * *R10 spare cells at both levels*
 * *R11 release 1.2 from a fresh clone*
+* *R12 per-thread cache disable as a metal-only change of the top*

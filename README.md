@@ -108,8 +108,9 @@ make ci
 
 This runs, in order:
 
-- `signoff run --only lock,design,bench,coverage` at both levels
-- `signoff run --only mutants` at both levels
+- `signoff run --only lock,design,bench,coverage` at both levels and on the
+  changed top of release 1.3, whose RTL and bench are patched copies
+- `signoff run --only mutants` at both levels and on the changed top
 - the partition's flow through placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply pin
@@ -131,7 +132,7 @@ groups that passed and failed.
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement |
 | `make finish` | both levels to GDS, with the partition's abstract and views written from its routed database |
-| `make signoff` | everything above, the whole `signoff run` at both levels, the project's own checks and the hand-off views; `RELEASE=1` applies the release bars and `RECORD=1` writes `runs/signoff.csv` |
+| `make signoff` | everything above, the whole `signoff run` at both levels, the project's own checks and the hand-off views, then the same for the changed top of release 1.3; `RELEASE=1` applies the release bars and `RECORD=1` writes `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the rule report of both levels in `build/handoff/`, and their checks |
 | `make rules` | manufacturability rule report on both routed databases |
 | `make scan-sim` | scan shift simulation through every chain of both levels, with the SRAM enables watched |
@@ -142,6 +143,9 @@ groups that passed and failed.
 | `make eco-trial` | the metal-only change stage on a copy of the routed partition, with the change list in `ECO_CHANGES` (by default an inverter pair that keeps the function) |
 | `make hold-paths` | the partition's hold paths by class, against sign-off's view, and the earliest arrivals at the partitions' pins |
 | `make check-cases` | every own check on its kept bad inputs, each of which must fail it |
+| `make eco-sources`, `make eco-synth` | copies of `rtl/` and `tb/` patched with `eco/*.patch`, and the patched top's synthesis |
+| `make eco-changes`, `make eco-top` | the top's change list from the two syntheses and `eco/cache_disable.plan`, and the change applied to a copy of the routed top |
+| `make signoff-ifu_top_eco` and `make eco-rules`, `eco-check-spares`, `eco-scan-sim`, `eco-xcheck`, `eco-flat-timing`, `eco-handoff`, `eco-layers`, `eco-picture` | sign-off and every own check of the changed top, its hand-off views in `build/eco/handoff/`, the mask layers that differ from release 1.2's top, and its picture with the used spares |
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
 cores, the build to GDS took 14.7 minutes, with a CI run sharing the
@@ -155,6 +159,7 @@ alone on the machine and without spares, they took 8.0 and 46.5 minutes.
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the SRAM macros and the clock gate cell |
 | `tb/` | reference model and self-checking testbench, held equal to the specification's locked copy |
+| `eco/` | release 1.3's RTL and testbench patches, its spare plan and the make include of the metal-only change |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout settings and scripts for each level |
 | `scripts/` | the project's own checks, the hand-off writers and the record tools |
