@@ -495,9 +495,9 @@ handoff: $(THREAD_DIR)/final.def $(HANDOFF_TOP_DIR)/final.def rules
 	  status=$$?; grep -h "^handoff:" $(HANDOFF_DIR)/ifu_top/sdc.log; exit $$status
 	@status=0; for level in ifu_thread ifu_top; do for session in $(HANDOFF_SESSIONS); do \
 	  corner=$${session#*-}; log=$(HANDOFF_DIR)/$$level/sdc_check_$$session.log; \
+	  signoff_dir=$$(if [ $$level = ifu_top ]; then echo $(HANDOFF_TOP_SIGNOFF); else echo $(HANDOFF_SIGNOFF)/full-$$level; fi); \
 	  HANDOFF_LEVEL=$$level HANDOFF_MODE=$${session%-*} HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/$$level \
 	  HANDOFF_LIBS="$$(if [ $$level = ifu_top ]; then echo $(HANDOFF_DIR)/ifu_thread/ifu_thread_$$corner.lib; fi)" \
-	  signoff_dir=$$(if [ $$level = ifu_top ]; then echo $(HANDOFF_TOP_SIGNOFF); else echo $(HANDOFF_SIGNOFF)/full-$$level; fi); \
 	  HANDOFF_NETLIST=$$signoff_dir/layout/final.v SIGNOFF_REPORT=$$signoff_dir/report.json \
 	  sta -no_splash -threads 1 -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; result=$$?; \
 	  grep -h "^handoff-check: .*\(worst\|sign-off\|FAIL\|PASS\)" $$log; \
