@@ -2284,6 +2284,14 @@ A change inside the partition also needs the partition's new abstract and
 timing views at the top, and the top's GDS merge then takes the new
 partition GDS.
 
+Release 1.3 applies the stage to the top (``make eco-top``, section
+*Per-thread cache disable*). At the top it reads the level's routing layers
+and holds the clock trunks to theirs before it reroutes, since the router
+also reroutes neighbouring nets, and the reserved M7 tracks are obstructions
+in the database that it keeps clear. It refuses a clock pin and a scan flop's
+scan enable or scan input, and it reports each net that the list leaves with
+its driver alone. Sign-off needed no spare listed under ``except``.
+
 Per-thread cache disable
 ========================
 
