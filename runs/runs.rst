@@ -212,6 +212,34 @@ abstract, so both are estimates.
      - 0
      - 261.12 x 226.56 um, 26,180 cells, 42 spares used
 
+   * - R13
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release
+     - +69.7
+     - 0
+     - +4.8
+     - 2
+     - 0
+     - 78.08 x 78.08 um, 12,820 cells
+   * - R13
+     - ``ifu_top``
+     - GDS, sign-off PASS at release
+     - +15.0
+     - 0
+     - +12.7
+     - 2,350
+     - 0
+     - 261.12 x 226.56 um, 26,180 cells
+   * - R13
+     - ``ifu_top``, changed
+     - metal-only change, sign-off PASS at release
+     - +31.8
+     - 0
+     - +7.8
+     - 1,659 in the change's global route
+     - 0
+     - 261.12 x 226.56 um, 26,180 cells, 42 spares used
+
 Records
 -------
 
@@ -227,3 +255,4 @@ Records
 * *R10 spare cells at both levels*
 * *R11 release 1.2 from a fresh clone*
 * *R12 per-thread cache disable as a metal-only change of the top*
+* *R13 release 1.3 from a fresh clone*

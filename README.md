@@ -8,7 +8,18 @@ one 256-bit decoded packet a cycle to the execution slots. Each thread has a
 The block is closed on ASAP7 at 900 MHz as the top `ifu_top` with four copies
 of one hardened thread partition, `ifu_thread`.
 
-![Routed top with its spare cell groups in red, run R11](runs/pictures/r11_ifu_top_spares.png)
+![Routed top of release 1.3, its spare cells in red and those that the change uses in green, run R12](runs/pictures/r12_ifu_top_eco_spares.png)
+
+Release 1.3 is commit dc6ba93. It adds the per-thread cache disable,
+`CONTROL[15:12]`, as a metal-only change of release 1.2's routed top on its
+spare cells (specification, section Per-thread cache disable). Run R13 built
+it from a fresh clone: release 1.2's routed databases came out unchanged, the
+change was applied, and `signoff run --release` gave SIGNOFF PASS at
+`ifu_thread`, at `ifu_top` and at the changed top `ifu_top_eco`, whose
+frozen check kept the base layers, pins, outline, clock tree and ports of
+release 1.2. The project's own checks, their bad inputs and the hand-off views
+of both tops passed on that build. The RTL and bench changes are patches in
+`eco/`, so `rtl/` and `tb/` stay those of release 1.2.
 
 Release 1.2 is commit 7fe8862. Run R11 built it from a fresh clone and
 gave SIGNOFF PASS with the release bars (`signoff run --release`) at
@@ -16,8 +27,8 @@ gave SIGNOFF PASS with the release bars (`signoff run --release`) at
 `runs/signoff.csv` and the testbench equal to the specification's locked
 copy. The project's own checks, the bad inputs of those checks and the
 hand-off views passed on that build, and `signoff/pending` is empty. The
-figures below come from that run unless a row names another source. Release
-1.2 adds groups of spare cells to both levels, so that a later functional fix
+figures below come from runs R13 and R11 unless a row names another source.
+Release 1.2 adds groups of spare cells to both levels, so that a later functional fix
 can be made in the metal and via layers alone, and it is the base-layer
 release that such a fix must use unchanged (specification, section Spare
 cells).
@@ -34,31 +45,32 @@ limits hold it as a die area goal at each level.
 
 ## Targets and results
 
-| Target | Specification | Release 1.2 (run R11) | Release 1.1 (R09) | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns | partition +69.7 ps; top +15.0 ps | +69.6 ps; +28.2 ps | sign-off |
-| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | partition +4.8 ps; top +12.7 ps | +8.7 ps; +11.1 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | func +22.4 ps setup and +10.1 ps hold on register paths, +30.1 ps and +7.6 ps on port paths; shift passes | +31.7 and +8.7; +26.5 and +11.1 | `make flat-timing` |
-| Sustained throughput | at least 0.95 packets a cycle | 0.993 | 0.993 | bench `test=workload` |
-| Redirect hit to issue | at most 5 cycles | 4 | 4 | bench |
-| Spare cells | groups of 15 along the units; every point within 40 um of a group | partition 75 in 5 groups (0.59 %), worst point 35.8 um; top 285 in 19 groups (1.09 %), 39.0 um; none used, resized or removed | none | `make check-spares`, `make added-cells` |
-| Hold buffers on the partition's shift paths | about 925 | 168 | 208 | `make added-cells` |
-| Cells added to the partition after placement | | 1,069 | 1,261 | `make added-cells` |
-| Power at TT on the workload | | partition 8.04 mW (2.60 mW without its SRAMs); top 50.5 mW | 8.02 (2.57); 50.1 | sign-off |
-| Placed instances, whole design | about 106,000 | 77,460 (4 x 12,820 and 26,180) | 76,711 | flow export |
-| Cell area | | partition 2,334.8 um²; top 2,698.7 um² | 2,337.8; 2,568.2 | sign-off |
-| SRAM macros | 12 | 12 (two in each partition, four in the top) | 12 | layout |
-| Outline | 78.08 um square partition; 261.12 x 226.56 um top | die area 6,096.5 and 59,159 um² | same | sign-off goals |
-| Partition utilization | 54 %, within 1.25 points | 55.20 % placed with the spares, 57.3 % routed | 54.97; 57.4 | floorplan check, flow export |
-| Channels between partitions | at most 12 um | 10.24, 10.24 and 11.52 um | same | floorplan check |
-| SLVT share of cells | at most 28 % | 1.3 % partition, 14.2 % top | 1.3; 9.3 | flow export |
-| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.69 % | 0.31; 1.68 | sign-off |
-| Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels | zero | `make rules` |
-| Notch and free tracks in the hand-off views | empty | nothing in the notch, no obstruction over a free track | same | `make handoff` |
-| Bad inputs of the own checks | each check fails | 24 of 24 | 19 of 19 | `make check-cases` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | sign-off |
-| Coverage | 90 % of lines and branches | 99.7 % and 99.3 % at the top | 99.7 % and 99.3 % at the top | sign-off |
+| Target | Specification | Release 1.3 (run R13) | Release 1.2 (run R11) | Release 1.1 (R09) | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at SS | 1.111 ns | partition +69.7 ps; changed top +31.8 ps | partition +69.7 ps; top +15.0 ps | +69.6 ps; +28.2 ps | sign-off |
+| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | partition +4.8 ps; changed top +7.8 ps | partition +4.8 ps; top +12.7 ps | +8.7 ps; +11.1 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | func +67.5 ps setup and +10.1 ps hold on register paths, +30.1 ps and +7.6 ps on port paths; shift passes | func +22.4 ps setup and +10.1 ps hold on register paths, +30.1 ps and +7.6 ps on port paths; shift passes | +31.7 and +8.7; +26.5 and +11.1 | `make flat-timing` |
+| Sustained throughput | at least 0.95 packets a cycle | 0.993 | 0.993 | 0.993 | bench `test=workload` |
+| Redirect hit to issue | at most 5 cycles | 4 | 4 | 4 | bench |
+| Spare cells | groups of 15 along the units; every point within 40 um of a group | as in 1.2, with 42 of the top's spares in 8 groups used by the change as listed | partition 75 in 5 groups (0.59 %), worst point 35.8 um; top 285 in 19 groups (1.09 %), 39.0 um; none used, resized or removed | none | `make check-spares`, `make added-cells` |
+| Hold buffers on the partition's shift paths | about 925 | 168 | 168 | 208 | `make added-cells` |
+| Cells added to the partition after placement | | 1,069 | 1,069 | 1,261 | `make added-cells` |
+| Power at TT on the workload | | partition 8.04 mW; top 50.5 mW | partition 8.04 mW (2.60 mW without its SRAMs); top 50.5 mW | 8.02 (2.57); 50.1 | sign-off |
+| Placed instances, whole design | about 106,000 | 77,460 | 77,460 (4 x 12,820 and 26,180) | 76,711 | flow export |
+| Cell area | | partition 2,334.8 um²; top 2,698.7 um² | partition 2,334.8 um²; top 2,698.7 um² | 2,337.8; 2,568.2 | sign-off |
+| SRAM macros | 12 | 12 | 12 (two in each partition, four in the top) | 12 | layout |
+| Outline | 78.08 um square partition; 261.12 x 226.56 um top | same | die area 6,096.5 and 59,159 um² | same | sign-off goals |
+| Partition utilization | 54 %, within 1.25 points | same | 55.20 % placed with the spares, 57.3 % routed | 54.97; 57.4 | floorplan check, flow export |
+| Channels between partitions | at most 12 um | same | 10.24, 10.24 and 11.52 um | same | floorplan check |
+| SLVT share of cells | at most 28 % | 1.3 %; 14.2 % | 1.3 % partition, 14.2 % top | 1.3; 9.3 | flow export |
+| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.69 % | 0.31 %; 1.69 % | 0.31; 1.68 | sign-off |
+| Manufacturability rules on routed databases | zero exceptions | zero for each rule, changed top included | zero for each rule at both levels | zero | `make rules` |
+| Notch and free tracks in the hand-off views | empty | same, changed top included | nothing in the notch, no obstruction over a free track | same | `make handoff` |
+| Bad inputs of the own checks | each check fails | 32 of 32 | 24 of 24 | 19 of 19 | `make check-cases` |
+| DRC and LVS | no class of error beyond a stock block's | pass, changed top included | pass at both levels | pass | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 at the changed top | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | sign-off |
+| Coverage | 90 % of lines and branches | 99.7 % and 99.3 % at the changed top | 99.7 % and 99.3 % at the top | 99.7 % and 99.3 % at the top | sign-off |
+| Mask layers of the top changed against release 1.2 | metal and vias only | M1 to M7 and V1 to V6; no cell added, removed, resized or moved; 197 nets rerouted | | | `make eco-layers`, sign-off |
 
 Figures of paths through the SRAMs rest on their typical-only views and are
 estimates, as are the power figures, which add an assumed power for each
@@ -79,9 +91,29 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 - The partition's spare cells are 0.59 % of its placed cells, below the
   usual 1 to 2 %, because its utilization bound left room for five groups
   only (specification, section Spare cells).
-- The metal-only change stage was tried on the partition only, with a change
-  that keeps the function, and sign-off of that trial ran its frozen,
-  equivalence and timing checks only (run R10).
+- Release 1.3's change leaves the configuration registers' groups with no
+  spare flop on `clk` within 40 um (`config`, `sched`, and `ahb`, whose flops
+  are on `hclk`), so a later fix there must reach further groups
+  (specification, section Per-thread cache disable).
+- The changed top's hold margin is +7.8 ps, on the reset into a disable
+  register that a spare buffer delays; release 1.2's top had +12.7 ps.
+- The bench's `HITS` check accepts a range for packets issued from a
+  `CONTROL` write's address phase to 40 cycles after its response, because
+  the bus does not show the edge at which the write lands. A disable that
+  landed a few cycles late would pass it. The run does not place a write at
+  the edge of a redirect's lookup either, so the redirect case of the
+  interface's `CONTROL` timing rests on reading the RTL.
+- In extra mutant draws beyond sign-off's, every mutant of release 1.3's new
+  logic was caught, but survivors showed up in older logic (upper counter
+  bits, the acknowledge handshake, the aligner and loop state, the round
+  robin). Sign-off's own draw leaves only mutant 93.
+- Sign-off counts a spare tie cell whose output was open as a cell added once
+  it is connected, so the change uses no tie-high (run R12).
+- Test patterns for the eight spare flops that now hold state were not
+  generated; the project has no pattern generation step.
+- The change list's own comparison is exact only for points whose cones
+  have at most 22 leaves; the others rest on 8,192 random states, and
+  sign-off's equivalence check is the proof.
 - The flow's own timing reads about 6 ps more pessimistic than sign-off's on
   the partition's setup, because the place and route tool's extraction gives
   about 10 % more wire capacitance (run R07).
@@ -122,7 +154,8 @@ This runs, in order:
 
 The die area goals need a layout, so CI leaves them to the whole run. The
 sign-off checks of the sources run beside the layout checks, and CI took
-about 9 minutes on 15 cores (run R11). It ends with a line that counts the two
+about 11 minutes on 15 cores with the changed top's checks added, while a
+sign-off run shared the machine. It ends with a line that counts the two
 groups that passed and failed.
 
 ## Building
@@ -148,9 +181,10 @@ groups that passed and failed.
 | `make signoff-ifu_top_eco` and `make eco-rules`, `eco-check-spares`, `eco-scan-sim`, `eco-xcheck`, `eco-flat-timing`, `eco-handoff`, `eco-layers`, `eco-picture` | sign-off and every own check of the changed top, its hand-off views in `build/eco/handoff/`, the mask layers that differ from release 1.2's top, and its picture with the used spares |
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
-cores, the build to GDS took 14.7 minutes, with a CI run sharing the
-machine, and the sign-off steps after it 69.4 minutes (run R11); in run R09,
-alone on the machine and without spares, they took 8.0 and 46.5 minutes.
+cores, the build to GDS took about 13 minutes, release 1.2's sign-off steps
+63 minutes and the change with its sign-off steps 48 minutes (run R13); in
+run R09, alone on the machine and without spares, the first two took 8.0 and
+46.5 minutes.
 
 ## Layout of the repository
 
