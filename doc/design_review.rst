@@ -326,9 +326,9 @@ end and found correct.
      - Hold at the pins and at the new registers rests on the spare flops'
        clock arrival, which the plan did not give.
      - risk
-     - The hold misses that sign-off found (the reset into two disable
-       flops, -2.4 ps in shift at FF) were mended with the groups' spare
-       buffers.
+     - The hold miss that sign-off found (the reset into a disable flop,
+       -2.4 ps in shift at FF) was mended with a spare buffer, and the reset
+       into the other disable flop of ``config`` got one too.
      - sign-off slack of the changed top in both modes at FF
    * - R13-8
      - The enables' next values cross 121 to 233 um of new wire from an x1
@@ -344,8 +344,8 @@ end and found correct.
        bits and the read data inputs), several of which now run 40 to 100 um
        further.
      - risk
-     - The specification lists those nets with their new wire and the
-       slack that sign-off gives them.
+     - The specification lists those nets with their wire after the change.
+       None lies on a worst path of sign-off's reports.
      - sign-off slack of the changed top
    * - R13-10
      - The release 1.2 path was given as about 190 um, the straight line. As
@@ -357,8 +357,7 @@ end and found correct.
      - Several new nets run between groups more than 40 um apart
        (``sched`` to ``config`` for two disables, ``config`` to ``ahb``).
      - risk
-     - The specification names them as exceptions to the rule, with their
-       slack.
+     - The specification names them as exceptions to the rule.
      - sign-off slack of the changed top
    * - R13-12
      - The change uses 42 spares in eight groups. ``config`` and ``sched``

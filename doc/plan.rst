@@ -2477,4 +2477,33 @@ The existing nets that gain loads are ``CONTROL[8]``'s next value, the
 ``CONTROL`` write select and its inverse, the synchronized reset, the access
 and index select and ``access_write_data[15:12]``. The enables' next values
 run 121 to 233 um from the strip to the channel groups, on new nets driven
-by a spare ``NAND2`` and received by a spare inverter.
+by a spare ``NAND2`` and received by a spare inverter. The routed wire of the
+nets that the change touches, from the change stage of run R12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wire (um)
+   * - next enables of threads 0 to 3 (``eco_y0`` with its repeated part,
+       ``eco_y1`` to ``eco_y3``)
+     - 131 and 103, 121, 138, 199
+   * - ``CONTROL`` write select and its inverse
+     - 100, 91
+   * - ``CONTROL[8]``'s next value, the synchronized reset
+     - 95, 96
+   * - ``access_write_data[12]`` to ``[15]`` (the registers' ``QN``)
+     - 79, 93, 39, 8
+   * - disables 0 to 3 (the spare flops' ``QN``, with their scan links)
+     - 57, 53, 45, 45
+   * - ``CONTROL`` read select from ``config`` to ``ahb``, bit 14's term back
+     - 42, 41
+   * - thread 3's next disable from ``ahb`` to its flop in ``config``
+     - 44
+
+The nets from ``sched`` to ``config`` and between ``config`` and ``ahb`` run
+beyond the 40 um of section *Distance to a group*, as do the next enables by
+design. None of them lies on a worst path of sign-off's reports of the
+changed top, whose worst setup path (+31.8 ps) is ``redirect_valid`` to
+``u_thread3/pk_take`` as before the change and whose worst hold path (+7.8 ps)
+is the reset into ``cache_disable[2]`` above.
