@@ -344,8 +344,8 @@ end and found correct.
        bits and the read data inputs), several of which now run 40 to 100 um
        further.
      - risk
-     - The specification lists those nets with their wire after the change.
-       None lies on a worst path of sign-off's reports.
+     - The specification lists those nets with their wire after the change,
+       and the worst paths that they now make.
      - sign-off slack of the changed top
    * - R13-10
      - The release 1.2 path was given as about 190 um, the straight line. As

@@ -2503,7 +2503,11 @@ nets that the change touches, from the change stage of run R12:
 
 The nets from ``sched`` to ``config`` and between ``config`` and ``ahb`` run
 beyond the 40 um of section *Distance to a group*, as do the next enables by
-design. None of them lies on a worst path of sign-off's reports of the
-changed top, whose worst setup path (+31.8 ps) is ``redirect_valid`` to
-``u_thread3/pk_take`` as before the change and whose worst hold path (+7.8 ps)
-is the reset into ``cache_disable[2]`` above.
+design. In sign-off's reports of the changed top (run R12), the worst path
+under the crossing bound of the write data and index is now
+``u_ahb_slave.access_index[5]`` to thread 0's enable register, with +227.6 ps
+of the 1,111 ps bound, where ``rst_n`` to ``fetch_valid`` had been worst at
++294.3 ps. Among the paths of ``clk`` none of the touched nets is on a worst
+path: the worst setup path (+31.8 ps) is ``redirect_valid`` to
+``u_thread3/pk_take``, and the worst hold path (+7.8 ps) the reset into
+``cache_disable[2]`` above.
