@@ -2507,7 +2507,8 @@ design. In sign-off's reports of the changed top (run R12), the worst path
 under the crossing bound of the write data and index is now
 ``u_ahb_slave.access_index[5]`` to thread 0's enable register, with +227.6 ps
 of the 1,111 ps bound, where ``rst_n`` to ``fetch_valid`` had been worst at
-+294.3 ps. Among the paths of ``clk`` none of the touched nets is on a worst
++315.5 ps in release 1.2. That path now keeps +294.3 ps, since the
+synchronized reset carries the new loads too. Among the paths of ``clk`` none of the touched nets is on a worst
 path: the worst setup path (+31.8 ps) is ``redirect_valid`` to
 ``u_thread3/pk_take``, and the worst hold path (+7.8 ps) the reset into
 ``cache_disable[2]`` above.
