@@ -89,3 +89,12 @@ define scan_shift_sim
 	  status=$$?; grep -h -i "^scan\|^error\|^fatal" sim.log | head -40; \
 	  if [ $$status -ne 0 ] || ! grep -q "^scan: PASS" sim.log; then echo "scan: FAIL $(2), see $(1)/sim.log"; exit 1; fi
 endef
+
+# testbench run on the simulator
+# sim_bench DIR FILES PLUSARGS runs the bench top ifu_tb. The simulator exits 0
+# on a failed bench, so only a last line BENCH PASS passes.
+define sim_bench
+	cd $(1) && $(SIM_EXE) sim -nospecify --threads 1 --top ifu_tb $(abspath $(2)) $(3) > sim.log 2>&1; \
+	  status=$$?; grep -h "^test \|^MISMATCH\|^BENCH\|error\|fatal" sim.log | head -40; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 sim.log)" != "BENCH PASS" ]; then echo "bench: FAIL $(3), see $(1)/sim.log"; exit 1; fi
+endef
