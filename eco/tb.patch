@@ -133,7 +133,19 @@ diff -ruN a/tb/ifu_ref_model.sv b/tb/ifu_ref_model.sv
 diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 --- a/tb/ifu_tb.sv
 +++ b/tb/ifu_tb.sv
-@@ -69,6 +69,7 @@
+@@ -19,6 +19,11 @@
+   localparam bit [11:0] ADDRESS_HITS = 12'h024;
+   localparam bit [31:0] ID_VALUE = 32'h4D45_4401;
+   localparam bit [2:0] SIZE_WORD = 3'b010;
++  localparam real HCLK_PERIOD_NS = 2.5;
++
++  // Edges from a CONTROL write's edge to the first edge at which the fetch port can take
++  // the first request of a thread that the write enables
++  localparam int ENABLE_TO_REQUEST = 5;
+   localparam bit [1:0] TRANS_IDLE = 2'b00;
+   localparam bit [1:0] TRANS_BUSY = 2'b01;
+   localparam bit [1:0] TRANS_NONSEQ = 2'b10;
+@@ -69,6 +74,7 @@
    ifu_program programs[4];
    ifu_icache_model icache;
    ifu_exec_model exec;
@@ -141,7 +153,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    longint cycle = 0;
    longint release_cycle = 0;
    longint last_progress_cycle = 0;
-@@ -78,7 +79,6 @@
+@@ -78,13 +84,25 @@
    bit core_was_reset = 1;
    int errors = 0;
    bit [3:0] enabled = 0;
@@ -149,7 +161,34 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    longint thread_fetches[4] = '{default: 0};
    longint thread_progress_cycle[4] = '{default: 0};
    bit [26:0] last_fetch_line[4];
-@@ -207,12 +207,12 @@
+   longint fetch_restarts[4] = '{default: 0};
+   longint last_redirect_cycle[4] = '{default: -10000};
+   bit [3:0] fetch_closed = 4'hF;
++  realtime clk_edge_ns[32];
++  bit marker_armed[4];
++  longint marker_cycle[4];
++  longint marker_after_other[4];
++  longint other_request_cycle = -100;
++  longint port_blocked_cycle = -100;
++  longint marker_blocked[4];
++  longint landing_earliest;
++  longint landing_latest;
++  longint landing_edge;
++  event data_phase_started;
++  longint data_phase_cycle;
++  realtime response_ns;
+ 
+   // clocks
+   initial begin
+@@ -199,6 +217,7 @@
+     bit line_taken;
+     @(posedge clk);
+     cycle++;
++    clk_edge_ns[cycle % 32] = $realtime;
+     if (!rst_n) begin
+       if (!core_was_reset && judge) begin
+         $display("cycle %0d: core reset asserted", cycle);
+@@ -207,12 +226,12 @@
        if (icache != null) begin
          icache.reset();
          exec.core_reset(cycle);
@@ -163,7 +202,55 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      end else if (judge) begin
        if (core_was_reset) begin
          core_was_reset = 0;
-@@ -460,6 +460,10 @@
+@@ -240,6 +259,20 @@
+         fail($sformatf("new fetch request 0x%08h of thread %0d, which is disabled", fetch_pc, fetch_tid));
+       end
+ 
++      // first request of a thread whose enable a CONTROL write raises
++      if (fetch_valid === 1'b1 && !fetch_waiting) begin
++        if (marker_armed[fetch_tid]) begin
++          marker_armed[fetch_tid] = 0;
++          marker_cycle[fetch_tid] = cycle;
++          marker_after_other[fetch_tid] = other_request_cycle;
++          marker_blocked[fetch_tid] = port_blocked_cycle;
++        end
++        other_request_cycle = cycle;
++      end
++      if (fetch_valid === 1'b1 && !fetch_ready) begin
++        port_blocked_cycle = cycle;
++      end
++
+       fetch_taken = fetch_valid === 1'b1 && fetch_ready;
+       line_taken = line_valid && line_ready === 1'b1;
+       if (fetch_taken) begin
+@@ -350,12 +383,17 @@
+       end
+     end
+ 
+-    // data phase
++    // data phase, whose first edge is the earliest at which the slave takes the write data
+     @(negedge hclk);
+     bus_idle();
+     hwdata = data;
++    data_phase_cycle = -1;
+     forever begin
+       @(posedge hclk);
++      if (data_phase_cycle < 0) begin
++        data_phase_cycle = cycle;
++        ->data_phase_started;
++      end
+       if (!hresetn) begin
+         aborted = 1;
+         return;
+@@ -364,6 +402,7 @@
+         break;
+       end
+     end
++    response_ns = $realtime;
+     read_data = hrdata;
+     error_response = hresp;
+   endtask
+@@ -460,6 +499,10 @@
            end
          end
          "four_word": programs[t].four_word(400);
@@ -174,7 +261,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
          "straight": begin
            programs[t].straight(400);
            programs[t].wrap();
-@@ -488,20 +492,36 @@
+@@ -488,20 +531,56 @@
      repeat (20) @(posedge hclk);
    endtask
  
@@ -183,48 +270,131 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    // enable stops the thread in the models only after the response, because the bus does not
    // show the clk edge of the write, and a packet taken for the issue port by then may follow.
 -  task automatic write_control(bit [3:0] threads, bit cache);
-+  // For the same reason a thread whose cache enable changes may see either state in packets
-+  // accepted from the address phase to late_cycles after the response. A packet looked up
-+  // before the edge can wait in the output buffer and the issue register behind the other
-+  // threads, and 40 cycles cover that at the round robin of four threads.
++  // For the same reason the models take either cache state for a thread whose cache enable
++  // changes, around an edge that the bus bounds: no earlier than the third clk edge after the
++  // first edge of the data phase, and before the last three hclk edges of the response. A
++  // thread that the write enables marks the edge with its first fetch request.
 +  task automatic write_control(bit [3:0] threads, bit cache, bit [3:0] cache_disable = 4'd0,
-+                               bit [31:0] ignored = 32'd0, int late_cycles = 40);
++                               bit [31:0] ignored = 32'd0);
 +    bit [31:0] value;
-+    bit thread_cache;
++    bit [3:0] rising;
++    bit [3:0] cache_next;
++    bit [3:0] landing;
 +    value = {16'd0, cache_disable, 3'd0, cache, 4'd0, threads} | ignored;
++    rising = threads & ~enabled;
      for (int t = 0; t < 4; t++) begin
-       if (threads[t] && !enabled[t]) begin
+-      if (threads[t] && !enabled[t]) begin
++      if (rising[t]) begin
          exec.start_thread(t, cycle);
        end
-     end
+-    end
 -    if (cache != cache_on) begin
 -      exec.cache_change(cache, cycle, 200);
-+    for (int t = 0; t < 4; t++) begin
-+      thread_cache = cache && !cache_disable[t];
-+      if (thread_cache != control.thread_cache_enabled(t)) begin
-+        exec.thread_cache_change(t, thread_cache, cycle, 200);
-+        if (enabled[t] && threads[t]) begin
-+          exec.open_unsure(t, cycle);
-+        end
++      cache_next[t] = cache && !cache_disable[t];
++      landing[t] = cache_next[t] != control.thread_cache_enabled(t) && enabled[t] && threads[t];
++      if (cache_next[t] != control.thread_cache_enabled(t) && !landing[t]) begin
++        exec.thread_cache_change(t, cache_next[t], cycle, 200);
 +      end
++      marker_armed[t] = rising[t];
      end
      fetch_closed &= ~threads;
 -    reg_write(ADDRESS_CONTROL, {23'd0, cache, 4'd0, threads});
-+    reg_write(ADDRESS_CONTROL, value);
++    landing_edge = -1;
++
++    // open the landing window once the data phase has started
++    fork
++      reg_write(ADDRESS_CONTROL, value);
++      begin
++        @(data_phase_started);
++        landing_earliest = data_phase_cycle + 3;
++        for (int t = 0; t < 4; t++) begin
++          if (landing[t]) begin
++            exec.open_landing(t, landing_earliest);
++            exec.thread_cache_change(t, cache_next[t], cycle, 200);
++          end
++        end
++      end
++    join
 +    control.write(value);
-+    exec.close_unsure(cycle, late_cycles);
++    landing_latest = last_edge_before(response_ns - 3 * HCLK_PERIOD_NS);
++    for (int t = 0; t < 4; t++) begin
++      if (landing[t]) begin
++        exec.close_landing(t, landing_latest);
++      end
++    end
      for (int t = 0; t < 4; t++) begin
        if (enabled[t] && !threads[t]) begin
          exec.stop_thread(t, issue_valid === 1'b1 && issue_tid == 2'(t));
-@@ -509,7 +529,6 @@
+@@ -509,7 +588,67 @@
      end
      fetch_closed = ~threads;
      enabled = threads;
 -    cache_on = cache;
++    if (landing != 0 && rising != 0) begin
++      find_landing_edge(rising, landing);
++    end
++  endtask
++
++  // last clk edge before a time, among the last 32
++  function longint last_edge_before(realtime limit);
++    for (longint c = cycle; c > cycle - 32; c--) begin
++      if (clk_edge_ns[c % 32] < limit) begin
++        return c;
++      end
++    end
++    return cycle - 32;
++  endfunction
++
++  // The first request of a thread that the write enables is presented at the fifth edge
++  // after the write's edge, unless another request went first. Only a first request that no
++  // other request can have delayed gives the edge, else it only bounds it from above.
++  task automatic find_landing_edge(bit [3:0] rising, bit [3:0] landing);
++    longint marked;
++    int marker;
++    marker = -1;
++    while (marker < 0 && cycle <= landing_latest + ENABLE_TO_REQUEST + 1) begin
++      for (int t = 0; t < 4; t++) begin
++        if (rising[t] && !marker_armed[t] && marker < 0) begin
++          marker = t;
++        end
++      end
++      if (marker < 0) begin
++        next_cycle();
++      end
++    end
++    for (int t = 0; t < 4; t++) begin
++      marker_armed[t] = 0;
++    end
++    if (marker < 0) begin
++      return;
++    end
++    marked = marker_cycle[marker] - ENABLE_TO_REQUEST;
++    if (marked < landing_earliest) begin
++      fail($sformatf("thread %0d fetched at cycle %0d, so the CONTROL write landed by cycle %0d, before the bus allows (%0d)",
++                     marker, marker_cycle[marker], marked, landing_earliest));
++      return;
++    end
++    if (marker_after_other[marker] != marker_cycle[marker] - 1 && marker_blocked[marker] < marker_cycle[marker] - 2) begin
++      if (marked > landing_latest) begin
++        fail($sformatf("thread %0d fetched first at cycle %0d, so the CONTROL write landed at cycle %0d, after the bus allows (%0d)",
++                       marker, marker_cycle[marker], marked, landing_latest));
++      end
++      landing_edge = marked;
++      landing_earliest = marked;
++    end
++    if (marked < landing_latest) begin
++      landing_latest = marked;
++    end
++    for (int t = 0; t < 4; t++) begin
++      if (landing[t]) begin
++        exec.close_landing(t, landing_latest);
++        exec.landing_from[t] = landing_earliest;
++      end
++    end
    endtask
  
    task automatic configure(bit [3:0] threads, bit cache);
-@@ -977,9 +996,10 @@
+@@ -977,9 +1116,10 @@
      reg_write(ADDRESS_FETCH_LEAD, 8);
      reg_expect(ADDRESS_FETCH_LEAD, 8);
  
@@ -237,7 +407,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (icache.fetches_since_reset != 0) begin
        fail("fetch requests while no thread was enabled");
      end
-@@ -1645,20 +1665,307 @@
+@@ -1645,20 +1785,307 @@
      require_progress(1000);
    endtask
  
@@ -408,7 +578,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +    // Enable it again with nothing of the thread in flight, so that every later packet meets
 +    // the enabled cache and its kept entries hit from the next loop back on.
 +    drain_thread(thread);
-+    write_control(4'hF, 1, 4'd0, 32'd0, 0);
++    write_control(4'hF, 1);
 +    run_cycles(2);
 +    icache.hold_lines[thread] = 0;
 +    run_cycles(600);
@@ -535,7 +705,8 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 -      $display("FIGURE redirect_hit_cycles %0d", exec.worst_hit_latency);
 +    if (exec.worst_hit_latency > worst_hit_cycles) begin
 +      worst_hit_cycles = exec.worst_hit_latency;
-+    end
+     end
+-    $display("FIGURE cycles %0d", cycle - release_cycle);
 +    any_redirects |= exec.redirects != 0;
 +    run_cycles_total += cycle - release_cycle;
 +  endfunction
@@ -546,13 +717,12 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +    total = errors + earlier_errors + exec.errors + icache.errors;
 +    if (any_redirects) begin
 +      $display("FIGURE redirect_hit_cycles %0d", worst_hit_cycles);
-     end
--    $display("FIGURE cycles %0d", cycle - release_cycle);
++    end
 +    $display("FIGURE cycles %0d", run_cycles_total);
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1667,18 +1974,79 @@
+@@ -1667,18 +2094,79 @@
      $finish;
    endfunction
  
@@ -638,7 +808,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
  
      // model self-test
      model_errors = self_test();
-@@ -1692,22 +2060,30 @@
+@@ -1692,22 +2180,30 @@
      random = new(seed);
      icache = new(random);
      exec = new(random);
@@ -687,7 +857,20 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
 --- a/tb/ifu_tb_env.sv
 +++ b/tb/ifu_tb_env.sv
-@@ -204,6 +204,7 @@
+@@ -7,6 +7,12 @@
+ 
+   localparam int MAX_REPORTS = 20;
+ 
++  // Cycles from the edge that disables a thread's cache to the acceptance of its last hit,
++  // with issue_ready high and no redirect: that packet enters the output buffer at the edge
++  // behind one of its thread, the round robin takes them by E+3 and E+7, and execution
++  // accepts it at E+8.
++  localparam int HIT_DRAIN = 8;
++
+   typedef struct packed {
+     bit [31:0] pc;
+     longint ready;
+@@ -204,6 +210,7 @@
      ifu_thread_model models[4];
      ifu_program programs[4];
      ifu_hit_model hit_models[4];
@@ -695,7 +878,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
      ifu_random random;
      bit started[4];
      bit stopped[4];
-@@ -221,8 +222,13 @@
+@@ -221,8 +228,18 @@
      bit stall;
  
      // what the bench knows of each partition's packet cache
@@ -704,14 +887,19 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
 +    bit cache_enabled[4];
 +    longint trust_cycle[4];
 +
-+    // Around a change of a thread's cache enable its packets may meet either state.
-+    // hit_models take them as enabled and lower_hit_models as disabled.
-+    longint unsure_from[4];
-+    longint unsure_to[4];
++    // A change of a thread's cache enable lands at an edge between landing_from and
++    // landing_to. Packets accepted in the cycles after it, up to HIT_DRAIN cycles with
++    // issue_ready high, may meet either state, and so may a redirect whose lookup is made
++    // before the edge and tested after it. hit_models take them as enabled and
++    // lower_hit_models as disabled.
++    longint landing_from[4];
++    longint landing_to[4];
++    bit cache_before[4];
++    int ready_low_edges[4];
      bit shadow_valid[4][CACHE_ENTRIES];
      bit [29:0] shadow_pc[4][CACHE_ENTRIES];
  
-@@ -301,8 +307,6 @@
+@@ -301,8 +318,6 @@
        storm_gap = 1;
        storm_next = 0;
        stale_cause_percent = 0;
@@ -720,7 +908,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
        worst_hit_latency = 0;
        hit_redirects = 0;
        worst_miss_latency = 0;
-@@ -317,6 +321,8 @@
+@@ -317,6 +332,8 @@
        for (int t = 0; t < 4; t++) begin
          thread_redirects[t] = 0;
          hit_models[t] = new();
@@ -729,13 +917,18 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
          accepted[t] = 0;
          redirects_on[t] = 1;
        end
-@@ -364,10 +370,12 @@
+@@ -364,10 +381,17 @@
          measuring[t] = 0;
          recent[t].delete();
          forget_cache(t);
++        if (hit_models[t] != null) begin
++          hit_models[t].clear();
++          lower_hit_models[t].clear();
++        end
 +        cache_enabled[t] = 0;
-+        unsure_from[t] = -1;
-+        unsure_to[t] = -2;
++        landing_from[t] = -100;
++        landing_to[t] = -100;
++        ready_low_edges[t] = 0;
        end
        storm_on = 0;
        issued_count = 0;
@@ -743,15 +936,17 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
        issue_ready = 0;
        redirect_valid = 0;
      endfunction
-@@ -376,6 +384,7 @@
+@@ -375,7 +399,8 @@
+     // thread enable: the stream restarts at the start PC with cleared loops
      function void start_thread(int tid, longint cycle);
        models[tid].restart(programs[tid].start);
-       hit_models[tid].clear();
-+      lower_hit_models[tid].clear();
+-      hit_models[tid].clear();
++      hit_models[tid].streaming = 0;
++      lower_hit_models[tid].streaming = 0;
        started[tid] = 1;
        stopped[tid] = 0;
        pending[tid] = '0;
-@@ -405,13 +414,35 @@
+@@ -405,11 +430,50 @@
  
      // cache enable change or invalidate: nothing cached can be trusted for a while
      function void cache_change(bit enabled, longint cycle, longint settle);
@@ -769,38 +964,63 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
 +      forget_cache(tid);
 +    endfunction
 +
-+    // open the window at the write's address phase and close it after its response
-+    function void open_unsure(int tid, longint cycle);
-+      unsure_from[tid] = cycle;
-+      unsure_to[tid] = 64'h7FFF_FFFF_FFFF_FFFF;
++    // open the landing window once the bus has taken the write data
++    function void open_landing(int tid, longint earliest);
++      cache_before[tid] = cache_enabled[tid];
++      landing_from[tid] = earliest;
++      landing_to[tid] = 64'h3FFF_FFFF_FFFF_FFFF;
++      ready_low_edges[tid] = 0;
 +    endfunction
 +
-+    function void close_unsure(longint cycle, int late_cycles);
-+      for (int t = 0; t < 4; t++) begin
-+        if (unsure_to[t] > cycle + late_cycles) begin
-+          unsure_to[t] = cycle + late_cycles;
-+        end
++    function void close_landing(int tid, longint latest);
++      if (landing_to[tid] > latest) begin
++        landing_to[tid] = latest;
++      end
++    endfunction
++
++    // cache enable that a packet accepted at this cycle met, the upper or lower choice where
++    // either is possible
++    function bit accepted_enabled(int tid, longint cycle, bit upper);
++      if (cycle <= landing_from[tid]) begin
++        return cache_before[tid];
++      end else if (cycle <= landing_to[tid] + HIT_DRAIN + ready_low_edges[tid]) begin
++        return upper;
        end
++      return cache_enabled[tid];
++    endfunction
++
++    // cache enable that a redirect sampled at this cycle meets with its lookup
++    function bit lookup_enabled(int tid, longint cycle, bit upper);
++      if (cycle < landing_from[tid] - 1) begin
++        return cache_before[tid];
++      end else if (cycle <= landing_to[tid] - 2) begin
++        return upper;
++      end
++      return cache_enabled[tid];
      endfunction
  
-+    function bit unsure(int tid, longint cycle);
-+      return cycle >= unsure_from[tid] && cycle <= unsure_to[tid];
-+    endfunction
-+
      function bit shadow_hit(int tid, bit [29:0] pc);
-       return shadow_valid[tid][pc[5:0]] && shadow_pc[tid][pc[5:0]] == pc;
+@@ -468,6 +532,9 @@
+       if (!port_issue_ready) begin
+         for (int t = 0; t < 4; t++) begin
+           measure_ready[t] = 0;
++          if (cycle > landing_from[t] && cycle <= landing_to[t] + HIT_DRAIN + ready_low_edges[t]) begin
++            ready_low_edges[t]++;
++          end
+         end
+       end
      endfunction
-@@ -547,7 +578,8 @@
+@@ -547,7 +614,8 @@
        compare(cycle, tid, "issued", expected, seen);
        last_tag[tid] = models[tid].tag;
        void'(models[tid].advance());
 -      hit_models[tid].packet(packet, models[tid].last_looped);
-+      hit_models[tid].packet(packet, models[tid].last_looped, cache_enabled[tid] || unsure(tid, cycle));
-+      lower_hit_models[tid].packet(packet, models[tid].last_looped, cache_enabled[tid] && !unsure(tid, cycle));
++      hit_models[tid].packet(packet, models[tid].last_looped, accepted_enabled(tid, cycle, 1));
++      lower_hit_models[tid].packet(packet, models[tid].last_looped, accepted_enabled(tid, cycle, 0));
        last_accept_cycle[tid] = cycle;
        eligible[tid] = !pending[tid].active;
        if (packet.illegal) begin
-@@ -564,7 +596,7 @@
+@@ -564,7 +632,7 @@
        end
  
        // record the fill of every legal packet that the partition passed
@@ -809,7 +1029,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
          shadow_valid[tid][packet.pc[5:0]] = 1;
          shadow_pc[tid][packet.pc[5:0]] = packet.pc;
        end
-@@ -639,12 +671,14 @@
+@@ -639,12 +707,14 @@
        measuring[tid] = 1;
        measure_start[tid] = cycle;
        measure_ready[tid] = edge_issue_ready;
@@ -820,12 +1040,12 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
        end
  
        models[tid].redirect(pc[31:2], pc[1:0]);
-+      hit_models[tid].redirect(cache_enabled[tid] || unsure(tid, cycle));
-+      lower_hit_models[tid].redirect(cache_enabled[tid] && !unsure(tid, cycle));
++      hit_models[tid].redirect(lookup_enabled(tid, cycle, 1));
++      lower_hit_models[tid].redirect(lookup_enabled(tid, cycle, 0));
        pending[tid] = '0;
        eligible[tid] = 0;
        wrap_due[tid] = 0;
-@@ -707,7 +741,7 @@
+@@ -707,7 +777,7 @@
            candidates.push_back(recent[tid][i]);
          end
        end
