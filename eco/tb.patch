@@ -407,7 +407,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (icache.fetches_since_reset != 0) begin
        fail("fetch requests while no thread was enabled");
      end
-@@ -1645,20 +1785,307 @@
+@@ -1645,20 +1785,462 @@
      require_progress(1000);
    endtask
  
@@ -559,6 +559,159 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +    end
 +  endtask
 +
++  // Redirect a thread to a packet that its cache holds, timed against a CONTROL write that
++  // changes the thread's cache enable and raises the enable of a marker thread
++  int edge_hits[2][int];
++  longint edge_guess = 10;
++
++  task automatic redirect_edge_trial(int thread, int marker, bit enable, int offset);
++    bit [3:0] others;
++    bit [3:0] disables;
++    bit [29:0] kept[$];
++    bit [29:0] target;
++    longint start;
++    longint redirect_cycle;
++    longint accepted_before;
++    bit target_hit;
++    bit expect_hit;
++    int relative;
++    string change;
++    string outcome;
++    string expected;
++    others = 4'hF & ~(4'b0001 << marker);
++    change = enable ? string'("enables") : string'("disables");
++    disables = enable ? 4'b0001 << thread : 4'd0;
++
++    // stop the marker, and set the thread's cache to the state before the write
++    write_control(others, 1, disables);
++    run_cycles(300);
++    foreach (programs[thread].packet_starts[i]) begin
++      if (exec.lower_hit_models[thread].present(programs[thread].packet_starts[i])) begin
++        kept.push_back(programs[thread].packet_starts[i]);
++      end
++    end
++    if (kept.size() == 0) begin
++      fail($sformatf("thread %0d holds no packet in its cache to redirect to", thread));
++      return;
++    end
++    target = kept[random.range(0, kept.size() - 1)];
++
++    // Hold the thread's lines until its dropped and outstanding lines reach 32, so that its
++    // request after the redirect waits and cannot delay the marker's first request.
++    icache.hold_lines[thread] = 1;
++    if (enable) begin
++      drain_thread(thread);
++    end else begin
++      redirect_now(thread, kept[0]);
++    end
++    run_cycles(100);
++
++    // write, with the redirect sampled at the chosen offset from the write's start
++    start = cycle;
++    fork
++      write_control(4'hF, 1, enable ? 4'd0 : 4'b0001 << thread);
++      begin
++        wait_until(start + offset - 1);
++        if (!exec.request_redirect(thread, target, 0)) begin
++          fail($sformatf("thread %0d could not be redirected at its cache edge", thread));
++        end
++        next_cycle();
++        redirect_cycle = cycle;
++        accepted_before = exec.accepted[thread];
++        wait_until(redirect_cycle + 5);
++        target_hit = exec.accepted[thread] != accepted_before;
++        wait_until(redirect_cycle + 30);
++        if (!target_hit && exec.accepted[thread] != accepted_before) begin
++          fail($sformatf("thread %0d issued the target of its redirect at cycle %0d with its lines held",
++                         thread, redirect_cycle));
++        end
++      end
++    join
++    if (last_redirect_cycle[thread] != redirect_cycle) begin
++      fail($sformatf("thread %0d: redirect sampled at cycle %0d, not %0d", thread, last_redirect_cycle[thread],
++                     redirect_cycle));
++    end
++
++    // judge against the write's edge where the marker gives it
++    if (landing_edge < 0) begin
++      $display("cycle %0d: thread %0d redirected at cycle %0d, CONTROL edge from %0d to %0d, not marked", cycle,
++               thread, redirect_cycle, landing_earliest, landing_latest);
++    end else begin
++      relative = int'(redirect_cycle - landing_edge);
++      edge_guess = landing_edge - start;
++      expect_hit = relative >= -1 ? enable : !enable;
++      outcome = target_hit ? string'("hit") : string'("missed");
++      expected = expect_hit ? string'("hit") : string'("miss");
++      $display("cycle %0d: thread %0d redirected %0d cycles from the CONTROL edge that %s its cache, target %s",
++               cycle, thread, relative, change, outcome);
++      if (target_hit != expect_hit) begin
++        fail($sformatf("thread %0d redirected %0d cycles from the CONTROL edge that %s its cache: the lookup %s, expected a %s",
++                       thread, relative, change, outcome, expected));
++      end
++      if (edge_hits[enable].exists(relative)) begin
++        edge_hits[enable][relative]++;
++      end else begin
++        edge_hits[enable][relative] = 1;
++      end
++    end
++
++    // the models check the packets and HITS once the lines return
++    icache.hold_lines[thread] = 0;
++    run_cycles(400);
++    check_hits($sformatf("thread %0d redirected at its cache edge", thread));
++  endtask
++
++  // redirect a thread at once, caused by its last packet
++  task automatic redirect_now(int thread, bit [29:0] target);
++    longint redirects_before;
++    redirects_before = exec.redirects;
++    for (int i = 0; i < 400 && !exec.request_redirect(thread, target, 0); i++) begin
++      next_cycle();
++    end
++    for (int i = 0; i < 20 && exec.redirects == redirects_before; i++) begin
++      next_cycle();
++    end
++    if (exec.redirects == redirects_before) begin
++      fail($sformatf("thread %0d could not be redirected", thread));
++    end
++  endtask
++
++  // Sweep a redirect over the edge of a CONTROL write that disables one thread's cache and
++  // one that enables another's, until every relative cycle that the lookup rule separates
++  // has been met
++  task automatic redirect_edge_sweep();
++    int wanted[$];
++    string change;
++    string seen;
++    wanted = '{-2, -1, 0};
++    reg_write(ADDRESS_FETCH_LEAD, 32);
++    for (int enable = 0; enable < 2; enable++) begin
++      foreach (wanted[i]) begin
++        for (int attempt = 0; attempt < 4 && !edge_hits[enable].exists(wanted[i]); attempt++) begin
++          redirect_edge_trial(enable ? 1 : 0, enable ? 3 : 2, enable, int'(edge_guess) + wanted[i]);
++        end
++      end
++    end
++    reg_write(ADDRESS_FETCH_LEAD, 8);
++
++    // report the relative cycles met
++    for (int enable = 0; enable < 2; enable++) begin
++      change = enable ? string'("enables") : string'("disables");
++      seen = "";
++      for (int relative = -8; relative <= 8; relative++) begin
++        if (edge_hits[enable].exists(relative)) begin
++          seen = {seen, $sformatf(" %0d (%0dx)", relative, edge_hits[enable][relative])};
++        end
++      end
++      $display("redirects at the edge that %s a cache, cycles from the edge:%s", change, seen);
++      foreach (wanted[i]) begin
++        if (!edge_hits[enable].exists(wanted[i])) begin
++          fail($sformatf("no redirect met the edge that %s a cache at cycle %0d", change, wanted[i]));
++        end
++      end
++    end
++  endtask
++
 +  // Disable one thread's cache in its loop and enable it again while the others hit
 +  task automatic toggle_thread_cache(int thread);
 +    bit [3:0] others;
@@ -617,6 +770,8 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +      toggle_thread_cache(t);
 +    end
 +    report_progress("each thread's cache disabled and enabled in its loop");
++    redirect_edge_sweep();
++    report_progress("redirects at the cache edges");
 +
 +    // turn every cache off with CONTROL[8] while two threads have their own disable set
 +    write_control(4'hF, 0, 4'b0110);
@@ -722,7 +877,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1667,18 +2094,79 @@
+@@ -1667,18 +2249,79 @@
      $finish;
    endfunction
  
@@ -808,7 +963,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
  
      // model self-test
      model_errors = self_test();
-@@ -1692,22 +2180,30 @@
+@@ -1692,22 +2335,30 @@
      random = new(seed);
      icache = new(random);
      exec = new(random);
