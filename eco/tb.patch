@@ -407,7 +407,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (icache.fetches_since_reset != 0) begin
        fail("fetch requests while no thread was enabled");
      end
-@@ -1645,20 +1785,462 @@
+@@ -1645,20 +1785,463 @@
      require_progress(1000);
    endtask
  
@@ -845,7 +845,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +  // summary of one test, and the verdict of the run
 +  int earlier_errors = 0;
 +  int worst_hit_cycles = 0;
-+  bit any_redirects = 0;
++  longint hit_redirects_total = 0;
 +  longint run_cycles_total = 0;
 +  realtime test_start_ns = 0;
 +
@@ -862,7 +862,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +      worst_hit_cycles = exec.worst_hit_latency;
      end
 -    $display("FIGURE cycles %0d", cycle - release_cycle);
-+    any_redirects |= exec.redirects != 0;
++    hit_redirects_total += exec.hit_redirects;
 +    run_cycles_total += cycle - release_cycle;
 +  endfunction
 +
@@ -870,14 +870,15 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +    int total;
 +    report_test();
 +    total = errors + earlier_errors + exec.errors + icache.errors;
-+    if (any_redirects) begin
++    // a run without a measured hit redirect has no such figure
++    if (hit_redirects_total != 0) begin
 +      $display("FIGURE redirect_hit_cycles %0d", worst_hit_cycles);
 +    end
 +    $display("FIGURE cycles %0d", run_cycles_total);
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1667,18 +2249,79 @@
+@@ -1667,18 +2250,79 @@
      $finish;
    endfunction
  
@@ -963,7 +964,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
  
      // model self-test
      model_errors = self_test();
-@@ -1692,22 +2335,30 @@
+@@ -1692,22 +2336,30 @@
      random = new(seed);
      icache = new(random);
      exec = new(random);
