@@ -20,11 +20,12 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   handoff-sdc-misspelt-pin handoff-sdc-misspelt-port handoff-sdc-no-spef handoff-sdc-no-reference handoff-sdc-no-distance \
   spares-resized spares-used spares-lo-buffer \
   spares-eco-open spares-eco-not-made spares-eco-unlisted spares-eco-unknown-pin spares-eco-short-line \
-  eco-unknown-pin eco-scan-pin plan-swapped layers-moved-cell
+  eco-unknown-pin eco-scan-pin plan-swapped layers-moved-cell \
+  bench-late-cache-disable bench-late-cache-edge
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
   handoff-layout-good handoff-layout-notch-good handoff-sdc-good spares-good-thread \
-  spares-eco-good
+  spares-eco-good bench-good
 
 # expected messages
 CASE_EXPECT_rules-reserved-strap := wires or vias on reserved M6 tracks
@@ -59,6 +60,8 @@ CASE_EXPECT_eco-unknown-pin := has no pin Z
 CASE_EXPECT_eco-scan-pin := spare_aligner_sdfh_0/SE is a clock or scan pin
 CASE_EXPECT_plan-swapped := the changed layout's netlist differs from the patched synthesis
 CASE_EXPECT_layers-moved-cell := cells place other cells differently, so more than metal and via layers changed
+CASE_EXPECT_bench-late-cache-disable := cache disabled in its loop: HITS reads
+CASE_EXPECT_bench-late-cache-edge := cycles from the CONTROL edge that disables its cache: the lookup hit, expected a miss
 
 .PHONY: check-cases check-cases-good $(addprefix case-,$(CASES) $(GOOD_CASES))
 
@@ -320,3 +323,25 @@ case-input-layers-moved-cell:
 case-check-layers-moved-cell:
 	$(PYTHON_EXE) scripts/gds_layers.py --top ifu_top --before $(HANDOFF_DIR)/ifu_top/ifu_top.gds \
 	  --after $(CASES_DIR)/layers-moved-cell/ifu_top.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# patched bench on a copy of the patched RTL, and on copies whose per-thread
+# cache enables are late by some registers while the thread enables are not
+CASE_LATE_CYCLES_cache-disable := 4
+CASE_LATE_CYCLES_cache-edge := 1
+CASE_CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+case_bench_files = $(CASE_CLOCK_GATE_MODEL) $(CASES_DIR)/$(1)/cells.v $(XCHECK_MACROS) \
+  $(patsubst rtl/%,$(CASES_DIR)/$(1)/rtl/%,$(RTL_FILES)) \
+  $(addprefix $(ECO_SRC)/tb/,ifu_ref_model.sv ifu_tb_program.sv ifu_tb_env.sv ifu_tb.sv)
+
+case-input-bench-good: $(ECO_SRC)/applied
+	cp -r $(ECO_SRC)/rtl $(CASES_DIR)/bench-good/rtl
+	tclsh scripts/xcheck_cells.tcl $(CASES_DIR)/bench-good/cells.v $(CASE_CLOCK_GATE_MODEL)
+
+case-input-bench-late-%: $(ECO_SRC)/applied
+	cp -r $(ECO_SRC)/rtl $(CASES_DIR)/bench-late-$*/rtl
+	python3 tests/cases/rtl_edit.py delay-register $(ECO_SRC)/rtl/ifu_config_regs.sv \
+	  $(CASES_DIR)/bench-late-$*/rtl/ifu_config_regs.sv --name thread_cache_enable --cycles $(CASE_LATE_CYCLES_$*)
+	tclsh scripts/xcheck_cells.tcl $(CASES_DIR)/bench-late-$*/cells.v $(CASE_CLOCK_GATE_MODEL)
+
+case-check-bench-%:
+	$(call sim_bench,$(CASES_DIR)/bench-$*,$(call case_bench_files,bench-$*),+test=cache_disable +period_ns=1.111)
