@@ -251,7 +251,10 @@ withdraws a request except at a core reset. The requests of the four threads
 share the port in round-robin order.
 
 The first request of a thread after it restarts carries the restart PC itself,
-which can be any word address. Every later request carries the address of the
+which can be any word address. When a write to ``CONTROL`` enables a thread,
+its first request is presented from the fourth ``clk`` edge after the write's
+edge, so the cache can take it at the fifth, unless a request of another
+thread comes first. Every later request carries the address of the
 next line (``fetch_pc[4:0]`` is 0). A thread restarts when it is enabled, at a
 redirect, at an invalidate, and when a loop or a cache miss leaves its fetched
 lines unusable.
@@ -407,6 +410,15 @@ read-only register has no effect, except that any write to ``ISSUED`` or
   cycle. The same holds for ``CONTROL[8]``. The bus does not show that edge,
   so the order of the write and a lookup or fill in flight is free. Either
   order gives the right packets, with one hit more or less.
+* The edge of a write to ``CONTROL`` comes no earlier than the third ``clk``
+  edge after the ``hclk`` edge that follows the one sampling the write's
+  address phase, and more than three ``hclk`` cycles before the edge that
+  ends the write with ``hreadyout`` high. When the write disables a thread's cache, the last
+  packet of that thread counted in ``HITS`` is accepted at most 8 cycles
+  after the edge, and so no later than the second ``clk`` edge after the
+  write ends. This holds while ``issue_ready`` is high and no redirect of
+  another thread hits its cache, and each cycle in which either happens can
+  add one cycle.
 * A write of 1 to ``INVALIDATE[0]`` clears all four caches. ``INVALIDATE[0]``
   reads 1 until every cache has finished, at least 64 cycles of ``clk``. It also
   reads 1 after a core reset, while the caches clear themselves.
@@ -530,7 +542,10 @@ Where requests meet
    * - Write to ``CONTROL`` and a lookup or fill of a thread whose cache
        enable it changes
      - The order is free, as in *Registers*. A lookup tested after the edge
-       uses the new enable, and the packets are right in either order.
+       uses the new enable, and the packets are right in either order. A
+       redirect of that thread sampled at the edge before the write's edge,
+       or later, meets the new enable, and one sampled earlier meets the old
+       one.
    * - Lines of different threads at the line-return port
      - Any interleaving is allowed.
    * - AHB-Lite access and a reset

@@ -816,6 +816,16 @@ happens on ``clk``, and the read data is held until the acknowledge has been see
 on ``hclk``. The slave holds ``hreadyout`` low meanwhile, so an access takes
 about six ``hclk`` cycles.
 
+The slave takes the write data at the ``hclk`` edge after the one that samples
+the address phase, so the request rises no earlier than that edge. It passes two flops on ``clk``, and
+the register access is performed at the edge after the second, which is
+therefore no earlier than the third ``clk`` edge after that ``hclk`` edge. The
+acknowledge rises no earlier than the access, passes two flops on ``hclk``,
+and ``hreadyout`` is a register loaded from the second. At least three
+``hclk`` edges thus follow the first one that can sample the acknowledge up to
+the edge that ends the transfer, and the access lies more than three ``hclk``
+cycles before that edge.
+
 The crossing is reset from both sides. The assertion of either reset clears both
 ends of the handshake, and after either reset each end waits for the other's
 confirmation through a synchronizer before a new request. The fabric end offers
@@ -1116,10 +1126,16 @@ At ``k+2`` a hit puts the target packet into the empty output buffer with
 ``pk_hit`` at 1.
 
 When ``cfg_enable`` rises the thread restarts at ``cfg_start_pc`` with its loop
-state cleared and its redirect epoch advanced. When it falls the thread discards
-its packets, raises ``fr_flush`` once and presents nothing more. A redirect acts
-only on a thread that was enabled in the cycle before, so a redirect of a
-disabled thread, or one that meets the enable at the same edge, is ignored.
+state cleared and its redirect epoch advanced. The enable register in the top
+plays the part of the redirect register, so with the write at edge ``E`` the
+restart is made at ``E+1``, ``fr_valid`` rises at ``E+2``, the request is held
+at ``E+3`` and reaches the fetch port register at ``E+4``, as for a redirect
+that misses (section *Pipelines*). The last step waits while the port register
+is not free or the round robin moves another thread's held request. When it
+falls the thread discards its packets, raises ``fr_flush`` once and presents
+nothing more. A redirect acts only on a thread that was enabled in the cycle
+before, so a redirect of a disabled thread, or one that meets the enable at
+the same edge, is ignored.
 
 Output buffer
 -------------
@@ -2459,11 +2475,63 @@ clears them. After each of these resets a write at E1 gets ERROR and changes
 nothing, and a read at E16, the first edge at which the bus must be served,
 returns the expected value.
 
-The bus does not show the ``clk`` edge of a write to ``CONTROL``, so a packet
-accepted from the address phase to 40 cycles after the response may have met
-either state of its thread's cache, and for those packets any ``HITS`` value
-in the range passes. When one thread's cache is enabled again, that thread
-has nothing in flight, so the count after the write is exact.
+The bus does not show the ``clk`` edge of a write to ``CONTROL``, so the
+testbench bounds it from the crossing (section *AHB-Lite slave and
+crossing*). A packet accepted after the earliest edge and up to 8 cycles
+after the latest may have met either state of its thread's cache, the bound
+of *Medaka-IFU interface*, section *Registers*, and for those packets any
+``HITS`` value in the range passes. The window of the edge is one or two
+cycles wide. Each cycle with ``issue_ready`` low in the window widens it by
+one. When one thread's cache is enabled again, that thread has nothing in
+flight, so the count after the write is exact.
+
+A write that also enables a stopped thread gives the edge itself, five edges
+before the fetch port can take that thread's first request (section *Packet
+select*). The testbench uses it only when no request of another thread can
+have come first, that is when none was newly presented at the edge before
+and the port took every request in the two edges before, and it fails if the
+edge lies outside the window of the bus.
+
+The run then times a redirect against the edge. For a write that disables
+thread 0's cache the marker is thread 2, and for one that enables thread 1's
+it is thread 3, each stopped by an earlier write. ``FETCH_LEAD`` is set to
+32 and the thread's lines are held until its dropped and outstanding lines
+reach 32, so that its request after the redirect waits and cannot delay the
+marker. The redirect's target is a packet that the cache keeps. It issues
+within five cycles if the lookup hits, and only after the lines return if it
+misses. The expected outcome below follows *Medaka-IFU interface*, section
+*Where requests meet*, with the redirect's edge counted from the write's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Redirect sampled
+     - Write that disables the cache
+     - Write that enables the cache
+   * - two edges before the write's edge
+     - hit
+     - miss
+   * - one edge before
+     - miss
+     - hit
+   * - at the write's edge
+     - miss
+     - hit
+
+The testbench moves the redirect until it has met each of the three cycles
+in both directions, prints the cycles that it met, and fails if one is
+missing. After each trial the lines return, and the packets and ``HITS``
+are compared with the reference model. Two bad inputs of ``make check-cases``
+copy the patched RTL with ``thread_cache_enable`` late by registers. Four
+cycles late, the ``HITS`` check of a thread's cache disabled in its loop
+fails, and one cycle late, the redirect at the edge before the write's hits
+where it must miss.
+
+A run prints ``FIGURE redirect_hit_cycles`` only if one of its tests
+measured a redirect to a cached packet, so a run without one gives no figure
+of 0. The redirect trials of ``test=cache_disable`` measure two such
+redirects. Throughput and the redirect figure are still taken from
+``test=workload``.
 
 The bench has at most twelve runs, so the patched bench runs several tests in
 one run when they are named together, each from its own power-on reset with
