@@ -430,3 +430,69 @@ end and found correct.
      - as planned
      -
      - sign-off's equivalence check, which compares each register's clock
+
+Testbench of the cache disable
+==============================
+
+Release 1.4 sharpens the testbench of the per-thread cache disable. The rows
+below give what each change was checked with, on the patched RTL and on
+copies of it with ``thread_cache_enable`` late by one to eight registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - ``test=cache_disable`` took either cache state for packets accepted
+       from the write's address phase to 40 cycles after its response, so a
+       disable that landed a few cycles late passed.
+     - serious
+     - The interface bounds the write's edge from the crossing and the last
+       hit of a disabled cache to 8 cycles after it. The window that the
+       testbench allows is now one or two cycles wide.
+     - ``test=cache_disable``, which passes on the RTL. With the enables late
+       by one register its ``HITS`` checks pass, by two to four cycles some
+       of them fail, and from six on those of all four threads' disables
+       fail. The four-cycle copy is the bad input
+       ``bench-late-cache-disable``.
+   * - R14-2
+     - The bus does not show the write's edge, and the specification gave no
+       latency from an enable to the first fetch request.
+     - minor
+     - The specification gives the enable's restart as a redirect's, with
+       the first request at the fetch port at ``E+4``. A thread that the
+       write enables pins the edge when no other request can have come
+       first.
+     - ``test=cache_disable``, where every pinned edge lay inside the window
+       of the bus, in 7 of the 11 writes with a marker
+   * - R14-3
+     - No run placed a redirect at the edge of a ``CONTROL`` write (R13-1).
+     - risk
+     - A sweep in ``test=cache_disable`` redirects a thread to a kept packet
+       at each cycle that the lookup rule separates, in both directions, and
+       fails if a cycle is not met.
+     - On the RTL the disabled cache hit at -2 and missed at -1 and 0, and
+       the enabled cache missed at -2 and hit at -1 and 0. With the enables
+       one cycle late the sweep fails, kept as ``bench-late-cache-edge``.
+   * - R14-4
+     - The hit model of a thread forgot its cache entries when the thread
+       was enabled again, while the cache keeps them. A marker thread
+       counted up to 7 hits more than the models allowed.
+     - minor
+     - An enable clears only the model's stream, and a core reset clears its
+       entries.
+     - ``test=cache_disable``
+   * - R14-5
+     - ``test=cache_disable`` printed ``FIGURE redirect_hit_cycles 0`` with
+       no hit redirect measured, which set the least figure of the bench to
+       0.
+     - minor
+     - A run prints the figure only when one of its tests measured a hit
+       redirect.
+     - ``test=cache_disable`` measures two and prints 4. The figures of
+       ``test=workload`` are unchanged.
