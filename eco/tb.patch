@@ -325,7 +325,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      for (int t = 0; t < 4; t++) begin
        if (enabled[t] && !threads[t]) begin
          exec.stop_thread(t, issue_valid === 1'b1 && issue_tid == 2'(t));
-@@ -509,7 +588,67 @@
+@@ -509,7 +588,68 @@
      end
      fetch_closed = ~threads;
      enabled = threads;
@@ -345,9 +345,10 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +    return cycle - 32;
 +  endfunction
 +
-+  // The first request of a thread that the write enables is presented at the fifth edge
-+  // after the write's edge, unless another request went first. Only a first request that no
-+  // other request can have delayed gives the edge, else it only bounds it from above.
++  // The fetch port can take the first request of a thread that the write enables at the
++  // fifth edge after the write's edge, unless another request went first. Only a first
++  // request that no other request can have delayed gives the edge, else it only bounds it
++  // from above.
 +  task automatic find_landing_edge(bit [3:0] rising, bit [3:0] landing);
 +    longint marked;
 +    int marker;
@@ -394,7 +395,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    endtask
  
    task automatic configure(bit [3:0] threads, bit cache);
-@@ -977,9 +1116,10 @@
+@@ -977,9 +1117,10 @@
      reg_write(ADDRESS_FETCH_LEAD, 8);
      reg_expect(ADDRESS_FETCH_LEAD, 8);
  
@@ -407,7 +408,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (icache.fetches_since_reset != 0) begin
        fail("fetch requests while no thread was enabled");
      end
-@@ -1645,20 +1785,463 @@
+@@ -1645,20 +1786,463 @@
      require_progress(1000);
    endtask
  
@@ -878,7 +879,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1667,18 +2250,79 @@
+@@ -1667,18 +2251,79 @@
      $finish;
    endfunction
  
@@ -964,7 +965,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
  
      // model self-test
      model_errors = self_test();
-@@ -1692,22 +2336,30 @@
+@@ -1692,22 +2337,30 @@
      random = new(seed);
      icache = new(random);
      exec = new(random);
