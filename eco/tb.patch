@@ -153,7 +153,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    longint cycle = 0;
    longint release_cycle = 0;
    longint last_progress_cycle = 0;
-@@ -78,13 +84,25 @@
+@@ -78,13 +84,27 @@
    bit core_was_reset = 1;
    int errors = 0;
    bit [3:0] enabled = 0;
@@ -174,13 +174,15 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +  longint landing_earliest;
 +  longint landing_latest;
 +  longint landing_edge;
++  event address_phase_taken;
++  longint address_phase_cycle;
 +  event data_phase_started;
 +  longint data_phase_cycle;
 +  realtime response_ns;
  
    // clocks
    initial begin
-@@ -199,6 +217,7 @@
+@@ -199,6 +219,7 @@
      bit line_taken;
      @(posedge clk);
      cycle++;
@@ -188,7 +190,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (!rst_n) begin
        if (!core_was_reset && judge) begin
          $display("cycle %0d: core reset asserted", cycle);
-@@ -207,12 +226,12 @@
+@@ -207,12 +228,12 @@
        if (icache != null) begin
          icache.reset();
          exec.core_reset(cycle);
@@ -202,7 +204,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      end else if (judge) begin
        if (core_was_reset) begin
          core_was_reset = 0;
-@@ -240,6 +259,20 @@
+@@ -240,6 +261,20 @@
          fail($sformatf("new fetch request 0x%08h of thread %0d, which is disabled", fetch_pc, fetch_tid));
        end
  
@@ -223,9 +225,12 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
        fetch_taken = fetch_valid === 1'b1 && fetch_ready;
        line_taken = line_valid && line_ready === 1'b1;
        if (fetch_taken) begin
-@@ -350,12 +383,17 @@
+@@ -349,13 +384,20 @@
+         break;
        end
      end
++    address_phase_cycle = cycle;
++    ->address_phase_taken;
  
 -    // data phase
 +    // data phase, whose first edge is the earliest at which the slave takes the write data
@@ -242,7 +247,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
        if (!hresetn) begin
          aborted = 1;
          return;
-@@ -364,6 +402,7 @@
+@@ -364,6 +406,7 @@
          break;
        end
      end
@@ -250,7 +255,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      read_data = hrdata;
      error_response = hresp;
    endtask
-@@ -460,6 +499,10 @@
+@@ -460,6 +503,10 @@
            end
          end
          "four_word": programs[t].four_word(400);
@@ -261,7 +266,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
          "straight": begin
            programs[t].straight(400);
            programs[t].wrap();
-@@ -488,20 +531,56 @@
+@@ -488,20 +535,56 @@
      repeat (20) @(posedge hclk);
    endtask
  
@@ -325,7 +330,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      for (int t = 0; t < 4; t++) begin
        if (enabled[t] && !threads[t]) begin
          exec.stop_thread(t, issue_valid === 1'b1 && issue_tid == 2'(t));
-@@ -509,7 +588,68 @@
+@@ -509,7 +592,70 @@
      end
      fetch_closed = ~threads;
      enabled = threads;
@@ -352,16 +357,18 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +  task automatic find_landing_edge(bit [3:0] rising, bit [3:0] landing);
 +    longint marked;
 +    int marker;
++    // the request may have come before the response
 +    marker = -1;
-+    while (marker < 0 && cycle <= landing_latest + ENABLE_TO_REQUEST + 1) begin
++    forever begin
 +      for (int t = 0; t < 4; t++) begin
 +        if (rising[t] && !marker_armed[t] && marker < 0) begin
 +          marker = t;
 +        end
 +      end
-+      if (marker < 0) begin
-+        next_cycle();
++      if (marker >= 0 || cycle > landing_latest + ENABLE_TO_REQUEST + 1) begin
++        break;
 +      end
++      next_cycle();
 +    end
 +    for (int t = 0; t < 4; t++) begin
 +      marker_armed[t] = 0;
@@ -395,7 +402,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    endtask
  
    task automatic configure(bit [3:0] threads, bit cache);
-@@ -977,9 +1117,10 @@
+@@ -977,9 +1123,10 @@
      reg_write(ADDRESS_FETCH_LEAD, 8);
      reg_expect(ADDRESS_FETCH_LEAD, 8);
  
@@ -408,7 +415,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (icache.fetches_since_reset != 0) begin
        fail("fetch requests while no thread was enabled");
      end
-@@ -1645,20 +1786,463 @@
+@@ -1645,20 +1792,463 @@
      require_progress(1000);
    endtask
  
@@ -563,14 +570,13 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +  // Redirect a thread to a packet that its cache holds, timed against a CONTROL write that
 +  // changes the thread's cache enable and raises the enable of a marker thread
 +  int edge_hits[2][int];
-+  longint edge_guess = 10;
++  longint edge_guess = 6;
 +
 +  task automatic redirect_edge_trial(int thread, int marker, bit enable, int offset);
 +    bit [3:0] others;
 +    bit [3:0] disables;
 +    bit [29:0] kept[$];
 +    bit [29:0] target;
-+    longint start;
 +    longint redirect_cycle;
 +    longint accepted_before;
 +    bit target_hit;
@@ -607,12 +613,13 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +    end
 +    run_cycles(100);
 +
-+    // write, with the redirect sampled at the chosen offset from the write's start
-+    start = cycle;
++    // write, with the redirect sampled at the chosen offset from the address phase
 +    fork
 +      write_control(4'hF, 1, enable ? 4'd0 : 4'b0001 << thread);
 +      begin
-+        wait_until(start + offset - 1);
++        @(address_phase_taken);
++        next_cycle();
++        wait_until(address_phase_cycle + offset - 1);
 +        if (!exec.request_redirect(thread, target, 0)) begin
 +          fail($sformatf("thread %0d could not be redirected at its cache edge", thread));
 +        end
@@ -639,7 +646,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +               thread, redirect_cycle, landing_earliest, landing_latest);
 +    end else begin
 +      relative = int'(redirect_cycle - landing_edge);
-+      edge_guess = landing_edge - start;
++      edge_guess = landing_edge - address_phase_cycle;
 +      expect_hit = relative >= -1 ? enable : !enable;
 +      outcome = target_hit ? string'("hit") : string'("missed");
 +      expected = expect_hit ? string'("hit") : string'("miss");
@@ -688,7 +695,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +    reg_write(ADDRESS_FETCH_LEAD, 32);
 +    for (int enable = 0; enable < 2; enable++) begin
 +      foreach (wanted[i]) begin
-+        for (int attempt = 0; attempt < 4 && !edge_hits[enable].exists(wanted[i]); attempt++) begin
++        for (int attempt = 0; attempt < 6 && !edge_hits[enable].exists(wanted[i]); attempt++) begin
 +          redirect_edge_trial(enable ? 1 : 0, enable ? 3 : 2, enable, int'(edge_guess) + wanted[i]);
 +        end
 +      end
@@ -861,8 +868,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 -      $display("FIGURE redirect_hit_cycles %0d", exec.worst_hit_latency);
 +    if (exec.worst_hit_latency > worst_hit_cycles) begin
 +      worst_hit_cycles = exec.worst_hit_latency;
-     end
--    $display("FIGURE cycles %0d", cycle - release_cycle);
++    end
 +    hit_redirects_total += exec.hit_redirects;
 +    run_cycles_total += cycle - release_cycle;
 +  endfunction
@@ -874,12 +880,13 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +    // a run without a measured hit redirect has no such figure
 +    if (hit_redirects_total != 0) begin
 +      $display("FIGURE redirect_hit_cycles %0d", worst_hit_cycles);
-+    end
+     end
+-    $display("FIGURE cycles %0d", cycle - release_cycle);
 +    $display("FIGURE cycles %0d", run_cycles_total);
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1667,18 +2251,79 @@
+@@ -1667,18 +2257,79 @@
      $finish;
    endfunction
  
@@ -965,7 +972,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
  
      // model self-test
      model_errors = self_test();
-@@ -1692,22 +2337,30 @@
+@@ -1692,22 +2343,30 @@
      random = new(seed);
      icache = new(random);
      exec = new(random);
