@@ -468,8 +468,9 @@ copies of it with ``thread_cache_enable`` late by one to eight registers.
        the first request at the fetch port at ``E+4``. A thread that the
        write enables pins the edge when no other request can have come
        first.
-     - ``test=cache_disable``, where every pinned edge lay inside the window
-       of the bus, in 7 of the 11 writes with a marker
+     - ``test=cache_disable``, where the marker pinned the edge of each of
+       its 6 writes inside the window of the bus, and did so with seeds 2
+       to 10 too
    * - R14-3
      - No run placed a redirect at the edge of a ``CONTROL`` write (R13-1).
      - risk
@@ -477,7 +478,8 @@ copies of it with ``thread_cache_enable`` late by one to eight registers.
        at each cycle that the lookup rule separates, in both directions, and
        fails if a cycle is not met.
      - On the RTL the disabled cache hit at -2 and missed at -1 and 0, and
-       the enabled cache missed at -2 and hit at -1 and 0. With the enables
+       the enabled cache missed at -2 and hit at -1 and 0. Seeds 1 to 10
+       each met the six cases within six to eight trials. With the enables
        one cycle late the sweep fails, kept as ``bench-late-cache-edge``.
    * - R14-4
      - The hit model of a thread forgot its cache entries when the thread
@@ -494,5 +496,6 @@ copies of it with ``thread_cache_enable`` late by one to eight registers.
      - minor
      - A run prints the figure only when one of its tests measured a hit
        redirect.
-     - ``test=cache_disable`` measures two and prints 4. The figures of
-       ``test=workload`` are unchanged.
+     - ``test=cache_disable`` measures none and prints no such figure. The
+       figures of ``test=workload`` are unchanged, and the bench's least
+       redirect figure is 4 instead of 0.

@@ -2529,8 +2529,9 @@ where it must miss.
 
 A run prints ``FIGURE redirect_hit_cycles`` only if one of its tests
 measured a redirect to a cached packet, so a run without one gives no figure
-of 0. The redirect trials of ``test=cache_disable`` measure two such
-redirects. Throughput and the redirect figure are still taken from
+of 0. ``test=cache_disable`` measures none, because its redirects meet a
+cache that is disabled or whose enable has just changed, so it prints no such
+figure. Throughput and the redirect figure are still taken from
 ``test=workload``.
 
 The bench has at most twelve runs, so the patched bench runs several tests in
