@@ -264,6 +264,11 @@ the block takes it at an edge at which ``line_ready`` is high. ``line_ready``
 does not depend on the line offered. The block makes no assumption about a line
 that is withdrawn before it is taken.
 
+A packet waits only for the lines that hold its words. A packet that ends in
+the last word of a line is issued without the thread's next line, and only a
+packet that crosses into that line waits for it. A slow return therefore never
+holds back the packets before it, such as a branch that leaves the line.
+
 Issue
 -----
 

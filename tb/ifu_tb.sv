@@ -1593,6 +1593,133 @@ module ifu_tb;
     end
   endtask
 
+  // Find the packets from pc on that lie wholly in its line. Returns the first packet that
+  // does not, the first word of the last whole one when it ends the line (0 when not), and
+  // whether a packet crosses into the next line.
+  function automatic bit [29:0] line_walk(int tid, bit [29:0] pc, output int end_start, output bit crosses);
+    packet_t packet;
+    bit [29:0] first;
+    first = pc;
+    end_start = 0;
+    crosses = 0;
+    while (pc[29:3] == first[29:3]) begin
+      packet = decode_packet(images[tid], pc);
+      if (int'(pc[2:0]) + int'(packet.length) > 8) begin
+        crosses = 1;
+        break;
+      end
+      end_start = int'(pc[2:0]) + int'(packet.length) == 8 ? int'(pc[2:0]) : 0;
+      pc += 30'(packet.length);
+    end
+    return pc;
+  endfunction
+
+  // Choose a target off word 0 whose line ends in the wanted shape: a packet from word 5, 6
+  // or 7 that ends the line, or with shape 0 a packet that crosses into the next line
+  function automatic bit [29:0] hold_target(int tid, int shape);
+    bit [29:0] candidate;
+    int end_start;
+    bit crosses;
+    int last;
+    last = programs[tid].packet_starts.size() - 20;
+    candidate = programs[tid].packet_starts[1];
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      candidate = programs[tid].packet_starts[random.range(1, last)];
+      if (candidate[2:0] == 3'd0 || candidate[29:3] == exec.models[tid].pc[29:3]) begin
+        continue;
+      end
+      void'(line_walk(tid, candidate, end_start, crosses));
+      if (shape == 0 ? crosses : end_start == shape) begin
+        break;
+      end
+    end
+    return candidate;
+  endfunction
+
+  // Redirect every thread with the line after its target held back by the cache. Every packet
+  // that lies wholly in the target's line must issue without that line, and the packet that
+  // crosses into it must wait for it.
+  task automatic line_hold_round(int round);
+    bit [29:0] targets[4];
+    bit [29:0] waiting;
+    int end_start;
+    bit crosses;
+    bit [3:0] sent;
+    bit [3:0] waiting_lines;
+    longint last_first;
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      targets[t] = hold_target(t, (round + t) % 4 == 0 ? 0 : 4 + (round + t) % 4);
+    end
+
+    // send the redirects and arm the holds
+    sent = 0;
+    for (int i = 0; i < 200 && sent != 4'hF; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (!sent[t] && exec.request_redirect(t, targets[t], 0)) begin
+          sent[t] = 1;
+          icache.hold_next_line(2'(t), targets[t]);
+        end
+      end
+      next_cycle();
+    end
+
+    // wait for each target's line and the held request behind it
+    waiting_lines = sent;
+    for (int i = 0; i < 400 && waiting_lines != 0; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (icache.hold_next_cycle[t] >= 0 && icache.hold_first_cycle[t] >= 0) begin
+          waiting_lines[t] = 0;
+        end
+      end
+      next_cycle();
+    end
+    last_first = cycle;
+    for (int t = 0; t < 4; t++) begin
+      if (!sent[t]) begin
+        fail($sformatf("thread %0d could not be redirected for a held line", t));
+      end else if (waiting_lines[t]) begin
+        fail($sformatf("thread %0d target 0x%08h: its line or the request for the next line did not come", t,
+                       {targets[t], 2'b00}));
+      end else if (icache.hold_first_cycle[t] > last_first) begin
+        last_first = icache.hold_first_cycle[t];
+      end
+    end
+
+    // judge once the target lines have had time to issue
+    wait_until(last_first + 80);
+    for (int t = 0; t < 4; t++) begin
+      waiting = line_walk(t, targets[t], end_start, crosses);
+      if (end_start >= 5) begin
+        exec.count($sformatf("held line after a packet from word %0d to the last", end_start));
+      end
+      if (crosses) begin
+        exec.count("held line that a packet crosses into");
+      end
+      if (sent[t] && !waiting_lines[t] && exec.models[t].pc != waiting) begin
+        fail($sformatf("thread %0d redirected to 0x%08h with the next line held: next packet 0x%08h, expected 0x%08h",
+                       t, {targets[t], 2'b00}, {exec.models[t].pc, 2'b00}, {waiting, 2'b00}));
+      end
+      icache.release_next_line(2'(t), cycle);
+    end
+    run_cycles(40);
+  endtask
+
+  task automatic run_line_holds();
+    reg_write(ADDRESS_FETCH_LEAD, 4);
+    write_control(4'hF, 0);
+    run_cycles(100);
+    for (int round = 0; round < 16; round++) begin
+      line_hold_round(round);
+    end
+    report_progress("next line held after redirects");
+    reg_write(ADDRESS_FETCH_LEAD, 32);
+    for (int word = 5; word < 8; word++) begin
+      require_cover($sformatf("held line after a packet from word %0d to the last", word));
+    end
+    require_cover("held line that a packet crosses into");
+  endtask
+
   task automatic run_invalidate();
     build_programs("straight");
     exec.redirect_per_mille = 60;
@@ -1608,6 +1735,7 @@ module ifu_tb;
       invalidate_in_flow(trial < 4 ? 4'hF : 4'b0001 << (trial % 4), trial);
     end
     report_progress("invalidates in flow");
+    run_line_holds();
     write_control(4'hF, 1);
     resume_redirects();
     check_counters();

@@ -58,6 +58,13 @@ package ifu_tb_env;
     bit force_line;
     bit [1:0] force_line_tid;
 
+    // directed hold of the line after a restart's first line
+    bit hold_next_armed[4];
+    bit hold_next_seen[4];
+    bit [29:0] hold_next_target[4];
+    longint hold_next_cycle[4];
+    longint hold_first_cycle[4];
+
     // values for the next edge
     bit fetch_ready;
     bit line_valid;
@@ -103,6 +110,9 @@ package ifu_tb_env;
       end
       generation++;
       fetches_since_reset = 0;
+      for (int t = 0; t < 4; t++) begin
+        hold_next_armed[t] = 0;
+      end
       line_valid = 0;
       fetch_ready = 0;
     endfunction
@@ -117,6 +127,15 @@ package ifu_tb_env;
       if (slow_requests[tid] > 0) begin
         slow_requests[tid]--;
         request.ready = cycle + slow_latency - 1;
+      end
+      if (hold_next_armed[tid]) begin
+        if (pc[31:2] == hold_next_target[tid]) begin
+          hold_next_seen[tid] = 1;
+        end else if (hold_next_seen[tid] && pc[31:5] == hold_next_target[tid][29:3] + 27'd1) begin
+          request.ready = cycle + 100000;
+          hold_next_armed[tid] = 0;
+          hold_next_cycle[tid] = cycle;
+        end
       end
       if (request.ready < last_ready[tid]) begin
         request.ready = last_ready[tid];
@@ -147,9 +166,34 @@ package ifu_tb_env;
         error(cycle, $sformatf("thread %0d line for 0x%08h was requested before the last core reset",
                                line_tid, request.pc));
       end
+      if (request.pc[31:2] == hold_next_target[line_tid] && hold_first_cycle[line_tid] < 0) begin
+        hold_first_cycle[line_tid] = cycle;
+      end
       outstanding[line_tid]--;
       line_valid = 0;
       lines++;
+    endfunction
+
+    // Hold back the line after the one that holds target, once the restart request for
+    // target itself has been taken. Old requests are whole lines, so a target off word 0
+    // cannot be mistaken for one of them.
+    function void hold_next_line(bit [1:0] tid, bit [29:0] target);
+      hold_next_armed[tid] = 1;
+      hold_next_seen[tid] = 0;
+      hold_next_target[tid] = target;
+      hold_next_cycle[tid] = -1;
+      hold_first_cycle[tid] = -1;
+    endfunction
+
+    // return the held line and the lines behind it from now on
+    function void release_next_line(bit [1:0] tid, longint cycle);
+      hold_next_armed[tid] = 0;
+      foreach (queue[tid][i]) begin
+        if (queue[tid][i].ready > cycle) begin
+          queue[tid][i].ready = cycle;
+        end
+      end
+      last_ready[tid] = cycle;
     endfunction
 
     function bit line_ready_for(bit [1:0] tid, longint cycle);
