@@ -845,10 +845,45 @@ module ifu_tb;
     power_on_reset();
     configure(4'hF, 1);
     run_with_progress(4000, "illegal words");
+    run_catalogues();
     check_counters();
     require_cover("illegal packets");
     require_cover("illegal packets of four words");
     require_progress(300);
+  endtask
+
+  // Run every thread through its alignment catalogue from the start with no redirect, so that
+  // each shape at each word passes the aligner of each thread
+  task automatic run_catalogues();
+    bit [3:0] sent;
+    bit [3:0] passed;
+    quiet_redirects();
+    sent = 0;
+    for (int i = 0; i < 200 && sent != 4'hF; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (!sent[t] && exec.request_redirect(t, programs[t].start, 0)) begin
+          sent[t] = 1;
+        end
+      end
+      next_cycle();
+    end
+    run_cycles(10);
+    passed = 0;
+    for (int i = 0; i < 4000 && passed != 4'hF; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (exec.models[t].pc - programs[t].start >= programs[t].catalogue_end - programs[t].start) begin
+          passed[t] = 1;
+        end
+      end
+      next_cycle();
+    end
+    report_progress("alignment catalogues without redirects");
+    for (int t = 0; t < 4; t++) begin
+      if (!passed[t]) begin
+        fail($sformatf("thread %0d did not pass its alignment catalogue", t));
+      end
+    end
+    resume_redirects();
   endtask
 
   // Run a subset of the threads with lines piled up in the line buffer, so that line

@@ -12,6 +12,7 @@ package ifu_tb_program;
     bit [29:0] packet_starts[$];
     bit [29:0] wrap_pc;
     bit has_wrap;
+    bit [29:0] catalogue_end;
 
     function new(ifu_image image, ifu_random random, bit [29:0] start);
       this.image = image;
@@ -306,6 +307,7 @@ package ifu_tb_program;
           end
         end
       end
+      catalogue_end = cursor;
     endfunction
 
     // Words of any kind, as if a branch went into data; loop counts kept small
