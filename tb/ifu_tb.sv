@@ -1629,18 +1629,18 @@ module ifu_tb;
   endtask
 
   // Find the packets from pc on that lie wholly in its line. Returns the first packet that
-  // does not, the first word of the last whole one when it ends the line (0 when not), and
-  // whether a packet crosses into the next line.
-  function automatic bit [29:0] line_walk(int tid, bit [29:0] pc, output int end_start, output bit crosses);
+  // does not, and the first word of the last whole packet when it ends the line, or of the
+  // packet that crosses into the next line (0 when there is none).
+  function automatic bit [29:0] line_walk(int tid, bit [29:0] pc, output int end_start, output int cross_start);
     packet_t packet;
     bit [29:0] first;
     first = pc;
     end_start = 0;
-    crosses = 0;
+    cross_start = 0;
     while (pc[29:3] == first[29:3]) begin
       packet = decode_packet(images[tid], pc);
       if (int'(pc[2:0]) + int'(packet.length) > 8) begin
-        crosses = 1;
+        cross_start = int'(pc[2:0]);
         break;
       end
       end_start = int'(pc[2:0]) + int'(packet.length) == 8 ? int'(pc[2:0]) : 0;
@@ -1649,12 +1649,13 @@ module ifu_tb;
     return pc;
   endfunction
 
-  // Choose a target off word 0 whose line ends in the wanted shape: a packet from word 5, 6
-  // or 7 that ends the line, or with shape 0 a packet that crosses into the next line
+  // Choose a target off word 0 whose line ends in the wanted shape: shapes 5 to 7 a packet
+  // from that word to the last, shapes 13 to 15 a packet from word shape - 8 that crosses
+  // into the next line, after at least one whole packet
   function automatic bit [29:0] hold_target(int tid, int shape);
     bit [29:0] candidate;
     int end_start;
-    bit crosses;
+    int cross_start;
     int last;
     last = programs[tid].packet_starts.size() - 20;
     candidate = programs[tid].packet_starts[1];
@@ -1663,8 +1664,8 @@ module ifu_tb;
       if (candidate[2:0] == 3'd0 || candidate[29:3] == exec.models[tid].pc[29:3]) begin
         continue;
       end
-      void'(line_walk(tid, candidate, end_start, crosses));
-      if (shape == 0 ? crosses : end_start == shape) begin
+      void'(line_walk(tid, candidate, end_start, cross_start));
+      if (shape < 8 ? end_start == shape : cross_start == shape - 8 && int'(candidate[2:0]) < cross_start) begin
         break;
       end
     end
@@ -1678,13 +1679,13 @@ module ifu_tb;
     bit [29:0] targets[4];
     bit [29:0] waiting;
     int end_start;
-    bit crosses;
+    int cross_start;
     bit [3:0] sent;
     bit [3:0] waiting_lines;
     longint last_first;
     quiet_redirects();
     for (int t = 0; t < 4; t++) begin
-      targets[t] = hold_target(t, (round + t) % 4 == 0 ? 0 : 4 + (round + t) % 4);
+      targets[t] = hold_target(t, (round + t) % 6 < 3 ? 5 + (round + t) % 6 : 10 + (round + t) % 6);
     end
 
     // send the redirects and arm the holds
@@ -1724,12 +1725,12 @@ module ifu_tb;
     // judge once the target lines have had time to issue
     wait_until(last_first + 80);
     for (int t = 0; t < 4; t++) begin
-      waiting = line_walk(t, targets[t], end_start, crosses);
+      waiting = line_walk(t, targets[t], end_start, cross_start);
       if (end_start >= 5) begin
         exec.count($sformatf("held line after a packet from word %0d to the last", end_start));
       end
-      if (crosses) begin
-        exec.count("held line that a packet crosses into");
+      if (cross_start != 0 && targets[t][2:0] != 3'(cross_start)) begin
+        exec.count($sformatf("held line that a packet from word %0d crosses into", cross_start));
       end
       if (sent[t] && !waiting_lines[t] && exec.models[t].pc != waiting) begin
         fail($sformatf("thread %0d redirected to 0x%08h with the next line held: next packet 0x%08h, expected 0x%08h",
@@ -1744,15 +1745,15 @@ module ifu_tb;
     reg_write(ADDRESS_FETCH_LEAD, 4);
     write_control(4'hF, 0);
     run_cycles(100);
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 18; round++) begin
       line_hold_round(round);
     end
     report_progress("next line held after redirects");
     reg_write(ADDRESS_FETCH_LEAD, 32);
     for (int word = 5; word < 8; word++) begin
       require_cover($sformatf("held line after a packet from word %0d to the last", word));
+      require_cover($sformatf("held line that a packet from word %0d crosses into", word));
     end
-    require_cover("held line that a packet crosses into");
   endtask
 
   task automatic run_invalidate();
