@@ -845,10 +845,45 @@ module ifu_tb;
     power_on_reset();
     configure(4'hF, 1);
     run_with_progress(4000, "illegal words");
+    run_catalogues();
     check_counters();
     require_cover("illegal packets");
     require_cover("illegal packets of four words");
     require_progress(300);
+  endtask
+
+  // Run every thread through its alignment catalogue from the start with no redirect, so that
+  // each shape at each word passes the aligner of each thread
+  task automatic run_catalogues();
+    bit [3:0] sent;
+    bit [3:0] passed;
+    quiet_redirects();
+    sent = 0;
+    for (int i = 0; i < 200 && sent != 4'hF; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (!sent[t] && exec.request_redirect(t, programs[t].start, 0)) begin
+          sent[t] = 1;
+        end
+      end
+      next_cycle();
+    end
+    run_cycles(10);
+    passed = 0;
+    for (int i = 0; i < 4000 && passed != 4'hF; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (exec.models[t].pc - programs[t].start >= programs[t].catalogue_end - programs[t].start) begin
+          passed[t] = 1;
+        end
+      end
+      next_cycle();
+    end
+    report_progress("alignment catalogues without redirects");
+    for (int t = 0; t < 4; t++) begin
+      if (!passed[t]) begin
+        fail($sformatf("thread %0d did not pass its alignment catalogue", t));
+      end
+    end
+    resume_redirects();
   endtask
 
   // Run a subset of the threads with lines piled up in the line buffer, so that line
@@ -1593,6 +1628,134 @@ module ifu_tb;
     end
   endtask
 
+  // Find the packets from pc on that lie wholly in its line. Returns the first packet that
+  // does not, and the first word of the last whole packet when it ends the line, or of the
+  // packet that crosses into the next line (0 when there is none).
+  function automatic bit [29:0] line_walk(int tid, bit [29:0] pc, output int end_start, output int cross_start);
+    packet_t packet;
+    bit [29:0] first;
+    first = pc;
+    end_start = 0;
+    cross_start = 0;
+    while (pc[29:3] == first[29:3]) begin
+      packet = decode_packet(images[tid], pc);
+      if (int'(pc[2:0]) + int'(packet.length) > 8) begin
+        cross_start = int'(pc[2:0]);
+        break;
+      end
+      end_start = int'(pc[2:0]) + int'(packet.length) == 8 ? int'(pc[2:0]) : 0;
+      pc += 30'(packet.length);
+    end
+    return pc;
+  endfunction
+
+  // Choose a target off word 0 whose line ends in the wanted shape: shapes 5 to 7 a packet
+  // from that word to the last, shapes 13 to 15 a packet from word shape - 8 that crosses
+  // into the next line, after at least one whole packet
+  function automatic bit [29:0] hold_target(int tid, int shape);
+    bit [29:0] candidate;
+    int end_start;
+    int cross_start;
+    int last;
+    last = programs[tid].packet_starts.size() - 20;
+    candidate = programs[tid].packet_starts[1];
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      candidate = programs[tid].packet_starts[random.range(1, last)];
+      if (candidate[2:0] == 3'd0 || candidate[29:3] == exec.models[tid].pc[29:3]) begin
+        continue;
+      end
+      void'(line_walk(tid, candidate, end_start, cross_start));
+      if (shape < 8 ? end_start == shape : cross_start == shape - 8 && int'(candidate[2:0]) < cross_start) begin
+        break;
+      end
+    end
+    return candidate;
+  endfunction
+
+  // Redirect every thread with the line after its target held back by the cache. Every packet
+  // that lies wholly in the target's line must issue without that line, and the packet that
+  // crosses into it must wait for it.
+  task automatic line_hold_round(int round);
+    bit [29:0] targets[4];
+    bit [29:0] waiting;
+    int end_start;
+    int cross_start;
+    bit [3:0] sent;
+    bit [3:0] waiting_lines;
+    longint last_first;
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      targets[t] = hold_target(t, (round + t) % 6 < 3 ? 5 + (round + t) % 6 : 10 + (round + t) % 6);
+    end
+
+    // send the redirects and arm the holds
+    sent = 0;
+    for (int i = 0; i < 200 && sent != 4'hF; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (!sent[t] && exec.request_redirect(t, targets[t], 0)) begin
+          sent[t] = 1;
+          icache.hold_next_line(2'(t), targets[t]);
+        end
+      end
+      next_cycle();
+    end
+
+    // wait for each target's line and the held request behind it
+    waiting_lines = sent;
+    for (int i = 0; i < 400 && waiting_lines != 0; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (icache.hold_next_cycle[t] >= 0 && icache.hold_first_cycle[t] >= 0) begin
+          waiting_lines[t] = 0;
+        end
+      end
+      next_cycle();
+    end
+    last_first = cycle;
+    for (int t = 0; t < 4; t++) begin
+      if (!sent[t]) begin
+        fail($sformatf("thread %0d could not be redirected for a held line", t));
+      end else if (waiting_lines[t]) begin
+        fail($sformatf("thread %0d target 0x%08h: its line or the request for the next line did not come", t,
+                       {targets[t], 2'b00}));
+      end else if (icache.hold_first_cycle[t] > last_first) begin
+        last_first = icache.hold_first_cycle[t];
+      end
+    end
+
+    // judge once the target lines have had time to issue
+    wait_until(last_first + 80);
+    for (int t = 0; t < 4; t++) begin
+      waiting = line_walk(t, targets[t], end_start, cross_start);
+      if (end_start >= 5) begin
+        exec.count($sformatf("held line after a packet from word %0d to the last", end_start));
+      end
+      if (cross_start != 0 && targets[t][2:0] != 3'(cross_start)) begin
+        exec.count($sformatf("held line that a packet from word %0d crosses into", cross_start));
+      end
+      if (sent[t] && !waiting_lines[t] && exec.models[t].pc != waiting) begin
+        fail($sformatf("thread %0d redirected to 0x%08h with the next line held: next packet 0x%08h, expected 0x%08h",
+                       t, {targets[t], 2'b00}, {exec.models[t].pc, 2'b00}, {waiting, 2'b00}));
+      end
+      icache.release_next_line(2'(t), cycle);
+    end
+    run_cycles(40);
+  endtask
+
+  task automatic run_line_holds();
+    reg_write(ADDRESS_FETCH_LEAD, 4);
+    write_control(4'hF, 0);
+    run_cycles(100);
+    for (int round = 0; round < 18; round++) begin
+      line_hold_round(round);
+    end
+    report_progress("next line held after redirects");
+    reg_write(ADDRESS_FETCH_LEAD, 32);
+    for (int word = 5; word < 8; word++) begin
+      require_cover($sformatf("held line after a packet from word %0d to the last", word));
+      require_cover($sformatf("held line that a packet from word %0d crosses into", word));
+    end
+  endtask
+
   task automatic run_invalidate();
     build_programs("straight");
     exec.redirect_per_mille = 60;
@@ -1608,6 +1771,7 @@ module ifu_tb;
       invalidate_in_flow(trial < 4 ? 4'hF : 4'b0001 << (trial % 4), trial);
     end
     report_progress("invalidates in flow");
+    run_line_holds();
     write_control(4'hF, 1);
     resume_redirects();
     check_counters();
