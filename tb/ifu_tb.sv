@@ -665,6 +665,59 @@ module ifu_tb;
     check_counters();
   endtask
 
+  // Branch every thread to its program's start, caused by its last packet
+  task automatic redirect_to_starts();
+    bit sent;
+    for (int t = 0; t < 4; t++) begin
+      sent = 0;
+      for (int i = 0; i < 200 && !sent; i++) begin
+        sent = exec.request_redirect(t, programs[t].start, 0);
+        if (!sent) begin
+          next_cycle();
+        end
+      end
+      if (!sent) begin
+        fail($sformatf("thread %0d could not be redirected to its new code", t));
+      end
+    end
+  endtask
+
+  // Write a new program after each thread's code and branch every thread to it
+  task automatic branch_to_new_code(string kind, int packets);
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      programs[t] = new(images[t], random, programs[t].cursor + 30'd16);
+      case (kind)
+        "wide_loops": programs[t].wide_loops(packets);
+        "illegal_slots": programs[t].illegal_slots(packets);
+        default: programs[t].workload(packets);
+      endcase
+      exec.programs[t] = programs[t];
+    end
+    redirect_to_starts();
+    resume_redirects();
+  endtask
+
+  // Run loops with wide counts and joint setups under redirects, then disable and enable
+  // every thread at once while its loop runs from the packet cache.
+  task automatic wide_loop_phase();
+    exec.redirect_per_mille = 30;
+    branch_to_new_code("wide_loops", 150);
+    run_with_progress(6000, "wide loop counts");
+    for (int t = 0; t < 4; t++) begin
+      reg_write(ADDRESS_START_PC + 12'(4 * t), {programs[t].start, 2'b00});
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      quiet_redirects();
+      write_control(4'h0, 1);
+      write_control(4'hF, 1);
+      resume_redirects();
+      run_cycles(400);
+    end
+    report_progress("restarts inside wide loops");
+    check_counters();
+  endtask
+
   // redirects into loops, after one to three later packets, back to back and at loop backs
   task automatic run_loop_redirects();
     build_programs("loop_mix");
@@ -690,6 +743,9 @@ module ifu_tb;
     require_cover("stale packet that loops back");
     require_cover("redirect caused by a stale packet");
     require_progress(300);
+
+    // wide loop counts
+    wide_loop_phase();
   endtask
 
   // A redirect that hits while two other threads restart after misses
@@ -849,6 +905,11 @@ module ifu_tb;
     require_cover("illegal packets");
     require_cover("illegal packets of four words");
     require_progress(300);
+
+    // illegal words in later slots
+    branch_to_new_code("illegal_slots", 200);
+    run_with_progress(1500, "illegal words in every slot");
+    check_counters();
   endtask
 
   // Run a subset of the threads with lines piled up in the line buffer, so that line
@@ -1593,6 +1654,129 @@ module ifu_tb;
     end
   endtask
 
+  // Change the code again and branch to old packets of the last two cache entries, which the
+  // sweep must clear as well as the others
+  task automatic change_code_at_last_entries();
+    bit [29:0] targets[4];
+    bit [31:0] data;
+    int polls;
+    bit sent;
+    run_with_progress(1000, "filling the caches again");
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      targets[t] = programs[t].start;
+      for (int index = 62; index < 64; index++) begin
+        if (exec.shadow_valid[t][index]) begin
+          targets[t] = exec.shadow_pc[t][index];
+        end
+      end
+    end
+
+    // write new code with issue held
+    exec.stall = 1;
+    run_cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      exec.old_images[t] = images[t].copy();
+      exec.old_allowed[t] = 2 + int'(issue_valid === 1'b1 && issue_tid == 2'(t));
+      programs[t] = new(images[t], random, programs[t].start);
+      programs[t].straight(400);
+      programs[t].wrap();
+      exec.programs[t] = programs[t];
+    end
+    exec.cache_change(1, cycle, 400);
+    reg_write(ADDRESS_INVALIDATE, 1);
+    exec.stall = 0;
+    polls = 0;
+    do begin
+      reg_read(ADDRESS_INVALIDATE, data);
+      polls++;
+    end while (data != 0 && polls < 40);
+    if (data != 0) begin
+      fail("INVALIDATE still busy after 40 reads");
+    end
+
+    // branch to the old packets of entries 62 and 63
+    for (int t = 0; t < 4; t++) begin
+      sent = 0;
+      for (int i = 0; i < 200 && !sent; i++) begin
+        sent = exec.request_redirect(t, targets[t], 0);
+        if (!sent) begin
+          next_cycle();
+        end
+      end
+      if (!sent) begin
+        fail($sformatf("thread %0d could not be redirected after the invalidate", t));
+      end
+    end
+    resume_redirects();
+    run_with_progress(1000, "after the branch to the last entries");
+  endtask
+
+  // Branch after an invalidate into new code at the bottom of the address space, whose
+  // upper PC bits equal a cleared tag word, then run code at the top of the address space.
+  task automatic run_far_pages();
+    bit [29:0] targets[4];
+    bit [31:0] data;
+    int polls;
+    bit sent[4];
+    bit all_sent;
+
+    // write code at the bottom with issue held, so that no thread fills after the sweep
+    quiet_redirects();
+    exec.stall = 1;
+    run_cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      programs[t] = new(images[t], random, 30'(random.range(0, 7)));
+      programs[t].workload(60);
+      exec.programs[t] = programs[t];
+      targets[t] = programs[t].packet_starts[3];
+      sent[t] = 0;
+    end
+    exec.cache_change(1, cycle, 400);
+    reg_write(ADDRESS_INVALIDATE, 1);
+    polls = 0;
+    do begin
+      reg_read(ADDRESS_INVALIDATE, data);
+      polls++;
+    end while (data != 0 && polls < 40);
+    if (data != 0) begin
+      fail("INVALIDATE still busy after 40 reads");
+    end
+
+    // branch into packets that were never filled
+    all_sent = 0;
+    for (int i = 0; i < 200 && !all_sent; i++) begin
+      all_sent = 1;
+      for (int t = 0; t < 4; t++) begin
+        if (!sent[t]) begin
+          sent[t] = exec.request_redirect(t, targets[t], 0);
+        end
+        all_sent &= sent[t];
+      end
+      if (!all_sent) begin
+        exec.stall = 0;
+        next_cycle();
+      end
+    end
+    if (!all_sent) begin
+      fail("a thread could not be redirected into the bottom page");
+    end
+    exec.stall = 0;
+    resume_redirects();
+    run_with_progress(1000, "code at the bottom of the address space");
+
+    // every upper PC bit set
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      programs[t] = new(images[t], random, 30'h3FFF_FE00 + 30'(random.range(0, 7)));
+      programs[t].workload(60);
+      exec.programs[t] = programs[t];
+    end
+    redirect_to_starts();
+    resume_redirects();
+    run_with_progress(1500, "code at the top of the address space");
+  endtask
+
   task automatic run_invalidate();
     build_programs("straight");
     exec.redirect_per_mille = 60;
@@ -1610,6 +1794,10 @@ module ifu_tb;
     report_progress("invalidates in flow");
     write_control(4'hF, 1);
     resume_redirects();
+
+    // the last entries and the far ends of the address space
+    change_code_at_last_entries();
+    run_far_pages();
     check_counters();
     require_cover("packet of the old code after the invalidate");
     require_cover("one fetch restart for an invalidate in flow");

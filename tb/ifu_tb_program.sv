@@ -373,6 +373,74 @@ package ifu_tb_program;
       end
       wrap();
     endfunction
+    // loop count with one high bit set, so that a lost bit shows within a few iterations
+    function int wide_count();
+      return (1 << random.range(2, 13)) + random.range(2, 3);
+    endfunction
+
+    function int any_count();
+      return random.chance(50) ? random.range(2, 9) : wide_count();
+    endfunction
+
+    // Both loops set up by one packet, in either order and at any two words. Loop 1 starts
+    // after the setup packet too, so its later iterations run loop 0's body once each.
+    function void joint_setup(int inner_count, int outer_count);
+      bit [31:0] w;
+      int first;
+      int second;
+      bit outer_first;
+      first = random.range(0, 2);
+      second = random.range(first + 1, 3);
+      outer_first = random.chance(50);
+      packet_starts.push_back(cursor);
+      for (int i = 0; i < 4; i++) begin
+        if (i == first || i == second) begin
+          w = (i == first) == outer_first ? loop_word(1, 4, outer_count, PARSE_NOT_END)
+                                          : loop_word(0, 4, inner_count, PARSE_NOT_END);
+        end else begin
+          w = normal_word();
+        end
+        w[15:14] = i == 3 ? PARSE_END : PARSE_NOT_END;
+        image.put(cursor, w);
+        cursor++;
+      end
+      repeat (random.range(0, 2)) begin
+        random_packet(2'b00);
+      end
+      random_packet(2'b01, 2);
+      random_packet(2'b10, 3);
+    endfunction
+
+    // loops with wide counts, joint setups and straight code
+    function void wide_loops(int packets);
+      while (packet_starts.size() < packets) begin
+        case (random.range(0, 5))
+          0: straight(random.range(1, 3));
+          1, 2: joint_setup(random.range(2, 9), random.chance(25) ? wide_count() : random.range(2, 9));
+          3: nested(random.range(1, 3), any_count(), any_count(), random.chance(30));
+          default: loop(random.range(1, 4), wide_count());
+        endcase
+      end
+      wrap();
+    endfunction
+
+    // illegal-class words in every word of a packet
+    function void illegal_slots(int packets);
+      bit [31:0] w;
+      int length;
+      while (packet_starts.size() < packets) begin
+        if (random.chance(40)) begin
+          random_packet(2'b00);
+        end else begin
+          length = random.range(2, 4);
+          w = random.next();
+          w[31:28] = 4'(random.range(10, 15));
+          packet(length, length <= 3 && random.chance(20), 2'(random.range(0, 3)), w, 1,
+                 random.range(0, length - 1));
+        end
+      end
+      wrap();
+    endfunction
   endclass
 
 endpackage
