@@ -698,12 +698,103 @@ module ifu_tb;
     resume_redirects();
   endtask
 
+  // Send each thread to a packet of its code and wait until it is taken
+  task automatic redirect_each(bit [29:0] targets[4]);
+    bit sent[4];
+    bit all_sent;
+    sent = '{default: 0};
+    all_sent = 0;
+    for (int i = 0; i < 200 && !all_sent; i++) begin
+      all_sent = 1;
+      for (int t = 0; t < 4; t++) begin
+        if (!sent[t]) begin
+          sent[t] = exec.request_redirect(t, targets[t], 0);
+        end
+        all_sent &= sent[t];
+      end
+      next_cycle();
+    end
+    if (!all_sent) begin
+      fail("a thread could not be redirected within the loop catalogue");
+    end
+  endtask
+
+  // Run a loop of each wide count, loop index and setup word, then joint setups of either
+  // order. Each item is entered by a redirect. In one item of each count and index, four more
+  // redirects to the loop start, caused by packets of successive tags, restore its first
+  // iterations from every history entry.
+  task automatic wide_count_catalogue();
+    bit [29:0] setups[4][$];
+    bit [29:0] bodies[4][$];
+    bit restores[$];
+    bit [29:0] targets[4];
+    quiet_redirects();
+    exec.redirect_per_mille = 0;
+    for (int t = 0; t < 4; t++) begin
+      programs[t] = new(images[t], random, programs[t].cursor + 30'd16);
+      for (int bit_index = 2; bit_index < 14; bit_index++) begin
+        for (int index = 0; index < 2; index++) begin
+          for (int position = 0; position < 4; position++) begin
+            setups[t].push_back(programs[t].cursor);
+            programs[t].setup(1'(index), (1 << bit_index) + 6, 4, position);
+            bodies[t].push_back(programs[t].cursor);
+            programs[t].random_packet(index == 1 ? 2'b10 : 2'b01, index == 1 ? 3 : 2);
+            if (t == 0) begin
+              restores.push_back(position == bit_index % 4);
+            end
+          end
+        end
+      end
+      for (int order = 0; order < 4; order++) begin
+        setups[t].push_back(programs[t].cursor);
+        bodies[t].push_back(programs[t].cursor + 30'd4);
+        programs[t].joint_setup(4 + order / 2, 3, order % 2);
+        if (t == 0) begin
+          restores.push_back(0);
+        end
+      end
+      programs[t].wrap();
+      exec.programs[t] = programs[t];
+    end
+
+    for (int item = 0; item < setups[0].size(); item++) begin
+      for (int t = 0; t < 4; t++) begin
+        targets[t] = setups[t][item];
+      end
+      redirect_each(targets);
+      if (restores[item]) begin
+        run_cycles(24);
+        for (int t = 0; t < 4; t++) begin
+          targets[t] = bodies[t][item];
+        end
+        repeat (4) begin
+          redirect_each(targets);
+          run_cycles(4);
+        end
+      end
+      run_cycles(60);
+    end
+    report_progress("loop catalogue of wide counts");
+    exec.redirect_per_mille = 30;
+  endtask
+
   // Run loops with wide counts and joint setups under redirects, then disable and enable
   // every thread at once while its loop runs from the packet cache.
   task automatic wide_loop_phase();
-    exec.redirect_per_mille = 30;
+    wide_count_catalogue();
     branch_to_new_code("wide_loops", 150);
     run_with_progress(6000, "wide loop counts");
+
+    // Redirect mostly to the running loop's start, often caused by the stale packet, so that
+    // the first iterations of a wide count are restored from the history and the committed state.
+    exec.redirect_per_mille = 150;
+    exec.recent_percent = 10;
+    exec.loop_start_percent = 60;
+    exec.skip_percent = 0;
+    exec.back_to_back_percent = 0;
+    exec.redirect_stall_percent = 50;
+    exec.stale_cause_percent = 100;
+    run_with_progress(4000, "restores inside wide loops");
     for (int t = 0; t < 4; t++) begin
       reg_write(ADDRESS_START_PC + 12'(4 * t), {programs[t].start, 2'b00});
     end

@@ -384,14 +384,14 @@ package ifu_tb_program;
 
     // Both loops set up by one packet, in either order and at any two words. Loop 1 starts
     // after the setup packet too, so its later iterations run loop 0's body once each.
-    function void joint_setup(int inner_count, int outer_count);
+    function void joint_setup(int inner_count, int outer_count, int order = -1);
       bit [31:0] w;
       int first;
       int second;
       bit outer_first;
       first = random.range(0, 2);
       second = random.range(first + 1, 3);
-      outer_first = random.chance(50);
+      outer_first = order < 0 ? random.chance(50) : order == 1;
       packet_starts.push_back(cursor);
       for (int i = 0; i < 4; i++) begin
         if (i == first || i == second) begin
