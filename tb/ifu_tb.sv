@@ -665,6 +665,150 @@ module ifu_tb;
     check_counters();
   endtask
 
+  // Branch every thread to its program's start, caused by its last packet
+  task automatic redirect_to_starts();
+    bit sent;
+    for (int t = 0; t < 4; t++) begin
+      sent = 0;
+      for (int i = 0; i < 200 && !sent; i++) begin
+        sent = exec.request_redirect(t, programs[t].start, 0);
+        if (!sent) begin
+          next_cycle();
+        end
+      end
+      if (!sent) begin
+        fail($sformatf("thread %0d could not be redirected to its new code", t));
+      end
+    end
+  endtask
+
+  // Write a new program after each thread's code and branch every thread to it
+  task automatic branch_to_new_code(string kind, int packets);
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      programs[t] = new(images[t], random, programs[t].cursor + 30'd16);
+      case (kind)
+        "wide_loops": programs[t].wide_loops(packets);
+        "illegal_slots": programs[t].illegal_slots(packets);
+        default: programs[t].workload(packets);
+      endcase
+      exec.programs[t] = programs[t];
+    end
+    redirect_to_starts();
+    resume_redirects();
+  endtask
+
+  // Send each thread to a packet of its code and wait until it is taken
+  task automatic redirect_each(bit [29:0] targets[4]);
+    bit sent[4];
+    bit all_sent;
+    sent = '{default: 0};
+    all_sent = 0;
+    for (int i = 0; i < 200 && !all_sent; i++) begin
+      all_sent = 1;
+      for (int t = 0; t < 4; t++) begin
+        if (!sent[t]) begin
+          sent[t] = exec.request_redirect(t, targets[t], 0);
+        end
+        all_sent &= sent[t];
+      end
+      next_cycle();
+    end
+    if (!all_sent) begin
+      fail("a thread could not be redirected within the loop catalogue");
+    end
+  endtask
+
+  // Run a loop of each wide count, loop index and setup word, then joint setups of either
+  // order. Each item is entered by a redirect. In one item of each count and index, four more
+  // redirects to the loop start, caused by packets of successive tags, restore its first
+  // iterations from every history entry.
+  task automatic wide_count_catalogue();
+    bit [29:0] setups[4][$];
+    bit [29:0] bodies[4][$];
+    bit restores[$];
+    bit [29:0] targets[4];
+    quiet_redirects();
+    exec.redirect_per_mille = 0;
+    for (int t = 0; t < 4; t++) begin
+      programs[t] = new(images[t], random, programs[t].cursor + 30'd16);
+      for (int bit_index = 2; bit_index < 14; bit_index++) begin
+        for (int index = 0; index < 2; index++) begin
+          for (int position = 0; position < 4; position++) begin
+            setups[t].push_back(programs[t].cursor);
+            programs[t].setup(1'(index), (1 << bit_index) + 6, 4, position);
+            bodies[t].push_back(programs[t].cursor);
+            programs[t].random_packet(index == 1 ? 2'b10 : 2'b01, index == 1 ? 3 : 2);
+            if (t == 0) begin
+              restores.push_back(position == bit_index % 4);
+            end
+          end
+        end
+      end
+      for (int order = 0; order < 4; order++) begin
+        setups[t].push_back(programs[t].cursor);
+        bodies[t].push_back(programs[t].cursor + 30'd4);
+        programs[t].joint_setup(4 + order / 2, 3, order % 2);
+        if (t == 0) begin
+          restores.push_back(0);
+        end
+      end
+      programs[t].wrap();
+      exec.programs[t] = programs[t];
+    end
+
+    for (int item = 0; item < setups[0].size(); item++) begin
+      for (int t = 0; t < 4; t++) begin
+        targets[t] = setups[t][item];
+      end
+      redirect_each(targets);
+      if (restores[item]) begin
+        run_cycles(24);
+        for (int t = 0; t < 4; t++) begin
+          targets[t] = bodies[t][item];
+        end
+        repeat (4) begin
+          redirect_each(targets);
+          run_cycles(4);
+        end
+      end
+      run_cycles(60);
+    end
+    report_progress("loop catalogue of wide counts");
+    exec.redirect_per_mille = 30;
+  endtask
+
+  // Run loops with wide counts and joint setups under redirects, then disable and enable
+  // every thread at once while its loop runs from the packet cache.
+  task automatic wide_loop_phase();
+    wide_count_catalogue();
+    branch_to_new_code("wide_loops", 150);
+    run_with_progress(6000, "wide loop counts");
+
+    // Redirect mostly to the running loop's start, often caused by the stale packet, so that
+    // the first iterations of a wide count are restored from the history and the committed state.
+    exec.redirect_per_mille = 150;
+    exec.recent_percent = 10;
+    exec.loop_start_percent = 60;
+    exec.skip_percent = 0;
+    exec.back_to_back_percent = 0;
+    exec.redirect_stall_percent = 50;
+    exec.stale_cause_percent = 100;
+    run_with_progress(4000, "restores inside wide loops");
+    for (int t = 0; t < 4; t++) begin
+      reg_write(ADDRESS_START_PC + 12'(4 * t), {programs[t].start, 2'b00});
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      quiet_redirects();
+      write_control(4'h0, 1);
+      write_control(4'hF, 1);
+      resume_redirects();
+      run_cycles(400);
+    end
+    report_progress("restarts inside wide loops");
+    check_counters();
+  endtask
+
   // redirects into loops, after one to three later packets, back to back and at loop backs
   task automatic run_loop_redirects();
     build_programs("loop_mix");
@@ -690,6 +834,9 @@ module ifu_tb;
     require_cover("stale packet that loops back");
     require_cover("redirect caused by a stale packet");
     require_progress(300);
+
+    // wide loop counts
+    wide_loop_phase();
   endtask
 
   // A redirect that hits while two other threads restart after misses
@@ -850,6 +997,11 @@ module ifu_tb;
     require_cover("illegal packets");
     require_cover("illegal packets of four words");
     require_progress(300);
+
+    // illegal words in later slots
+    branch_to_new_code("illegal_slots", 200);
+    run_with_progress(1500, "illegal words in every slot");
+    check_counters();
   endtask
 
   // Run every thread through its alignment catalogue from the start with no redirect, so that
@@ -1756,6 +1908,129 @@ module ifu_tb;
     end
   endtask
 
+  // Change the code again and branch to old packets of the last two cache entries, which the
+  // sweep must clear as well as the others
+  task automatic change_code_at_last_entries();
+    bit [29:0] targets[4];
+    bit [31:0] data;
+    int polls;
+    bit sent;
+    run_with_progress(1000, "filling the caches again");
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      targets[t] = programs[t].start;
+      for (int index = 62; index < 64; index++) begin
+        if (exec.shadow_valid[t][index]) begin
+          targets[t] = exec.shadow_pc[t][index];
+        end
+      end
+    end
+
+    // write new code with issue held
+    exec.stall = 1;
+    run_cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      exec.old_images[t] = images[t].copy();
+      exec.old_allowed[t] = 2 + int'(issue_valid === 1'b1 && issue_tid == 2'(t));
+      programs[t] = new(images[t], random, programs[t].start);
+      programs[t].straight(400);
+      programs[t].wrap();
+      exec.programs[t] = programs[t];
+    end
+    exec.cache_change(1, cycle, 400);
+    reg_write(ADDRESS_INVALIDATE, 1);
+    exec.stall = 0;
+    polls = 0;
+    do begin
+      reg_read(ADDRESS_INVALIDATE, data);
+      polls++;
+    end while (data != 0 && polls < 40);
+    if (data != 0) begin
+      fail("INVALIDATE still busy after 40 reads");
+    end
+
+    // branch to the old packets of entries 62 and 63
+    for (int t = 0; t < 4; t++) begin
+      sent = 0;
+      for (int i = 0; i < 200 && !sent; i++) begin
+        sent = exec.request_redirect(t, targets[t], 0);
+        if (!sent) begin
+          next_cycle();
+        end
+      end
+      if (!sent) begin
+        fail($sformatf("thread %0d could not be redirected after the invalidate", t));
+      end
+    end
+    resume_redirects();
+    run_with_progress(1000, "after the branch to the last entries");
+  endtask
+
+  // Branch after an invalidate into new code at the bottom of the address space, whose
+  // upper PC bits equal a cleared tag word, then run code at the top of the address space.
+  task automatic run_far_pages();
+    bit [29:0] targets[4];
+    bit [31:0] data;
+    int polls;
+    bit sent[4];
+    bit all_sent;
+
+    // write code at the bottom with issue held, so that no thread fills after the sweep
+    quiet_redirects();
+    exec.stall = 1;
+    run_cycles(20);
+    for (int t = 0; t < 4; t++) begin
+      programs[t] = new(images[t], random, 30'(random.range(0, 7)));
+      programs[t].workload(60);
+      exec.programs[t] = programs[t];
+      targets[t] = programs[t].packet_starts[3];
+      sent[t] = 0;
+    end
+    exec.cache_change(1, cycle, 400);
+    reg_write(ADDRESS_INVALIDATE, 1);
+    polls = 0;
+    do begin
+      reg_read(ADDRESS_INVALIDATE, data);
+      polls++;
+    end while (data != 0 && polls < 40);
+    if (data != 0) begin
+      fail("INVALIDATE still busy after 40 reads");
+    end
+
+    // branch into packets that were never filled
+    all_sent = 0;
+    for (int i = 0; i < 200 && !all_sent; i++) begin
+      all_sent = 1;
+      for (int t = 0; t < 4; t++) begin
+        if (!sent[t]) begin
+          sent[t] = exec.request_redirect(t, targets[t], 0);
+        end
+        all_sent &= sent[t];
+      end
+      if (!all_sent) begin
+        exec.stall = 0;
+        next_cycle();
+      end
+    end
+    if (!all_sent) begin
+      fail("a thread could not be redirected into the bottom page");
+    end
+    exec.stall = 0;
+    resume_redirects();
+    run_with_progress(1000, "code at the bottom of the address space");
+
+    // every upper PC bit set
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      programs[t] = new(images[t], random, 30'h3FFF_FE00 + 30'(random.range(0, 7)));
+      programs[t].workload(60);
+      exec.programs[t] = programs[t];
+    end
+    redirect_to_starts();
+    resume_redirects();
+    run_with_progress(1500, "code at the top of the address space");
+  endtask
+
   task automatic run_invalidate();
     build_programs("straight");
     exec.redirect_per_mille = 60;
@@ -1774,6 +2049,10 @@ module ifu_tb;
     run_line_holds();
     write_control(4'hF, 1);
     resume_redirects();
+
+    // the last entries and the far ends of the address space
+    change_code_at_last_entries();
+    run_far_pages();
     check_counters();
     require_cover("packet of the old code after the invalidate");
     require_cover("one fetch restart for an invalidate in flow");
