@@ -2098,7 +2098,7 @@ module ifu_tb;
     $display("redirects %0d, to cached packets measured %0d (worst %0d cycles), others %0d (worst %0d cycles)",
              exec.redirects, exec.hit_redirects, exec.worst_hit_latency, exec.miss_redirects,
              exec.worst_miss_latency);
-    if (exec.redirects != 0) begin
+    if (exec.hit_redirects != 0) begin
       $display("FIGURE redirect_hit_cycles %0d", exec.worst_hit_latency);
     end
     $display("FIGURE cycles %0d", cycle - release_cycle);
