@@ -895,10 +895,101 @@ module ifu_tb;
     run_subset(4'b0101);
     run_subset(4'b1001);
     run_subset(4'b0100);
+    check_issue_turns();
     write_control(4'hF, 1);
     run_with_progress(1000, "all threads again");
     check_counters();
     require_progress(200);
+  endtask
+
+  // Write every FETCH_LEAD value and read back the stored, limited one, with issue held
+  task automatic sweep_fetch_lead();
+    quiet_redirects();
+    exec.stall = 1;
+    for (int value = 0; value < 64; value++) begin
+      reg_write(ADDRESS_FETCH_LEAD, 32'(value) | 32'hFFFF_FFC0);
+      reg_expect(ADDRESS_FETCH_LEAD, value == 0 ? 1 : value > 32 ? 32 : value);
+    end
+    reg_write(ADDRESS_FETCH_LEAD, 8);
+    reg_expect(ADDRESS_FETCH_LEAD, 8);
+    exec.stall = 0;
+    resume_redirects();
+    report_progress("every FETCH_LEAD value written and read");
+  endtask
+
+  // Hold issue until every enabled thread has a packet ready, then release it. Redirects are
+  // held off before the stall, so that no target packet that hit can go ahead of the turn.
+  task automatic issue_turn_trial(bit [3:0] threads);
+    longint counts[4];
+    bit [3:0] served;
+    int wanted;
+    int seen;
+    int order[$];
+    quiet_redirects();
+    write_control(threads, 1);
+    run_cycles(100);
+    exec.stall = 1;
+    run_cycles(200);
+    wanted = $countones(threads);
+    served = 0;
+    seen = 0;
+    for (int t = 0; t < 4; t++) begin
+      counts[t] = exec.accepted[t];
+    end
+    exec.stall = 0;
+    for (int i = 0; i < 400 && seen < wanted; i++) begin
+      next_cycle();
+      for (int t = 0; t < 4; t++) begin
+        if (exec.accepted[t] != counts[t]) begin
+          counts[t] = exec.accepted[t];
+          if (threads[t]) begin
+            order.push_back(t);
+            if (served[t]) begin
+              fail($sformatf("threads %b: thread %0d issued twice before every waiting thread had its turn, order %p",
+                             threads, t, order));
+            end
+            served[t] = 1;
+            seen++;
+          end
+        end
+      end
+    end
+    if (seen < wanted) begin
+      fail($sformatf("threads %b: only %0d packets issued after a long issue stall", threads, seen));
+    end
+    resume_redirects();
+  endtask
+
+  // check the issue turn for every set of two or more threads, twice each
+  task automatic check_issue_turns();
+    bit [3:0] sets[$] = '{4'hF, 4'b0101, 4'b1010, 4'b0111, 4'b1011, 4'b1101, 4'b1110, 4'b0011, 4'b0110,
+                         4'b1100, 4'b1001};
+    for (int round = 0; round < 2; round++) begin
+      foreach (sets[i]) begin
+        issue_turn_trial(sets[i]);
+      end
+    end
+    report_progress("issue turns after long stalls");
+  endtask
+
+  // Run with test_mode high and scan_en low, where the reset pins reach the logic directly
+  task automatic run_in_test_mode();
+    longint counts[4];
+    for (int t = 0; t < 4; t++) begin
+      counts[t] = exec.accepted[t];
+    end
+    @(negedge clk);
+    test_mode = 1;
+    run_with_progress(1000, "test_mode high, scan_en low");
+    reg_expect(ADDRESS_CONTROL, 32'h0000_010F);
+    reg_expect(ADDRESS_FETCH_LEAD, 8);
+    for (int t = 0; t < 4; t++) begin
+      if (exec.accepted[t] - counts[t] < 50) begin
+        fail($sformatf("thread %0d issued only %0d packets with test_mode high", t, exec.accepted[t] - counts[t]));
+      end
+    end
+    @(negedge clk);
+    test_mode = 0;
   endtask
 
   // every register, wrong sizes, unmapped addresses, idle transfers, invalidate
@@ -1134,6 +1225,7 @@ module ifu_tb;
       fail($sformatf("only %0d packets counted, short of the carry into the upper half", exec.issued_count));
     end
     check_counters();
+    sweep_fetch_lead();
     require_progress(300);
   endtask
 
@@ -1308,6 +1400,7 @@ module ifu_tb;
     configure(4'hF, 1);
     run_with_progress(2000, "after core reset");
     check_counters();
+    run_in_test_mode();
 
     // reset the core briefly at an odd time during traffic
     #(0.37 * clk_period_ns);
