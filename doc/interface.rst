@@ -271,6 +271,11 @@ The block presents ``issue_valid`` with ``issue_packet`` and ``issue_tid`` and
 holds them unchanged until an edge at which ``issue_ready`` is high. It never
 withdraws a packet except at a core reset.
 
+The threads take turns at the issue port in round-robin order, and the turn
+moves on past each thread served. A thread with a packet ready therefore waits
+for at most one packet of each other thread. Only the target packet of a
+redirect that hit the decoded-packet cache goes ahead of the turn.
+
 Packets
 -------
 
@@ -455,6 +460,11 @@ rises.
      - Kept, ``CONTROL[15:12]`` too. The threads run on, and their caches
        stay enabled or disabled as they were.
 
+With ``test_mode`` high the reset pins reach the logic directly, without the
+two edges, so that the tester controls every reset. While ``scan_en`` is low the
+block then works as in functional mode, and you leave test with a reset held
+for four cycles with ``test_mode`` low.
+
 Let ``E1`` be the first ``hclk`` edge after the later of the two reset pins
 has risen, ``E2`` the next one, and so on.
 
@@ -594,5 +604,10 @@ Performance
 A redirect whose target hits in the decoded-packet cache reaches the issue port
 within 5 cycles, counted from the edge that samples ``redirect_valid`` to the
 edge that accepts the target packet, while ``issue_ready`` is high. The planned
-latency is 4 cycles. The sustained throughput is stated for the workload given
-in *Medaka-IFU specification*, section *Workload and throughput*.
+latency is 4 cycles.
+
+The sustained throughput is stated for the workload given in *Medaka-IFU
+specification*, section *Workload and throughput*. Under that workload, where
+the instruction cache returns each line six cycles after it accepts the
+request, a redirect whose target misses the decoded-packet cache reaches the
+issue port within 32 cycles, counted the same way.

@@ -1178,7 +1178,10 @@ Redirect that misses, and a line returned to issue
 
 The planned stages below assume the instruction cache of the workload, which
 returns a line six cycles after it accepts the request, and ``fetch_ready`` high.
-The testbench measures only the figures of the workload, not these latencies.
+The testbench does not time these stages. It checks the whole path under the
+workload against the limit of *Medaka-IFU interface*, section *Performance*,
+which adds to these 18 cycles the other threads' turns at the fetch and issue
+ports and a target packet that spans two lines.
 
 .. list-table::
    :header-rows: 1
