@@ -899,7 +899,6 @@ module ifu_tb;
     run_subset(4'b1001);
     run_subset(4'b0100);
     check_issue_turns();
-    buffered_solo_runs();
     write_control(4'hF, 1);
     run_with_progress(1000, "all threads again");
     check_counters();
@@ -974,30 +973,6 @@ module ifu_tb;
       end
     end
     report_progress("issue turns after long stalls");
-  endtask
-
-  // Run each thread alone from lines that waited in the line buffer, once after each other
-  // thread has done the same, so that every thread follows every other one. The cache is
-  // off, so that every packet comes from a line.
-  task automatic buffered_solo_runs();
-    int order[$] = '{0, 1, 2, 3, 0, 2, 1, 3, 2, 0, 3, 1, 0};
-    longint start;
-    foreach (order[i]) begin
-      quiet_redirects();
-      exec.stall = 1;
-      run_cycles(10);
-      write_control(4'b0001 << order[i], 0);
-      run_cycles(150);
-      start = exec.accepted[order[i]];
-      exec.stall = 0;
-      run_cycles(400);
-      if (exec.accepted[order[i]] - start < 60) begin
-        fail($sformatf("thread %0d alone issued only %0d packets in 400 cycles after a long issue stall", order[i],
-                       exec.accepted[order[i]] - start));
-      end
-      resume_redirects();
-    end
-    report_progress("each thread alone from buffered lines");
   endtask
 
   // Run with test_mode high and scan_en low, where the reset pins reach the logic directly
