@@ -1,6 +1,6 @@
 diff -ruN a/tb/ifu_ref_model.sv b/tb/ifu_ref_model.sv
---- a/tb/ifu_ref_model.sv
-+++ b/tb/ifu_ref_model.sv
+--- a/tb/ifu_ref_model.sv	2026-12-21 22:22:48.493834814 +0000
++++ b/tb/ifu_ref_model.sv	2026-12-21 22:22:48.522621328 +0000
 @@ -379,8 +379,9 @@
      endfunction
    endclass
@@ -131,8 +131,8 @@ diff -ruN a/tb/ifu_ref_model.sv b/tb/ifu_ref_model.sv
    endfunction
  
 diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
---- a/tb/ifu_tb.sv
-+++ b/tb/ifu_tb.sv
+--- a/tb/ifu_tb.sv	2026-12-21 22:22:48.494190429 +0000
++++ b/tb/ifu_tb.sv	2026-12-21 22:22:48.544504155 +0000
 @@ -19,6 +19,11 @@
    localparam bit [11:0] ADDRESS_HITS = 12'h024;
    localparam bit [31:0] ID_VALUE = 32'h4D45_4401;
@@ -402,7 +402,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    endtask
  
    task automatic configure(bit [3:0] threads, bit cache);
-@@ -977,9 +1123,10 @@
+@@ -1258,9 +1404,10 @@
      reg_write(ADDRESS_FETCH_LEAD, 8);
      reg_expect(ADDRESS_FETCH_LEAD, 8);
  
@@ -415,7 +415,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (icache.fetches_since_reset != 0) begin
        fail("fetch requests while no thread was enabled");
      end
-@@ -1645,20 +1792,463 @@
+@@ -2184,20 +2331,463 @@
      require_progress(1000);
    endtask
  
@@ -864,7 +864,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      $display("redirects %0d, to cached packets measured %0d (worst %0d cycles), others %0d (worst %0d cycles)",
               exec.redirects, exec.hit_redirects, exec.worst_hit_latency, exec.miss_redirects,
               exec.worst_miss_latency);
--    if (exec.redirects != 0) begin
+-    if (exec.hit_redirects != 0) begin
 -      $display("FIGURE redirect_hit_cycles %0d", exec.worst_hit_latency);
 +    if (exec.worst_hit_latency > worst_hit_cycles) begin
 +      worst_hit_cycles = exec.worst_hit_latency;
@@ -886,7 +886,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1667,18 +2257,79 @@
+@@ -2206,18 +2796,79 @@
      $finish;
    endfunction
  
@@ -972,7 +972,7 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
  
      // model self-test
      model_errors = self_test();
-@@ -1692,22 +2343,30 @@
+@@ -2231,22 +2882,30 @@
      random = new(seed);
      icache = new(random);
      exec = new(random);
@@ -1019,8 +1019,8 @@ diff -ruN a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    end
  
 diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
---- a/tb/ifu_tb_env.sv
-+++ b/tb/ifu_tb_env.sv
+--- a/tb/ifu_tb_env.sv	2026-12-21 22:22:48.493933342 +0000
++++ b/tb/ifu_tb_env.sv	2026-12-21 22:22:48.562842788 +0000
 @@ -7,6 +7,12 @@
  
    localparam int MAX_REPORTS = 20;
@@ -1034,7 +1034,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
    typedef struct packed {
      bit [31:0] pc;
      longint ready;
-@@ -204,6 +210,7 @@
+@@ -248,6 +254,7 @@
      ifu_thread_model models[4];
      ifu_program programs[4];
      ifu_hit_model hit_models[4];
@@ -1042,7 +1042,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
      ifu_random random;
      bit started[4];
      bit stopped[4];
-@@ -221,8 +228,18 @@
+@@ -265,8 +272,18 @@
      bit stall;
  
      // what the bench knows of each partition's packet cache
@@ -1063,7 +1063,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
      bit shadow_valid[4][CACHE_ENTRIES];
      bit [29:0] shadow_pc[4][CACHE_ENTRIES];
  
-@@ -301,8 +318,6 @@
+@@ -345,8 +362,6 @@
        storm_gap = 1;
        storm_next = 0;
        stale_cause_percent = 0;
@@ -1072,7 +1072,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
        worst_hit_latency = 0;
        hit_redirects = 0;
        worst_miss_latency = 0;
-@@ -317,6 +332,8 @@
+@@ -361,6 +376,8 @@
        for (int t = 0; t < 4; t++) begin
          thread_redirects[t] = 0;
          hit_models[t] = new();
@@ -1081,7 +1081,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
          accepted[t] = 0;
          redirects_on[t] = 1;
        end
-@@ -364,10 +381,17 @@
+@@ -408,10 +425,17 @@
          measuring[t] = 0;
          recent[t].delete();
          forget_cache(t);
@@ -1100,7 +1100,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
        issue_ready = 0;
        redirect_valid = 0;
      endfunction
-@@ -375,7 +399,8 @@
+@@ -419,7 +443,8 @@
      // thread enable: the stream restarts at the start PC with cleared loops
      function void start_thread(int tid, longint cycle);
        models[tid].restart(programs[tid].start);
@@ -1110,7 +1110,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
        started[tid] = 1;
        stopped[tid] = 0;
        pending[tid] = '0;
-@@ -405,11 +430,50 @@
+@@ -449,11 +474,50 @@
  
      // cache enable change or invalidate: nothing cached can be trusted for a while
      function void cache_change(bit enabled, longint cycle, longint settle);
@@ -1164,7 +1164,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
      endfunction
  
      function bit shadow_hit(int tid, bit [29:0] pc);
-@@ -468,6 +532,9 @@
+@@ -512,6 +576,9 @@
        if (!port_issue_ready) begin
          for (int t = 0; t < 4; t++) begin
            measure_ready[t] = 0;
@@ -1174,7 +1174,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
          end
        end
      endfunction
-@@ -547,7 +614,8 @@
+@@ -591,7 +658,8 @@
        compare(cycle, tid, "issued", expected, seen);
        last_tag[tid] = models[tid].tag;
        void'(models[tid].advance());
@@ -1184,7 +1184,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
        last_accept_cycle[tid] = cycle;
        eligible[tid] = !pending[tid].active;
        if (packet.illegal) begin
-@@ -564,7 +632,7 @@
+@@ -608,7 +676,7 @@
        end
  
        // record the fill of every legal packet that the partition passed
@@ -1193,7 +1193,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
          shadow_valid[tid][packet.pc[5:0]] = 1;
          shadow_pc[tid][packet.pc[5:0]] = packet.pc;
        end
-@@ -639,12 +707,14 @@
+@@ -683,12 +751,14 @@
        measuring[tid] = 1;
        measure_start[tid] = cycle;
        measure_ready[tid] = edge_issue_ready;
@@ -1209,7 +1209,7 @@ diff -ruN a/tb/ifu_tb_env.sv b/tb/ifu_tb_env.sv
        pending[tid] = '0;
        eligible[tid] = 0;
        wrap_due[tid] = 0;
-@@ -707,7 +777,7 @@
+@@ -751,7 +821,7 @@
            candidates.push_back(recent[tid][i]);
          end
        end
