@@ -559,6 +559,22 @@ small Python scripts, and the flat timing case patches a copy of its script.
        0.054 um, against the same stream
      - ``cells place other cells differently, so more than metal and via
        layers changed``
+   * - ``bench-late-cache-disable``
+     - testbench of the cache disable
+     - A copy of the changed top's RTL whose per-thread cache enables reach
+       the partitions four cycles late, with ``test=cache_disable`` on the
+       simulator
+     - ``cache disabled in its loop: HITS reads``
+   * - ``bench-late-cache-edge``
+     - testbench of the cache disable
+     - The same copy with the enables one cycle late
+     - ``cycles from the CONTROL edge that disables its cache: the lookup
+       hit, expected a miss``
+
+The testbench's cases need only the sources. They run the patched bench
+on the simulator, which passes a run only on a last line ``BENCH PASS``, and
+the good case ``bench-good`` runs it on the unchanged copy. Each takes one to
+two seconds.
 
 The hand-off timing cases run the fast ``func`` session of the partition. The
 notch wires stand in for the top routed with its notch obstructions 0.1 um

@@ -286,8 +286,9 @@ end and found correct.
      - The interface states that a lookup hits when the cache is enabled in
        the cycle in which it is tested, and that a redirect's lookup is made
        whatever the enable. Release 1.2 behaves so for ``CONTROL[8]`` too.
-     - reading of the packet select and packet cache RTL; no bench run
-       places the write at that edge, since the bus does not show it
+     - reading of the packet select and packet cache RTL in release 1.3;
+       from release 1.4 on, the redirect sweep of ``test=cache_disable``
+       (R14-3)
    * - R13-2
      - A write that disables or enables a cache against stream lookups, a
        loop back and a fill.
@@ -499,3 +500,64 @@ copies of it with ``thread_cache_enable`` late by one to eight registers.
      - ``test=cache_disable`` measures none and prints no such figure. The
        figures of ``test=workload`` are unchanged, and the bench's least
        redirect figure is 4 instead of 0.
+
+Rules from the wider mutant draw
+================================
+
+A draw of sign-off's mutant check at five more seeds (run R14) left
+mutants that no run caught because the interface did not state the rule
+that they broke. The interface now states each rule below, and a run checks
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-6
+     - The plan's aligner issues a packet that ends in a line's last word
+       without the next line, but the interface did not say so. An aligner
+       that waited for the next line after every such packet passed every
+       run.
+     - risk
+     - The interface's *Line return* section says that a packet waits only
+       for the lines that hold its words.
+     - a phase of ``test=invalidate`` that holds back the line after a
+       redirect target's line, for packets from words 5, 6 and 7 that end
+       the line or cross it. It caught mutants 94 and 98 at the partition's
+       seeds 2 and 5, 91 at its seed 6 and 91 at the changed top's seed 4.
+   * - R14-7
+     - The requirements ask for a round-robin scheduler, and the interface
+       gave no bound on a thread's wait at the issue port.
+     - minor
+     - The interface states the turn rule: a thread with a packet ready
+       waits for at most one packet of each other thread, and only a
+       redirect target that hit its cache goes ahead.
+     - turn trials after long issue stalls in ``test=backpressure``. They
+       failed on two faulty schedulers built outside the repository and
+       caught none of the drawn mutants.
+   * - R14-8
+     - The plan budgets 18 cycles for a redirect that misses the cache, but
+       no run bounded it. Line buffers that never bypassed or skipped
+       threads raised the worst miss to 63 and 130 cycles and passed.
+     - risk
+     - The interface's *Performance* section bounds such a redirect to 32
+       cycles under the workload, with lines returned six cycles after the
+       request.
+     - ``test=workload``, which measures 26 cycles. It caught mutants 103,
+       4 and 2 at the changed top's seeds 4, 5 and 6. The margin is 6
+       cycles at one seed.
+   * - R14-9
+     - No run drove ``test_mode`` high, so a fault on the reset's test path
+       held the core in reset in test mode and passed.
+     - minor
+     - The interface's *Resets* section says what ``test_mode`` does to the
+       resets and that the block works normally while ``scan_en`` is low.
+     - a phase of ``test=core_reset`` with traffic and register accesses
+       at ``test_mode`` high. It caught mutant 17 at the changed top's seed
+       4. The release of the reset without its two edges in test mode is
+       not checked.
