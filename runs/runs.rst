@@ -239,6 +239,42 @@ abstract, so both are estimates.
      - 1,659 in the change's global route
      - 0
      - 261.12 x 226.56 um, 26,180 cells, 42 spares used
+   * - R14
+     - ``ifu_thread``, ``ifu_top``, changed
+     - sign-off's mutant check at seeds 2 to 6, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL of release 1.3
+   * - R15
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release
+     - +69.7
+     - 0
+     - +4.8
+     - 2
+     - 0
+     - 78.08 x 78.08 um, 12,820 cells
+   * - R15
+     - ``ifu_top``
+     - GDS, sign-off PASS at release
+     - +15.0
+     - 0
+     - +12.7
+     - 2,350
+     - 0
+     - 261.12 x 226.56 um, 26,180 cells
+   * - R15
+     - ``ifu_top``, changed
+     - metal-only change, sign-off PASS at release
+     - +31.8
+     - 0
+     - +7.8
+     - 1,659 in the change's global route
+     - 0
+     - 261.12 x 226.56 um, 26,180 cells, 42 spares used
 
 Records
 -------
@@ -256,3 +292,5 @@ Records
 * *R11 release 1.2 from a fresh clone*
 * *R12 per-thread cache disable as a metal-only change of the top*
 * *R13 release 1.3 from a fresh clone*
+* *R14 wider mutant draw and the tests that answer it*
+* *R15 release 1.4 from a fresh clone*
