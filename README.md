@@ -10,6 +10,21 @@ of one hardened thread partition, `ifu_thread`.
 
 ![Routed top of release 1.3, its spare cells in red and those that the change uses in green, run R12](runs/pictures/r12_ifu_top_eco_spares.png)
 
+Release 1.4 is commit e2d1aea. It changes the tests alone: `rtl/`,
+`eco/rtl.patch`, the constraints, the flow and the layouts are release
+1.3's. A draw of sign-off's mutant check at five more seeds at the partition
+and at the changed top (run R14) left 38 survivors in release 1.3's
+testbench, and at one seed the changed top fell below sign-off's bar. The
+testbench now catches 21 of them, and each other survivor has an answer in
+run R14's record. The testbench of the cache disable holds the `HITS` count
+to a bound that the interface now states (8 cycles from the write's edge),
+and it places redirects at each cycle around the edge of a `CONTROL` write.
+Run R15 built release 1.4 from a fresh clone: release 1.2's and 1.3's
+routed databases and the change list came out unchanged, and `signoff run
+--release` gave SIGNOFF PASS at `ifu_thread`, `ifu_top` and `ifu_top_eco`
+with the new testbench, which also passed gate simulation on the released
+netlists.
+
 Release 1.3 is commit dc6ba93. It adds the per-thread cache disable,
 `CONTROL[15:12]`, as a metal-only change of release 1.2's routed top on its
 spare cells (specification, section Per-thread cache disable). Run R13 built
@@ -27,7 +42,7 @@ gave SIGNOFF PASS with the release bars (`signoff run --release`) at
 `runs/signoff.csv` and the testbench equal to the specification's locked
 copy. The project's own checks, the bad inputs of those checks and the
 hand-off views passed on that build, and `signoff/pending` is empty. The
-figures below come from runs R13 and R11 unless a row names another source.
+figures below come from runs R15, R13 and R11 unless a row names another source.
 Release 1.2 adds groups of spare cells to both levels, so that a later functional fix
 can be made in the metal and via layers alone, and it is the base-layer
 release that such a fix must use unchanged (specification, section Spare
@@ -45,32 +60,33 @@ limits hold it as a die area goal at each level.
 
 ## Targets and results
 
-| Target | Specification | Release 1.3 (run R13) | Release 1.2 (run R11) | Release 1.1 (R09) | Source |
+| Target | Specification | Release 1.4 (run R15) | Release 1.3 (run R13) | Release 1.2 (run R11) | Source |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns | partition +69.7 ps; changed top +31.8 ps | partition +69.7 ps; top +15.0 ps | +69.6 ps; +28.2 ps | sign-off |
-| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | partition +4.8 ps; changed top +7.8 ps | partition +4.8 ps; top +12.7 ps | +8.7 ps; +11.1 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | func +67.5 ps setup and +10.1 ps hold on register paths, +30.1 ps and +7.6 ps on port paths; shift passes | func +22.4 ps setup and +10.1 ps hold on register paths, +30.1 ps and +7.6 ps on port paths; shift passes | +31.7 and +8.7; +26.5 and +11.1 | `make flat-timing` |
+| Core clock, setup at SS | 1.111 ns | as 1.3 | partition +69.7 ps; changed top +31.8 ps | partition +69.7 ps; top +15.0 ps | sign-off |
+| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | as 1.3 | partition +4.8 ps; changed top +7.8 ps | partition +4.8 ps; top +12.7 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | as 1.3 | func +67.5 ps setup and +10.1 ps hold on register paths, +30.1 ps and +7.6 ps on port paths; shift passes | func +22.4 ps setup and +10.1 ps hold on register paths, +30.1 ps and +7.6 ps on port paths; shift passes | `make flat-timing` |
 | Sustained throughput | at least 0.95 packets a cycle | 0.993 | 0.993 | 0.993 | bench `test=workload` |
 | Redirect hit to issue | at most 5 cycles | 4 | 4 | 4 | bench |
-| Spare cells | groups of 15 along the units; every point within 40 um of a group | as in 1.2, with 42 of the top's spares in 8 groups used by the change as listed | partition 75 in 5 groups (0.59 %), worst point 35.8 um; top 285 in 19 groups (1.09 %), 39.0 um; none used, resized or removed | none | `make check-spares`, `make added-cells` |
-| Hold buffers on the partition's shift paths | about 925 | 168 | 168 | 208 | `make added-cells` |
-| Cells added to the partition after placement | | 1,069 | 1,069 | 1,261 | `make added-cells` |
-| Power at TT on the workload | | partition 8.04 mW; top 50.5 mW | partition 8.04 mW (2.60 mW without its SRAMs); top 50.5 mW | 8.02 (2.57); 50.1 | sign-off |
-| Placed instances, whole design | about 106,000 | 77,460 | 77,460 (4 x 12,820 and 26,180) | 76,711 | flow export |
-| Cell area | | partition 2,334.8 um²; top 2,698.7 um² | partition 2,334.8 um²; top 2,698.7 um² | 2,337.8; 2,568.2 | sign-off |
-| SRAM macros | 12 | 12 | 12 (two in each partition, four in the top) | 12 | layout |
-| Outline | 78.08 um square partition; 261.12 x 226.56 um top | same | die area 6,096.5 and 59,159 um² | same | sign-off goals |
-| Partition utilization | 54 %, within 1.25 points | same | 55.20 % placed with the spares, 57.3 % routed | 54.97; 57.4 | floorplan check, flow export |
-| Channels between partitions | at most 12 um | same | 10.24, 10.24 and 11.52 um | same | floorplan check |
-| SLVT share of cells | at most 28 % | 1.3 %; 14.2 % | 1.3 % partition, 14.2 % top | 1.3; 9.3 | flow export |
-| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.69 % | 0.31 %; 1.69 % | 0.31; 1.68 | sign-off |
-| Manufacturability rules on routed databases | zero exceptions | zero for each rule, changed top included | zero for each rule at both levels | zero | `make rules` |
-| Notch and free tracks in the hand-off views | empty | same, changed top included | nothing in the notch, no obstruction over a free track | same | `make handoff` |
-| Bad inputs of the own checks | each check fails | 32 of 32 | 24 of 24 | 19 of 19 | `make check-cases` |
-| DRC and LVS | no class of error beyond a stock block's | pass, changed top included | pass at both levels | pass | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 at the changed top | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | sign-off |
-| Coverage | 90 % of lines and branches | 99.7 % and 99.3 % at the changed top | 99.7 % and 99.3 % at the top | 99.7 % and 99.3 % at the top | sign-off |
-| Mask layers of the top changed against release 1.2 | metal and vias only | M1 to M7 and V1 to V6; no cell added, removed, resized or moved; 197 nets rerouted | | | `make eco-layers`, sign-off |
+| Spare cells | groups of 15 along the units; every point within 40 um of a group | as 1.3 | as in 1.2, with 42 of the top's spares in 8 groups used by the change as listed | partition 75 in 5 groups (0.59 %), worst point 35.8 um; top 285 in 19 groups (1.09 %), 39.0 um; none used, resized or removed | `make check-spares`, `make added-cells` |
+| Hold buffers on the partition's shift paths | about 925 | as 1.3 | 168 | 168 | `make added-cells` |
+| Cells added to the partition after placement | | as 1.3 | 1,069 | 1,069 | `make added-cells` |
+| Power at TT on the workload | | as 1.3 | partition 8.04 mW; top 50.5 mW | partition 8.04 mW (2.60 mW without its SRAMs); top 50.5 mW | sign-off |
+| Placed instances, whole design | about 106,000 | as 1.3 | 77,460 | 77,460 (4 x 12,820 and 26,180) | flow export |
+| Cell area | | as 1.3 | partition 2,334.8 um²; top 2,698.7 um² | partition 2,334.8 um²; top 2,698.7 um² | sign-off |
+| SRAM macros | 12 | 12 | 12 | 12 (two in each partition, four in the top) | layout |
+| Outline | 78.08 um square partition; 261.12 x 226.56 um top | as 1.3 | same | die area 6,096.5 and 59,159 um² | sign-off goals |
+| Partition utilization | 54 %, within 1.25 points | as 1.3 | same | 55.20 % placed with the spares, 57.3 % routed | floorplan check, flow export |
+| Channels between partitions | at most 12 um | as 1.3 | same | 10.24, 10.24 and 11.52 um | floorplan check |
+| SLVT share of cells | at most 28 % | as 1.3 | 1.3 %; 14.2 % | 1.3 % partition, 14.2 % top | flow export |
+| Static IR drop | 1 % partition, 2 % top | as 1.3 | 0.31 %; 1.69 % | 0.31 %; 1.69 % | sign-off |
+| Manufacturability rules on routed databases | zero exceptions | as 1.3 | zero for each rule, changed top included | zero for each rule at both levels | `make rules` |
+| Notch and free tracks in the hand-off views | empty | as 1.3 | same, changed top included | nothing in the notch, no obstruction over a free track | `make handoff` |
+| Bad inputs of the own checks | each check fails | 34 of 34 | 32 of 32 | 24 of 24 | `make check-cases` |
+| DRC and LVS | no class of error beyond a stock block's | pass at all three levels | pass, changed top included | pass at both levels | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 at both tops (survivor 93), 30 and 20 at the partition | 30 of 30 and 19 of 20 at the changed top | 30 of 30 and 19 of 20 at the top, 30 and 20 at the partition | sign-off |
+| Mutants at seeds 2 to 6 | the same bars at each seed | every draw passes; partition 29 or 30 of 30 and 19 or 20 of 20, changed top 26 to 30 and 18 or 19 | changed top fails at seed 5 (24 of 30); elsewhere 27 to 30 and 17 to 19 | | sign-off, run R14 |
+| Coverage | 90 % of lines and branches | 99.7 % and 99.7 % at the top and the changed top | 99.7 % and 99.3 % at the changed top | 99.7 % and 99.3 % at the top | sign-off |
+| Mask layers of the top changed against release 1.2 | metal and vias only | as 1.3 | M1 to M7 and V1 to V6; no cell added, removed, resized or moved; 197 nets rerouted | | `make eco-layers`, sign-off |
 
 Figures of paths through the SRAMs rest on their typical-only views and are
 estimates, as are the power figures, which add an assumed power for each
@@ -78,9 +94,10 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 
 ## Open items
 
-- Control mutant 93 at the top survives. It delays the fetch stop at a
-  disable by one cycle, which the interface specification leaves free, so no
-  check drawn from it can catch the mutant (run R07, and again in R09 and R11).
+- Control mutant 93 at the top survives. It delays a disabled thread's
+  internal fetch stop by one cycle, which the interface specification leaves
+  free, and a run with it printed the same fetch and `CONTROL` events cycle
+  for cycle as the design (runs R07 and R14).
 - The partition's 409 hold buffers after input ports stay. Each input's
   minimum delay is 0, the partition's own budget (specification, section
   Partition port budgets), although the top's registers arrive at least 66 ps
@@ -97,16 +114,20 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   (specification, section Per-thread cache disable).
 - The changed top's hold margin is +7.8 ps, on the reset into a disable
   register that a spare buffer delays; release 1.2's top had +12.7 ps.
-- The bench's `HITS` check accepts a range for packets issued from a
-  `CONTROL` write's address phase to 40 cycles after its response, because
-  the bus does not show the edge at which the write lands. A disable that
-  landed a few cycles late would pass it. The run does not place a write at
-  the edge of a redirect's lookup either, so the redirect case of the
-  interface's `CONTROL` timing rests on reading the RTL.
-- In extra mutant draws beyond sign-off's, every mutant of release 1.3's new
-  logic was caught, but survivors showed up in older logic (upper counter
-  bits, the acknowledge handshake, the aligner and loop state, the round
-  robin). Sign-off's own draw leaves only mutant 93.
+- In the draws at seeds 2 to 6 (run R14), 17 survivors of release 1.3's
+  testbench have answers other than a test. Thirteen change only what the
+  interface leaves free, or nothing that a run showed, and none of them is
+  proved equivalent. `ISSUED`'s carry into its upper half needs about 16
+  wraps of 65,536 packets. Partition mutant 100 of seed 4 is open: the
+  equivalence checker found a difference at the packet SRAM's write data,
+  which was not analysed.
+- The bench's `HITS` check alone misses a disable that lands one cycle
+  late, which the redirect sweep catches. Its window widens for cycles with
+  `issue_ready` low but not for another thread's redirect hits, which no
+  window of the run meets.
+- The bound of 32 cycles on a redirect that misses the cache is checked at
+  one seed, 6 cycles above the 26 measured, and the issue turn check failed
+  only on faulty schedulers built outside the repository.
 - Sign-off counts a spare tie cell whose output was open as a cell added once
   it is connected, so the change uses no tie-high (run R12).
 - Test patterns for the eight spare flops that now hold state were not
@@ -175,14 +196,14 @@ groups that passed and failed.
 | `make check-spares` | the spare cells of both routed levels against the specification's plan: count by group and kind, place, tie inputs, open outputs, and the distance from every row point to a group. After a metal-only change, `THREAD_SPARE_CHANGES` or `TOP_SPARE_CHANGES` names a level's change list and `THREAD_SPARE_ODB` or `TOP_SPARE_ODB` its changed database, and the used spares and listed pins are held to the list |
 | `make eco-trial` | the metal-only change stage on a copy of the routed partition, with the change list in `ECO_CHANGES` (by default an inverter pair that keeps the function) |
 | `make hold-paths` | the partition's hold paths by class, against sign-off's view, and the earliest arrivals at the partitions' pins |
-| `make check-cases` | every own check on its kept bad inputs, each of which must fail it |
+| `make check-cases` | every own check on its kept bad inputs, each of which must fail it, the testbench's among them on the simulator with late cache enables |
 | `make eco-sources`, `make eco-synth` | copies of `rtl/` and `tb/` patched with `eco/*.patch`, and the patched top's synthesis |
 | `make eco-changes`, `make eco-top` | the top's change list from the two syntheses and `eco/cache_disable.plan`, and the change applied to a copy of the routed top |
 | `make signoff-ifu_top_eco` and `make eco-rules`, `eco-check-spares`, `eco-scan-sim`, `eco-xcheck`, `eco-flat-timing`, `eco-handoff`, `eco-layers`, `eco-picture` | sign-off and every own check of the changed top, its hand-off views in `build/eco/handoff/`, the mask layers that differ from release 1.2's top, and its picture with the used spares |
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
-cores, the build to GDS took about 13 minutes, release 1.2's sign-off steps
-63 minutes and the change with its sign-off steps 48 minutes (run R13); in
+cores, the build to GDS took about 14 minutes, release 1.2's sign-off steps
+66 minutes and the change with its sign-off steps 45 minutes (run R15); in
 run R09, alone on the machine and without spares, the first two took 8.0 and
 46.5 minutes.
 
@@ -192,7 +213,7 @@ run R09, alone on the machine and without spares, the first two took 8.0 and
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the SRAM macros and the clock gate cell |
-| `tb/` | reference model and self-checking testbench, held equal to the specification's locked copy |
+| `tb/` | reference model and self-checking testbench |
 | `eco/` | release 1.3's RTL and testbench patches, its spare plan and the make include of the metal-only change |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout settings and scripts for each level |
