@@ -7,7 +7,7 @@ control logic from one seed. R14 ran the same check at seeds 2 to 6 at
 per-thread cache disable, first on release 1.3's RTL and testbench (commit
 f2c1ece) and then, with the RTL unchanged, on release 1.4's testbench
 (commit e2d1aea). Each draw was ``signoff run CONFIG --only mutants --seed N
--j 3`` with its own output folder, two or three side by side. The default
+-j 3`` with its own output folder, two to five side by side. The default
 draw is run R13's before and run R15's after.
 
 Caught counts

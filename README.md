@@ -175,8 +175,9 @@ This runs, in order:
 
 The die area goals need a layout, so CI leaves them to the whole run. The
 sign-off checks of the sources run beside the layout checks, and CI took
-about 11 minutes on 15 cores with the changed top's checks added, while a
-sign-off run shared the machine. It ends with a line that counts the two
+about 18 minutes on 15 cores with release 1.4's testbench, from a clean
+clone with an empty home folder (11 minutes with release 1.3's, while a
+sign-off run shared the machine). It ends with a line that counts the two
 groups that passed and failed.
 
 ## Building
