@@ -115,7 +115,7 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 - The changed top's hold margin is +7.8 ps, on the reset into a disable
   register that a spare buffer delays; release 1.2's top had +12.7 ps.
 - In the draws at seeds 2 to 6 (run R14), 17 survivors of release 1.3's
-  testbench have answers other than a test. Thirteen change only what the
+  testbench have answers other than a test. Fifteen change only what the
   interface leaves free, or nothing that a run showed, and none of them is
   proved equivalent. `ISSUED`'s carry into its upper half needs about 16
   wraps of 65,536 packets. Partition mutant 100 of seed 4 is open: the
