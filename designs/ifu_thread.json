@@ -60,11 +60,11 @@
       "+test=illegal",
       "+test=backpressure",
       "+test=registers",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=core_reset,fabric_reset",
       "+test=drop_bound",
       "+test=invalidate",
-      "+test=four_word"
+      "+test=four_word",
+      "+test=cache_disable"
     ]
   },
   "macros": [

@@ -56,7 +56,7 @@ module ifu_top
 
   logic [THREADS-1:0] cfg_enable;
   logic [THREADS-1:0][31:2] cfg_start_pc;
-  logic cfg_cache_enable;
+  logic [THREADS-1:0] thread_cache_enable;
   logic cfg_invalidate;
   logic [5:0] fetch_lead;
 
@@ -218,7 +218,7 @@ module ifu_top
     .accepted(accepted),
     .accepted_cached(accepted_cached),
     .cfg_enable(cfg_enable),
-    .cfg_cache_enable(cfg_cache_enable),
+    .thread_cache_enable(thread_cache_enable),
     .cfg_invalidate(cfg_invalidate),
     .cfg_start_pc(cfg_start_pc),
     .fetch_lead(fetch_lead)
@@ -258,7 +258,7 @@ module ifu_top
     .scan_out(scan_out[5:0]),
     .cfg_enable(cfg_enable[0]),
     .cfg_start_pc(cfg_start_pc[0]),
-    .cfg_cache_enable(cfg_cache_enable),
+    .cfg_cache_enable(thread_cache_enable[0]),
     .cfg_invalidate(cfg_invalidate),
     .fr_valid(fr_valid[0]),
     .fr_pc(fr_pc[0]),
@@ -287,7 +287,7 @@ module ifu_top
     .scan_out(scan_out[11:6]),
     .cfg_enable(cfg_enable[1]),
     .cfg_start_pc(cfg_start_pc[1]),
-    .cfg_cache_enable(cfg_cache_enable),
+    .cfg_cache_enable(thread_cache_enable[1]),
     .cfg_invalidate(cfg_invalidate),
     .fr_valid(fr_valid[1]),
     .fr_pc(fr_pc[1]),
@@ -316,7 +316,7 @@ module ifu_top
     .scan_out(scan_out[17:12]),
     .cfg_enable(cfg_enable[2]),
     .cfg_start_pc(cfg_start_pc[2]),
-    .cfg_cache_enable(cfg_cache_enable),
+    .cfg_cache_enable(thread_cache_enable[2]),
     .cfg_invalidate(cfg_invalidate),
     .fr_valid(fr_valid[2]),
     .fr_pc(fr_pc[2]),
@@ -345,7 +345,7 @@ module ifu_top
     .scan_out(scan_out[23:18]),
     .cfg_enable(cfg_enable[3]),
     .cfg_start_pc(cfg_start_pc[3]),
-    .cfg_cache_enable(cfg_cache_enable),
+    .cfg_cache_enable(thread_cache_enable[3]),
     .cfg_invalidate(cfg_invalidate),
     .fr_valid(fr_valid[3]),
     .fr_pc(fr_pc[3]),

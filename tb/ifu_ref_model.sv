@@ -379,8 +379,9 @@ package ifu_ref_model;
     endfunction
   endclass
 
-  // Cache hits that the plan's policy gives for a stream without redirects:
-  // lookups at loop backs, streaming while hits follow, fills from the line path.
+  // Cache hits that the plan's policy gives: lookups at loop backs and redirects, streaming
+  // while hits follow, fills from the line path. A fill dropped for a redirect lookup is not
+  // modelled, so the count is exact only where redirects meet a disabled cache.
   class ifu_hit_model;
     bit valid[CACHE_ENTRIES];
     bit [29:0] tags[CACHE_ENTRIES];
@@ -403,19 +404,59 @@ package ifu_ref_model;
       return valid[pc[5:0]] && tags[pc[5:0]] == pc;
     endfunction
 
-    function void packet(packet_t packet, bit looped);
-      if (streaming && present(packet.pc)) begin
+    // A disabled cache misses, fills nothing and keeps its entries. The lookup at a loop back
+    // is made with the cache as it is when the loop-end packet passes.
+    function void packet(packet_t packet, bit looped, bit enabled = 1);
+      if (enabled && streaming && present(packet.pc)) begin
         hits++;
       end else begin
         streaming = 0;
-        if (!packet.illegal) begin
+        if (enabled && !packet.illegal) begin
           valid[packet.pc[5:0]] = 1;
           tags[packet.pc[5:0]] = packet.pc;
         end
       end
       if (looped) begin
-        streaming = 1;
+        streaming = enabled;
       end
+    endfunction
+
+    function void redirect(bit enabled);
+      streaming = enabled;
+    endfunction
+  endclass
+
+  // CONTROL: thread enables, cache enable and the cache disable of each thread
+  class ifu_control_model;
+    bit [3:0] thread_enable;
+    bit cache_enable;
+    bit [3:0] cache_disable;
+
+    function new();
+      reset(1);
+    endfunction
+
+    // Only a core reset clears the register. A fabric reset alone keeps every bit.
+    function void reset(bit core);
+      if (core) begin
+        thread_enable = 0;
+        cache_enable = 0;
+        cache_disable = 0;
+      end
+    endfunction
+
+    function void write(bit [31:0] value);
+      thread_enable = value[3:0];
+      cache_enable = value[8];
+      cache_disable = value[15:12];
+    endfunction
+
+    function bit [31:0] read();
+      return {16'd0, cache_disable, 3'd0, cache_enable, 4'd0, thread_enable};
+    endfunction
+
+    function bit thread_cache_enabled(int tid);
+      return cache_enable && !cache_disable[tid];
     endfunction
   endclass
 
@@ -457,6 +498,7 @@ package ifu_ref_model;
     ifu_thread_model model;
     packet_t packet;
     ifu_hit_model hits;
+    ifu_control_model control;
     int errors;
     errors = 0;
 
@@ -554,6 +596,43 @@ package ifu_ref_model;
       hits.packet(packet, model.last_looped);
     end
     errors += check_value("loop hits", 256'(hits.hits), 256'd2);
+
+    // count no hit while the cache is disabled, then hit its kept entries once it is enabled
+    model.restart(30'h40);
+    hits = new();
+    repeat (6) begin
+      packet = model.advance();
+      hits.packet(packet, model.last_looped, 0);
+    end
+    errors += check_value("hits of a disabled cache", 256'(hits.hits), 256'd0);
+    model.restart(30'h40);
+    repeat (6) begin
+      packet = model.advance();
+      hits.packet(packet, model.last_looped);
+    end
+    hits.hits = 0;
+    model.restart(30'h40);
+    for (int i = 0; i < 6; i++) begin
+      packet = model.advance();
+      hits.packet(packet, model.last_looped, i >= 2);
+    end
+    errors += check_value("hits of kept entries", 256'(hits.hits), 256'd3);
+
+    // read back CONTROL and give each thread's cache enable
+    control = new();
+    control.write(32'hFFFF_5EFA);
+    errors += check_value("control read-back", 256'(control.read()), 256'h0000_500A);
+    errors += check_value("thread cache enables",
+                          256'({control.thread_cache_enabled(3), control.thread_cache_enabled(2),
+                                control.thread_cache_enabled(1), control.thread_cache_enabled(0)}), 256'b0000);
+    control.write(32'h0000_5100);
+    errors += check_value("thread cache enables, cache on",
+                          256'({control.thread_cache_enabled(3), control.thread_cache_enabled(2),
+                                control.thread_cache_enabled(1), control.thread_cache_enabled(0)}), 256'b1010);
+    control.reset(0);
+    errors += check_value("control after a fabric reset", 256'(control.read()), 256'h0000_5100);
+    control.reset(1);
+    errors += check_value("control after a core reset", 256'(control.read()), 256'h0);
 
     return errors;
   endfunction

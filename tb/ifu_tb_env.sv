@@ -7,6 +7,12 @@ package ifu_tb_env;
 
   localparam int MAX_REPORTS = 20;
 
+  // Cycles from the edge that disables a thread's cache to the acceptance of its last hit,
+  // with issue_ready high and no redirect: that packet enters the output buffer at the edge
+  // behind one of its thread, the round robin takes them by E+3 and E+7, and execution
+  // accepts it at E+8.
+  localparam int HIT_DRAIN = 8;
+
   typedef struct packed {
     bit [31:0] pc;
     longint ready;
@@ -248,6 +254,7 @@ package ifu_tb_env;
     ifu_thread_model models[4];
     ifu_program programs[4];
     ifu_hit_model hit_models[4];
+    ifu_hit_model lower_hit_models[4];
     ifu_random random;
     bit started[4];
     bit stopped[4];
@@ -265,8 +272,18 @@ package ifu_tb_env;
     bit stall;
 
     // what the bench knows of each partition's packet cache
-    bit cache_enabled;
-    longint trust_cycle;
+    bit cache_enabled[4];
+    longint trust_cycle[4];
+
+    // A change of a thread's cache enable lands at an edge between landing_from and
+    // landing_to. Packets accepted in the cycles after it, up to HIT_DRAIN cycles with
+    // issue_ready high, may meet either state, and so may a redirect whose lookup is made
+    // before the edge and tested after it. hit_models take them as enabled and
+    // lower_hit_models as disabled.
+    longint landing_from[4];
+    longint landing_to[4];
+    bit cache_before[4];
+    int ready_low_edges[4];
     bit shadow_valid[4][CACHE_ENTRIES];
     bit [29:0] shadow_pc[4][CACHE_ENTRIES];
 
@@ -345,8 +362,6 @@ package ifu_tb_env;
       storm_gap = 1;
       storm_next = 0;
       stale_cause_percent = 0;
-      cache_enabled = 0;
-      trust_cycle = 0;
       worst_hit_latency = 0;
       hit_redirects = 0;
       worst_miss_latency = 0;
@@ -361,6 +376,8 @@ package ifu_tb_env;
       for (int t = 0; t < 4; t++) begin
         thread_redirects[t] = 0;
         hit_models[t] = new();
+        lower_hit_models[t] = new();
+        trust_cycle[t] = 0;
         accepted[t] = 0;
         redirects_on[t] = 1;
       end
@@ -408,10 +425,17 @@ package ifu_tb_env;
         measuring[t] = 0;
         recent[t].delete();
         forget_cache(t);
+        if (hit_models[t] != null) begin
+          hit_models[t].clear();
+          lower_hit_models[t].clear();
+        end
+        cache_enabled[t] = 0;
+        landing_from[t] = -100;
+        landing_to[t] = -100;
+        ready_low_edges[t] = 0;
       end
       storm_on = 0;
       issued_count = 0;
-      cache_enabled = 0;
       issue_ready = 0;
       redirect_valid = 0;
     endfunction
@@ -419,7 +443,8 @@ package ifu_tb_env;
     // thread enable: the stream restarts at the start PC with cleared loops
     function void start_thread(int tid, longint cycle);
       models[tid].restart(programs[tid].start);
-      hit_models[tid].clear();
+      hit_models[tid].streaming = 0;
+      lower_hit_models[tid].streaming = 0;
       started[tid] = 1;
       stopped[tid] = 0;
       pending[tid] = '0;
@@ -449,11 +474,50 @@ package ifu_tb_env;
 
     // cache enable change or invalidate: nothing cached can be trusted for a while
     function void cache_change(bit enabled, longint cycle, longint settle);
-      cache_enabled = enabled;
-      trust_cycle = cycle + settle;
       for (int t = 0; t < 4; t++) begin
-        forget_cache(t);
+        thread_cache_change(t, enabled, cycle, settle);
       end
+    endfunction
+
+    function void thread_cache_change(int tid, bit enabled, longint cycle, longint settle);
+      cache_enabled[tid] = enabled;
+      trust_cycle[tid] = cycle + settle;
+      forget_cache(tid);
+    endfunction
+
+    // open the landing window once the bus has taken the write data
+    function void open_landing(int tid, longint earliest);
+      cache_before[tid] = cache_enabled[tid];
+      landing_from[tid] = earliest;
+      landing_to[tid] = 64'h3FFF_FFFF_FFFF_FFFF;
+      ready_low_edges[tid] = 0;
+    endfunction
+
+    function void close_landing(int tid, longint latest);
+      if (landing_to[tid] > latest) begin
+        landing_to[tid] = latest;
+      end
+    endfunction
+
+    // cache enable that a packet accepted at this cycle met, the upper or lower choice where
+    // either is possible
+    function bit accepted_enabled(int tid, longint cycle, bit upper);
+      if (cycle <= landing_from[tid]) begin
+        return cache_before[tid];
+      end else if (cycle <= landing_to[tid] + HIT_DRAIN + ready_low_edges[tid]) begin
+        return upper;
+      end
+      return cache_enabled[tid];
+    endfunction
+
+    // cache enable that a redirect sampled at this cycle meets with its lookup
+    function bit lookup_enabled(int tid, longint cycle, bit upper);
+      if (cycle < landing_from[tid] - 1) begin
+        return cache_before[tid];
+      end else if (cycle <= landing_to[tid] - 2) begin
+        return upper;
+      end
+      return cache_enabled[tid];
     endfunction
 
     function bit shadow_hit(int tid, bit [29:0] pc);
@@ -512,6 +576,9 @@ package ifu_tb_env;
       if (!port_issue_ready) begin
         for (int t = 0; t < 4; t++) begin
           measure_ready[t] = 0;
+          if (cycle > landing_from[t] && cycle <= landing_to[t] + HIT_DRAIN + ready_low_edges[t]) begin
+            ready_low_edges[t]++;
+          end
         end
       end
     endfunction
@@ -591,7 +658,8 @@ package ifu_tb_env;
       compare(cycle, tid, "issued", expected, seen);
       last_tag[tid] = models[tid].tag;
       void'(models[tid].advance());
-      hit_models[tid].packet(packet, models[tid].last_looped);
+      hit_models[tid].packet(packet, models[tid].last_looped, accepted_enabled(tid, cycle, 1));
+      lower_hit_models[tid].packet(packet, models[tid].last_looped, accepted_enabled(tid, cycle, 0));
       last_accept_cycle[tid] = cycle;
       eligible[tid] = !pending[tid].active;
       if (packet.illegal) begin
@@ -608,7 +676,7 @@ package ifu_tb_env;
       end
 
       // record the fill of every legal packet that the partition passed
-      if (cache_enabled && cycle >= trust_cycle && !packet.illegal) begin
+      if (cache_enabled[tid] && cycle >= trust_cycle[tid] && !packet.illegal) begin
         shadow_valid[tid][packet.pc[5:0]] = 1;
         shadow_pc[tid][packet.pc[5:0]] = packet.pc;
       end
@@ -683,12 +751,14 @@ package ifu_tb_env;
       measuring[tid] = 1;
       measure_start[tid] = cycle;
       measure_ready[tid] = edge_issue_ready;
-      measure_hit[tid] = cache_enabled && cycle >= trust_cycle && shadow_hit(tid, pc[31:2]);
+      measure_hit[tid] = cache_enabled[tid] && cycle >= trust_cycle[tid] && shadow_hit(tid, pc[31:2]);
       if (measure_hit[tid]) begin
         count("redirect to a cached packet");
       end
 
       models[tid].redirect(pc[31:2], pc[1:0]);
+      hit_models[tid].redirect(lookup_enabled(tid, cycle, 1));
+      lower_hit_models[tid].redirect(lookup_enabled(tid, cycle, 0));
       pending[tid] = '0;
       eligible[tid] = 0;
       wrap_due[tid] = 0;
@@ -751,7 +821,7 @@ package ifu_tb_env;
           candidates.push_back(recent[tid][i]);
         end
       end
-      if (candidates.size() == 0 || !cache_enabled) begin
+      if (candidates.size() == 0 || !cache_enabled[tid]) begin
         return 0;
       end
       target = candidates[random.range(0, candidates.size() - 1)].pc;
