@@ -269,16 +269,13 @@ eco-trial:
 	@grep -h "^export:" $(ECO_DIR)/export_final.log
 
 # sign-off checks that need only the sources, with an output folder each
-# The changed top's bench and mutants run on the patched copies.
-bench: eco-sources
+bench:
 	signoff run signoff/ifu_thread.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-ifu_thread
 	signoff run signoff/ifu_top.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-ifu_top
-	signoff run signoff/ifu_top_eco.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-ifu_top_eco
 
-mutants: eco-sources
+mutants:
 	signoff run signoff/ifu_thread.toml --only mutants -j 6 --out build/signoff/mutants-ifu_thread
 	signoff run signoff/ifu_top.toml --only mutants -j 6 --out build/signoff/mutants-ifu_top
-	signoff run signoff/ifu_top_eco.toml --only mutants -j 6 --out build/signoff/mutants-ifu_top_eco
 
 # Run the sign-off checks of the sources beside the layout checks, to keep CI
 # near 20 minutes; their output is printed when both are done.

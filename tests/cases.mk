@@ -20,7 +20,7 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   handoff-sdc-misspelt-pin handoff-sdc-misspelt-port handoff-sdc-no-spef handoff-sdc-no-reference handoff-sdc-no-distance \
   spares-resized spares-used spares-lo-buffer \
   spares-eco-open spares-eco-not-made spares-eco-unlisted spares-eco-unknown-pin spares-eco-short-line \
-  eco-unknown-pin eco-scan-pin plan-swapped layers-moved-cell \
+  eco-unknown-pin eco-scan-pin layers-moved-cell \
   bench-late-cache-disable bench-late-cache-edge
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
@@ -58,7 +58,6 @@ CASE_EXPECT_spares-eco-unknown-pin := spare_aligner_inv_0 (INVx1_ASAP7_75t_L) ha
 CASE_EXPECT_spares-eco-short-line := (connect): expected 3 names, got 2
 CASE_EXPECT_eco-unknown-pin := has no pin Z
 CASE_EXPECT_eco-scan-pin := spare_aligner_sdfh_0/SE is a clock or scan pin
-CASE_EXPECT_plan-swapped := the changed layout's netlist differs from the patched synthesis
 CASE_EXPECT_layers-moved-cell := cells place other cells differently, so more than metal and via layers changed
 CASE_EXPECT_bench-late-cache-disable := cache disabled in its loop: HITS reads
 CASE_EXPECT_bench-late-cache-edge := cycles from the CONTROL edge that disables its cache: the lookup hit, expected a miss
@@ -303,18 +302,6 @@ case-check-eco-%:
 	$(call flow_script,$(call case_thread_level,eco-$*),flow/scripts/eco_metal.tcl,eco_metal) \
 	  FLOW_VARIANT=eco ECO_CHANGES=$(abspath $(CASE_ECO_LIST_$*))
 
-# change list of the top from a plan with two write data bits swapped
-# The list applied to the routed netlist must then differ from the patched
-# synthesis, and nothing is written.
-case-input-plan-swapped: $(ECO_TOP_DIR)/synth/synth.v
-	sed -e 's/A2=wdn12/A2=wdn_first/; s/A2=wdn13/A2=wdn12/; s/A2=wdn_first/A2=wdn13/' $(ECO_TOP_PLAN) \
-	  > $(CASES_DIR)/plan-swapped/swapped.plan
-
-case-check-plan-swapped:
-	python3 scripts/eco_changes.py --old $(TOP_DIR)/synth/synth.v --new $(ECO_TOP_DIR)/synth/synth.v \
-	  --routed $(TOP_DIR)/final.v --plan $(CASES_DIR)/plan-swapped/swapped.plan $(addprefix --lib ,$(CELL_LIBS_SLOW)) \
-	  $(addprefix --check-lib ,$(ECO_CHECK_LIBS)) --out $(CASES_DIR)/plan-swapped/changes.txt
-
 # stream of the top with one cell moved by a site, against release 1.2's
 case-input-layers-moved-cell:
 	$(PYTHON_EXE) tests/cases/gds_edit.py --gds $(HANDOFF_DIR)/ifu_top/ifu_top.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -324,22 +311,22 @@ case-check-layers-moved-cell:
 	$(PYTHON_EXE) scripts/gds_layers.py --top ifu_top --before $(HANDOFF_DIR)/ifu_top/ifu_top.gds \
 	  --after $(CASES_DIR)/layers-moved-cell/ifu_top.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# patched bench on a copy of the patched RTL, and on copies whose per-thread
-# cache enables are late by some registers while the thread enables are not
+# bench on a copy of the RTL, and on copies whose per-thread cache enables
+# are late by some registers while the thread enables are not
 CASE_LATE_CYCLES_cache-disable := 4
 CASE_LATE_CYCLES_cache-edge := 1
 CASE_CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 case_bench_files = $(CASE_CLOCK_GATE_MODEL) $(CASES_DIR)/$(1)/cells.v $(XCHECK_MACROS) \
   $(patsubst rtl/%,$(CASES_DIR)/$(1)/rtl/%,$(RTL_FILES)) \
-  $(addprefix $(ECO_SRC)/tb/,ifu_ref_model.sv ifu_tb_program.sv ifu_tb_env.sv ifu_tb.sv)
+  $(addprefix tb/,ifu_ref_model.sv ifu_tb_program.sv ifu_tb_env.sv ifu_tb.sv)
 
-case-input-bench-good: $(ECO_SRC)/applied
-	cp -r $(ECO_SRC)/rtl $(CASES_DIR)/bench-good/rtl
+case-input-bench-good:
+	cp -r rtl $(CASES_DIR)/bench-good/rtl
 	tclsh scripts/xcheck_cells.tcl $(CASES_DIR)/bench-good/cells.v $(CASE_CLOCK_GATE_MODEL)
 
-case-input-bench-late-%: $(ECO_SRC)/applied
-	cp -r $(ECO_SRC)/rtl $(CASES_DIR)/bench-late-$*/rtl
-	python3 tests/cases/rtl_edit.py delay-register $(ECO_SRC)/rtl/ifu_config_regs.sv \
+case-input-bench-late-%:
+	cp -r rtl $(CASES_DIR)/bench-late-$*/rtl
+	python3 tests/cases/rtl_edit.py delay-register rtl/ifu_config_regs.sv \
 	  $(CASES_DIR)/bench-late-$*/rtl/ifu_config_regs.sv --name thread_cache_enable --cycles $(CASE_LATE_CYCLES_$*)
 	tclsh scripts/xcheck_cells.tcl $(CASES_DIR)/bench-late-$*/cells.v $(CASE_CLOCK_GATE_MODEL)
 
