@@ -81,6 +81,12 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# The router's design repair also buffers nets into or over the partitions
+# so that switching neighbours cannot disturb them. In run R16 that took
+# 4,927 nets after global routing, to edges of about 70 ps that no limit or
+# sign-off check asks for. Without it the stage found 78 slew misses against
+# the library's own limit.
+export ROUTER_NOISE_CURES = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
