@@ -422,6 +422,37 @@ added-cells: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 	$(call flow_script,$(TOP_ARGS),scripts/added_cells.tcl,added_cells) PLACED_DEF=$(TOP_DIR)/placed.def \
 	  > $(TOP_DIR)/added_cells.log 2>&1; status=$$?; echo "ifu_top:"; grep -h "^added" $(TOP_DIR)/added_cells.log; exit $$status
 
+# census of the top's repairs, stage by stage
+# Another run's layout is read with CENSUS_RESULTS, CENSUS_LOGS and
+# CENSUS_PARTITION_LIB pointing at its build.
+CENSUS_RESULTS ?= $(TOP_RESULTS)
+CENSUS_LOGS ?= $(TOP_FLOW)/logs/asap7/ifu_top/base
+CENSUS_PARTITION_LIB ?= $(THREAD_DIR)/ifu_thread_slow.lib
+CENSUS_DIR ?= $(TOP_DIR)/census
+CENSUS_STAGES := 3_3_place_gp 3_4_place_resized 3_place 4_1_cts 5_1_grt 5_2_route 6_final
+CENSUS_BUFFERS := BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+CENSUS_ENV := CENSUS_RESULTS=$(abspath $(CENSUS_RESULTS)) CENSUS_DIR=$(abspath $(CENSUS_DIR))
+.PHONY: repair-census
+repair-census:
+	@rm -rf $(CENSUS_DIR); mkdir -p $(CENSUS_DIR)
+	@for stage in $(CENSUS_STAGES); do \
+	  $(call flow_script,$(TOP_ARGS),scripts/repair_census.tcl,census_$$stage) $(CENSUS_ENV) CENSUS_STAGE=$$stage \
+	    > $(CENSUS_DIR)/$$stage.log 2>&1; status=$$?; grep -h "^census" $(CENSUS_DIR)/$$stage.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^census: $$stage .* nets" $(CENSUS_DIR)/$$stage.log; then \
+	    echo "census: FAIL $$stage, see $(CENSUS_DIR)/$$stage.log"; exit 1; fi; \
+	done
+	@$(call flow_script,$(TOP_ARGS),scripts/repeater_reach.tcl,census_reach) REACH_DIR=$(abspath $(CENSUS_DIR))/reach \
+	  REACH_RC_FILE=$(PLATFORM_DIR)/setRC.tcl REACH_LIB=$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(CELL_LIBS_SLOW)) \
+	  REACH_SLEW_MARGIN=20 REACH_BUFFERS="$(CENSUS_BUFFERS)" > $(CENSUS_DIR)/reach.log 2>&1; status=$$?; \
+	  grep -h "^census" $(CENSUS_DIR)/reach.log; test $$status -eq 0 -a -s $(CENSUS_DIR)/reach/reach.txt || \
+	  { echo "census: FAIL repeater reach, see $(CENSUS_DIR)/reach.log"; exit 1; }
+	@$(call flow_script,$(TOP_ARGS),scripts/routed_slews.tcl,census_slews) $(CENSUS_ENV) \
+	  CENSUS_LIBS="$(CELL_LIBS_SLOW) $(SLVT_LIBS_SLOW) $(TOP_SRAM_LIBS) $(abspath $(CENSUS_PARTITION_LIB))" \
+	  > $(CENSUS_DIR)/slews.log 2>&1; status=$$?; grep -h "^census" $(CENSUS_DIR)/slews.log; \
+	  test $$status -eq 0 && grep -q "^census: routed" $(CENSUS_DIR)/slews.log || \
+	  { echo "census: FAIL routed slews, see $(CENSUS_DIR)/slews.log"; exit 1; }
+	@python3 scripts/repair_census.py $(CENSUS_DIR) --log $(CENSUS_LOGS)/5_1_grt.log --reach $(CENSUS_DIR)/reach/reach.txt
+
 # hold paths of the routed partition against sign-off's view, and the
 # earliest arrivals at the partitions' pins in the top
 HOLD_SIGNOFF_DIR ?= $(BUILD)/signoff/full-ifu_thread
