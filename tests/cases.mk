@@ -21,7 +21,8 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   spares-resized spares-used spares-lo-buffer \
   spares-eco-open spares-eco-not-made spares-eco-unlisted spares-eco-unknown-pin spares-eco-short-line \
   eco-unknown-pin eco-scan-pin layers-moved-cell \
-  bench-late-cache-disable bench-late-cache-edge
+  bench-late-cache-disable bench-late-cache-edge \
+  census-missing-stage
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
   handoff-layout-good handoff-layout-notch-good handoff-sdc-good spares-good-thread \
@@ -60,6 +61,7 @@ CASE_EXPECT_eco-unknown-pin := has no pin Z
 CASE_EXPECT_eco-scan-pin := spare_aligner_sdfh_0/SE is a clock or scan pin
 CASE_EXPECT_layers-moved-cell := cells place other cells differently, so more than metal and via layers changed
 CASE_EXPECT_bench-late-cache-disable := cache disabled in its loop: HITS reads
+CASE_EXPECT_census-missing-stage := census: FAIL no database
 CASE_EXPECT_bench-late-cache-edge := cycles from the CONTROL edge that disables its cache: the lookup hit, expected a miss
 
 .PHONY: check-cases check-cases-good $(addprefix case-,$(CASES) $(GOOD_CASES))
@@ -332,3 +334,13 @@ case-input-bench-late-%:
 
 case-check-bench-%:
 	$(call sim_bench,$(CASES_DIR)/bench-$*,$(call case_bench_files,bench-$*),+test=cache_disable +period_ns=1.111)
+
+# repair census of the top with the tree step's database left out
+case-input-census-missing-stage:
+	mkdir -p $(CASES_DIR)/census-missing-stage/results
+	for stage in $(filter-out 4_1_cts,$(CENSUS_STAGES)); do \
+	  ln -s $(abspath $(CENSUS_RESULTS))/$$stage.odb $(CASES_DIR)/census-missing-stage/results/; done
+
+case-check-census-missing-stage:
+	$(MAKE) --no-print-directory repair-census CENSUS_RESULTS=$(CASES_DIR)/census-missing-stage/results \
+	  CENSUS_DIR=$(CASES_DIR)/census-missing-stage/census
