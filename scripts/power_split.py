@@ -82,6 +82,20 @@ def read_clock_list(path):
     return names
 
 
+def read_repair_list(path, rows):
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+    with open(path) as listing:
+        names = [line.strip() for line in listing if line.strip()]
+    if not names:
+        fail(f"{path} names no instance")
+    known = {row[0] for row in rows}
+    unknown = [name for name in names if name not in known]
+    if unknown:
+        fail(f"{path}: {len(unknown)} instances not in the table, such as {unknown[0]}")
+    return set(names)
+
+
 def parse_additions(items):
     additions = {}
     for item in items:
@@ -102,6 +116,7 @@ def main():
     parser.add_argument("--clock-list", help="clock instances, one name a line or sign-off's 'GROUP clock NAME' lines")
     parser.add_argument("--add", action="append", default=[], metavar="CELL=MW",
                         help="power to add for each instance of CELL that the table does not carry")
+    parser.add_argument("--repair-list", help="instances added after placement, one a line, to report as repair buffers")
     args = parser.parse_args()
 
     rows = read_rows(args.table)
@@ -110,6 +125,9 @@ def main():
     if clock_list:
         print(f"power_split: {len(clock_list)} clock instances listed in {args.clock_list}")
     additions = parse_additions(args.add)
+    repair = read_repair_list(args.repair_list, rows) if args.repair_list else set()
+    if repair:
+        print(f"power_split: {len(repair)} repair instances listed in {args.repair_list}")
 
     # find the partitions, as macro rows or as flat cells under their instances
     partitions = {row[0] for row in rows if row[1] == args.partition_cell}
@@ -124,6 +142,8 @@ def main():
     # sort every instance into one component
     order = ["clock network", "sequential", "SRAM macros", "hardened partitions", "combinational",
              "fill, decap and taps"]
+    if repair:
+        order.insert(order.index("combinational"), "repair buffers")
     totals = {name: 0.0 for name in order}
     counts = {name: 0 for name in order}
     leakage = 0.0
@@ -140,6 +160,8 @@ def main():
             component = "SRAM macros"
         elif GATE.match(cell) or CLOCK_NAME.match(base_name(instance)) or instance in clock_list:
             component = "clock network"
+        elif instance in repair:
+            component = "repair buffers"
         elif SEQUENTIAL.match(cell):
             component = "sequential"
         elif PHYSICAL.match(cell):

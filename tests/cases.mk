@@ -21,7 +21,7 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   spares-resized spares-used spares-lo-buffer \
   spares-eco-open spares-eco-not-made spares-eco-unlisted spares-eco-unknown-pin spares-eco-short-line \
   eco-unknown-pin eco-scan-pin layers-moved-cell \
-  bench-late-cache-disable bench-late-cache-edge
+  bench-late-cache-disable bench-late-cache-edge power-repair-unknown
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
   handoff-layout-good handoff-layout-notch-good handoff-sdc-good spares-good-thread \
@@ -60,6 +60,7 @@ CASE_EXPECT_eco-unknown-pin := has no pin Z
 CASE_EXPECT_eco-scan-pin := spare_aligner_sdfh_0/SE is a clock or scan pin
 CASE_EXPECT_layers-moved-cell := cells place other cells differently, so more than metal and via layers changed
 CASE_EXPECT_bench-late-cache-disable := cache disabled in its loop: HITS reads
+CASE_EXPECT_power-repair-unknown := 1 instances not in the table, such as hold9
 CASE_EXPECT_bench-late-cache-edge := cycles from the CONTROL edge that disables its cache: the lookup hit, expected a miss
 
 .PHONY: check-cases check-cases-good $(addprefix case-,$(CASES) $(GOOD_CASES))
@@ -332,3 +333,13 @@ case-input-bench-late-%:
 
 case-check-bench-%:
 	$(call sim_bench,$(CASES_DIR)/bench-$*,$(call case_bench_files,bench-$*),+test=cache_disable +period_ns=1.111)
+
+# power split with a repair list that names an instance the table lacks
+case-input-power-repair-unknown:
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(CASES_DIR)/power-repair-unknown/instances.tsv
+	printf 'hold1\tHB1xp67_ASAP7_75t_L\t1e-06\t1e-06\t1e-09\t2.001e-06\n' >> $(CASES_DIR)/power-repair-unknown/instances.tsv
+	printf 'hold1\nhold9\n' > $(CASES_DIR)/power-repair-unknown/repair.list
+
+case-check-power-repair-unknown:
+	python3 scripts/power_split.py $(CASES_DIR)/power-repair-unknown/instances.tsv \
+	  --repair-list $(CASES_DIR)/power-repair-unknown/repair.list
