@@ -433,6 +433,74 @@ hold-paths: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 	  HOLD_TOP_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(THREAD_DIR)/ifu_thread_fast.lib" \
 	  > $(THREAD_DIR)/hold_paths.log 2>&1; status=$$?; grep -h "^hold" $(THREAD_DIR)/hold_paths.log; exit $$status
 
+# hold cells of a routed top by launch and capture pair
+# Point the MEASURE_ variables at another build to measure it; only its
+# databases and views are read.
+MEASURE_DIR ?= $(BUILD)/measure
+MEASURE_NAME ?= ifu_top
+MEASURE_TOP_RESULTS ?= $(TOP_RESULTS)
+MEASURE_TOP_PLACED ?= $(TOP_DIR)/placed.def
+MEASURE_PARTITION_DIR ?= $(THREAD_DIR)
+MEASURE_TOP_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(MEASURE_PARTITION_DIR)/ifu_thread_fast.lib
+.PHONY: top-hold
+top-hold:
+	@mkdir -p $(MEASURE_DIR)/$(MEASURE_NAME)
+	@echo "top-hold: $(MEASURE_TOP_RESULTS), log $(MEASURE_DIR)/$(MEASURE_NAME)/top_hold.log"
+	$(call flow_script,$(TOP_ARGS),scripts/top_hold.tcl,top_hold) TOP_HOLD_DIR=$(MEASURE_DIR)/$(MEASURE_NAME) \
+	  TOP_HOLD_ODB=$(MEASURE_TOP_RESULTS)/6_final.odb TOP_HOLD_SPEF=$(MEASURE_TOP_RESULTS)/6_final.spef \
+	  TOP_HOLD_PLACED_DEF=$(MEASURE_TOP_PLACED) TOP_HOLD_SDC=$(PROJECT_ROOT)/constraints/ifu_top.func.sdc \
+	  TOP_HOLD_LIBS="$(MEASURE_TOP_LIBS)" > $(MEASURE_DIR)/$(MEASURE_NAME)/top_hold.log 2>&1; \
+	  status=$$?; grep -h "^top-hold" $(MEASURE_DIR)/$(MEASURE_NAME)/top_hold.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^top-hold: done" $(MEASURE_DIR)/$(MEASURE_NAME)/top_hold.log; then \
+	    grep -q "^top-hold: FAIL" $(MEASURE_DIR)/$(MEASURE_NAME)/top_hold.log || \
+	      echo "top-hold: FAIL no result, see $(MEASURE_DIR)/$(MEASURE_NAME)/top_hold.log"; exit 1; fi
+
+# earliest arrivals at the partitions' inputs in both modes, against the
+# partition's minimum input delay of 0
+.PHONY: port-arrivals
+port-arrivals:
+	@mkdir -p $(MEASURE_DIR)/$(MEASURE_NAME)
+	@for mode in func shift; do \
+	  echo "ports: $$mode, log $(MEASURE_DIR)/$(MEASURE_NAME)/ports_$$mode.log"; \
+	  $(call flow_script,$(TOP_ARGS),scripts/hold_paths.tcl,hold_paths_top) HOLD_ROLE=top \
+	    HOLD_DIR=$(MEASURE_DIR)/$(MEASURE_NAME)/ports_$$mode HOLD_TOP_RESULTS=$(MEASURE_TOP_RESULTS) \
+	    HOLD_TOP_SDC=$(PROJECT_ROOT)/constraints/ifu_top.$$mode.sdc HOLD_TOP_LIBS="$(MEASURE_TOP_LIBS)" \
+	    > $(MEASURE_DIR)/$(MEASURE_NAME)/ports_$$mode.log 2>&1 || \
+	    { grep -h "^hold" $(MEASURE_DIR)/$(MEASURE_NAME)/ports_$$mode.log; echo "ports: FAIL $$mode session"; exit 1; }; \
+	  grep -h "^hold" $(MEASURE_DIR)/$(MEASURE_NAME)/ports_$$mode.log; \
+	done
+	python3 scripts/port_arrivals.py --view $(MEASURE_PARTITION_DIR)/ifu_thread_fast.lib --netlist $(MEASURE_PARTITION_DIR)/final.v \
+	  --mode func=$(MEASURE_DIR)/$(MEASURE_NAME)/ports_func/top_pins.tsv \
+	  --mode shift=$(MEASURE_DIR)/$(MEASURE_NAME)/ports_shift/top_pins.tsv > $(MEASURE_DIR)/$(MEASURE_NAME)/ports.txt; \
+	  status=$$?; cat $(MEASURE_DIR)/$(MEASURE_NAME)/ports.txt; exit $$status
+
+# power by component of both levels from their sign-off runs, with the cells
+# added after placement as a component of their own
+# The assumed SRAM powers are sign-off's own, and the top takes the
+# partition's total for each of its four copies.
+MEASURE_THREAD_SIGNOFF ?= $(BUILD)/signoff/full-ifu_thread
+MEASURE_TOP_SIGNOFF ?= $(BUILD)/signoff/full-ifu_top
+MEASURE_THREAD_PLACED ?= $(THREAD_DIR)/placed.def
+macro_power = $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/--add \1=\2/p' signoff/$(1).limits.toml)
+.PHONY: repair-power
+repair-power:
+	@mkdir -p $(MEASURE_DIR)/$(MEASURE_NAME)
+	@set -e; for level in ifu_thread ifu_top; do \
+	  if [ $$level = ifu_thread ]; then signoff_dir=$(MEASURE_THREAD_SIGNOFF); placed=$(MEASURE_THREAD_PLACED); \
+	    adds="$(call macro_power,ifu_thread)"; \
+	  else signoff_dir=$(MEASURE_TOP_SIGNOFF); placed=$(MEASURE_TOP_PLACED); \
+	    adds="$(call macro_power,ifu_top) --add ifu_thread=$$thread_mw"; fi; \
+	  out=$(MEASURE_DIR)/$(MEASURE_NAME)/power_$$level; \
+	  echo "power: $$level from $$signoff_dir"; \
+	  python3 scripts/repair_list.py --placed $$placed --netlist $$signoff_dir/layout/final.v --out $$out.list; \
+	  python3 scripts/repair_list.py --placed $$placed --netlist $$signoff_dir/layout/final.v --out $$out.hold.list --hold-only; \
+	  python3 scripts/power_split.py $$signoff_dir/power/instances.tsv --repair-list $$out.list $$adds > $$out.txt; \
+	  cat $$out.txt; \
+	  python3 scripts/power_split.py $$signoff_dir/power/instances.tsv --repair-list $$out.hold.list $$adds > $$out.hold.txt; \
+	  echo "power: $$level hold cells alone: $$(grep '^repair buffers' $$out.hold.txt)"; \
+	  thread_mw=$$(awk '/^total with additions/ { print $$NF }' $$out.txt); \
+	done
+
 # hand-off views of both routed levels, the partition first
 # The SPEF of each corner is sign-off's own extraction, and the partition's
 # Liberty is the view that the top was built and signed off with.
