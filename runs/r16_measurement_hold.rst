@@ -319,44 +319,46 @@ The partition is the same in both releases.
    * - Clock network
      - 0.613
      - 1.209
-     - pending
+     - 1.189
    * - Sequential
      - 1.450
      - 2.406
-     - pending
+     - 2.417
    * - Combinational
      - 0.480
      - 2.065
-     - pending
+     - 2.076
    * - Repair buffers
      - 0.053 (905 cells)
      - 2.598 (13,500 cells)
-     - pending
+     - 2.537 (11,860 cells)
    * - of which hold cells
      - 0.049 (888 cells)
      - 0.303 (2,170 cells)
-     - pending
+     - 0.463 (3,070 cells)
    * - SRAMs, with assumed power
      - 5.447
      - 10.066
-     - pending
+     - 10.066
    * - Partitions
      -
      - 32.176
-     - pending
+     - 32.176
    * - Total
      - 8.044
      - 50.520
-     - pending
+     - 50.461
 
-At the top, 11,330 of the 13,500 repair cells are setup, slew and fanout
-buffers and rebuilt logic. The hold cells draw 0.30 mW of
-50.5 mW.
+At the top, most repair cells are setup, slew and fanout buffers and rebuilt
+logic (8,790 of 11,860 in R16). The hold cells draw 0.46 mW of 50.46 mW in
+R16, against 0.30 mW in release 1.4, so removing every cell that the margin
+holds would save well under 1% of the total.
 
 Not measured
 ------------
 
-* R16's top power waits for its sign-off run.
+* R16's top power is read from sign-off's instance table, written while its
+  whole run was still going. Its report was not read.
 * The top's figures are the flow's view (routed parasitics, flow
   constraints). Sign-off's view of the top was not compared endpoint by
   endpoint, so the shift links' figures in sign-off's shift mode are not
