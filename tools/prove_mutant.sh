@@ -38,7 +38,11 @@ golden_files="$root/rtl/ifu_pkg.sv $(ls "$root"/rtl/*.sv | grep -v ifu_pkg.sv)"
 mutant_files="$work/rtl/ifu_pkg.sv $(ls "$work"/rtl/*.sv | grep -v ifu_pkg.sv)"
 gatesyn ref --top ifu_thread $lib_args -o "$work/in/golden.v" --findings "$work/in/golden.findings" \
   $golden_files > "$work/golden_ref.log" 2>&1
-gatesyn --top ifu_thread $lib_args --threads 4 --same-polarity --stages "$work/in/stages" \
+# Keep every register that is read, also constant ones. Without --block the
+# decoded packet's slot 0 valid bit, which has no reset and only loads 1, becomes
+# a tie cell, and the reference's free power-up value differs at the packet
+# SRAM's wd_in[87] for any change.
+gatesyn --top ifu_thread $lib_args --threads 4 --same-polarity --block --stages "$work/in/stages" \
   -o "$work/in/mutant.v" $mutant_files > "$work/mutant_synth.log" 2>&1
 
 # job: both designs from their reset, every port compared
