@@ -10,7 +10,7 @@ EQUIV_THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: all synth place finish rules pictures bench mutants ci ci-flow equivalence early check-floorplan check-floorplan-thread check-floorplan-top xcheck signoff handoff abstract clean FORCE
+.PHONY: all synth place finish rules pictures bench mutants prove-loop-mutant ci ci-flow equivalence early check-floorplan check-floorplan-thread check-floorplan-top xcheck signoff handoff abstract clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -276,6 +276,23 @@ bench:
 mutants:
 	signoff run signoff/ifu_thread.toml --only mutants -j 6 --out build/signoff/mutants-ifu_thread
 	signoff run signoff/ifu_top.toml --only mutants -j 6 --out build/signoff/mutants-ifu_top
+
+# loop state proof of partition mutant 100 of seed 4
+# The run goes on when a task fails, because the controls must fail. Each
+# task is judged from its own status and log.
+LOOP_PROOF_DIR := $(BUILD)/proofs/loop_mutant
+PROOF_THREADS ?= 2
+LOOP_PROOF_PASS := prove prove_reset_only
+LOOP_PROOF_FAIL := bmc_pc count_bit
+
+prove-loop-mutant:
+	@rm -rf $(LOOP_PROOF_DIR)
+	python3 tests/proofs/loop_copies.py rtl/ifu_loop_state.sv $(LOOP_PROOF_DIR)
+	cp rtl/ifu_pkg.sv tests/proofs/loop_miter.sv tests/proofs/loop_mutant.sby $(LOOP_PROOF_DIR)
+	@echo "proof: running $(LOOP_PROOF_PASS) $(LOOP_PROOF_FAIL), log $(LOOP_PROOF_DIR)/sby.log"
+	@cd $(LOOP_PROOF_DIR) && { sby -f -j $(PROOF_THREADS) loop_mutant.sby $(LOOP_PROOF_PASS) $(LOOP_PROOF_FAIL) \
+	  > sby.log 2>&1; echo "proof: sby exit $$?"; }
+	@sh tests/proofs/proof_results.sh $(LOOP_PROOF_DIR)/loop_mutant "$(LOOP_PROOF_PASS)" "$(LOOP_PROOF_FAIL)"
 
 # Run the sign-off checks of the sources beside the layout checks, to keep CI
 # near 20 minutes; their output is printed when both are done.
