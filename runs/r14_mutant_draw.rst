@@ -86,10 +86,11 @@ release 1.4's testbench shows it caught. *Free* means that the mutant
 changes something that the interface leaves free, or nothing at the ports at
 all in the runs named, and that a user would not expect the interface to fix
 it. *Allowance* is sign-off's allowance for a long counter's upper bits.
-*Open* means that the question was not settled. No survivor was proved
-equivalent with the project's equivalence checker. Two attempts, on
-partition mutants 100 of seed 4 and 97 of seed 6, ended with a difference at
-the packet SRAM's write data ``wd_in[87]``, whose traces were not analysed.
+No survivor was proved equal with the project's equivalence checker. Its
+attempts on partition mutants 100 of seed 4 and 97 of seed 6 ended with a
+difference at the packet SRAM's write data ``wd_in[87]``. For mutant 100 it
+came from the synthesis of the changed copy and not from the mutant (see
+Partition mutant 100).
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +119,11 @@ the packet SRAM's write data ``wd_in[87]``, whose traces were not analysed.
        interface requires, clears it. No proof.
    * - partition 4, 100
      - loop state, reset value of ``speculative`` bit 15
-     - open
-     - The bit is read only after a loop setup that writes it. The proof
-       found a difference at the packet SRAM's write data, not analysed.
+     - free
+     - The bit is ``start1[3]``, which is read only while loop 1's count is
+       nonzero, and the loop 1 setup that makes it nonzero writes
+       ``start1`` too. Proved for the loop state by ``make
+       prove-loop-mutant``.
    * - partition 5, 0
      - packet cache, the invalidate sweep ends at entry 61
      - test
@@ -164,7 +167,8 @@ the packet SRAM's write data ``wd_in[87]``, whose traces were not analysed.
      - free
      - Cleared at the second reset edge in any case. Port traces of a
        one-edge reset in test mode equal the design's. The proof attempt
-       ended as for mutant 100.
+       ended at the same pin as mutant 100's first attempt and was not run
+       again.
    * - top 2, 15
      - configuration registers, ``ISSUED``'s pending carry left out of a
        read
@@ -318,11 +322,116 @@ disabled thread's fetch stops free, since the bus does not show the write's
 edge, and execution sees the same packets. The specification keeps it free.
 
 With release 1.4's testbench every draw passes both bars. The 17 mutants
-that survive are those answered *free*, *allowance* or *open* above, and no
+that survive are those answered *free* or *allowance* above, and no
 other: partition seed 4 keeps 27 and 100, seed 6 keeps 12 and 97, and the
 changed top keeps 15 and 101 at seed 2, 2, 15 and 103 at seed 3, 98 at
 seed 4, 6, 11, 17, 29, 104 and 109 at seed 5, and 98 at seed 6. Seed 5
 passes with 26 of 30, one above the bar.
+
+Partition mutant 100
+--------------------
+
+The mutant changes the reset and clear value of the loop state's
+``speculative`` register from 0 to ``88'h8000`` (the change
+``s/speculative <= '0;/speculative <= 88'h8000;/`` in
+``rtl/ifu_loop_state.sv``). Bit 15 is ``start1[3]``, PC bit 3 of loop 1's
+start address.
+
+The equivalence checker's first attempt found a difference at ``wd_in[87]``
+in the power-up frame, inside the reset, with the SRAM idle. That pin is the
+valid bit of slot 0 of the front's decoded packet register
+(``u_front.dp_ops[55]``), which has no reset and only ever loads 1. The
+script's synthesis of the changed copy turned it into a tie cell, while the
+reference kept its power-up value free. A change of a comment alone gives
+the same difference, so it says nothing about the mutant.
+``tools/prove_mutant.sh`` now keeps every register that is read in that
+synthesis (*Tools*, Files), and the comment change then proves equal. On the
+mutant the checker then ran out of search after 686 s of its 900 s budget,
+without a relation between the registers and without a trace that reaches a
+port.
+
+The relation that it missed is this one. In every stored copy of the loop
+state (``speculative``, ``committed``, the four records and the four history
+entries) the two designs agree on every field but ``start1``, and ``start1``
+may differ only while ``count1`` is 0. Reset and clear load ``count1`` with
+0, and only a loop 1 setup loads a nonzero count, in the same edge as
+``start1``. While ``count1`` is 0 loop 1 can't branch back, so ``loop_back``
+is equal, and ``loop_back_pc`` is equal whenever ``loop_back`` is high.
+
+``make prove-loop-mutant`` proves the relation by k-induction on a miter of
+the original and the changed loop state, with open tools standing in where
+the equivalence checker gave no answer. It writes the copies from the RTL by
+checked edits, with the clock gates of the records and history entries as
+load enables on the same condition. Every input is free and both copies
+power up alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - Task
+     - Copy
+     - Asserted
+     - Result
+   * - ``prove``
+     - the change above
+     - the relation, equal ``loop_back``, and equal ``loop_back_pc`` while
+       ``loop_back`` is high
+     - pass, required
+   * - ``prove_reset_only``
+     - ``88'h8000`` at reset, 0 at clear
+     - as ``prove``
+     - pass, required
+   * - ``bmc_pc``
+     - the change above
+     - as ``prove``, with ``loop_back_pc`` equal in every cycle
+     - fail, required
+   * - ``count_bit``
+     - ``88'h2``, a loop 1 count of 2
+     - as ``prove``
+     - fail, required
+
+The target's result lines, in 1 min 52 s with two threads::
+
+  proof: prove PASS as required, successful proof by k-induction.
+  proof: prove_reset_only PASS as required, successful proof by k-induction.
+  proof: bmc_pc FAIL as required, failed assertion loop_miter.any_cycle_pc_check at loop_miter.sv:101.5-101.79 step 1
+  proof: count_bit FAIL as required, failed assertion loop_miter.state_check at loop_miter.sv:98.5-98.41 step 1
+  proof: 4 of 4 tasks as required
+
+With a pass task and a fail task swapped, the target printed ``2 of 4 tasks
+as required`` and failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Run
+     - Synthesis of the changed copy
+     - Result
+   * - Mutant, as in R14
+     - constant registers removed
+     - difference at ``wd_in[87]``, 32 s
+   * - Comment change
+     - constant registers removed
+     - difference at ``wd_in[87]``, 17 s
+   * - Comment change
+     - every read register kept
+     - equal, 8 s
+   * - Mutant
+     - every read register kept
+     - no answer after 686 s
+   * - Loop state miter
+     - none, RTL copies
+     - both proofs pass, both controls fail
+
+The proof covers the loop state alone. The step from ``loop_back`` and
+``loop_back_pc`` to the partition's ports rests on reading packet select's
+RTL, which reads the two only in ``next_pc = loop_back ? loop_back_pc :
+sequential_pc`` and in the ``loop_back`` term of its cache mode. ``scan_en``
+is held at 0, and with it high the scan chains shift ``speculative[15]``
+out. Partition mutant 97 of seed 6 ended at the same pin and was not run
+again.
 
 New rules and checks
 --------------------
@@ -437,8 +546,9 @@ repeats every run from four starts on two netlists, and its check took
 What was not done
 -----------------
 
-* No survivor answered *free* has a proof, and partition mutant 100 of seed
-  4 is open.
+* No survivor answered *free* has a proof but partition mutant 100 of seed
+  4, whose proof covers the loop state alone.
+* Partition mutant 97 of seed 6 was not run again with the changed script.
 * The probe runs behind the answers for mutants 93, 97, 29 and 104 were made
   with copies of the bench that print every port event, and are not kept.
 * The catches of loop state mutants 27 and 13 depend on random redirects
