@@ -377,6 +377,50 @@ In shift, OpenSTA passes no clock edge through a clock gate whose SE is held
 at 1, so the check holds the scan flops' SE pins and the partitions'
 ``scan_en`` pins at 1 instead of the port, as flat timing does.
 
+Loop state proof of mutant 100
+------------------------------
+
+``make prove-loop-mutant`` proves that partition mutant 100 of seed 4 (run
+R14, the reset value of ``speculative`` bit 15 in the loop state) changes
+nothing at the loop state's outputs. It needs only the sources and takes
+about two minutes with two threads (``PROOF_THREADS``).
+
+``tests/proofs/loop_copies.py`` writes the original and the changed copies of
+``rtl/ifu_loop_state.sv`` into ``build/proofs/loop_mutant/``. Each edit must
+match its RTL text exactly once, so the script stops when the RTL has
+changed there, and you then update the edits. The copies load their records
+and history entries through enables on the clock gates' conditions, with
+``scan_en`` at 0. The miter ``tests/proofs/loop_miter.sv`` asserts equal
+``loop_back``, equal ``loop_back_pc`` while ``loop_back`` is high, and the
+relation between the stored states that *R14 wider mutant draw and the
+tests that answer it*, section Partition mutant 100, derives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Task
+     - Design
+     - Required
+   * - ``prove``
+     - the mutant
+     - pass by k-induction
+   * - ``prove_reset_only``
+     - the mutant's value at reset alone
+     - pass by k-induction
+   * - ``bmc_pc``
+     - the mutant, with ``loop_back_pc`` asserted equal in every cycle
+     - fail
+   * - ``count_bit``
+     - a reset value of 2 in loop 1's count instead
+     - fail
+
+The target prints a ``proof:`` line for each task and a count, and fails
+when any task's result is not the required one, or when a status or log is
+missing. The two failing tasks are the check's own bad inputs, so it is not
+in ``make check-cases``. With a pass task and a fail task swapped
+(``LOOP_PROOF_PASS`` and ``LOOP_PROOF_FAIL``) it was seen to fail.
+
 Bad inputs
 ----------
 
