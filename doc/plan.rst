@@ -792,9 +792,8 @@ The registers are on ``clk`` (map in *Medaka-IFU interface*, section
 *Registers*). They drive these partition inputs:
 
 * ``cfg_enable`` of thread ``n`` from ``CONTROL[n]``,
-* ``cfg_cache_enable`` of every thread from ``CONTROL[8]``, and from release
-  1.3 on of thread ``n`` from ``CONTROL[8]`` and ``CONTROL[12+n]`` (section
-  *Per-thread cache disable*),
+* ``cfg_cache_enable`` of thread ``n`` from ``CONTROL[8]`` and
+  ``CONTROL[12+n]`` (section *Per-thread cache disable*),
 * ``cfg_start_pc`` of thread ``n`` from ``START_PCn[31:2]``,
 * ``cfg_invalidate`` of every thread, a one-cycle pulse for each write of 1 to
   ``INVALIDATE[0]``.
@@ -2246,15 +2245,17 @@ enables for one. A new partition master for one copy needs new base layers.
 Metal-only change
 -----------------
 
-The start of every metal-only change is release 1.2's routed database of
-each level. You rebuild it from the release commit with ``make finish`` at
-eight threads, which repeats the layout exactly (runs R08 and R09 gave
-byte-identical routed DEFs from two clones). The release's RTL and scripts
-stay as they are, so that this rebuild stays possible.
+The start of every metal-only change of release 2.0 is the release's routed
+database of each level. You rebuild it from the release commit with ``make
+finish`` at eight threads, which repeats the layout exactly (runs R08 and R09
+gave byte-identical routed DEFs from two clones). The release's RTL and
+scripts stay as they are, so that this rebuild stays possible.
 
-1. Write the RTL change as a patch in ``eco/``, which make applies to a copy
-   of the RTL, and synthesize the copy. Its netlist is the reference of the
-   equivalence check. Test changes are patches in ``eco/`` too.
+1. Write the RTL change as a patch in ``eco/``, apply it to a copy of the
+   RTL and synthesize the copy. Its netlist is the reference of the
+   equivalence check. A test change is a patch of the testbench in ``eco/``
+   too. In release 2.0 the folder holds only the make include of the trials
+   below.
 2. Write the change list from the difference between the old and the new
    netlist, register by register. Each new or changed gate maps onto a spare
    of the same function in the nearest group, within 40 um of its loads, and
@@ -2263,71 +2264,113 @@ stay as they are, so that this rebuild stays possible.
    ``disconnect INSTANCE PIN`` takes it off, for example
    ``connect spare_decode_nand2_0 A u_front.n123``. Only spare pins and the
    inputs of other cells may change.
-3. Apply the list with the scripted stage ``flow/scripts/eco_metal.tcl`` on
-   the routed database ``6_final.odb``, in a flow variant of its own (``make
-   eco-trial`` shows the calls). The stage first checks every line against
-   the database and refuses the whole list on the first fault, before it
-   changes anything. It then clears ``dont_touch`` on the spares and tie
-   nets that the list names, makes the connections, destroys the wires of
-   each net whose pins changed and routes those nets again with incremental
-   global and detailed routing. It fails if a cell was added, moved, resized
-   or removed, if a net is left unrouted or if the router reports a
-   violation. The flow's report and stream-out stages then run on the
-   variant.
+3. Apply the list with the scripted stage ``flow/scripts/eco_metal.tcl`` to
+   a copy of the routed database ``6_final.odb``, in a flow variant of its
+   own (``make eco-trial`` and ``make eco-trial-top`` show the calls). The
+   stage first checks every line against the database and refuses the whole
+   list on the first fault, before it changes anything. It then clears
+   ``dont_touch`` on the spares and tie nets that the list names, makes the
+   connections, destroys the wires of each net whose pins changed and routes
+   those nets again with incremental global and detailed routing. It fails
+   if a cell was added, moved, resized or removed, if a net is left unrouted
+   or if the router reports a violation. The flow's report and stream-out
+   stages then run on the variant.
 4. Sign the changed layout off with a sign-off configuration of its own,
    with the same limits, its own targets and a ``[frozen]`` section that
-   names the release database as ``start`` and keeps ``base_layers``,
-   ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``ports``. The
-   equivalence check compares the changed layout with the new synthesis, and
-   the RTL check with the patched RTL.
+   names the routed DEF of the release, copied when the change starts, as
+   ``start`` and keeps ``base_layers``, ``pins``, ``pin_order``,
+   ``outline``, ``clock_tree`` and ``ports``. The equivalence check compares
+   the changed layout with the new synthesis, and the RTL check with the
+   patched RTL.
 5. Run the spare check on the changed database with the change list
    (``make check-spares`` with ``THREAD_SPARE_CHANGES`` or
-   ``TOP_SPARE_CHANGES``, described in *Medaka-IFU own checks*). It holds
-   every spare and pin that the list names to the list, and must find every
-   other spare as it was.
+   ``TOP_SPARE_CHANGES``, described in *Medaka-IFU own checks*, section
+   *Spare cell check*). It holds every spare and pin that the list names to
+   the list, and must find every other spare as it was.
 
-The stage was tried on the partition of this release's build with a change
-that leaves the function as it was: the two spare inverters of the
-``aligner`` group put in series into the ``D`` input of one decoded-op
-register (``tests/eco/inverter_pair.changes``). The stage added, moved and
-resized no cell, rerouted four nets and left no routing violation. Sign-off,
-run with ``signoff/ifu_thread_eco.toml`` and only its ``frozen``,
-``equiv`` and timing checks, passed ``base_layers``, ``pins``,
-``pin_order``, ``outline``, ``clock_tree`` and ``ports`` with no change,
-proved the changed netlist equal to the partition's synthesis, and gave the
-same setup and hold slack as the base (run R10). Its other checks were not
-run on the trial. A list with a pin that the cell lacks is refused, and
-``make check-cases`` keeps that input.
+The stage routes in the level's own layers and holds the clock trunks to
+theirs before it reroutes, since the router also reroutes neighbouring nets.
+At the top the reserved M7 tracks are obstructions in the database, which it
+keeps clear. It refuses a clock pin and a scan flop's scan enable or scan
+input, which keep their tree and chain, and it reports each net that the
+list leaves with its driver alone.
 
 A change inside the partition also needs the partition's new abstract and
 timing views at the top, and the top's GDS merge then takes the new
 partition GDS.
 
-Release 1.3 applies the stage to the top (``make eco-top``, section
-*Per-thread cache disable*). At the top it reads the level's routing layers
-and holds the clock trunks to theirs before it reroutes, since the router
-also reroutes neighbouring nets, and the reserved M7 tracks are obstructions
-in the database that it keeps clear. It refuses a clock pin and a scan flop's
-scan enable or scan input, and it reports each net that the list leaves with
-its driver alone. Sign-off needed no spare listed under ``except``.
+Two trials show that release 2.0's spares can take a fix. Each applies a
+change list that leaves the function as it was, and the level's own
+synthesis stays the reference. Each runs on a copy of the routed level in
+``build/eco/<level>/`` and only reads the level's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Target
+     - Level
+     - Change list
+   * - ``make eco-trial``
+     - ``ifu_thread``
+     - ``tests/eco/inverter_pair.changes``: the two spare inverters of the
+       ``aligner`` group in series into the ``D`` input of the decoded-op
+       register ``u_front.dp_ops[167]``
+   * - ``make eco-trial-top``
+     - ``ifu_top``
+     - ``tests/eco/top_inverter_pair.changes``: the two spare inverters of
+       the ``config`` group in series into the ``D`` input of
+       ``u_ahb_slave.access_write_data[13]``, a register on ``hclk``
+
+``make eco-trials`` runs both and then checks each trial against its routed
+level. ``make signoff`` runs it as its last step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - What must hold
+   * - the stage
+     - no cell added, moved, resized or removed, no unrouted net and no
+       routing violation
+   * - ``make eco-check-spares``
+     - ``make check-spares`` with each list and changed database: the spares
+       and pins that a list names are as listed, and every other spare as the
+       layout flow placed it
+   * - ``make eco-layers``
+     - the trial's stream differs from its routed level's on metal and via
+       layers only (``scripts/gds_layers.py``)
+   * - ``make eco-frozen``
+     - sign-off's frozen check with ``signoff/ifu_thread_trial.toml`` and
+       ``signoff/ifu_top_trial.toml``: ``base_layers``, ``pins``,
+       ``pin_order``, ``outline``, ``clock_tree`` and ``ports`` as in the
+       routed level
+
+The trials run only sign-off's frozen check, and a real fix is signed off in
+full (step 4). On the partition of run R10 the inverter pair rerouted four
+nets, and sign-off's frozen, equivalence and timing checks of that trial
+passed with the base's setup and hold slack. The stage's own
+bad inputs, a list with a pin that the cell lacks and one that moves a spare
+flop's scan enable, are kept in ``make check-cases``.
 
 Per-thread cache disable
 ========================
 
-Release 1.3 is the first functional metal-only change. It lets software turn
-off one thread's decoded-packet cache while the other threads keep theirs,
-to work round a loop that misbehaves in the cache on one thread. The register
-bits are in *Medaka-IFU interface*, section *Registers*: ``CONTROL[15:12]``
-disable the caches of threads 0 to 3, and thread ``n``'s cache is enabled when
-``CONTROL[8]`` is 1 and ``CONTROL[12+n]`` is 0. The partition master is not
-changed. The change is made at the top, on each partition's existing
-``cfg_cache_enable`` pin (section *One master placed four times*), in the
-metal and via layers of release 1.2's routed top.
+The per-thread cache disable lets software turn off one thread's
+decoded-packet cache while the other threads keep theirs, to work round a
+loop that misbehaves in the cache on one thread. The register bits are in
+*Medaka-IFU interface*, section *Registers*: ``CONTROL[15:12]`` disable the
+caches of threads 0 to 3, and thread ``n``'s cache is enabled when
+``CONTROL[8]`` is 1 and ``CONTROL[12+n]`` is 0. The partition is not
+changed, and the top drives each partition's existing ``cfg_cache_enable``
+pin with that thread's own enable (section *One master placed four times*).
+Release 2.0 carries the change in its base layers.
 
-RTL change
-----------
+Registers
+---------
 
-The patch ``eco/rtl.patch`` changes the configuration registers and the top.
+The registers are in ``ifu_config_regs`` (``u_config_regs`` in the top).
 
 .. list-table::
    :header-rows: 1
@@ -2342,128 +2385,46 @@ The patch ``eco/rtl.patch`` changes the configuration registers and the top.
    * - ``thread_cache_enable[n]``
      - the next ``cfg_cache_enable`` and not the next ``cache_disable[n]``
 
-``thread_cache_enable[n]`` drives partition ``n``'s ``cfg_cache_enable`` pin in
-place of the shared ``cfg_cache_enable``. It is a register of its own rather
-than a gate after the two registers, because the shared net is the top's
-worst setup path in release 1.2, and a gate on it would have missed timing.
-Loaded from the next values, it changes at the same edge as the register
-bits, so every lookup sees the same enable as with a gate, and with
-``CONTROL[15:12]`` at 0 the block behaves as release 1.2 in every cycle.
-``CONTROL`` reads ``cache_disable`` at ``[15:12]``.
+``thread_cache_enable[n]`` drives partition ``n``'s ``cfg_cache_enable`` pin.
+It is a register of its own rather than a gate after the two registers,
+because the shared enable's net ran about 225 um from its register to P3's
+pin and was the top's worst setup path in release 1.2 (+15.0 ps, run R11),
+and a gate on it would have missed timing. As a register, each thread's
+enable can stand near its partition's pin, and the long wire moves to the
+register's input, which has most of the cycle. Loaded from the next values,
+it changes at the same edge as the register bits, so every lookup sees the
+same enable as with a gate, and with ``CONTROL[15:12]`` at 0 the block
+behaves as release 1.2 in every cycle. ``CONTROL`` reads ``cache_disable``
+at ``[15:12]``.
 
-Timing of the split net
------------------------
+``cache_disable[3:0]`` and ``thread_cache_enable[3:0]`` are ordinary
+registers of the RTL. They are synthesized with the rest of the top, swapped
+for scan flops and stitched into the top's chains, and release 2.0 places
+and clocks them as ordinary registers. No spare cell is used. ``make
+scan-sim`` shifts through them with the other flops of the top's chains, and
+the four-state check (``make xcheck``) starts them unknown like every other
+register (*Medaka-IFU own checks*, sections *Scan shift simulation* and
+*Four-state check*).
 
-In run R11 the top's worst setup path is ``u_config_regs.cfg_cache_enable``
-to ``u_thread3/cfg_cache_enable`` at +15.0 ps. From sign-off's report at SS:
+Releases 1.3 and 1.4
+--------------------
 
-.. list-table::
-   :header-rows: 1
+Releases 1.3 (commit dc6ba93) and 1.4 (commit e2d1aea) made the same change
+as a metal-only change of release 1.2's routed top, the changed top
+``ifu_top_eco``, on 42 of its spares in eight groups. The RTL and testbench
+changes were patches in ``eco/``, and release 1.4 changed the tests alone.
+Run R12 made the change and records its spare mapping and timing, and runs
+R13 and R15 built the two releases. Both build from their own commits, and
+the lock check of such a commit compares against the lock of its own time.
+Release 2.0 applies the RTL patch to the RTL and takes the locked testbench,
+release 1.4's with the testbench patch applied, and both patches are
+removed.
 
-   * - Part of the path
-     - Time (ps)
-   * - Launch clock at the register, ten tree levels
-     - 338.8
-   * - Clock to output, an inverter and eight buffers over about 225 um of
-       wire run from the register (189, 17) to the pin of P3 (229, 202)
-     - 380.4
-   * - Arrival at ``u_thread3/cfg_cache_enable``
-     - 719.2
-   * - Capture at the partition's clock pin, four tree levels, less the
-       uncertainty, plus the reconvergence credit
-     - 1,248.7
-   * - Setup inside the partition, from its timing view
-     - 514.5
+Testbench
+---------
 
-The partition keeps 778 ps of the cycle for this input (section *Partition
-port budgets*), so the top has little room for the long wire. A spare gate on
-it would add its own 16 ps and a detour (section *Distance to a group*), and
-the path would fail. With ``thread_cache_enable[n]`` in the group nearest to
-each pin, the pin's path is the register's clock to output, one inverter and
-at most 30 um of wire, and the long wire moves to the register's input, which
-has most of the cycle.
-
-In release 1.1 (run R09) the top's worst setup path was ``issue_ready`` to
-``u_thread3/pk_take`` at +28.2 ps, and this path was not among the three
-worst, all at +47.9 ps or more. Run R09's path reports are not kept, so the
-split of the change between the clock and the data path was not measured.
-The reading of run R11 points at the clock: the launch register sits in the
-south strip, whose five spare groups added ten flops to that part of the
-tree, the tree grew from 91 to 149 buffers, and the register's leaf is ten
-levels below the root while the partition's clock pin is four.
-
-Spare mapping
--------------
-
-The change list is written by ``scripts/eco_changes.py`` from the plan
-``eco/cache_disable.plan``. The script first takes the difference between
-release 1.2's synthesis and the patched one by random simulation of every
-register's next value, every macro input and every output (8,192 states, with
-the bits of a bus taking small numbers in half of them so that index decodes
-are hit). The difference is 8 new registers and 8 changed points, the four
-partition enables and ``access_read_data[15:12]``, and the plan must cover
-exactly that. The script then finds the plan's anchors in the routed top by
-structure, from the registers' names, and applies the list to a copy of the
-routed netlist, which must equal the patched synthesis at every point before
-the list is written.
-
-The spare flops have only ``QN``, and every register keeps its polarity, so
-each flop holds its register's value and its ``QN`` is inverted where the
-value is needed. Each disable takes one multiplexer cell (``AO22``, or
-``AOI22`` with an inverter), a ``NOR2`` for the reset and a ``NAND2`` that
-forms the enable's next value with the next ``CONTROL[8]``. The read-back
-ORs each disable, gated by the access to ``CONTROL``, into the read data
-register's input. The OR of bit 12 is an ``XOR2``, which is exact because
-the read value of that bit is 0 whenever ``CONTROL`` is read, and the OR of
-bit 14 is an ``AO22`` with each input on both pins of an AND pair. A tie-high
-would serve there too, but sign-off counts a spare tie cell whose output was
-open as a cell added once it is connected, so the mapping uses none.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 34 50
-
-   * - Group
-     - Spares
-     - Use
-   * - ``sched``
-     - 2 ``SDFH``, ``AO22``, ``AOI22``, ``INV``, 2 ``NOR2``, 2 ``NAND2``
-     - ``cache_disable[0]`` and ``[1]`` with their next values, and the
-       next enables of threads 0 and 1
-   * - ``config``
-     - 2 ``SDFH``, ``AOI22``, 2 ``INV``, ``BUF``, 2 ``NOR2``, 2 ``NAND2``,
-       ``XOR2``, ``OAI22``, ``AO22``
-     - ``cache_disable[2]`` and ``[3]``, the next values of disable 2 and
-       enable 2, the ``CONTROL`` read select, and the read-back of bits 12 to
-       14
-   * - ``ahb``
-     - ``AO22``, ``BUF``, 2 ``NOR2``, ``NAND2``, ``INV``, ``OAI22``
-     - the next values of disable 3 and enable 3, and the read-back of bit
-       15; its flops are on ``hclk`` and stay unused
-   * - ``ch_p0``, ``fetch``, ``ch_e``, ``p3_e``
-     - ``SDFH`` and 2 ``INV`` each
-     - ``thread_cache_enable[0]`` to ``[3]`` beside partitions P0 to P3
-   * - ``gap01``
-     - ``BUF``
-     - a repeater on thread 0's 233 um next enable, whose slew was 0.45 ns
-       against the limit of 0.32 without it
-
-The buffers of ``config`` and ``ahb`` delay the reset into the disable flops
-of those groups. The reset reaches them about 60 ps after the ``rst_n`` pin
-at FF while their clock arrives 51 ps after the reference register's, and
-without the buffers hold in ``shift`` at FF missed by 2.4 ps (run R12).
-
-The change uses 42 spares in eight groups. ``config`` keeps only its tie
-cells, ``sched`` its ``OAI22``, ``XOR2``, an inverter and its buffer, and
-``ahb`` has no flop on ``clk``, so a later fix of the configuration registers
-or the scheduler finds no spare flop within 40 um. The nearest free flops
-are in ``issue``, ``gap12`` and the channel groups.
-
-Testbench change
-----------------
-
-The patch ``eco/tb.patch`` gives the reference model the disable bits and
-adds the run ``test=cache_disable``. Each thread runs a loop of six to ten
+The reference model holds the disable bits, and the run
+``test=cache_disable`` tests them. Each thread runs a loop of six to ten
 packets from its decoded-packet cache. For each thread in turn, the
 testbench disables that thread's cache in the middle of its loop and enables
 it again while the other three keep hitting, and it compares every issued
@@ -2525,10 +2486,10 @@ The testbench moves the redirect until it has met each of the three cycles
 in both directions, prints the cycles that it met, and fails if one is
 missing. After each trial the lines return, and the packets and ``HITS``
 are compared with the reference model. Two bad inputs of ``make check-cases``
-copy the patched RTL with ``thread_cache_enable`` late by registers. Four
-cycles late, the ``HITS`` check of a thread's cache disabled in its loop
-fails, and one cycle late, the redirect at the edge before the write's hits
-where it must miss.
+copy the RTL with ``thread_cache_enable`` late by registers. Four cycles
+late, the ``HITS`` check of a thread's cache disabled in its loop fails, and
+one cycle late, the redirect at the edge before the write's hits where it
+must miss.
 
 A run prints ``FIGURE redirect_hit_cycles`` only if one of its tests
 measured a redirect to a cached packet, so a run without one gives no figure
@@ -2537,50 +2498,13 @@ cache that is disabled or whose enable has just changed, so it prints no such
 figure. Throughput and the redirect figure are still taken from
 ``test=workload``.
 
-The bench has at most twelve runs, so the patched bench runs several tests in
+The bench has at most twelve runs, so the testbench runs several tests in
 one run when they are named together, each from its own power-on reset with
-fresh models, the same seed and the clock phase that time 0 had.
-``test=core_reset,fabric_reset`` runs the two reset tests so, and each prints
-the same log as alone. ``test=registers`` takes the expected value of
-``CONTROL`` from the reference model, since release 1.2's bench expected the
-bits 15:12 that it writes as ones to read 0.
-
-The existing nets that gain loads are ``CONTROL[8]``'s next value, the
-``CONTROL`` write select and its inverse, the synchronized reset, the access
-and index select and ``access_write_data[15:12]``. The enables' next values
-run 121 to 233 um from the strip to the channel groups, on new nets driven
-by a spare ``NAND2`` and received by a spare inverter. The routed wire of the
-nets that the change touches, from the change stage of run R12:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Wire (um)
-   * - next enables of threads 0 to 3 (``eco_y0`` with its repeated part,
-       ``eco_y1`` to ``eco_y3``)
-     - 131 and 103, 121, 138, 199
-   * - ``CONTROL`` write select and its inverse
-     - 100, 91
-   * - ``CONTROL[8]``'s next value, the synchronized reset
-     - 95, 96
-   * - ``access_write_data[12]`` to ``[15]`` (the registers' ``QN``)
-     - 79, 93, 39, 8
-   * - disables 0 to 3 (the spare flops' ``QN``, with their scan links)
-     - 57, 53, 45, 45
-   * - ``CONTROL`` read select from ``config`` to ``ahb``, bit 14's term back
-     - 42, 41
-   * - thread 3's next disable from ``ahb`` to its flop in ``config``
-     - 44
-
-The nets from ``sched`` to ``config`` and between ``config`` and ``ahb`` run
-beyond the 40 um of section *Distance to a group*, as do the next enables by
-design. In sign-off's reports of the changed top (run R12), the worst path
-under the crossing bound of the write data and index is now
-``u_ahb_slave.access_index[5]`` to thread 0's enable register, with +227.6 ps
-of the 1,111 ps bound, where ``rst_n`` to ``fetch_valid`` had been worst at
-+315.5 ps in release 1.2. That path now keeps +294.3 ps, since the
-synchronized reset carries the new loads too. Among the paths of ``clk`` none of the touched nets is on a worst
-path: the worst setup path (+31.8 ps) is ``redirect_valid`` to
-``u_thread3/pk_take``, and the worst hold path (+7.8 ps) the reset into
-``cache_disable[2]`` above.
+fresh models, the same seed and the clock phase that time 0 had, and each
+prints the same log as alone. Both levels run the same twelve: ``workload``,
+``redirects``, ``loops``, ``loop_redirects``, ``illegal``, ``backpressure``,
+``registers``, ``core_reset`` and ``fabric_reset`` in one run,
+``drop_bound``, ``invalidate``, ``four_word`` and ``cache_disable``.
+``test=registers`` takes the expected value of ``CONTROL`` from the
+reference model, since release 1.2's bench expected the bits 15:12 that it
+writes as ones to read 0.
