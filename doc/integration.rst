@@ -680,11 +680,12 @@ held for four cycles with ``test_mode`` low.
 Spare cells
 ===========
 
-Both levels carry spare cells for a fix in the metal and via layers alone.
-Every group holds the same 15 cells: two ``SDFHx1``, two ``NAND2x1``, two
-``NOR2x1``, one each of ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x2`` and
-``BUFx2``, two ``INVx1`` and a ``TIEHIx1``, all of the ``_ASAP7_75t_L``
-threshold, with a ``TIELOx1`` that holds every spare input low. The groups
+Both levels carry spare cells for a fix in the metal and via layers alone,
+and release 2.0 uses none of them. Every group holds the same 15 cells: two
+``SDFHx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI22x1``,
+``OAI22x1``, ``AO22x1``, ``XOR2x2`` and ``BUFx2``, two ``INVx1`` and a
+``TIEHIx1``, all of the ``_ASAP7_75t_L`` threshold, with a ``TIELOx1`` that
+holds every spare input low. The groups
 and their points are in the specification's Spare cells section.
 
 .. list-table::
@@ -720,33 +721,24 @@ finds no spare. A change to a partition's spares changes all four copies,
 so a fix for one thread alone is made with the top's spares on that copy's
 ports.
 
-Release 1.3
+Release 2.0
 ===========
 
-Release 1.3 adds the per-thread cache disable, ``CONTROL[15:12]``
-(*Medaka-IFU interface*, section *Registers*), as a metal-only change of the
-top on release 1.2's base layers. ``make handoff`` writes release 1.2's views
-into ``build/handoff/`` and ``make eco-handoff`` the changed top's into
-``build/eco/handoff/``, through the same steps. What changes for you:
+Release 2.0 carries the per-thread cache disable, ``CONTROL[15:12]``, in
+new base layers at both levels. What changes for you:
 
-* The register bits. Software written for release 1.2 that writes ones to
-  ``CONTROL[15:12]`` disables caches on release 1.3 (*Medaka-IFU interface*,
-  section *Software*).
-* The top's GDS differs from release 1.2's on the metal and via layers M1 to
-  M7 and V1 to V6 only. No cell is added, moved, resized or removed, and M8,
-  M9 and every base layer are unchanged. ``make eco-layers`` counts the
-  shapes of each layer in both streams (run R12).
-* The top's netlists, SPEF, constraints and timing models are new. The ports,
-  pins, outline, abstract and power grid are those of release 1.2.
-* The partition's views are unchanged. Every copy keeps its GDS, LEF,
-  Liberty, netlist and SPEF of release 1.2.
-* The change uses 42 of the top's 285 spares, in eight groups (specification,
-  section *Per-thread cache disable*). Eight spare flops now hold functional
-  state, so test patterns made for release 1.2 expect the wrong capture
-  values there and must be generated again. The chains and their order are
-  unchanged.
-* The old shared enable's inverter and buffers stay in place and drive three
-  nets with no load. They cost leakage only.
+* Every view of both levels is new: GDS, LEF, Liberty, netlists, SPEF and
+  SDC. ``make handoff`` writes them into ``build/handoff/``, through the
+  steps of *Hand-off views*.
+* The register bits behave as in release 1.3 (*Medaka-IFU interface*,
+  section *Registers*). Software written for release 1.2 that writes ones
+  to ``CONTROL[15:12]`` disables caches (*Medaka-IFU interface*, section
+  *Software*).
+* The cache-disable registers are ordinary scan flops in the top's chains,
+  so test patterns must be generated for release 2.0's chains.
+* The top's outline, notch and port positions are those of release 1.2.
+* If you need the changed-top views of releases 1.3 and 1.4, build them from
+  those releases' own commits.
 
 Checks on the views
 ===================
