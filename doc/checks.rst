@@ -83,21 +83,21 @@ For the partition's trial this is::
      - Change list of the level
      - None
 
-A level without a list is checked as release 1.2 placed it, as above. With a
-list, the check reads the lines as the stage does, so a pin goes by the last
+A level without a list is checked as the layout flow placed it, as above. With
+a list, the check reads the lines as the stage does, so a pin goes by the last
 line that names it, and every pin that the list names must be on its listed
 net, or open after ``disconnect``. This holds for the inputs of other cells
 too, such as a register's ``D`` or a partition pin. A spare that the list
 names counts as used. Its listed pins are judged by the list alone, and its
-other pins must be as release 1.2 left them: inputs on the tie net, gate
-outputs without a load, and a flop's ``CLK``, ``SE``, ``SI`` and ``QN`` on
-the clock tree and scan chain. A used spare need not be ``dont_touch``,
-because the stage clears the mark on the spares that it changes. Every other
-spare is held to release 1.2, and a spare found connected without a line
-fails with the note that it is not in the change list. The count, the places
-and the coverage are checked as without a list, and a used spare still counts
-in its group. The check prints a line for each used spare with its listed
-pins as found and whether it matches the list.
+other pins must be as the layout flow left them: inputs on the tie net, gate
+outputs without a load, and a flop's ``CLK``, ``SE``, ``SI`` and ``QN`` on the
+clock tree and scan chain. A used spare need not be ``dont_touch``, because
+the stage clears the mark on the spares that it changes. Every other spare is
+held to the plan, and a spare found connected without a line fails with the
+note that it is not in the change list. The count, the places and the coverage
+are checked as without a list, and a used spare still counts in its group. The
+check prints a line for each used spare with its listed pins as found and
+whether it matches the list.
 
 The check also fails on a list that it can't read or that connects nothing,
 on a line with an unknown keyword or the wrong number of names, on an
@@ -105,16 +105,17 @@ instance or pin that is not in the database, and on a ``net`` line whose net
 is not in the database.
 
 It is made to fail on copies of the routed partition with a spare resized,
-with a functional input moved onto a spare's output, and with a buffer hung
-on a tie net (cases ``spares-resized``, ``spares-used`` and
+with a functional input moved onto a spare's output, and with a buffer hung on
+a tie net (cases ``spares-resized``, ``spares-used`` and
 ``spares-lo-buffer``). With the inverter pair's list, it is made to fail on
-the trial with the second inverter's output taken off its net, on release
-1.2's partition, which has none of the listed connections, and on the trial
-with a functional input moved onto an unlisted spare's output. It is also
-made to fail on the trial with a list that names a pin the cell lacks and
-with a list line that has lost its net. The cases make the trial again, as
-``make eco-trial`` does, in ``build/cases/eco-trial/``, and the trial with
-its own list must pass (case ``spares-eco-good``).
+the trial with the second inverter's output taken off its net, on the routed
+partition itself, which has none of the listed connections, and on the trial
+with a functional input moved onto an unlisted spare's output. It is also made
+to fail on the trial with a list that names a pin the cell lacks and with a
+list line that has lost its net. The cases make the trial again, as ``make
+eco-trial`` does, in ``build/cases/eco-trial/``, and the trial with its own
+list must pass (case ``spares-eco-good``). ``make eco-check-spares`` runs the
+check on both trials of ``make eco-trials`` with their lists.
 
 Metal-only change stage
 -----------------------
@@ -131,34 +132,44 @@ names a pin the cell lacks (case ``eco-unknown-pin``, with
 ``tests/eco/unknown_pin.changes``) and on one that moves a spare flop's scan
 enable (case ``eco-scan-pin``).
 
-Change list of the top
-----------------------
+``make eco-trials`` runs the stage on copies of both routed levels, each with
+a change list that keeps the function: ``make eco-trial`` with
+``tests/eco/inverter_pair.changes`` on the partition and ``make
+eco-trial-top`` with ``tests/eco/top_inverter_pair.changes`` on the top
+(*Medaka-IFU specification*, section *Metal-only change*). It then checks
+each trial against its routed level in three steps:
 
-``scripts/eco_changes.py`` (``make eco-changes``) derives the top's change
-list and checks it before it writes anything. It takes the difference of
-release 1.2's and the patched synthesis by simulating every register's next
-value, every macro input and every output over 8,192 random states, with the
-bits of a bus taking small numbers in half of them, and compares every point
-whose cone has at most 22 leaves over all the states of its cone. The plan
-must stand for exactly the new registers (its ``for=`` names) and move exactly
-the changed points. The script then applies the list to a copy of the routed
-netlist, with scan held off, and fails if any point differs from the patched
-synthesis. It is made to fail on the plan with two write data bits swapped
-(case ``plan-swapped``). The random states alone had passed that plan, which
-is why the cones are compared over all their states. Points with larger cones
-rest on the random states, and sign-off's equivalence check of the changed
-top is the proof.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Check
+   * - ``make eco-check-spares``
+     - the spare check with each trial's list and changed database
+   * - ``make eco-layers``
+     - the mask layer count of each trial's stream against its routed
+       level's, which must differ on metal and via layers only
+   * - ``make eco-frozen``
+     - sign-off's frozen check of each trial, with
+       ``signoff/ifu_thread_trial.toml`` and ``signoff/ifu_top_trial.toml``,
+       which keep ``base_layers``, ``pins``, ``pin_order``, ``outline``,
+       ``clock_tree`` and ``ports``
+
+The target stops at the first step that fails. ``make signoff`` runs it as
+its last step.
 
 Mask layer count
 ----------------
 
-``scripts/gds_layers.py`` (``make eco-layers``) compares two streams of a
-level, cell by cell and layer by layer, and prints the shapes removed and
-added on each layer. A cell whose shapes lie on metal and via layers alone is
-a via, and its placements count on those layers. Every other placement is
-part of the base layers, and the count fails if any of them differs. It is
-made to fail on the top's hand-off stream with one ``NAND2x1`` moved by a site
-(case ``layers-moved-cell``).
+``scripts/gds_layers.py`` compares two streams of a level, cell by cell and
+layer by layer, and prints the shapes removed and added on each layer. ``make
+eco-layers`` runs it on the stream of each trial of ``make eco-trials``
+against its routed level's. A cell whose shapes lie on metal and via layers
+alone is a via, and its placements count on those layers. Every other
+placement is part of the base layers, and the count fails if any of them
+differs. It is made to fail on the top's hand-off stream with one ``NAND2x1``
+moved by a site (case ``layers-moved-cell``).
 
 Scan shift simulation
 ---------------------
@@ -187,8 +198,7 @@ budgets in the top's SDC for the mode. A session fails on negative slack on
 either, on a missing file, on a cell without timing and on more than ten
 loaded nets without parasitics. With ``FLAT_THROUGH`` it also reports the
 worst path through each pin named there, and fails if a pin is missing or
-carries no timed path. ``make eco-flat-timing`` names the four partition
-cache enables that release 1.3 splits.
+carries no timed path.
 
 Each port budget is referred to the clock arrival at one register, the one
 nearest the mean arrival of its clock. At the top's sign-off the partitions and
@@ -564,7 +574,7 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - ``spare_aligner_inv_1/Y is open, not on eco_dp_ops_167_d as listed``
    * - ``spares-eco-not-made``
      - ``make check-spares``
-     - Routed partition of release 1.2 against the inverter pair's list
+     - Routed partition without the change, against the inverter pair's list
      - ``spare_aligner_inv_0/A is on net spare_aligner_lo, not _07508_ as
        listed``
    * - ``spares-eco-unlisted``
@@ -592,11 +602,6 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - Change list that moves the scan enable of ``spare_aligner_sdfh_0``
        onto its group's tie net
      - ``spare_aligner_sdfh_0/SE is a clock or scan pin``
-   * - ``plan-swapped``
-     - change list of the top
-     - The top's spare plan with the write data bits of threads 0 and 1
-       swapped
-     - ``the changed layout's netlist differs from the patched synthesis``
    * - ``layers-moved-cell``
      - mask layer count
      - The top's hand-off stream with one ``NAND2x1`` placement moved by
@@ -605,7 +610,7 @@ small Python scripts, and the flat timing case patches a copy of its script.
        layers changed``
    * - ``bench-late-cache-disable``
      - testbench of the cache disable
-     - A copy of the changed top's RTL whose per-thread cache enables reach
+     - A copy of the RTL whose per-thread cache enables reach
        the partitions four cycles late, with ``test=cache_disable`` on the
        simulator
      - ``cache disabled in its loop: HITS reads``
@@ -615,10 +620,10 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - ``cycles from the CONTROL edge that disables its cache: the lookup
        hit, expected a miss``
 
-The testbench's cases need only the sources. They run the patched bench
-on the simulator, which passes a run only on a last line ``BENCH PASS``, and
-the good case ``bench-good`` runs it on the unchanged copy. Each takes one to
-two seconds.
+The testbench's cases need only the sources. They run the testbench on the
+simulator, which passes a run only on a last line ``BENCH PASS``, and the
+good case ``bench-good`` runs it on an unchanged copy of the RTL. Each takes
+one to two seconds.
 
 The hand-off timing cases run the fast ``func`` session of the partition. The
 notch wires stand in for the top routed with its notch obstructions 0.1 um
