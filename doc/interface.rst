@@ -612,8 +612,9 @@ Software
   hardware loops, neither loop setup nor loop-end marks.
 * Write 0 to ``CONTROL[15:12]`` unless a thread's cache must be disabled.
   Software written for release 1.2 that writes ones there disables caches on
-  release 1.3. The ``ID`` register is the same in both releases, so software
-  can tell release 1.3 only by writing a disable bit and reading it back.
+  release 1.3 and later. The ``ID`` register is the same in all of these
+  releases, so software can tell a release with the disable only by writing a
+  disable bit and reading it back.
 * A disabled cache keeps its entries, so enabling it again finds those that
   the thread left. To drop them, write 1 to ``INVALIDATE[0]``, which clears
   all four caches.
