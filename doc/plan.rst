@@ -2350,9 +2350,9 @@ level. ``make signoff`` runs it as its last step.
 The trials run only sign-off's frozen check, and a real fix is signed off in
 full (step 4). On the partition of run R10 the inverter pair rerouted four
 nets, and sign-off's frozen, equivalence and timing checks of that trial
-passed with the base's setup and hold slack. The stage's own
-bad inputs, a list with a pin that the cell lacks and one that moves a spare
-flop's scan enable, are kept in ``make check-cases``.
+passed with the base's setup and hold slack. The stage's own bad inputs, a
+list with a pin that the cell lacks and one that moves a spare flop's scan
+enable, are kept in ``make check-cases``.
 
 Per-thread cache disable
 ========================
@@ -2362,10 +2362,10 @@ decoded-packet cache while the other threads keep theirs, to work round a
 loop that misbehaves in the cache on one thread. The register bits are in
 *Medaka-IFU interface*, section *Registers*: ``CONTROL[15:12]`` disable the
 caches of threads 0 to 3, and thread ``n``'s cache is enabled when
-``CONTROL[8]`` is 1 and ``CONTROL[12+n]`` is 0. The partition is not
-changed, and the top drives each partition's existing ``cfg_cache_enable``
-pin with that thread's own enable (section *One master placed four times*).
-Release 2.0 carries the change in its base layers.
+``CONTROL[8]`` is 1 and ``CONTROL[12+n]`` is 0. The change lies in the top
+alone, which drives each partition's existing ``cfg_cache_enable`` pin with
+that thread's own enable (section *One master placed four times*). Release
+2.0 carries the change in its base layers.
 
 Registers
 ---------
