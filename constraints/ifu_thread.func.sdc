@@ -33,10 +33,22 @@ set_load 4 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
+# minimum input delays
+# Each stands at least 35 ps below the earliest arrival that the top gives its group, so that the partition adds no hold
+# buffer where the top's registers already hold the input. They count from the mean arrival at the registers and apply
+# once the tree is built. Before it, the placement's setup repair takes them as room for hold and rebuffers enough to
+# take the placed utilization past its bound.
+set tree_built [expr {[llength $outside] > 2}]
+
 # north inputs from top registers across the channel
-set north_inputs [get_ports {rst_n cfg_enable cfg_start_pc[*] cfg_cache_enable cfg_invalidate fr_take lb_valid lb_data[*] lb_epoch[*] scan_in[*]}]
+set north_inputs [get_ports {rst_n cfg_enable cfg_start_pc[*] cfg_cache_enable cfg_invalidate fr_take lb_valid lb_data[*] lb_epoch[*]}]
 set_input_delay {*}$outside -max 300 $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
+set_input_delay {*}$outside -min [expr {$tree_built ? 35 : 0}] $north_inputs
+
+# scan inputs straight from the top's scan ports
+set scan_inputs [get_ports scan_in[*]]
+set_input_delay {*}$outside -max 300 $scan_inputs
+set_input_delay {*}$outside -min [expr {$tree_built ? 5 : 0}] $scan_inputs
 set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
@@ -44,13 +56,13 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # rd_pc addresses both cache SRAMs directly, and the wire to P3 runs the whole height of P2 and its channel.
 set redirect_inputs [get_ports {rd_valid rd_pc[*]}]
 set_input_delay {*}$outside -max 400 $redirect_inputs
-set_input_delay {*}$outside -min 0 $redirect_inputs
+set_input_delay {*}$outside -min [expr {$tree_built ? 50 : 0}] $redirect_inputs
 
 # issue handshake from top logic behind issue_ready
 # issue_ready arrives 610 ps into the cycle at the top, so these leave the partition about 300 ps.
 set issue_inputs [get_ports {pk_take iss_acc}]
 set_input_delay {*}$outside -max 780 $issue_inputs
-set_input_delay {*}$outside -min 0 $issue_inputs
+set_input_delay {*}$outside -min [expr {$tree_built ? 40 : 0}] $issue_inputs
 
 # registered outputs to the top
 set registered_outputs [get_ports {fr_valid fr_pc[*] fr_flush lb_credit[*] init_busy pk_valid pk_data[*] pk_hit pk_cached scan_out[*]}]

@@ -29,17 +29,25 @@ set_load 4 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
+# Every minimum input delay is that of func, which the layout flow repairs hold to.
+
 # scan chains
 # The top passes its scan ports straight through, so 0.5 ns of wire is added to its 3.0 ns budget.
 set_input_delay {*}$outside -max 3500 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 5 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 3500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # other ports from and to top registers
-set other_inputs [get_ports {rst_n cfg_enable cfg_start_pc[*] cfg_cache_enable cfg_invalidate fr_take lb_valid lb_data[*] lb_epoch[*] rd_valid rd_pc[*] pk_take iss_acc}]
-set_input_delay {*}$outside -max 3000 $other_inputs
-set_input_delay {*}$outside -min 0 $other_inputs
+set north_inputs [get_ports {rst_n cfg_enable cfg_start_pc[*] cfg_cache_enable cfg_invalidate fr_take lb_valid lb_data[*] lb_epoch[*]}]
+set_input_delay {*}$outside -max 3000 $north_inputs
+set_input_delay {*}$outside -min 35 $north_inputs
+set redirect_inputs [get_ports {rd_valid rd_pc[*]}]
+set_input_delay {*}$outside -max 3000 $redirect_inputs
+set_input_delay {*}$outside -min 50 $redirect_inputs
+set issue_inputs [get_ports {pk_take iss_acc}]
+set_input_delay {*}$outside -max 3000 $issue_inputs
+set_input_delay {*}$outside -min 40 $issue_inputs
 set other_outputs [get_ports {fr_valid fr_pc[*] fr_flush lb_credit[*] init_busy pk_valid pk_data[*] pk_hit pk_cached}]
 set_output_delay {*}$outside -max 3000 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs

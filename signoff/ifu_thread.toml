@@ -29,7 +29,19 @@ model = ["models/fakeram7_128x64.sv"]
 
 # north inputs, from top registers across a channel
 [[timing.port]]
-name = ["rst_n", "cfg_*", "fr_take", "lb_valid", "lb_data*", "lb_epoch*", "scan_in*", "scan_en"]
+name = ["rst_n", "cfg_*", "fr_take", "lb_valid", "lb_data*", "lb_epoch*"]
+modes = ["func"]
+input_ns = [0.035, 0.300]
+
+# scan inputs, from the top's scan ports
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.005, 0.300]
+
+# scan_en, held at 0 in func
+[[timing.port]]
+name = ["scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 
@@ -37,13 +49,13 @@ input_ns = [0.0, 0.300]
 [[timing.port]]
 name = ["rd_valid", "rd_pc*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.050, 0.400]
 
 # issue acceptance, behind the top's issue_ready logic
 [[timing.port]]
 name = ["pk_take", "iss_acc"]
 modes = ["func"]
-input_ns = [0.0, 0.780]
+input_ns = [0.040, 0.780]
 
 # registered outputs
 [[timing.port]]
@@ -55,12 +67,34 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 3.5]
+input_ns = [0.005, 3.5]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 3.5]
+
+# the other inputs in shift, with the minimum delays of func
+[[timing.port]]
+name = ["rst_n", "cfg_*", "fr_take", "lb_valid", "lb_data*", "lb_epoch*"]
+modes = ["shift"]
+input_ns = [0.035, 3.0]
+
+[[timing.port]]
+name = ["rd_valid", "rd_pc*"]
+modes = ["shift"]
+input_ns = [0.050, 3.0]
+
+[[timing.port]]
+name = ["pk_take", "iss_acc"]
+modes = ["shift"]
+input_ns = [0.040, 3.0]
+
+# scan_en is held at 1 in shift
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
 
 # every other port in shift
 [[timing.port]]
