@@ -386,7 +386,8 @@ flat-timing: $(FLAT_STATUS)
 # runs/signoff.csv instead of comparing them.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_STEPS := signoff-ifu_thread signoff-ifu_top rules scan-sim xcheck check-floorplan check-spares flat-timing handoff check-cases
+SIGNOFF_STEPS := signoff-ifu_thread signoff-ifu_top rules scan-sim xcheck check-floorplan check-spares check-budgets flat-timing \
+  handoff check-cases
 
 signoff: finish
 	@mkdir -p $(BUILD)/steps
@@ -432,6 +433,37 @@ hold-paths: $(THREAD_DIR)/final.def $(TOP_DIR)/final.def
 	  HOLD_TOP_SDC=$(PROJECT_ROOT)/constraints/ifu_top.func.sdc \
 	  HOLD_TOP_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(THREAD_DIR)/ifu_thread_fast.lib" \
 	  > $(THREAD_DIR)/hold_paths.log 2>&1; status=$$?; grep -h "^hold" $(THREAD_DIR)/hold_paths.log; exit $$status
+
+# partition input budgets against the earliest arrivals in the routed top
+# Both levels are read at the fast corner in each mode, one session each,
+# and the partition is read with and without its port drivers.
+BUDGET_TOP_RESULTS ?= $(TOP_RESULTS)
+BUDGET_THREAD_RESULTS ?= $(THREAD_RESULTS)
+BUDGET_THREAD_LIB ?= $(THREAD_DIR)/ifu_thread_fast.lib
+BUDGET_TOML ?= signoff/ifu_thread.toml
+BUDGET_CONSTRAINTS ?= constraints
+BUDGET_DIR ?= $(THREAD_DIR)/budgets
+
+# budget_check LEVEL DIR TOML CONSTRAINTS
+define budget_check
+	rm -rf $(2)
+	@mkdir -p $(2)
+	@status=0; for session in partition:func:1 partition:func:0 partition:shift:1 partition:shift:0 top:func:1 top:shift:1; do \
+	  role=$${session%%:*}; mode=$${session#*:}; drivers=$${mode#*:}; mode=$${mode%:*}; \
+	  echo "budgets: $$role $$mode session, log $(2)/$$role-$$mode-$$drivers.log"; \
+	  $(call flow_script,$(1),scripts/budget_arrivals.tcl,budget_arrivals) BUDGET_ROLE=$$role BUDGET_MODE=$$mode \
+	    BUDGET_DRIVERS=$$drivers BUDGET_DIR=$(abspath $(2)) BUDGET_CONSTRAINTS=$(abspath $(4)) \
+	    BUDGET_THREAD_RESULTS=$(abspath $(BUDGET_THREAD_RESULTS)) BUDGET_TOP_RESULTS=$(abspath $(BUDGET_TOP_RESULTS)) \
+	    BUDGET_TOP_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(abspath $(BUDGET_THREAD_LIB))" \
+	    > $(2)/$$role-$$mode-$$drivers.log 2>&1 || status=1; \
+	  grep -h "^budgets:" $(2)/$$role-$$mode-$$drivers.log; \
+	done; test $$status -eq 0
+	python3 scripts/check_budgets.py --toml $(3) --tables $(2)
+endef
+
+.PHONY: check-budgets
+check-budgets: $(THREAD_DIR)/final.def
+	$(call budget_check,$(THREAD_ARGS),$(BUDGET_DIR),$(BUDGET_TOML),$(BUDGET_CONSTRAINTS))
 
 # hand-off views of both routed levels, the partition first
 # The SPEF of each corner is sign-off's own extraction, and the partition's

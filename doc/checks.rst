@@ -377,6 +377,60 @@ In shift, OpenSTA passes no clock edge through a clock gate whose SE is held
 at 1, so the check holds the scan flops' SE pins and the partitions'
 ``scan_en`` pins at 1 instead of the port, as flat timing does.
 
+Partition input budgets
+-----------------------
+
+``make check-budgets`` compares the routed top's earliest arrival at every
+partition input with the minimum input delay of that input's group, at the
+fast corner in ``func`` and in ``shift``. The groups and their minimums are
+the named ``[[timing.port]]`` entries with ``input_ns`` in
+``signoff/ifu_thread.toml``, the first that names a pin in a mode binding it
+there. ``scripts/budget_arrivals.tcl`` reads the levels in six sessions of
+the layout flow's timer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Session
+     - What it reads
+   * - top, each mode
+     - The routed top with its parasitics and the mode's constraints, with
+       the partition's fast timing view in each copy. It writes each input
+       pin's earliest arrival of either edge, the early clock arrival at the
+       copy's ``clk`` pin and the path's startpoint.
+   * - partition, each mode
+     - The routed partition with its parasitics and the mode's constraints.
+       It writes the reference register, its early latency from the ``clk``
+       pin, and each input's minimum input delay as the constraints apply it.
+   * - partition without drivers, each mode
+     - The same without the port drivers, as the timing views are written.
+       The difference in each input's delay to its first load is the
+       driver's delay, which the top's arrival already holds.
+
+In ``shift`` every session holds the scan flops' ``SE`` pins at 1 instead of
+``scan_en``, as flat timing does, so that the clock reaches the gated
+registers and the mean arrival counts them. ``scripts/check_budgets.py`` then
+takes each arrival less the copy's ``clk`` arrival, the partition's latency
+and the driver's delay, and fails on every pin below its group's minimum,
+naming the copy, the pin, the figure and the startpoint. It prints the
+earliest arrival of each group with its margin over the minimum.
+
+It also fails on a missing or unparsed table, a constraint file or
+configuration that it can't read, a partition input that no named group
+covers (the catch-all ``"*"`` is no group), a top pin that the partition does
+not have, a copy and pin without an arrival, a minimum input delay in the
+constraints that differs from its group's by more than 0.01 ps, and a pin
+without an arrival that is not held at the same constant at both levels.
+
+By default it reads the build's own levels. ``BUDGET_TOP_RESULTS`` names
+another routed top's results folder, and ``BUDGET_THREAD_LIB`` another fast
+timing view of the partition. It is made to fail on copies of the
+configuration and both modes' constraints whose issue group (``pk_take``,
+``iss_acc``) has a minimum of 200 ps, above the top's arrivals (case
+``budgets-raised``), and it must pass on copies that are left as they are
+(case ``budgets-good``).
+
 Bad inputs
 ----------
 
@@ -570,6 +624,12 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - The same copy with the enables one cycle late
      - ``cycles from the CONTROL edge that disables its cache: the lookup
        hit, expected a miss``
+   * - ``budgets-raised``
+     - ``make check-budgets``
+     - The partition's sign-off configuration and constraints with the
+       minimum input delay of ``pk_take`` and ``iss_acc`` raised to 200 ps in
+       both modes
+     - ``below its budget of 200.0 ps``
 
 The testbench's cases need only the sources. They run the patched bench
 on the simulator, which passes a run only on a last line ``BENCH PASS``, and

@@ -21,11 +21,12 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   spares-resized spares-used spares-lo-buffer \
   spares-eco-open spares-eco-not-made spares-eco-unlisted spares-eco-unknown-pin spares-eco-short-line \
   eco-unknown-pin eco-scan-pin layers-moved-cell \
-  bench-late-cache-disable bench-late-cache-edge
+  bench-late-cache-disable bench-late-cache-edge \
+  budgets-raised
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
   handoff-layout-good handoff-layout-notch-good handoff-sdc-good spares-good-thread \
-  spares-eco-good bench-good
+  spares-eco-good bench-good budgets-good
 
 # expected messages
 CASE_EXPECT_rules-reserved-strap := wires or vias on reserved M6 tracks
@@ -61,6 +62,7 @@ CASE_EXPECT_eco-scan-pin := spare_aligner_sdfh_0/SE is a clock or scan pin
 CASE_EXPECT_layers-moved-cell := cells place other cells differently, so more than metal and via layers changed
 CASE_EXPECT_bench-late-cache-disable := cache disabled in its loop: HITS reads
 CASE_EXPECT_bench-late-cache-edge := cycles from the CONTROL edge that disables its cache: the lookup hit, expected a miss
+CASE_EXPECT_budgets-raised := below its budget of 200.0 ps
 
 .PHONY: check-cases check-cases-good $(addprefix case-,$(CASES) $(GOOD_CASES))
 
@@ -332,3 +334,19 @@ case-input-bench-late-%:
 
 case-check-bench-%:
 	$(call sim_bench,$(CASES_DIR)/bench-$*,$(call case_bench_files,bench-$*),+test=cache_disable +period_ns=1.111)
+
+# partition budgets against the routed top, with the issue group's minimum
+# raised above the top's arrivals in the sign-off configuration and in both
+# modes' constraints
+case-input-budgets-good:
+	cp signoff/ifu_thread.toml $(CASES_DIR)/budgets-good/
+	cp -r constraints $(CASES_DIR)/budgets-good/constraints
+
+case-input-budgets-raised:
+	python3 tests/cases/budget_edit.py --port pk_take --min-ps 200 --toml signoff/ifu_thread.toml \
+	  --constraints constraints --out $(CASES_DIR)/budgets-raised
+
+case-check-budgets-%: CASE_BUDGETS = $(CASES_DIR)/budgets-$*/ifu_thread.toml
+case-check-budgets-%: CASE_BUDGETS_SDC = $(CASES_DIR)/budgets-$*/constraints
+case-check-budgets-%:
+	$(call budget_check,$(call case_thread_level,budgets-$*),$(CASES_DIR)/budgets-$*/tables,$(CASE_BUDGETS),$(CASE_BUDGETS_SDC))

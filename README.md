@@ -197,6 +197,7 @@ groups that passed and failed.
 | `make check-spares` | the spare cells of both routed levels against the specification's plan: count by group and kind, place, tie inputs, open outputs, and the distance from every row point to a group. After a metal-only change, `THREAD_SPARE_CHANGES` or `TOP_SPARE_CHANGES` names a level's change list and `THREAD_SPARE_ODB` or `TOP_SPARE_ODB` its changed database, and the used spares and listed pins are held to the list |
 | `make eco-trial` | the metal-only change stage on a copy of the routed partition, with the change list in `ECO_CHANGES` (by default an inverter pair that keeps the function) |
 | `make hold-paths` | the partition's hold paths by class, against sign-off's view, and the earliest arrivals at the partitions' pins |
+| `make check-budgets` | the routed top's earliest arrival at every partition input, at the fast corner in both modes, against the minimum input delay of its group in the partition's sign-off configuration; `BUDGET_TOP_RESULTS` names another routed top |
 | `make check-cases` | every own check on its kept bad inputs, each of which must fail it, the testbench's among them on the simulator with late cache enables |
 | `make eco-sources`, `make eco-synth` | copies of `rtl/` and `tb/` patched with `eco/*.patch`, and the patched top's synthesis |
 | `make eco-changes`, `make eco-top` | the top's change list from the two syntheses and `eco/cache_disable.plan`, and the change applied to a copy of the routed top |
