@@ -349,6 +349,47 @@ partition's coordinates.
 In ``shift`` the partition's scan ports have 3500 ps each way and every other
 port 3000 ps.
 
+The partition does not hold its inputs against the edge of its own clock. It
+leaves the first part of each input's hold to the top, and closes its hold
+against these minimum input delays, which are the same in ``func`` and
+``shift``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Partition inputs
+     - Minimum input delay (ps)
+     - Earliest in the top of run R16 (ps)
+   * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_valid``, ``lb_data``,
+       ``lb_epoch``
+     - 35
+     - 70.1
+   * - ``scan_in``
+     - 5
+     - 40.2
+   * - ``rd_valid``, ``rd_pc``
+     - 50
+     - 88.1
+   * - ``pk_take``, ``iss_acc``
+     - 40
+     - 78.5
+   * - ``scan_en``
+     - held at 0 in ``func`` and at 1 in ``shift``
+     -
+
+If you lay out the top again, or build your own top around the partition, you
+must keep every partition input unchanged until that long after the clock
+edge, at the fast corner in both modes. An input's arrival counts from the
+early clock arrival at the partition's reference register, 80.4 ps after the
+partition's ``clk`` pin in run R16, and the delay of the ``BUFx4`` driver that
+the partition's constraints assume at the pin (at most 7.5 ps) is taken off
+it, since your arrival already holds your own driver. A short route from a top
+register that is clocked early, or from a top port with a minimum input delay
+of 0, is what breaks it. ``make check-budgets`` reads the routed top with the
+partition's timing view and fails on every pin that arrives too early
+(*Medaka-IFU own checks*, section Partition input budgets).
+
 Power
 =====
 

@@ -1562,13 +1562,10 @@ are therefore:
 The repair first runs with the shift links excluded, at the larger margin,
 and then repairs hold alone at the smaller one. The kit's delay cells
 (``HB1xp67`` to ``HB4xp67``) are free for hold repair. The partition's
-minimum input delays are 0, so each input port fixes its own hold inside the
-partition, although the top's registers arrive at least 66 ps after the
-partition's reference clock. The limits set no partition port budget. The
-zero is the partition's own budget, chosen in section *Partition port
-budgets* and carried by its sign-off configuration. Budgets derived from the
-top's earliest arrivals would change the partition's base layers, so they
-wait for a later base-layer release.
+minimum input delays come from the top's earliest arrivals (section
+*Partition port budgets*), so the repair adds no buffer after an input port
+that the top's registers already hold. The limits set no partition port
+budget, and the partition's sign-off configuration carries these.
 
 The SRAMs' clock gates are hung on the register tree after it is built, two
 levels above the leaf of their nearest register. On a leaf, the gate's own
@@ -1725,24 +1722,34 @@ The top's port budgets are in *Medaka-IFU interface*. The partition's are
 derived from them and from the top's routes, counted like the top's from the mean
 clock arrival at the registers. Of the 1,111 ps cycle, 1,078 ps remain after the
 setup uncertainty, and they are shared between the top and the partition. The
-minimum input and output delays are 0, so the partition fixes its own hold.
+minimum output delays are 0. The minimum input delays are taken from the top's
+earliest arrivals, as derived below, and the partition fixes the rest of its
+hold itself.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 12 50
+   :widths: 24 11 11 11 43
 
    * - Inputs
      - Input delay
      - Partition keeps
+     - Minimum input delay
      - Reason
-   * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_*``, ``scan_in``
+   * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_*``
      - 300 ps
      - 778 ps
+     - 35 ps
      - Driven from top registers across the channels or the strip, with
        repeaters.
+   * - ``scan_in``
+     - 300 ps
+     - 778 ps
+     - 5 ps
+     - Driven from the top's scan ports through buffers only.
    * - ``rd_valid``, ``rd_pc``
      - 400 ps
      - 678 ps
+     - 50 ps
      - The redirect register sits beside the issue pins, and the wire to P3
        runs over the whole height of P2 and its channel. Inside,
        ``rd_pc[7:2]`` passes one multiplexer and about five hold buffers
@@ -1750,12 +1757,14 @@ minimum input and output delays are 0, so the partition fixes its own hold.
    * - ``pk_take``, ``iss_acc``
      - 780 ps
      - 298 ps
+     - 40 ps
      - ``issue_ready`` and ``redirect_valid`` reach the top's pins at 610 ps,
        and 170 ps are left for the take and the route. Inside, ``pk_take``
        updates only the output buffer's pointer and the tag count.
    * - ``scan_en``
      - held at 0
      -
+     - 0
      - As the top's ``scan_en`` in ``func``.
 
 .. list-table::
@@ -1776,6 +1785,89 @@ minimum input and output delays are 0, so the partition fixes its own hold.
 
 In ``shift`` the partition's scan ports have 3.5 ns each way of the 10 ns cycle,
 the top's 3.0 ns plus 0.5 ns for its routes, and every other port has 3.0 ns.
+The minimum input delays are those of ``func``, because the layout flow repairs
+hold against ``func`` alone.
+
+The minimum input delays leave to the top the hold that its own registers
+already give the partition's inputs. With a minimum input delay of 0 the
+partition must allow for an input that changes as soon as the clock edge
+reaches its reference register, and the partition of run R16 spent 409 hold
+buffers after its input ports on that. The top's registers and ports change
+no input that early. Each group's minimum input delay is the earliest
+arrival that the routed top gives any pin of the group, less a margin of
+35 ps, rounded down to a multiple of 5 ps.
+
+The arrivals are taken at the fast corner in both modes and in the frame of
+the partition's own budgets. An arrival at a partition pin counts from the
+top's early clock arrival at that partition's ``clk`` pin. The partition's
+own early latency from its ``clk`` pin to its reference register (80.4 ps in
+run R16) is then taken off, and so is the delay of the ``BUFx4`` driver that
+the partition's constraints hang on the pin (0.3 to 7.5 ps), since the top's
+arrival already holds its real driver. The earliest arrivals in the top of
+run R16, read with that run's partition views, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 11 11 33 14
+
+   * - Group
+     - Pins
+     - ``func`` (ps)
+     - ``shift`` (ps)
+     - Earliest path
+     - Minimum input delay
+   * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_*``
+     - 1,180
+     - 70.1
+     - 70.1
+     - ``u_config_regs.thread_cache_enable[3]`` to P3's ``cfg_cache_enable``
+     - 35 ps
+   * - ``scan_in``
+     - 24
+     - 40.2
+     - 40.2
+     - the top's ``scan_in[21]`` to P3's ``scan_in[3]``
+     - 5 ps
+   * - ``rd_valid``, ``rd_pc``
+     - 132
+     - 88.1
+     - 88.1
+     - ``u_redirect_input.rd_valid[1]`` to P1's ``rd_valid``
+     - 50 ps
+   * - ``pk_take``, ``iss_acc``
+     - 8
+     - 78.5
+     - 78.5
+     - the top's ``redirect_tid[1]`` through the scheduler to P1's
+       ``pk_take``
+     - 40 ps
+   * - ``scan_en``
+     - 4
+     - held at 0
+     - held at 1
+     -
+     - 0
+
+The pins are counted over the four partitions. The two modes differ only at
+``rst_n``, which ``test_mode`` takes straight from the top's pin in ``shift``
+(earliest 128.7 ps against 143.0 ps in ``func``). ``scan_en`` is held at both
+levels in both modes, so no hold check reaches it and its minimum stays 0.
+
+The margin covers a later layout of the top. From the top of release 1.0
+(run R08) to that of run R16, the earliest such arrival at a partition input
+with hold buffers fell from 66.2 ps to 41.1 ps, by 25 ps, and 35 ps leaves
+10 ps beyond a change of that size. The scan inputs get the smallest
+minimum, 5 ps, because the top's scan ports have a minimum input delay of 0
+and reach the partitions through buffers alone. Every later layout of the top must still
+keep each arrival at or above its group's minimum, and ``make check-budgets``
+holds it to that (*Medaka-IFU own checks*, section Partition input budgets).
+
+The partition's functional constraints apply the minimum input delays once
+the clock tree is built, since they count from the mean arrival at its
+registers, and before the tree they are 0. The placement's setup repair reads
+a minimum input delay as room for hold. With the delays in force from the
+start, a trial build rebuffered enough that the placed utilization rose from
+55.20 % to 55.36 %, past its bound (section Outline).
 
 The scan ports also carry a budget in ``func``, 555 ps each way on the top's
 ``scan_*[26:0]`` and 300 ps in and 700 ps out on the partition's, though no

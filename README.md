@@ -98,13 +98,12 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   internal fetch stop by one cycle, which the interface specification leaves
   free, and a run with it printed the same fetch and `CONTROL` events cycle
   for cycle as the design (runs R07 and R14).
-- The partition's 409 hold buffers after input ports stay. Each input's
-  minimum delay is 0, the partition's own budget (specification, section
-  Partition port budgets), although the top's registers arrive at least 66 ps
-  later (run R08); the limits set no partition port budget. Budgets derived
-  from those arrivals would change the partition's base layers, so they wait
-  for a later base-layer release. Its worst hold path, at +4.8 ps, is such an
-  input, `scan_in[0]` (run R10).
+- From release 2.0 the partition leaves part of each input's hold to the
+  top. Its minimum input delays stand 35 ps or more below the top's earliest
+  arrivals in run R16 (specification, section Partition port budgets), and
+  the limits set no partition port budget. Every later layout of the top must
+  keep them, which `make check-budgets` checks. A top that breaks one needs
+  a hold fix at the top or a partition rebuilt with a lower minimum.
 - The partition's spare cells are 0.59 % of its placed cells, below the
   usual 1 to 2 %, because its utilization bound left room for five groups
   only (specification, section Spare cells).
