@@ -88,5 +88,5 @@ export SCAN_EXPECTED = 1
 # spare cells
 # The groups are placed as the specification's Spare cells section gives;
 # the mix and the distances that both levels share are in flow/spares.mk.
-export SPARE_GROUPS = queue_w:14,66 queue_e:52,66 aligner:30,50 decode:14,30 buffer:26,12
+export SPARE_GROUPS = queue_w:14,66 queue_e:52,66 aligner:30,50 decode:14,30 buffer:26,12 queue_n:33,72
 include $(PROJECT_ROOT)/flow/spares.mk
