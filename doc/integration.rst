@@ -736,8 +736,8 @@ and their points are in the specification's Spare cells section.
      - Spare cells
      - Where
    * - ``ifu_thread``
-     - 5
-     - 75 in each copy, 300 in the four
+     - 6
+     - 90 in each copy, 360 in the four
      - along the partition's units, north to south
    * - ``ifu_top``
      - 19

@@ -2184,6 +2184,9 @@ coordinates, and every spare must lie within 5 um of that point.
    * - ``buffer``
      - 26, 12
      - packet select and output buffer
+   * - ``queue_n``
+     - 33, 72
+     - alignment queue, middle, below the line data pins
 
 .. list-table:: Top groups
    :header-rows: 1
@@ -2228,7 +2231,9 @@ coordinates, and every spare must lie within 5 um of that point.
 
 In run R10 the farthest point of the partition's rows lies 35.77 um from a
 group and the farthest of the top's 39.00 um, both within 40 um, and no
-spare stands more than 3.2 um from its group's point.
+spare stands more than 3.2 um from its group's point. Release 2.0 adds the
+partition's sixth group, ``queue_n``, and its farthest point stays at
+35.77 um, in the north-east corner of the rows.
 
 Count and utilization
 ---------------------
@@ -2236,9 +2241,29 @@ Count and utilization
 The partition's placed utilization must stay within 1.25 points of 54 %
 (section Outline), that is at most 55.25 %. Release 1.1 placed it at
 54.97 %, so the spares had 0.28 points of the 4,112 um² that the
-utilization counts, or 11.5 um². Six groups (11.46 um²) would leave nothing
-for the next build, so the partition has five (9.55 um²), which the coverage
-above allows. Its placed utilization with them is 55.20 %.
+utilization counts, or 11.5 um². Releases 1.2 to 1.4 took five groups
+(9.55 um²), which the coverage above allows, and placed the partition at
+55.20 %.
+
+The floorplan check measures the bound on the placed partition, before the
+clock tree, so the hold buffers that release 2.0's minimum input delays
+spare (section Partition port budgets) free no room in it. They are added
+after placement and show only in the routed utilization. The placed cells
+of release 2.0 with five groups take 2,270.08 um² and the bound allows
+2,272.34 um², which leaves 2.26 um². That is room for one more group
+(1.91 um²), though 1 % of the partition's cells would need nine. Release 2.0
+therefore has six groups (11.46 um²) and places the partition at 55.25 %,
+0.32 um² below the bound. The placement repeats exactly at a fixed thread
+count, but any change that moves the placed cells must measure that room
+again.
+
+The sixth group stands in the middle of the alignment queue, beside the
+line data pins. The clock tree takes its two flops as sinks, and the tree,
+the scan order and the hold repair after it all change with them. In trial
+builds the cells added after placement rose from 659 with five groups to
+763 with ``queue_n``, 844 with a group at (12, 12) by the loop state, and
+1,179 with one at (32, 30) beside the packet SRAM's pins, 648 of them at
+the SRAM inputs.
 
 Synthesis was measured for the room first. An area goal gave the same area
 within 0.9 um². Freeing the kit's small cells (``*xp*``), which the flow
@@ -2254,12 +2279,12 @@ the bound.
      - Groups
      - Spare cells
      - Spare area (um²)
-     - Share of placed standard cells (run R10)
+     - Share of placed standard cells (run R10, partition of release 2.0)
    * - ``ifu_thread``
-     - 5
-     - 75
-     - 9.55
-     - 0.59 % of 12,820
+     - 6
+     - 90
+     - 11.46
+     - 0.72 % of 12,584
    * - ``ifu_top``
      - 19
      - 285
@@ -2267,8 +2292,8 @@ the bound.
      - 1.09 % of 26,180
 
 The partition's share is below the usual 1 to 2 % because of its utilization
-bound. Each partition copy carries its own five groups, so the whole block
-has 20 partition groups and 19 top groups.
+bound. Each partition copy carries its own six groups, so the whole block
+has 24 partition groups and 19 top groups.
 
 How the spares are kept
 -----------------------

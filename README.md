@@ -104,9 +104,10 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   the limits set no partition port budget. Every later layout of the top must
   keep them, which `make check-budgets` checks. A top that breaks one needs
   a hold fix at the top or a partition rebuilt with a lower minimum.
-- The partition's spare cells are 0.59 % of its placed cells, below the
-  usual 1 to 2 %, because its utilization bound left room for five groups
-  only (specification, section Spare cells).
+- The partition's spare cells are 0.72 % of its placed cells in release
+  2.0, below the usual 1 to 2 %, because its utilization bound, which is
+  measured before hold repair, left room for six groups only
+  (specification, section Spare cells).
 - Release 1.3's change leaves the configuration registers' groups with no
   spare flop on `clk` within 40 um (`config`, `sched`, and `ahb`, whose flops
   are on `hclk`), so a later fix there must reach further groups
