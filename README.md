@@ -98,16 +98,16 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   internal fetch stop by one cycle, which the interface specification leaves
   free, and a run with it printed the same fetch and `CONTROL` events cycle
   for cycle as the design (runs R07 and R14).
-- The partition's 409 hold buffers after input ports stay. Each input's
-  minimum delay is 0, the partition's own budget (specification, section
-  Partition port budgets), although the top's registers arrive at least 66 ps
-  later (run R08); the limits set no partition port budget. Budgets derived
-  from those arrivals would change the partition's base layers, so they wait
-  for a later base-layer release. Its worst hold path, at +4.8 ps, is such an
-  input, `scan_in[0]` (run R10).
-- The partition's spare cells are 0.59 % of its placed cells, below the
-  usual 1 to 2 %, because its utilization bound left room for five groups
-  only (specification, section Spare cells).
+- From release 2.0 the partition leaves part of each input's hold to the
+  top. Its minimum input delays stand 35 ps or more below the top's earliest
+  arrivals in run R16 (specification, section Partition port budgets), and
+  the limits set no partition port budget. Every later layout of the top must
+  keep them, which `make check-budgets` checks. A top that breaks one needs
+  a hold fix at the top or a partition rebuilt with a lower minimum.
+- The partition's spare cells are 0.72 % of its placed cells in release
+  2.0, below the usual 1 to 2 %, because its utilization bound, which is
+  measured before hold repair, left room for six groups only
+  (specification, section Spare cells).
 - Release 1.3's change leaves the configuration registers' groups with no
   spare flop on `clk` within 40 um (`config`, `sched`, and `ahb`, whose flops
   are on `hclk`), so a later fix there must reach further groups
@@ -197,6 +197,7 @@ groups that passed and failed.
 | `make check-spares` | the spare cells of both routed levels against the specification's plan: count by group and kind, place, tie inputs, open outputs, and the distance from every row point to a group. After a metal-only change, `THREAD_SPARE_CHANGES` or `TOP_SPARE_CHANGES` names a level's change list and `THREAD_SPARE_ODB` or `TOP_SPARE_ODB` its changed database, and the used spares and listed pins are held to the list |
 | `make eco-trial` | the metal-only change stage on a copy of the routed partition, with the change list in `ECO_CHANGES` (by default an inverter pair that keeps the function) |
 | `make hold-paths` | the partition's hold paths by class, against sign-off's view, and the earliest arrivals at the partitions' pins |
+| `make check-budgets` | the routed top's earliest arrival at every partition input, at the fast corner in both modes, against the minimum input delay of its group in the partition's sign-off configuration; `BUDGET_TOP_RESULTS` names another routed top |
 | `make check-cases` | every own check on its kept bad inputs, each of which must fail it, the testbench's among them on the simulator with late cache enables |
 | `make eco-sources`, `make eco-synth` | copies of `rtl/` and `tb/` patched with `eco/*.patch`, and the patched top's synthesis |
 | `make eco-changes`, `make eco-top` | the top's change list from the two syntheses and `eco/cache_disable.plan`, and the change applied to a copy of the routed top |
