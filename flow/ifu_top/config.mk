@@ -93,6 +93,10 @@ export SKIP_REPORT_METRICS = 1
 # partitions' clock pins by the tree delay that their views give.
 export LEVEL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Nets into and over the partitions keep to the library's slew limit alone.
+# With the tool's crosstalk repair on them, global-route repair buffered
+# 4,927 such nets, where 78 broke the limit less the margin.
+export NOISE_REPAIR = 0
 # Routed detours over the partitions lengthened some nets by a third, so
 # repair leaves a fifth of each slew limit spare.
 export SLEW_MARGIN = 20
