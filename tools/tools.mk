@@ -33,8 +33,11 @@ flow_args = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(word 1,$(1))) WOR
 PNR_CTS_ARGS := -max_skew 40
 # At the top, without sink clustering, a leaf buffer drove three registers
 # 115 um apart, and their clock slew reached 70.6 ps at sign-off's typical
-# corner against 60. Leaves there are clustered within 40 um.
-PNR_CTS_ARGS_ifu_top := -sink_clustering_enable -sink_clustering_max_diameter 40
+# corner against 60. Leaves there are clustered within 40 um. The flow's
+# clock scripts follow the tree through buffers, and with the spare flops
+# off its sinks the builder put a CKINVDCx20 and INVx13 pair near the root,
+# so the top's tree takes no inverters.
+PNR_CTS_ARGS_ifu_top := -sink_clustering_enable -sink_clustering_max_diameter 40 -no_inverters
 
 # flow_run LEVEL TARGETS
 define flow_run
