@@ -102,6 +102,8 @@ export NOISE_REPAIR = 0
 export SLEW_MARGIN = 20
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+# The spare flops are hung on the nearest register leaf after the tree.
+export SPARE_FLOPS_ON_LEAVES = 1
 export HOLD_SLACK_MARGIN = 15
 export RESET_PORTS = rst_n hresetn
 export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_L

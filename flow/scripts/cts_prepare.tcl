@@ -23,6 +23,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock: [llength $::detached_gates] SRAM clock gates detached from the clock"
 
+# detach the spare flops, where the level asks
+# A spare flop holds no state until a metal-only change uses it, so it is
+# kept off the tree builder's sinks and hung on the nearest register leaf
+# once the tree is built. As sinks, the top's groups in the channels and
+# strips drew leaves and branches of their own.
+set ::detached_spares {}
+if {[info exists ::env(SPARE_FLOPS_ON_LEAVES)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "spare_*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set clock [$inst findITerm CLK]
+    lappend ::detached_spares [list [$inst getName] [[$clock getNet] getName]]
+    $clock disconnect
+  }
+  puts "clock: [llength $::detached_spares] spare flops detached from the clock"
+}
+
 # the spare cells are fixed where they were added; count them, and fix any
 # that a placement step freed, before the tree is built
 set fixed 0

@@ -28,6 +28,7 @@ foreach detached $::detached_gates {
   foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
     if {![dict exists $verdicts [$net getName]]} {
       dict set verdicts [$net getName] [ungated_from $net $root]
     }
@@ -59,6 +60,39 @@ foreach detached $::detached_gates {
   [$gate findITerm CLK] connect $best
   puts [format "clock: %s on %s, %.1f um from its register, %d levels above its leaf" $name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $climbed]
+}
+
+# hang the spare flops on the register tree
+# Each spare joins the leaf net of the nearest register that its own clock
+# reaches through buffers alone.
+set verdicts [dict create]
+foreach detached $::detached_spares {
+  lassign $detached name root
+  set spare [$block findInst $name]
+  lassign [$spare getLocation] spare_x spare_y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [string match "spare_*" [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set key "$root [$net getName]"
+    if {![dict exists $verdicts $key]} {
+      dict set verdicts $key [ungated_from $net $root]
+    }
+    if {![dict get $verdicts $key]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 930 "no register leaf of $root for the spare flop $name"
+  }
+  [$spare findITerm CLK] connect $best
+  puts [format "clock: %s on %s, %.1f um from its register" $name [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # read the constraints against the built tree
