@@ -84,7 +84,7 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and timing repair
@@ -104,7 +104,15 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 # The spare flops are hung on the nearest register leaf after the tree.
 export SPARE_FLOPS_ON_LEAVES = 1
-export HOLD_SLACK_MARGIN = 15
+# hold margins by class
+# The flow's hold slack against sign-off's on run R16, over the 200 worst
+# endpoints of each class, read at most 1.1 ps more on shift links and
+# 8.6 ps more on registers, SRAM inputs and input ports at global route.
+# Each margin is that difference and 3 ps, rounded up. Partition inputs
+# read up to 17.3 ps more, but kept 38 ps at sign-off.
+export HOLD_SLACK_MARGIN = 12
+export SCAN_HOLD_MARGIN = 4
+export SCAN_REORDER = 1
 export RESET_PORTS = rst_n hresetn
 export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_L
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
