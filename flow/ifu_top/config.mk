@@ -104,6 +104,10 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 # The spare flops are hung on the nearest register leaf after the tree.
 export SPARE_FLOPS_ON_LEAVES = 1
+# An SRAM clock gate on its register's leaf clocked the SRAM 42 ps after
+# that leaf at the fast corner, and the two buffer levels above the leaf
+# take 18 and 24 ps, so the gates hang two levels up.
+export SRAM_GATE_LEVELS = 2
 # hold margins by class
 # The flow's hold slack against sign-off's on run R16, over the 200 worst
 # endpoints of each class, read at most 1.1 ps more on shift links and
