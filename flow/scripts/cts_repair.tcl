@@ -18,28 +18,38 @@ proc ungated_from {net root} {
   }
   return 0
 }
-foreach detached $::detached_gates {
-  lassign $detached name root
-  set gate [$block findInst $name]
-  lassign [$gate getLocation] gate_x gate_y
+
+# the leaf net of the nearest register that a clock root reaches through
+# buffers alone, as {net distance}, or nothing
+proc nearest_register_leaf {block root x y {skip_spares 0}} {
   set best ""
   set best_distance 0
   set verdicts [dict create]
   foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} continue
+    if {$skip_spares && [string match "spare_*" [$inst getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} continue
     if {![dict exists $verdicts [$net getName]]} {
       dict set verdicts [$net getName] [ungated_from $net $root]
     }
     if {![dict get $verdicts [$net getName]]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
+  if {$best eq ""} { return {} }
+  return [list $best $best_distance]
+}
+
+foreach detached $::detached_gates {
+  lassign $detached name root
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [nearest_register_leaf $block $root $gate_x $gate_y] best best_distance
 
   # climb the tree towards its root
   # An SRAM needs 50 ps of hold and its gate adds its own delay, so a gate on
@@ -65,28 +75,11 @@ foreach detached $::detached_gates {
 # hang the spare flops on the register tree
 # Each spare joins the leaf net of the nearest register that its own clock
 # reaches through buffers alone.
-set verdicts [dict create]
 foreach detached $::detached_spares {
   lassign $detached name root
   set spare [$block findInst $name]
   lassign [$spare getLocation] spare_x spare_y
-  set best ""
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [string match "spare_*" [$inst getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    set key "$root [$net getName]"
-    if {![dict exists $verdicts $key]} {
-      dict set verdicts $key [ungated_from $net $root]
-    }
-    if {![dict get $verdicts $key]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_register_leaf $block $root $spare_x $spare_y 1] best best_distance
   if {$best eq ""} {
     utl::error FLW 930 "no register leaf of $root for the spare flop $name"
   }
