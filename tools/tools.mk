@@ -22,7 +22,8 @@ endef
 flow_args = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(word 1,$(1))) WORK_HOME=$(abspath $(word 2,$(1))) \
   PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_NETLIST_FILES=$(abspath $(word 4,$(1))) \
   OPENROAD_EXE=$(PNR_EXE) FLOW_SCAN_FREE=1 NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  CTS_ARGS="$(PNR_CTS_ARGS) $(PNR_CTS_ARGS_$(word 3,$(1)))" TRUNK_LAYERS_TCL=$(TOOLS_DIR)/trunk_layers.tcl \
+  CTS_ARGS="$(PNR_CTS_ARGS) $(PNR_CTS_ARGS_$(word 3,$(1)))" REPAIR_ARGS="$(PNR_REPAIR_ARGS_$(word 3,$(1)))" \
+  TRUNK_LAYERS_TCL=$(TOOLS_DIR)/trunk_layers.tcl \
   ROUTED_REPAIR_TCL=$(TOOLS_DIR)/routed_repair.tcl NOISE_REPAIR_TCL=$(TOOLS_DIR)/noise_repair.tcl \
   -o $(abspath $(word 2,$(1)))/results/asap7/$(word 3,$(1))/base/1_2_yosys.v \
   -o $(abspath $(word 2,$(1)))/results/asap7/$(word 3,$(1))/base/1_2_yosys.sdc
@@ -38,6 +39,12 @@ PNR_CTS_ARGS := -max_skew 40
 # off its sinks the builder put a CKINVDCx20 and INVx13 pair near the root,
 # so the top's tree takes no inverters.
 PNR_CTS_ARGS_ifu_top := -sink_clustering_enable -sink_clustering_max_diameter 40 -no_inverters
+
+# Before detailed routing the tool's setup repair sizes every cell again and
+# rebuffers paths that met. After the top's tree it did so for three failing
+# endpoints, with 1,575 buffers in, 763 out and 3,953 cells resized, so the
+# top's repairs before routing change only cells of failing paths.
+PNR_REPAIR_ARGS_ifu_top := -few_cells
 
 # flow_run LEVEL TARGETS
 define flow_run
