@@ -43,7 +43,8 @@ proc ::repair_timing_helper {args} {
   set links [shift_link_pins]
   puts "hold: [llength $links] shift links repaired to $::env(SCAN_HOLD_MARGIN) ps, the rest to $::env(HOLD_SLACK_MARGIN) ps"
   set_false_path -hold -to $links
-  repair_timing_stock {*}$args
+  set level_args [expr {[info exists ::env(REPAIR_ARGS)] ? $::env(REPAIR_ARGS) : ""}]
+  repair_timing_stock {*}$args {*}$level_args
   unset_path_exceptions -hold -to $links
   repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -verbose
 }
