@@ -97,9 +97,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # With the tool's crosstalk repair on them, global-route repair buffered
 # 4,927 such nets, where 78 broke the limit less the margin.
 export NOISE_REPAIR = 0
-# Routed detours over the partitions lengthened some nets by a third, so
-# repair leaves a fifth of each slew limit spare.
-export SLEW_MARGIN = 20
+# slew margins by stage
+# Over nets estimated at 200 ps or more, the routed top without the
+# crosstalk repair read at most 1.14 times the placement estimate's slew
+# and 1.05 times the global route's, so placement repair keeps 13 % of
+# each limit in hand. Global-route repair needs 5 %, but below a tenth of
+# the limit the router adds an allowance of its own for routing, and at 5 %
+# it repaired 156 nets against 103 at 10 %, so it keeps 10 %.
+export SLEW_MARGIN = 13
+export GRT_SLEW_MARGIN = 10
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 # The spare flops are hung on the nearest register leaf after the tree.
