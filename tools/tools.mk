@@ -24,7 +24,7 @@ flow_args = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(word 1,$(1))) WOR
   OPENROAD_EXE=$(PNR_EXE) FLOW_SCAN_FREE=1 NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   CTS_ARGS="$(PNR_CTS_ARGS) $(PNR_CTS_ARGS_$(word 3,$(1)))" REPAIR_ARGS="$(PNR_REPAIR_ARGS_$(word 3,$(1)))" \
   TRUNK_LAYERS_TCL=$(TOOLS_DIR)/trunk_layers.tcl ROUTER_SETTINGS_TCL=$(TOOLS_DIR)/router_settings.tcl \
-  ROUTED_REPAIR_TCL=$(TOOLS_DIR)/routed_repair.tcl NOISE_REPAIR_TCL=$(TOOLS_DIR)/noise_repair.tcl \
+  ROUTED_REPAIR_TCL=$(TOOLS_DIR)/routed_repair.tcl \
   -o $(abspath $(word 2,$(1)))/results/asap7/$(word 3,$(1))/base/1_2_yosys.v \
   -o $(abspath $(word 2,$(1)))/results/asap7/$(word 3,$(1))/base/1_2_yosys.sdc
 
