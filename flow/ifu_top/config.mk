@@ -99,10 +99,6 @@ export SKIP_REPORT_METRICS = 1
 # partitions' clock pins by the tree delay that their views give.
 export LEVEL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-# Nets into and over the partitions keep to the library's slew limit alone.
-# With the tool's crosstalk repair on them, global-route repair buffered
-# 4,927 such nets, where 78 broke the limit less the margin.
-export NOISE_REPAIR = 0
 # slew margins by stage
 # Over nets estimated at 200 ps or more, the routed top without the
 # crosstalk repair read at most 1.14 times the placement estimate's slew
@@ -122,9 +118,10 @@ export SPARE_FLOPS_ON_LEAVES = 1
 export SRAM_GATE_LEVELS = 2
 # hold margins by class
 # The flow's hold slack against sign-off's on run R16, over the 200 worst
-# endpoints of each class, read at most 1.1 ps more on shift links and
-# 8.6 ps more on registers, SRAM inputs and input ports at global route.
-# Each margin is that difference and 3 ps, rounded up. Partition inputs
+# endpoints of each class, read at most 0.8 ps more on shift links and
+# 8.6 ps more on registers, SRAM inputs and input ports at global route,
+# the last repair before routing. Each margin is that difference and 3 ps,
+# rounded up. Partition inputs
 # read up to 17.3 ps more, but kept 38 ps at sign-off.
 export HOLD_SLACK_MARGIN = 12
 export SCAN_HOLD_MARGIN = 4

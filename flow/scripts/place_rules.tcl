@@ -7,8 +7,3 @@ pad_wide_cells
 if {[info exists ::env(ROUTER_SETTINGS_TCL)]} {
   source $::env(ROUTER_SETTINGS_TCL)
 }
-
-# crosstalk repair, where the level sets it
-if {[info exists ::env(NOISE_REPAIR)]} {
-  source $::env(NOISE_REPAIR_TCL)
-}
