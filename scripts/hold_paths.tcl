@@ -349,7 +349,8 @@ say "input ports with hold buffers: [dict size $ports], [dict size $scan_inputs]
 
 # split a path into its delays
 # The launch is the early clock arrival at the register, or for a port the
-# arrival at the reference register plus the input delay of 0.
+# arrival at the reference register. A port's minimum input delay is left
+# out, so the figures of a port read as if that delay were 0.
 proc path_terms {end} {
   set points [get_property $end points]
   set start [get_property $end startpoint]
@@ -589,7 +590,7 @@ set spared [llength [lmap slack $early { if {$slack < $margin} continue; set sla
 say "  [llength $early] links with skew <= 0, $spared of them need no buffer at $margin ps"
 
 # report the input ports
-say "B. input ports with hold buffers (min input delay 0 from $reference_name)"
+say "B. input ports with hold buffers (launched at $reference_name, minimum input delay left out)"
 set rows {}
 dict for {port count} $ports {
   set built [dict get $::port_paths(routed) $port]
