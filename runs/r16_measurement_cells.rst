@@ -1,5 +1,5 @@
-R16 cells added after placement (draft)
-=======================================
+R16 cells added after placement
+===============================
 
 R16 is the first layout of release 2.0: release 1.2's flow at the top, with
 the per-thread cache disable now in the RTL. This record counts the cells that
@@ -250,5 +250,6 @@ need a little more than the table gives. The partitions' own input limits
 nets, and the pins' capacitance was not added to the wire. Which of the
 repaired nets pass over a partition, and the slew that each net had before
 its repair, were not measured. The SLVT cells found before placement repair
-were not traced to the step that made them. The record is a draft and is not
-yet listed among the runs.
+were not traced to the step that made them.
+
+Run R17 acts on this record (*R17 the top's repair, fixed at its causes*).

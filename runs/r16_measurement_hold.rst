@@ -1,5 +1,5 @@
-R16 hold cells and power, measured (draft)
-=========================================
+R16 hold cells and power, measured
+=================================
 
 Run R16 is the first layout of release 2.0: release 1.2's flow, with the
 per-thread cache disable in the RTL. Its partition is release 1.2's, byte for
@@ -358,7 +358,14 @@ Not measured
 ------------
 
 * R16's top power is read from sign-off's instance table, written while its
-  whole run was still going. Its report was not read.
+  whole run was still going. The finished run's report gives 18.285 mW for
+  the top's own cells and SRAMs, which is the table's total less the
+  partitions.
+* The equivalent input delays above take the partition's latency as 90.8 ps,
+  the midpoint of its view's clock paths. ``make check-budgets`` (run R18)
+  takes the early latency to the partition's reference register instead
+  (80.4 ps), so its figures read about 10 ps lower, and it is the one that
+  the budgets rest on.
 * The top's figures are the flow's view (routed parasitics, flow
   constraints). Sign-off's view of the top was not compared endpoint by
   endpoint, so the shift links' figures in sign-off's shift mode are not
