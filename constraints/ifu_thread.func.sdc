@@ -59,10 +59,12 @@ set_input_delay {*}$outside -max 400 $redirect_inputs
 set_input_delay {*}$outside -min [expr {$tree_built ? 50 : 0}] $redirect_inputs
 
 # issue handshake from top logic behind issue_ready
-# issue_ready arrives 610 ps into the cycle at the top, so these leave the partition about 300 ps.
+# issue_ready arrives 610 ps into the cycle at the top, so these leave the partition about 300 ps. The top's issue_ready
+# port reaches pk_take through the scheduler's gates alone, 34.9 ps after the reference in run R19, which leaves no room
+# for the margin, so the minimum stays 0.
 set issue_inputs [get_ports {pk_take iss_acc}]
 set_input_delay {*}$outside -max 780 $issue_inputs
-set_input_delay {*}$outside -min [expr {$tree_built ? 40 : 0}] $issue_inputs
+set_input_delay {*}$outside -min 0 $issue_inputs
 
 # registered outputs to the top
 set registered_outputs [get_ports {fr_valid fr_pc[*] fr_flush lb_credit[*] init_busy pk_valid pk_data[*] pk_hit pk_cached scan_out[*]}]

@@ -47,7 +47,7 @@ set_input_delay {*}$outside -max 3000 $redirect_inputs
 set_input_delay {*}$outside -min 50 $redirect_inputs
 set issue_inputs [get_ports {pk_take iss_acc}]
 set_input_delay {*}$outside -max 3000 $issue_inputs
-set_input_delay {*}$outside -min 40 $issue_inputs
+set_input_delay {*}$outside -min 0 $issue_inputs
 set other_outputs [get_ports {fr_valid fr_pc[*] fr_flush lb_credit[*] init_busy pk_valid pk_data[*] pk_hit pk_cached}]
 set_output_delay {*}$outside -max 3000 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs

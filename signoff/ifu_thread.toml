@@ -55,7 +55,7 @@ input_ns = [0.050, 0.400]
 [[timing.port]]
 name = ["pk_take", "iss_acc"]
 modes = ["func"]
-input_ns = [0.040, 0.780]
+input_ns = [0.0, 0.780]
 
 # registered outputs
 [[timing.port]]
@@ -88,7 +88,7 @@ input_ns = [0.050, 3.0]
 [[timing.port]]
 name = ["pk_take", "iss_acc"]
 modes = ["shift"]
-input_ns = [0.040, 3.0]
+input_ns = [0.0, 3.0]
 
 # scan_en is held at 1 in shift
 [[timing.port]]
