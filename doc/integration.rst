@@ -360,20 +360,20 @@ against these minimum input delays, which are the same in ``func`` and
 
    * - Partition inputs
      - Minimum input delay (ps)
-     - Earliest in the top of run R16 (ps)
+     - Earliest in the top of run R19 (ps)
    * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_valid``, ``lb_data``,
        ``lb_epoch``
      - 35
-     - 70.1
+     - 55.3
    * - ``scan_in``
      - 5
-     - 40.2
+     - 21.0
    * - ``rd_valid``, ``rd_pc``
      - 50
-     - 88.1
+     - 58.3
    * - ``pk_take``, ``iss_acc``
-     - 40
-     - 78.5
+     - 0
+     - 48.6
    * - ``scan_en``
      - held at 0 in ``func`` and at 1 in ``shift``
      -
@@ -381,8 +381,8 @@ against these minimum input delays, which are the same in ``func`` and
 If you lay out the top again, or build your own top around the partition, you
 must keep every partition input unchanged until that long after the clock
 edge, at the fast corner in both modes. An input's arrival counts from the
-early clock arrival at the partition's reference register, 80.4 ps after the
-partition's ``clk`` pin in run R16, and the delay of the ``BUFx4`` driver that
+early clock arrival at the partition's reference register, 76.3 ps after the
+partition's ``clk`` pin in run R19, and the delay of the ``BUFx4`` driver that
 the partition's constraints assume at the pin (at most 7.5 ps) is taken off
 it, since your arrival already holds your own driver. A short route from a top
 register that is clocked early, or from a top port with a minimum input delay

@@ -1756,7 +1756,7 @@ hold itself.
    * - ``pk_take``, ``iss_acc``
      - 780 ps
      - 298 ps
-     - 40 ps
+     - 0
      - ``issue_ready`` and ``redirect_valid`` reach the top's pins at 610 ps,
        and 170 ps are left for the take and the route. Inside, ``pk_take``
        updates only the output buffer's pointer and the tag count.
@@ -1803,7 +1803,8 @@ own early latency from its ``clk`` pin to its reference register (80.4 ps in
 run R16) is then taken off, and so is the delay of the ``BUFx4`` driver that
 the partition's constraints hang on the pin (0.3 to 7.5 ps), since the top's
 arrival already holds its real driver. The earliest arrivals in the top of
-run R16, read with that run's partition views, are:
+run R16, read with that run's partition views, and in the top of run R19,
+read with the new partition's views, are:
 
 .. list-table::
    :header-rows: 1
@@ -1811,39 +1812,38 @@ run R16, read with that run's partition views, are:
 
    * - Group
      - Pins
-     - ``func`` (ps)
-     - ``shift`` (ps)
-     - Earliest path
+     - R16, both modes (ps)
+     - R19, both modes (ps)
+     - Earliest path in R19
      - Minimum input delay
    * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_*``
      - 1,180
      - 70.1
-     - 70.1
-     - ``u_config_regs.thread_cache_enable[3]`` to P3's ``cfg_cache_enable``
+     - 55.3
+     - ``u_config_regs.thread_cache_enable[2]`` to P2's ``cfg_cache_enable``
      - 35 ps
    * - ``scan_in``
      - 24
      - 40.2
-     - 40.2
-     - the top's ``scan_in[21]`` to P3's ``scan_in[3]``
+     - 21.0
+     - the top's ``scan_in[19]`` to P3's ``scan_in[1]``
      - 5 ps
    * - ``rd_valid``, ``rd_pc``
      - 132
      - 88.1
-     - 88.1
-     - ``u_redirect_input.rd_valid[1]`` to P1's ``rd_valid``
+     - 58.3
+     - ``u_redirect_input.rd_pc[6]`` to P1's ``rd_pc[6]``
      - 50 ps
    * - ``pk_take``, ``iss_acc``
      - 8
      - 78.5
-     - 78.5
-     - the top's ``redirect_tid[1]`` through the scheduler to P1's
-       ``pk_take``
-     - 40 ps
+     - 48.6
+     - ``u_issue_scheduler.iss_acc[1]`` to P1's ``iss_acc``
+     - 0
    * - ``scan_en``
      - 4
-     - held at 0
-     - held at 1
+     - held
+     - held
      -
      - 0
 
@@ -1855,7 +1855,16 @@ levels in both modes, so no hold check reaches it and its minimum stays 0.
 The margin covers a later layout of the top. From the top of release 1.0
 (run R08) to that of run R16, the earliest such arrival at a partition input
 with hold buffers fell from 66.2 ps to 41.1 ps, by 25 ps, and 35 ps leaves
-10 ps beyond a change of that size. The scan inputs get the smallest
+10 ps beyond a change of that size. The budgets were taken from run R16.
+Release 2.0's top no longer buffers the nets into the partitions against
+switching neighbours, and in the first build of run R19 the issue group's
+earliest arrival fell by 43.6 ps, more than the margin, to 34.9 ps, on a
+path from the top's ``issue_ready`` port through the scheduler's gates
+alone. That path leaves no room for a margin, so the issue group's minimum
+input delay is 0, as in release 1.2, and the partition puts two hold cells
+on these inputs. Every change of one level moves the other's arrivals by 10
+to 20 ps, and in the release top (run R19) the least margin is 8.3 ps, on
+the redirect group, against the 35 ps that the budgets were derived with. The scan inputs get the smallest
 minimum, 5 ps, because the top's scan ports have a minimum input delay of 0
 and reach the partitions through buffers alone. Every later layout of the top must still
 keep each arrival at or above its group's minimum, and ``make check-budgets``
