@@ -561,3 +561,78 @@ it.
        at ``test_mode`` high. It caught mutant 17 at the changed top's seed
        4. The release of the reset without its two edges in test mode is
        not checked.
+
+Base layers of release 2.0
+==========================
+
+Release 2.0 lays both levels out again with the cache disable in the RTL,
+and changes the partition's budgets and the top's repair. Each change was
+worked through as the plan was, for the case that could break it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20-1
+     - The partition's inputs had minimum input delays of 0, so it padded
+       409 inputs inside every copy, although the top's registers hold each
+       input at least 40 ps after the partition's reference (run R16). With
+       budgets above 0, a later layout of the top that arrives earlier than
+       a budget breaks hold inside the partition, and only flat timing would
+       show it.
+     - risk
+     - The specification's *Partition port budgets* derives a minimum for
+       each input group from the top's earliest arrivals with a 35 ps
+       margin, and the integration notes state them. The issue group stays
+       at 0, because the top's ``issue_ready`` port reaches it through gates
+       alone.
+     - ``make check-budgets`` on every build, which compares the top's
+       earliest arrival at each partition input with its group's minimum in
+       both modes, and its bad case ``budgets-raised``; flat timing. The
+       first build of run R19 failed it on the issue group, which is how the
+       0 was found.
+   * - R20-2
+     - The router's design repair buffered 4,927 nets into or over the
+       partitions for sharper edges against switching neighbours, which no
+       limit asks for: 8,640 buffered nets where 78 broke the slew limit
+       (run R16). Without that repair, nothing guards those nets against
+       crosstalk.
+     - risk
+     - The top turns the router's noise cures off and keeps to the library's
+       slew limit with margins measured from the estimate-to-route
+       correlation (13 % at placement, 10 % at global route).
+     - sign-off's electrical and slack checks. Crosstalk noise is analysed
+       by neither sign-off nor the flow, and stays open.
+   * - R20-3
+     - Spare flops on the tree builder's sinks gave the top leaves that
+       served spare flops alone (5 of R16's 152). Hung on the nearest
+       register leaf instead, a spare flop can stand up to 83 um from that
+       register, and its clock slew and skew matter once a fix uses it.
+     - minor
+     - The flops hang on the nearest register leaf after the tree; the
+       top's tree takes no inverters, so the flow's clock scripts can follow
+       it.
+     - sign-off's clocks check on the routed top, with the spare flops as
+       sinks; ``make eco-trials`` uses no flop.
+   * - R20-4
+     - The top's hold repair aimed every endpoint at 15 ps, and its shift
+       links needed 41 cells at +3 ps but got 735. Lower margins by class
+       rest on the flow-to-sign-off gap of one layout.
+     - minor
+     - Margins of 4 ps on shift links and 12 ps elsewhere, each the gap at
+       global route (0.8 and 8.6 ps) plus 3 ps, with the chains ordered
+       along the tree as in the partition.
+     - sign-off's hold at FF in both modes and flat timing on every build.
+   * - R20-5
+     - The top's SRAM clock gates hung on their register's leaf clocked the
+       SRAMs 42 ps after it at FF, so their 50 ps of hold took about 670 hold
+       cells. Hung higher, they clock the SRAMs earlier, which takes setup
+       from the paths into the SRAMs.
+     - minor
+     - The gates hang two levels above the leaf, as in the partition.
+     - sign-off's setup at SS and hold at FF.
