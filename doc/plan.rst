@@ -1566,10 +1566,33 @@ minimum input delays come from the top's earliest arrivals (section
 that the top's registers already hold. The limits set no partition port
 budget, and the partition's sign-off configuration carries these.
 
+The top uses the same method since release 2.0. Its flow was compared with
+sign-off endpoint by endpoint on the top of run R16. At global route, the
+last repair before routing, the flow read at most 0.8 ps more than sign-off
+on shift links and 8.6 ps more on registers, SRAM inputs and input ports,
+so the top's margins are 4 ps and 12 ps, and its chains are ordered along
+the tree's leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Shift links (ps)
+     - Every other endpoint (ps)
+   * - ``ifu_thread``
+     - 6
+     - 12
+   * - ``ifu_top``
+     - 4
+     - 12
+
 The SRAMs' clock gates are hung on the register tree after it is built, two
-levels above the leaf of their nearest register. On a leaf, the gate's own
-delay clocked each SRAM about 34 ps after the registers that feed it, and its
-50 ps of hold then needed three to five buffers an input.
+levels above the leaf of their nearest register, at both levels. On a leaf,
+the gate's own delay clocked each SRAM about 34 ps after the registers that
+feed it in the partition and 42 ps at the top, and its 50 ps of hold then
+needed three to five buffers an input. The top's spare flops are hung on the
+nearest register leaf in the same way, so that the tree builder spends no
+buffer on them (run R17).
 
 Top logic
 ---------
