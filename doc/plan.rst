@@ -1885,7 +1885,9 @@ earliest arrival fell by 43.6 ps, more than the margin, to 34.9 ps, on a
 path from the top's ``issue_ready`` port through the scheduler's gates
 alone. That path leaves no room for a margin, so the issue group's minimum
 input delay is 0, as in release 1.2, and the partition puts two hold cells
-on these inputs. Every change of one level moves the other's arrivals by 10
+on these inputs. One of them lies on the partition's worst setup path, from
+``iss_acc`` to the loop state's history clock gates, which keeps +41.5 ps at
+SS in run R19 against +69.7 ps in release 1.2. Every change of one level moves the other's arrivals by 10
 to 20 ps, and in the release top (run R19) the least margin is 8.3 ps, on
 the redirect group, against the 35 ps that the budgets were derived with. The scan inputs get the smallest
 minimum, 5 ps, because the top's scan ports have a minimum input delay of 0
