@@ -34,7 +34,7 @@ set outside [at_mean_arrival clk]
 # scan chains
 # The top passes its scan ports straight through, so 0.5 ns of wire is added to its 3.0 ns budget.
 set_input_delay {*}$outside -max 3500 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 5 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min -20 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 3500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 

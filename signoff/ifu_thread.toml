@@ -37,7 +37,7 @@ input_ns = [0.035, 0.300]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.005, 0.300]
+input_ns = [-0.020, 0.300]
 
 # scan_en, held at 0 in func
 [[timing.port]]
@@ -67,7 +67,7 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.005, 3.5]
+input_ns = [-0.020, 3.5]
 
 [[timing.port]]
 name = ["scan_out*"]
