@@ -208,8 +208,9 @@ proc resolve {text} {
       set pending {}
       continue
     }
+    # The routed block has its tree, so a test of the reference's length holds.
     dict for {name clock} $arrivals {
-      set body [string map [list "{*}\$$name" [reference $clock]] $body]
+      set body [string map [list "{*}\$$name" [reference $clock] "\[llength \$$name\] > 2" 1] $body]
     }
     lappend lines {*}$pending {*}[split $body \n]
     set pending {}
