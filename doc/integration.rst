@@ -364,16 +364,16 @@ against these minimum input delays, which are the same in ``func`` and
    * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_valid``, ``lb_data``,
        ``lb_epoch``
      - 35
-     - 55.3
+     - 57.0
    * - ``scan_in``
-     - 5
-     - 21.0
+     - -20
+     - 17.4
    * - ``rd_valid``, ``rd_pc``
      - 50
-     - 58.3
+     - 69.9
    * - ``pk_take``, ``iss_acc``
      - 0
-     - 48.6
+     - 38.8
    * - ``scan_en``
      - held at 0 in ``func`` and at 1 in ``shift``
      -

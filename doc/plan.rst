@@ -1766,8 +1766,9 @@ hold itself.
    * - ``scan_in``
      - 300 ps
      - 778 ps
-     - 5 ps
-     - Driven from the top's scan ports through buffers only.
+     - -20 ps
+     - Driven from the top's scan ports through buffers only, whose own
+       minimum input delay is 0.
    * - ``rd_valid``, ``rd_pc``
      - 400 ps
      - 678 ps
@@ -1842,26 +1843,26 @@ read with the new partition's views, are:
    * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_*``
      - 1,180
      - 70.1
-     - 55.3
+     - 57.0
      - ``u_config_regs.thread_cache_enable[2]`` to P2's ``cfg_cache_enable``
      - 35 ps
    * - ``scan_in``
      - 24
      - 40.2
-     - 21.0
-     - the top's ``scan_in[19]`` to P3's ``scan_in[1]``
-     - 5 ps
+     - 17.4
+     - the top's ``scan_in[20]`` to P3's ``scan_in[2]``
+     - -20 ps
    * - ``rd_valid``, ``rd_pc``
      - 132
      - 88.1
-     - 58.3
-     - ``u_redirect_input.rd_pc[6]`` to P1's ``rd_pc[6]``
+     - 69.9
+     - ``u_redirect_input.rd_pc[5]`` to P1's ``rd_pc[5]``
      - 50 ps
    * - ``pk_take``, ``iss_acc``
      - 8
      - 78.5
-     - 48.6
-     - ``u_issue_scheduler.iss_acc[1]`` to P1's ``iss_acc``
+     - 38.8
+     - the top's ``issue_ready`` through the scheduler to P2's ``pk_take``
      - 0
    * - ``scan_en``
      - 4
@@ -1886,12 +1887,23 @@ path from the top's ``issue_ready`` port through the scheduler's gates
 alone. That path leaves no room for a margin, so the issue group's minimum
 input delay is 0, as in release 1.2, and the partition puts two hold cells
 on these inputs. One of them lies on the partition's worst setup path, from
-``iss_acc`` to the loop state's history clock gates, which keeps +41.5 ps at
-SS in run R19 against +69.7 ps in release 1.2. Every change of one level moves the other's arrivals by 10
-to 20 ps, and in the release top (run R19) the least margin is 8.3 ps, on
-the redirect group, against the 35 ps that the budgets were derived with. The scan inputs get the smallest
-minimum, 5 ps, because the top's scan ports have a minimum input delay of 0
-and reach the partitions through buffers alone. Every later layout of the top must still
+``iss_acc`` to the loop state's history clock gates, which keeps about
++41 ps at SS in run R19 against +69.7 ps in release 1.2.
+
+The scan inputs first had a minimum of 5 ps. With it, the partition alone
+and the top on the partition's views met hold, but flat timing of the second
+build of run R19 missed hold by 7.1 ps from the top's ``scan_in`` ports into
+the first scan flops of two partitions. The top's scan ports have a minimum
+input delay of 0 at the top's own reference, reach the partitions through
+one buffer, and the first flops of a chain are clocked up to 20 ps after the
+partition's reference once the top's clock path is derated with them. The
+scan inputs therefore take a minimum of -20 ps, so that the partition holds
+them 20 ps longer, and flat timing of the release build met hold on port
+paths with +12.5 ps.
+
+Every change of one level moves the other's arrivals by 10 to 20 ps. In the
+release build of run R19 the least margin over a minimum is 19.9 ps, on the
+redirect group, against the 35 ps that the budgets were derived with. Every later layout of the top must still
 keep each arrival at or above its group's minimum, and ``make check-budgets``
 holds it to that (*Medaka-IFU own checks*, section Partition input budgets).
 
