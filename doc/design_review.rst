@@ -590,12 +590,14 @@ worked through as the plan was, for the case that could break it.
        each input group from the top's earliest arrivals with a 35 ps
        margin, and the integration notes state them. The issue group stays
        at 0, because the top's ``issue_ready`` port reaches it through gates
-       alone.
+       alone, and the scan inputs take -20 ps, because the top's scan ports
+       reach them through one buffer from a minimum input delay of 0.
      - ``make check-budgets`` on every build, which compares the top's
        earliest arrival at each partition input with its group's minimum in
        both modes, and its bad case ``budgets-raised``; flat timing. The
-       first build of run R19 failed it on the issue group, which is how the
-       0 was found.
+       first build of run R19 failed the check on the issue group, and flat
+       timing of the second failed by 7.1 ps at the scan inputs, which is
+       how the 0 and the -20 ps were found.
    * - R20-2
      - The router's design repair buffered 4,927 nets into or over the
        partitions for sharper edges against switching neighbours, which no
