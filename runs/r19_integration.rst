@@ -65,12 +65,12 @@ Results of the release layout
      - +69.7 ps
      - +42.7 ps
      - +38.1 ps
-     - @@TOPSETUP@@
+     - +80.2 ps
    * - Hold at FF, both modes, sign-off
      - +4.8 ps
      - +9.2 ps
      - +14.2 ps
-     - @@TOPHOLD@@
+     - +12.3 ps
    * - Placed cells
      - 12,820
      - 12,576
@@ -95,7 +95,7 @@ Results of the release layout
      - 8.044 mW
      - 8.007 mW
      - 50.461 mW
-     - @@TOPPOWER@@ mW
+     - 48.708 mW
    * - Spare cells
      - 75 in 5 groups
      - 90 in 6 groups

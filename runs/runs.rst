@@ -275,6 +275,51 @@ abstract, so both are estimates.
      - 1,659 in the change's global route
      - 0
      - 261.12 x 226.56 um, 26,180 cells, 42 spares used
+   * - R16
+     - ``ifu_top``
+     - GDS, sign-off FAIL (two slew misses; record not taken)
+     - +38.1
+     - 0
+     - +14.2
+     - 1,184 after the repair
+     - 0
+     - 261.12 x 226.56 um, 24,705 cells
+   * - R17
+     - ``ifu_top``
+     - trials at global route, then GDS on R16's partition; sign-off's slack, electrical and clocks checks
+     - +65.9
+     - 0
+     - +12.3
+     - 121 after the repair
+     - 0
+     - 12,275 cells
+   * - R18
+     - ``ifu_thread``
+     - GDS, sign-off's slack and electrical checks
+     - +72.6
+     - 0
+     - +5.8
+     - not kept
+     - 0
+     - 12,584 cells, 90 spares
+   * - R19
+     - ``ifu_thread``
+     - GDS, sign-off PASS, record written
+     - +42.7
+     - 0
+     - +9.2
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,576 cells
+   * - R19
+     - ``ifu_top``
+     - GDS, sign-off PASS, record written
+     - +80.2
+     - 0
+     - +12.3
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 12,447 cells
 
 Records
 -------
@@ -294,3 +339,7 @@ Records
 * *R13 release 1.3 from a fresh clone*
 * *R14 wider mutant draw and the tests that answer it*
 * *R15 release 1.4 from a fresh clone*
+* *R16 cells added after placement* and *R16 hold cells and power, measured*
+* *R17 the top's repair, fixed at its causes*
+* *R18 partition input budgets and spares*
+* *R19 both levels with release 2.0's fixes*
