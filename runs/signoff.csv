@@ -32,20 +32,3 @@ ifu_top,setup_slack_ns,0.080238
 ifu_top,synth_cells,6863
 ifu_top,timed_endpoints,10743
 ifu_top,wire_length_um,335155
-ifu_top_eco,bench_cycles,12185
-ifu_top_eco,bench_packets_per_cycle,0.993
-ifu_top_eco,bench_packets_per_cycle_four_word,0.9517
-ifu_top_eco,bench_redirect_hit_cycles,4
-ifu_top_eco,cell_area_um2,2698.69
-ifu_top_eco,core_area_um2,57056.9
-ifu_top_eco,die_area_um2,59159.3
-ifu_top_eco,excepted_endpoints,1942
-ifu_top_eco,exceptions,16
-ifu_top_eco,hold_slack_ns,0.007783
-ifu_top_eco,max_delays_ns,13.611
-ifu_top_eco,period_ns,1.111
-ifu_top_eco,power_mw,50.5183
-ifu_top_eco,setup_slack_ns,0.031812
-ifu_top_eco,synth_cells,6863
-ifu_top_eco,timed_endpoints,10726
-ifu_top_eco,wire_length_um,427041
