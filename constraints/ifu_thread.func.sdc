@@ -48,10 +48,11 @@ set_input_delay {*}$outside -min [expr {$tree_built ? 35 : 0}] $north_inputs
 # scan inputs straight from the top's scan ports
 # The top's scan ports have a minimum input delay of 0 at the top's own reference, and flat timing of run R19 missed
 # hold by 7.1 ps from them into the partitions' first scan flops with a minimum of 5 ps here. The scan inputs therefore
-# take a negative minimum, so that the partition holds them 20 ps longer.
+# take a negative minimum, so that the partition holds them 20 ps longer. It applies from the start, since it gives the
+# placement's repair no room for hold.
 set scan_inputs [get_ports scan_in[*]]
 set_input_delay {*}$outside -max 300 $scan_inputs
-set_input_delay {*}$outside -min [expr {$tree_built ? -20 : 0}] $scan_inputs
+set_input_delay {*}$outside -min -20 $scan_inputs
 set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
