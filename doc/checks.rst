@@ -387,6 +387,18 @@ In shift, OpenSTA passes no clock edge through a clock gate whose SE is held
 at 1, so the check holds the scan flops' SE pins and the partitions'
 ``scan_en`` pins at 1 instead of the port, as flat timing does.
 
+Measurements of the added cells
+-------------------------------
+
+``make repair-census`` reads every stage database of the routed top and sorts
+the cells added after placement by repair step and by net group, against the
+repeaters that each group's routed length needs at the reach of a repeater,
+which it times on the platform's layer values. ``make top-hold`` sorts the
+top's hold cells by launch and capture pair with what each pair needs, and
+``make repair-power`` splits sign-off's power with the added cells apart.
+They measure rather than judge, but each fails on a stage, table or list that
+it can't read (cases ``census-missing-stage`` and ``power-repair-unknown``).
+
 Loop state proof of mutant 100
 ------------------------------
 
@@ -679,6 +691,14 @@ small Python scripts, and the flat timing case patches a copy of its script.
        minimum input delay of ``pk_take`` and ``iss_acc`` raised to 200 ps in
        both modes
      - ``below its budget of 200.0 ps``
+   * - ``census-missing-stage``
+     - ``make repair-census``
+     - The routed top's stage databases with the tree step's left out
+     - ``census: FAIL no database``
+   * - ``power-repair-unknown``
+     - ``scripts/power_split.py --repair-list``
+     - A repair list that names an instance which the power table lacks
+     - ``1 instances not in the table, such as hold9``
 
 The testbench's cases need only the sources. They run the testbench on the
 simulator, which passes a run only on a last line ``BENCH PASS``, and the

@@ -1907,9 +1907,11 @@ redirect group, against the 35 ps that the budgets were derived with. Every late
 keep each arrival at or above its group's minimum, and ``make check-budgets``
 holds it to that (*Medaka-IFU own checks*, section Partition input budgets).
 
-The partition's functional constraints apply the minimum input delays once
-the clock tree is built, since they count from the mean arrival at its
-registers, and before the tree they are 0. The placement's setup repair reads
+The partition's functional constraints apply the positive minimum input
+delays once the clock tree is built, since they count from the mean arrival
+at its registers, and before the tree they are 0. The scan inputs' negative
+minimum applies from the start, because it gives the placement no room for
+hold, and sign-off's early check of the placed partition holds it there. The placement's setup repair reads
 a minimum input delay as room for hold. With the delays in force from the
 start, a trial build rebuffered enough that the placed utilization rose from
 55.20 % to 55.36 %, past its bound (section Outline).

@@ -104,6 +104,65 @@ Results of the release layout
 
 The top's power includes its four partitions and the SRAMs' assumed power.
 
+Power by component
+------------------
+
+Sign-off's power at TT on the workload in mW, split by ``make repair-power``
+(``scripts/power_split.py``), with the cells added after placement apart as
+repair cells. Each row holds its own leakage, and the SRAM rows hold the
+assumed power that the limits add. Release 1.4's split is from run R16's
+record of the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Component
+     - ``ifu_thread`` 1.4
+     - ``ifu_thread`` R19
+     - ``ifu_top`` 1.4
+     - ``ifu_top`` R19
+   * - Clock network
+     - 0.613
+     - 0.605
+     - 1.209
+     - 1.069
+   * - Registers
+     - 1.450
+     - 1.435
+     - 2.406
+     - 2.457
+   * - Combinational logic
+     - 0.480
+     - 0.502
+     - 2.065
+     - 2.787
+   * - Repair cells
+     - 0.053 (905)
+     - 0.018 (594)
+     - 2.598 (13,500)
+     - 0.302 (1,488)
+   * - SRAMs with assumed power
+     - 5.447
+     - 5.447
+     - 10.066
+     - 10.065
+   * - Partitions
+     -
+     -
+     - 32.176
+     - 32.028
+   * - Total
+     - 8.044
+     - 8.007
+     - 50.520
+     - 48.708
+
+The top's own logic draws 1.7 mW less than in release 1.4. The repair cells
+fall by 2.3 mW and the combinational row rises by 0.7 mW; the buffers that
+placement repair puts in before the placed database (323 in R19) count in
+that row, and the rise was not split further. The partition saves 0.037 mW,
+mostly its port hold cells.
+
 Added cells against what the causes require
 -------------------------------------------
 
