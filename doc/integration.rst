@@ -11,7 +11,8 @@ arrays, feed it on M9 and route your own wires over it on the tracks it keeps
 free. The ports, protocols and registers are specified in *Medaka-IFU
 interface*, and how the block works inside in *Medaka-IFU specification*.
 
-Where a figure depends on a build, it is taken from run R09.
+Where a figure depends on a build, it is taken from run R20, the build of
+release 2.0, unless it names another run.
 
 Hand-off views
 ==============
@@ -396,8 +397,9 @@ Power
 The block has one supply, VDD and VSS at 0.7 V nominal, the voltage of
 sign-off's drop analysis. Its supply pins are the top's M9 straps, and M8 and
 M9 carry nothing but power. Connect every M9 strap, 40 of each rail, because
-the drop was analysed with an ideal supply on each of them. Power in run R09
-was 50.1 mW at the typical corner, 8.0 mW of it in each partition.
+the drop was analysed with an ideal supply on each of them. Power in run R20
+was 48.7 mW at the typical corner on the workload, 8.0 mW of it in each
+partition.
 
 .. list-table::
    :header-rows: 1
@@ -778,6 +780,16 @@ new base layers at both levels. What changes for you:
 * The cache-disable registers are ordinary scan flops in the top's chains,
   so test patterns must be generated for release 2.0's chains.
 * The top's outline, notch and port positions are those of release 1.2.
+* The partition leaves part of each input's hold to the top: its inputs
+  have minimum input delays of 35 ps, 50 ps, 0 and -20 ps by group (section
+  *Partition pins* above), which a top of your own must keep.
+* The partition's pins, outline and supply straps are those of release 1.2,
+  and it has a sixth spare group (``queue_n``), 90 spares in all.
+* The top's router no longer buffers nets into or over the partitions
+  against switching neighbours. Neither sign-off nor the flow analyses
+  crosstalk noise, so judge it in your own flow if your chip needs it.
+* The block draws 48.7 mW at TT on the workload (run R20), against 50.5 mW
+  in release 1.4.
 * If you need the changed-top views of releases 1.3 and 1.4, build them from
   those releases' own commits.
 
@@ -794,36 +806,41 @@ Checks on the views
      - Run
    * - Sign-off (``signoff run``)
      - ``ifu_thread``
-     - SIGNOFF PASS with the release bars, setup +69.6 ps, hold +8.7 ps
-     - R09
+     - SIGNOFF PASS with the release bars, setup +42.7 ps, hold +9.2 ps
+     - R20
    * - Sign-off (``signoff run``)
      - ``ifu_top``
-     - SIGNOFF PASS with the release bars, setup +28.2 ps, hold +11.1 ps
-     - R09
+     - SIGNOFF PASS with the release bars, setup +80.2 ps, hold +12.3 ps
+     - R20
    * - Manufacturability rule report
      - both
      - zero exceptions for each rule
-     - R09
+     - R20
    * - Scan shift simulation
      - both
-     - every chain without a mismatch (6 at the partition, 28 at the top,
-       18,885 bits at the top), no SRAM enabled in shift
-     - R09
+     - every chain without a mismatch (6 at the partition, 28 at the top),
+       no SRAM enabled in shift
+     - R20
    * - Flat timing
      - ``ifu_top`` with four partitions
-     - ``func`` register paths +31.7 ps setup and +8.7 ps hold, port paths
-       +26.5 ps and +11.1 ps; ``shift`` passes
-     - R09
+     - ``func`` register paths +55.7 ps setup and +9.2 ps hold, port paths
+       +89.4 ps and +12.5 ps; ``shift`` passes
+     - R20
+   * - Partition input budgets (``make check-budgets``)
+     - ``ifu_top`` with four partitions
+     - every partition input at or above its minimum in both modes, least
+       margin 19.9 ps
+     - R20
    * - Standalone SDC check
      - both
      - every mode and corner read with no unmatched object, worst slack
-       within 1.0 ps of sign-off's
-     - R09
+       within 0.1 ps of sign-off's
+     - R20
    * - Notch check
      - ``ifu_top``
      - PASS, no pin, obstruction, shape or instance of the LEF or GDS in the
        notch
-     - R09
+     - R20
 
 These were not run on the delivered views:
 
@@ -844,6 +861,10 @@ These were not run on the delivered views:
        that stock blocks break too.
    * - Antenna check
      - The kit has no antenna rules.
+   * - Crosstalk noise
+     - Neither sign-off nor the flow analyses it, and from release 2.0 the
+       top's router no longer buffers nets into or over the partitions
+       against switching neighbours.
    * - Chip-level timing with your parasitics
      - The views rest on the block's own extraction, with a ``BUFx4`` driver
        and 4 fF at every port. Coupling to your wires over the free tracks

@@ -320,6 +320,24 @@ abstract, so both are estimates.
      - not kept
      - 0
      - 261.12 x 226.56 um, 12,447 cells
+   * - R20
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release
+     - +42.7
+     - 0
+     - +9.2
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,576 cells
+   * - R20
+     - ``ifu_top``
+     - GDS, sign-off PASS at release
+     - +80.2
+     - 0
+     - +12.3
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 12,447 cells
 
 Records
 -------
@@ -343,3 +361,4 @@ Records
 * *R17 the top's repair, fixed at its causes*
 * *R18 partition input budgets and spares*
 * *R19 both levels with release 2.0's fixes*
+* *R20 release 2.0 from a fresh clone*
