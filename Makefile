@@ -667,4 +667,5 @@ clean:
 FORCE:
 
 include eco/eco.mk
+include crosstalk/crosstalk.mk
 include tests/cases.mk

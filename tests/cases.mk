@@ -22,11 +22,11 @@ CASES := rules-reserved-strap rules-padding rules-clock-layer \
   spares-eco-open spares-eco-not-made spares-eco-unlisted spares-eco-unknown-pin spares-eco-short-line \
   eco-unknown-pin eco-scan-pin layers-moved-cell \
   bench-late-cache-disable bench-late-cache-edge \
-  census-missing-stage power-repair-unknown budgets-raised
+  census-missing-stage power-repair-unknown budgets-raised $(XTALK_CASES)
 
 GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat-good xcheck-good \
   handoff-layout-good handoff-layout-notch-good handoff-sdc-good spares-good-thread \
-  spares-eco-good bench-good budgets-good
+  spares-eco-good bench-good budgets-good $(XTALK_GOOD_CASES)
 
 # expected messages
 CASE_EXPECT_rules-reserved-strap := wires or vias on reserved M6 tracks
