@@ -12,3 +12,13 @@ XTALK_TOP_SIGNOFF ?= $(FLAT_TOP_OUT)
 XTALK_THREADS ?= 4
 XTALK_CASES :=
 XTALK_GOOD_CASES :=
+
+# coupled parasitics of the project's own extraction, one file a corner
+XTALK_THREAD_SPEF_SLOW ?= $(XTALK_DIR)/ifu_thread/coupled_slow.spef
+XTALK_THREAD_SPEF_FAST ?= $(XTALK_DIR)/ifu_thread/coupled_fast.spef
+XTALK_TOP_SPEF_SLOW ?= $(XTALK_DIR)/ifu_top/coupled_slow.spef
+XTALK_TOP_SPEF_FAST ?= $(XTALK_DIR)/ifu_top/coupled_fast.spef
+
+# coupling to wires outside each level's own layout
+XTALK_THREAD_EXTERNAL ?= $(XTALK_DIR)/ifu_thread/external.csv
+XTALK_TOP_EXTERNAL ?= $(XTALK_DIR)/ifu_top/external.csv
