@@ -23,3 +23,4 @@ XTALK_TOP_SPEF_FAST ?= $(XTALK_DIR)/ifu_top/coupled_fast.spef
 XTALK_THREAD_EXTERNAL ?= $(XTALK_DIR)/ifu_thread/external.csv
 XTALK_TOP_EXTERNAL ?= $(XTALK_DIR)/ifu_top/external.csv
 include crosstalk/delay.mk
+include crosstalk/external.mk
