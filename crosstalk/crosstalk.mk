@@ -22,3 +22,4 @@ XTALK_TOP_SPEF_FAST ?= $(XTALK_DIR)/ifu_top/coupled_fast.spef
 # coupling to wires outside each level's own layout
 XTALK_THREAD_EXTERNAL ?= $(XTALK_DIR)/ifu_thread/external.csv
 XTALK_TOP_EXTERNAL ?= $(XTALK_DIR)/ifu_top/external.csv
+include crosstalk/glitch.mk
