@@ -24,3 +24,4 @@ XTALK_THREAD_EXTERNAL ?= $(XTALK_DIR)/ifu_thread/external.csv
 XTALK_TOP_EXTERNAL ?= $(XTALK_DIR)/ifu_top/external.csv
 include crosstalk/delay.mk
 include crosstalk/external.mk
+include crosstalk/glitch.mk
