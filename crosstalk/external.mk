@@ -1,14 +1,19 @@
 # Coupling to wires outside each level's own extraction
 
 XTALK_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+XTALK_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+XTALK_THREAD_NAMES ?= $(XTALK_THREAD_SIGNOFF)/parasitics/FF.spef
+XTALK_TOP_NAMES ?= $(XTALK_TOP_SIGNOFF)/parasitics/FF.spef
 
 .PHONY: crosstalk-external
 crosstalk-external:
-	@for file in $(XTALK_THREAD_DEF) $(XTALK_TOP_DEF) $(XTALK_THREAD_LEF) $(XTALK_RULES); do \
+	@for file in $(XTALK_THREAD_DEF) $(XTALK_TOP_DEF) $(XTALK_THREAD_LEF) $(XTALK_TECH_LEF) $(XTALK_RULES) \
+	  $(XTALK_THREAD_NAMES) $(XTALK_TOP_NAMES); do \
 	  test -s $$file || { echo "external: FAIL missing $$file"; exit 1; }; done
 	@mkdir -p $(dir $(XTALK_THREAD_EXTERNAL)) $(dir $(XTALK_TOP_EXTERNAL))
 	python3 crosstalk/external.py --thread-def $(XTALK_THREAD_DEF) --top-def $(XTALK_TOP_DEF) \
-	  --thread-lef $(XTALK_THREAD_LEF) --rules $(XTALK_RULES) \
+	  --thread-lef $(XTALK_THREAD_LEF) --tech-lef $(XTALK_TECH_LEF) --rules $(XTALK_RULES) \
+	  --thread-names $(XTALK_THREAD_NAMES) --top-names $(XTALK_TOP_NAMES) \
 	  --thread-out $(XTALK_THREAD_EXTERNAL) --top-out $(XTALK_TOP_EXTERNAL)
 
 # top with a partition copy renamed
@@ -21,3 +26,26 @@ case-input-external-copy-renamed:
 case-check-external-copy-renamed:
 	$(MAKE) --no-print-directory crosstalk-external XTALK_TOP_DEF=$(CASES_DIR)/external-copy-renamed/final.def \
 	  XTALK_DIR=$(CASES_DIR)/external-copy-renamed
+
+# partition with a net renamed in its layout only
+XTALK_CASES += external-unknown-net
+CASE_EXPECT_external-unknown-net := not in the level's parasitics or netlist, such as ifu_thread aggressor u_thread0/clknet_0__04072_x
+
+case-input-external-unknown-net:
+	sed 's/^\( *- \)clknet_0__04072_ /\1clknet_0__04072_x /' $(XTALK_THREAD_DEF) > $(CASES_DIR)/external-unknown-net/final.def
+
+case-check-external-unknown-net:
+	$(MAKE) --no-print-directory crosstalk-external XTALK_THREAD_DEF=$(CASES_DIR)/external-unknown-net/final.def \
+	  XTALK_DIR=$(CASES_DIR)/external-unknown-net
+
+# top with every partition copy moved off its outline
+XTALK_CASES += external-copies-away
+CASE_EXPECT_external-copies-away := top_over: no wires beside reserved tracks or over a partition
+
+case-input-external-copies-away:
+	sed 's/^\( *- u_thread[0-3] ifu_thread + FIXED \)( [0-9]* [0-9]* )/\1( 900000 900000 )/' $(XTALK_TOP_DEF) \
+	  > $(CASES_DIR)/external-copies-away/final.def
+
+case-check-external-copies-away:
+	$(MAKE) --no-print-directory crosstalk-external XTALK_TOP_DEF=$(CASES_DIR)/external-copies-away/final.def \
+	  XTALK_DIR=$(CASES_DIR)/external-copies-away
