@@ -16,6 +16,26 @@ crosstalk-external:
 	  --thread-names $(XTALK_THREAD_NAMES) --top-names $(XTALK_TOP_NAMES) \
 	  --thread-out $(XTALK_THREAD_EXTERNAL) --top-out $(XTALK_TOP_EXTERNAL)
 
+# pictures of both routed levels and of the top's wire density
+XTALK_PICTURES ?= $(XTALK_DIR)/pictures
+XTALK_PICTURE_LEFS := $(XTALK_THREAD_LEF)
+
+.PHONY: wire-pictures
+wire-pictures:
+	@for file in $(XTALK_THREAD_DEF) $(XTALK_TOP_DEF) $(XTALK_THREAD_LEF); do \
+	  test -s $$file || { echo "wire-pictures: FAIL missing $$file"; exit 1; }; done
+	@mkdir -p $(XTALK_PICTURES)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(XTALK_THREAD_DEF) LAYOUT_PICTURE=$(XTALK_PICTURES)/ifu_thread_full.png \
+	  LAYOUT_RESOLUTION=0.075 openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(XTALK_PICTURES)/ifu_thread.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(XTALK_TOP_DEF) LAYOUT_PICTURE=$(XTALK_PICTURES)/ifu_top_full.png \
+	  LAYOUT_RESOLUTION=0.25 EXTRA_LEFS=$(XTALK_PICTURE_LEFS) \
+	  openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(XTALK_PICTURES)/ifu_top.log 2>&1
+	@for level in ifu_thread ifu_top; do \
+	  convert $(XTALK_PICTURES)/$${level}_full.png -resize 1000x1000 -colors 32 PNG8:$(XTALK_PICTURES)/$${level}_wires.png && \
+	  rm $(XTALK_PICTURES)/$${level}_full.png && echo "wire-pictures: wrote $(XTALK_PICTURES)/$${level}_wires.png" || exit 1; done
+	python3 crosstalk/wire_density.py --def $(XTALK_TOP_DEF) --tech-lef $(XTALK_TECH_LEF) --thread-lef $(XTALK_THREAD_LEF) \
+	  --picture $(XTALK_PICTURES)/ifu_top_density.png
+
 # top with a partition copy renamed
 XTALK_CASES += external-copy-renamed
 CASE_EXPECT_external-copy-renamed := partition copy u_thread2 not found
