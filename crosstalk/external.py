@@ -118,11 +118,16 @@ def read_def(path, tech):
     if not section:
         fail(f"{path} has no NETS section")
     wires = []
+    groups = collections.defaultdict(set)
     for block in section.group(1).split(";"):
         name = re.match(r"\s*- (\S+)", block)
         if not name:
             continue
         net = name.group(1).replace("\\", "")
+        header = block.split("+ ROUTED")[0]
+        groups[net].update(f"{prefix}_*" for prefix in re.findall(r"\( (?:PIN|u_thread\d+) (lb|pk)_", header))
+        if "+ USE CLOCK" in header:
+            groups[net].add("clock")
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", block)
         if rule and rule.group(1) not in rules:
             fail(f"net {net} names rule {rule.group(1)}, which {path} does not define")
@@ -148,7 +153,7 @@ def read_def(path, tech):
                 if previous and previous != (x, y):
                     wires.append((net, layer, previous[0], previous[1], x, y, width, spacing))
                 previous = (x, y)
-    return dbu, die, tracks, components, wires
+    return dbu, die, tracks, components, wires, groups
 
 
 # The name map of a parasitics file, or the nets and ports of a netlist
@@ -247,9 +252,9 @@ def main():
     # read both levels and their names
     print(f"external: reading {args.thread_def}")
     tech = read_tech(args.tech_lef, 1000)
-    dbu, thread_die, thread_tracks, _, thread_wires = read_def(args.thread_def, tech)
+    dbu, thread_die, thread_tracks, _, thread_wires, thread_groups = read_def(args.thread_def, tech)
     print(f"external: reading {args.top_def}")
-    top_dbu, top_die, top_tracks, components, top_wires = read_def(args.top_def, tech)
+    top_dbu, top_die, top_tracks, components, top_wires, top_groups = read_def(args.top_def, tech)
     if dbu != 1000 or top_dbu != 1000:
         fail(f"database units {dbu} and {top_dbu}, expected 1000 like the technology")
     thread_names = read_names(args.thread_names)
@@ -390,6 +395,19 @@ def main():
             print(f"external: {level} {source}: {nets} nets, {sum(c for c, _ in entries):.1f} fF in all, "
                   f"largest {largest[0]:.3f} fF on {largest[1][1]} {largest[1][2]} from {largest[1][4]}")
         print(f"external: wrote {path}, {len(selected)} entries")
+
+        # break down the interface and clock nets
+        groups = thread_groups if level == "ifu_thread" else top_groups
+        for group in ("lb_*", "pk_*", "clock"):
+            for source in SOURCES:
+                caps = collections.defaultdict(float)
+                for key, (length, cap) in selected:
+                    if key[3] == source and group in groups.get(key[2], ()):
+                        caps[(key[1], key[2])] += cap
+                if caps:
+                    largest = max(caps, key=caps.get)
+                    print(f"external: {level} {group} {source}: {len({net for _, net in caps})} nets, "
+                          f"{sum(caps.values()):.1f} fF in all, largest {caps[largest]:.3f} fF on {' '.join(largest)}")
 
 
 if __name__ == "__main__":

@@ -40,7 +40,7 @@ def main():
 
     # read the layout
     tech = read_tech(args.tech_lef, 1000)
-    dbu, die, _, components, wires = read_def(args.def_path, tech)
+    dbu, die, _, components, wires, _ = read_def(args.def_path, tech)
     print(f"density: read {args.def_path}, {len(wires)} wire segments")
     text = open(args.def_path).read()
     notch = re.search(r"- LAYER M1 RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
