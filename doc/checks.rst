@@ -710,3 +710,136 @@ notch wires stand in for the top routed with its notch obstructions 0.1 um
 short, which can't be made again without routing the top, and the budgets
 counted from the clock port stand in for the constraints written with the
 top's parasitics, which the writer now refuses.
+
+Coupling outside each level
+---------------------------
+
+Each level's extraction sees only its own wires. The partition is extracted
+without the top's M7 above it and without the chip's wires on its reserved
+M6 tracks, and the top is extracted with the partitions as abstracts and
+without the chip's wires on its reserved M7 tracks. ``make
+crosstalk-external`` bounds the coupling to these outside wires from the
+routed DEFs of both levels. It is the project's own analysis and is no part
+of sign-off, which extracts each level on its own. ``crosstalk/external.py``
+writes one table a level (``build/crosstalk/<level>/external.csv``, with the
+columns ``level``, ``copy``, ``victim``, ``source``, ``aggressor``,
+``length_um`` and ``cap_fF``) and prints a summary of each source. To read
+another build, you point ``XTALK_THREAD_DEF``, ``XTALK_TOP_DEF``,
+``XTALK_THREAD_LEF``, ``XTALK_THREAD_SIGNOFF`` and ``XTALK_TOP_SIGNOFF`` at
+it.
+
+The chip's wire on a reserved track is taken to be of minimum width. The
+coupling of a wire beside it is the table entry at the real edge spacing
+times the length of the wire. The tables give the coupling in pF per um of
+parallel run, and the extractor was seen to match them on two parallel M6
+wires 10 um long and 0.032 um apart (1.2311 fF, the interpolated entry times
+the run and both wire ends). The entries are interpolated on a straight line
+between the tabulated spacings, as the extractor does. Because the coupling
+falls off convexly with spacing, the straight line lies above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 44 26
+
+   * - Source
+     - Victims
+     - Method
+     - Table entry
+   * - ``chip_m7``
+     - top nets
+     - Every vertical M7 wire of the top facing a reserved M7 track, for
+       its whole length. A wire of the default rule is counted on the next
+       track (0.032 um), and a clock wire of the non-default rule, which
+       keeps the track between empty, is also counted two tracks away
+       (0.096 um).
+     - ``Metal 7 OVER 0``, 0.1231 fF/um at 0.032 um
+   * - ``chip_m6``
+     - partition nets, each copy
+     - The same for every horizontal M6 wire of the partition and its
+       reserved M6 tracks.
+     - ``Metal 6 OVER 0``, 0.1227 fF/um at 0.032 um
+   * - ``chip_m6``
+     - top nets
+     - Every top M7 wire over a copy crosses the copy's reserved M6 tracks,
+       each crossing counted as 0.096 um (the M7 width and one spacing each
+       side).
+     - ``Metal 6 UNDER 7``, 0.0606 fF/um
+   * - ``top_over``
+     - partition nets, each copy
+     - Every partition M6 wire that a top M7 wire crosses, as 0.096 um, and
+       every partition M5 wire within 0.04 um of a top M7 wire's line, for
+       the length they share.
+     - ``Metal 6 UNDER 7``, 0.0606 fF/um, and ``Metal 5 UNDER 7``,
+       0.0418 fF/um
+   * - ``partition_under``
+     - top nets
+     - The same pairs as ``top_over``, seen from the top's wire, with the
+       copy and the partition net as the aggressor.
+     - as ``top_over``
+
+The wire widths and spacing rules are read from the DEF (the net's
+non-default rule, a width given on the wire, or the technology's minimum),
+and the width and spacing of the chip's wire from the technology LEF.
+
+The bound leaves out the coupling to chip wires on tracks other than the
+reserved ones, the chip's wires on M8 and above, coupling between the M7
+wires of the top and the partition's wires below M5, the fringe of a wire
+end and the vias. The chip's wires are taken to be single minimum-width
+wires, and a chip wire that is wider or that runs on two neighbouring
+reserved tracks couples more than the bound. The under tables are the ones
+for an isolated wire, so every crossing is counted at its largest fringe.
+
+On release 2.0 the target gave these figures (the partition's figures are
+for all four copies together):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 14 38
+
+   * - Level
+     - Source
+     - Nets
+     - Total (fF)
+     - Largest
+   * - partition
+     - ``chip_m6``
+     - 805
+     - 3138.6
+     - 7.628 fF on ``clknet_0__04072_``
+   * - partition
+     - ``top_over``
+     - 2057
+     - 1109.6
+     - 1.364 fF on ``_03773_`` in ``u_thread3``
+   * - top
+     - ``chip_m7``
+     - 1549
+     - 6609.5
+     - 22.692 fF on ``net4948``
+   * - top
+     - ``chip_m6``
+     - 464
+     - 664.4
+     - 2.839 fF on ``net4948``
+   * - top
+     - ``partition_under``
+     - 457
+     - 1109.6
+     - 1.364 fF on ``net4720``
+
+The log also breaks the figures down for the nets on the partitions' ``lb_*``
+pins (from the line buffer, and ``lb_credit`` back to it), the nets on their
+``pk_*`` pins (to the issue mux) and the clock nets. ``make wire-pictures``
+draws both routed levels and the top's signal wire density per 1.28 um tile
+on M2 to M7 around the notch, with the outlines of the partitions and the
+notch, in ``build/crosstalk/pictures/``.
+
+The target fails on a missing input, a table that it can't find or parse, a
+spacing below the first table entry, a wire on a reserved track, a net that
+names an undefined rule, and a source without entries or without wires to
+bound. Every victim and aggressor must be in the name map of its level's
+parasitics from the sign-off run. It is made to fail on a top whose copy
+``u_thread2`` is renamed (case ``external-copy-renamed``), on a partition
+whose net ``clknet_0__04072_`` is renamed in the layout only (case
+``external-unknown-net``), and on a top whose four copies are moved off its
+outline (case ``external-copies-away``).
