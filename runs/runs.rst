@@ -362,3 +362,4 @@ Records
 * *R18 partition input budgets and spares*
 * *R19 both levels with release 2.0's fixes*
 * *R20 release 2.0 from a fresh clone*
+* *R21 crosstalk inputs on release 2.0's layouts*
