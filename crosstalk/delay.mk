@@ -20,3 +20,96 @@ crosstalk-extract:
 	  for file in $$slow $$fast; do tail -c 2000 $$file 2>/dev/null | grep -q "^\*END" || \
 	    { echo "crosstalk-extract: FAIL $$level $$file is missing or truncated"; status=1; }; done; \
 	done; exit $$status
+
+# Delay bound of both levels, each mode and corner
+# Each session runs four analyses in turn: the coupled parasitics with every
+# coupling grounded, sign-off's parasitics, the bound with every aggressor
+# switching, and the bound again with the aggressors that the first bound's
+# windows show to be quiet counted as ground.
+XTALK_DELAY_DIR := $(XTALK_DIR)/delay
+XTALK_DELAY_JOBS ?= 8
+XTALK_THREAD_LIB_SLOW ?= $(THREAD_DIR)/ifu_thread_slow.lib
+XTALK_THREAD_LIB_FAST ?= $(THREAD_DIR)/ifu_thread_fast.lib
+XTALK_DELAY_SESSIONS := $(foreach level,ifu_thread ifu_top,$(foreach mode,func shift,\
+  $(foreach corner,slow fast,$(level)-$(mode)-$(corner))))
+XTALK_DELAY_STATUS := $(patsubst %,$(XTALK_DELAY_DIR)/%/status,$(XTALK_DELAY_SESSIONS))
+
+xtalk_level = $(word 1,$(subst -, ,$(1)))
+xtalk_mode = $(word 2,$(subst -, ,$(1)))
+xtalk_corner = $(word 3,$(subst -, ,$(1)))
+xtalk_upper = $(if $(filter ifu_thread,$(1)),THREAD,TOP)
+xtalk_process = $(if $(filter slow,$(1)),SS,FF)
+
+.PHONY: crosstalk-delay crosstalk-delay-sessions
+$(XTALK_DELAY_DIR)/%/status: FORCE
+	@rm -rf $(@D); mkdir -p $(@D)
+	@level=$(call xtalk_level,$*); mode=$(call xtalk_mode,$*); corner=$(call xtalk_corner,$*); \
+	upper=$(call xtalk_upper,$(call xtalk_level,$*)); process=$(call xtalk_process,$(call xtalk_corner,$*)); \
+	if [ $$upper = THREAD ]; then signoff=$(XTALK_THREAD_SIGNOFF); external=$(XTALK_THREAD_EXTERNAL); \
+	  spef=$$( [ $$corner = slow ] && echo $(XTALK_THREAD_SPEF_SLOW) || echo $(XTALK_THREAD_SPEF_FAST) ); partition_lib=; \
+	else signoff=$(XTALK_TOP_SIGNOFF); external=$(XTALK_TOP_EXTERNAL); \
+	  spef=$$( [ $$corner = slow ] && echo $(XTALK_TOP_SPEF_SLOW) || echo $(XTALK_TOP_SPEF_FAST) ); \
+	  partition_lib=$$( [ $$corner = slow ] && echo $(XTALK_THREAD_LIB_SLOW) || echo $(XTALK_THREAD_LIB_FAST) ); fi; \
+	session="FLOW_HOME=$(FLOW_HOME) XTALK_LEVEL=$$level XTALK_MODE=$$mode XTALK_CORNER=$$corner \
+	  XTALK_NETLIST=$$signoff/layout/final.v XTALK_SDC=$$signoff/timing/$$mode/$$process/effective.sdc \
+	  XTALK_PARTITION_LIB=$$partition_lib"; \
+	run() { env $$session "$$@" sta -no_splash -threads 1 -exit crosstalk/delay_bound.tcl; }; \
+	bound() { python3 crosstalk/spef_bound.py bound --level $$level --spef $$spef --slews $(@D)/slews.tsv \
+	  --external $$external --late-out $(@D)/late$$1.spef --early-out $(@D)/early$$1.spef \
+	  --victims $(@D)/victims$$1.tsv $$2; }; \
+	{ run XTALK_KIND=factor1 XTALK_SPEF=$$spef XTALK_SLEWS_OUT=$(@D)/slews.tsv XTALK_RESULT=$(@D)/factor1.tsv \
+	    > $(@D)/factor1.log 2>&1 && \
+	  run XTALK_KIND=reference XTALK_SPEF=$$signoff/parasitics/$$process.spef XTALK_RESULT=$(@D)/reference.tsv \
+	    > $(@D)/reference.log 2>&1 && \
+	  bound 1 > $(@D)/parasitics1.log 2>&1 && \
+	  run XTALK_KIND=bound XTALK_SPEF_LATE=$(@D)/late1.spef XTALK_SPEF_EARLY=$(@D)/early1.spef \
+	    XTALK_VICTIMS=$(@D)/victims1.tsv XTALK_WINDOWS_OUT=$(@D)/windows1.tsv XTALK_RESULT=$(@D)/bound1.tsv \
+	    > $(@D)/bound1.log 2>&1 && \
+	  bound 2 "--windows $(@D)/windows1.tsv" > $(@D)/parasitics2.log 2>&1 && \
+	  run XTALK_KIND=bound XTALK_SPEF_LATE=$(@D)/late2.spef XTALK_SPEF_EARLY=$(@D)/early2.spef \
+	    XTALK_VICTIMS=$(@D)/victims2.tsv XTALK_RESULT=$(@D)/bound2.tsv > $(@D)/bound2.log 2>&1; }; \
+	status=$$?; echo $$status > $@; \
+	if [ $$status != 0 ]; then grep -h "FAIL" $(@D)/*.log | head -3; echo "delay: FAIL $* stopped, see $(@D)"; fi
+
+crosstalk-delay-sessions: $(XTALK_DELAY_STATUS)
+
+crosstalk-delay:
+	@for file in $(XTALK_THREAD_SPEF_SLOW) $(XTALK_THREAD_SPEF_FAST) $(XTALK_TOP_SPEF_SLOW) $(XTALK_TOP_SPEF_FAST) \
+	  $(XTALK_THREAD_EXTERNAL) $(XTALK_TOP_EXTERNAL) $(XTALK_THREAD_LIB_SLOW) $(XTALK_THREAD_LIB_FAST); do \
+	  test -s $$file || { echo "delay: FAIL missing $$file"; exit 1; }; done
+	@mkdir -p $(XTALK_DELAY_DIR)
+	@status=0; \
+	python3 crosstalk/spef_bound.py compare --level ifu_thread --spef $(XTALK_THREAD_SPEF_SLOW) \
+	  --reference $(XTALK_THREAD_SIGNOFF)/parasitics/SS.spef > $(XTALK_DELAY_DIR)/compare_ifu_thread.log 2>&1 || status=1; \
+	python3 crosstalk/spef_bound.py compare --level ifu_top --spef $(XTALK_TOP_SPEF_SLOW) \
+	  --reference $(XTALK_TOP_SIGNOFF)/parasitics/SS.spef > $(XTALK_DELAY_DIR)/compare_ifu_top.log 2>&1 || status=1; \
+	grep -h "PASS\|FAIL\|total" $(XTALK_DELAY_DIR)/compare_*.log; \
+	$(MAKE) --no-print-directory -j $(XTALK_DELAY_JOBS) crosstalk-delay-sessions || status=1; \
+	$(MAKE) --no-print-directory -j 4 crosstalk-delay-flat || status=1; \
+	python3 crosstalk/delay_summary.py --folder $(XTALK_DELAY_DIR) --sessions "$(XTALK_DELAY_SESSIONS)" \
+	  --flat "$(XTALK_FLAT_SESSIONS)" || status=1; \
+	exit $$status
+
+# flat top with the partitions, with every coupling grounded and with the bound
+XTALK_FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach kind,factor1 bound,\
+  flat-$(mode)-$(corner)-$(kind))))
+XTALK_FLAT_STATUS := $(patsubst %,$(XTALK_DELAY_DIR)/%.status,$(XTALK_FLAT_SESSIONS))
+
+.PHONY: crosstalk-delay-flat
+$(XTALK_DELAY_DIR)/flat-%.status: FORCE
+	@mkdir -p $(@D)
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); kind=$(word 3,$(subst -, ,$*)); \
+	process=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	thread=$(XTALK_DELAY_DIR)/ifu_thread-$$mode-$$corner; top=$(XTALK_DELAY_DIR)/ifu_top-$$mode-$$corner; \
+	if [ $$kind = bound ]; then \
+	  spefs="FLAT_THREAD_SPEF=$$thread/late2.spef FLAT_THREAD_SPEF_EARLY=$$thread/early2.spef \
+	    FLAT_TOP_SPEF=$$top/late2.spef FLAT_TOP_SPEF_EARLY=$$top/early2.spef"; \
+	elif [ $$corner = slow ]; then \
+	  spefs="FLAT_THREAD_SPEF=$(XTALK_THREAD_SPEF_SLOW) FLAT_TOP_SPEF=$(XTALK_TOP_SPEF_SLOW)"; \
+	else spefs="FLAT_THREAD_SPEF=$(XTALK_THREAD_SPEF_FAST) FLAT_TOP_SPEF=$(XTALK_TOP_SPEF_FAST)"; fi; \
+	env FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_THREAD_NETLIST=$(XTALK_THREAD_SIGNOFF)/layout/final.v FLAT_TOP_NETLIST=$(XTALK_TOP_SIGNOFF)/layout/final.v \
+	  FLAT_SIGNOFF_SDC=$(XTALK_TOP_SIGNOFF)/timing/$$mode/$$process/effective.sdc $$spefs \
+	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(XTALK_DELAY_DIR)/flat-$*.log 2>&1; echo $$? > $@
+
+crosstalk-delay-flat: $(XTALK_FLAT_STATUS)

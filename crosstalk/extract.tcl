@@ -25,11 +25,33 @@ if {$level eq "ifu_top"} {
 read_def [need_file $::env(XTALK_DEF)]
 puts "crosstalk-extract: $level read $::env(XTALK_DEF)"
 
+# take the via resistances from the platform's RC settings
+# The technology LEF carries no cut resistance, and the settings give it in
+# kilohms per cut.
+set stream [open [need_file $platform/setRC.tcl]]
+set cuts 0
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+    set layer [[ord::get_db_tech] findLayer $cut]
+    if {$layer eq "NULL"} {
+      puts "crosstalk-extract: FAIL $level: no cut layer $cut in the technology"
+      exit 1
+    }
+    $layer setResistance [expr {$kilohms * 1000.0}]
+    incr cuts
+  }
+}
+close $stream
+if {$cuts < 8} {
+  puts "crosstalk-extract: FAIL $level: $cuts via resistances in $platform/setRC.tcl, expected 8"
+  exit 1
+}
+puts "crosstalk-extract: $level set the resistance of $cuts cut layers"
+
 # extract with every coupling kept
 # A threshold of 0.001 fF keeps the couplings that sign-off grounds below
 # 0.1 fF, because a bound must count each of them with its switch factor.
-# Resistances come from the technology LEF, not from per-layer via values.
-extract_parasitics -ext_model_file [need_file $platform/rcx_patterns.rules] -lef_res -coupling_threshold 0.001
+extract_parasitics -ext_model_file [need_file $platform/rcx_patterns.rules] -coupling_threshold 0.001
 
 # write one file a corner
 # The rules hold one corner, so both files carry the same extraction.

@@ -79,14 +79,29 @@ if {[llength $threads] != 4} {
 }
 
 # read the parasitics, the partition's once for each copy
+# With early parasitics given as well, the main ones serve the late paths
+# and the early ones the early paths.
 set thread_spef [need_file $::env(FLAT_THREAD_SPEF)]
-foreach thread [lsort [lmap instance $threads {get_full_name $instance}]] {
-  read_spef -path $thread $thread_spef
-  say "read $thread_spef for $thread"
-}
 set top_spef [need_file $::env(FLAT_TOP_SPEF)]
-read_spef $top_spef
-say "read $top_spef for ifu_top"
+if {[info exists ::env(FLAT_THREAD_SPEF_EARLY)] || [info exists ::env(FLAT_TOP_SPEF_EARLY)]} {
+  set thread_early [need_file $::env(FLAT_THREAD_SPEF_EARLY)]
+  set top_early [need_file $::env(FLAT_TOP_SPEF_EARLY)]
+  foreach thread [lsort [lmap instance $threads {get_full_name $instance}]] {
+    read_spef -max -path $thread $thread_spef
+    read_spef -min -path $thread $thread_early
+    say "read late $thread_spef and early $thread_early for $thread"
+  }
+  read_spef -max $top_spef
+  read_spef -min $top_early
+  say "read late $top_spef and early $top_early for ifu_top"
+} else {
+  foreach thread [lsort [lmap instance $threads {get_full_name $instance}]] {
+    read_spef -path $thread $thread_spef
+    say "read $thread_spef for $thread"
+  }
+  read_spef $top_spef
+  say "read $top_spef for ifu_top"
+}
 
 # count driven nets without parasitics
 # A driver whose net has no load, such as an unused SRAM output bit, needs no
