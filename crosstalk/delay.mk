@@ -30,8 +30,12 @@ XTALK_DELAY_DIR := $(XTALK_DIR)/delay
 XTALK_DELAY_JOBS ?= 8
 XTALK_THREAD_LIB_SLOW ?= $(THREAD_DIR)/ifu_thread_slow.lib
 XTALK_THREAD_LIB_FAST ?= $(THREAD_DIR)/ifu_thread_fast.lib
-XTALK_DELAY_SESSIONS := $(foreach level,ifu_thread ifu_top,$(foreach mode,func shift,\
-  $(foreach corner,slow fast,$(level)-$(mode)-$(corner))))
+XTALK_DELAY_LEVELS ?= ifu_thread ifu_top
+XTALK_DELAY_MODES ?= func shift
+XTALK_DELAY_CORNERS ?= slow fast
+XTALK_DELAY_FLAT ?= 1
+XTALK_DELAY_SESSIONS := $(foreach level,$(XTALK_DELAY_LEVELS),$(foreach mode,$(XTALK_DELAY_MODES),\
+  $(foreach corner,$(XTALK_DELAY_CORNERS),$(level)-$(mode)-$(corner))))
 XTALK_DELAY_STATUS := $(patsubst %,$(XTALK_DELAY_DIR)/%/status,$(XTALK_DELAY_SESSIONS))
 
 xtalk_level = $(word 1,$(subst -, ,$(1)))
@@ -73,21 +77,26 @@ $(XTALK_DELAY_DIR)/%/status: FORCE
 
 crosstalk-delay-sessions: $(XTALK_DELAY_STATUS)
 
+xtalk_level_files = $(if $(filter ifu_thread,$(XTALK_DELAY_LEVELS)),$(XTALK_THREAD_SPEF_SLOW) $(XTALK_THREAD_SPEF_FAST) \
+  $(XTALK_THREAD_EXTERNAL)) $(if $(filter ifu_top,$(XTALK_DELAY_LEVELS)),$(XTALK_TOP_SPEF_SLOW) $(XTALK_TOP_SPEF_FAST) \
+  $(XTALK_TOP_EXTERNAL) $(XTALK_THREAD_LIB_SLOW) $(XTALK_THREAD_LIB_FAST))
+
 crosstalk-delay:
-	@for file in $(XTALK_THREAD_SPEF_SLOW) $(XTALK_THREAD_SPEF_FAST) $(XTALK_TOP_SPEF_SLOW) $(XTALK_TOP_SPEF_FAST) \
-	  $(XTALK_THREAD_EXTERNAL) $(XTALK_TOP_EXTERNAL) $(XTALK_THREAD_LIB_SLOW) $(XTALK_THREAD_LIB_FAST); do \
+	@for file in $(xtalk_level_files); do \
 	  test -s $$file || { echo "delay: FAIL missing $$file"; exit 1; }; done
-	@mkdir -p $(XTALK_DELAY_DIR)
+	@rm -rf $(XTALK_DELAY_DIR); mkdir -p $(XTALK_DELAY_DIR)
 	@status=0; \
-	python3 crosstalk/spef_bound.py compare --level ifu_thread --spef $(XTALK_THREAD_SPEF_SLOW) \
-	  --reference $(XTALK_THREAD_SIGNOFF)/parasitics/SS.spef > $(XTALK_DELAY_DIR)/compare_ifu_thread.log 2>&1 || status=1; \
-	python3 crosstalk/spef_bound.py compare --level ifu_top --spef $(XTALK_TOP_SPEF_SLOW) \
-	  --reference $(XTALK_TOP_SIGNOFF)/parasitics/SS.spef > $(XTALK_DELAY_DIR)/compare_ifu_top.log 2>&1 || status=1; \
-	grep -h "PASS\|FAIL\|total" $(XTALK_DELAY_DIR)/compare_*.log; \
+	for level in $(XTALK_DELAY_LEVELS); do \
+	  if [ $$level = ifu_thread ]; then spef=$(XTALK_THREAD_SPEF_SLOW); signoff=$(XTALK_THREAD_SIGNOFF); \
+	  else spef=$(XTALK_TOP_SPEF_SLOW); signoff=$(XTALK_TOP_SIGNOFF); fi; \
+	  python3 crosstalk/spef_bound.py compare --level $$level --spef $$spef --reference $$signoff/parasitics/SS.spef \
+	    > $(XTALK_DELAY_DIR)/compare_$$level.log 2>&1 || status=1; \
+	  grep -h "PASS\|FAIL\|total" $(XTALK_DELAY_DIR)/compare_$$level.log; \
+	done; \
 	$(MAKE) --no-print-directory -j $(XTALK_DELAY_JOBS) crosstalk-delay-sessions || status=1; \
-	$(MAKE) --no-print-directory -j 4 crosstalk-delay-flat || status=1; \
+	if [ "$(XTALK_DELAY_FLAT)" = 1 ]; then $(MAKE) --no-print-directory -j 4 crosstalk-delay-flat || status=1; fi; \
 	python3 crosstalk/delay_summary.py --folder $(XTALK_DELAY_DIR) --sessions "$(XTALK_DELAY_SESSIONS)" \
-	  --flat "$(XTALK_FLAT_SESSIONS)" || status=1; \
+	  --flat "$(if $(filter 1,$(XTALK_DELAY_FLAT)),$(XTALK_FLAT_SESSIONS))" || status=1; \
 	exit $$status
 
 # flat top with the partitions, with every coupling grounded and with the bound
@@ -113,3 +122,53 @@ $(XTALK_DELAY_DIR)/flat-%.status: FORCE
 	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(XTALK_DELAY_DIR)/flat-$*.log 2>&1; echo $$? > $@
 
 crosstalk-delay-flat: $(XTALK_FLAT_STATUS)
+
+# partition's shift setup alone, as a short session for the cases
+xtalk_case_delay = $(MAKE) --no-print-directory crosstalk-delay XTALK_DIR=$(CASES_DIR)/$(1) XTALK_DELAY_LEVELS=ifu_thread \
+  XTALK_DELAY_MODES=shift XTALK_DELAY_CORNERS=slow XTALK_DELAY_FLAT=0 XTALK_THREAD_EXTERNAL=$(XTALK_THREAD_EXTERNAL) \
+  XTALK_THREAD_SIGNOFF=$(XTALK_THREAD_SIGNOFF) XTALK_DELAY_JOBS=1
+
+# partition's own parasitics, shift setup only
+XTALK_GOOD_CASES += delay-good-shift
+
+case-input-delay-good-shift:
+	test -s $(XTALK_THREAD_SPEF_SLOW)
+
+case-check-delay-good-shift:
+	$(call xtalk_case_delay,delay-good-shift) XTALK_THREAD_SPEF_SLOW=$(XTALK_THREAD_SPEF_SLOW) \
+	  XTALK_THREAD_SPEF_FAST=$(XTALK_THREAD_SPEF_FAST)
+
+# one scan input's coupling raised past its shift slack
+XTALK_CASES += delay-victim-raised
+CASE_EXPECT_delay-victim-raised := ifu_thread shift: setup WNS -
+
+case-input-delay-victim-raised:
+	python3 tests/cases/spef_edit.py --spef $(XTALK_THREAD_SPEF_SLOW) --net 'scan_in[0]' --factor 2000 \
+	  --out $(CASES_DIR)/delay-victim-raised/coupled.spef
+
+case-check-delay-victim-raised:
+	$(call xtalk_case_delay,delay-victim-raised) XTALK_THREAD_SPEF_SLOW=$(CASES_DIR)/delay-victim-raised/coupled.spef \
+	  XTALK_THREAD_SPEF_FAST=$(CASES_DIR)/delay-victim-raised/coupled.spef
+
+# coupled parasitics cut short
+XTALK_CASES += delay-truncated
+CASE_EXPECT_delay-truncated := is truncated: net
+
+case-input-delay-truncated:
+	python3 tests/cases/spef_edit.py --spef $(XTALK_THREAD_SPEF_SLOW) --truncate 0.6 \
+	  --out $(CASES_DIR)/delay-truncated/coupled.spef
+
+case-check-delay-truncated:
+	$(call xtalk_case_delay,delay-truncated) XTALK_THREAD_SPEF_SLOW=$(CASES_DIR)/delay-truncated/coupled.spef \
+	  XTALK_THREAD_SPEF_FAST=$(XTALK_THREAD_SPEF_FAST)
+
+# fast corner missing
+XTALK_CASES += delay-missing-corner
+CASE_EXPECT_delay-missing-corner = delay: FAIL missing $(CASES_DIR)/delay-missing-corner/coupled_fast.spef
+
+case-input-delay-missing-corner:
+	test -s $(XTALK_THREAD_SPEF_SLOW)
+
+case-check-delay-missing-corner:
+	$(call xtalk_case_delay,delay-missing-corner) XTALK_THREAD_SPEF_SLOW=$(XTALK_THREAD_SPEF_SLOW) \
+	  XTALK_THREAD_SPEF_FAST=$(CASES_DIR)/delay-missing-corner/coupled_fast.spef

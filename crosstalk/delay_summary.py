@@ -57,45 +57,67 @@ def main():
     args = parser.parse_args()
 
     results = {}
+    pairs = []
+    corners = {}
     for session in args.sessions.split():
         level, mode, corner = session.split("-")
+        if (level, mode) not in pairs:
+            pairs.append((level, mode))
+        corners.setdefault((level, mode), []).append(corner)
         for kind in KINDS:
             results[(level, mode, corner, kind)] = read_result(os.path.join(args.folder, session, f"{kind}.tsv"))
+    if not pairs:
+        problem("no sessions")
 
     # print one line a level and mode
     lines = []
-    for level in ("ifu_thread", "ifu_top"):
-        for mode in ("func", "shift"):
-            parts = []
-            passed = True
-            for corner, check in (("slow", "setup"), ("fast", "hold")):
-                rows = {kind: results.get((level, mode, corner, kind)) for kind in KINDS}
-                if any(row is None for row in rows.values()):
-                    passed = False
-                    parts.append(f"{check} not read")
-                    continue
-                worst = {kind: number(rows[kind]["all"]["wns_ps"]) for kind in KINDS}
-                skew = {kind: number(rows[kind]["skew"]["wns_ps"]) for kind in KINDS}
-                final = rows["bound2"]["all"]
-                gap = worst["factor1"] - worst["reference"]
-                if abs(gap) > max(AGREEMENT_PS, AGREEMENT_SHARE * abs(worst["reference"])):
-                    problem(f"{level} {mode} {check}: own parasitics give {show(worst['factor1'])} ps and sign-off's "
-                            f"{show(worst['reference'])} ps with every coupling grounded, more than {AGREEMENT_PS} "
-                            f"ps or {AGREEMENT_SHARE:.0%} apart")
-                if worst["bound2"] is None or worst["bound2"] < 0:
-                    passed = False
-                parts.append(f"{check} WNS {show(worst['bound2'])} ps, TNS {float(final['tns_ps']):.1f} ps, "
-                             f"{final['failing']} failing (all switching {show(worst['bound1'])}, "
-                             f"grounded {show(worst['factor1'])}, sign-off's {show(worst['reference'])}), "
-                             f"{check} skew {show(skew['bound2'])} against {show(skew['factor1'])} ps")
-                for group in GROUPS:
-                    row = rows["bound2"][group]
-                    lines.append(f"delay:   {level} {mode} {check} {group:7s} WNS {row['wns_ps']:>8s} ps, "
-                                 f"TNS {float(row['tns_ps']):9.1f} ps, {int(row['failing']):5d} failing")
-            verdict = "PASS" if passed else "FAIL"
-            print(f"delay: {level} {mode}: {'; '.join(parts)}: {verdict}")
-            if not passed:
-                problems.append(f"{level} {mode} bound")
+    for level, mode in pairs:
+        parts = []
+        passed = True
+        for corner, check in (("slow", "setup"), ("fast", "hold")):
+            if corner not in corners[(level, mode)]:
+                continue
+            rows = {kind: results.get((level, mode, corner, kind)) for kind in KINDS}
+            if any(row is None for row in rows.values()):
+                passed = False
+                parts.append(f"{check} not read")
+                continue
+            # count the drivers without parasitics against sign-off's
+            missing = {}
+            for kind in ("factor1", "reference"):
+                log = os.path.join(args.folder, f"{level}-{mode}-{corner}", f"{kind}.log")
+                found = re.search(r"^delay: \d+ s: (\d+) drivers without parasitics", open(log).read(), re.M) \
+                    if os.path.isfile(log) else None
+                if not found:
+                    problem(f"no count of drivers without parasitics in {log}")
+                    missing[kind] = 0
+                else:
+                    missing[kind] = int(found.group(1))
+            if missing["factor1"] > missing["reference"]:
+                problem(f"{level} {mode} {check}: {missing['factor1']} drivers have no coupled parasitics against "
+                        f"{missing['reference']} without sign-off's")
+            worst = {kind: number(rows[kind]["all"]["wns_ps"]) for kind in KINDS}
+            skew = {kind: number(rows[kind]["skew"]["wns_ps"]) for kind in KINDS}
+            final = rows["bound2"]["all"]
+            gap = worst["factor1"] - worst["reference"]
+            if abs(gap) > max(AGREEMENT_PS, AGREEMENT_SHARE * abs(worst["reference"])):
+                problem(f"{level} {mode} {check}: own parasitics give {show(worst['factor1'])} ps and sign-off's "
+                        f"{show(worst['reference'])} ps with every coupling grounded, more than {AGREEMENT_PS} "
+                        f"ps or {AGREEMENT_SHARE:.0%} apart")
+            if worst["bound2"] is None or worst["bound2"] < 0:
+                passed = False
+            parts.append(f"{check} WNS {show(worst['bound2'])} ps, TNS {float(final['tns_ps']):.1f} ps, "
+                         f"{final['failing']} failing (all switching {show(worst['bound1'])}, "
+                         f"grounded {show(worst['factor1'])}, sign-off's {show(worst['reference'])}), "
+                         f"{check} skew {show(skew['bound2'])} against {show(skew['factor1'])} ps")
+            for group in GROUPS:
+                row = rows["bound2"][group]
+                lines.append(f"delay:   {level} {mode} {check} {group:7s} WNS {row['wns_ps']:>8s} ps, "
+                             f"TNS {float(row['tns_ps']):9.1f} ps, {int(row['failing']):5d} failing")
+        verdict = "PASS" if passed else "FAIL"
+        print(f"delay: {level} {mode}: {'; '.join(parts)}: {verdict}")
+        if not passed:
+            problems.append(f"{level} {mode} bound")
     for line in lines:
         print(line)
 

@@ -143,7 +143,7 @@ class Spef:
             else:
                 fail(f"{self.path} line {index}: unparsed line in net {net['name']}: {text}")
         if net is not None:
-            fail(f"{self.path}: net {net['name']} has no *END")
+            fail(f"{self.path} is truncated: net {net['name']} has no *END")
         if self.cap_scale is None:
             fail(f"{self.path}: no *C_UNIT line")
         if not self.nets:
