@@ -8,12 +8,13 @@ XTALK_TOP_NAMES ?= $(XTALK_TOP_SIGNOFF)/parasitics/FF.spef
 .PHONY: crosstalk-external
 crosstalk-external:
 	@for file in $(XTALK_THREAD_DEF) $(XTALK_TOP_DEF) $(XTALK_THREAD_LEF) $(XTALK_TECH_LEF) $(XTALK_RULES) \
-	  $(XTALK_THREAD_NAMES) $(XTALK_TOP_NAMES); do \
+	  $(XTALK_THREAD_NAMES) $(XTALK_TOP_NAMES) $(XTALK_THREAD_SPEF_SLOW) $(XTALK_TOP_SPEF_SLOW); do \
 	  test -s $$file || { echo "external: FAIL missing $$file"; exit 1; }; done
 	@mkdir -p $(dir $(XTALK_THREAD_EXTERNAL)) $(dir $(XTALK_TOP_EXTERNAL))
 	python3 crosstalk/external.py --thread-def $(XTALK_THREAD_DEF) --top-def $(XTALK_TOP_DEF) \
 	  --thread-lef $(XTALK_THREAD_LEF) --tech-lef $(XTALK_TECH_LEF) --rules $(XTALK_RULES) \
 	  --thread-names $(XTALK_THREAD_NAMES) --top-names $(XTALK_TOP_NAMES) \
+	  --thread-coupled $(XTALK_THREAD_SPEF_SLOW) --top-coupled $(XTALK_TOP_SPEF_SLOW) \
 	  --thread-out $(XTALK_THREAD_EXTERNAL) --top-out $(XTALK_TOP_EXTERNAL)
 
 # pictures of both routed levels and of the top's wire density
@@ -45,7 +46,7 @@ case-input-external-copy-renamed:
 
 case-check-external-copy-renamed:
 	$(MAKE) --no-print-directory crosstalk-external XTALK_TOP_DEF=$(CASES_DIR)/external-copy-renamed/final.def \
-	  XTALK_DIR=$(CASES_DIR)/external-copy-renamed
+	  XTALK_DIR=$(CASES_DIR)/external-copy-renamed XTALK_THREAD_SPEF_SLOW=$(XTALK_THREAD_SPEF_SLOW) XTALK_TOP_SPEF_SLOW=$(XTALK_TOP_SPEF_SLOW)
 
 # partition with a net renamed in its layout only
 XTALK_CASES += external-unknown-net
@@ -56,7 +57,7 @@ case-input-external-unknown-net:
 
 case-check-external-unknown-net:
 	$(MAKE) --no-print-directory crosstalk-external XTALK_THREAD_DEF=$(CASES_DIR)/external-unknown-net/final.def \
-	  XTALK_DIR=$(CASES_DIR)/external-unknown-net
+	  XTALK_DIR=$(CASES_DIR)/external-unknown-net XTALK_THREAD_SPEF_SLOW=$(XTALK_THREAD_SPEF_SLOW) XTALK_TOP_SPEF_SLOW=$(XTALK_TOP_SPEF_SLOW)
 
 # top with every partition copy moved off its outline
 XTALK_CASES += external-copies-away
@@ -68,4 +69,16 @@ case-input-external-copies-away:
 
 case-check-external-copies-away:
 	$(MAKE) --no-print-directory crosstalk-external XTALK_TOP_DEF=$(CASES_DIR)/external-copies-away/final.def \
-	  XTALK_DIR=$(CASES_DIR)/external-copies-away
+	  XTALK_DIR=$(CASES_DIR)/external-copies-away XTALK_THREAD_SPEF_SLOW=$(XTALK_THREAD_SPEF_SLOW) XTALK_TOP_SPEF_SLOW=$(XTALK_TOP_SPEF_SLOW)
+
+# partition's coupled parasitics with one bus net's couplings deleted
+XTALK_CASES += external-coupling-dropped
+CASE_EXPECT_external-coupling-dropped = have no coupling in $(CASES_DIR)/external-coupling-dropped/coupled.spef but a neighbour
+
+case-input-external-coupling-dropped:
+	python3 tests/cases/spef_edit.py --spef $(XTALK_THREAD_SPEF_SLOW) --net 'lb_data[198]' --drop \
+	  --out $(CASES_DIR)/external-coupling-dropped/coupled.spef
+
+case-check-external-coupling-dropped:
+	$(MAKE) --no-print-directory crosstalk-external XTALK_DIR=$(CASES_DIR)/external-coupling-dropped \
+	  XTALK_THREAD_SPEF_SLOW=$(CASES_DIR)/external-coupling-dropped/coupled.spef XTALK_TOP_SPEF_SLOW=$(XTALK_TOP_SPEF_SLOW)

@@ -7,6 +7,8 @@ import collections
 import re
 import sys
 
+from spef_bound import Spef
+
 LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"}
 SOURCES = ("chip_m7", "chip_m6", "top_over", "partition_under")
 
@@ -227,6 +229,41 @@ def facing(line, width, spacing, tracks, pitch, chip_width):
             yield track, gap
 
 
+# Nets of a coupled parasitics file that have no coupling at all
+def uncoupled(path):
+    spef = Spef(path)
+    owners = spef.node_nets()
+    coupled = set()
+    for net in spef.nets.values():
+        for first, second, value in net["coupling"]:
+            coupled.update((spef.owner(owners, first), spef.owner(owners, second)))
+    return set(spef.nets) - coupled
+
+
+# Uncoupled nets that have a parallel neighbour on the next track
+# A wire of another net on the same layer, one spacing rule and a pitch
+# away and sharing at least a micron of run, must show up as coupling.
+def lonely_with_neighbours(wires, nets, dbu):
+    found = []
+    for layer in sorted(LAYERS):
+        for horizontal in (True, False):
+            lines = straight(wires, layer, horizontal)
+            by_line = collections.defaultdict(list)
+            for net, line, low, high, width, spacing in lines:
+                by_line[line].append((net, low, high))
+            keys = sorted(by_line)
+            for net, line, low, high, width, spacing in lines:
+                if net not in nets:
+                    continue
+                reach = 2 * width + spacing
+                for other in near(keys, line - reach, line + reach):
+                    for other_net, other_low, other_high in by_line[other]:
+                        if other_net != net and min(high, other_high) - max(low, other_low) >= dbu:
+                            found.append((net, other_net, layer))
+                            break
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--thread-def", required=True)
@@ -239,6 +276,8 @@ def main():
     parser.add_argument("--thread-out", required=True)
     parser.add_argument("--top-out", required=True)
     parser.add_argument("--copies", default="u_thread0 u_thread1 u_thread2 u_thread3")
+    parser.add_argument("--thread-coupled")
+    parser.add_argument("--top-coupled")
     args = parser.parse_args()
 
     # read the rule tables
@@ -257,6 +296,19 @@ def main():
     top_dbu, top_die, top_tracks, components, top_wires, top_groups = read_def(args.top_def, tech)
     if dbu != 1000 or top_dbu != 1000:
         fail(f"database units {dbu} and {top_dbu}, expected 1000 like the technology")
+    # check that every net with a neighbour has coupling
+    for level, coupled, wires in (("ifu_thread", args.thread_coupled, thread_wires),
+                                  ("ifu_top", args.top_coupled, top_wires)):
+        if not coupled:
+            continue
+        lonely = uncoupled(coupled)
+        found = lonely_with_neighbours(wires, lonely, dbu)
+        print(f"external: {level}: {len(lonely)} nets without coupling in {coupled}, "
+              f"{len({net for net, _, _ in found})} of them with a neighbour in the layout")
+        if found:
+            net, other, layer = found[0]
+            fail(f"{level}: {len({net for net, _, _ in found})} nets have no coupling in {coupled} but a neighbour "
+                 f"in the layout, such as {net} beside {other} on {layer}")
     thread_names = read_names(args.thread_names)
     top_names = read_names(args.top_names)
     print(f"external: {len(thread_names)} names from {args.thread_names}, {len(top_names)} from {args.top_names}")

@@ -699,6 +699,36 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - ``scripts/power_split.py --repair-list``
      - A repair list that names an instance which the power table lacks
      - ``1 instances not in the table, such as hold9``
+   * - ``external-copy-renamed``
+     - ``make crosstalk-external``
+     - Routed top with the copy ``u_thread2`` renamed
+     - ``partition copy u_thread2 not found``
+   * - ``external-unknown-net``
+     - ``make crosstalk-external``
+     - Routed partition with ``clknet_0__04072_`` renamed in the layout only
+     - ``not in the level's parasitics or netlist``
+   * - ``external-copies-away``
+     - ``make crosstalk-external``
+     - Routed top with the four copies moved off its outline
+     - ``top_over: no wires beside reserved tracks or over a partition``
+   * - ``external-coupling-dropped``
+     - ``make crosstalk-external``
+     - The partition's coupled parasitics without any coupling of
+       ``lb_data[198]``
+     - ``have no coupling in`` (the file) ``but a neighbour``
+   * - ``delay-victim-raised``
+     - ``make crosstalk-delay``, partition ``shift`` setup
+     - The partition's coupled parasitics with every coupling of
+       ``scan_in[0]`` raised 2,000 times
+     - ``ifu_thread shift: setup WNS -``
+   * - ``delay-truncated``
+     - ``make crosstalk-delay``, partition ``shift`` setup
+     - The partition's coupled parasitics cut at 60 % of the file
+     - ``is truncated: net``
+   * - ``delay-missing-corner``
+     - ``make crosstalk-delay``, partition ``shift`` setup
+     - No fast corner file
+     - ``delay: FAIL missing``
 
 The testbench's cases need only the sources. They run the testbench on the
 simulator, which passes a run only on a last line ``BENCH PASS``, and the
@@ -838,8 +868,121 @@ The target fails on a missing input, a table that it can't find or parse, a
 spacing below the first table entry, a wire on a reserved track, a net that
 names an undefined rule, and a source without entries or without wires to
 bound. Every victim and aggressor must be in the name map of its level's
-parasitics from the sign-off run. It is made to fail on a top whose copy
+parasitics from the sign-off run. It also reads each level's coupled parasitics and fails on a net that
+has no coupling there but has a wire of another net on the same layer, one
+spacing rule and a wire width away, that shares at least 1 um of its run.
+It is made to fail on a top whose copy
 ``u_thread2`` is renamed (case ``external-copy-renamed``), on a partition
 whose net ``clknet_0__04072_`` is renamed in the layout only (case
 ``external-unknown-net``), and on a top whose four copies are moved off its
-outline (case ``external-copies-away``).
+outline (case ``external-copies-away``), and on a partition whose coupled
+parasitics lack every coupling of ``lb_data[198]`` (case
+``external-coupling-dropped``).
+
+Crosstalk delay bound
+---------------------
+
+Sign-off times each level with every coupling capacitance grounded, so a
+neighbour that switches against a victim, or with it, moves no edge.
+``make crosstalk-delay`` bounds that movement. It is the project's own
+analysis, no part of sign-off, and it reads only what the other crosstalk
+targets and the sign-off runs leave in the build.
+
+``make crosstalk-extract`` extracts each routed level with the platform's
+rules and every coupling of 0.001 fF or more kept. The via resistances are
+taken from the platform's RC settings, as sign-off's extraction takes them.
+The step first holds the extraction against sign-off's. Each net's total
+capacitance (ground and every coupling on either side) must be within 5 %
+in total and within 15 % on 95 % of the nets of 1 fF or more, and with
+every coupling grounded the worst slack of each level, mode and corner must
+be within 2 ps (or 1 % of the slack) of the slack that the same session
+gives with sign-off's parasitics.
+
+``crosstalk/spef_bound.py`` then writes a late and an early set of
+parasitics, in which every coupling is grounded on both of its nets with a
+switch factor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Aggressor
+     - Late factor
+     - Early factor
+   * - Edge as slow as the victim's or slower
+     - 2
+     - 0
+   * - Edge faster than the victim's (slews *a* < *v*)
+     - 2 + (1 - *a*/*v*)
+     - -(1 - *a*/*v*)
+   * - No edge known, and every outside wire
+     - 3
+     - -1
+   * - Quiet (held by case analysis, or windows apart)
+     - 1
+     - 1
+
+The edges are each net's fastest transition at its driver from the session
+with every coupling grounded, at the same corner and mode. The factors of
+a faster aggressor rise on a straight line towards those of a step, 3 and
+-1, which bound any edge. This line is the project's model and not a proof.
+A net whose early capacitance would be negative is set to zero. The outside
+coupling of ``make crosstalk-external`` is spread over the victim's nodes
+by their ground capacitance, and a partition net takes the largest of the
+four copies.
+
+``crosstalk/delay_bound.tcl`` times one level, mode and corner in OpenSTA
+with sign-off's netlist and constraints (``timing/<mode>/<corner>/effective.sdc``
+of the sign-off run), the late parasitics on the late paths and the early
+ones on the early paths, clock paths included, so the bound also moves the
+skew. Setup is judged at SS with the 33 ps uncertainty and hold at FF with
+the 8 ps uncertainty. In ``shift`` the case value of ``scan_en`` is moved
+to the scan flops' SE pins, as in the flat timing. Each session runs four
+analyses in turn:
+
+#. the extraction with every coupling grounded, which also writes the edges,
+#. sign-off's parasitics,
+#. the bound with every aggressor switching, which also writes each net's
+   switching windows,
+#. the bound again, with each aggressor that is quiet for its victim grounded
+   at 1.
+
+An aggressor is quiet when it is held constant by case analysis in the
+mode, or when it and the victim are timed from the same single clock and
+their windows never meet modulo the period. A window spans the earliest to
+the latest arrival of each edge over the net's pins, widened by the net's
+slowest transition on each side. The windows of the third analysis are of
+the bound with every aggressor switching, so they hold the real windows, and
+the fourth analysis stays a bound. The flat top is then timed as in
+``make flat-timing`` with both levels' final bounds
+(``FLAT_THREAD_SPEF_EARLY`` and ``FLAT_TOP_SPEF_EARLY`` name the early
+parasitics).
+
+Each failing endpoint is counted in one net group, taken from the names on
+its worst path: ``lb`` for a path through an ``lb_*`` pin or port, then
+``pk`` for ``pk_*``, ``rd_cfg`` for ``rd_*`` or ``cfg_*``, and otherwise by
+its endpoint: ``reset`` for an asynchronous pin or a path from a reset,
+``scan`` for a scan pin or any path in ``shift``, ``clock`` for a clock gate's
+enable, and ``other``. The log of each session lists the worst paths, the
+skew, and the ten victims on the worst paths with the most capacitance
+added, with their coupling share and largest aggressors.
+
+The step prints one line a level and mode, the table by group, one line a
+flat session, and fails when a final bound has negative slack, when a
+session can't run or a result can't be read, when the extraction differs
+from sign-off's beyond the figures above, or when it leaves more drivers
+without parasitics than sign-off's (a file cut at a net's end). It takes
+about 7 minutes with six sessions side by side (``XTALK_DELAY_JOBS``).
+``XTALK_DELAY_LEVELS``, ``XTALK_DELAY_MODES``, ``XTALK_DELAY_CORNERS`` and
+``XTALK_DELAY_FLAT=0`` narrow it.
+
+The bound leaves out inductance, the coupling within a cell, the change of
+an aggressor's own edge by its neighbours, the timing windows of aggressors
+on other clocks or outside the level, and any logical correlation between a
+victim and its aggressors. A coupling is counted whole however short the
+overlap of the two windows. The outside aggressors are taken to switch at
+any time with a step edge. It is made to fail on parasitics with one scan
+input's coupling raised 2,000 times (case ``delay-victim-raised``), on
+parasitics cut short (case ``delay-truncated``) and without a fast corner
+(case ``delay-missing-corner``), and it passes the partition's ``shift``
+setup on its own parasitics (case ``delay-good-shift``).

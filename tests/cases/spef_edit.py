@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--net", help="net whose couplings are scaled")
     parser.add_argument("--factor", type=float, default=1.0)
     parser.add_argument("--truncate", type=float, help="share of the file kept")
+    parser.add_argument("--drop", action="store_true", help="delete the net's couplings instead")
     args = parser.parse_args()
     text = open(args.spef).read()
 
@@ -37,7 +38,16 @@ def main():
     if not match:
         sys.exit(f"case: FAIL net {args.net} is not in the name map of {args.spef}")
     index = match.group(1)
-    node = re.compile(r"^%s(:\d+)?$" % re.escape(index))
+    # collect the net's pins and ports from its connections
+    block = re.search(r"^\*D_NET %s .*?^\*END" % re.escape(index), text, re.M | re.S)
+    if not block:
+        sys.exit(f"case: FAIL net {args.net} has no parasitics in {args.spef}")
+    pins = set(re.findall(r"^\*[IP] (\S+)", block.group(0), re.M))
+    internal = re.compile(r"^%s(:\d+)?$" % re.escape(index))
+
+    def ours(token):
+        return token in pins or internal.match(token)
+
 
     # scale every coupling that has a node of the net
     scaled = 0
@@ -53,13 +63,14 @@ def main():
                 value = float(fields[3])
             except ValueError:
                 continue
-            if node.match(fields[1]) or node.match(fields[2]):
-                lines[number] = f"{fields[0]} {fields[1]} {fields[2]} {value * args.factor:.6g}"
+            if ours(fields[1]) or ours(fields[2]):
+                lines[number] = None if args.drop else f"{fields[0]} {fields[1]} {fields[2]} {value * args.factor:.6g}"
                 scaled += 1
     if scaled == 0:
         sys.exit(f"case: FAIL net {args.net} has no coupling in {args.spef}")
-    open(args.out, "w").write("\n".join(lines))
-    say(f"scaled {scaled} couplings of {args.net} ({index}) by {args.factor}")
+    open(args.out, "w").write("\n".join(line for line in lines if line is not None))
+    action = "deleted" if args.drop else f"scaled by {args.factor}"
+    say(f"{action} {scaled} couplings of {args.net} ({index})")
 
 
 if __name__ == "__main__":
