@@ -10,3 +10,11 @@ if {[info exists ::env(ROUTER_NOISE_CURES)]} {
   set_signoff_parts -noise_cures $::env(ROUTER_NOISE_CURES)
   puts "router: noise cures $::env(ROUTER_NOISE_CURES)"
 }
+
+# The tool can also time its repairs with switching neighbours. A level
+# turns that on with ROUTER_COUPLING, the factor on coupled wire; run R24
+# tried 2 at both levels, and no release sets it.
+if {[info exists ::env(ROUTER_COUPLING)]} {
+  set_signoff_aim -share 1 -early 1 -coupling $::env(ROUTER_COUPLING) -stacks 0 -ports 0
+  puts "router: coupling factor $::env(ROUTER_COUPLING)"
+}
