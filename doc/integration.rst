@@ -532,6 +532,28 @@ as drawn, with the free tracks open between them. The partition abstract that
 the top's own layout flow reads closes the whole of M6, so it must not be used
 for chip routing.
 
+Coupling to your routes on the free tracks
+------------------------------------------
+
+The block's crosstalk analysis (*Medaka-IFU own checks*, sections *Coupling
+outside each level* and *Crosstalk delay bound*) assumes that your wire on a
+free track is a single wire of minimum width (0.032 um), centred on the
+track. A block wire beside it is then 0.032 um away edge to edge and couples
+0.123 fF per um of run. The block's clock wires keep one track empty on
+each side, so they are 0.096 um from your wire and couple about 0.051 fF/um.
+A top M7 wire that crosses a free M6 track over a partition couples as
+0.096 um of run at 0.061 fF/um. The analysis counts every such wire of yours
+as switching at any time with a step edge.
+
+Under that assumption your wires add at most 6,609.5 fF to 1,549 nets of the
+top on M7 (22.7 fF on ``net4948`` at most), 664.4 fF to 464 top nets where
+they cross M6, and 3,138.6 fF to 805 nets of the four partition copies on M6
+(7.6 fF on a clock net at most, run R21). The ``lb_*`` nets of the top carry
+2,245 fF of it and the top's clock nets 71.6 fF. A wider wire of yours, two
+of your wires on neighbouring free tracks, or a shielded route changes these
+figures, and your own flow must judge them. The figures of the delay bound
+with these aggressors are in section *Release 2.1*.
+
 Clocks and resets
 =================
 
@@ -786,8 +808,8 @@ new base layers at both levels. What changes for you:
 * The partition's pins, outline and supply straps are those of release 1.2,
   and it has a sixth spare group (``queue_n``), 90 spares in all.
 * The top's router no longer buffers nets into or over the partitions
-  against switching neighbours. Neither sign-off nor the flow analyses
-  crosstalk noise, so judge it in your own flow if your chip needs it.
+  against switching neighbours. Release 2.1 gives the crosstalk figures of
+  these layouts.
 * The block draws 48.7 mW at TT on the workload (run R20), against 50.5 mW
   in release 1.4.
 * If you need the changed-top views of releases 1.3 and 1.4, build them from

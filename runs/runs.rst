@@ -338,6 +338,35 @@ abstract, so both are estimates.
      - not kept
      - 0
      - 261.12 x 226.56 um, 12,447 cells
+   * - R23
+     - ``ifu_top``
+     - GDS with the router's noise cures on, sign-off slack and electrical
+       only (electrical fails)
+     - +16.9
+     - 0
+     - +9.4
+     - not kept
+     - not run
+     - 261.12 x 226.56 um, 24,899 cells
+   * - R24
+     - ``ifu_thread``
+     - GDS with coupling-aware repairs, sign-off slack and electrical only
+     - +43.1
+     - 0
+     - +12.4
+     - not kept
+     - not run
+     - 78.08 x 78.08 um, 14,551 cells
+   * - R24
+     - ``ifu_top``
+     - GDS with coupling-aware repairs, sign-off slack and electrical only
+       (slack fails)
+     - -1.8
+     - -1.8
+     - +12.5
+     - not kept
+     - not run
+     - 261.12 x 226.56 um, 17,151 cells
 
 Records
 -------
@@ -363,3 +392,6 @@ Records
 * *R19 both levels with release 2.0's fixes*
 * *R20 release 2.0 from a fresh clone*
 * *R21 crosstalk inputs on release 2.0's layouts*
+* *R22 crosstalk delay bound on release 2.0's layouts*
+* *R23 the top with the router's noise cures on*
+* *R24 repairs timed with switching neighbours*
