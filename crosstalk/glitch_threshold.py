@@ -13,6 +13,7 @@ TEMPERATURE = 0
 OUTPUT_FRACTION = 0.1
 RAMP_NS = 2.0
 OUTPUTS = ("Y", "QN", "GCLK", "CON", "SN")
+RESISTANCE_FLOOR = 0.1
 MODELS = None
 
 # receiving pins simulated
@@ -113,6 +114,14 @@ def cell_netlist(blocks, cell):
             # in front of a device that an OSDI model describes.
             if re.match(r"^M", line):
                 line = "N" + re.sub(r"\sW=\S+", "", line)
+            # Raise the extracted resistors below 0.1 ohm to 0.1 ohm. With the
+            # cells' aF coupling caps they make time constants far below a
+            # femtosecond, and the flops' and clock gate's transients stall
+            # near 5 ps.
+            words = line.split()
+            if re.match(r"^[rR]\d+$", words[0]) and float(words[3]) < RESISTANCE_FLOOR:
+                words[3] = str(RESISTANCE_FLOOR)
+                line = " ".join(words)
             text.append(line)
     ports = blocks[cell][0].split()[2:]
     return "\n".join(text), ports
@@ -175,7 +184,10 @@ def deck(case, vt, netlist, ports, glitch, level):
             lines.append(f"C{port} out_{port} 0 0.5f")
         else:
             raise KeyError(f"{name} pin {port} is neither held nor an output")
-    lines += [f"Xcell {' '.join(nodes)} {name}", f".temp {TEMPERATURE}", ".option reltol=1e-4", ".control",
+    # Integrate with Gear and a current tolerance of 0.1 nA. The trapezoidal
+    # rule stops the flops with "timestep too small" at their fast input edges.
+    lines += [f"Xcell {' '.join(nodes)} {name}", f".temp {TEMPERATURE}",
+              ".option reltol=1e-4 method=gear abstol=1e-10 chgtol=1e-16", ".control",
               f"tran 5p {stop}n", "linearize", f"wrdata {{out}} v(out_{output})", ".endc", ".end"]
     return "\n".join(lines) + "\n", start - 0.5
 
