@@ -57,3 +57,54 @@ crosstalk-glitch:
 	  > $(GLITCH_OUT)/glitch.log 2>&1; \
 	status=$$?; cat $(GLITCH_OUT)/glitch.log; \
 	echo "glitch: $$(( $$(date +%s) - start )) s in all, log $(GLITCH_OUT)/glitch.log"; exit $$status
+
+# The release layout fails as built, so both cases start from its coupling
+# scaled to a twentieth, and differ only in one clock net's coupling.
+GLITCH_CASE_SCALE := 0.05
+GLITCH_CASE_CLOCK := clknet_leaf_23_clk
+
+# case_glitch_inputs NAME, EXTRA: scaled coupling of both levels
+define case_glitch_inputs
+	python3 crosstalk/glitch_edit.py spef $(XTALK_THREAD_SPEF_FAST) $(CASES_DIR)/$(1)/thread.spef --scale $(GLITCH_CASE_SCALE) $(2)
+	python3 crosstalk/glitch_edit.py spef $(XTALK_TOP_SPEF_FAST) $(CASES_DIR)/$(1)/top.spef --scale $(GLITCH_CASE_SCALE)
+	python3 crosstalk/glitch_edit.py csv $(XTALK_THREAD_EXTERNAL) $(CASES_DIR)/$(1)/thread.csv --scale $(GLITCH_CASE_SCALE)
+	python3 crosstalk/glitch_edit.py csv $(XTALK_TOP_EXTERNAL) $(CASES_DIR)/$(1)/top.csv --scale $(GLITCH_CASE_SCALE)
+endef
+
+# case_glitch_check NAME
+define case_glitch_check
+	$(MAKE) --no-print-directory crosstalk-glitch GLITCH_OUT=$(CASES_DIR)/$(1) \
+	  GLITCH_THREAD_SPEF=$(CASES_DIR)/$(1)/thread.spef GLITCH_TOP_SPEF=$(CASES_DIR)/$(1)/top.spef \
+	  GLITCH_THREAD_EXTERNAL=$(CASES_DIR)/$(1)/thread.csv GLITCH_TOP_EXTERNAL=$(CASES_DIR)/$(1)/top.csv
+endef
+
+# partition with one clock net's coupling raised a hundredfold over the extraction
+XTALK_CASES += glitch-clock-raised
+CASE_EXPECT_glitch-clock-raised := over threshold: $(GLITCH_CASE_CLOCK) (clock)
+
+case-input-glitch-clock-raised:
+	$(call case_glitch_inputs,glitch-clock-raised,--raise-net $(GLITCH_CASE_CLOCK) --factor 2000)
+
+case-check-glitch-clock-raised:
+	$(call case_glitch_check,glitch-clock-raised)
+
+# the same scaled coupling without the raised net
+XTALK_GOOD_CASES += glitch-good-scaled
+
+case-input-glitch-good-scaled:
+	$(call case_glitch_inputs,glitch-good-scaled,)
+
+case-check-glitch-good-scaled:
+	$(call case_glitch_check,glitch-good-scaled)
+
+# partition parasitics cut off in the middle of a net
+XTALK_CASES += glitch-spef-truncated
+CASE_EXPECT_glitch-spef-truncated := is truncated, no *END at its end
+
+case-input-glitch-spef-truncated:
+	$(call case_glitch_inputs,glitch-spef-truncated,)
+	head -n 300000 $(CASES_DIR)/glitch-spef-truncated/thread.spef > $(CASES_DIR)/glitch-spef-truncated/cut.spef
+	mv $(CASES_DIR)/glitch-spef-truncated/cut.spef $(CASES_DIR)/glitch-spef-truncated/thread.spef
+
+case-check-glitch-spef-truncated:
+	$(call case_glitch_check,glitch-spef-truncated)
