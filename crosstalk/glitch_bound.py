@@ -23,6 +23,7 @@ MODE_PORTS = ("scan_en", "test_mode")
 BUFFERS = re.compile(r"^(INV|BUF|HB|CKINV)")
 TIES = re.compile(r"^TIE(HI|LO)")
 NEVER = ("clock", "reset", "scan_en", "test_mode", "gate_enable", "sram_control")
+SEQUENTIAL_CASES = ("SDFHx1", "DFFASRHQNx1", "ICGx2")
 
 # receiving cell families and the simulated cells that stand for them
 FAMILIES = [
@@ -380,7 +381,12 @@ class Thresholds:
         if not cases:
             return None
         vt = match.group(2)
-        for selection in (lambda key: key[1] == vt and key[2] == pin, lambda key: key[1] == vt, lambda key: True):
+        # A flop or clock gate pin takes its own pin's threshold, since a
+        # clock pin and a data pin differ. A gate takes its family's lowest.
+        selections = [lambda key: key[1] == vt, lambda key: True]
+        if cases[0] in SEQUENTIAL_CASES:
+            selections.insert(0, lambda key: key[1] == vt and key[2] == pin)
+        for selection in selections:
             values = [value for key, values in self.table.items()
                       if key[0] in cases and key[3] == glitch and selection(key) for value in values]
             if values:
