@@ -73,8 +73,7 @@ def read_netlist(path, level):
     ports = {}
     instances = {}
     aliases = {}
-    body = match.group(1)
-    header, _, statements = body.partition(";")
+    statements = match.group(1).partition(";")[2]
     for statement in statements.split(";"):
         statement = " ".join(statement.split())
         if not statement:
@@ -119,7 +118,6 @@ class Net:
         self.name = name
         self.ground = 0.0
         self.couplings = collections.Counter()
-        self.pins = []
         self.resistors = []
 
 
@@ -165,7 +163,7 @@ def read_spef(path):
             name = clean(names.get(words[1], words[1]))
             current = Net(name)
             nets[name] = current
-            blocks.append((words[1], current))
+            blocks.append(current)
             section = "net"
             continue
         if line.startswith(("*CONN", "*CAP", "*RES")):
@@ -184,16 +182,11 @@ def read_spef(path):
         if section == "*CONN":
             words = line.split()
             if words[0] == "*P" and len(words) >= 3:
-                node = clean(names.get(words[1], words[1]))
-                pins[node] = current
-                current.pins.append(("port", node, words[2], None))
+                pins[clean(names.get(words[1], words[1]))] = current
                 continue
             if words[0] == "*I" and len(words) >= 3:
                 instance, _, pin = words[1].rpartition(":")
-                node = clean(names.get(instance, instance)) + "/" + pin
-                pins[node] = current
-                cell = words[words.index("*D") + 1] if "*D" in words else None
-                current.pins.append(("pin", node, words[2], cell))
+                pins[clean(names.get(instance, instance)) + "/" + pin] = current
                 continue
             raise Failure(f"{path} line {number}: unparsed connection: {line}")
         if section in ("*CAP", "*RES"):
@@ -242,11 +235,11 @@ def read_spef(path):
     # pair met a second time is counted once.
     seen = set()
     repeated = 0
-    for _, net in blocks:
+    for net in blocks:
         net.ground *= cap_unit
         net.pairs = net.couplings
         net.couplings = collections.Counter()
-    for _, net in blocks:
+    for net in blocks:
         for (first, second), value in net.pairs.items():
             key = (first, second) if first < second else (second, first)
             if key in seen:
@@ -260,7 +253,7 @@ def read_spef(path):
                 continue
             one.couplings[other.name] += value * cap_unit
             other.couplings[one.name] += value * cap_unit
-    for _, net in blocks:
+    for net in blocks:
         del net.pairs
         net.nodes = {}
         for first, second, value in net.resistors:
@@ -326,7 +319,10 @@ def read_slews(path):
             words = line.rstrip("\n").split("\t")
             if len(words) != 4:
                 raise Failure(f"{path} line {number}: unparsed line {line.strip()}")
-            slews[words[0]].append((words[1], float(words[2]), float(words[3])))
+            try:
+                slews[words[0]].append((words[1], float(words[2]), float(words[3])))
+            except ValueError:
+                raise Failure(f"{path} line {number}: unparsed edge {line.strip()}")
     return slews
 
 
@@ -366,7 +362,6 @@ class Thresholds:
         self.table = table
         self.lowest = {glitch: min(value for key, values in table.items() if key[3] == glitch for value in values)
                        for glitch in ("high", "low")}
-        self.unmapped = collections.Counter()
 
     def family(self, base):
         for pattern, cases in FAMILIES:
@@ -1009,8 +1004,8 @@ def analyse(args, levels, cells, thresholds):
         over = [result for result in results if result["margin"] < 0]
         never = [result for result in results if result["kind"] != "data"]
         data = [result for result in results if result["kind"] == "data"]
-        say(f"{level.name}: worst {args.worst} nets by margin")
-        for result in sorted(results, key=lambda result: result["margin"])[:args.worst]:
+
+        def detail(result):
             largest = sorted(result["aggressors"], key=lambda item: -item[1] * VDD / item[2] if item[2] else 0)[:3]
             say(f"  {result['net']} ({result['kind']}, {result['glitch']}-going, copy {result['copy']}): "
                 f"{result['bound'] * 1000:.1f} mV of {result['limit'] * 1000:.0f} mV, "
@@ -1018,6 +1013,15 @@ def analyse(args, levels, cells, thresholds):
                 f"{result['hold']:.2f} kohm, largest " +
                 ", ".join(f"{name} {cap:.3f} fF at {edge:.1f} ps" if edge else f"{name} {cap:.3f} fF quiet"
                           for name, cap, edge in largest))
+
+        say(f"{level.name}: worst {args.worst} nets by margin")
+        for result in sorted(results, key=lambda result: result["margin"])[:args.worst]:
+            detail(result)
+        never_over = sorted((result for result in over if result["kind"] != "data"), key=lambda result: result["margin"])
+        if never_over:
+            say(f"{level.name}: never-glitch nets over threshold")
+            for result in never_over:
+                detail(result)
         # list every never-glitch net over threshold, and the worst data nets
         listed = [result for result in over if result["kind"] != "data"]
         listed += sorted((result for result in over if result["kind"] == "data"),
