@@ -160,6 +160,20 @@ class Spef:
             owner[net["token"]] = key
         return owner
 
+    # list every coupling once
+    # The extractor writes each coupling in the sections of both of its
+    # nets, so a node pair seen before is skipped. A file that writes each
+    # coupling once is read the same way.
+    def couplings(self):
+        seen = set()
+        for key, net in self.nets.items():
+            for first, second, value in net["coupling"]:
+                pair = (first, second) if first < second else (second, first)
+                if pair in seen:
+                    continue
+                seen.add(pair)
+                yield key, first, second, value
+
     def owner(self, owners, node):
         if node in owners:
             return owners[node]
@@ -333,40 +347,40 @@ def bound(args):
     unknown_slew = set()
     orphan = 0
     orphan_cap = 0.0
-    for key, net in spef.nets.items():
-        for first, second, value in net["coupling"]:
-            first_net = spef.owner(owners, first)
-            second_net = spef.owner(owners, second)
-            if first_net is None or second_net is None:
-                fail(f"{args.spef}: coupling {first} {second} of net {net['name']} has a node of no net")
-            if first_net == second_net:
-                orphan += 1
-                orphan_cap += value
-                late[first_net][first] += value
-                late[first_net][second] += value
-                early[first_net][first] += value
-                early[first_net][second] += value
+    for key, first, second, value in spef.couplings():
+        net = spef.nets[key]
+        first_net = spef.owner(owners, first)
+        second_net = spef.owner(owners, second)
+        if first_net is None or second_net is None:
+            fail(f"{args.spef}: coupling {first} {second} of net {net['name']} has a node of no net")
+        if first_net == second_net:
+            orphan += 1
+            orphan_cap += value
+            late[first_net][first] += value
+            late[first_net][second] += value
+            early[first_net][first] += value
+            early[first_net][second] += value
+            continue
+        for victim, node, aggressor in ((first_net, first, second_net), (second_net, second, first_net)):
+            victim_slew = slews.get(victim)
+            aggressor_slew = slews.get(aggressor)
+            if aggressor_slew is None:
+                unknown_slew.add(aggressor)
+            coupling[victim] += value
+            aggressors[victim][aggressor] += value
+            if quiet(windows, victim, aggressor):
+                late[victim][node] += value
+                early[victim][node] += value
+                dropped += 1
+                dropped_cap += value
                 continue
-            for victim, node, aggressor in ((first_net, first, second_net), (second_net, second, first_net)):
-                victim_slew = slews.get(victim)
-                aggressor_slew = slews.get(aggressor)
-                if aggressor_slew is None:
-                    unknown_slew.add(aggressor)
-                if quiet(windows, victim, aggressor):
-                    late[victim][node] += value
-                    early[victim][node] += value
-                    dropped += 1
-                    dropped_cap += value
-                    continue
-                late_factor, early_factor, faster = factors(victim_slew, aggressor_slew)
-                if faster:
-                    faster_nets.add(victim)
-                    faster_cap[victim] += value
-                    faster_added[victim] += (late_factor - 2.0) * value
-                late[victim][node] += late_factor * value
-                early[victim][node] += early_factor * value
-                coupling[victim] += value
-                aggressors[victim][aggressor] += value
+            late_factor, early_factor, faster = factors(victim_slew, aggressor_slew)
+            if faster:
+                faster_nets.add(victim)
+                faster_cap[victim] += value
+                faster_added[victim] += (late_factor - 2.0) * value
+            late[victim][node] += late_factor * value
+            early[victim][node] += early_factor * value
     matter = sum(1 for value in faster_added.values() if value * spef.cap_scale >= 0.1)
     say(f"{args.level}: {len(faster_nets)} victims have an aggressor with a faster edge, on {matter} of them "
         f"it adds 0.1 fF or more, {sum(faster_added.values()) * spef.cap_scale:.1f} fF in all, "
@@ -439,12 +453,11 @@ def bound(args):
 def net_totals(spef):
     owners = spef.node_nets()
     totals = {key: sum(net["ground"].values()) for key, net in spef.nets.items()}
-    for key, net in spef.nets.items():
-        for first, second, value in net["coupling"]:
-            for node in (first, second):
-                owner = spef.owner(owners, node)
-                if owner is not None:
-                    totals[owner] += value
+    for key, first, second, value in spef.couplings():
+        for node in (first, second):
+            owner = spef.owner(owners, node)
+            if owner is not None:
+                totals[owner] += value
     return {key: value * spef.cap_scale for key, value in totals.items()}
 
 
