@@ -404,7 +404,8 @@ flat-timing: $(FLAT_STATUS)
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_STEPS := signoff-ifu_thread signoff-ifu_top rules scan-sim xcheck check-floorplan check-spares check-budgets flat-timing \
-  handoff crosstalk-extract crosstalk-external crosstalk-delay check-cases prove-loop-mutant
+  handoff crosstalk-extract crosstalk-external crosstalk-delay glitch-threshold crosstalk-glitch check-cases \
+  prove-loop-mutant
 
 signoff: finish
 	@mkdir -p $(BUILD)/steps
