@@ -716,6 +716,15 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - The partition's coupled parasitics without any coupling of
        ``lb_data[198]``
      - ``have no coupling in`` (the file) ``but a neighbour``
+   * - ``glitch-clock-raised``
+     - ``make crosstalk-glitch``
+     - Both levels' coupling scaled to a twentieth, with
+       ``clknet_leaf_23_clk``'s raised a hundredfold over the extraction
+     - ``over threshold: clknet_leaf_23_clk (clock)``
+   * - ``glitch-spef-truncated``
+     - ``make crosstalk-glitch``
+     - The scaled partition parasitics cut within a net
+     - ``is truncated, no *END at its end``
    * - ``delay-victim-raised``
      - ``make crosstalk-delay``, partition ``shift`` setup
      - The partition's coupled parasitics with every coupling of
@@ -900,7 +909,8 @@ gives with sign-off's parasitics.
 
 ``crosstalk/spef_bound.py`` then writes a late and an early set of
 parasitics, in which every coupling is grounded on both of its nets with a
-switch factor:
+switch factor. The extractor writes each coupling in the sections of both
+of its nets, and the script counts it once.
 
 .. list-table::
    :header-rows: 1
@@ -986,3 +996,96 @@ input's coupling raised 2,000 times (case ``delay-victim-raised``), on
 parasitics cut short (case ``delay-truncated``) and without a fast corner
 (case ``delay-missing-corner``), and it passes the partition's ``shift``
 setup on its own parasitics (case ``delay-good-shift``).
+
+Crosstalk glitch bound
+----------------------
+
+A quiet net held by its driver is pushed off its rail when a neighbour
+switches. ``make crosstalk-glitch`` bounds that peak for every signal net of
+both levels at FF and holds it to the lowest noise threshold of the pins
+that the net drives. It is the project's own analysis, no part of sign-off.
+It reads the fast coupled parasitics and the outside coupling of the other
+crosstalk targets, sign-off's netlists, and the thresholds that ``make
+glitch-threshold`` writes.
+
+``crosstalk/glitch_threshold.py`` finds each threshold in ngspice with the
+kit's cell netlists and its FF device models at 0.77 V and 0 C. A pin takes
+a slow ramp with the cell's other inputs held so that the pin reaches the
+output, and the threshold is the input height that moves the output by 10 %
+of the supply, found by bisection for a high-going and a low-going glitch.
+A flop's clock pin takes the glitch after a real edge, and its data, scan
+and enable pins are held at the glitch's height through a real clock edge.
+The kit's flop and clock gate netlists hold resistors down to 1e-5 ohm,
+which stall the simulator's time step, so resistors below 0.1 ohm are
+raised to 0.1 ohm and the decks use Gear integration. The cases are 35
+pins of 23 cells (inverters, buffers, simple and complex gates, a full
+adder, ``SDFHx1``, ``DFFASRHQNx1`` and ``ICGx2``), each at LVT and SLVT.
+
+``crosstalk/glitch_bound.py`` takes for each net and each polarity
+
+.. math::
+
+   V = \min\left(R_\mathrm{hold} \sum_i \frac{C_{c,i} V_{DD}}{t_i},\;
+       V_{DD} \frac{\sum_i C_{c,i}}{\sum_i C_{c,i} + C_\mathrm{ground} + C_\mathrm{quiet}}\right)
+
+with these terms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Term
+     - Source
+   * - :math:`C_{c,i}`
+     - Each coupling of the own extraction, counted once, and the outside
+       coupling. A partition net takes its largest copy. A top net and the
+       partition pins that it reaches are judged as one net, held by the
+       top's driver.
+   * - :math:`C_\mathrm{ground}`
+     - The net's ground capacitance and its receiving pins. A coupling to
+       a net driven by a tie cell counts as ground (:math:`C_\mathrm{quiet}`).
+   * - :math:`R_\mathrm{hold}`
+     - The driver's pull-down resistance against a high-going glitch and
+       its pull-up against a low-going one, from the FF Liberty at the
+       smallest input slew: the steepest slope of delay against load over
+       ln 2, or of transition against load over ln 9 (ln 4 for the SRAMs'
+       20 to 80 % transitions), whichever is larger over all arcs, plus the
+       largest wire resistance from the driver to a node of the net.
+   * - :math:`t_i`
+     - The aggressor's fastest edge at FF from an sta session on sign-off's
+       netlist and parasitics, in ``func`` without its case values, taken
+       from the 10 to 90 % transition to a full swing (divided by 0.8, 0.6
+       for the SRAMs). The chip's routes take the fastest edge of either
+       level, 4.6 ps on release 2.0, unless ``GLITCH_CHIP_EDGE`` gives one.
+   * - Threshold
+     - The lowest threshold of the receiving pins. A gate takes its family's
+       lowest (inverters, buffers, NAND, NOR, AND, OR, AOI, OAI, AO, OA,
+       XOR, MAJ, adders), and a flop or clock gate its own pin's. A pin of
+       no simulated family (the SRAMs and output ports) takes the lowest of
+       all, 0.256 V high-going and 0.304 V low-going on release 2.0.
+
+Every aggressor is taken to switch at the same moment in the same direction
+at its fastest edge, so windows, logical correlation and the glitch's width
+are left out, as are inductance and any corner but FF. The thresholds are
+static limits, which a narrow glitch needs more than to pass.
+
+Nets that must never glitch are judged first: clock nets and gated clocks,
+asynchronous resets and their synchronizers' outputs, ``scan_en``,
+``test_mode``, clock gate enables and the SRAMs' clock, chip enable and
+write enable. A data net over its threshold also counts as a miss, because
+the bound does not judge whether the glitch is captured. The target prints
+one line a level with the worst never-glitch and data nets and the count
+over threshold, lists every never-glitch net over threshold with its
+largest aggressors, writes every net to ``build/crosstalk/glitch/nets.tsv``,
+and fails on any net over threshold. It also fails on a missing file or
+corner, a truncated parasitics file, an unparsed line, a driver without a
+Liberty or delay tables, and a routed net without coupling that has a wire
+of another net within 0.1 um for 0.5 um or more. It took 50 s on release
+2.0's layouts, and the thresholds 4 minutes with four simulator jobs.
+
+Since release 2.0's layouts fail the bound, its cases start from the
+coupling of both levels scaled to a twentieth. Case ``glitch-clock-raised``
+raises the coupling of ``clknet_leaf_23_clk`` a hundredfold over the
+extraction and must fail on that clock net, ``glitch-spef-truncated`` cuts
+the partition's file within a net, and the good case ``glitch-good-scaled``
+must pass.

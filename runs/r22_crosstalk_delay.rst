@@ -1,14 +1,14 @@
-R22 crosstalk delay bound on release 2.0's layouts
-==================================================
+R22 crosstalk bounds on release 2.0's layouts
+=============================================
 
-This run measured the crosstalk delay bound of the own checks (*Medaka-IFU
-own checks*, section *Crosstalk delay bound*) on release 2.0's layouts,
-before any fix. The layouts were rebuilt from commit fd04455, whose flow
-settings are release 2.0's, with ``make THREADS=8 signoff``. Every step
-passed there, and both levels were SIGNOFF PASS with the same slacks as run
-R20. The analysis ran at commit 337316d with
-``make crosstalk-extract crosstalk-external crosstalk-delay``
-(``XTALK_DELAY_JOBS=6``, 7 minutes).
+This run measured the crosstalk delay and glitch bounds of the own checks
+(*Medaka-IFU own checks*, sections *Crosstalk delay bound* and *Crosstalk
+glitch bound*) on release 2.0's layouts, before any fix. The layouts were
+rebuilt from commit fd04455, whose flow settings are release 2.0's, with
+``make THREADS=8 signoff``. Every step passed there, and both levels were
+SIGNOFF PASS with the slacks of run R20. The delay bound ran at commit
+4431f79 (``XTALK_DELAY_JOBS=6``, 8 minutes) and the glitch thresholds and
+bound at d143d76 (under 4 minutes and 50 s).
 
 Extraction against sign-off's
 -----------------------------
@@ -16,7 +16,8 @@ Extraction against sign-off's
 With the platform's via resistances, the own extraction times the same
 wires as sign-off's. With every coupling grounded, each session's worst
 slack is within 0.8 ps of the one that sign-off's parasitics give in the
-same session (2.5 ps on the top's ``shift`` setup, whose slack is 3.5 ns).
+same session, and within 2.5 ps on the top's ``shift`` setup, whose slack
+is 3.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -27,24 +28,23 @@ same session (2.5 ps on the top's ``shift`` setup, whose slack is 3.5 ns).
      - Median error
      - 95th percentile of the error
    * - ``ifu_thread``
-     - 25.07 pF against 24.53 pF (+2.2 %)
-     - 5,338
-     - +1.8 %
-     - 5.9 %
+     - 16.73 pF against 16.54 pF (+1.1 %)
+     - 4,076
+     - +0.7 %
+     - 3.2 %
    * - ``ifu_top``
-     - 92.52 pF against 88.81 pF (+4.2 %)
-     - 6,868
-     - +3.4 %
-     - 9.9 %
+     - 58.22 pF against 56.99 pF (+2.2 %)
+     - 6,392
+     - +1.6 %
+     - 6.3 %
 
-The partition's nets have 8.34 pF of coupling against 8.38 pF to ground,
-and the top's 34.30 pF against 23.93 pF, so switching neighbours can move
-most nets' load by half or more. The outside coupling of run
-R21 adds 1.45 pF to the partition (its largest copy per net) and 8.38 pF to
-the top.
+The partition's nets have 4.17 pF of coupling against 8.38 pF to ground,
+and the top's 17.15 pF against 23.93 pF. The outside coupling of run R21
+adds 1.45 pF to the partition (its largest copy for each net) and 8.38 pF
+to the top.
 
-Bound
------
+Delay bound
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -56,111 +56,153 @@ Bound
      - Hold TNS, failing
      - Setup skew, bound (grounded)
    * - ``ifu_thread`` ``func``
-     - -290.3 (+42.6) ps
-     - -87,688.7 ps, 929
-     - -50.1 (+9.2) ps
-     - -29,237.3 ps, 2,387
-     - 212.0 (158.9) ps
+     - -118.9 (+42.6) ps
+     - -3,889.5 ps, 121
+     - -39.2 (+9.2) ps
+     - -9,108.4 ps, 1,559
+     - 195.6 (158.9) ps
    * - ``ifu_thread`` ``shift``
-     - +6,087.2 (+6,270.4) ps
+     - +6,183.5 (+6,270.4) ps
      - 0, 0
-     - -50.5 (+9.2) ps
-     - -30,246.8 ps, 2,386
-     - 211.7 (158.9) ps
+     - -39.5 (+9.2) ps
+     - -9,501.6 ps, 1,555
+     - 194.9 (158.9) ps
    * - ``ifu_top`` ``func``
-     - -841.6 (+81.0) ps
-     - -246,465.1 ps, 1,240
-     - -168.5 (+12.3) ps
-     - -133,460.0 ps, 2,255
-     - 374.4 (216.7) ps
+     - -335.5 (+81.0) ps
+     - -60,447.7 ps, 441
+     - -127.0 (+12.3) ps
+     - -70,675.8 ps, 1,483
+     - 340.1 (216.7) ps
    * - ``ifu_top`` ``shift``
-     - +3,056.5 (+3,490.1) ps
+     - +3,289.2 (+3,490.1) ps
      - 0, 0
-     - -169.3 (+12.3) ps
-     - -152,018.1 ps, 2,515
-     - 375.8 (216.7) ps
+     - -127.0 (+12.3) ps
+     - -76,914.5 ps, 1,718
+     - 340.5 (216.7) ps
    * - flat ``func``
-     - -841.5 ps registers, -495.5 ps ports
-     - 3,941 and 1,333 failing
-     - -110.7 ps registers, -168.5 ps ports
-     - 4,201 and 996 failing
+     - -329.3 ps registers, -250.9 ps ports
+     - 1,607 and 148 failing
+     - -71.4 ps registers, -130.0 ps ports
+     - 943 and 946 failing
      - 
    * - flat ``shift``
-     - +8,047.5 ps registers, +3,056.5 ps ports
+     - +8,559.7 ps registers, +3,289.2 ps ports
      - 0
-     - -111.5 ps registers, -169.3 ps ports
-     - 4,380 and 1,311 failing
+     - -71.7 ps registers, -130.2 ps ports
+     - 946 and 1,203 failing
      - 
 
-The windows dropped little. In the partition 47,964 aggressor sides were
-quiet (510.5 fF of 8.09 pF), and in the top 26,242 (535.3 fF), so the
-bound with every aggressor switching is within 7 ps of the final one. Most
-data nets of one region switch in the same part of the cycle, and a
-window that spans a whole cone of logic meets the windows of its
-neighbours. Faster aggressors matter on 3,552 partition nets and 4,938 top
-nets (0.1 fF or more added), 2.75 pF and 10.61 pF in all.
-
-Setup at ``func`` by group, final bound:
+Setup and hold at ``func`` by group, final bound:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Partition WNS (failing)
-     - Top WNS (failing)
+     - Partition setup
+     - Top setup
+     - Partition hold
+     - Top hold
    * - ``lb``
-     - +129.5 ps (0)
-     - -224.9 ps (20)
+     - +176.8 ps (0)
+     - +108.7 ps (0)
+     - -15.0 ps (1,290)
+     - -26.0 ps (301)
    * - ``pk``
-     - -113.5 ps (22)
-     - -743.7 ps (8)
+     - -4.2 ps (2)
+     - -261.5 ps (6)
+     - -10.0 ps (4)
+     - -25.1 ps (4)
    * - ``rd_cfg``
-     - -70.9 ps (44)
-     - -661.2 ps (47)
+     - -33.8 ps (2)
+     - -335.5 ps (14)
+     - -2.4 ps (2)
+     - -17.4 ps (6)
    * - clock
-     - -215.7 ps (18)
-     - -103.9 ps (2)
+     - -69.2 ps (2)
+     - +100.4 ps (0)
+     - none
+     - none
    * - scan
      - none
-     - -507.7 ps (19)
+     - -249.4 ps (11)
+     - -39.2 ps (161)
+     - -127.0 ps (38)
    * - reset
      - none
-     - -297.4 ps (5)
+     - -23.9 ps (2)
+     - none
+     - +14.0 ps (0)
    * - other
-     - -290.3 ps (845)
-     - -841.6 ps (1,139)
+     - -118.9 ps (115)
+     - -329.3 ps (408)
+     - -15.8 ps (102)
+     - -115.2 ps (1,134)
 
-Hold at ``func`` by group: partition ``lb`` -25.5 ps (1,789), ``pk``
--20.2 ps (5), ``rd_cfg`` -9.8 ps (6), scan -50.1 ps (199), other -17.4 ps
-(388); top ``lb`` -58.8 ps (874), ``pk`` -62.1 ps (4), ``rd_cfg`` -44.1 ps
-(25), scan -168.5 ps (48), reset +13.7 ps, other -158.5 ps (1,304).
+The windows dropped little: 263.2 fF of the partition's coupling and
+268.3 fF of the top's were found quiet, and the bound with every aggressor
+switching is within 5 ps of the final one. Most data nets of one region
+switch in the same part of the cycle, and a window that spans a cone of
+logic meets its neighbours' windows. A faster aggressor adds 0.1 fF or more
+on 2,481 partition nets (1.37 pF in all) and on 4,108 top nets (5.31 pF).
 
-Causes
-------
+The top's worst path runs from ``u_config_regs.thread_cache_enable[0]``
+through two ``INVx1`` repeaters, which drive 38.0 fF and 50.1 fF under the
+bound with a 585 ps edge at the second, into ``u_thread0/cfg_cache_enable``.
+Its launch clock arrives at 401.1 ps under the bound. The top's victims with
+the most added capacitance carry 79 % to 82 % of it as coupling and about
+half of that from outside the level, such as ``net5413`` (ground
+7.1 fF, coupling 11.8 fF, outside 15.3 fF). The partition's worst path runs
+from ``u_front.dp_pc[8]`` to ``u_aligner.data_head[3]``. The clock trees
+move too: under the bound the setup skew is 37 ps larger at the partition
+and 123 ps larger at the top. Weak drivers on long wires, coupling that is
+a third of the partition's load and two fifths of the top's, and outside
+wires counted as steps are the causes. No single class of net holds most of
+the misses.
 
-The top's worst path runs from ``u_redirect_input.rd_valid[3]`` through
-long wires to ``u_issue_scheduler.issue_packet[134]``. Under the bound its
-launch clock arrives at 458.1 ps against 191.1 ps at the capture flop (with
-175.8 ps of common path taken back), and two of its nets carry 133.2 fF and
-71.7 fF, an ``AO32x1`` driving the second with a 899 ps edge. The victims
-on the worst paths have 83 % to 90 % of their capacitance as coupling, such
-as ``net5628`` (ground 7.1 fF, coupling 37.0 fF, outside 13.8 fF). The
-partition's worst path is of the same kind: ``dp_pc[30]`` drives 26.9 fF
-from an ``SDFHx1`` with a 335 ps edge under the bound.
+Glitch bound
+------------
 
-The outside wires weigh heavily because each counts with a step edge. With
-the outside coupling left out (same commit, ``func`` only), the bound is
--106.8 ps setup and -25.0 ps hold at the partition and -641.7 ps and
--90.3 ps at the top.
+The thresholds of 35 pins of 23 cells, LVT and SLVT, at FF took under 4
+minutes with four simulator jobs. The lowest are
+0.256 V for a high-going glitch (``NAND2x1``, SLVT, pin A) and 0.304 V for a
+low-going one (``NOR2x1``, SLVT, pin A). The bound of every net took 50 s.
 
-The clock trees move too: the skew under the bound is 53 ps larger at the
-partition and 158 ps larger at the top for setup, and the top's clock nets
-beside reserved M7 tracks carry 71.6 fF from the chip's assumed routes.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets
+     - Over threshold
+     - Never-glitch nets over
+     - Worst never-glitch net
+     - Worst data net
+   * - ``ifu_thread``
+     - 13,220
+     - 889
+     - 12: 1 clock, 5 clock gate enables, 1 reset, 4 ``scan_en``, 1 SRAM
+       control
+     - ``_05366_`` (clock gate enable), 481.9 mV of 256 mV
+     - ``net1362``, 567.0 mV of 256 mV
+   * - ``ifu_top``
+     - 14,146
+     - 2,419
+     - 18: 2 clock, 1 clock gate enable, 4 reset, 9 ``scan_en``, 1 SRAM
+       control
+     - ``net3887`` (SRAM control), 473.8 mV of 256 mV
+     - ``net2366``, 638.1 mV of 328 mV
+
+The chip's assumed routes, each with a 4.6 ps edge (the fastest edge of
+either level), are the largest aggressor of most failing never-glitch nets
+of the top, such as ``clknet_2_0_0_clk`` (13.7 fF from a chip route,
+389.5 mV of 370 mV). Where coupling is most of a net's capacitance, the
+charge-sharing cap itself lies above the threshold, so no driver strength
+brings such a net under it.
 
 Not run or not judged
 ---------------------
 
-The glitch bound is recorded apart. No refinement by logical correlation
-was made. The bound's edge-ratio factors between 2 and 3 are the project's
-model, not a proof, and every outside wire is counted as a step, which no
-chip route will be.
+No refinement by logical correlation was made, and the glitch bound does
+not judge whether a data net's glitch is captured, so every data net over
+threshold counts as a miss. The edge-ratio factors of the delay bound are
+the project's model, not a proof, and every outside wire counts as a step,
+which no chip route will be. Inductance is left out of both bounds.
