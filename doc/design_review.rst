@@ -608,8 +608,8 @@ worked through as the plan was, for the case that could break it.
      - The top turns the router's noise cures off and keeps to the library's
        slew limit with margins measured from the estimate-to-route
        correlation (13 % at placement, 10 % at global route).
-     - sign-off's electrical and slack checks. Crosstalk noise is analysed
-       by neither sign-off nor the flow, and stays open.
+     - sign-off's electrical and slack checks, and from release 2.1 the
+       crosstalk bounds of the own checks (R21-1 and R21-2).
    * - R20-3
      - Spare flops on the tree builder's sinks gave the top leaves that
        served spare flops alone (5 of R16's 152). Hung on the nearest
@@ -638,3 +638,47 @@ worked through as the plan was, for the case that could break it.
      - minor
      - The gates hang two levels above the leaf, as in the partition.
      - sign-off's setup at SS and hold at FF.
+   * - R21-1
+     - Sign-off grounds every coupling, so switching neighbours move no edge
+       in its timing, while coupling is a third of the partition's wire load
+       and two fifths of the top's, and the chip's routes on the free tracks
+       lie beside the block's wires.
+     - risk
+     - ``make crosstalk-delay`` bounds it on every build: each coupling at a
+       switch factor of 2 and 0 (up to 3 and -1 for a faster edge), the
+       chip's routes as steps, quiet aggressors by case analysis and windows
+       grounded. It fails at both levels and flat (run R22). The router's
+       noise cures (run R23) and repairs timed with switching neighbours
+       (run R24) were tried and left out of the release.
+     - ``make crosstalk-delay`` and its bad cases. Open: no layout within the
+       limits meets the bound.
+   * - R21-2
+     - A neighbour's edge can push a quiet clock, reset, ``scan_en`` or SRAM
+       control net over its receivers' threshold, which no timing check
+       sees.
+     - risk
+     - ``make glitch-threshold`` finds the receivers' thresholds in ngspice
+       at FF, and ``make crosstalk-glitch`` bounds every net's peak, those
+       that must never glitch first. It fails at both levels (run R22).
+     - ``make crosstalk-glitch`` and its bad cases. Open.
+   * - R21-3
+     - An extraction of the project's own can time other wires than
+       sign-off's. With resistances from the technology LEF it gave the
+       partition 7.2 ps more setup slack than sign-off's parasitics, with
+       coupling grounded.
+     - minor
+     - The extraction takes the via resistances from the platform's RC
+       settings, as sign-off does, and the delay step holds each session's
+       grounded slack within 2 ps (or 1 %) of sign-off's parasitics and each
+       net's capacitance within the stated figures.
+     - ``make crosstalk-delay`` on every build; its bad cases
+       ``delay-truncated`` and ``delay-missing-corner``.
+   * - R21-4
+     - The chip's wires on the free tracks couple to the block's wires beside
+       them, which neither level's extraction sees, and nor does the top's
+       extraction see the partitions' wires below its own.
+     - risk
+     - ``make crosstalk-external`` bounds both from the routed layouts, and
+       the integration notes state what the block assumes of the chip's
+       routes.
+     - ``make crosstalk-external`` and its bad cases.

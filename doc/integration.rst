@@ -815,6 +815,51 @@ new base layers at both levels. What changes for you:
 * If you need the changed-top views of releases 1.3 and 1.4, build them from
   those releases' own commits.
 
+Release 2.1
+===========
+
+Release 2.1 keeps release 2.0's layouts and views at both levels and adds
+the project's own crosstalk analysis to every build (*Medaka-IFU own
+checks*, sections *Coupling outside each level*, *Crosstalk delay bound*
+and *Crosstalk glitch bound*). What it tells you:
+
+* Under the delay bound, with your routes on the free tracks as described
+  in *Coupling to your routes on the free tracks*, the block misses at both
+  levels (run R22):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Check
+       - Partition
+       - Top
+       - Flat, register and port paths
+     * - Setup at SS, ``func``
+       - -118.9 ps
+       - -335.5 ps
+       - -329.3 ps, -250.9 ps
+     * - Hold at FF, worst mode
+       - -39.5 ps
+       - -127.0 ps
+       - -71.7 ps, -130.2 ps
+     * - Setup skew, bound against grounded coupling
+       - 195.6 against 158.9 ps
+       - 340.1 against 216.7 ps
+       - 
+
+  ``shift`` setup passes everywhere. The bound counts every neighbour whose
+  window meets the victim's as switching against it, so a crosstalk
+  analysis of your own with aggressor alignment will find less. Judge the
+  block's ports and the nets beside your routes there.
+* The glitch bound at FF puts 889 partition nets and 2,419 top nets over
+  their receivers' thresholds, among them clock, reset, ``scan_en``, clock
+  gate enable and SRAM control nets (run R22). The largest aggressor of
+  most of the top's is one of your routes taken with a 4.6 ps edge. If your
+  routes beside the top's clock and ``scan_en`` nets have slower edges or
+  are shielded, those figures fall.
+* The figures of *Timing models* and the views are unchanged, and they
+  still count no coupling.
+
 Checks on the views
 ===================
 
@@ -883,10 +928,10 @@ These were not run on the delivered views:
        that stock blocks break too.
    * - Antenna check
      - The kit has no antenna rules.
-   * - Crosstalk noise
-     - Neither sign-off nor the flow analyses it, and from release 2.0 the
-       top's router no longer buffers nets into or over the partitions
-       against switching neighbours.
+   * - Crosstalk in sign-off
+     - Sign-off analyses no crosstalk. The project's own delay and glitch
+       bounds fail (section *Release 2.1*), and the bounds leave out
+       inductance, the windows of other clocks and logical correlation.
    * - Chip-level timing with your parasitics
      - The views rest on the block's own extraction, with a ``BUFx4`` driver
        and 4 fF at every port. Coupling to your wires over the free tracks

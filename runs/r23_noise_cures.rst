@@ -6,7 +6,8 @@ and no sign-off check asked for them (run R17). This run puts a figure on
 that decision. The top was built as in release 2.0 with the cures on
 (``ROUTER_NOISE_CURES = 1`` in the top's settings, commit fd04455 otherwise,
 8 threads), on release 2.0's partition, and judged by sign-off's slack and
-electrical groups and by the crosstalk delay bound of commit 337316d.
+electrical groups and by the crosstalk bounds of commits 4431f79 (delay)
+and d143d76 (glitch).
 
 .. list-table::
    :header-rows: 1
@@ -31,29 +32,37 @@ electrical groups and by the crosstalk delay bound of commit 337316d.
      - 92.5 pF
      - 123.7 pF
    * - Top bound, ``func`` setup, hold
-     - -841.6, -168.5 ps
-     - -1,637.5, -223.9 ps
+     - -335.5, -127.0 ps
+     - -1,126.8, -171.6 ps
    * - Top bound, failing setup and hold endpoints
-     - 1,240, 2,255
-     - 1,634, 1,463
+     - 441, 1,483
+     - 718, 1,206
    * - Top setup skew, bound against grounded
-     - 374.4 against 216.7 ps
-     - 620.6 against 277.4 ps
+     - 340.1 against 216.7 ps
+     - 493.7 against 277.4 ps
    * - Partition bound, ``func`` setup, hold
-     - -290.3, -50.1 ps
-     - -253.5, -44.7 ps
+     - -118.9, -39.2 ps
+     - -74.6, -33.7 ps
    * - Flat bound, ``func`` setup (registers, ports)
-     - -841.5, -495.5 ps
-     - -688.6, -440.0 ps
+     - -329.3, -250.9 ps
+     - -300.8, -265.1 ps
    * - Flat bound, ``func`` hold (registers, ports)
-     - -110.7, -168.5 ps
-     - -188.5, -223.3 ps
+     - -71.4, -130.0 ps
+     - -120.5, -182.0 ps
+   * - Top glitch bound, nets over threshold
+     - 2,419 of 14,146
+     - 4,666 of 26,594
+   * - Partition glitch bound, nets over threshold
+     - 889
+     - 772
 
 The cures double the top's cells and add a third to its wire, and the
-bound gets worse at the top, where the added buffers' own wires couple to
-their neighbours and the clock tree's skew under the bound grows by a
-further 246 ps. The partition's figure moves only through the top's wires
-above it, which the bound counts as outside aggressors. The top
-with the cures also fails sign-off's electrical check, which release 2.0
-passes. So the analysis does not show the cures to be needed, and the top
-keeps them off as a blanket setting.
+top's bounds get worse: setup by 791 ps, hold by 45 ps, the skew under the
+bound by a further 153 ps, and twice as many nets over their glitch
+threshold. The added buffers' own wires couple to their neighbours. The
+partition's figures move only through the top's wires above it, which the
+bounds count as outside aggressors, and flat setup gains 28 ps on register
+paths while flat hold loses 49 ps. The top with the cures also fails
+sign-off's electrical check, which release 2.0 passes. So the analysis does
+not show the cures to be needed, and the top keeps them off as a blanket
+setting.

@@ -1,9 +1,10 @@
 R24 repairs timed with switching neighbours
 ===========================================
 
-Run R22 found the crosstalk delay bound failing at both levels by far more
-than any named net could account for, because coupling is about half of
-most nets' load and the repairs of the layout flow never see it. The place
+Run R22 found the crosstalk delay bound failing at both levels on hundreds
+of endpoints, more than named nets could account for. Coupling is a third
+of the partition's wire load and two fifths of the top's, and the repairs
+of the layout flow never see it. The place
 and route tool can time its own repairs with coupled wire counted at a
 factor of 2 and window overlap, and then also sharpens slow edges and cuts
 long, strongly coupled nets (``ROUTER_COUPLING = 2``, see ``tools/``). This
@@ -11,7 +12,8 @@ run tried that as the fix at the cause, first on the partition alone, then
 on both levels. Each level was built from commit fd7b1e5 with release
 2.0's settings and only that variable added, at 8 threads, and judged by
 sign-off's slack and electrical groups (``signoff run --only
-slack,electrical``) and the delay bound of commit 337316d.
+slack,electrical``) and the crosstalk bounds of commits 4431f79 (delay)
+and d143d76 (glitch).
 
 .. list-table::
    :header-rows: 1
@@ -33,13 +35,13 @@ slack,electrical``) and the delay bound of commit 337316d.
      - +43.1, +12.4 ps
      - +43.1, +12.4 ps
    * - Partition bound, ``func`` setup, hold
-     - -290.3, -50.1 ps
-     - -166.4, -25.9 ps
-     - -163.6, -29.4 ps
+     - -118.9, -39.2 ps
+     - -24.4, -14.3 ps
+     - -31.2, -18.2 ps
    * - Partition failing endpoints, setup, hold
-     - 929, 2,387
-     - 216, 1,580
-     - 230, 1,746
+     - 121, 1,559
+     - 92, 99
+     - 100, 503
    * - Top cells, cell area
      - 12,447, 1,641.5 um2
      - release 2.0's
@@ -53,24 +55,33 @@ slack,electrical``) and the delay bound of commit 337316d.
      - +80.2, +12.3 ps
      - -1.8 ps (fail), +12.5 ps
    * - Top bound, ``func`` setup, hold
-     - -841.6, -168.5 ps
+     - -335.5, -127.0 ps
      - not run
-     - -762.9, -138.1 ps
-   * - Flat bound, ``func`` setup, hold (ports)
-     - -495.5, -168.5 ps
+     - -372.9, -94.6 ps
+   * - Flat bound, ``func`` setup (registers, ports)
+     - -329.3, -250.9 ps
      - not run
-     - -530.4, -138.3 ps
+     - -153.4, -325.5 ps
+   * - Flat bound, ``func`` hold (registers, ports)
+     - -71.4, -130.0 ps
+     - not run
+     - -67.4, -93.3 ps
+   * - Glitch bound, nets over threshold (partition, top)
+     - 889, 2,419
+     - not run
+     - 990, 2,512
 
 The partition with coupling-aware repairs takes 16 % more cells and 6 %
-more cell area, and halves the bound's failing setup endpoints, yet still
-misses by 166 ps. At the top the same setting adds 38 % more cells, doubles
+more cell area, and its bound improves from -118.9 to -24.4 ps for setup
+and from -39.2 to -14.3 ps for hold, with 92 and 99 failing endpoints left.
+It still misses. At the top the same setting adds 38 % more cells, doubles
 the SLVT share beyond release 2.0's 2.9 %, and misses sign-off's own setup
-by 1.8 ps, while the bound still misses by 763 ps. The tool's own view of
-the coupled top (its export) was -158.1 ps. Power was not measured.
+by 1.8 ps, while its bound gets no better for setup (-372.9 ps) and gains
+32 ps for hold. The tool's own view of the coupled top (its export) was
+-158.1 ps. The glitch bound is no better at either level, because the
+charge-sharing cap and the chip's routes, which no repair changes, set it.
+Power was not measured.
 
-Neither level was taken into a release. The bound's largest terms are the
-coupling factor of 2 on every neighbour whose window meets the victim's,
-and the outside wires counted as steps, and no repair that keeps the
-layouts within the limits removes them. The partition's layout of this run
-is no better at the top's hold, where the bound misses by 138 ps, and the
-hold cells that the bound would ask for were not tried.
+Neither level was taken into a release: the partition alone does not meet
+the bound, and the top fails sign-off with it. The hold cells that the
+bound would ask for were not tried.
