@@ -82,6 +82,13 @@ by 1.8 ps, while its bound gets no better for setup (-372.9 ps) and gains
 charge-sharing cap and the chip's routes, which no repair changes, set it.
 Power was not measured.
 
+A third partition, built with a factor of 3 to cover the faster edges and
+the chip's routes that the bound counts above 2 (commit fd7b1e5, 4 threads),
+took 19,454 cells (2,795.6 um2 of cells, 68.5 % utilization against the
+54 % target, 4.8 % SLVT) and passed sign-off's slack at +42.0 ps setup and
++13.6 ps hold, but its bound was worse than at a factor of 2: -59.2 ps setup
+and -22.4 ps hold. The added cells bring their own wires and neighbours.
+
 Neither level was taken into a release: the partition alone does not meet
 the bound, and the top fails sign-off with it. The hold cells that the
 bound would ask for were not tried.

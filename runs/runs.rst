@@ -358,6 +358,16 @@ abstract, so both are estimates.
      - not run
      - 78.08 x 78.08 um, 14,551 cells
    * - R24
+     - ``ifu_thread``
+     - GDS with coupling-aware repairs at a factor of 3, sign-off slack and
+       electrical only
+     - +42.0
+     - 0
+     - +13.6
+     - not kept
+     - not run
+     - 78.08 x 78.08 um, 19,454 cells
+   * - R24
      - ``ifu_top``
      - GDS with coupling-aware repairs, sign-off slack and electrical only
        (slack fails)
