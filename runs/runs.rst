@@ -377,6 +377,24 @@ abstract, so both are estimates.
      - not kept
      - not run
      - 261.12 x 226.56 um, 17,151 cells
+   * - R25
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release, the same layout as R20
+     - +42.7
+     - 0
+     - +9.2
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,576 cells
+   * - R25
+     - ``ifu_top``
+     - GDS, sign-off PASS at release, the same layout as R20
+     - +80.2
+     - 0
+     - +12.3
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 12,447 cells
 
 Records
 -------
@@ -405,3 +423,4 @@ Records
 * *R22 crosstalk delay bound on release 2.0's layouts*
 * *R23 the top with the router's noise cures on*
 * *R24 repairs timed with switching neighbours*
+* *R25 release 2.1 from a fresh clone*

@@ -10,6 +10,19 @@ of one hardened thread partition, `ifu_thread`.
 
 ![Routed top of release 2.0 with its spare groups in red and the 40 um that each covers, run R19](runs/pictures/r19_ifu_top_spares.png)
 
+Release 2.1 is commit d143d76. It keeps release 2.0's layouts at both
+levels, byte for byte, and adds the project's own crosstalk analysis to
+`make signoff`: a coupled extraction held to sign-off's, a bound on the
+coupling to the chip's routes on the free tracks and between the levels, a
+delay bound of both levels and the flat top, and a glitch bound of every net
+against thresholds simulated from the kit's cells (runs R21 and R22). Both
+bounds fail at both levels. Neither the router's noise cures (run R23) nor
+repairs timed with switching neighbours (run R24) met them within the
+limits, so no fix was taken. Run R25 built release 2.1 from a fresh clone:
+`signoff run --release` gave SIGNOFF PASS at `ifu_thread` and at `ifu_top`,
+and every own check, its 45 bad inputs, flat timing and the hand-off views
+passed, while the two crosstalk bounds failed with run R22's figures.
+
 Release 2.0 is commit 5e5448a. It takes new base layers at both levels.
 The per-thread cache disable (`CONTROL[15:12]`), which releases 1.3 and 1.4
 made as a metal-only change of release 1.2's top, is now in `rtl/`, and
@@ -31,7 +44,8 @@ from 13,649 to 1,606, and the block's power at TT on the workload from
 every own check, its bad inputs, flat timing and the hand-off views passed
 on that build.
 
-Earlier releases build from their own commits: 1.4 is e2d1aea (run R15),
+Earlier releases build from their own commits: 2.0 is 5e5448a (run R20),
+1.4 is e2d1aea (run R15),
 1.3 dc6ba93 (run R13), 1.2 7fe8862 (run R11), 1.1 702733e (run R09) and 1.0
 0ddd2a6 (run R07). Check out the commit and run `make signoff RELEASE=1`.
 An earlier commit's lock check compares the project with the specification's
@@ -50,33 +64,38 @@ limits hold it as a die area goal at each level.
 
 ## Targets and results
 
-| Target | Specification | Release 2.0 (runs R19 and R20) | Release 1.4 (run R15) | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns | partition +42.7 ps; top +80.2 ps | partition +69.7 ps; changed top +31.8 ps | sign-off |
-| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | partition +9.2 ps; top +12.3 ps | partition +4.8 ps; changed top +7.8 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | func +55.7 ps setup and +9.2 ps hold on register paths, +89.4 ps and +12.5 ps on port paths; shift passes | func +67.5 ps setup and +10.1 ps hold on register paths, +30.1 ps and +7.6 ps on port paths; shift passes | `make flat-timing` |
-| Partition input budgets | the partition's own (specification, section Partition port budgets) | every input at or above its minimum, least margin 19.9 ps | minimum input delays of 0 | `make check-budgets` |
-| Sustained throughput | at least 0.95 packets a cycle | 0.993 | 0.993 | bench `test=workload` |
-| Redirect hit to issue | at most 5 cycles | 4 | 4 | bench |
-| Spare cells | groups of 15 along the units; every point within 40 um of a group | partition 90 in 6 groups (0.72 %), worst point 35.8 um; top 285 in 19 groups, 39.0 um; none used | partition 75 in 5 groups (0.59 %); top 285 in 19 groups, 42 used by the change | `make check-spares` |
-| Cells added to the top after placement | as few as the causes need (run R16) | 1,606 (117.7 um²): 99 setup, slew and fanout buffers, 1,387 hold cells, 118 clock tree buffers | 13,649 (1,109.5 um²): 10,598, 2,170 and 149 | `make added-cells` |
-| Cells added to the partition after placement | | 755 (74.5 um²), 3 hold cells after input ports | 1,069 (96.0 um²), 409 | `make added-cells` |
-| Power at TT on the workload | below release 1.4's | partition 8.007 mW; top 48.7 mW | partition 8.04 mW; top 50.5 mW | sign-off |
-| Placed instances, whole design | about 106,000 | 62,751 (4 x 12,576 and 12,447) | 77,460 | flow export |
-| Cell area | | partition 2,321.2 um²; top 1,641.5 um² | partition 2,334.8 um²; top 2,698.7 um² | sign-off |
-| SRAM macros | 12 | 12 | 12 | layout |
-| Outline | 78.08 um square partition; 261.12 x 226.56 um top | same | same | sign-off goals |
-| Partition utilization | 54 %, within 1.25 points | 55.25 % placed with the spares, 57.0 % routed | 55.20 %, 57.3 % | floorplan check, flow export |
-| Channels between partitions | at most 12 um | 10.24, 10.24 and 11.52 um | same | floorplan check |
-| SLVT share of cells | at most 28 %, the top no higher than release 1.4's | 1.3 % partition, 2.9 % top | 1.3 %; 14.2 % | flow export |
-| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.68 % | 0.31 %; 1.69 % | sign-off |
-| Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels | zero for each rule | `make rules` |
-| Notch and free tracks in the hand-off views | empty | nothing in the notch, no obstruction over a free track | same | `make handoff` |
-| Bad inputs of the own checks | each check fails | 36 of 36 | 34 of 34 | `make check-cases` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass at all three levels | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top | 30 of 30 and 19 of 20 at both tops, 30 and 20 at the partition | sign-off |
-| Coverage | 90 % of lines and branches | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top | 99.7 % and 99.7 % at the top and the changed top | sign-off |
-| A metal-only change on the release's spares | metal and vias only | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M6 and V1 to V5 at the partition, M1 to M4 and V1 to V3 at the top, frozen check passed | M1 to M7 and V1 to V6 at the changed top | `make eco-trials` |
+| Target | Specification | Release 2.1 (runs R22 to R25) | Release 2.0 (runs R19 and R20) | Source |
+| --- | --- | --- | --- | --- |
+| Core clock, setup at SS | 1.111 ns | same as 2.0 | partition +42.7 ps; top +80.2 ps | sign-off |
+| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | same as 2.0 | partition +9.2 ps; top +12.3 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | same as 2.0 | func +55.7 ps setup and +9.2 ps hold on register paths, +89.4 ps and +12.5 ps on port paths; shift passes | `make flat-timing` |
+| Partition input budgets | the partition's own (specification, section Partition port budgets) | same as 2.0 | every input at or above its minimum, least margin 19.9 ps | `make check-budgets` |
+| Crosstalk delay bound, setup at SS (own check) | no negative slack | partition -118.9 ps, top -335.5 ps; flat -329.3 ps on register paths and -250.9 ps on port paths; shift passes (run R22) | not analysed, same layouts | `make crosstalk-delay` |
+| Crosstalk delay bound, hold at FF (own check) | no negative slack | partition -39.5 ps, top -127.0 ps; flat -71.7 ps and -130.2 ps (run R22) | not analysed | `make crosstalk-delay` |
+| Clock skew under the delay bound | | setup skew 195.6 ps at the partition and 340.1 ps at the top, against 158.9 ps and 216.7 ps with coupling grounded (run R22) | | `make crosstalk-delay` |
+| Crosstalk glitch at FF (own check) | every net below its receivers' threshold | partition 889 nets over, worst never-glitch 481.9 mV of 256 mV on a clock gate enable; top 2,419 over, worst never-glitch 473.8 mV of 256 mV on an SRAM control net (run R22) | not analysed | `make crosstalk-glitch` |
+| Own extraction against sign-off's, coupling grounded | | capacitance +1.1 % at the partition and +2.2 % at the top, worst slack within 0.8 ps (run R22) | | `make crosstalk-delay` |
+| Sustained throughput | at least 0.95 packets a cycle | same as 2.0 | 0.993 | bench `test=workload` |
+| Redirect hit to issue | at most 5 cycles | same as 2.0 | 4 | bench |
+| Spare cells | groups of 15 along the units; every point within 40 um of a group | same as 2.0 | partition 90 in 6 groups (0.72 %), worst point 35.8 um; top 285 in 19 groups, 39.0 um; none used | `make check-spares` |
+| Cells added to the top after placement | as few as the causes need (run R16) | same as 2.0 | 1,606 (117.7 um²): 99 setup, slew and fanout buffers, 1,387 hold cells, 118 clock tree buffers | `make added-cells` |
+| Cells added to the partition after placement |  | same as 2.0 | 755 (74.5 um²), 3 hold cells after input ports | `make added-cells` |
+| Power at TT on the workload | below release 1.4's | same as 2.0 | partition 8.007 mW; top 48.7 mW | sign-off |
+| Placed instances, whole design | about 106,000 | same as 2.0 | 62,751 (4 x 12,576 and 12,447) | flow export |
+| Cell area |  | same as 2.0 | partition 2,321.2 um²; top 1,641.5 um² | sign-off |
+| SRAM macros | 12 | same as 2.0 | 12 | layout |
+| Outline | 78.08 um square partition; 261.12 x 226.56 um top | same as 2.0 | same | sign-off goals |
+| Partition utilization | 54 %, within 1.25 points | same as 2.0 | 55.25 % placed with the spares, 57.0 % routed | floorplan check, flow export |
+| Channels between partitions | at most 12 um | same as 2.0 | 10.24, 10.24 and 11.52 um | floorplan check |
+| SLVT share of cells | at most 28 %, the top no higher than release 1.4's | same as 2.0 | 1.3 % partition, 2.9 % top | flow export |
+| Static IR drop | 1 % partition, 2 % top | same as 2.0 | 0.31 %; 1.68 % | sign-off |
+| Manufacturability rules on routed databases | zero exceptions | same as 2.0 | zero for each rule at both levels | `make rules` |
+| Notch and free tracks in the hand-off views | empty | same as 2.0 | nothing in the notch, no obstruction over a free track | `make handoff` |
+| Bad inputs of the own checks | each check fails | 45 of 45, with the crosstalk steps' nine | 36 of 36 | `make check-cases` |
+| DRC and LVS | no class of error beyond a stock block's | same as 2.0 | pass at both levels | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | same as 2.0 | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top | sign-off |
+| Coverage | 90 % of lines and branches | same as 2.0 | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top | sign-off |
+| A metal-only change on the release's spares | metal and vias only | same as 2.0 | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M6 and V1 to V5 at the partition, M1 to M4 and V1 to V3 at the top, frozen check passed | `make eco-trials` |
 
 Figures of paths through the SRAMs rest on their typical-only views and are
 estimates, as are the power figures, which add an assumed power for each
@@ -84,10 +103,21 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 
 ## Open items
 
-- Crosstalk noise is analysed by neither sign-off nor the flow. Up to
-  release 1.4 the router's design repair buffered nets into and over the
-  partitions against switching neighbours; release 2.0 turns that repair off
-  at the top, since no limit asks for it (run R17).
+- The crosstalk delay and glitch bounds of the own checks fail at both
+  levels and flat (run R22), so `make signoff` ends with those two steps
+  failed. The delay bound counts every neighbour whose window meets the
+  victim's at a switch factor of 2 (up to 3 for a faster edge) and the
+  chip's routes on the free tracks as steps. The misses come from weak
+  drivers on long wires and from coupling that is a third of the
+  partition's wire load and two fifths of the top's, not from one class of
+  net. The router's noise cures made the top worse under the bound and
+  fail sign-off's electrical check (run R23), and repairs timed with
+  switching neighbours halve the partition's misses at 16 % more cells but
+  cost the top 38 % more cells and its sign-off setup (run R24), so neither
+  is in a release. No fix was found within the limits.
+- The glitch bound counts every data net over its threshold as a miss,
+  because it does not judge capture, and takes the chip's routes with a
+  4.6 ps edge. Sign-off itself analyses no crosstalk.
 - The partition leaves part of each input's hold to the top. Its minimum
   input delays (specification, section Partition port budgets) were derived
   from run R16's top with a 35 ps margin, and the release top keeps at least
@@ -99,8 +129,10 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   which keeps +42.7 ps against release 1.4's +69.7 ps.
 - The top's hold cells on paths from its input ports into the line buffer
   (748) stay well above what those paths need at the 12 ps margin (304 of
-  the median size), because the routed repair adds about 340 of them. A
-  margin of their own at global route was not tried (run R19).
+  the median size), because the routed repair adds about 340 of them. The
+  crosstalk hold bound misses by 130 ps on the top's port paths (run R22),
+  so it leaves no room to take cells off, and a margin of their own was not
+  tried.
 - The partition's spare cells are 0.72 % of its placed cells, below the
   usual 1 to 2 %, because its utilization bound, measured before hold
   repair, left room for six groups only (specification, section Spare
@@ -138,7 +170,12 @@ specification*, *Medaka-IFU interface*, *Medaka-IFU integration notes*,
 The project needs the sign-off command `signoff`, which judges every level
 and is the only sign-off: a level is signed off when `signoff run` prints
 SIGNOFF PASS. Synthesis, layout, simulation and equivalence run on the tools
-named in the notes in `tools/`, which also give their versions. The layout flow
+named in the notes in `tools/`, which also give their versions. The crosstalk
+delay and glitch bounds are the project's own analysis with OpenROAD's
+extractor, OpenSTA and ngspice, not sign-off's. Their model and what they
+leave out (inductance, timing windows of other clocks, logical correlation,
+capture of a data glitch) are in *Medaka-IFU own checks*, sections
+*Crosstalk delay bound* and *Crosstalk glitch bound*. The layout flow
 is OpenROAD-flow-scripts with the project's own hooks, and the bench also
 runs in Verilator. OpenROAD, OpenSTA and KLayout with its Python module write
 and check the hand-off views.
@@ -162,11 +199,12 @@ This runs, in order:
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, routing layers, chains)
 
-The die area goals need a layout, so CI leaves them to the whole run. The
-sign-off checks of the sources run beside the layout checks. CI took 14
-minutes on 15 cores from a clean clone with an empty home folder, while a
-sign-off run shared the machine, and it ends with a line that counts the
-two groups that passed and failed.
+The die area goals and the crosstalk steps need the routed layouts, so CI
+leaves them to the whole run. The sign-off checks of the sources run beside
+the layout checks. CI took 8 minutes on 15 cores from a clean clone of
+commit ae5e606 with an empty home folder, while a release run shared the
+machine, and it ends with a line that counts the two groups that passed and
+failed.
 
 ## Building
 
@@ -175,7 +213,7 @@ two groups that passed and failed.
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement |
 | `make finish` | both levels to GDS, with the partition's abstract and views written from its routed database |
-| `make signoff` | everything above, the whole `signoff run` at both levels, the project's own checks, the hand-off views, the loop state proof and the metal-only change trials; `RELEASE=1` applies the release bars and `RECORD=1` writes `runs/signoff.csv` |
+| `make signoff` | everything above, the whole `signoff run` at both levels, the project's own checks with the crosstalk steps, the hand-off views, the loop state proof and the metal-only change trials; `RELEASE=1` applies the release bars and `RECORD=1` writes `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the rule report of both levels in `build/handoff/`, and their checks |
 | `make rules` | manufacturability rule report on both routed databases |
 | `make scan-sim` | scan shift simulation through every chain of both levels, with the SRAM enables watched |
@@ -189,11 +227,15 @@ two groups that passed and failed.
 | `make check-budgets` | the routed top's earliest arrival at every partition input, at the fast corner in both modes, against the minimum input delay of its group in the partition's sign-off configuration; `BUDGET_TOP_RESULTS` names another routed top |
 | `make check-cases` | every own check on its kept bad inputs, each of which must fail it, the testbench's among them on the simulator with late cache enables |
 | `make repair-census`, `make top-hold`, `make port-arrivals`, `make repair-power` | the top's added cells by repair step and net group against the repeaters that the routed lengths need, its hold cells by launch and capture pair, the earliest arrivals at the partitions' pins, and the power split with the repair cells apart; the `CENSUS_` and `MEASURE_` variables name another build |
+| `make crosstalk-extract`, `make crosstalk-external` | coupled extraction of both routed levels, and the coupling to wires outside each level's layout (the chip's routes on the free tracks, the top's wires over the partitions) |
+| `make crosstalk-delay` | the crosstalk delay bound of both levels and the flat top, both modes, setup at SS and hold at FF, with its tables by net group |
+| `make glitch-threshold`, `make crosstalk-glitch` | the receiving cells' noise thresholds at FF in ngspice, and the glitch bound of every net of both levels against them |
 | `make prove-loop-mutant` | the proof of partition mutant 100 of seed 4 at the loop state's outputs, with its two tasks that must fail |
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
-cores, the build to GDS and every sign-off step took 60 minutes (run R20),
-while a CI run shared the machine for its first 11 minutes.
+cores, the build to GDS and every sign-off step took 52 minutes (run R25),
+10 of them in the crosstalk steps, while a CI run and other analyses shared
+the machine.
 
 ## Layout of the repository
 
