@@ -20,8 +20,8 @@ bounds fail at both levels. Neither the router's noise cures (run R23) nor
 repairs timed with switching neighbours (run R24) met them within the
 limits, so no fix was taken. Run R25 built release 2.1 from a fresh clone:
 `signoff run --release` gave SIGNOFF PASS at `ifu_thread` and at `ifu_top`,
-and every own check, its 45 bad inputs, flat timing and the hand-off views
-passed, while the two crosstalk bounds failed with run R22's figures.
+and every other own check, its 45 bad inputs, flat timing and the hand-off
+views passed, while the two crosstalk bounds failed with run R22's figures.
 
 Release 2.0 is commit 5e5448a. It takes new base layers at both levels.
 The per-thread cache disable (`CONTROL[15:12]`), which releases 1.3 and 1.4
@@ -112,9 +112,10 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   partition's wire load and two fifths of the top's, not from one class of
   net. The router's noise cures made the top worse under the bound and
   fail sign-off's electrical check (run R23), and repairs timed with
-  switching neighbours halve the partition's misses at 16 % more cells but
-  cost the top 38 % more cells and its sign-off setup (run R24), so neither
-  is in a release. No fix was found within the limits.
+  switching neighbours bring the partition's bound from -118.9 to -24.4 ps
+  for setup and from -39.2 to -14.3 ps for hold at 16 % more cells but cost
+  the top 38 % more cells and its sign-off setup (run R24), so neither is
+  in a release. No fix was found within the limits.
 - The glitch bound counts every data net over its threshold as a miss,
   because it does not judge capture, and takes the chip's routes with a
   4.6 ps edge. Sign-off itself analyses no crosstalk.
