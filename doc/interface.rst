@@ -280,7 +280,8 @@ holds them unchanged until an edge at which ``issue_ready`` is high. It never
 withdraws a packet except at a core reset.
 
 The threads take turns at the issue port in round-robin order, and the turn
-moves on past each thread served. A thread with a packet ready therefore waits
+moves on past each thread served and past a thread whose redirect is sampled
+in its turn. A thread with a packet ready therefore waits
 for at most one packet of each other thread. Only the target packet of a
 redirect that hit the decoded-packet cache goes ahead of the turn.
 

@@ -762,13 +762,15 @@ The issue register is the issue port. It loads when it is empty or when
 
 1. a partition with ``pk_hit`` (the target packet of a redirect that hit the
    cache) first, the lowest-numbered if there are several,
-2. otherwise round-robin order, which moves on past each partition served.
+2. otherwise round-robin order, which moves on past each partition granted.
 
 The take is ``pk_take[T] = grant[T] & free & !(redirect_valid &
 redirect_tid == T)``, where ``free`` means the issue register loads at this
 edge. The redirect port is a late input, so it only blocks the take and does not
-enter the grant. In the rare cycle in which it blocks the granted partition, no
-packet is taken. The top never takes a packet of a thread in the cycle in which
+enter the grant. In a cycle in which it blocks the granted partition, no
+packet is taken, and the turn still moves on past that partition, whose packet
+the redirect discards. Two threads redirected in turn can thus never hold the
+turn between them. The top never takes a packet of a thread in the cycle in which
 that thread's ``rd_valid`` is high, and it never drops a packet it took. The
 issue register shows the partition's ``pk_data`` unchanged and keeps
 ``pk_cached`` beside it for the hit counter.

@@ -77,7 +77,11 @@ module ifu_issue_scheduler
       last_tid <= 2'd3;
     end else if (issue_free) begin
       issue_valid <= pk_take != '0;
-      if ((hit_candidate == '0) && turn_found && (pk_take != '0)) begin
+
+      // Move the turn past a thread whose take the redirect port blocked too.
+      // Its packet is discarded by that redirect, and a turn that stayed would
+      // grant it again while other threads wait.
+      if ((hit_candidate == '0) && turn_found) begin
         last_tid <= turn_tid;
       end
     end
