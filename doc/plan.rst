@@ -839,7 +839,12 @@ An access whose address phase is sampled while the link is not ready gets the
 two-cycle ERROR response and raises no request. This covers the whole core
 reset as seen on ``hclk``, and the time until the link is ready again after
 either reset. An access waiting for its acknowledge when the core reset is
-asserted ends with ERROR, and its write may or may not have been performed. An
+asserted ends with ERROR, and its write may or may not have been performed.
+Because the link falls three ``hclk`` edges after the core reset, the slave
+also reads the core reset on ``hclk``, which is asserted together with the
+pin. An address phase or a waiting access at an edge at which it is low gets
+ERROR. The state steps that it enters change one state bit each, and it
+clears the request. An
 address phase sampled at an edge at which ``hresetn`` is high but the
 synchronized fabric reset is still low is recorded. The slave holds it with
 ``hreadyout`` low and ``hresp`` OKAY until its logic leaves reset, and then

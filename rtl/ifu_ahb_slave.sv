@@ -29,11 +29,13 @@ module ifu_ahb_slave (
   input  logic [31:0] access_read_data
 );
 
+  // The core reset enters the steps from IDLE and WAIT to ERROR_FIRST
+  // asynchronously, so each of these steps changes one state bit only.
   typedef enum logic [1:0] {
-    BUS_IDLE,
-    BUS_WAIT,
-    BUS_ERROR_FIRST,
-    BUS_ERROR_SECOND
+    BUS_IDLE = 2'b00,
+    BUS_WAIT = 2'b01,
+    BUS_ERROR_FIRST = 2'b11,
+    BUS_ERROR_SECOND = 2'b10
   } bus_state_t;
 
   bus_state_t bus_state;
@@ -106,7 +108,7 @@ module ifu_ahb_slave (
         BUS_IDLE, BUS_ERROR_SECOND: begin
           if (early_access) begin
             bus_state <= BUS_ERROR_SECOND;
-          end else if (address_phase && (!link_ready || (hsize != 3'b010))) begin
+          end else if (address_phase && (!link_ready || !core_rst_n || (hsize != 3'b010))) begin
             bus_state <= BUS_ERROR_FIRST;
           end else if (address_phase) begin
             bus_state <= BUS_WAIT;
@@ -115,7 +117,9 @@ module ifu_ahb_slave (
           end
         end
         BUS_WAIT: begin
-          if (!link_ready) begin
+          // The link falls three edges after the core reset, so an
+          // acknowledge raised just before it must not end the transfer OKAY.
+          if (!link_ready || !core_rst_n) begin
             bus_state <= BUS_ERROR_FIRST;
             request <= 1'b0;
           end else if (request && acknowledge_seen) begin
@@ -129,6 +133,11 @@ module ifu_ahb_slave (
           bus_state <= BUS_ERROR_SECOND;
         end
       endcase
+
+      // drop the request while the core is in reset
+      if (!core_rst_n) begin
+        request <= 1'b0;
+      end
     end
   end
 
