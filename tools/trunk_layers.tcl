@@ -5,18 +5,20 @@
 # trunks onto M4 and M5. A range set on each net holds in both.
 set trunk_layers $::env(CLOCK_TRUNK_LAYERS)
 set trunk_nets {}
+
+# take every clock net that drives a clock buffer
+# Such a net is above the last buffer level even where it also clocks an SRAM
+# gate or a register, and those loads join it through their pin stacks.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set loads 0
   set buffers 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    incr loads
     if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
       incr buffers
     }
   }
-  if {$loads > 0 && $buffers == $loads} {
+  if {$buffers > 0} {
     lappend trunk_nets [$net getName]
   }
 }
