@@ -15,10 +15,13 @@ lists the exceptions to each rule of the specification: clock nets above the
 last buffer level on other layers than the level allows, cells with five or
 more signal pins without a free site on each side, and any wire or via on a
 reserved track (every fourth M7 track over the top's outline, every fifth M6
-track over the partition). Zero exceptions are required for each rule. Each
-rule is made to fail on its own copy of the routed partition, with a clock
-trunk wire on M3, a scan flop pushed against its neighbour, or a strap on a
-reserved M6 track.
+track over the partition). A clock net is above the last buffer level when it
+drives a clock buffer or inverter, whatever else it drives, so the nets that
+also clock an SRAM gate are held to the trunk layers too. Zero exceptions are
+required for each rule. Each rule is made to fail on its own copy of the
+routed partition, with an M3 wire on a clock trunk net that drives only
+buffers, or on one that also clocks a clock gate, a scan flop pushed against
+its neighbour, or a strap on a reserved M6 track.
 
 Floorplan and scan check
 ------------------------
@@ -545,6 +548,11 @@ small Python scripts, and the flat timing case patches a copy of its script.
      - ``make rules``
      - Routed partition with a 2 um M3 wire on the ``clk`` trunk net, far from
        its pins
+     - ``clock wires off M5/M6``
+   * - ``rules-clock-gate-trunk``
+     - ``make rules``
+     - Routed partition with a 2 um M3 wire, far from its pins, on the first
+       clock net from ``clk`` that drives both buffers and a clock gate
      - ``clock wires off M5/M6``
    * - ``floorplan-frozen-height``
      - ``make check-floorplan``

@@ -84,14 +84,15 @@ proc net_shapes {net} {
 
 # rule 1: clock nets above the last buffer level
 # The clock network is walked from each clock port through buffers,
-# inverters and clock gates. A net of it that reaches no clock pin of a
-# register, clock gate or macro is above the last buffer level, as the router
-# takes it, and its wires must lie on the allowed layers. Short wires that
+# inverters and clock gates. A net of it that drives a clock buffer or
+# inverter is above the last buffer level, also where it clocks a clock gate,
+# register or macro as well, and its wires must lie on the allowed layers. Short wires that
 # join a pin to the via stack above it are counted apart: a wire on another
 # layer is an exception unless it lies within the access allowance of one of
 # the net's pins.
 set access_allowance [expr {round($::env(RULE_ACCESS_UM) * $dbu)}]
 set clock_nets {}
+set mixed_nets 0
 set seen [dict create]
 foreach port $::env(RULE_CLOCK_PORTS) {
   set queue [list [[$block findBTerm $port] getNet]]
@@ -100,23 +101,24 @@ foreach port $::env(RULE_CLOCK_PORTS) {
     set queue [lrange $queue 1 end]
     if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
-    set sinks 0
+    set buffers 0
+    set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
+      incr loads
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|INV|HB)} $master]} {
+        incr buffers
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} { lappend queue [$out getNet] }
         }
       } elseif {[string match "ICG*" $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr sinks
         lappend queue [[$inst findITerm GCLK] getNet]
-      } else {
-        incr sinks
       }
     }
-    if {$sinks == 0} { lappend clock_nets $net }
+    if {$buffers > 0} { lappend clock_nets $net }
+    if {$buffers > 0 && $buffers < $loads} { incr mixed_nets }
   }
 }
 set clock_exceptions 0
@@ -151,8 +153,8 @@ foreach net $clock_nets {
       [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
   }
 }
-puts [format "rules: clock nets above the last buffer level: %d nets, %d exceptions off %s, %d pin access wires within %.2f um of a pin" \
-  [llength $clock_nets] $clock_exceptions [join $clock_layers /] $access_wires $::env(RULE_ACCESS_UM)]
+puts [format "rules: clock nets above the last buffer level: %d nets (%d with other loads too), %d exceptions off %s, %d pin access wires within %.2f um of a pin" \
+  [llength $clock_nets] $mixed_nets $clock_exceptions [join $clock_layers /] $access_wires $::env(RULE_ACCESS_UM)]
 if {[llength $clock_nets] == 0} {
   fail "no clock net above a buffer level found"
 }

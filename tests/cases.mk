@@ -11,7 +11,7 @@ CASE_RUN := sh tests/cases/run_case.sh
 # prints the cases instead of running them.
 CASE_MAKE = $(MAKE) -s --no-print-directory
 
-CASES := rules-reserved-strap rules-padding rules-clock-layer \
+CASES := rules-reserved-strap rules-padding rules-clock-layer rules-clock-gate-trunk \
   floorplan-frozen-height floorplan-notch-gap floorplan-utilization \
   scan-reconnected-input scan-tag-enable scan-gate-test \
   flat-reference-procedure \
@@ -32,6 +32,7 @@ GOOD_CASES := rules-good floorplan-good-thread floorplan-good-top scan-good flat
 CASE_EXPECT_rules-reserved-strap := wires or vias on reserved M6 tracks
 CASE_EXPECT_rules-padding := cells without padding
 CASE_EXPECT_rules-clock-layer := clock wires off M5/M6
+CASE_EXPECT_rules-clock-gate-trunk := clock wires off M5/M6
 CASE_EXPECT_floorplan-frozen-height := not the frozen outline 261.12 x 220.00 um
 CASE_EXPECT_floorplan-notch-gap := the notch is open on M2
 CASE_EXPECT_floorplan-utilization := points off the 57 % target
@@ -99,6 +100,7 @@ case_top_level = flow/ifu_top/config.mk $(CASES_DIR)/$(1)/flow ifu_top $(TOP_DIR
 # manufacturability rule report on edits of the routed partition
 CASE_EDIT_reserved-strap := CASE_LAYER=M6 CASE_PERIOD=5
 CASE_EDIT_clock-layer := CASE_LAYER=M3 CASE_CLOCK_PORT=clk
+CASE_EDIT_clock-gate-trunk := CASE_LAYER=M3 CASE_CLOCK_PORT=clk
 
 case-input-rules-good:
 	ln -s $(THREAD_DIR)/final.def $(CASES_DIR)/rules-good/final.def

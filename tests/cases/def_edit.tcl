@@ -72,28 +72,37 @@ switch $edit {
     puts "case: [$moved getName] moved [um [expr {$right - $x2}]] um east against its neighbour"
   }
 
-  clock-layer {
-    # find a clock net above the last buffer level, as the rule report walks it
+  clock-layer - clock-gate-trunk {
+    # find a clock net above the last buffer level
+    # The first case takes one whose loads are all buffers, the second one
+    # that also clocks a clock gate.
     set queue [list [[$block findBTerm $::env(CASE_CLOCK_PORT)] getNet]]
     set trunk ""
     while {[llength $queue] > 0 && $trunk eq ""} {
       set net [lindex $queue 0]
       set queue [lrange $queue 1 end]
-      set sinks 0
+      set buffers 0
+      set gates 0
+      set others 0
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          incr buffers
           foreach out [[$iterm getInst] getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
           }
+        } elseif {[string match "ICG*" $master]} {
+          incr gates
         } else {
-          incr sinks
+          incr others
         }
       }
-      if {$sinks == 0} { set trunk $net }
+      if {$::env(CASE_EDIT) eq "clock-layer" && $buffers > 0 && $gates + $others == 0} { set trunk $net }
+      if {$::env(CASE_EDIT) eq "clock-gate-trunk" && $buffers > 0 && $gates > 0} { set trunk $net }
     }
     if {$trunk eq ""} {
-      puts "case: FAIL no clock net above the last buffer level"
+      puts "case: FAIL no clock net of the kind wanted above the last buffer level"
       exit 1
     }
 
