@@ -255,7 +255,7 @@ which can be any word address. When a write to ``CONTROL`` enables a thread,
 its first request is presented from the fourth ``clk`` edge after the write's
 edge, so the cache can take it at the fifth, unless a request of another
 thread comes first. Every later request carries the address of the
-next line (``fetch_pc[4:0]`` is 0). A thread restarts when it is enabled, at a
+next line (``fetch_pc[4:0]`` is 0), and the line after 0xFFFFFFE0 is at 0. A thread restarts when it is enabled, at a
 redirect, at an invalidate, and when a loop or a cache miss leaves its fetched
 lines unusable.
 
@@ -395,8 +395,9 @@ read-only register has no effect, except that any write to ``ISSUED`` or
 
 * ``CONTROL[n]`` rising starts thread ``n`` at ``START_PCn`` with its loop state
   cleared. ``START_PCn`` is read only at that edge. ``CONTROL[n]`` falling stops
-  the thread. At most one more packet of it is issued, the one already taken for
-  the issue port, and its lines still due are discarded.
+  the thread. At most two more packets of it are issued, the one at the issue
+  port and one that the top takes at the next edge, and its lines still due are
+  discarded.
 * ``CONTROL[8]`` enables the four decoded-packet caches. While it is 0 every
   lookup misses and nothing is filled, and the contents are kept.
 * ``CONTROL[12+n]`` disables the decoded-packet cache of thread ``n`` alone
@@ -491,9 +492,13 @@ has risen, ``E2`` the next one, and so on.
   it is recorded while the fabric logic is still in reset, held with
   ``hreadyout`` low and ``hresp`` OKAY, and answered with ERROR once the logic
   has left reset.
+* An IDLE or BUSY sampled at the first ``hclk`` edge after ``hresetn`` rises
+  gets OKAY after one wait state.
 * An address phase sampled at ``E3`` to ``E15`` either gets ERROR or is
   served. The testbench accepts both.
 * From ``E16`` on, every access is served.
+
+These counts hold with ``clk`` at 900 MHz and ``hclk`` at 400 MHz or slower.
 
 An access that gets ERROR has no effect. An access that a reset interrupts has
 no lasting effect after a core reset, because the core reset restores every
@@ -575,8 +580,8 @@ Execution
 
 * Sample each redirect at least one cycle after the edge that accepted its
   causing packet, and before the edge that accepts the fourth later packet of
-  the same thread. The tag names one of the thread's last four packets, and an
-  older one cannot be restored.
+  the same thread. The tag names one of the thread's last four packets issued
+  since its latest enable, and an older one cannot be restored.
 * Never let ``issue_ready`` depend on ``issue_tid`` or on the packet. Otherwise
   one stalled thread would block all four.
 * Discard the stale packet, the one packet of the redirected thread that was

@@ -583,6 +583,8 @@ Packet rules
 * ``loop0_end`` is set when the length is at least 2 and word 0 has parse bits
   ``10``. ``loop1_end`` is set when the length is at least 3 and word 1 has parse
   bits ``10``. A one-word packet therefore cannot end a loop.
+* Addresses are taken modulo 2^32, so the packet after one that ends at
+  0xFFFFFFFC starts at 0.
 
 Since a duplex word always ends its packet, word ``n`` of a packet decodes
 into slot ``n``, and a duplex word's two sub-ops go to the last slot and the
