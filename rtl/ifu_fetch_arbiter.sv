@@ -22,11 +22,21 @@ module ifu_fetch_arbiter
   input  logic fetch_ready
 );
 
+  // Bound the lines due of all threads, dropped ones included, because the cache returns
+  // them in request order and a restarted thread's line waits behind them all. A line is
+  // counted for eight cycles at the least, so ten keep up a request a cycle with two spare.
+  localparam int PORT_LINES = 10;
+
   logic [THREADS-1:0] hold_valid;
   logic [THREADS-1:0][31:0] hold_pc;
   logic [THREADS-1:0][5:0] outstanding;
   logic [THREADS-1:0][5:0] dropped;
   logic [THREADS-1:0] eligible;
+  logic [THREADS-1:0] restarted;
+  logic [THREADS-1:0] first_requests;
+  logic [THREADS-1:0] choice;
+  logic [4:0] port_lines;
+  logic port_room;
   logic [THREADS-1:0] grant;
   logic [1:0] grant_tid;
   logic [1:0] last_tid;
@@ -37,19 +47,24 @@ module ifu_fetch_arbiter
   // take a request whenever the holding register is empty
   assign fr_take = ~hold_valid;
 
-  // apply the lead rule to each waiting request
+  // apply the lead rule and the port bound to each waiting request
   for (genvar t = 0; t < THREADS; t++) begin : g_eligible
     logic [6:0] committed;
-    logic [6:0] in_flight;
 
     assign committed = 7'(buffered[t]) + 7'(outstanding[t]);
-    assign in_flight = 7'(dropped[t]) + 7'(outstanding[t]);
-    assign eligible[t] = hold_valid[t] & ~fr_flush[t] & (committed < 7'(fetch_lead)) & (in_flight < 7'd32);
+    assign eligible[t] = hold_valid[t] & ~fr_flush[t] & (port_room | (restarted[t] & ~dropping[t]))
+                         & (committed < 7'(fetch_lead));
     assign dropping[t] = dropped[t] != 6'd0;
   end
 
+  // Send a restarted thread's first request ahead of the others, and past the port bound
+  // when none of its own lines is due, so that lines held for one thread cannot stop it.
+  assign port_room = port_lines < 5'(PORT_LINES);
+  assign first_requests = eligible & restarted;
+  assign choice = (first_requests != '0) ? first_requests : eligible;
+
   ifu_top_round_robin u_round_robin (
-    .request(eligible),
+    .request(choice),
     .last(last_tid),
     .grant(grant),
     .index(grant_tid),
@@ -111,6 +126,30 @@ module ifu_fetch_arbiter
         end else begin
           dropped[t] <= dropped_next;
           outstanding[t] <= outstanding_next;
+        end
+      end
+    end
+  end
+
+  // count the lines still due at the port, dropped ones included
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_lines <= '0;
+    end else begin
+      port_lines <= port_lines + 5'(launch) - 5'(line_returned != '0);
+    end
+  end
+
+  // mark each thread from its flush to its first request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restarted <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (fr_flush[t]) begin
+          restarted[t] <= 1'b1;
+        end else if (launch && grant[t]) begin
+          restarted[t] <= 1'b0;
         end
       end
     end
