@@ -247,17 +247,22 @@ Fetch request
 
 The block presents ``fetch_valid`` with ``fetch_pc`` and ``fetch_tid`` and holds
 them unchanged until an edge at which ``fetch_ready`` is high. It never
-withdraws a request except at a core reset. The requests of the four threads
-share the port in round-robin order.
+withdraws a request except at a core reset. The first request of a thread after
+it restarts goes ahead of the other threads' requests, and the rest share the
+port in round-robin order. A new request is presented only while fewer than
+ten earlier requests are presented or accepted without their line taken, so
+that a restarted thread's line waits behind few others at the line-return port.
+The first request of a thread that has no line due may go beyond that.
 
 The first request of a thread after it restarts carries the restart PC itself,
 which can be any word address. When a write to ``CONTROL`` enables a thread,
 its first request is presented from the fourth ``clk`` edge after the write's
 edge, so the cache can take it at the fifth, unless a request of another
-thread comes first. Every later request carries the address of the
-next line (``fetch_pc[4:0]`` is 0), and the line after 0xFFFFFFE0 is at 0. A thread restarts when it is enabled, at a
-redirect, at an invalidate, and when a loop or a cache miss leaves its fetched
-lines unusable.
+thread comes first or a line that the thread requested before is still due.
+Every later request carries the address of the next line (``fetch_pc[4:0]`` is
+0), and the line after 0xFFFFFFE0 is at 0. A thread restarts when it is
+enabled, at a redirect, at an invalidate, and when a loop or a cache miss
+leaves its fetched lines unusable.
 
 Line return
 -----------

@@ -61,8 +61,9 @@ Units
      - Function
    * - Fetch arbiter
      - top
-     - Holds one request per thread and passes one a cycle to the fetch port
-       in round-robin order, within the thread's fetch lead.
+     - Holds one request per thread and passes one a cycle to the fetch port,
+       a restarted thread's first request ahead of the others, within the
+       thread's fetch lead and the port's bound on lines due.
    * - Line buffer
      - top
      - Four ``fakeram7_128x64`` side by side, one 256-bit line an address,
@@ -679,22 +680,38 @@ Fetch arbiter
 
 Each thread has a holding register for one request. A partition's request
 (``fr_valid``, ``fr_pc``) is taken into it while it is empty (``fr_take``). The
-arbiter moves one held request a cycle to the fetch port register, in
-round-robin order, when the port register is empty or is accepted at that edge.
-The port register drives ``fetch_valid``, ``fetch_pc`` (``fr_pc`` unchanged) and
-``fetch_tid`` and holds them until ``fetch_ready``. A presented request is never
-withdrawn except by a core reset.
-
-A held request is moved only while the thread's lines stay within its budgets:
-
-* buffered plus outstanding lines are fewer than ``FETCH_LEAD`` (1 to 32, reset
-  value 8), and
-* dropped plus outstanding lines are fewer than 32.
+arbiter moves one held request a cycle to the fetch port register when the port
+register is empty or is accepted at that edge. The first request of a thread
+after its flush goes first, and the other requests take turns in round-robin
+order. The port register drives ``fetch_valid``, ``fetch_pc`` (``fr_pc``
+unchanged) and ``fetch_tid`` and holds them until ``fetch_ready``. A presented
+request is never withdrawn except by a core reset.
 
 A request counts as outstanding from the edge at which it is moved to the port
 register, presented or accepted, until its line has left the line-return buffer.
-Since a flush only moves lines from outstanding to dropped, no counter passes
-32, and each fits in 6 bits.
+A held request is moved only while both of these hold:
+
+* the thread's buffered plus outstanding lines are fewer than ``FETCH_LEAD``
+  (1 to 32, reset value 8), and
+* the outstanding and dropped lines of all threads together are fewer than
+  ``PORT_LINES`` (10), or the request is the thread's first after its flush and
+  the thread has no dropped line.
+
+The port bound is there for the redirect that misses. The instruction cache of
+the workload returns lines in request order, so a restarted thread's first
+line waits at the line-return port behind every line still due, dropped ones
+included. A line is counted for at least eight cycles (port register, six-cycle
+return, return buffer), so eight lines keep the port at one request a cycle,
+and the other two cover cycles in which ``line_ready`` is low. A thread with no
+line due has nothing of its own ahead of its first line, so that request may
+pass the bound, and lines that the cache holds back for one thread cannot stop
+another thread's restart. Each of the other three threads adds at most one
+line that way, so the count reaches at most 13, and no thread's counter passes
+it.
+
+Note that the bound also holds back the other threads' further requests while
+the cache keeps one thread's lines for long, as on a miss in the instruction
+cache.
 
 Line buffer
 -----------
@@ -752,8 +769,8 @@ epoch, and the partition drops it and returns its credit. The arbiter moves no
 request of a thread at that thread's flush edge.
 
 Because the drop count is added to and never overwritten, flushes in a row
-cannot lose a line that is still due. New requests stop while dropped plus
-outstanding reaches 32, so no counter can wrap.
+cannot lose a line that is still due. The port bound keeps every count below
+14, so no counter can wrap.
 
 Scheduler and issue
 -------------------
@@ -1139,11 +1156,12 @@ plays the part of the redirect register, so with the write at edge ``E`` the
 restart is made at ``E+1``, ``fr_valid`` rises at ``E+2``, the request is held
 at ``E+3`` and reaches the fetch port register at ``E+4``, as for a redirect
 that misses (section *Pipelines*). The last step waits while the port register
-is not free or the round robin moves another thread's held request. When it
-falls the thread discards its packets, raises ``fr_flush`` once and presents
-nothing more. A redirect acts only on a thread that was enabled in the cycle
-before, so a redirect of a disabled thread, or one that meets the enable at
-the same edge, is ignored.
+is not free, while the round robin moves another restarted thread's first
+request, or while the port bound is reached and a line of the thread is still
+due. When it falls the thread discards its packets, raises ``fr_flush`` once
+and presents nothing more. A redirect acts only on a thread that was enabled in
+the cycle before, so a redirect of a disabled thread, or one that meets the
+enable at the same edge, is ignored.
 
 Output buffer
 -------------
@@ -1204,8 +1222,10 @@ The planned stages below assume the instruction cache of the workload, which
 returns a line six cycles after it accepts the request, and ``fetch_ready`` high.
 The testbench does not time these stages. It checks the whole path under the
 workload against the limit of *Medaka-IFU interface*, section *Performance*,
-which adds to these 18 cycles the other threads' turns at the fetch and issue
-ports and a target packet that spans two lines.
+which adds to these 18 cycles the first requests of other restarted threads at
+the fetch port, the lines due ahead of the target's line at the line-return
+port (about ten, section *Fetch arbiter*), the other threads' turns at the
+issue port and a target packet that spans two lines.
 
 .. list-table::
    :header-rows: 1
@@ -2633,9 +2653,8 @@ edge lies outside the window of the bus.
 The run then times a redirect against the edge. For a write that disables
 thread 0's cache the marker is thread 2, and for one that enables thread 1's
 it is thread 3, each stopped by an earlier write. ``FETCH_LEAD`` is set to
-32 and the thread's lines are held until its dropped and outstanding lines
-reach 32, so that its request after the redirect waits and cannot delay the
-marker. The redirect's target is a packet that the cache keeps. It issues
+32 and the thread's lines are held until the port bound stops its requests,
+so that its request after the redirect waits and cannot delay the marker. The redirect's target is a packet that the cache keeps. It issues
 within five cycles if the lookup hits, and only after the lines return if it
 misses. The expected outcome below follows *Medaka-IFU interface*, section
 *Where requests meet*, with the redirect's edge counted from the write's.
