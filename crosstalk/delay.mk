@@ -152,7 +152,7 @@ case-check-delay-victim-raised:
 
 # coupled parasitics cut short
 XTALK_CASES += delay-truncated
-CASE_EXPECT_delay-truncated := is truncated: net
+CASE_EXPECT_delay-truncated := truncated
 
 case-input-delay-truncated:
 	python3 tests/cases/spef_edit.py --spef $(XTALK_THREAD_SPEF_SLOW) --truncate 0.6 \

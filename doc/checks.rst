@@ -741,7 +741,8 @@ small Python scripts, and the flat timing case patches a copy of its script.
    * - ``delay-truncated``
      - ``make crosstalk-delay``, partition ``shift`` setup
      - The partition's coupled parasitics cut at 60 % of the file
-     - ``is truncated: net``
+     - ``truncated``, which the reader gives with the cut net's name, or
+       without it when no net ends in the file's last 50 lines
    * - ``delay-missing-corner``
      - ``make crosstalk-delay``, partition ``shift`` setup
      - No fast corner file
