@@ -105,6 +105,7 @@ module ifu_tb;
   event data_phase_started;
   longint data_phase_cycle;
   realtime response_ns;
+  bit core_reset_in_wait;
 
   // clocks
   initial begin
@@ -285,6 +286,9 @@ module ifu_tb;
         end
         last_fetch_line[fetch_tid] = fetch_pc[31:5];
       end
+      if (icache.check_return) begin
+        icache.check_return_rule(cycle);
+      end
       if (line_taken) begin
         icache.line_taken(cycle);
       end
@@ -392,6 +396,7 @@ module ifu_tb;
     bus_idle();
     hwdata = data;
     data_phase_cycle = -1;
+    core_reset_in_wait = 0;
     forever begin
       @(posedge hclk);
       if (data_phase_cycle < 0) begin
@@ -404,6 +409,9 @@ module ifu_tb;
       end
       if (hready) begin
         break;
+      end
+      if (!rst_n) begin
+        core_reset_in_wait = 1;
       end
     end
     response_ns = $realtime;
@@ -506,6 +514,10 @@ module ifu_tb;
         "long_loop": begin
           programs[t].straight(1);
           programs[t].random_loop(6, 10, 4000, 4000);
+        end
+        "loop_of_eight": begin
+          programs[t].straight(1);
+          programs[t].loop(8, 4000);
         end
         "straight": begin
           programs[t].straight(400);
@@ -738,6 +750,7 @@ module ifu_tb;
   task automatic run_workload();
     real rate;
     build_programs("workload");
+    icache.check_return = 1;
     power_on_reset();
     configure(4'hF, 1);
     exec.window_start = release_cycle + 2000;
@@ -2758,6 +2771,240 @@ module ifu_tb;
     require_progress(300);
   endtask
 
+  // Redirect two threads in turn at every second edge, each to the second packet of its
+  // cached loop. Every other thread has a packet ready throughout and must be served after
+  // at most one packet or turn of each other thread, besides the hit targets.
+  task automatic rhythm_trial(int first, int second);
+    longint last_served[4];
+    int targets[4];
+    int others_served[4][4];
+    bit redirected[4];
+    longint counts[4];
+    longint redirect_cycle[4];
+    longint redirects_before;
+    int quick_targets;
+    longint served[4];
+    int waiting;
+    int bound;
+    int worst[4];
+    bit reported[4];
+    quiet_redirects();
+    run_cycles(40);
+    for (int t = 0; t < 4; t++) begin
+      counts[t] = exec.accepted[t];
+      last_served[t] = cycle;
+      targets[t] = 0;
+      redirected[t] = 0;
+      served[t] = 0;
+      worst[t] = 0;
+      reported[t] = 0;
+      for (int u = 0; u < 4; u++) begin
+        others_served[t][u] = 0;
+      end
+    end
+    quick_targets = 0;
+    redirects_before = exec.redirects;
+    exec.rhythm_tids[0] = first;
+    exec.rhythm_tids[1] = second;
+    exec.rhythm_next_index = 0;
+    exec.rhythm_next = 0;
+    exec.rhythm_on = 1;
+
+    for (int i = 0; i < 120; i++) begin
+      next_cycle();
+
+      // classify the packet accepted at this edge
+      for (int t = 0; t < 4; t++) begin
+        if (exec.accepted[t] != counts[t]) begin
+          counts[t] = exec.accepted[t];
+          for (int c = 0; c < 4; c++) begin
+            if (c == t) begin
+              continue;
+            end
+            if (redirected[t]) begin
+              targets[c]++;
+            end else begin
+              others_served[c][t]++;
+              if (others_served[c][t] > 1 && !reported[c] && c != first && c != second) begin
+                fail($sformatf("redirects of threads %0d and %0d in turn: thread %0d waited for two packets of thread %0d",
+                               first, second, c, t));
+                reported[c] = 1;
+              end
+            end
+          end
+          if (redirected[t] && cycle - redirect_cycle[t] <= 5) begin
+            quick_targets++;
+          end
+          redirected[t] = 0;
+          served[t]++;
+          last_served[t] = cycle;
+          targets[t] = 0;
+          for (int u = 0; u < 4; u++) begin
+            others_served[t][u] = 0;
+          end
+        end
+        if (last_redirect_cycle[t] == cycle) begin
+          redirected[t] = 1;
+          redirect_cycle[t] = cycle;
+        end
+      end
+
+      // a waiting thread gets the port within one turn of each other thread and the hit targets
+      for (int c = 0; c < 4; c++) begin
+        if (c == first || c == second) begin
+          continue;
+        end
+        waiting = int'(cycle - last_served[c]);
+        bound = targets[c] + 3;
+        if (waiting - targets[c] > worst[c]) begin
+          worst[c] = waiting - targets[c];
+        end
+        if (waiting > bound && !reported[c]) begin
+          fail($sformatf("redirects of threads %0d and %0d in turn: thread %0d waited %0d cycles, %0d hit targets and three turns allow %0d",
+                         first, second, c, waiting, targets[c], bound));
+          reported[c] = 1;
+        end
+      end
+    end
+    exec.rhythm_on = 0;
+    $display("cycle %0d: threads %0d and %0d redirected in turn, %0d redirects, %0d targets within 5 cycles, issued %0d %0d %0d %0d, longest wait beside targets %0d %0d %0d %0d",
+             cycle, first, second, exec.redirects - redirects_before, quick_targets, served[0], served[1], served[2],
+             served[3], worst[0], worst[1], worst[2], worst[3]);
+
+    // the rule holds only for targets that hit, so most of them must have
+    if (quick_targets < (exec.redirects - redirects_before) * 3 / 4) begin
+      fail($sformatf("redirects of threads %0d and %0d in turn: only %0d of %0d targets came within 5 cycles",
+                     first, second, quick_targets, exec.redirects - redirects_before));
+    end
+    resume_redirects();
+  endtask
+
+  // every ordered pair of threads, all four looping from their caches
+  task automatic run_redirect_turns();
+    build_programs("loop_of_eight");
+    exec.redirect_per_mille = 0;
+    power_on_reset();
+    configure(4'hF, 1);
+    run_with_progress(400, "loops of eight packets from the cache");
+    for (int t = 0; t < 4; t++) begin
+      exec.rhythm_target[t] = programs[t].packet_starts[3];
+    end
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        if (first != second) begin
+          rhythm_trial(first, second);
+        end
+      end
+    end
+    report_progress("redirects of two threads in turn");
+    check_counters();
+    require_progress(100);
+  endtask
+
+  // Assert the core reset 2.25 to 4.8 hclk cycles into word writes and reads. Every access
+  // still waiting for its acknowledge at an edge with the core reset asserted ends with
+  // ERROR, and a write is never performed.
+  task automatic reset_wait_trial(int step, bit write);
+    bit [31:0] data;
+    bit error_response;
+    bit aborted;
+    bit overlap;
+    realtime offset_ns;
+    longint release_edges;
+    bit [11:0] address;
+    address = write ? ADDRESS_START_PC + 12'h004 : ADDRESS_ID;
+
+    // keep the offsets 0.15 ns clear of the hclk edges
+    offset_ns = 2.25 * HCLK_PERIOD_NS + 0.3125 * step + 0.15;
+    run_cycles(step % 5);
+    @(negedge hclk);
+    ahb_address(write, address, SIZE_WORD);
+    fork
+      ahb_finish(32'h5624_E9E7, data, error_response, aborted);
+      begin
+        @(address_phase_taken);
+        #(offset_ns);
+        rst_n = 0;
+        #6.2;
+        rst_n = 1;
+        release_edges = hclk_edges;
+      end
+    join
+    overlap = core_reset_in_wait;
+    if (overlap) begin
+      exec.count("access waiting at the core reset");
+      if (!error_response || aborted) begin
+        exec.count("waiting access answered with OKAY");
+        fail($sformatf("%s of 0x%03h with the core reset asserted %0.2f hclk cycles after the address phase, while it waited, answered with OKAY",
+                       write ? "write" : "read", address, offset_ns / HCLK_PERIOD_NS));
+      end
+    end
+    wait_until_served(release_edges);
+    if (write) begin
+      reg_expect(address, 0);
+    end
+  endtask
+
+  task automatic run_reset_in_wait();
+    int waited;
+    build_programs("workload");
+    power_on_reset();
+    for (int step = 0; step < 21; step++) begin
+      reset_wait_trial(step, 1);
+      reset_wait_trial(step, 0);
+    end
+    waited = exec.covered("access waiting at the core reset");
+    $display("cycle %0d: 42 accesses with the core reset in their data phase, %0d still waiting at it, %0d of them answered with OKAY",
+             cycle, waited, exec.covered("waiting access answered with OKAY"));
+    if (waited < 20) begin
+      fail($sformatf("only %0d of 42 accesses were still waiting at the core reset", waited));
+    end
+    reg_expect(ADDRESS_ID, ID_VALUE);
+  endtask
+
+  // The workload at several fixed seeds, with the instruction cache's return rule checked,
+  // bounds every redirect that misses the packet cache to 32 cycles.
+  int miss_programs = 8;
+  int miss_length = 8000;
+
+  task automatic run_miss_bound();
+    int base;
+    int over;
+    int worst;
+    base = seed;
+    over = 0;
+    worst = 0;
+    void'($value$plusargs("miss_programs=%d", miss_programs));
+    void'($value$plusargs("miss_length=%d", miss_length));
+    for (int number = 0; number < miss_programs; number++) begin
+      seed = 1000 * base + number;
+      next_test($sformatf("miss_bound program %0d", number));
+      build_programs("workload");
+      icache.check_return = 1;
+      power_on_reset();
+      configure(4'hF, 1);
+      run_cycles(miss_length);
+      report_progress($sformatf("program %0d", number));
+      $display("cycle %0d: program %0d seed %0d, %0d misses measured, worst %0d cycles at the redirect of thread %0d at cycle %0d",
+               cycle, number, seed, exec.miss_redirects, exec.worst_miss_latency, exec.worst_miss_tid,
+               exec.worst_miss_cycle);
+      if (exec.worst_miss_latency > worst) begin
+        worst = exec.worst_miss_latency;
+      end
+      if (exec.worst_miss_latency > 32) begin
+        over++;
+        fail($sformatf("program %0d seed %0d: redirect of thread %0d at cycle %0d to a packet that missed took %0d cycles, above 32",
+                       number, seed, exec.worst_miss_tid, exec.worst_miss_cycle, exec.worst_miss_latency));
+      end
+      if (exec.miss_redirects < 50) begin
+        fail($sformatf("program %0d seed %0d: only %0d redirects to packets that missed", number, seed,
+                       exec.miss_redirects));
+      end
+    end
+    seed = base;
+    $display("miss bound: %0d programs, %0d above 32 cycles, worst %0d", miss_programs, over, worst);
+  endtask
+
   // summary of one test, and the verdict of the run
   int earlier_errors = 0;
   int worst_hit_cycles = 0;
@@ -2903,6 +3150,9 @@ module ifu_tb;
         "invalidate": run_invalidate();
         "four_word": run_four_word();
         "cache_disable": run_cache_disable();
+        "redirect_turns": run_redirect_turns();
+        "reset_in_wait": run_reset_in_wait();
+        "miss_bound": run_miss_bound();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end

@@ -13,8 +13,12 @@ package ifu_tb_env;
   // accepts it at E+8.
   localparam int HIT_DRAIN = 8;
 
+  // cycles from an accepted request to its line in the specification's workload
+  localparam int LINE_RETURN = 6;
+
   typedef struct packed {
     bit [31:0] pc;
+    longint taken;
     longint ready;
     longint order;
     int generation;
@@ -51,6 +55,7 @@ package ifu_tb_env;
     int most_outstanding[4];
     int fetch_stall_percent;
     int line_gap_percent;
+    bit check_return;
     int errors;
     longint fetches;
     longint fetches_since_reset;
@@ -83,6 +88,7 @@ package ifu_tb_env;
       extra_latency = 0;
       fetch_stall_percent = 0;
       line_gap_percent = 0;
+      check_return = 0;
       errors = 0;
       fetches = 0;
       lines = 0;
@@ -129,6 +135,7 @@ package ifu_tb_env;
         error(cycle, $sformatf("thread %0d fetch_pc 0x%08h is not word aligned", tid, pc));
       end
       request.pc = pc;
+      request.taken = cycle;
       request.ready = cycle + latency - 1 + random.range(0, extra_latency);
       if (slow_requests[tid] > 0) begin
         slow_requests[tid]--;
@@ -200,6 +207,27 @@ package ifu_tb_env;
         end
       end
       last_ready[tid] = cycle;
+    endfunction
+
+    // The line of the oldest request is offered from the edge at which it falls due until it
+    // is taken, and no other line before it.
+    function void check_return_rule(longint cycle);
+      int oldest;
+      oldest = -1;
+      for (int t = 0; t < 4; t++) begin
+        if (queue[t].size() != 0 && (oldest < 0 || queue[t][0].order < queue[oldest][0].order)) begin
+          oldest = t;
+        end
+      end
+      if (line_valid && (oldest < 0 || line_tid != 2'(oldest))) begin
+        error(cycle, $sformatf("thread %0d line offered ahead of an older request", line_tid));
+      end else if (line_valid && queue[oldest][0].taken + LINE_RETURN > cycle) begin
+        error(cycle, $sformatf("thread %0d line for 0x%08h offered %0d cycles after its request, before it fell due",
+                               oldest, queue[oldest][0].pc, cycle - queue[oldest][0].taken));
+      end else if (!line_valid && oldest >= 0 && queue[oldest][0].taken + LINE_RETURN <= cycle) begin
+        error(cycle, $sformatf("thread %0d line for 0x%08h requested at cycle %0d is due but not offered", oldest,
+                               queue[oldest][0].pc, queue[oldest][0].taken));
+      end
     endfunction
 
     function bit line_ready_for(bit [1:0] tid, longint cycle);
@@ -304,6 +332,14 @@ package ifu_tb_env;
     int storm_gap;
     longint storm_next;
 
+    // directed redirects of two threads in turn, each to a fixed target
+    bit rhythm_on;
+    int rhythm_tids[2];
+    int rhythm_next_index;
+    int rhythm_gap;
+    longint rhythm_next;
+    bit [29:0] rhythm_target[4];
+
     // redirects whose cause is the stale packet
     int stale_cause_percent;
     longint stale_accept_cycle[4];
@@ -321,6 +357,8 @@ package ifu_tb_env;
     int worst_hit_latency;
     int hit_redirects;
     int worst_miss_latency;
+    longint worst_miss_cycle;
+    int worst_miss_tid;
     int miss_redirects;
 
     // order of the latest acceptances
@@ -361,10 +399,16 @@ package ifu_tb_env;
       storm_tid = 0;
       storm_gap = 1;
       storm_next = 0;
+      rhythm_on = 0;
+      rhythm_gap = 2;
+      rhythm_next_index = 0;
+      rhythm_next = 0;
       stale_cause_percent = 0;
       worst_hit_latency = 0;
       hit_redirects = 0;
       worst_miss_latency = 0;
+      worst_miss_cycle = -1;
+      worst_miss_tid = -1;
       miss_redirects = 0;
       accepted_total = 0;
       issued_count = 0;
@@ -435,6 +479,7 @@ package ifu_tb_env;
         ready_low_edges[t] = 0;
       end
       storm_on = 0;
+      rhythm_on = 0;
       issued_count = 0;
       issue_ready = 0;
       redirect_valid = 0;
@@ -704,6 +749,8 @@ package ifu_tb_env;
           miss_redirects++;
           if (latency > worst_miss_latency) begin
             worst_miss_latency = latency;
+            worst_miss_cycle = measure_start[tid];
+            worst_miss_tid = tid;
           end
         end
       end
@@ -926,6 +973,15 @@ package ifu_tb_env;
         redirect_tid = 2'(storm_tid);
         redirect_pc = {choose_target(storm_tid), models[storm_tid].tag - 2'd1};
         storm_next = cycle + 1 + storm_gap;
+      end
+
+      // Redirect the two rhythm threads in turn, every rhythm_gap edges, caused by the last packet
+      if (chosen < 0 && !redirect_valid && rhythm_on && cycle + 1 >= rhythm_next) begin
+        redirect_valid = 1;
+        redirect_tid = 2'(rhythm_tids[rhythm_next_index]);
+        redirect_pc = {rhythm_target[redirect_tid], models[redirect_tid].tag - 2'd1};
+        rhythm_next_index = 1 - rhythm_next_index;
+        rhythm_next = cycle + 1 + rhythm_gap;
       end
 
       // Hold issue while a redirect is three packets late, so that no fourth later packet
