@@ -66,13 +66,13 @@
     "plusargs": [
       "+test=workload",
       "+test=redirects",
-      "+test=loops",
+      "+test=loops,redirect_turns",
       "+test=loop_redirects",
       "+test=illegal",
       "+test=backpressure",
       "+test=registers",
-      "+test=core_reset,fabric_reset",
-      "+test=drop_bound",
+      "+test=core_reset,fabric_reset,reset_in_wait",
+      "+test=drop_bound,miss_bound",
       "+test=invalidate",
       "+test=four_word",
       "+test=cache_disable"
