@@ -1631,10 +1631,9 @@ module ifu_tb;
       end
     join
 
-    // An acknowledge raised just before the reset still needs two synchronizer edges, one
-    // edge to end the wait and one for the master, so OKAY may end an access up to the
-    // fourth edge after the assertion. Any later end is an interrupted access.
-    if (reset_edges >= 0 && response_edges > reset_edges + 4) begin
+    // An access still waiting at an edge with the core reset asserted is interrupted, and so
+    // is one that ends after the fourth edge from the assertion.
+    if (reset_edges >= 0 && (core_reset_in_wait || response_edges > reset_edges + 4)) begin
       exec.count("write interrupted by the core reset");
       if (!error_response || aborted) begin
         fail($sformatf("write ending %0d hclk edges after the core reset was asserted answered with OKAY",
