@@ -210,9 +210,9 @@ A second look at the corrected plan added these cases.
        for the new path, and dropped plus outstanding lines could pass the
        counters' range.
      - serious
-     - A flush adds the outstanding count to the drop count, and new requests
-       stop while dropped plus outstanding lines reach 32, so no counter can
-       wrap.
+     - A flush adds the outstanding count to the drop count, and the fetch
+       port's bound on lines due, dropped ones included, keeps every count
+       at 13 or below, so no counter can wrap.
      - ``test=drop_bound``, ``test=backpressure``
    * - S-2
      - An invalidate clears the tags while lines fetched before it are still
@@ -682,3 +682,68 @@ worked through as the plan was, for the case that could break it.
        the integration notes state what the block assumes of the chip's
        routes.
      - ``make crosstalk-external`` and its bad cases.
+
+Release 2.2
+===========
+
+Four faults were found in release 2.1, three in the RTL and one in the
+clock layer rule's hook and report. Each was worked through to its cause,
+and each now has a run that failed before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26-1
+     - Hit redirects of two threads at every second edge held the issue
+       turn between them. In the cycles between the hit targets the round
+       robin granted the thread whose redirect was at the port, nothing was
+       taken and the turn stayed, so the other two threads issued 5 or 6
+       packets in 1000 cycles.
+     - serious
+     - The turn moves on past every granted thread, also one whose take the
+       redirect port blocked. Its packet is discarded by the redirect.
+     - ``test=redirect_turns``, every ordered pair of threads, which failed
+       on the former scheduler with 16 mismatches.
+   * - R26-2
+     - An AHB-Lite access waiting for its acknowledge ended OKAY when the
+       core reset came late in the wait (17 of 37 accesses cut 2.25 to 4.75
+       ``hclk`` cycles after their address phase), because the slave saw
+       the reset only through the link, which falls three edges after it.
+     - serious
+     - The slave also reads the core reset on ``hclk``, which falls with
+       the pin. A waiting access or an address phase at an edge at which it
+       is low gets ERROR, and the request is cleared. The steps that the
+       asynchronous assertion enters change one state bit each.
+     - ``test=reset_in_wait``, 42 accesses, of which 30 ended OKAY before;
+       the core reset phases of ``test=core_reset``.
+   * - R26-3
+     - A redirect that missed the cache took up to 41 cycles under the
+       workload, against the interface's 32. The cache returns lines in
+       request order, and the target's line waited behind about 14 lines
+       due at the line-return port, most of them lines that a later redirect
+       discarded.
+     - serious
+     - The fetch arbiter sends a request only while fewer than 10 lines of
+       all threads are due, dropped ones included, and a restarted thread's
+       first request goes first and may pass the bound when none of its own
+       lines is due.
+     - ``test=miss_bound``, workload programs that broke the bound before;
+       ``test=drop_bound`` for the port bound.
+   * - R26-4
+     - The clock nets that carry the SRAM clock gates, and the partition's
+       nets that drive register clock gates beside buffers, are above the
+       last buffer level, but the trunk hook held only nets whose loads were
+       all buffers, and the rule report checked only nets without a sink.
+       The report read zero exceptions where release 2.1 had 8 wires off
+       M5/M6 in the partition and 10 off M6/M7 at the top.
+     - serious
+     - The hook and the report take every clock net that drives a clock
+       buffer or inverter, whatever else it drives.
+     - ``make rules`` on both routed levels, and its bad case
+       ``rules-clock-gate-trunk``, which the former report passed.
