@@ -205,6 +205,56 @@ module ifu_tb;
     end
   end
 
+  // Port bound on lines due. A request counts from its presentation until its line is
+  // taken. A restart is known from an address off the next line or from a redirect, so a
+  // restart onto the very next line can only pass as a sequential request.
+  localparam int PORT_LINES = 10;
+  localparam int PORT_LINES_MOST = 13;
+  bit port_bound_checks = 0;
+  bit [3:0] redirect_since_request = 4'hF;
+  int lines_due_edges = 0;
+  int most_lines_due = 0;
+
+  function void check_port_bound();
+    int due;
+    bit first;
+    due = 0;
+    for (int t = 0; t < 4; t++) begin
+      due += icache.outstanding[t];
+    end
+
+    // judge a new request against the lines due before it
+    if (fetch_valid === 1'b1 && !fetch_waiting) begin
+      first = fetch_pc[4:0] != 5'd0 || fetch_pc[31:5] != last_fetch_line[fetch_tid] + 27'd1 ||
+              redirect_since_request[fetch_tid];
+      if (due >= PORT_LINES && !(first && icache.outstanding[fetch_tid] == 0)) begin
+        fail($sformatf("thread %0d request 0x%08h presented with %0d lines due, %0d of its own", fetch_tid, fetch_pc,
+                       due, icache.outstanding[fetch_tid]));
+      end
+      if (due == PORT_LINES - 1) begin
+        exec.count("request that fills the port bound");
+      end else if (due >= PORT_LINES) begin
+        exec.count("restarted thread's first request beyond the port bound");
+      end
+      redirect_since_request[fetch_tid] = 0;
+    end
+
+    // bound the total, the presented request included
+    if (fetch_valid === 1'b1) begin
+      due++;
+    end
+    if (due > PORT_LINES_MOST) begin
+      fail($sformatf("%0d lines due at the fetch port, above %0d", due, PORT_LINES_MOST));
+    end
+    if (due > most_lines_due) begin
+      most_lines_due = due;
+    end
+    lines_due_edges = due >= PORT_LINES ? lines_due_edges + 1 : 0;
+    if (lines_due_edges == 100) begin
+      exec.count("port bound held for 100 edges");
+    end
+  endfunction
+
   // Observe the transfers of each edge
   bit fetch_waiting = 0;
   bit [31:0] waiting_fetch_pc;
@@ -235,6 +285,7 @@ module ifu_tb;
       issue_waiting = 0;
       enabled = 0;
       fetch_closed = 4'hF;
+      redirect_since_request = 4'hF;
     end else if (judge) begin
       if (core_was_reset) begin
         core_was_reset = 0;
@@ -255,6 +306,10 @@ module ifu_tb;
       end
       if (issue_waiting && (issue_valid !== 1'b1 || issue_packet !== waiting_packet || issue_tid !== waiting_issue_tid)) begin
         fail($sformatf("issue packet of thread %0d withdrawn or changed before issue_ready", waiting_issue_tid));
+      end
+
+      if (port_bound_checks) begin
+        check_port_bound();
       end
 
       // no new request of a thread whose disable has been answered
@@ -299,6 +354,7 @@ module ifu_tb;
       end
       if (redirect_valid) begin
         last_redirect_cycle[redirect_tid] = cycle;
+        redirect_since_request[redirect_tid] = 1;
         exec.redirect_sampled(cycle, redirect_tid, redirect_pc,
                               issue_valid === 1'b1 && !issue_ready && issue_tid == redirect_tid);
         if (fetch_taken && fetch_tid == redirect_tid && line_taken && line_tid == redirect_tid) begin
@@ -1840,13 +1896,16 @@ module ifu_tb;
   endtask
 
   // One thread's next line is held back about 300 cycles while it is redirected every few
-  // cycles, so that its dropped and outstanding lines run into their bound of 32.
+  // cycles, so that its dropped lines fill the port bound and hold the other threads.
   task automatic slow_line_storm(int thread, int gap);
     longint fetches_before;
+    longint storm_start;
+    int neighbour;
     quiet_redirects();
     icache.most_outstanding[thread] = 0;
+    most_lines_due = 0;
 
-    // Hold the line long enough for about 32 redirects. While the other three threads fetch at
+    // Hold the line long enough for about 50 redirects. While the other three threads fetch at
     // every turn of the port, this thread gets only one request between redirects.
     icache.slow_latency = 300;
     icache.slow_requests[thread] = 1;
@@ -1858,13 +1917,20 @@ module ifu_tb;
     exec.storm_next = 0;
     exec.storm_on = 1;
     fetches_before = thread_fetches[thread];
-    run_cycles(280);
-    exec.storm_on = 0;
-    $display("cycle %0d: thread %0d redirected every %0d cycles behind a slow line, %0d requests, at most %0d lines outstanding",
-             cycle, thread, gap, thread_fetches[thread] - fetches_before, icache.most_outstanding[thread]);
-    if (icache.most_outstanding[thread] >= 32) begin
-      exec.count("dropped and outstanding lines at their bound");
+    storm_start = cycle;
+    run_cycles(150);
+
+    // Redirect another thread once the slow lines fill the port. It has no line due, so its
+    // first request must pass the bound.
+    neighbour = (thread + 1) % 4;
+    for (int i = 0; i < 50 && !exec.request_redirect(neighbour, exec.uncached_target(neighbour), 0); i++) begin
+      next_cycle();
     end
+    wait_until(storm_start + 280);
+    exec.storm_on = 0;
+    $display("cycle %0d: thread %0d redirected every %0d cycles behind a slow line, %0d requests, at most %0d of its lines and %0d in all due",
+             cycle, thread, gap, thread_fetches[thread] - fetches_before, icache.most_outstanding[thread],
+             most_lines_due);
     resume_redirects();
     run_cycles(400);
   endtask
@@ -1910,6 +1976,7 @@ module ifu_tb;
   task automatic run_drop_bound();
     build_programs("workload");
     exec.planned_max = 2;
+    port_bound_checks = 1;
     power_on_reset();
     reg_write(ADDRESS_FETCH_LEAD, 32);
     configure(4'hF, 1);
@@ -1924,7 +1991,9 @@ module ifu_tb;
     report_progress("redirect at every edge");
     run_with_progress(1000, "after the storms");
     check_counters();
-    require_cover("dropped and outstanding lines at their bound");
+    require_cover("request that fills the port bound");
+    require_cover("port bound held for 100 edges");
+    require_cover("restarted thread's first request beyond the port bound");
     require_progress(300);
   endtask
 
@@ -3077,6 +3146,10 @@ module ifu_tb;
     control = new();
     enabled = 0;
     fetch_closed = 4'hF;
+    port_bound_checks = 0;
+    redirect_since_request = 4'hF;
+    lines_due_edges = 0;
+    most_lines_due = 0;
     for (int t = 0; t < 4; t++) begin
       thread_fetches[t] = 0;
       thread_progress_cycle[t] = 0;
