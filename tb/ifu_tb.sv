@@ -803,8 +803,7 @@ module ifu_tb;
   endtask
 
   // sustained four-thread workload
-  task automatic run_workload();
-    real rate;
+  task automatic workload_program();
     build_programs("workload");
     icache.check_return = 1;
     power_on_reset();
@@ -815,6 +814,11 @@ module ifu_tb;
       run_cycles(1000);
       report_progress("workload");
     end
+  endtask
+
+  task automatic run_workload();
+    real rate;
+    workload_program();
     rate = real'(exec.window_count) / 10000.0;
     $display("FIGURE packets_per_cycle %0.4f", rate);
     if (rate < 0.95) begin
@@ -3030,10 +3034,9 @@ module ifu_tb;
     reg_expect(ADDRESS_ID, ID_VALUE);
   endtask
 
-  // The workload at several fixed seeds, with the instruction cache's return rule checked,
-  // bounds every redirect that misses the packet cache to 32 cycles.
-  int miss_programs = 8;
-  int miss_length = 8000;
+  // Workload seeds whose programs took a redirect that missed past 32 cycles before the port
+  // bound, worst first. Each runs as test=workload runs it at that seed.
+  int miss_seeds[8] = '{53, 75, 172, 57, 123, 126, 136, 181};
 
   task automatic run_miss_bound();
     int base;
@@ -3042,35 +3045,26 @@ module ifu_tb;
     base = seed;
     over = 0;
     worst = 0;
-    void'($value$plusargs("miss_programs=%d", miss_programs));
-    void'($value$plusargs("miss_length=%d", miss_length));
-    for (int number = 0; number < miss_programs; number++) begin
-      seed = 1000 * base + number;
-      next_test($sformatf("miss_bound program %0d", number));
-      build_programs("workload");
-      icache.check_return = 1;
-      power_on_reset();
-      configure(4'hF, 1);
-      run_cycles(miss_length);
-      report_progress($sformatf("program %0d", number));
-      $display("cycle %0d: program %0d seed %0d, %0d misses measured, worst %0d cycles at the redirect of thread %0d at cycle %0d",
-               cycle, number, seed, exec.miss_redirects, exec.worst_miss_latency, exec.worst_miss_tid,
-               exec.worst_miss_cycle);
+    foreach (miss_seeds[i]) begin
+      seed = miss_seeds[i];
+      next_test("miss_bound");
+      workload_program();
+      $display("cycle %0d: seed %0d, %0d misses measured, worst %0d cycles at the redirect of thread %0d at cycle %0d",
+               cycle, seed, exec.miss_redirects, exec.worst_miss_latency, exec.worst_miss_tid, exec.worst_miss_cycle);
       if (exec.worst_miss_latency > worst) begin
         worst = exec.worst_miss_latency;
       end
       if (exec.worst_miss_latency > 32) begin
         over++;
-        fail($sformatf("program %0d seed %0d: redirect of thread %0d at cycle %0d to a packet that missed took %0d cycles, above 32",
-                       number, seed, exec.worst_miss_tid, exec.worst_miss_cycle, exec.worst_miss_latency));
+        fail($sformatf("seed %0d: redirect of thread %0d at cycle %0d to a packet that missed took %0d cycles, above 32",
+                       seed, exec.worst_miss_tid, exec.worst_miss_cycle, exec.worst_miss_latency));
       end
       if (exec.miss_redirects < 50) begin
-        fail($sformatf("program %0d seed %0d: only %0d redirects to packets that missed", number, seed,
-                       exec.miss_redirects));
+        fail($sformatf("seed %0d: only %0d redirects to packets that missed", seed, exec.miss_redirects));
       end
     end
     seed = base;
-    $display("miss bound: %0d programs, %0d above 32 cycles, worst %0d", miss_programs, over, worst);
+    $display("miss bound: %0d programs, %0d above 32 cycles, worst %0d", $size(miss_seeds), over, worst);
   endtask
 
   // summary of one test, and the verdict of the run
