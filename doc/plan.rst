@@ -2694,10 +2694,74 @@ figure. Throughput and the redirect figure are still taken from
 The bench has at most twelve runs, so the testbench runs several tests in
 one run when they are named together, each from its own power-on reset with
 fresh models, the same seed and the clock phase that time 0 had, and each
-prints the same log as alone. Both levels run the same twelve: ``workload``,
-``redirects``, ``loops``, ``loop_redirects``, ``illegal``, ``backpressure``,
-``registers``, ``core_reset`` and ``fabric_reset`` in one run,
-``drop_bound``, ``invalidate``, ``four_word`` and ``cache_disable``.
+prints the same log as alone. The programs of ``test=miss_bound`` are the one
+exception to the seed, because each takes a fixed seed of its own. Both levels
+run the same twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tests
+   * - 1
+     - ``workload``
+   * - 2
+     - ``redirects``
+   * - 3
+     - ``loops``, ``redirect_turns``
+   * - 4
+     - ``loop_redirects``
+   * - 5
+     - ``illegal``
+   * - 6
+     - ``backpressure``
+   * - 7
+     - ``registers``
+   * - 8
+     - ``core_reset``, ``fabric_reset``, ``reset_in_wait``
+   * - 9
+     - ``drop_bound``, ``miss_bound``
+   * - 10
+     - ``invalidate``
+   * - 11
+     - ``four_word``
+   * - 12
+     - ``cache_disable``
+
+``test=redirect_turns`` redirects each ordered pair of threads in turn at
+every second edge to a packet of its cached loop. It fails when another thread
+with a packet ready waits for more than one packet or turn of each other
+thread, besides the hit targets (*Medaka-IFU interface*, section *Issue*).
+
+``test=reset_in_wait`` asserts the core reset 2.25 to 4.8 ``hclk`` cycles into
+21 word writes and 21 word reads. Every access still waiting for its
+acknowledge at an edge with the core reset asserted must end with ERROR, and
+such a write must not change its register.
+
+``test=drop_bound`` checks the port bound of section *Fetch arbiter* with
+``FETCH_LEAD`` at 32. At every edge the testbench counts the requests
+presented or accepted whose line has not been taken. It fails when a new
+request is presented with ten or more of them due, unless the request is a
+restarted thread's first and none of that thread's lines is due, and it fails
+when more than 13 are due. A request counts as a thread's first after a
+restart when its address is not the start of the line after the thread's
+previous request, or when the thread was redirected since that request. Each
+thread in turn has one line held for 300 cycles while it is redirected every
+five or six cycles, so that its dropped lines fill the bound and stop the
+other threads, and one of those is then redirected. The test must see a
+request that brings the count to ten, the count at ten or more for 100 edges
+in a row, and a first request beyond the bound. Each thread is then redirected
+at every edge for 100 cycles while the others keep issuing. The counters are
+compared with the testbench's counts, and the instruction cache model fails a
+thread with more than 32 lines outstanding, which a counter would not hold.
+
+``test=miss_bound`` runs the workload's programs at seeds 53, 75, 172, 57,
+123, 126, 136 and 181, each as ``test=workload`` runs it at that seed, with
+the instruction cache model's return rule checked at every edge. It fails for
+a redirect that misses and takes more than 32 cycles to reach the issue port
+(*Medaka-IFU interface*, section *Performance*). These are workload programs
+that broke that bound before the port bound was added, by 4 cycles at the
+first three seeds and by 1 at the others.
 ``test=registers`` takes the expected value of ``CONTROL`` from the
 reference model, since release 1.2's bench expected the bits 15:12 that it
 writes as ones to read 0.
