@@ -2596,8 +2596,8 @@ module ifu_tb;
     end
     target = kept[random.range(0, kept.size() - 1)];
 
-    // Hold the thread's lines until its dropped and outstanding lines reach 32, so that its
-    // request after the redirect waits and cannot delay the marker's first request.
+    // Hold the thread's lines until the port bound stops its requests, so that its request
+    // after the redirect waits and cannot delay the marker's first request.
     icache.hold_lines[thread] = 1;
     if (enable) begin
       drain_thread(thread);
