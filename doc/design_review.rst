@@ -537,9 +537,9 @@ it.
      - The interface states the turn rule: a thread with a packet ready
        waits for at most one packet of each other thread, and only a
        redirect target that hit its cache goes ahead.
-     - turn trials after long issue stalls in ``test=backpressure``. They
-       failed on two faulty schedulers built outside the repository and
-       caught none of the drawn mutants.
+     - turn trials after long issue stalls in ``test=backpressure``, which
+       caught none of the drawn mutants, and ``test=redirect_turns``, which
+       failed on release 2.1's scheduler (R26-1).
    * - R14-8
      - The plan budgets 18 cycles for a redirect that misses the cache, but
        no run bounded it. Line buffers that never bypassed or skipped
@@ -548,9 +548,10 @@ it.
      - The interface's *Performance* section bounds such a redirect to 32
        cycles under the workload, with lines returned six cycles after the
        request.
-     - ``test=workload``, which measures 26 cycles. It caught mutants 103,
-       4 and 2 at the changed top's seeds 4, 5 and 6. The margin is 6
-       cycles at one seed.
+     - ``test=workload``, which caught mutants 103, 4 and 2 at the changed
+       top's seeds 4, 5 and 6, and ``test=miss_bound``, eight workload
+       programs that took 33 to 36 cycles on release 2.1 and take 24 to 27
+       (R26-3).
    * - R14-9
      - No run drove ``test_mode`` high, so a fault on the reset's test path
        held the core in reset in test mode and passed.
@@ -733,8 +734,9 @@ and each now has a run that failed before the fix.
        all threads are due, dropped ones included, and a restarted thread's
        first request goes first and may pass the bound when none of its own
        lines is due.
-     - ``test=miss_bound``, workload programs that broke the bound before;
-       ``test=drop_bound`` for the port bound.
+     - ``test=miss_bound``, eight workload programs that took 33 to 36
+       cycles before and take 24 to 27; ``test=drop_bound``, which holds the
+       port at its bound and fails with the bound at 11.
    * - R26-4
      - The clock nets that carry the SRAM clock gates, and the partition's
        nets that drive register clock gates beside buffers, are above the
