@@ -395,6 +395,24 @@ abstract, so both are estimates.
      - not kept
      - 0
      - 261.12 x 226.56 um, 12,447 cells
+   * - R26
+     - ``ifu_thread``
+     - GDS, sign-off passed but the bench steps (old ``drop_bound``)
+     - +45.6
+     - 0
+     - +8.9
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,516 cells
+   * - R26
+     - ``ifu_top``
+     - GDS, sign-off passed but the bench steps (old ``drop_bound``)
+     - +42.7
+     - 0
+     - +12.2
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 12,371 cells
 
 Records
 -------
@@ -424,3 +442,4 @@ Records
 * *R23 the top with the router's noise cures on*
 * *R24 repairs timed with switching neighbours*
 * *R25 release 2.1 from a fresh clone*
+* *R26 both levels with release 2.2's fixes*

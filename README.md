@@ -10,92 +10,89 @@ of one hardened thread partition, `ifu_thread`.
 
 ![Routed top of release 2.0 with its spare groups in red and the 40 um that each covers, run R19](runs/pictures/r19_ifu_top_spares.png)
 
-Release 2.1 is commit d143d76. It keeps release 2.0's layouts at both
-levels, byte for byte, and adds the project's own crosstalk analysis to
-`make signoff`: a coupled extraction held to sign-off's, a bound on the
-coupling to the chip's routes on the free tracks and between the levels, a
-delay bound of both levels and the flat top, and a glitch bound of every net
-against thresholds simulated from the kit's cells (runs R21 and R22). Both
-bounds fail at both levels. Neither the router's noise cures (run R23) nor
-repairs timed with switching neighbours (run R24) met them within the
-limits, so no fix was taken. Run R25 built release 2.1 from a fresh clone:
-`signoff run --release` gave SIGNOFF PASS at `ifu_thread` and at `ifu_top`,
-and every other own check, its 45 bad inputs, flat timing and the hand-off
-views passed, while the two crosstalk bounds failed with run R22's figures.
+Release 2.2 mends three faults of the RTL and one of the clock layer rule,
+and lays both levels out again (run R26). The issue turn now moves on past a
+thread whose take a redirect blocked, so two threads redirected in turn no
+longer starve the other two. An AHB-Lite access still waiting for its
+acknowledge when the core reset is asserted now ends with ERROR. The fetch
+arbiter bounds the lines due at the fetch port, so a redirect that misses the
+decoded-packet cache reaches the issue port within 32 cycles under the
+workload. The clock nets that drive clock buffers and also clock the SRAM
+gates are now held to the trunk layers, and the rule report checks them. Each
+fault has a bench test or a bad case that failed before its fix. Run R26
+laid both levels out and recorded sign-off's figures. Its sign-off passed
+every check at both levels but the bench steps, which it ran with the
+`drop_bound` test from before the fetch port's bound, and every other own
+check passed but the two crosstalk bounds.
 
-Release 2.0 is commit 5e5448a. It takes new base layers at both levels.
-The per-thread cache disable (`CONTROL[15:12]`), which releases 1.3 and 1.4
-made as a metal-only change of release 1.2's top, is now in `rtl/`, and
-`tb/` is the specification's locked testbench with its tests. Run R16 laid
-the block out with release 1.2's flow and measured where the top's repair
-spent its cells: the router buffered 8,640 nets for sharper edges against
-switching neighbours, which no limit asks for, and hold repair aimed every
-endpoint at 15 ps. The top now turns that cure off, keeps slew margins
-measured from its own estimate-to-route correlation, repairs hold by class
-with the partition's method, hangs its SRAM clock gates and spare flops on
-the register tree, and changes only failing paths before routing (run R17).
-The partition's inputs have minimum input delays derived from the top's
-earliest arrivals, which `make check-budgets` holds at the top, so the
-partition drops its 409 hold cells after input ports, and it gains a sixth
-spare group (run R18). The cells that the top adds after placement fell
-from 13,649 to 1,606, and the block's power at TT on the workload from
-50.5 mW to 48.7 mW. Run R20 built release 2.0 from a fresh clone and
-`signoff run --release` gave SIGNOFF PASS at `ifu_thread` and at `ifu_top`;
-every own check, its bad inputs, flat timing and the hand-off views passed
-on that build.
+Release 2.1 is commit d143d76. It keeps release 2.0's layouts and adds the
+project's own crosstalk analysis to `make signoff`: a coupled extraction held
+to sign-off's, a bound on the coupling to the chip's routes on the free
+tracks and between the levels, a delay bound of both levels and the flat
+top, and a glitch bound of every net against thresholds simulated from the
+kit's cells (runs R21 and R22). Both bounds fail at both levels. Neither the
+router's noise cures (run R23) nor repairs timed with switching neighbours
+(run R24) met them within the limits, so no fix was taken (run R25).
 
-Earlier releases build from their own commits: 2.0 is 5e5448a (run R20),
-1.4 is e2d1aea (run R15),
-1.3 dc6ba93 (run R13), 1.2 7fe8862 (run R11), 1.1 702733e (run R09) and 1.0
-0ddd2a6 (run R07). Check out the commit and run `make signoff RELEASE=1`.
+Release 2.0 is commit 5e5448a. It carries the per-thread cache disable in
+`rtl/`, and new base layers with the partition's input budgets and the
+top's repair changed at its causes (runs R16 to R20).
+
+Earlier releases build from their own commits: 2.1 is d143d76 (run R25),
+2.0 is 5e5448a (run R20), 1.4 is e2d1aea (run R15), 1.3 dc6ba93 (run R13),
+1.2 7fe8862 (run R11), 1.1 702733e (run R09) and 1.0 0ddd2a6 (run R07). Check out the commit and run `make signoff RELEASE=1`.
 An earlier commit's lock check compares the project with the specification's
 lock of its own time, so place that lock beside the checkout; the lock of
-release 2.0 holds the testbench too. The changed top `ifu_top_eco` of
+releases 2.0 and 2.1 holds the testbench too. The changed top `ifu_top_eco` of
 releases 1.3 and 1.4 is retired at release 2.0, and only its change stage
 stays, as a trial at both levels (`make eco-trials`).
 
 RTL freeze is declared at commit 0fb2673. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
-message. The one change since is release 1.3's per-thread cache disable,
-folded into `rtl/` for release 2.0 (commit 7db2365). The outline at freeze is 261.12 um
+message. The changes since are release 1.3's per-thread cache disable,
+folded into `rtl/` for release 2.0 (commit 7db2365), and release 2.2's three
+fixes of the issue turn, the AHB-Lite slave and the fetch arbiter (commits
+aebdb94, 81d98c0 and 67962e6), each with the bench test that failed before
+it. The outline at freeze is 261.12 um
 by 226.56 um, with the top-left corner notched 39.7 % of the width by 45.2 %
 of the height for the instruction-cache arrays, and the specification's
 limits hold it as a die area goal at each level.
 
 ## Targets and results
 
-| Target | Specification | Release 2.1 (runs R22 to R25) | Release 2.0 (runs R19 and R20) | Source |
+| Target | Specification | Release 2.2 (run R26) | Release 2.1 (runs R19 to R25) | Source |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 1.111 ns | same as 2.0 | partition +42.7 ps; top +80.2 ps | sign-off |
-| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | same as 2.0 | partition +9.2 ps; top +12.3 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | same as 2.0 | func +55.7 ps setup and +9.2 ps hold on register paths, +89.4 ps and +12.5 ps on port paths; shift passes | `make flat-timing` |
-| Partition input budgets | the partition's own (specification, section Partition port budgets) | same as 2.0 | every input at or above its minimum, least margin 19.9 ps | `make check-budgets` |
-| Crosstalk delay bound, setup at SS (own check) | no negative slack | partition -118.9 ps, top -335.5 ps; flat -329.3 ps on register paths and -250.9 ps on port paths; shift passes (run R22) | not analysed, same layouts | `make crosstalk-delay` |
-| Crosstalk delay bound, hold at FF (own check) | no negative slack | partition -39.5 ps, top -127.0 ps; flat -71.7 ps and -130.2 ps (run R22) | not analysed | `make crosstalk-delay` |
-| Clock skew under the delay bound | | setup skew 195.6 ps at the partition and 340.1 ps at the top, against 158.9 ps and 216.7 ps with coupling grounded (run R22) | | `make crosstalk-delay` |
-| Crosstalk glitch at FF (own check) | every net below its receivers' threshold | partition 889 nets over, worst never-glitch 481.9 mV of 256 mV on a clock gate enable; top 2,419 over, worst never-glitch 473.8 mV of 256 mV on an SRAM control net (run R22) | not analysed | `make crosstalk-glitch` |
-| Own extraction against sign-off's, coupling grounded | | capacitance +1.1 % at the partition and +2.2 % at the top, worst slack within 0.8 ps (run R22) | | `make crosstalk-delay` |
-| Sustained throughput | at least 0.95 packets a cycle | same as 2.0 | 0.993 | bench `test=workload` |
-| Redirect hit to issue | at most 5 cycles | same as 2.0 | 4 | bench |
-| Spare cells | groups of 15 along the units; every point within 40 um of a group | same as 2.0 | partition 90 in 6 groups (0.72 %), worst point 35.8 um; top 285 in 19 groups, 39.0 um; none used | `make check-spares` |
-| Cells added to the top after placement | as few as the causes need (run R16) | same as 2.0 | 1,606 (117.7 um²): 99 setup, slew and fanout buffers, 1,387 hold cells, 118 clock tree buffers | `make added-cells` |
-| Cells added to the partition after placement |  | same as 2.0 | 755 (74.5 um²), 3 hold cells after input ports | `make added-cells` |
-| Power at TT on the workload | below release 1.4's | same as 2.0 | partition 8.007 mW; top 48.7 mW | sign-off |
-| Placed instances, whole design | about 106,000 | same as 2.0 | 62,751 (4 x 12,576 and 12,447) | flow export |
-| Cell area |  | same as 2.0 | partition 2,321.2 um²; top 1,641.5 um² | sign-off |
-| SRAM macros | 12 | same as 2.0 | 12 | layout |
-| Outline | 78.08 um square partition; 261.12 x 226.56 um top | same as 2.0 | same | sign-off goals |
-| Partition utilization | 54 %, within 1.25 points | same as 2.0 | 55.25 % placed with the spares, 57.0 % routed | floorplan check, flow export |
-| Channels between partitions | at most 12 um | same as 2.0 | 10.24, 10.24 and 11.52 um | floorplan check |
-| SLVT share of cells | at most 28 %, the top no higher than release 1.4's | same as 2.0 | 1.3 % partition, 2.9 % top | flow export |
-| Static IR drop | 1 % partition, 2 % top | same as 2.0 | 0.31 %; 1.68 % | sign-off |
-| Manufacturability rules on routed databases | zero exceptions | same as 2.0 | zero for each rule at both levels | `make rules` |
-| Notch and free tracks in the hand-off views | empty | same as 2.0 | nothing in the notch, no obstruction over a free track | `make handoff` |
-| Bad inputs of the own checks | each check fails | 45 of 45, with the crosstalk steps' nine | 36 of 36 | `make check-cases` |
-| DRC and LVS | no class of error beyond a stock block's | same as 2.0 | pass at both levels | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | same as 2.0 | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top | sign-off |
-| Coverage | 90 % of lines and branches | same as 2.0 | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top | sign-off |
-| A metal-only change on the release's spares | metal and vias only | same as 2.0 | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M6 and V1 to V5 at the partition, M1 to M4 and V1 to V3 at the top, frozen check passed | `make eco-trials` |
+| Core clock, setup at SS | 1.111 ns | partition +45.6 ps; top +42.7 ps | partition +42.7 ps; top +80.2 ps | sign-off |
+| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | partition +8.9 ps; top +12.2 ps | partition +9.2 ps; top +12.3 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | func +61.4 ps setup and +8.9 ps hold on register paths, +46.8 ps and +12.9 ps on port paths; shift passes | func +55.7 ps setup and +9.2 ps hold on register paths, +89.4 ps and +12.5 ps on port paths; shift passes | `make flat-timing` |
+| Partition input budgets | the partition's own (specification, section Partition port budgets) | every input at or above its minimum, least margin 9.6 ps | every input at or above its minimum, least margin 19.9 ps | `make check-budgets` |
+| Crosstalk delay bound, setup at SS (own check) | no negative slack | partition -42.7 ps, top -228.0 ps; flat -130.3 ps on register paths and -177.3 ps on port paths; shift passes | partition -118.9 ps, top -335.5 ps; flat -329.3 ps on register paths and -250.9 ps on port paths; shift passes (run R22) | `make crosstalk-delay` |
+| Crosstalk delay bound, hold at FF (own check) | no negative slack | partition -31.6 ps, top -109.3 ps, both in shift; flat -109.3 ps and -91.7 ps | partition -39.5 ps, top -127.0 ps; flat -71.7 ps and -130.2 ps (run R22) | `make crosstalk-delay` |
+| Clock skew under the delay bound |  | setup skew 191.8 ps at the partition and 332.4 ps at the top, against 159.0 ps and 221.5 ps with coupling grounded | setup skew 195.6 ps at the partition and 340.1 ps at the top, against 158.9 ps and 216.7 ps with coupling grounded (run R22) | `make crosstalk-delay` |
+| Crosstalk glitch at FF (own check) | every net below its receivers' threshold | partition 891 nets over, 8 of them never-glitch nets, worst 429.9 mV of 256 mV on a clock gate enable; top 2,323 over, 10 never-glitch, worst 480.9 mV of 256 mV on an SRAM control net | partition 889 nets over, worst never-glitch 481.9 mV of 256 mV on a clock gate enable; top 2,419 over, worst never-glitch 473.8 mV of 256 mV on an SRAM control net (run R22) | `make crosstalk-glitch` |
+| Own extraction against sign-off's, coupling grounded |  | capacitance +1.1 % at the partition and +2.3 % at the top, worst slack within 0.5 ps (2.3 ps on the top's 3.5 ns shift slack) | capacitance +1.1 % at the partition and +2.2 % at the top, worst slack within 0.8 ps (run R22) | `make crosstalk-delay` |
+| Sustained throughput | at least 0.95 packets a cycle | 0.997 | 0.993 | bench `test=workload` |
+| Redirect hit to issue | at most 5 cycles | 4 | 4 | bench |
+| Redirect miss to issue under the workload | at most 32 cycles | at most 27 cycles in eight workload programs | 33 to 36 cycles in the same eight programs, which the bench then did not run | bench `test=miss_bound` |
+| Spare cells | groups of 15 along the units; every point within 40 um of a group | partition 90 in 6 groups (0.72 %), worst point 35.8 um; top 285 in 19 groups, 39.0 um; none used | partition 90 in 6 groups (0.72 %), worst point 35.8 um; top 285 in 19 groups, 39.0 um; none used | `make check-spares` |
+| Cells added to the top after placement | as few as the causes need (run R16) | not yet measured on these layouts | 1,606 (117.7 um²): 99 setup, slew and fanout buffers, 1,387 hold cells, 118 clock tree buffers | `make added-cells` |
+| Cells added to the partition after placement |  | not yet measured on these layouts | 755 (74.5 um²), 3 hold cells after input ports | `make added-cells` |
+| Power at TT on the workload | below release 1.4's | partition 7.874 mW; top 47.7 mW | partition 8.007 mW; top 48.7 mW | sign-off |
+| Placed instances, whole design | about 106,000 | 62,435 (4 x 12,516 and 12,371) | 62,751 (4 x 12,576 and 12,447) | flow export |
+| Cell area |  | partition 2,318.0 um²; top 1,597.9 um² | partition 2,321.2 um²; top 1,641.5 um² | sign-off |
+| SRAM macros | 12 | 12 | 12 | layout |
+| Outline | 78.08 um square partition; 261.12 x 226.56 um top | same | same | sign-off goals |
+| Partition utilization | 54 %, within 1.25 points | 55.25 % placed with the spares, 56.9 % routed | 55.25 % placed with the spares, 57.0 % routed | floorplan check, flow export |
+| Channels between partitions | at most 12 um | 10.24, 10.24 and 11.52 um | 10.24, 10.24 and 11.52 um | floorplan check |
+| SLVT share of cells | at most 28 %, the top no higher than release 1.4's | 1.4 % partition, 3.1 % top | 1.3 % partition, 2.9 % top | flow export |
+| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.65 % | 0.31 %; 1.68 % | sign-off |
+| Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels, the trunk rule on every clock net that drives a buffer (45 and 27 nets) | zero for each rule as the report then read; 8 clock wires off M5/M6 at the partition and 10 off M6/M7 at the top under the corrected report | `make rules` |
+| Notch and free tracks in the hand-off views | empty | nothing in the notch, no obstruction over a free track | nothing in the notch, no obstruction over a free track | `make handoff` |
+| Bad inputs of the own checks | each check fails | 46 of 46, with rules-clock-gate-trunk | 45 of 45 | `make check-cases` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass at both levels | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top, with the bench of commit ee75fc8 on the same RTL | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top | sign-off |
+| Coverage | 90 % of lines and branches | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top, with the bench of commit ee75fc8 | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top | sign-off |
+| A metal-only change on the release's spares | metal and vias only | not yet run with the top's change list on release 2.2's netlist | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M6 and V1 to V5 at the partition, M1 to M4 and V1 to V3 at the top, frozen check passed | `make eco-trials` |
 
 Figures of paths through the SRAMs rest on their typical-only views and are
 estimates, as are the power figures, which add an assumed power for each
@@ -104,36 +101,34 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 ## Open items
 
 - The crosstalk delay and glitch bounds of the own checks fail at both
-  levels and flat (run R22), so `make signoff` ends with those two steps
+  levels and flat (run R26), so `make signoff` ends with those two steps
   failed. The delay bound counts every neighbour whose window meets the
   victim's at a switch factor of 2 (up to 3 for a faster edge) and the
   chip's routes on the free tracks as steps. The misses come from weak
   drivers on long wires and from coupling that is a third of the
   partition's wire load and two fifths of the top's, not from one class of
-  net. The router's noise cures made the top worse under the bound and
-  fail sign-off's electrical check (run R23), and repairs timed with
-  switching neighbours bring the partition's bound from -118.9 to -24.4 ps
-  for setup and from -39.2 to -14.3 ps for hold at 16 % more cells but cost
-  the top 38 % more cells and its sign-off setup (run R24), so neither is
-  in a release. No fix was found within the limits.
+  net. On release 2.0's layouts the router's noise cures made the top worse
+  under the bound and failed sign-off's electrical check (run R23), and
+  repairs timed with switching neighbours cost the top 38 % more cells and
+  its sign-off setup (run R24), so neither is in a release. No fix was
+  found within the limits.
 - The glitch bound counts every data net over its threshold as a miss,
   because it does not judge capture, and takes the chip's routes with a
   4.6 ps edge. Sign-off itself analyses no crosstalk.
 - The partition leaves part of each input's hold to the top. Its minimum
   input delays (specification, section Partition port budgets) were derived
   from run R16's top with a 35 ps margin, and the release top keeps at least
-  19.9 ps above them; the issue inputs stay at 0 and the scan inputs take
-  -20 ps. The limits set no partition port budget. Every later layout of
+  9.6 ps above them (run R26); the issue inputs stay at 0 and the scan
+  inputs take -20 ps. The limits set no partition port budget. Every later layout of
   the top must keep them, which `make check-budgets` checks, and flat timing
   must pass with them.
 - The issue inputs' two hold cells lie on the partition's worst setup path,
-  which keeps +42.7 ps against release 1.4's +69.7 ps.
+  which keeps +45.6 ps against release 1.4's +69.7 ps.
 - The top's hold cells on paths from its input ports into the line buffer
-  (748) stay well above what those paths need at the 12 ps margin (304 of
-  the median size), because the routed repair adds about 340 of them. The
-  crosstalk hold bound misses by 130 ps on the top's port paths (run R22),
-  so it leaves no room to take cells off, and a margin of their own was not
-  tried.
+  stay well above what those paths need at the 12 ps margin (748 against
+  304 of the median size in release 2.1, run R19). The crosstalk hold bound
+  misses by 91.7 ps on the flat top's port paths (run R26), so it leaves no
+  room to take cells off, and a margin of their own was not tried.
 - The partition's spare cells are 0.72 % of its placed cells, below the
   usual 1 to 2 %, because its utilization bound, measured before hold
   repair, left room for six groups only (specification, section Spare
@@ -152,10 +147,23 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   ports rests on reading the RTL. `ISSUED`'s carry needs about 16 wraps of
   65,536 packets.
 - The bench's `HITS` check alone misses a disable that lands one cycle
-  late, which the redirect sweep catches. The bound of 32 cycles on a
-  redirect that misses the cache is checked at one seed, 6 cycles above the
-  26 measured, and the issue turn check failed only on faulty schedulers
-  built outside the repository.
+  late, which the redirect sweep catches.
+- The bound of 32 cycles on a redirect that misses the cache is checked on
+  eight programs of the bench's own workload generator, the eight of 200
+  that broke it before the fetch port's bound. That generator breaks the
+  bound less often (8 of 200 programs, 33 to 36 cycles) than the program
+  mix under which the fault was first seen (48 of 200, up to 41 cycles),
+  which the bench does not reproduce, so the mend was not run against that
+  mix. Over that generator's seeds 1 to 200 the worst is now 29 cycles
+  (run R26).
+- `test=drop_bound` knows a thread's first request after a restart only
+  from its address or a redirect, so a restart whose first address is the
+  next line is judged as an ordinary request. The port's count of 13 is
+  checked but never reached (11 at most).
+- The metal-only change trials check the mask layers, the spares and
+  sign-off's frozen check, not the function. With the top's change list
+  still naming release 2.1's net, which is another net in release 2.2's
+  netlist, the trial of run R26 passed.
 - Test patterns are not generated; the project has no pattern generation
   step. Release 2.0's chains hold the eight cache-disable registers.
 - The flow's own timing reads about 6 ps more pessimistic than sign-off's on
