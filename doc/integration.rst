@@ -11,8 +11,8 @@ arrays, feed it on M9 and route your own wires over it on the tracks it keeps
 free. The ports, protocols and registers are specified in *Medaka-IFU
 interface*, and how the block works inside in *Medaka-IFU specification*.
 
-Where a figure depends on a build, it is taken from run R20, the build of
-release 2.0, unless it names another run.
+Where a figure depends on a build, it is taken from run R26, the layouts of
+release 2.2, unless it names another run.
 
 Hand-off views
 ==============
@@ -361,20 +361,20 @@ against these minimum input delays, which are the same in ``func`` and
 
    * - Partition inputs
      - Minimum input delay (ps)
-     - Earliest in the top of run R19 (ps)
+     - Earliest in the top of run R26 (ps)
    * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_valid``, ``lb_data``,
        ``lb_epoch``
      - 35
-     - 57.0
+     - 61.0
    * - ``scan_in``
      - -20
-     - 17.4
+     - 15.8
    * - ``rd_valid``, ``rd_pc``
      - 50
-     - 69.9
+     - 59.6
    * - ``pk_take``, ``iss_acc``
      - 0
-     - 38.8
+     - 44.4
    * - ``scan_en``
      - held at 0 in ``func`` and at 1 in ``shift``
      -
@@ -382,8 +382,8 @@ against these minimum input delays, which are the same in ``func`` and
 If you lay out the top again, or build your own top around the partition, you
 must keep every partition input unchanged until that long after the clock
 edge, at the fast corner in both modes. An input's arrival counts from the
-early clock arrival at the partition's reference register, 76.3 ps after the
-partition's ``clk`` pin in run R19, and the delay of the ``BUFx4`` driver that
+early clock arrival at the partition's reference register, 76.9 ps after the
+partition's ``clk`` pin in run R26, and the delay of the ``BUFx4`` driver that
 the partition's constraints assume at the pin (at most 7.5 ps) is taken off
 it, since your arrival already holds your own driver. A short route from a top
 register that is clocked early, or from a top port with a minimum input delay
@@ -397,8 +397,8 @@ Power
 The block has one supply, VDD and VSS at 0.7 V nominal, the voltage of
 sign-off's drop analysis. Its supply pins are the top's M9 straps, and M8 and
 M9 carry nothing but power. Connect every M9 strap, 40 of each rail, because
-the drop was analysed with an ideal supply on each of them. Power in run R20
-was 48.7 mW at the typical corner on the workload, 8.0 mW of it in each
+the drop was analysed with an ideal supply on each of them. Power in run R26
+was 47.7 mW at the typical corner on the workload, 7.9 mW of it in each
 partition.
 
 .. list-table::
@@ -552,7 +552,7 @@ they cross M6, and 3,138.6 fF to 805 nets of the four partition copies on M6
 2,245 fF of it and the top's clock nets 71.6 fF. A wider wire of yours, two
 of your wires on neighbouring free tracks, or a shielded route changes these
 figures, and your own flow must judge them. The figures of the delay bound
-with these aggressors are in section *Release 2.1*.
+with these aggressors are in section *Release 2.2*.
 
 Clocks and resets
 =================
@@ -860,6 +860,32 @@ and *Crosstalk glitch bound*). What it tells you:
 * The figures of *Timing models* and the views are unchanged, and they
   still count no coupling.
 
+Release 2.2
+===========
+
+Release 2.2 lays both levels out again with three fixes of the RTL and the
+clock trunk rule held on every clock net that drives a clock buffer. What
+changes for you:
+
+* Every view of both levels is new. The partition's pins, outline, straps
+  and spares and the top's outline, notch and ports are those of release
+  2.0.
+* The fetch port presents a new request only while fewer than ten earlier
+  requests are presented or accepted without their line taken, and a
+  restarted thread's first request goes first (*Medaka-IFU interface*,
+  section *Fetch request*). While your cache holds back one thread's
+  lines, the other threads' further requests wait too.
+* An AHB-Lite access still waiting for its acknowledge when the core reset
+  is asserted ends with ERROR, and an address phase during the core reset
+  gets ERROR at once.
+* Two threads redirected in turn no longer hold the issue turn between them.
+* Under the crosstalk delay bound the block still misses. Setup misses by
+  42.7 ps at the partition and 228.0 ps at the top, and flat by 130.3 ps
+  on register paths and 177.3 ps on port paths. Hold misses by 31.6 ps at
+  the partition, 109.3 ps at the top, and flat by 109.3 ps and 91.7 ps.
+  The glitch bound puts 891 partition nets and 2,323 top nets over their
+  thresholds, 8 and 10 of them never-glitch nets.
+
 Checks on the views
 ===================
 
@@ -873,41 +899,41 @@ Checks on the views
      - Run
    * - Sign-off (``signoff run``)
      - ``ifu_thread``
-     - SIGNOFF PASS with the release bars, setup +42.7 ps, hold +9.2 ps
-     - R20
+     - every check passed but the bench steps, setup +45.6 ps, hold +8.9 ps
+     - R26
    * - Sign-off (``signoff run``)
      - ``ifu_top``
-     - SIGNOFF PASS with the release bars, setup +80.2 ps, hold +12.3 ps
-     - R20
+     - every check passed but the bench steps, setup +42.7 ps, hold +12.2 ps
+     - R26
    * - Manufacturability rule report
      - both
      - zero exceptions for each rule
-     - R20
+     - R26
    * - Scan shift simulation
      - both
      - every chain without a mismatch (6 at the partition, 28 at the top),
        no SRAM enabled in shift
-     - R20
+     - R26
    * - Flat timing
      - ``ifu_top`` with four partitions
-     - ``func`` register paths +55.7 ps setup and +9.2 ps hold, port paths
-       +89.4 ps and +12.5 ps; ``shift`` passes
-     - R20
+     - ``func`` register paths +61.4 ps setup and +8.9 ps hold, port paths
+       +46.8 ps and +12.9 ps; ``shift`` passes
+     - R26
    * - Partition input budgets (``make check-budgets``)
      - ``ifu_top`` with four partitions
      - every partition input at or above its minimum in both modes, least
-       margin 19.9 ps
-     - R20
+       margin 9.6 ps
+     - R26
    * - Standalone SDC check
      - both
      - every mode and corner read with no unmatched object, worst slack
        within 0.1 ps of sign-off's
-     - R20
+     - R26
    * - Notch check
      - ``ifu_top``
      - PASS, no pin, obstruction, shape or instance of the LEF or GDS in the
        notch
-     - R20
+     - R26
 
 These were not run on the delivered views:
 
@@ -930,7 +956,7 @@ These were not run on the delivered views:
      - The kit has no antenna rules.
    * - Crosstalk in sign-off
      - Sign-off analyses no crosstalk. The project's own delay and glitch
-       bounds fail (section *Release 2.1*), and the bounds leave out
+       bounds fail (section *Release 2.2*), and the bounds leave out
        inductance, the windows of other clocks and logical correlation.
    * - Chip-level timing with your parasitics
      - The views rest on the block's own extraction, with a ``BUFx4`` driver
