@@ -2143,7 +2143,10 @@ first floorplan on. They only tighten the kit.
      - M1 to M7
      - M1 to M6
 
-Scan flops have five signal pins, so every scan flop is padded. A report on each
+A clock net is above the last buffer level when it drives a clock buffer or
+inverter, also where it clocks a clock gate or a register as well, as the
+nets that carry the SRAM clock gates do. Scan flops have five signal pins, so
+every scan flop is padded. A report on each
 routed database lists the exceptions to each rule, and it must show none. Its
 results, with the congestion, timing and drop figures, are kept in the run
 records (``runs/``).
