@@ -210,8 +210,8 @@ This runs, in order:
 
 The die area goals and the crosstalk steps need the routed layouts, so CI
 leaves them to the whole run. The sign-off checks of the sources run beside
-the layout checks. CI took 8 minutes on 15 cores from a clean clone of
-commit ae5e606 with an empty home folder, while a release run shared the
+the layout checks. CI took 17 minutes on 15 cores from a clean clone of
+commit 1a925fc with an empty home folder, while a release run shared the
 machine, and it ends with a line that counts the two groups that passed and
 failed.
 
