@@ -899,12 +899,12 @@ Checks on the views
      - Run
    * - Sign-off (``signoff run``)
      - ``ifu_thread``
-     - every check passed but the bench steps, setup +45.6 ps, hold +8.9 ps
-     - R26
+     - SIGNOFF PASS with the release bars, setup +45.6 ps, hold +8.9 ps
+     - R27
    * - Sign-off (``signoff run``)
      - ``ifu_top``
-     - every check passed but the bench steps, setup +42.7 ps, hold +12.2 ps
-     - R26
+     - SIGNOFF PASS with the release bars, setup +42.7 ps, hold +12.2 ps
+     - R27
    * - Manufacturability rule report
      - both
      - zero exceptions for each rule

@@ -413,6 +413,24 @@ abstract, so both are estimates.
      - not kept
      - 0
      - 261.12 x 226.56 um, 12,371 cells
+   * - R27
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release, the same layout as R26
+     - +45.6
+     - 0
+     - +8.9
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,516 cells
+   * - R27
+     - ``ifu_top``
+     - GDS, sign-off PASS at release, the same layout as R26
+     - +42.7
+     - 0
+     - +12.2
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 12,371 cells
 
 Records
 -------
@@ -443,3 +461,4 @@ Records
 * *R24 repairs timed with switching neighbours*
 * *R25 release 2.1 from a fresh clone*
 * *R26 both levels with release 2.2's fixes*
+* *R27 release 2.2 from a fresh clone*

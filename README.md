@@ -8,7 +8,7 @@ one 256-bit decoded packet a cycle to the execution slots. Each thread has a
 The block is closed on ASAP7 at 900 MHz as the top `ifu_top` with four copies
 of one hardened thread partition, `ifu_thread`.
 
-![Routed top of release 2.0 with its spare groups in red and the 40 um that each covers, run R19](runs/pictures/r19_ifu_top_spares.png)
+![Routed top of release 2.2 with its spare groups in red and the 40 um that each covers, run R27](runs/pictures/r27_ifu_top_spares.png)
 
 Release 2.2 mends three faults of the RTL and one of the clock layer rule,
 and lays both levels out again (run R26). The issue turn now moves on past a
@@ -19,11 +19,12 @@ arbiter bounds the lines due at the fetch port, so a redirect that misses the
 decoded-packet cache reaches the issue port within 32 cycles under the
 workload. The clock nets that drive clock buffers and also clock the SRAM
 gates are now held to the trunk layers, and the rule report checks them. Each
-fault has a bench test or a bad case that failed before its fix. Run R26
-laid both levels out and recorded sign-off's figures. Its sign-off passed
-every check at both levels but the bench steps, which it ran with the
-`drop_bound` test from before the fetch port's bound, and every other own
-check passed but the two crosstalk bounds.
+fault has a bench test or a bad case that failed before its fix. Release
+2.2 is commit 1a925fc. Run R26 laid both levels out and recorded sign-off's
+figures, and run R27 built the release from a fresh clone: `signoff run
+--release` gave SIGNOFF PASS at `ifu_thread` and at `ifu_top`, and every
+other own check, its 46 bad inputs, flat timing, the hand-off views and the
+metal-only change trials passed, while the two crosstalk bounds failed.
 
 Release 2.1 is commit d143d76. It keeps release 2.0's layouts and adds the
 project's own crosstalk analysis to `make signoff`: a coupled extraction held
@@ -60,7 +61,7 @@ limits hold it as a die area goal at each level.
 
 ## Targets and results
 
-| Target | Specification | Release 2.2 (run R26) | Release 2.1 (runs R19 to R25) | Source |
+| Target | Specification | Release 2.2 (runs R26 and R27) | Release 2.1 (runs R19 to R25) | Source |
 | --- | --- | --- | --- | --- |
 | Core clock, setup at SS | 1.111 ns | partition +45.6 ps; top +42.7 ps | partition +42.7 ps; top +80.2 ps | sign-off |
 | Hold at FF, each mode | no negative slack; the repair aims at +3 ps | partition +8.9 ps; top +12.2 ps | partition +9.2 ps; top +12.3 ps | sign-off |
@@ -75,8 +76,8 @@ limits hold it as a die area goal at each level.
 | Redirect hit to issue | at most 5 cycles | 4 | 4 | bench |
 | Redirect miss to issue under the workload | at most 32 cycles | at most 27 cycles in eight workload programs | 33 to 36 cycles in the same eight programs, which the bench then did not run | bench `test=miss_bound` |
 | Spare cells | groups of 15 along the units; every point within 40 um of a group | partition 90 in 6 groups (0.72 %), worst point 35.8 um; top 285 in 19 groups, 39.0 um; none used | partition 90 in 6 groups (0.72 %), worst point 35.8 um; top 285 in 19 groups, 39.0 um; none used | `make check-spares` |
-| Cells added to the top after placement | as few as the causes need (run R16) | not yet measured on these layouts | 1,606 (117.7 um²): 99 setup, slew and fanout buffers, 1,387 hold cells, 118 clock tree buffers | `make added-cells` |
-| Cells added to the partition after placement |  | not yet measured on these layouts | 755 (74.5 um²), 3 hold cells after input ports | `make added-cells` |
+| Cells added to the top after placement | as few as the causes need (run R16) | 1,493 (114.6 um²): 104 setup, slew and fanout buffers, 1,287 hold cells, 100 clock tree buffers (run R27) | 1,606 (117.7 um²): 99 setup, slew and fanout buffers, 1,387 hold cells, 118 clock tree buffers | `make added-cells` |
+| Cells added to the partition after placement |  | 695 (71.0 um²), 3 hold cells after input ports (run R27) | 755 (74.5 um²), 3 hold cells after input ports | `make added-cells` |
 | Power at TT on the workload | below release 1.4's | partition 7.874 mW; top 47.7 mW | partition 8.007 mW; top 48.7 mW | sign-off |
 | Placed instances, whole design | about 106,000 | 62,435 (4 x 12,516 and 12,371) | 62,751 (4 x 12,576 and 12,447) | flow export |
 | Cell area |  | partition 2,318.0 um²; top 1,597.9 um² | partition 2,321.2 um²; top 1,641.5 um² | sign-off |
@@ -90,9 +91,9 @@ limits hold it as a die area goal at each level.
 | Notch and free tracks in the hand-off views | empty | nothing in the notch, no obstruction over a free track | nothing in the notch, no obstruction over a free track | `make handoff` |
 | Bad inputs of the own checks | each check fails | 46 of 46, with rules-clock-gate-trunk | 45 of 45 | `make check-cases` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass at both levels | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top, with the bench of commit ee75fc8 on the same RTL | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top | sign-off |
-| Coverage | 90 % of lines and branches | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top, with the bench of commit ee75fc8 | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top | sign-off |
-| A metal-only change on the release's spares | metal and vias only | not yet run with the top's change list on release 2.2's netlist | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M6 and V1 to V5 at the partition, M1 to M4 and V1 to V3 at the top, frozen check passed | `make eco-trials` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top (run R27) | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top | sign-off |
+| Coverage | 90 % of lines and branches | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top (run R27) | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top | sign-off |
+| A metal-only change on the release's spares | metal and vias only | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M5 and V1 to V4 at each level, frozen check passed (run R27) | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M6 and V1 to V5 at the partition, M1 to M4 and V1 to V3 at the top, frozen check passed | `make eco-trials` |
 
 Figures of paths through the SRAMs rest on their typical-only views and are
 estimates, as are the power figures, which add an assumed power for each
@@ -125,8 +126,8 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 - The issue inputs' two hold cells lie on the partition's worst setup path,
   which keeps +45.6 ps against release 1.4's +69.7 ps.
 - The top's hold cells on paths from its input ports into the line buffer
-  stay well above what those paths need at the 12 ps margin (748 against
-  304 of the median size in release 2.1, run R19). The crosstalk hold bound
+  (713 on 423 endpoints) stay well above what those paths need at the 12 ps
+  margin (394 of the median size, run R27, `make top-hold`). The crosstalk hold bound
   misses by 91.7 ps on the flat top's port paths (run R26), so it leaves no
   room to take cells off, and a margin of their own was not tried.
 - The partition's spare cells are 0.72 % of its placed cells, below the
@@ -242,7 +243,7 @@ failed.
 | `make prove-loop-mutant` | the proof of partition mutant 100 of seed 4 at the loop state's outputs, with its two tasks that must fail |
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
-cores, the build to GDS and every sign-off step took 52 minutes (run R25),
+cores, the build to GDS and every sign-off step took 104 minutes (run R27),
 10 of them in the crosstalk steps, while a CI run and other analyses shared
 the machine.
 
