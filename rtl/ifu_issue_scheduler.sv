@@ -29,46 +29,85 @@ module ifu_issue_scheduler
   logic issue_cached;
   logic issue_free;
   logic [THREADS-1:0] candidate;
-  logic [THREADS-1:0] hit_candidate;
-  logic [THREADS-1:0] turn_grant;
-  logic [1:0] turn_tid;
-  logic turn_found;
   logic [1:0] last_tid;
+
+  logic [THREADS-1:0] first_turn;
+  logic [1:0] first_turn_tid;
+  logic first_turn_found;
+  logic [THREADS-1:0] first_hit;
+  logic first_from_hit;
+  logic [THREADS-1:0] first_grant;
+  logic [1:0] first_tid;
+  logic first_found;
+
+  logic [THREADS-1:0] rest;
+  logic [THREADS-1:0] second_turn;
+  logic [1:0] second_turn_tid;
+  logic second_turn_found;
+  logic [THREADS-1:0] second_hit;
+  logic second_from_hit;
+  logic [THREADS-1:0] second_grant;
+  logic [1:0] second_tid;
+  logic second_found;
+
+  logic blocked;
   logic [THREADS-1:0] grant;
   logic [1:0] grant_tid;
-  logic [1:0] hit_tid;
+
+  function automatic logic [1:0] lowest(logic [THREADS-1:0] request);
+    lowest = 2'd0;
+    for (int t = THREADS - 1; t >= 0; t--) begin
+      if (request[t]) begin
+        lowest = 2'(t);
+      end
+    end
+  endfunction
 
   // skip a thread whose redirect is in its partition
   assign candidate = pk_valid & ~rd_valid;
-  assign hit_candidate = candidate & pk_hit;
 
-  ifu_top_round_robin u_round_robin (
+  // first choice: a redirect's packet that hit, else the turn
+  ifu_top_round_robin u_first_turn (
     .request(candidate),
     .last(last_tid),
-    .grant(turn_grant),
-    .index(turn_tid),
-    .found(turn_found)
+    .grant(first_turn),
+    .index(first_turn_tid),
+    .found(first_turn_found)
   );
 
-  // serve the packet of a redirect that hit first
-  always_comb begin
-    hit_tid = 2'd0;
-    for (int t = THREADS - 1; t >= 0; t--) begin
-      if (hit_candidate[t]) begin
-        hit_tid = 2'(t);
-      end
-    end
-  end
+  assign first_hit = candidate & pk_hit;
+  assign first_from_hit = first_hit != '0;
+  assign first_tid = first_from_hit ? lowest(first_hit) : first_turn_tid;
+  assign first_grant = first_from_hit ? (THREADS'(1) << lowest(first_hit)) : first_turn;
+  assign first_found = first_from_hit | first_turn_found;
 
-  assign grant_tid = (hit_candidate != '0) ? hit_tid : turn_tid;
-  assign grant = (hit_candidate != '0) ? (THREADS'(1) << hit_tid) : turn_grant;
+  // second choice, the same order without the first choice's thread
+  assign rest = candidate & ~first_grant;
+
+  ifu_top_round_robin u_second_turn (
+    .request(rest),
+    .last(last_tid),
+    .grant(second_turn),
+    .index(second_turn_tid),
+    .found(second_turn_found)
+  );
+
+  assign second_hit = rest & pk_hit;
+  assign second_from_hit = second_hit != '0;
+  assign second_tid = second_from_hit ? lowest(second_hit) : second_turn_tid;
+  assign second_grant = second_from_hit ? (THREADS'(1) << lowest(second_hit)) : second_turn;
+  assign second_found = second_from_hit | second_turn_found;
+
+  // Serve the second choice when a redirect of the first choice's thread is sampled at
+  // this edge. That redirect discards the packet, and the redirect port is a late input,
+  // so it only selects between two choices made without it.
+  assign blocked = redirect_valid & (redirect_tid == first_tid) & first_found;
+  assign grant = blocked ? second_grant : first_grant;
+  assign grant_tid = blocked ? second_tid : first_tid;
 
   // keep the late port inputs to a few gates
   assign issue_free = ~issue_valid | issue_ready;
-
-  for (genvar t = 0; t < THREADS; t++) begin : g_take
-    assign pk_take[t] = grant[t] & issue_free & ~(redirect_valid & (redirect_tid == 2'(t)));
-  end
+  assign pk_take = grant & {THREADS{issue_free}};
 
   // load the issue register
   always_ff @(posedge clk) begin
@@ -78,11 +117,16 @@ module ifu_issue_scheduler
     end else if (issue_free) begin
       issue_valid <= pk_take != '0;
 
-      // Move the turn past a thread whose take the redirect port blocked too.
-      // Its packet is discarded by that redirect, and a turn that stayed would
-      // grant it again while other threads wait.
-      if ((hit_candidate == '0) && turn_found) begin
-        last_tid <= turn_tid;
+      // Move the turn to a thread served in its turn, and past a thread whose take the
+      // redirect port blocked in its turn.
+      if (!blocked) begin
+        if (first_found && !first_from_hit) begin
+          last_tid <= first_tid;
+        end
+      end else if (second_found && !second_from_hit) begin
+        last_tid <= second_tid;
+      end else if (!first_from_hit) begin
+        last_tid <= first_tid;
       end
     end
   end
