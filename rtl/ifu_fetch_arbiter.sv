@@ -162,7 +162,10 @@ module ifu_fetch_arbiter
       last_tid <= 2'd3;
     end else if (port_free) begin
       fetch_valid <= grant_found;
-      if (grant_found) begin
+
+      // A first request that went ahead leaves the turn where it was, so the threads
+      // it passed keep their places.
+      if (grant_found && (first_requests == '0)) begin
         last_tid <= grant_tid;
       end
     end
