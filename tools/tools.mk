@@ -100,6 +100,10 @@ define scan_shift_sim
 	  if [ $$status -ne 0 ] || ! grep -q "^scan: PASS" sim.log; then echo "scan: FAIL $(2), see $(1)/sim.log"; exit 1; fi
 endef
 
+# one workload program on the simulator, for the miss sweep
+# sweep_workload FILES SEED LOG
+sweep_workload = $(SIM_EXE) sim -nospecify --threads 1 --top ifu_tb $(1) +test=workload +seed=$(2) > $(3) 2>&1
+
 # testbench run on the simulator
 # sim_bench DIR FILES PLUSARGS runs the bench top ifu_tb. The simulator exits 0
 # on a failed bench, so only a last line BENCH PASS passes.
