@@ -50,9 +50,11 @@ module ifu_issue_scheduler
   logic [1:0] second_tid;
   logic second_found;
 
+  logic [THREADS-1:0] redirected;
   logic blocked;
   logic [THREADS-1:0] grant;
-  logic [1:0] grant_tid;
+  logic [PACKET_BITS-1:0] first_packet;
+  logic [PACKET_BITS-1:0] second_packet;
 
   function automatic logic [1:0] lowest(logic [THREADS-1:0] request);
     lowest = 2'd0;
@@ -101,13 +103,18 @@ module ifu_issue_scheduler
   // Serve the second choice when a redirect of the first choice's thread is sampled at
   // this edge. That redirect discards the packet, and the redirect port is a late input,
   // so it only selects between two choices made without it.
-  assign blocked = redirect_valid & (redirect_tid == first_tid) & first_found;
-  assign grant = blocked ? second_grant : first_grant;
-  assign grant_tid = blocked ? second_tid : first_tid;
+  for (genvar t = 0; t < THREADS; t++) begin : g_redirected
+    assign redirected[t] = redirect_valid & (redirect_tid == 2'(t));
+  end
+
+  assign blocked = (first_grant & redirected) != '0;
+  assign grant = (first_grant & ~redirected) | (second_grant & {THREADS{blocked}});
 
   // keep the late port inputs to a few gates
   assign issue_free = ~issue_valid | issue_ready;
   assign pk_take = grant & {THREADS{issue_free}};
+  assign first_packet = pk_data[first_tid];
+  assign second_packet = pk_data[second_tid];
 
   // load the issue register
   always_ff @(posedge clk) begin
@@ -133,9 +140,9 @@ module ifu_issue_scheduler
 
   always_ff @(posedge clk) begin
     if (issue_free) begin
-      issue_packet <= pk_data[grant_tid];
-      issue_tid <= grant_tid;
-      issue_cached <= pk_cached[grant_tid];
+      issue_packet <= blocked ? second_packet : first_packet;
+      issue_tid <= blocked ? second_tid : first_tid;
+      issue_cached <= blocked ? pk_cached[second_tid] : pk_cached[first_tid];
     end
   end
 
