@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=redirects",
-      "+test=loops,redirect_turns",
+      "+test=loops,redirect_turns,issue_rhythm",
       "+test=loop_redirects",
       "+test=illegal",
       "+test=backpressure",

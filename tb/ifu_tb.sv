@@ -2973,6 +2973,149 @@ module ifu_tb;
     require_progress(100);
   endtask
 
+  // Redirect three threads at their own edges, each every spacing edges to the second packet
+  // of its cached loop, so that at spacing 3 a redirect is sampled at every edge. The thread
+  // left out has a packet ready throughout. Every edge that it waits must carry a packet of
+  // another thread, and at most one of each other thread's packets besides the hit targets.
+  task automatic cadence_trial(int left_out, int spacing, bit descending, int length);
+    int members[3];
+    longint counts[4];
+    bit redirected[4];
+    longint redirect_cycle[4];
+    longint served[4];
+    int in_turn[4];
+    int hit_targets;
+    int meanwhile;
+    longint last_served;
+    int waiting;
+    int worst;
+    int worst_after;
+    int redirects;
+    int followed;
+    int quick_targets;
+    bit reported;
+    quiet_redirects();
+    run_cycles(40);
+
+    // rhythm threads in round-robin order after the left-out thread, or against it
+    for (int i = 0; i < 3; i++) begin
+      members[i] = descending ? (left_out + 3 - i) % 4 : (left_out + 1 + i) % 4;
+    end
+    for (int t = 0; t < 4; t++) begin
+      counts[t] = exec.accepted[t];
+      redirected[t] = 0;
+      redirect_cycle[t] = -100;
+      served[t] = 0;
+      in_turn[t] = 0;
+      exec.cadence_member[t] = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      exec.cadence_member[members[i]] = 1;
+      exec.cadence_next[members[i]] = cycle + 1 + i;
+    end
+    exec.cadence_spacing = spacing;
+    exec.cadence_on = 1;
+    hit_targets = 0;
+    last_served = cycle;
+    worst = 0;
+    worst_after = 0;
+    redirects = 0;
+    followed = 0;
+    quick_targets = 0;
+    reported = 0;
+
+    // stop the redirects after length edges and let the last targets come
+    for (int i = 0; i < length + 10; i++) begin
+      if (i == length) begin
+        exec.cadence_on = 0;
+      end
+      next_cycle();
+
+      // classify the packet accepted at this edge, then the redirect sampled at it
+      for (int t = 0; t < 4; t++) begin
+        if (exec.accepted[t] != counts[t]) begin
+          counts[t] = exec.accepted[t];
+          served[t]++;
+          if (t == left_out) begin
+            last_served = cycle;
+            hit_targets = 0;
+            for (int u = 0; u < 4; u++) begin
+              in_turn[u] = 0;
+            end
+          end else if (redirected[t] && cycle - redirect_cycle[t] <= 5) begin
+            quick_targets++;
+            hit_targets++;
+          end else begin
+            in_turn[t]++;
+            if (in_turn[t] > 1 && !reported) begin
+              fail($sformatf("spacing %0d: thread %0d waited for two in-turn packets of thread %0d", spacing,
+                             left_out, t));
+              reported = 1;
+            end
+          end
+          redirected[t] = 0;
+        end
+        if (last_redirect_cycle[t] == cycle) begin
+          redirects++;
+          if (redirected[t] && cycle - redirect_cycle[t] <= 3) begin
+            followed++;
+          end
+          redirected[t] = 1;
+          redirect_cycle[t] = cycle;
+        end
+      end
+
+      // no edge without a packet while the left-out thread waits
+      waiting = int'(cycle - last_served);
+      meanwhile = hit_targets;
+      for (int u = 0; u < 4; u++) begin
+        meanwhile += in_turn[u];
+      end
+      if (i < length && waiting > worst) begin
+        worst = waiting;
+      end else if (waiting > worst_after) begin
+        worst_after = waiting;
+      end
+      if (waiting > meanwhile && !reported) begin
+        fail($sformatf("spacing %0d: no packet accepted at this edge while thread %0d waited, after %0d packets of other threads in its wait, %0d of them hit targets",
+                       spacing, left_out, meanwhile, hit_targets));
+        reported = 1;
+      end
+    end
+    $display("cycle %0d: threads %0d %0d %0d redirected every %0d edges, %0d redirects, %0d targets within 5 cycles, issued %0d %0d %0d %0d, thread %0d waited at most %0d edges in a row, %0d after the redirects",
+             cycle, members[0], members[1], members[2], spacing, redirects, quick_targets, served[0], served[1],
+             served[2], served[3], left_out, worst, worst_after);
+
+    // A target can come only where the thread's next redirect is at least four edges later.
+    // The rule holds only for targets that hit, so most of those must have.
+    if (quick_targets < (redirects - followed) * 3 / 4) begin
+      fail($sformatf("spacing %0d: only %0d of %0d targets with room came within 5 cycles", spacing, quick_targets,
+                     redirects - followed));
+    end
+    resume_redirects();
+  endtask
+
+  // each thread left out at each spacing, all four looping from their caches
+  task automatic run_issue_rhythm();
+    build_programs("loop_of_eight");
+    exec.redirect_per_mille = 0;
+    power_on_reset();
+    configure(4'hF, 1);
+    run_with_progress(400, "loops of eight packets from the cache");
+    for (int t = 0; t < 4; t++) begin
+      exec.rhythm_target[t] = programs[t].packet_starts[3];
+    end
+    for (int spacing = 3; spacing <= 6; spacing++) begin
+      for (int left_out = 0; left_out < 4; left_out++) begin
+        cadence_trial(left_out, spacing, 0, 500);
+        cadence_trial(left_out, spacing, 1, 500);
+      end
+      report_progress($sformatf("three threads redirected every %0d edges", spacing));
+    end
+    check_counters();
+    require_progress(100);
+  endtask
+
   // Assert the core reset 2.25 to 4.8 hclk cycles into word writes and reads. Every access
   // still waiting for its acknowledge at an edge with the core reset asserted ends with
   // ERROR, and a write is never performed.
@@ -3217,6 +3360,7 @@ module ifu_tb;
         "four_word": run_four_word();
         "cache_disable": run_cache_disable();
         "redirect_turns": run_redirect_turns();
+        "issue_rhythm": run_issue_rhythm();
         "reset_in_wait": run_reset_in_wait();
         "miss_bound": run_miss_bound();
         default: fail($sformatf("unknown test %s", tests[i]));

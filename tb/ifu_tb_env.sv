@@ -340,6 +340,13 @@ package ifu_tb_env;
     longint rhythm_next;
     bit [29:0] rhythm_target[4];
 
+    // directed redirects of several threads, each every cadence_spacing edges from its own
+    // first edge, to its rhythm target
+    bit cadence_on;
+    bit cadence_member[4];
+    int cadence_spacing;
+    longint cadence_next[4];
+
     // redirects whose cause is the stale packet
     int stale_cause_percent;
     longint stale_accept_cycle[4];
@@ -403,6 +410,8 @@ package ifu_tb_env;
       rhythm_gap = 2;
       rhythm_next_index = 0;
       rhythm_next = 0;
+      cadence_on = 0;
+      cadence_spacing = 3;
       stale_cause_percent = 0;
       worst_hit_latency = 0;
       hit_redirects = 0;
@@ -424,6 +433,7 @@ package ifu_tb_env;
         trust_cycle[t] = 0;
         accepted[t] = 0;
         redirects_on[t] = 1;
+        cadence_member[t] = 0;
       end
       core_reset(0);
     endfunction
@@ -480,6 +490,7 @@ package ifu_tb_env;
       end
       storm_on = 0;
       rhythm_on = 0;
+      cadence_on = 0;
       issued_count = 0;
       issue_ready = 0;
       redirect_valid = 0;
@@ -982,6 +993,18 @@ package ifu_tb_env;
         redirect_pc = {rhythm_target[redirect_tid], models[redirect_tid].tag - 2'd1};
         rhythm_next_index = 1 - rhythm_next_index;
         rhythm_next = cycle + 1 + rhythm_gap;
+      end
+
+      // Redirect each cadence thread at its own edges, caused by its last packet
+      if (chosen < 0 && !redirect_valid && cadence_on) begin
+        for (int t = 0; t < 4; t++) begin
+          if (!redirect_valid && cadence_member[t] && cycle + 1 >= cadence_next[t]) begin
+            redirect_valid = 1;
+            redirect_tid = 2'(t);
+            redirect_pc = {rhythm_target[t], models[t].tag - 2'd1};
+            cadence_next[t] = cycle + 1 + cadence_spacing;
+          end
+        end
       end
 
       // Hold issue while a redirect is three packets late, so that no fourth later packet
