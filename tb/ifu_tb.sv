@@ -255,6 +255,64 @@ module ifu_tb;
     end
   endfunction
 
+  // Fetch turns. A restarted thread's first request is known from its address, as above.
+  // Between its acceptance and that of the thread's next line, every other thread may have
+  // at most one request accepted that is not its own first after a restart. The check
+  // takes the next line as requested at once, which holds while the fetch lead is above 1.
+  typedef struct {
+    longint cycle;
+    bit [1:0] tid;
+    bit [31:0] pc;
+    bit first;
+  } fetch_record_t;
+
+  bit fetch_turn_checks = 0;
+  bit second_due[4];
+  longint first_request_cycle[4];
+  longint second_request_cycle[4];
+  int turns_taken[4][4];
+  int turn_faults = 0;
+  fetch_record_t fetch_records[$];
+
+  function void check_fetch_turn(bit [1:0] tid, bit [31:0] pc);
+    fetch_record_t entry;
+    bit first;
+    first = pc[4:0] != 5'd0 || pc[31:5] != last_fetch_line[tid] + 27'd1;
+
+    // count the turns taken while a second request waits
+    for (int t = 0; t < 4; t++) begin
+      if (second_due[t] && t != int'(tid) && !first) begin
+        turns_taken[t][tid]++;
+        if (turns_taken[t][tid] == 2) begin
+          turn_faults++;
+          fail($sformatf("thread %0d request 0x%08h is its second since thread %0d's first request at cycle %0d, ahead of that thread's next line",
+                         tid, pc, t, first_request_cycle[t]));
+        end
+      end
+    end
+    if (second_due[tid] && !first) begin
+      second_due[tid] = 0;
+      second_request_cycle[tid] = cycle;
+    end
+    if (first) begin
+      second_due[tid] = 1;
+      first_request_cycle[tid] = cycle;
+      second_request_cycle[tid] = -1;
+      for (int u = 0; u < 4; u++) begin
+        turns_taken[tid][u] = 0;
+      end
+    end
+
+    entry.cycle = cycle;
+    entry.tid = tid;
+    entry.pc = pc;
+    entry.first = first;
+    fetch_records.push_back(entry);
+    if (fetch_records.size() > 200) begin
+      void'(fetch_records.pop_front());
+    end
+  endfunction
+
   // Observe the transfers of each edge
   bit fetch_waiting = 0;
   bit [31:0] waiting_fetch_pc;
@@ -334,6 +392,9 @@ module ifu_tb;
       fetch_taken = fetch_valid === 1'b1 && fetch_ready;
       line_taken = line_valid && line_ready === 1'b1;
       if (fetch_taken) begin
+        if (fetch_turn_checks) begin
+          check_fetch_turn(fetch_tid, fetch_pc);
+        end
         icache.fetch_taken(cycle, fetch_tid, fetch_pc);
         thread_fetches[fetch_tid]++;
         if (fetch_pc[4:0] != 5'd0 || fetch_pc[31:5] != last_fetch_line[fetch_tid] + 27'd1) begin
@@ -355,6 +416,7 @@ module ifu_tb;
       if (redirect_valid) begin
         last_redirect_cycle[redirect_tid] = cycle;
         redirect_since_request[redirect_tid] = 1;
+        second_due[redirect_tid] = 0;
         exec.redirect_sampled(cycle, redirect_tid, redirect_pc,
                               issue_valid === 1'b1 && !issue_ready && issue_tid == redirect_tid);
         if (fetch_taken && fetch_tid == redirect_tid && line_taken && line_tid == redirect_tid) begin
@@ -577,6 +639,10 @@ module ifu_tb;
         end
         "straight": begin
           programs[t].straight(400);
+          programs[t].wrap();
+        end
+        "long_straight": begin
+          programs[t].straight(24000);
           programs[t].wrap();
         end
         default: programs[t].workload(400);
@@ -3116,6 +3182,253 @@ module ifu_tb;
     require_progress(100);
   endtask
 
+  // Packet index of each thread's latest target, from which its stream goes on
+  int stream_index[4];
+
+  // Choose a target 20 packets past the given one, beyond any packet that packet select can
+  // have passed, so that it misses the packet cache. It lies off word 0, so that its first
+  // request shows. A crossing target is the last word of its line and continues into the next.
+  function automatic int fresh_target(int tid, int after, bit crossing);
+    int last;
+    bit [29:0] pc;
+    last = programs[tid].packet_starts.size() - 2;
+    for (int i = after + 20; i < last; i++) begin
+      pc = programs[tid].packet_starts[i];
+      if (crossing ? pc[2:0] == 3'd7 && programs[tid].packet_starts[i + 1] != pc + 30'd1 : pc[2:0] != 3'd0) begin
+        return i;
+      end
+    end
+    return last;
+  endfunction
+
+  // Find the thread's next packet, searching from its latest target on and then from the start
+  function automatic int stream_position(int tid);
+    int last;
+    last = programs[tid].packet_starts.size() - 2;
+    for (int i = stream_index[tid]; i < last; i++) begin
+      if (programs[tid].packet_starts[i] == exec.models[tid].pc) begin
+        return i;
+      end
+    end
+    for (int i = 0; i < stream_index[tid]; i++) begin
+      if (programs[tid].packet_starts[i] == exec.models[tid].pc) begin
+        return i;
+      end
+    end
+    return stream_index[tid];
+  endfunction
+
+  // Redirect the threads of the plan to targets that miss, each at its offset from edge k,
+  // where the crossing thread's last redirect goes to a target that needs two lines. A
+  // thread may come twice, and then its later redirect wins. The fetch turn check runs
+  // throughout, and each target must reach the issue port within 32 cycles.
+  task automatic fetch_turn_trial(int crossing, int plan_tid[6], int plan_offset[6], int plan_count,
+                                  output int crossing_latency, output int other_latency);
+    bit [29:0] targets[6];
+    longint edges[6];
+    bit final_redirect[6];
+    int index[4];
+    longint counts[4];
+    longint measured_edge[4];
+    bit [29:0] measured_target[4];
+    int latency[4];
+    longint k;
+    longint earliest;
+    longint next_line;
+    int pending;
+    bit sent;
+    string plan;
+    string order;
+    quiet_redirects();
+    run_cycles(80);
+
+    // plan the redirect edges, the earliest one edge from now
+    earliest = 0;
+    for (int i = 0; i < plan_count; i++) begin
+      if (plan_offset[i] < earliest) begin
+        earliest = plan_offset[i];
+      end
+    end
+    k = cycle + 1 - earliest;
+    for (int t = 0; t < 4; t++) begin
+      index[t] = stream_position(t);
+      latency[t] = -1;
+      measured_edge[t] = -1;
+    end
+    plan = "";
+    for (int i = 0; i < plan_count; i++) begin
+      final_redirect[i] = 1;
+      for (int j = i + 1; j < plan_count; j++) begin
+        if (plan_tid[j] == plan_tid[i]) begin
+          final_redirect[i] = 0;
+        end
+      end
+      index[plan_tid[i]] = fresh_target(plan_tid[i], index[plan_tid[i]], plan_tid[i] == crossing && final_redirect[i]);
+      targets[i] = programs[plan_tid[i]].packet_starts[index[plan_tid[i]]];
+      edges[i] = k + plan_offset[i];
+      if (final_redirect[i]) begin
+        measured_edge[plan_tid[i]] = edges[i];
+        measured_target[plan_tid[i]] = targets[i];
+      end
+      plan = {plan, $sformatf(" %0d@k%s%0d", plan_tid[i], plan_offset[i] < 0 ? "" : "+", plan_offset[i])};
+    end
+    for (int t = 0; t < 4; t++) begin
+      stream_index[t] = index[t];
+    end
+
+    // send each redirect at its edge and time the target of each thread's last one
+    pending = 0;
+    for (int t = 0; t < 4; t++) begin
+      if (measured_edge[t] >= 0) begin
+        pending++;
+      end
+    end
+    for (int step = 0; step < 300 && pending > 0; step++) begin
+      for (int i = 0; i < plan_count; i++) begin
+        if (edges[i] == cycle + 1) begin
+          sent = exec.request_redirect(plan_tid[i], targets[i], 0) ||
+                 exec.request_redirect_again(plan_tid[i], targets[i]);
+          if (!sent) begin
+            fail($sformatf("thread %0d could not be redirected at cycle %0d", plan_tid[i], edges[i]));
+          end
+        end
+      end
+      next_cycle();
+      for (int i = 0; i < plan_count; i++) begin
+        if (cycle == edges[i] && last_redirect_cycle[plan_tid[i]] != edges[i]) begin
+          fail($sformatf("thread %0d redirect missed its edge %0d", plan_tid[i], edges[i]));
+        end
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (cycle == measured_edge[t]) begin
+          counts[t] = exec.accepted[t];
+        end else if (measured_edge[t] >= 0 && cycle > measured_edge[t] && latency[t] < 0 &&
+                     exec.accepted[t] != counts[t]) begin
+          latency[t] = int'(cycle - measured_edge[t]);
+          pending--;
+        end
+      end
+    end
+
+    // show the requests from the crossing thread's redirect to its next line
+    next_line = second_request_cycle[crossing];
+    order = "";
+    foreach (fetch_records[i]) begin
+      if (fetch_records[i].cycle >= measured_edge[crossing] && (next_line < 0 || fetch_records[i].cycle <= next_line + 1)) begin
+        order = {order, $sformatf(" k+%0d:%0d%s", fetch_records[i].cycle - measured_edge[crossing], fetch_records[i].tid,
+                                  fetch_records[i].first ? "f" :
+                                  fetch_records[i].cycle == next_line && fetch_records[i].tid == crossing ? "n" : "")};
+      end
+    end
+    $display("cycle %0d: redirects%s, thread %0d to 0x%08h, latencies %0d %0d %0d %0d, requests%s", cycle, plan,
+             crossing, {measured_target[crossing], 2'b00}, latency[0], latency[1], latency[2], latency[3], order);
+
+    for (int t = 0; t < 4; t++) begin
+      if (measured_edge[t] < 0) begin
+        continue;
+      end
+      if (latency[t] < 0) begin
+        fail($sformatf("thread %0d target of the redirect at cycle %0d never issued", t, measured_edge[t]));
+      end else if (latency[t] <= 5) begin
+        fail($sformatf("thread %0d target 0x%08h issued %0d cycles after its redirect, so it hit the packet cache",
+                       t, {measured_target[t], 2'b00}, latency[t]));
+      end else if (latency[t] > 32) begin
+        fail($sformatf("thread %0d redirect at cycle %0d to 0x%08h, which missed, took %0d cycles, above 32", t,
+                       measured_edge[t], {measured_target[t], 2'b00}, latency[t]));
+      end
+    end
+    crossing_latency = latency[crossing];
+    other_latency = 0;
+    for (int t = 0; t < 4; t++) begin
+      if (t != crossing && latency[t] > other_latency) begin
+        other_latency = latency[t];
+      end
+    end
+    resume_redirects();
+  endtask
+
+  // Each thread in turn crosses a line at its target while a follower restarts one to six
+  // edges later. The other two restart ahead of them, some twice, to keep the fetch port busy
+  // and to leave the turn in different places.
+  task automatic run_fetch_turns();
+    int plan_tid[6];
+    int plan_offset[6];
+    int plan_count;
+    int crossing_latency;
+    int other_latency;
+    int worst_crossing;
+    int worst_other;
+    int trials;
+    int faulted;
+    int faults_before;
+    int follower;
+    int others[2];
+    build_programs("long_straight");
+    exec.redirect_per_mille = 0;
+    fetch_turn_checks = 1;
+    power_on_reset();
+    configure(4'hF, 1);
+    for (int t = 0; t < 4; t++) begin
+      stream_index[t] = 0;
+    end
+    run_with_progress(600, "straight code");
+    $display("requests are listed as k+edge:thread, f for a first request after a restart, n for the crossing thread's next line");
+    worst_crossing = 0;
+    worst_other = 0;
+    trials = 0;
+    faulted = 0;
+    for (int shape = 0; shape < 4; shape++) begin
+      for (int crossing = 0; crossing < 4; crossing++) begin
+        for (int step = 1; step < 4; step++) begin
+          for (int delay = 1; delay <= 6; delay++) begin
+            follower = (crossing + step) % 4;
+            others[0] = (follower + 1) % 4 == crossing ? (follower + 2) % 4 : (follower + 1) % 4;
+            others[1] = 6 - crossing - follower - others[0];
+            case (shape)
+              0: begin
+                plan_tid = '{others[0], others[1], crossing, follower, 0, 0};
+                plan_offset = '{-1 - delay % 3, -4, 0, delay, 0, 0};
+                plan_count = 4;
+              end
+              1: begin
+                plan_tid = '{others[0], others[1], follower, others[0], crossing, follower};
+                plan_offset = '{-12, -11, -10, -2, 0, delay};
+                plan_count = 6;
+              end
+              2: begin
+                plan_tid = '{others[0], others[1], crossing, follower, others[0], 0};
+                plan_offset = '{-9, -8, 0, delay, delay + 1, 0};
+                plan_count = 5;
+              end
+              default: begin
+                plan_tid = '{others[0], others[1], follower, others[1], crossing, follower};
+                plan_offset = '{-7, -6, -5, -1, 0, delay};
+                plan_count = 6;
+              end
+            endcase
+            faults_before = turn_faults;
+            fetch_turn_trial(crossing, plan_tid, plan_offset, plan_count, crossing_latency, other_latency);
+            trials++;
+            if (turn_faults != faults_before) begin
+              faulted++;
+            end
+            if (crossing_latency > worst_crossing) begin
+              worst_crossing = crossing_latency;
+            end
+            if (other_latency > worst_other) begin
+              worst_other = other_latency;
+            end
+          end
+        end
+        report_progress($sformatf("shape %0d, thread %0d crossing a line at its target", shape, crossing));
+      end
+    end
+    $display("fetch turns: %0d trials, %0d with a thread served twice before a second request, worst latency %0d cycles for a crossing target and %0d for the others",
+             trials, faulted, worst_crossing, worst_other);
+    check_counters();
+    require_progress(100);
+  endtask
+
   // Assert the core reset 2.25 to 4.8 hclk cycles into word writes and reads. Every access
   // still waiting for its acknowledge at an edge with the core reset asserted ends with
   // ERROR, and a write is never performed.
@@ -3284,6 +3597,8 @@ module ifu_tb;
     enabled = 0;
     fetch_closed = 4'hF;
     port_bound_checks = 0;
+    fetch_turn_checks = 0;
+    fetch_records.delete();
     redirect_since_request = 4'hF;
     lines_due_edges = 0;
     most_lines_due = 0;
@@ -3293,6 +3608,7 @@ module ifu_tb;
       last_fetch_line[t] = 0;
       fetch_restarts[t] = 0;
       last_redirect_cycle[t] = -10000;
+      second_due[t] = 0;
     end
     test_start_ns = $realtime;
   endtask
@@ -3361,6 +3677,7 @@ module ifu_tb;
         "cache_disable": run_cache_disable();
         "redirect_turns": run_redirect_turns();
         "issue_rhythm": run_issue_rhythm();
+        "fetch_turns": run_fetch_turns();
         "reset_in_wait": run_reset_in_wait();
         "miss_bound": run_miss_bound();
         default: fail($sformatf("unknown test %s", tests[i]));

@@ -872,6 +872,22 @@ package ifu_tb_env;
       return 1;
     endfunction
 
+    // Directed redirect of a thread whose last redirect has not issued its target yet. Its
+    // cause is the same packet as that redirect's, since a later redirect wins.
+    function bit request_redirect_again(int tid, bit [29:0] target);
+      if (!started[tid] || pending[tid].active || eligible[tid]) begin
+        return 0;
+      end
+      pending[tid].active = 1;
+      pending[tid].cause_tag = last_tag[tid];
+      pending[tid].cause_cycle = last_accept_cycle[tid];
+      pending[tid].later = 0;
+      pending[tid].planned = 0;
+      pending[tid].target = target;
+      pending[tid].ready_low = 0;
+      return 1;
+    endfunction
+
     function bit cached_target(int tid, output bit [29:0] target);
       acceptance_t candidates[$];
       for (int i = 0; i < recent[tid].size(); i++) begin
