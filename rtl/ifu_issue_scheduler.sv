@@ -50,9 +50,8 @@ module ifu_issue_scheduler
   logic [1:0] second_tid;
   logic second_found;
 
-  logic [THREADS-1:0] redirected;
+  logic [THREADS-1:0][THREADS-1:0] redirected_take;
   logic blocked;
-  logic [THREADS-1:0] grant;
   logic [PACKET_BITS-1:0] first_packet;
   logic [PACKET_BITS-1:0] second_packet;
 
@@ -103,16 +102,24 @@ module ifu_issue_scheduler
   // Serve the second choice when a redirect of the first choice's thread is sampled at
   // this edge. That redirect discards the packet, and the redirect port is a late input,
   // so it only selects between two choices made without it.
-  for (genvar t = 0; t < THREADS; t++) begin : g_redirected
-    assign redirected[t] = redirect_valid & (redirect_tid == 2'(t));
+  // The takes for each thread the redirect may name are formed from the early signals,
+  // and the port inputs select among them last.
+  for (genvar t = 0; t < THREADS; t++) begin : g_take
+    for (genvar u = 0; u < THREADS; u++) begin : g_named
+      if (u == t) begin : g_own
+        assign redirected_take[t][u] = 1'b0;
+      end else begin : g_other
+        assign redirected_take[t][u] = first_grant[u] ? second_grant[t] : first_grant[t];
+      end
+    end
+
+    assign pk_take[t] = issue_free & (redirect_valid ? redirected_take[t][redirect_tid] : first_grant[t]);
   end
 
-  assign blocked = (first_grant & redirected) != '0;
-  assign grant = (first_grant & ~redirected) | (second_grant & {THREADS{blocked}});
+  assign blocked = redirect_valid & first_grant[redirect_tid];
 
   // keep the late port inputs to a few gates
   assign issue_free = ~issue_valid | issue_ready;
-  assign pk_take = grant & {THREADS{issue_free}};
   assign first_packet = pk_data[first_tid];
   assign second_packet = pk_data[second_tid];
 
