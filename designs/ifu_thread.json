@@ -55,13 +55,13 @@
     "plusargs": [
       "+test=workload",
       "+test=redirects",
-      "+test=loops,redirect_turns",
+      "+test=loops,redirect_turns,issue_rhythm",
       "+test=loop_redirects",
       "+test=illegal",
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset,fabric_reset,reset_in_wait",
-      "+test=drop_bound,miss_bound",
+      "+test=drop_bound,miss_bound,fetch_turns",
       "+test=invalidate",
       "+test=four_word",
       "+test=cache_disable"
