@@ -248,8 +248,8 @@ Fetch request
 The block presents ``fetch_valid`` with ``fetch_pc`` and ``fetch_tid`` and holds
 them unchanged until an edge at which ``fetch_ready`` is high. It never
 withdraws a request except at a core reset. The first request of a thread after
-it restarts goes ahead of the other threads' requests, and the rest share the
-port in round-robin order. A new request is presented only while fewer than
+it restarts goes ahead of the other threads' requests and leaves their turns
+as they were, and the rest share the port in round-robin order. A new request is presented only while fewer than
 ten earlier requests are presented or accepted without their line taken, so
 that a restarted thread's line waits behind few others at the line-return port.
 The first request of a thread that has no line due may go beyond that.
@@ -288,7 +288,10 @@ The threads take turns at the issue port in round-robin order, and the turn
 moves on past each thread served and past a thread whose redirect is sampled
 in its turn. A thread with a packet ready therefore waits
 for at most one packet of each other thread. Only the target packet of a
-redirect that hit the decoded-packet cache goes ahead of the turn.
+redirect that hit the decoded-packet cache goes ahead of the turn. At an edge
+that samples a redirect of a thread, no packet of that thread enters the issue
+port, and the next packet in that order enters in its place, so the port is
+not left empty while another thread has a packet ready.
 
 Packets
 -------

@@ -682,8 +682,10 @@ Each thread has a holding register for one request. A partition's request
 (``fr_valid``, ``fr_pc``) is taken into it while it is empty (``fr_take``). The
 arbiter moves one held request a cycle to the fetch port register when the port
 register is empty or is accepted at that edge. The first request of a thread
-after its flush goes first, and the other requests take turns in round-robin
-order. The port register drives ``fetch_valid``, ``fetch_pc`` (``fr_pc``
+after its flush goes first and leaves the turn where it was, and the other
+requests take turns in round-robin order. A thread waiting for its turn is
+therefore passed by at most one request of each other thread, besides first
+requests. The port register drives ``fetch_valid``, ``fetch_pc`` (``fr_pc``
 unchanged) and ``fetch_tid`` and holds them until ``fetch_ready``. A presented
 request is never withdrawn except by a core reset.
 
@@ -776,23 +778,31 @@ Scheduler and issue
 -------------------
 
 The issue register is the issue port. It loads when it is empty or when
-``issue_ready`` is high. The scheduler grants one partition among those with
-``pk_valid`` whose redirect is not in the redirect register:
+``issue_ready`` is high (``free``). The scheduler takes the partitions with
+``pk_valid`` whose redirect is not in the redirect register in this order:
 
 1. a partition with ``pk_hit`` (the target packet of a redirect that hit the
    cache) first, the lowest-numbered if there are several,
-2. otherwise round-robin order, which moves on past each partition granted.
+2. then round-robin order from the turn.
 
-The take is ``pk_take[T] = grant[T] & free & !(redirect_valid &
-redirect_tid == T)``, where ``free`` means the issue register loads at this
-edge. The redirect port is a late input, so it only blocks the take and does not
-enter the grant. In a cycle in which it blocks the granted partition, no
-packet is taken, and the turn still moves on past that partition, whose packet
-the redirect discards. Two threads redirected in turn can thus never hold the
-turn between them. The top never takes a packet of a thread in the cycle in which
-that thread's ``rd_valid`` is high, and it never drops a packet it took. The
-issue register shows the partition's ``pk_data`` unchanged and keeps
-``pk_cached`` beside it for the hit counter.
+It makes two choices from these early signals: the first in that order, and
+the first of the same order without the first choice's partition. The
+redirect port is a late input, so it only selects between the two. The
+second choice is granted when ``redirect_valid`` is high with
+``redirect_tid`` naming the first choice's thread, since that redirect
+discards the packet, and the first choice is granted otherwise. The take is
+``pk_take[T] = grant[T] & free``, so a redirect never leaves the issue
+register empty while another partition has a packet.
+
+The turn moves on to a partition granted in round-robin order, and past a
+first choice of round-robin order whose take the redirect blocked. A grant of
+``pk_hit`` leaves the turn where it was. Two threads redirected in turn can
+thus never hold the turn between them, and threads redirected to hit targets
+in any rhythm cannot hold the port. The top never takes a packet of a thread
+in the cycle in which that thread's ``rd_valid`` is high or its redirect is
+sampled, and it never drops a packet it took. The issue register shows the
+partition's ``pk_data`` unchanged and keeps ``pk_cached`` beside it for the
+hit counter.
 
 ``iss_acc[T]`` is registered ``issue_valid & issue_ready & issue_tid == T``. The
 partition sees it one cycle after the acceptance, in the order in which it
@@ -1220,12 +1230,11 @@ Redirect that misses, and a line returned to issue
 
 The planned stages below assume the instruction cache of the workload, which
 returns a line six cycles after it accepts the request, and ``fetch_ready`` high.
-The testbench does not time these stages. It checks the whole path under the
-workload against the limit of *Medaka-IFU interface*, section *Performance*,
-which adds to these 18 cycles the first requests of other restarted threads at
-the fetch port, the lines due ahead of the target's line at the line-return
-port (about ten, section *Fetch arbiter*), the other threads' turns at the
-issue port and a target packet that spans two lines.
+They take 18 cycles for a target packet in one line with no other traffic. The
+budget after them adds what the other threads can add, up to the limit of 32
+cycles of *Medaka-IFU interface*, section *Performance*. The testbench does
+not time these stages. It checks the whole path under the workload against
+that limit.
 
 .. list-table::
    :header-rows: 1
@@ -1275,6 +1284,51 @@ issue port and a target packet that spans two lines.
    * - ``L+7``
      - port
      - Execution accepts the packet, 18 cycles after the redirect.
+
+The other threads add to these stages, and the 32 cycles are budgeted as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Part
+     - Cycles
+     - Reason
+   * - Stages above
+     - 18
+     - Fixed by the pipelines.
+   * - First requests of other restarted threads ahead of the target's
+     - 3
+     - One cycle each for the three other threads restarted around the
+       same edge. They leave the turn where it was.
+   * - Second line of a target packet that crosses into the next line
+     - 4
+     - Its request waits for at most one request of each other thread in
+       turn, and its line follows theirs at the line-return port.
+   * - Other threads' packets at the issue port
+     - 3
+     - One packet of each other thread (section *Scheduler and issue*).
+   * - Line return and line buffer
+     - 4
+     - What is left. See below.
+   * - Total
+     - 32
+     -
+
+With ``line_ready`` high at every edge the cache returns each line exactly
+six cycles after it accepted it, so the lines due ahead of the target's line
+do not delay it. Each edge at which ``line_ready`` is low delays every line
+still due by one edge. The port bound of 10 keeps at most nine lines ahead of
+an ordinary request, and six of them return while the request is in the
+cache, so at most three such delays stand ahead of it. A first request that
+passes the bound can have twelve ahead. A line of the target that meets a
+delivery read goes through the SRAMs, which adds two cycles, and more while
+the reads go on. The design does not bound these last parts, or first
+requests of threads redirected again, since they depend on the traffic.
+The parts do not all reach their budgets in one redirect, and the testbench
+checks the whole path. Its workload keeps ``line_ready`` high and at most
+nine lines due, so it does not reach the line-return part.
 
 Hardware loops
 ==============
@@ -2711,7 +2765,7 @@ run the same twelve runs:
    * - 2
      - ``redirects``
    * - 3
-     - ``loops``, ``redirect_turns``
+     - ``loops``, ``redirect_turns``, ``issue_rhythm``
    * - 4
      - ``loop_redirects``
    * - 5
@@ -2723,7 +2777,7 @@ run the same twelve runs:
    * - 8
      - ``core_reset``, ``fabric_reset``, ``reset_in_wait``
    * - 9
-     - ``drop_bound``, ``miss_bound``
+     - ``drop_bound``, ``miss_bound``, ``fetch_turns``
    * - 10
      - ``invalidate``
    * - 11
@@ -2735,6 +2789,32 @@ run the same twelve runs:
 every second edge to a packet of its cached loop. It fails when another thread
 with a packet ready waits for more than one packet or turn of each other
 thread, besides the hit targets (*Medaka-IFU interface*, section *Issue*).
+
+``test=issue_rhythm`` redirects three threads at their own edges, one edge
+apart, each every 3, 4, 5 or 6 edges, to the second packet of its cached
+loop, while the fourth thread keeps issuing from its cache. Every thread is
+left out in turn, at every spacing and with the other three in both orders,
+in 32 trials of 500 edges. While the left-out thread waits, the test fails at
+an edge that accepts no packet, and when the thread waits for more than one
+packet of each other thread in turn, besides the hit targets. At spacings
+of 4 to 6, at least three quarters of the targets must issue within five
+cycles, so that the case is the hit case. At a spacing of 3 each thread's
+next redirect discards its target, so only each thread's last redirect
+counts.
+
+``test=fetch_turns`` times a restarted thread whose target packet crosses
+into the next line against other threads' first requests. Each thread in turn
+is redirected to the last word of a line that misses its cache, in code
+without branches, with ``FETCH_LEAD`` at 8. A second thread is redirected 1
+to 6 edges later, and the other two restart ahead of them, in 288 trials. At
+the fetch port the test fails when, between a restarted thread's first
+request and its next line, another thread has two requests accepted that are
+not its first after a restart (*Medaka-IFU interface*, section *Fetch
+request*). A first request is told by an address that is not the next line,
+and the targets lie off word 0. Every target must issue 6 to 32 cycles after
+its redirect. The instruction cache returns every line six cycles after the
+request and ``line_ready`` stays high, so the port bound is not reached in
+this test.
 
 ``test=reset_in_wait`` asserts the core reset 2.25 to 4.8 ``hclk`` cycles into
 21 word writes and 21 word reads. Every access still waiting for its
