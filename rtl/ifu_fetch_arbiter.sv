@@ -33,6 +33,7 @@ module ifu_fetch_arbiter
   logic [THREADS-1:0][5:0] dropped;
   logic [THREADS-1:0] eligible;
   logic [THREADS-1:0] restarted;
+  logic [THREADS-1:0] second_due;
   logic [THREADS-1:0] first_requests;
   logic [THREADS-1:0] choice;
   logic [4:0] port_lines;
@@ -57,10 +58,11 @@ module ifu_fetch_arbiter
     assign dropping[t] = dropped[t] != 6'd0;
   end
 
-  // Send a restarted thread's first request ahead of the others, and past the port bound
-  // when none of its own lines is due, so that lines held for one thread cannot stop it.
+  // Send a restarted thread's first two requests ahead of the others, since its target
+  // packet can cross into the second line, and the first past the port bound when none of
+  // its own lines is due, so that lines held for one thread cannot stop it.
   assign port_room = port_lines < 5'(PORT_LINES);
-  assign first_requests = eligible & restarted;
+  assign first_requests = eligible & (restarted | second_due);
   assign choice = (first_requests != '0) ? first_requests : eligible;
 
   ifu_top_round_robin u_round_robin (
@@ -140,16 +142,19 @@ module ifu_fetch_arbiter
     end
   end
 
-  // mark each thread from its flush to its first request
+  // mark each thread from its flush to its first and second requests
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restarted <= '0;
+      second_due <= '0;
     end else begin
       for (int t = 0; t < THREADS; t++) begin
         if (fr_flush[t]) begin
           restarted[t] <= 1'b1;
+          second_due[t] <= 1'b0;
         end else if (launch && grant[t]) begin
           restarted[t] <= 1'b0;
+          second_due[t] <= restarted[t];
         end
       end
     end
@@ -163,8 +168,8 @@ module ifu_fetch_arbiter
     end else if (port_free) begin
       fetch_valid <= grant_found;
 
-      // A first request that went ahead leaves the turn where it was, so the threads
-      // it passed keep their places.
+      // A request that went ahead leaves the turn where it was, so the threads it
+      // passed keep their places.
       if (grant_found && (first_requests == '0)) begin
         last_tid <= grant_tid;
       end
