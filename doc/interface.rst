@@ -247,9 +247,9 @@ Fetch request
 
 The block presents ``fetch_valid`` with ``fetch_pc`` and ``fetch_tid`` and holds
 them unchanged until an edge at which ``fetch_ready`` is high. It never
-withdraws a request except at a core reset. The first request of a thread after
-it restarts goes ahead of the other threads' requests and leaves their turns
-as they were, and the rest share the port in round-robin order. A new request is presented only while fewer than
+withdraws a request except at a core reset. The first two requests of a thread
+after it restarts go ahead of the other threads' requests and leave their
+turns as they were, and the rest share the port in round-robin order. A new request is presented only while fewer than
 ten earlier requests are presented or accepted without their line taken, so
 that a restarted thread's line waits behind few others at the line-return port.
 The first request of a thread that has no line due may go beyond that.

@@ -62,7 +62,7 @@ Units
    * - Fetch arbiter
      - top
      - Holds one request per thread and passes one a cycle to the fetch port,
-       a restarted thread's first request ahead of the others, within the
+       a restarted thread's first two requests ahead of the others, within the
        thread's fetch lead and the port's bound on lines due.
    * - Line buffer
      - top
@@ -681,11 +681,11 @@ Fetch arbiter
 Each thread has a holding register for one request. A partition's request
 (``fr_valid``, ``fr_pc``) is taken into it while it is empty (``fr_take``). The
 arbiter moves one held request a cycle to the fetch port register when the port
-register is empty or is accepted at that edge. The first request of a thread
-after its flush goes first and leaves the turn where it was, and the other
-requests take turns in round-robin order. A thread waiting for its turn is
-therefore passed by at most one request of each other thread, besides first
-requests. The port register drives ``fetch_valid``, ``fetch_pc`` (``fr_pc``
+register is empty or is accepted at that edge. The first two requests of a
+thread after its flush go first and leave the turn where it was, since the
+target packet can cross into the second line. The other requests take turns
+in round-robin order, so a thread waiting for its turn is passed by at most
+one of them from each other thread. The port register drives ``fetch_valid``, ``fetch_pc`` (``fr_pc``
 unchanged) and ``fetch_tid`` and holds them until ``fetch_ready``. A presented
 request is never withdrawn except by a core reset.
 
@@ -1167,7 +1167,7 @@ restart is made at ``E+1``, ``fr_valid`` rises at ``E+2``, the request is held
 at ``E+3`` and reaches the fetch port register at ``E+4``, as for a redirect
 that misses (section *Pipelines*). The last step waits while the port register
 is not free, while the round robin moves another restarted thread's first
-request, or while the port bound is reached and a line of the thread is still
+two requests, or while the port bound is reached and a line of the thread is still
 due. When it falls the thread discards its packets, raises ``fr_flush`` once
 and presents nothing more. A redirect acts only on a thread that was enabled in
 the cycle before, so a redirect of a disabled thread, or one that meets the
@@ -1298,19 +1298,19 @@ follows.
    * - Stages above
      - 18
      - Fixed by the pipelines.
-   * - First requests of other restarted threads ahead of the target's
+   * - Requests of other restarted threads ahead of the target's
      - 3
      - One cycle each for the three other threads restarted around the
        same edge. They leave the turn where it was.
    * - Second line of a target packet that crosses into the next line
-     - 4
-     - Its request waits for at most one request of each other thread in
-       turn, and its line follows theirs at the line-return port.
+     - 1
+     - Its request goes ahead of the turn too, so its line follows the
+       first at the line-return port.
    * - Other threads' packets at the issue port
      - 3
      - One packet of each other thread (section *Scheduler and issue*).
    * - Line return and line buffer
-     - 4
+     - 7
      - What is left. See below.
    * - Total
      - 32
@@ -1324,7 +1324,7 @@ an ordinary request, and six of them return while the request is in the
 cache, so at most three such delays stand ahead of it. A first request that
 passes the bound can have twelve ahead. A line of the target that meets a
 delivery read goes through the SRAMs, which adds two cycles, and more while
-the reads go on. The design does not bound these last parts, or first
+the reads go on. The design does not bound these last parts, or the
 requests of threads redirected again, since they depend on the traffic.
 The parts do not all reach their budgets in one redirect, and the testbench
 checks the whole path. Its workload keeps ``line_ready`` high and at most
