@@ -645,6 +645,7 @@ module ifu_tb;
           programs[t].straight(24000);
           programs[t].wrap();
         end
+        "straight_workload": programs[t].workload(400, 1);
         default: programs[t].workload(400);
       endcase
       icache.images[t] = images[t];
@@ -869,8 +870,8 @@ module ifu_tb;
   endtask
 
   // sustained four-thread workload
-  task automatic workload_program();
-    build_programs("workload");
+  task automatic workload_program(string kind = "workload");
+    build_programs(kind);
     icache.check_return = 1;
     power_on_reset();
     configure(4'hF, 1);
@@ -878,7 +879,7 @@ module ifu_tb;
     exec.window_end = release_cycle + 12000;
     while (cycle < release_cycle + 12000) begin
       run_cycles(1000);
-      report_progress("workload");
+      report_progress(kind);
     end
   endtask
 
@@ -3523,6 +3524,42 @@ module ifu_tb;
     $display("miss bound: %0d programs, %0d above 32 cycles, worst %0d", $size(miss_seeds), over, worst);
   endtask
 
+  // Seeds of the workload with straight code only whose programs took a redirect that missed
+  // past 32 cycles before a restarted thread's second request went ahead of the fetch turn.
+  // Each runs as test=workload runs it at that seed, with every run straight code.
+  int straight_seeds[] = '{270, 245, 92, 517, 696, 350, 144, 4, 465, 939};
+
+  task automatic run_straight_miss();
+    int base;
+    int over;
+    int worst;
+    real rate;
+    base = seed;
+    over = 0;
+    worst = 0;
+    foreach (straight_seeds[i]) begin
+      seed = straight_seeds[i];
+      next_test("straight_miss");
+      workload_program("straight_workload");
+      rate = real'(exec.window_count) / 10000.0;
+      $display("cycle %0d: seed %0d, straight code, %0d misses measured, worst %0d cycles at the redirect of thread %0d at cycle %0d, %0.4f packets a cycle",
+               cycle, seed, exec.miss_redirects, exec.worst_miss_latency, exec.worst_miss_tid, exec.worst_miss_cycle, rate);
+      if (exec.worst_miss_latency > worst) begin
+        worst = exec.worst_miss_latency;
+      end
+      if (exec.worst_miss_latency > 32) begin
+        over++;
+        fail($sformatf("seed %0d: straight code, redirect of thread %0d at cycle %0d to a packet that missed took %0d cycles, above 32",
+                       seed, exec.worst_miss_tid, exec.worst_miss_cycle, exec.worst_miss_latency));
+      end
+      if (exec.miss_redirects < 50) begin
+        fail($sformatf("seed %0d: only %0d redirects to packets that missed", seed, exec.miss_redirects));
+      end
+    end
+    seed = base;
+    $display("straight miss: %0d programs, %0d above 32 cycles, worst %0d", straight_seeds.size(), over, worst);
+  endtask
+
   // summary of one test, and the verdict of the run
   int earlier_errors = 0;
   int worst_hit_cycles = 0;
@@ -3680,6 +3717,7 @@ module ifu_tb;
         "fetch_turns": run_fetch_turns();
         "reset_in_wait": run_reset_in_wait();
         "miss_bound": run_miss_bound();
+        "straight_miss": run_straight_miss();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end

@@ -221,9 +221,11 @@ package ifu_tb_program;
     endfunction
 
     // sustained workload program
-    function void workload(int packets);
+    function void workload(int packets, bit straight_only = 0);
       while (packet_starts.size() < packets) begin
-        if (random.chance(45)) begin
+        // Keep the draw of the choice ahead of straight_only, so that a straight program
+        // draws it for every run as the default program does.
+        if (random.chance(45) || straight_only) begin
           straight(random.range(1, 6));
         end else begin
           random_loop(2, 12, 2, 8);
