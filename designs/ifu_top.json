@@ -72,7 +72,7 @@
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset,fabric_reset,reset_in_wait",
-      "+test=drop_bound,miss_bound,fetch_turns",
+      "+test=drop_bound,miss_bound,fetch_turns,straight_miss",
       "+test=invalidate",
       "+test=four_word",
       "+test=cache_disable"
