@@ -101,8 +101,8 @@ define scan_shift_sim
 endef
 
 # one workload program on the simulator, for the miss sweep
-# sweep_workload FILES SEED LOG
-sweep_workload = $(SIM_EXE) sim -nospecify --threads 1 --top ifu_tb $(1) +test=workload +seed=$(2) > $(3) 2>&1
+# sweep_workload FILES TEST SEED LOG
+sweep_workload = $(SIM_EXE) sim -nospecify --threads 1 --top ifu_tb $(1) +test=$(2) +seed=$(3) > $(4) 2>&1
 
 # testbench run on the simulator
 # sim_bench DIR FILES PLUSARGS runs the bench top ifu_tb. The simulator exits 0
