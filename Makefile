@@ -268,10 +268,12 @@ eco-trial:
 	cp $(ECO_RESULTS)/eco/6_final.gds $(ECO_DIR)/ifu_thread.gds
 	@grep -h "^export:" $(ECO_DIR)/export_final.log
 
-# worst redirect-miss latency of the workload over many programs
+# worst redirect-miss latency of the workload over many programs, test=workload or
+# test=straight_workload (straight code only)
+SWEEP_TEST ?= workload
 SWEEP_FIRST ?= 1
 SWEEP_LAST ?= 4000
-SWEEP_DIR ?= $(BUILD)/measure/miss-sweep
+SWEEP_DIR ?= $(BUILD)/measure/miss-sweep-$(SWEEP_TEST)
 SWEEP_FILES := $(abspath $(RTL_FILES) $(sort $(wildcard models/*.sv)) \
   $(addprefix tb/,ifu_ref_model.sv ifu_tb_program.sv ifu_tb_env.sv ifu_tb.sv))
 
@@ -279,8 +281,8 @@ SWEEP_FILES := $(abspath $(RTL_FILES) $(sort $(wildcard models/*.sv)) \
 miss-sweep:
 	rm -rf $(SWEEP_DIR)
 	mkdir -p $(SWEEP_DIR)
-	@echo "sweep: seeds $(SWEEP_FIRST) to $(SWEEP_LAST), $(THREADS) at a time, logs in $(SWEEP_DIR)"
-	@seq $(SWEEP_FIRST) $(SWEEP_LAST) | xargs -P $(THREADS) -I@ sh -c '$(call sweep_workload,$(SWEEP_FILES),@,$(SWEEP_DIR)/seed-@.log) || true'
+	@echo "sweep: test=$(SWEEP_TEST), seeds $(SWEEP_FIRST) to $(SWEEP_LAST), $(THREADS) at a time, logs in $(SWEEP_DIR)"
+	@seq $(SWEEP_FIRST) $(SWEEP_LAST) | xargs -P $(THREADS) -I@ sh -c '$(call sweep_workload,$(SWEEP_FILES),$(SWEEP_TEST),@,$(SWEEP_DIR)/seed-@.log) || true'
 	python3 scripts/miss_sweep.py --dir $(SWEEP_DIR) --first $(SWEEP_FIRST) --last $(SWEEP_LAST)
 
 # sign-off checks that need only the sources, with an output folder each
