@@ -883,9 +883,9 @@ module ifu_tb;
     end
   endtask
 
-  task automatic run_workload();
+  task automatic run_workload(string kind = "workload");
     real rate;
-    workload_program();
+    workload_program(kind);
     rate = real'(exec.window_count) / 10000.0;
     $display("FIGURE packets_per_cycle %0.4f", rate);
     if (rate < 0.95) begin
@@ -3700,6 +3700,7 @@ module ifu_tb;
       end
       case (tests[i])
         "workload": run_workload();
+        "straight_workload": run_workload("straight_workload");
         "loops": run_loops();
         "loop_redirects": run_loop_redirects();
         "redirects": run_redirects();
