@@ -538,8 +538,9 @@ it.
        waits for at most one packet of each other thread, and only a
        redirect target that hit its cache goes ahead.
      - turn trials after long issue stalls in ``test=backpressure``, which
-       caught none of the drawn mutants, and ``test=redirect_turns``, which
-       failed on release 2.1's scheduler (R26-1).
+       caught none of the drawn mutants, ``test=redirect_turns``, which
+       failed on release 2.1's scheduler (R26-1), and ``test=issue_rhythm``,
+       which failed on release 2.2's (R28-1).
    * - R14-8
      - The plan budgets 18 cycles for a redirect that misses the cache, but
        no run bounded it. Line buffers that never bypassed or skipped
@@ -551,7 +552,8 @@ it.
      - ``test=workload``, which caught mutants 103, 4 and 2 at the changed
        top's seeds 4, 5 and 6, and ``test=miss_bound``, eight workload
        programs that took 33 to 36 cycles on release 2.1 and take 24 to 27
-       (R26-3).
+       (R26-3), and ``test=straight_miss``, ten programs of straight code
+       that took 33 to 35 cycles on release 2.2 (R28-2).
    * - R14-9
      - No run drove ``test_mode`` high, so a fault on the reset's test path
        held the core in reset in test mode and passed.
@@ -749,3 +751,49 @@ and each now has a run that failed before the fix.
        buffer or inverter, whatever else it drives.
      - ``make rules`` on both routed levels, and its bad case
        ``rules-clock-gate-trunk``, which the former report passed.
+
+Release 2.3
+===========
+
+Two faults were found in release 2.2, at the issue port and at the fetch
+port. Each now has a run that failed before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28-1
+     - Hit redirects of three threads in a three-cycle rhythm starved the
+       fourth thread. The grant of every cycle went to the hit target of a
+       redirect sampled three edges before, and that thread's next redirect
+       blocked its take, so no packet was taken and the turn never reached
+       the fourth thread, which issued 5 packets in 1000 cycles.
+     - serious
+     - The scheduler makes a second choice in the same order without the
+       first choice's thread, and the redirect port selects it when it
+       names the first choice's thread. The takes for each thread that the
+       redirect may name are formed from the early signals.
+     - ``test=issue_rhythm``, 32 trials at spacings of 3 to 6 edges, all of
+       which failed on release 2.2's scheduler. At a spacing of 3 the
+       left-out thread now issues 500 packets in 510 edges.
+   * - R28-2
+     - A redirect that missed the cache took 33 cycles under the workload.
+       A restarted thread's first request, which goes ahead of the fetch
+       turn, moved the turn to its thread, so the threads after it were
+       served again before a thread waiting its turn, such as a restarted
+       thread whose target packet crosses into its second line. With the
+       turn kept, programs of straight code still took 33 cycles while
+       that second request waited its turn.
+     - serious
+     - Requests that go ahead leave the turn where it was, and the first
+       two requests of a restarted thread go ahead. Only the first may pass
+       the port bound.
+     - ``test=fetch_turns``, 288 trials, of which 100 broke the turn rule on
+       release 2.2; ``test=straight_miss``, ten programs of straight code
+       that took 33 to 35 cycles on release 2.2 or with the turn kept alone
+       and take 25 to 27.

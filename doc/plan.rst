@@ -1327,8 +1327,10 @@ delivery read goes through the SRAMs, which adds two cycles, and more while
 the reads go on. The design does not bound these last parts, or the
 requests of threads redirected again, since they depend on the traffic.
 The parts do not all reach their budgets in one redirect, and the testbench
-checks the whole path. Its workload keeps ``line_ready`` high and at most
-nine lines due, so it does not reach the line-return part.
+checks the whole path. Over the workload's programs at seeds 1 to 4000 the
+worst is 30 cycles, and over programs of straight code at seeds 1 to 1000,
+which keep the port bound and ``line_ready`` low far more often, STRAIGHT_WORST
+cycles (``make miss-sweep``, run R28).
 
 Hardware loops
 ==============
@@ -2751,8 +2753,9 @@ figure. Throughput and the redirect figure are still taken from
 The bench has at most twelve runs, so the testbench runs several tests in
 one run when they are named together, each from its own power-on reset with
 fresh models, the same seed and the clock phase that time 0 had, and each
-prints the same log as alone. The programs of ``test=miss_bound`` are the one
-exception to the seed, because each takes a fixed seed of its own. Both levels
+prints the same log as alone. The programs of ``test=miss_bound`` and
+``test=straight_miss`` are the exceptions to the seed, because each takes a
+fixed seed of its own. Both levels
 run the same twelve runs:
 
 .. list-table::
@@ -2777,7 +2780,7 @@ run the same twelve runs:
    * - 8
      - ``core_reset``, ``fabric_reset``, ``reset_in_wait``
    * - 9
-     - ``drop_bound``, ``miss_bound``, ``fetch_turns``
+     - ``drop_bound``, ``miss_bound``, ``fetch_turns``, ``straight_miss``
    * - 10
      - ``invalidate``
    * - 11
@@ -2845,6 +2848,18 @@ a redirect that misses and takes more than 32 cycles to reach the issue port
 (*Medaka-IFU interface*, section *Performance*). These are workload programs
 that broke that bound before the port bound was added, by 4 cycles at the
 first three seeds and by 1 at the others.
+
+``test=straight_miss`` runs the workload's generator with straight runs in
+place of every loop, at seeds 270, 245, 92, 517, 696, 350, 144, 4, 465 and
+939, and fails as ``test=miss_bound`` does. The generator otherwise writes
+loops for more than half of its runs, so that about 93 % of the packets
+executed lie in loop bodies, and straight code is the harder case for the
+line-return port. They are programs that break the bound when a restarted
+thread's second request waits for the fetch turn. ``test=straight_workload``
+runs one such program at the seed given, as ``test=workload`` runs its
+own, for ``make miss-sweep SWEEP_TEST=straight_workload``. It is not one of
+the twelve runs.
+
 ``test=registers`` takes the expected value of ``CONTROL`` from the
 reference model, since release 1.2's bench expected the bits 15:12 that it
 writes as ones to read 0.
