@@ -1329,7 +1329,7 @@ requests of threads redirected again, since they depend on the traffic.
 The parts do not all reach their budgets in one redirect, and the testbench
 checks the whole path. Over the workload's programs at seeds 1 to 4000 the
 worst is 30 cycles, and over programs of straight code at seeds 1 to 1000,
-which keep the port bound and ``line_ready`` low far more often, STRAIGHT_WORST
+which hold the port bound and keep ``line_ready`` low far more often, 31
 cycles (``make miss-sweep``, run R28).
 
 Hardware loops
