@@ -51,10 +51,11 @@ stays, as a trial at both levels (`make eco-trials`).
 RTL freeze is declared at commit 0fb2673. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message. The changes since are release 1.3's per-thread cache disable,
-folded into `rtl/` for release 2.0 (commit 7db2365), and release 2.2's three
+folded into `rtl/` for release 2.0 (commit 7db2365), release 2.2's three
 fixes of the issue turn, the AHB-Lite slave and the fetch arbiter (commits
-aebdb94, 81d98c0 and 67962e6), each with the bench test that failed before
-it. The outline at freeze is 261.12 um
+aebdb94, 81d98c0 and 67962e6), and release 2.3's two fixes of the scheduler
+and the fetch arbiter (commits ca42f3f, 7efb716, e2b8e66 and 7c1db1e), each
+with the bench test that failed before it. The outline at freeze is 261.12 um
 by 226.56 um, with the top-left corner notched 39.7 % of the width by 45.2 %
 of the height for the instruction-cache arrays, and the specification's
 limits hold it as a die area goal at each level.
@@ -241,6 +242,7 @@ failed.
 | `make crosstalk-delay` | the crosstalk delay bound of both levels and the flat top, both modes, setup at SS and hold at FF, with its tables by net group |
 | `make glitch-threshold`, `make crosstalk-glitch` | the receiving cells' noise thresholds at FF in ngspice, and the glitch bound of every net of both levels against them |
 | `make prove-loop-mutant` | the proof of partition mutant 100 of seed 4 at the loop state's outputs, with its two tasks that must fail |
+| `make miss-sweep` | the workload test at seeds `SWEEP_FIRST` to `SWEEP_LAST` (1 to 4000), `THREADS` at a time, and the spread of each program's worst redirect miss; `SWEEP_TEST=straight_workload` sweeps programs of straight code. It fails on a failed or unread log and on a program above 32 cycles. It is not part of `make signoff` |
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
 cores, the build to GDS and every sign-off step took 104 minutes (run R27),
@@ -254,7 +256,7 @@ the machine.
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the SRAM macros and the clock gate cell |
 | `tb/` | reference model and self-checking testbench |
-| `eco/` | the make include of the metal-only change trials |
+| `eco/` | the make include of the metal-only change trials, and in `eco/release_2_2/` the top's change list of release 2.2, which names that release's netlist and runs at commit 1a925fc only |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout settings and scripts for each level |
 | `scripts/` | the project's own checks, the hand-off writers and the record tools |
