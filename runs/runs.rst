@@ -431,6 +431,51 @@ abstract, so both are estimates.
      - not kept
      - 0
      - 261.12 x 226.56 um, 12,371 cells
+   * - R28 T1
+     - ``ifu_top``
+     - GDS, two-choice scheduler, grant by thread number
+     - +0.2
+     - 0
+     - +12.6
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 12,994 cells
+   * - R28 T2
+     - ``ifu_top``
+     - GDS, grant from the decoded redirect
+     - -5.2
+     - -5.2
+     - +12.6
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 13,113 cells
+   * - R28 T3
+     - ``ifu_top``
+     - GDS, takes formed early; sign-off timing +11.6 ps
+     - +8.1
+     - 0
+     - +12.4
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 13,431 cells
+   * - R28
+     - ``ifu_thread``
+     - GDS, sign-off PASS, the same layout as R26
+     - +45.6
+     - 0
+     - +8.9
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,516 cells
+   * - R28
+     - ``ifu_top``
+     - GDS, sign-off PASS, T4's layout (second request ahead)
+     - +20.0
+     - 0
+     - +12.3
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 13,584 cells
 
 Records
 -------
@@ -462,3 +507,4 @@ Records
 * *R25 release 2.1 from a fresh clone*
 * *R26 both levels with release 2.2's fixes*
 * *R27 release 2.2 from a fresh clone*
+* *R28 the top with release 2.3's fixes*
