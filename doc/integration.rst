@@ -11,8 +11,8 @@ arrays, feed it on M9 and route your own wires over it on the tracks it keeps
 free. The ports, protocols and registers are specified in *Medaka-IFU
 interface*, and how the block works inside in *Medaka-IFU specification*.
 
-Where a figure depends on a build, it is taken from run R26, the layouts of
-release 2.2, unless it names another run.
+Where a figure depends on a build, it is taken from run R28, the layouts of
+release 2.3, unless it names another run.
 
 Hand-off views
 ==============
@@ -361,20 +361,20 @@ against these minimum input delays, which are the same in ``func`` and
 
    * - Partition inputs
      - Minimum input delay (ps)
-     - Earliest in the top of run R26 (ps)
+     - Earliest in the top of run R28 (ps)
    * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_valid``, ``lb_data``,
        ``lb_epoch``
      - 35
-     - 61.0
+     - 48.2
    * - ``scan_in``
      - -20
-     - 15.8
+     - 21.3
    * - ``rd_valid``, ``rd_pc``
      - 50
-     - 59.6
+     - 58.0
    * - ``pk_take``, ``iss_acc``
      - 0
-     - 44.4
+     - 39.6
    * - ``scan_en``
      - held at 0 in ``func`` and at 1 in ``shift``
      -
@@ -383,7 +383,7 @@ If you lay out the top again, or build your own top around the partition, you
 must keep every partition input unchanged until that long after the clock
 edge, at the fast corner in both modes. An input's arrival counts from the
 early clock arrival at the partition's reference register, 76.9 ps after the
-partition's ``clk`` pin in run R26, and the delay of the ``BUFx4`` driver that
+partition's ``clk`` pin in run R28, and the delay of the ``BUFx4`` driver that
 the partition's constraints assume at the pin (at most 7.5 ps) is taken off
 it, since your arrival already holds your own driver. A short route from a top
 register that is clocked early, or from a top port with a minimum input delay
@@ -397,8 +397,8 @@ Power
 The block has one supply, VDD and VSS at 0.7 V nominal, the voltage of
 sign-off's drop analysis. Its supply pins are the top's M9 straps, and M8 and
 M9 carry nothing but power. Connect every M9 strap, 40 of each rail, because
-the drop was analysed with an ideal supply on each of them. Power in run R26
-was 47.7 mW at the typical corner on the workload, 7.9 mW of it in each
+the drop was analysed with an ideal supply on each of them. Power in run R28
+was 47.8 mW at the typical corner on the workload, 7.9 mW of it in each
 partition.
 
 .. list-table::
@@ -879,12 +879,41 @@ changes for you:
   is asserted ends with ERROR, and an address phase during the core reset
   gets ERROR at once.
 * Two threads redirected in turn no longer hold the issue turn between them.
-* Under the crosstalk delay bound the block still misses. Setup misses by
-  42.7 ps at the partition and 228.0 ps at the top, and flat by 130.3 ps
+* Under the crosstalk delay bound the block still misses (run R26). Setup
+  misses by 42.7 ps at the partition and 228.0 ps at the top, and flat by 130.3 ps
   on register paths and 177.3 ps on port paths. Hold misses by 31.6 ps at
   the partition, 109.3 ps at the top, and flat by 109.3 ps and 91.7 ps.
   The glitch bound puts 891 partition nets and 2,323 top nets over their
   thresholds, 8 and 10 of them never-glitch nets.
+
+Release 2.3
+===========
+
+Release 2.3 lays the top out again with two fixes of its RTL. The
+partition's layout and views are release 2.2's. What changes for you:
+
+* Every view of the top is new. Its outline, notch, ports and spares are
+  those of release 2.0, and the partition's views are unchanged.
+* At an edge that samples a redirect of the thread whose packet the
+  scheduler chose, the next packet in order enters the issue port in its
+  place (*Medaka-IFU interface*, section *Issue*).
+* The first two requests of a restarted thread go ahead of the other
+  threads' requests at the fetch port and leave their turns as they were
+  (*Medaka-IFU interface*, section *Fetch request*).
+* The top's setup slack at SS is +20.0 ps, against +42.7 ps in release 2.2.
+  Its worst paths run from ``redirect_tid`` and ``issue_ready``, which
+  arrive 610 ps into the cycle, to the partitions' ``pk_take`` pins. If you
+  drive those inputs later than the constraints assume, these paths fail
+  first.
+* Under the crosstalk delay bound the block misses by more than in release
+  2.2. Setup misses by 57.5 ps at the partition and 489.7 ps at the top,
+  and flat by 480.0 ps on register paths and 199.5 ps on port
+  paths. Hold misses by 38.3 ps at the partition, 119.1 ps at the top, and
+  flat by 111.8 ps and 117.2 ps. The worst top paths are long
+  nets behind weak drivers, such as the fetch arbiter's holding flags into
+  their request registers. The glitch bound puts 924 partition nets
+  and 2,691 top nets over their thresholds, 10 and 14 of
+  them never-glitch nets.
 
 Checks on the views
 ===================
@@ -900,40 +929,40 @@ Checks on the views
    * - Sign-off (``signoff run``)
      - ``ifu_thread``
      - SIGNOFF PASS with the release bars, setup +45.6 ps, hold +8.9 ps
-     - R27
+     - R29
    * - Sign-off (``signoff run``)
      - ``ifu_top``
-     - SIGNOFF PASS with the release bars, setup +42.7 ps, hold +12.2 ps
-     - R27
+     - SIGNOFF PASS with the release bars, setup +20.0 ps, hold +12.3 ps
+     - R29
    * - Manufacturability rule report
      - both
      - zero exceptions for each rule
-     - R26
+     - R28
    * - Scan shift simulation
      - both
      - every chain without a mismatch (6 at the partition, 28 at the top),
        no SRAM enabled in shift
-     - R26
+     - R28
    * - Flat timing
      - ``ifu_top`` with four partitions
      - ``func`` register paths +61.4 ps setup and +8.9 ps hold, port paths
-       +46.8 ps and +12.9 ps; ``shift`` passes
-     - R26
+       +28.4 ps and +14.0 ps; ``shift`` passes
+     - R28
    * - Partition input budgets (``make check-budgets``)
      - ``ifu_top`` with four partitions
      - every partition input at or above its minimum in both modes, least
-       margin 9.6 ps
-     - R26
+       margin 8.0 ps
+     - R28
    * - Standalone SDC check
      - both
      - every mode and corner read with no unmatched object, worst slack
-       within 0.1 ps of sign-off's
-     - R26
+       within 1.2 ps of sign-off's
+     - R28
    * - Notch check
      - ``ifu_top``
      - PASS, no pin, obstruction, shape or instance of the LEF or GDS in the
        notch
-     - R26
+     - R28
 
 These were not run on the delivered views:
 
