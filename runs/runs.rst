@@ -476,6 +476,24 @@ abstract, so both are estimates.
      - not kept
      - 0
      - 261.12 x 226.56 um, 13,584 cells
+   * - R29
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release, the same layout as R28
+     - +45.6
+     - 0
+     - +8.9
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,516 cells
+   * - R29
+     - ``ifu_top``
+     - GDS, sign-off PASS at release, the same layout as R28
+     - +20.0
+     - 0
+     - +12.3
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 13,584 cells
 
 Records
 -------
@@ -508,3 +526,4 @@ Records
 * *R26 both levels with release 2.2's fixes*
 * *R27 release 2.2 from a fresh clone*
 * *R28 the top with release 2.3's fixes*
+* *R29 release 2.3 from a fresh clone*

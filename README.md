@@ -236,7 +236,7 @@ This runs, in order:
 The die area goals and the crosstalk steps need the routed layouts, so CI
 leaves them to the whole run. The sign-off checks of the sources run beside
 the layout checks. CI took 17 minutes on 15 cores from a clean clone of
-commit 1a925fc with an empty home folder, while a release run shared the
+commit 6d04c62 with an empty home folder, while a release run shared the
 machine, and it ends with a line that counts the two groups that passed and
 failed.
 
@@ -268,9 +268,9 @@ failed.
 | `make miss-sweep` | the workload test at seeds `SWEEP_FIRST` to `SWEEP_LAST` (1 to 4000), `THREADS` at a time, and the spread of each program's worst redirect miss; `SWEEP_TEST=straight_workload` sweeps programs of straight code. It fails on a failed or unread log and on a program above 32 cycles. It is not part of `make signoff` |
 
 Outputs go to `build/`, which is not committed. From an empty `build/` on 15
-cores, the build to GDS and every sign-off step took 104 minutes (run R27),
-10 of them in the crosstalk steps, while a CI run and other analyses shared
-the machine.
+cores, the build to GDS and every sign-off step took 93 minutes (run R29),
+20 of them in the crosstalk steps, while the record run's last steps and a CI
+run shared the machine.
 
 ## Layout of the repository
 
