@@ -10,7 +10,6 @@ module ifu_line_buffer
   input  logic line_valid,
   input  logic [LINE_BITS-1:0] line_data,
   input  logic [1:0] line_tid,
-  output logic line_ready,
 
   input  logic [THREADS-1:0] fr_flush,
   input  logic [THREADS-1:0] dropping,
@@ -26,11 +25,6 @@ module ifu_line_buffer
   logic head_valid;
   logic [LINE_BITS-1:0] head_data;
   logic [1:0] head_tid;
-  logic spare_valid;
-  logic [LINE_BITS-1:0] spare_data;
-  logic [1:0] spare_tid;
-  logic line_take;
-  logic head_free;
 
   logic [THREADS-1:0][4:0] write_slot;
   logic [THREADS-1:0][4:0] read_slot;
@@ -40,13 +34,15 @@ module ifu_line_buffer
   logic head_drop;
   logic head_bypass;
   logic head_write;
-  logic head_done;
   logic bypass_allowed;
+  logic [THREADS-1:0] bypass_ready;
+  logic offered_bypass;
 
   logic [THREADS-1:0] deliver_request;
   logic [THREADS-1:0] read_grant;
   logic [1:0] read_tid;
   logic [1:0] last_read_tid;
+  logic read_found;
   logic read_issue;
   logic read_pending;
   logic [1:0] read_pending_tid;
@@ -56,43 +52,37 @@ module ifu_line_buffer
   logic [6:0] sram_address;
   logic [LINE_BITS-1:0] sram_read_data;
 
-  // accept a line while the spare entry is empty
-  assign line_ready = ~spare_valid;
-  assign line_take = line_valid & ~spare_valid;
-  assign head_free = ~head_valid | head_done;
-
-  // keep two entries behind the port
+  // Take the offered line at every edge into the head register, which is done with it
+  // in one cycle, so the line-return port never holds a line back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      spare_valid <= 1'b0;
     end else begin
-      if (head_free) begin
-        head_valid <= spare_valid | line_take;
-        spare_valid <= 1'b0;
-      end else if (line_take) begin
-        spare_valid <= 1'b1;
-      end
+      head_valid <= line_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_free && spare_valid) begin
-      head_data <= spare_data;
-      head_tid <= spare_tid;
-    end else if (head_free) begin
+    if (line_valid) begin
       head_data <= line_data;
       head_tid <= line_tid;
     end
-    if (line_take) begin
-      spare_data <= line_data;
-      spare_tid <= line_tid;
-    end
+  end
+
+  // drop, bypass or write the head line
+  assign head_drop = dropping[head_tid] | fr_flush[head_tid];
+  assign bypass_allowed = (buffered[head_tid] == 6'd0) & (credit[head_tid] != '0) & ~read_pending;
+  assign head_bypass = head_valid & ~head_drop & bypass_allowed;
+  assign head_write = head_valid & ~head_drop & ~bypass_allowed;
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_returned
+    assign line_returned[t] = head_valid & (head_tid == 2'(t));
   end
 
   // pick the next delivery read
   for (genvar t = 0; t < THREADS; t++) begin : g_deliver
     assign deliver_request[t] = (buffered[t] != 6'd0) & (credit[t] != '0) & ~fr_flush[t];
+    assign bypass_ready[t] = (buffered[t] == 6'd0) & (credit[t] != '0) & ~dropping[t];
   end
 
   ifu_top_round_robin u_round_robin (
@@ -100,30 +90,25 @@ module ifu_line_buffer
     .last(last_read_tid),
     .grant(read_grant),
     .index(read_tid),
-    .found(read_issue)
+    .found(read_found)
   );
 
-  // drop, bypass or write the head line
-  assign head_drop = dropping[head_tid] | fr_flush[head_tid];
-  assign bypass_allowed = (buffered[head_tid] == 6'd0) & (credit[head_tid] != '0) & ~read_pending;
-  assign head_bypass = head_valid & ~head_drop & bypass_allowed;
-  assign head_write = head_valid & ~head_drop & ~bypass_allowed & ~read_issue;
-  assign head_done = head_valid & (head_drop | bypass_allowed | ~read_issue);
+  // A write of the head line has the arrays before a delivery read, and no read starts
+  // while a line of a thread with nothing buffered is taken, so that the line bus is
+  // free for its bypass at the next edge.
+  assign offered_bypass = line_valid & bypass_ready[line_tid];
+  assign read_issue = read_found & ~head_write & ~offered_bypass;
 
-  for (genvar t = 0; t < THREADS; t++) begin : g_returned
-    assign line_returned[t] = head_done & (head_tid == 2'(t));
-  end
-
-  // a delivery read has the arrays before a write
+  // each cycle the arrays take one write or one read
   assign sram_enable = read_issue | head_write;
-  assign sram_address = read_issue ? {read_tid, read_slot[read_tid]} : {head_tid, write_slot[head_tid]};
+  assign sram_address = head_write ? {head_tid, write_slot[head_tid]} : {read_tid, read_slot[read_tid]};
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_sram
     ifu_line_sram u_line_sram (
       .clk(clk),
       .scan_en(scan_en),
       .enable(sram_enable),
-      .write(~read_issue),
+      .write(head_write),
       .address(sram_address),
       .write_data(head_data[bank*64 +: 64]),
       .read_data(sram_read_data[bank*64 +: 64])

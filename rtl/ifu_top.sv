@@ -86,7 +86,6 @@ module ifu_top
   logic accepted_cached;
 
   logic fetch_valid_raw;
-  logic line_ready_raw;
   logic issue_valid_raw;
   logic hreadyout_raw;
 
@@ -130,7 +129,8 @@ module ifu_top
 
   // close every handshake output while its domain is in reset
   assign fetch_valid = fetch_valid_raw & core_rst_n;
-  assign line_ready = line_ready_raw & core_rst_n;
+  // the line buffer takes a line at every edge out of the core reset
+  assign line_ready = core_rst_n;
   assign issue_valid = issue_valid_raw & core_rst_n;
   assign hreadyout = hreadyout_raw & fabric_rst_n;
 
@@ -161,7 +161,6 @@ module ifu_top
     .line_valid(line_valid),
     .line_data(line_data),
     .line_tid(line_tid),
-    .line_ready(line_ready_raw),
     .fr_flush(fr_flush),
     .dropping(dropping),
     .line_returned(line_returned),
