@@ -15,6 +15,7 @@ module ifu_fetch_arbiter
   input  logic [THREADS-1:0][5:0] buffered,
   input  logic [THREADS-1:0] line_returned,
   output logic [THREADS-1:0] dropping,
+  output logic [THREADS-1:0] last_dropped,
 
   output logic fetch_valid,
   output logic [31:0] fetch_pc,
@@ -56,6 +57,7 @@ module ifu_fetch_arbiter
     assign eligible[t] = hold_valid[t] & ~fr_flush[t] & (port_room | (restarted[t] & ~dropping[t]))
                          & (committed < 7'(fetch_lead));
     assign dropping[t] = dropped[t] != 6'd0;
+    assign last_dropped[t] = dropped[t] == 6'd1;
   end
 
   // Send a restarted thread's first two requests ahead of the others, since its target

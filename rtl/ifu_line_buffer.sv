@@ -13,6 +13,7 @@ module ifu_line_buffer
 
   input  logic [THREADS-1:0] fr_flush,
   input  logic [THREADS-1:0] dropping,
+  input  logic [THREADS-1:0] last_dropped,
   output logic [THREADS-1:0] line_returned,
   output logic [THREADS-1:0][5:0] buffered,
 
@@ -82,7 +83,8 @@ module ifu_line_buffer
   // pick the next delivery read
   for (genvar t = 0; t < THREADS; t++) begin : g_deliver
     assign deliver_request[t] = (buffered[t] != 6'd0) & (credit[t] != '0) & ~fr_flush[t];
-    assign bypass_ready[t] = (buffered[t] == 6'd0) & (credit[t] != '0) & ~dropping[t];
+    assign bypass_ready[t] = (buffered[t] == 6'd0) & (credit[t] != '0)
+                             & (~dropping[t] | (last_dropped[t] & head_valid & (head_tid == 2'(t))));
   end
 
   ifu_top_round_robin u_round_robin (
@@ -94,8 +96,8 @@ module ifu_line_buffer
   );
 
   // A write of the head line has the arrays before a delivery read, and no read starts
-  // while a line of a thread with nothing buffered is taken, so that the line bus is
-  // free for its bypass at the next edge.
+  // while a line is taken that can bypass at the next edge, so that the line bus is free
+  // for it. A thread's last dropped line at the head leaves it free to bypass.
   assign offered_bypass = line_valid & bypass_ready[line_tid];
   assign read_issue = read_found & ~head_write & ~offered_bypass;
 

@@ -65,6 +65,7 @@ module ifu_top
   logic [THREADS-1:0] fr_take;
   logic [THREADS-1:0] fr_flush;
   logic [THREADS-1:0] dropping;
+  logic [THREADS-1:0] last_dropped;
   logic [THREADS-1:0] line_returned;
   logic [THREADS-1:0][5:0] buffered;
 
@@ -148,6 +149,7 @@ module ifu_top
     .buffered(buffered),
     .line_returned(line_returned),
     .dropping(dropping),
+    .last_dropped(last_dropped),
     .fetch_valid(fetch_valid_raw),
     .fetch_pc(fetch_pc),
     .fetch_tid(fetch_tid),
@@ -163,6 +165,7 @@ module ifu_top
     .line_tid(line_tid),
     .fr_flush(fr_flush),
     .dropping(dropping),
+    .last_dropped(last_dropped),
     .line_returned(line_returned),
     .buffered(buffered),
     .lb_credit(lb_credit),
