@@ -2850,12 +2850,14 @@ that broke that bound before the port bound was added, by 4 cycles at the
 first three seeds and by 1 at the others.
 
 ``test=straight_miss`` runs the workload's generator with straight runs in
-place of every loop, at seeds 270, 245, 92, 517, 696, 350, 144, 4, 465 and
-939, and fails as ``test=miss_bound`` does. The generator otherwise writes
-loops for more than half of its runs, so that about 93 % of the packets
+place of every loop, at seeds 270, 245, 92, 517, 696, 350, 144, 4, 465, 939,
+2601 and 7212, and fails as ``test=miss_bound`` does. The generator otherwise
+writes loops for more than half of its runs, so that about 93 % of the packets
 executed lie in loop bodies, and straight code is the harder case for the
-line-return port. They are programs that break the bound when a restarted
-thread's second request waits for the fetch turn. ``test=straight_workload``
+line-return port. The first ten are programs that break the bound when a
+restarted thread's second request waits for the fetch turn. Seeds 2601 and
+7212 are the only ones of 1 to 8000 that break it, by one cycle, when the line
+buffer holds returned lines back with ``line_ready`` low. ``test=straight_workload``
 runs one such program at the seed given, as ``test=workload`` runs its
 own, for ``make miss-sweep SWEEP_TEST=straight_workload``. It is not one of
 the twelve runs.

@@ -3524,10 +3524,12 @@ module ifu_tb;
     $display("miss bound: %0d programs, %0d above 32 cycles, worst %0d", $size(miss_seeds), over, worst);
   endtask
 
-  // Seeds of the workload with straight code only whose programs took a redirect that missed
-  // past 32 cycles before a restarted thread's second request went ahead of the fetch turn.
-  // Each runs as test=workload runs it at that seed, with every run straight code.
-  int straight_seeds[] = '{270, 245, 92, 517, 696, 350, 144, 4, 465, 939};
+  // Seeds of the workload with straight code only, each run as test=workload runs it at that
+  // seed with every run straight code. The first ten break the bound when a restarted
+  // thread's second request waits for the fetch turn. 2601 and 7212 are the seeds of 1 to
+  // 8000 that break it, by one cycle, when the line buffer holds returned lines back with
+  // line_ready low.
+  int straight_seeds[] = '{270, 245, 92, 517, 696, 350, 144, 4, 465, 939, 2601, 7212};
 
   task automatic run_straight_miss();
     int base;
