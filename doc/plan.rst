@@ -2862,6 +2862,12 @@ runs one such program at the seed given, as ``test=workload`` runs its
 own, for ``make miss-sweep SWEEP_TEST=straight_workload``. It is not one of
 the twelve runs.
 
+Every run fails when ``line_ready`` is low at an edge with the core logic out
+of reset, from the third edge after ``rst_n`` rises, because the line buffer
+takes a line at every edge. A release that falls exactly on an edge is judged
+from one edge later, since the synchronizer may take it at either, and with
+``test_mode`` high the check starts from the second edge.
+
 ``test=registers`` takes the expected value of ``CONTROL`` from the
 reference model, since release 1.2's bench expected the bits 15:12 that it
 writes as ones to read 0.

@@ -205,6 +205,25 @@ module ifu_tb;
     end
   end
 
+  // Line return open. The line buffer takes a line at every edge, so line_ready must be
+  // high at every edge once the core logic has left reset, two edges after rst_n rises.
+  // The release is compared with earlier edges only, because a release at an edge may be
+  // taken there or at the next one. With test_mode high the check starts one edge late.
+  realtime core_release_ns = 0;
+  realtime ready_edge_ns[2] = '{0.0, 0.0};
+
+  always @(posedge rst_n) core_release_ns = $realtime;
+
+  initial forever begin
+    @(posedge clk);
+    if (core_checks && rst_n === 1'b1 && core_release_ns < ready_edge_ns[test_mode ? 1 : 0] &&
+        line_ready !== 1'b1) begin
+      fail($sformatf("line_ready %b at an edge with the core out of reset", line_ready));
+    end
+    ready_edge_ns[0] = ready_edge_ns[1];
+    ready_edge_ns[1] = $realtime;
+  end
+
   // Port bound on lines due. A request counts from its presentation until its line is
   // taken. A restart is known from an address off the next line or from a redirect, so a
   // restart onto the very next line can only pass as a sequential request.
