@@ -552,8 +552,9 @@ it.
      - ``test=workload``, which caught mutants 103, 4 and 2 at the changed
        top's seeds 4, 5 and 6, and ``test=miss_bound``, eight workload
        programs that took 33 to 36 cycles on release 2.1 and take 24 to 27
-       (R26-3), and ``test=straight_miss``, ten programs of straight code
-       that took 33 to 35 cycles on release 2.2 (R28-2).
+       (R26-3), and ``test=straight_miss``, twelve programs of straight
+       code, ten of which took 33 to 35 cycles on release 2.2 (R28-2) and
+       two 33 on release 2.3 (R30-1).
    * - R14-9
      - No run drove ``test_mode`` high, so a fault on the reset's test path
        held the core in reset in test mode and passed.
@@ -797,3 +798,35 @@ port. Each now has a run that failed before the fix.
        release 2.2; ``test=straight_miss``, ten programs of straight code
        that took 33 to 35 cycles on release 2.2 or with the turn kept alone
        and take 25 to 27.
+
+Release 2.4
+===========
+
+Two faults were found in release 2.3, one in the line buffer and one in the
+top's layout. Each now has a run that failed before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30-1
+     - A redirect that missed the cache took 33 cycles in programs of
+       straight code. A delivery read had the SRAMs before a write, so
+       returned lines waited in the return buffer with ``line_ready`` low,
+       which delayed every line still due, held two lines against the port
+       bound while only eight were due at the port, and sent a target line
+       that met a pending read through the SRAMs to wait its turn among the
+       reads. The budget of the 32 cycles had no part for these delays.
+     - serious
+     - The line buffer takes a line at every edge, and a write has the
+       SRAMs before a read. No read starts while a line that can bypass is
+       taken, so every line of a restarted thread's target bypasses. The
+       budget gives each delay its part.
+     - ``test=straight_miss`` at seeds 2601 and 7212, which took 33 cycles
+       on release 2.3 and take 23 and 22, and the bench's check that
+       ``line_ready`` is high at every edge out of reset.

@@ -248,11 +248,14 @@ Fetch request
 The block presents ``fetch_valid`` with ``fetch_pc`` and ``fetch_tid`` and holds
 them unchanged until an edge at which ``fetch_ready`` is high. It never
 withdraws a request except at a core reset. The first two requests of a thread
-after it restarts go ahead of the other threads' requests and leave their
-turns as they were, and the rest share the port in round-robin order. A new request is presented only while fewer than
-ten earlier requests are presented or accepted without their line taken, so
-that a restarted thread's line waits behind few others at the line-return port.
-The first request of a thread that has no line due may go beyond that.
+after it restarts go ahead of the other threads' requests and leave their turns
+as they were, and the rest share the port in round-robin order. A new request is
+presented only while fewer than ten earlier requests are presented, accepted
+without their line taken, or had their line taken at the last edge, so that a
+restarted thread's line waits behind few others at the line-return port. While
+the cache returns each line six cycles after it accepts the request, the bound
+is never reached. The first request of a thread that has no line due may go
+beyond it.
 
 The first request of a thread after it restarts carries the restart PC itself,
 which can be any word address. When a write to ``CONTROL`` enables a thread,
@@ -269,7 +272,8 @@ Line return
 
 The cache offers a line with ``line_valid``, ``line_data`` and ``line_tid``, and
 the block takes it at an edge at which ``line_ready`` is high. ``line_ready``
-does not depend on the line offered. The block makes no assumption about a line
+is high at every edge out of the core reset, so a line is taken at the first
+edge at which it is offered. The block makes no assumption about a line
 that is withdrawn before it is taken.
 
 A packet waits only for the lines that hold its words. A packet that ends in

@@ -690,7 +690,8 @@ unchanged) and ``fetch_tid`` and holds them until ``fetch_ready``. A presented
 request is never withdrawn except by a core reset.
 
 A request counts as outstanding from the edge at which it is moved to the port
-register, presented or accepted, until its line has left the line-return buffer.
+register, presented or accepted, until its line has left the head register of
+the line buffer, one edge after the line-return port takes it.
 A held request is moved only while both of these hold:
 
 * the thread's buffered plus outstanding lines are fewer than ``FETCH_LEAD``
@@ -703,8 +704,11 @@ The port bound is there for the redirect that misses. The instruction cache of
 the workload returns lines in request order, so a restarted thread's first
 line waits at the line-return port behind every line still due, dropped ones
 included. A line is counted for at least eight cycles (port register, six-cycle
-return, return buffer), so eight lines keep the port at one request a cycle,
-and the other two cover cycles in which ``line_ready`` is low. A thread with no
+return, head register), so eight lines keep the port at one request a cycle,
+and the other two are spare. Since ``line_ready`` is high at every edge, a cache
+that returns each line six cycles after accepting it never has more than eight
+lines counted, and the bound holds requests back only while the cache keeps
+lines longer. A thread with no
 line due has nothing of its own ahead of its first line, so that request may
 pass the bound, and lines that the cache holds back for one thread cannot stop
 another thread's restart. Each of the other three threads adds at most one
@@ -723,19 +727,22 @@ bits ``[64n+63:64n]`` of every line, at address ``{tid, slot[4:0]}``, so each
 thread has a 32-line circular queue with its own write and read pointers. The
 fetch lead keeps a thread's buffered lines at or below 32.
 
-Returned lines enter a two-entry return buffer, and ``line_ready`` is high while
-its second entry is free. The head line of the buffer is handled in this order:
+Each returned line is taken at the edge at which it is offered into the head
+register, so ``line_ready`` is high at every edge out of the core reset. The
+head line is handled in the next cycle, in this order:
 
 1. If its thread's drop count is not zero, the line is dropped without an SRAM
    write and the count falls by one.
-2. Otherwise, if its thread has no buffered line, holds a queue credit and the
-   line bus is free in that cycle, the line goes straight to the line bus
-   without an SRAM write.
-3. Otherwise it is written at the thread's write pointer, when no delivery read
-   takes the SRAMs in that cycle.
+2. Otherwise, if its thread has no buffered line, holds a queue credit and no
+   delivery read is pending, the line goes straight to the line bus without an
+   SRAM write.
+3. Otherwise it is written at the thread's write pointer.
 
-A delivery read has the SRAMs before a write, and a line that cannot be written
-waits at the head of the return buffer.
+A write has the SRAMs before a delivery read, so the head register is free at
+every edge. No delivery read starts in a cycle in which the line taken at the
+next edge can bypass: its thread has no buffered line, holds a queue credit,
+and has no dropped line due other than the head line. The read waits a cycle,
+and the line bus is free for the bypass.
 
 Line delivery
 -------------
@@ -764,9 +771,8 @@ edge that samples it, the top:
 * advances the thread's 3-bit flush epoch.
 
 A request presented at the fetch port stays presented until it is accepted, and
-its line is dropped like any other outstanding line. A line that has entered the
-return buffer but has not left it still counts as outstanding, so it is dropped
-too. A line that is on its way to the line bus at the flush edge carries the old
+its line is dropped like any other outstanding line. A line in the head
+register still counts as outstanding, so it is dropped too. A line that is on its way to the line bus at the flush edge carries the old
 epoch, and the partition drops it and returns its credit. The arbiter moves no
 request of a thread at that thread's flush edge.
 
@@ -1261,7 +1267,7 @@ that limit.
      - The instruction cache accepts the request.
    * - ``L = k+11``
      - port, top
-     - The line is accepted at the line-return port into the return buffer.
+     - The line is taken at the line-return port into the head register.
    * - ``L+1``
      - top
      - Line bus register, by the bypass since the thread has nothing buffered.
@@ -1309,28 +1315,34 @@ follows.
    * - Other threads' packets at the issue port
      - 3
      - One packet of each other thread (section *Scheduler and issue*).
-   * - Line return and line buffer
+   * - Fetch port bound
+     - 0
+     - At most eight lines are counted while the cache returns each line six
+       cycles after accepting it (section *Fetch arbiter*), so the bound of
+       10 never holds the target's requests back.
+   * - Line return
+     - 0
+     - ``line_ready`` is high at every edge, so each line is taken six cycles
+       after the cache accepts it, and the lines due ahead of the target's do
+       not delay it.
+   * - Line buffer
+     - 0
+     - Each line of the target bypasses the SRAMs. The flush empties the
+       thread's queue, its credits are back before its first line returns,
+       and no delivery read is pending when the line reaches the head
+       register (section *Line buffer*).
+   * - Margin
      - 7
-     - What is left. See below.
+     - Requests of threads redirected again while the target's wait, which
+       the design does not bound, take from it.
    * - Total
      - 32
      -
 
-With ``line_ready`` high at every edge the cache returns each line exactly
-six cycles after it accepted it, so the lines due ahead of the target's line
-do not delay it. Each edge at which ``line_ready`` is low delays every line
-still due by one edge. The port bound of 10 keeps at most nine lines ahead of
-an ordinary request, and six of them return while the request is in the
-cache, so at most three such delays stand ahead of it. A first request that
-passes the bound can have twelve ahead. A line of the target that meets a
-delivery read goes through the SRAMs, which adds two cycles, and more while
-the reads go on. The design does not bound these last parts, or the
-requests of threads redirected again, since they depend on the traffic.
 The parts do not all reach their budgets in one redirect, and the testbench
-checks the whole path. Over the workload's programs at seeds 1 to 4000 the
-worst is 30 cycles, and over programs of straight code at seeds 1 to 1000,
-which hold the port bound and keep ``line_ready`` low far more often, 31
-cycles (``make miss-sweep``, run R28).
+checks the whole path. The worst is 26 cycles both over the workload's
+programs at seeds 1 to 4000 and over programs of straight code at the same
+seeds (``make miss-sweep``, run R30).
 
 Hardware loops
 ==============
