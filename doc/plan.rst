@@ -1703,6 +1703,22 @@ SLVT cells are held to at most 28% of the cells at each level, and LVT cells
 are unrestricted. A partition's scan chains hold about 620 flops each and the
 top's ``clk`` chains about 570.
 
+Drive of long top nets
+----------------------
+
+The top's nets run up to about 200 um, much of it on M7 beside the tracks kept
+for the chip's routes. Sign-off and the flow's repairs time them with every
+neighbour quiet. Under the crosstalk delay bound (*Medaka-IFU own checks*,
+section *Crosstalk delay bound*) release 2.3's top carried up to five times a
+net's wire capacitance on it, for example 53.7 fF on a net with 10.6 fF of wire
+behind an ``INVx1``, whose edge grew from 84 ps to 582 ps. A unit of drive
+strength gives about 10 ps of edge for each fF, so after the global route's
+repair every driver of the top is sized to at least one unit for each 4 fF of
+its wire. Five times that load then gives an edge of about 200 ps, within the
+library's 320 ps. Only the driver's size changes, within its family and
+threshold voltage, and hold buffers, clock gates, clock nets and spares are
+left alone. Run R30 sized 2,544 drivers this way.
+
 Signals between the top and a partition
 ---------------------------------------
 
@@ -2585,7 +2601,7 @@ synthesis stays the reference. Each runs on a copy of the routed level in
      - ``ifu_top``
      - ``tests/eco/top_inverter_pair.changes``: the two spare inverters of
        the ``config`` group in series into the ``D`` input of
-       ``u_ahb_slave.access_write_data[13]``, a register on ``hclk``
+       ``u_ahb_slave.access_write_data[12]``, a register on ``hclk``
 
 ``make eco-trials`` runs both and then checks each trial against its routed
 level. ``make signoff`` runs it as its last step.

@@ -91,6 +91,11 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_rules.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
+# Drivers are sized for their wire after the global route's repair, with at
+# most 4 fF of wire a unit of drive strength (specification, section Drive
+# of long top nets).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_drive_rule.tcl
+export TOP_WIRE_PER_DRIVE = 4
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and timing repair

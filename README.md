@@ -279,7 +279,7 @@ run shared the machine.
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the SRAM macros and the clock gate cell |
 | `tb/` | reference model and self-checking testbench |
-| `eco/` | the make include of the metal-only change trials, and in `eco/release_2_2/` the top's change list of release 2.2, which names that release's netlist and runs at commit 1a925fc only |
+| `eco/` | the make include of the metal-only change trials, and the top's change lists of earlier releases, each naming its release's netlist: `eco/release_2_2/` runs at commit 1a925fc only and `eco/release_2_3/` at commit 32b6e47 only |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout settings and scripts for each level |
 | `scripts/` | the project's own checks, the hand-off writers and the record tools |
