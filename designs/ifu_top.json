@@ -69,7 +69,7 @@
       "+test=loops,redirect_turns,issue_rhythm",
       "+test=loop_redirects",
       "+test=illegal",
-      "+test=backpressure",
+      "+test=backpressure,delivery_turns",
       "+test=registers",
       "+test=core_reset,fabric_reset,reset_in_wait",
       "+test=drop_bound,miss_bound,fetch_turns,straight_miss",

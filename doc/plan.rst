@@ -2802,7 +2802,7 @@ run the same twelve runs:
    * - 5
      - ``illegal``
    * - 6
-     - ``backpressure``
+     - ``backpressure``, ``delivery_turns``
    * - 7
      - ``registers``
    * - 8
@@ -2846,6 +2846,19 @@ and the targets lie off word 0. Every target must issue 6 to 32 cycles after
 its redirect. The instruction cache returns every line six cycles after the
 request and ``line_ready`` stays high, so the port bound is not reached in
 this test.
+
+``test=delivery_turns`` checks line delivery with one thread enabled at a
+time, in straight code with the decoded-packet caches off and no redirects.
+Each thread is enabled alone with ``issue_ready`` low for 150 cycles, so its
+alignment queue fills and its later lines are written to the line buffer. It
+then runs for 500 cycles with ``issue_ready`` high. The threads run in the
+order 0, 1, 2, 3, 0, 2, 1, 3, 2, 0, 3, 1, 0, in which each thread follows each
+of the other three once, and the delivery round robin therefore starts from
+every other thread. The test fails when a thread issues fewer than 0.9 packets
+a cycle over the 500 cycles or goes more than 32 cycles without a packet. The
+packets and ``ISSUED`` are compared with the reference model. A single thread
+at a ``FETCH_LEAD`` of 8 issues one packet a cycle, so both limits leave a wide
+margin.
 
 ``test=reset_in_wait`` asserts the core reset 2.25 to 4.8 ``hclk`` cycles into
 21 word writes and 21 word reads. Every access still waiting for its

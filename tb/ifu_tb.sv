@@ -24,6 +24,8 @@ module ifu_tb;
   // Edges from a CONTROL write's edge to the first edge at which the fetch port can take
   // the first request of a thread that the write enables
   localparam int ENABLE_TO_REQUEST = 5;
+  localparam int DELIVERY_GAP = 32;
+  localparam real DELIVERY_RATE = 0.9;
   localparam bit [1:0] TRANS_IDLE = 2'b00;
   localparam bit [1:0] TRANS_BUSY = 2'b01;
   localparam bit [1:0] TRANS_NONSEQ = 2'b10;
@@ -3581,6 +3583,66 @@ module ifu_tb;
     $display("straight miss: %0d programs, %0d above 32 cycles, worst %0d", straight_seeds.size(), over, worst);
   endtask
 
+  // Each thread follows each of the other three once, so the line delivery turn starts from
+  // every other thread in turn.
+  int delivery_order[13] = '{0, 1, 2, 3, 0, 2, 1, 3, 2, 0, 3, 1, 0};
+
+  task automatic delivery_phase(int thread, int previous);
+    string after;
+    longint start;
+    longint accepted;
+    longint gap;
+    longint widest;
+    real rate;
+
+    after = previous < 0 ? "reset" : $sformatf("thread %0d", previous);
+
+    // fill the line buffer with issue held
+    exec.stall = 1;
+    write_control(4'b0001 << thread, 0);
+    run_cycles(150);
+
+    // release issue and time every packet of the thread
+    exec.stall = 0;
+    start = exec.accepted[thread];
+    gap = 0;
+    widest = 0;
+    for (int i = 0; i < 500; i++) begin
+      accepted = exec.accepted[thread];
+      next_cycle();
+      gap = exec.accepted[thread] != accepted ? 0 : gap + 1;
+      if (gap > widest) begin
+        widest = gap;
+      end
+    end
+    rate = real'(exec.accepted[thread] - start) / 500.0;
+    $display("cycle %0d: thread %0d alone after %s, %0d packets in 500 cycles, %0.3f a cycle, widest gap %0d cycles",
+             cycle, thread, after, exec.accepted[thread] - start, rate, widest);
+    if (widest > DELIVERY_GAP) begin
+      fail($sformatf("thread %0d alone after %s: %0d cycles without a packet, above %0d",
+                     thread, after, widest, DELIVERY_GAP));
+    end
+    if (rate < DELIVERY_RATE) begin
+      fail($sformatf("thread %0d alone after %s: %0.3f packets a cycle, below %0.2f",
+                     thread, after, rate, DELIVERY_RATE));
+    end
+  endtask
+
+  task automatic run_delivery_turns();
+    build_programs("long_straight");
+    power_on_reset();
+    quiet_redirects();
+    for (int t = 0; t < 4; t++) begin
+      reg_write(ADDRESS_START_PC + 12'(4 * t), {programs[t].start, 2'b00});
+    end
+
+    for (int i = 0; i < $size(delivery_order); i++) begin
+      delivery_phase(delivery_order[i], i == 0 ? -1 : delivery_order[i - 1]);
+    end
+    report_progress("delivery turns");
+    check_counters();
+  endtask
+
   // summary of one test, and the verdict of the run
   int earlier_errors = 0;
   int worst_hit_cycles = 0;
@@ -3740,6 +3802,7 @@ module ifu_tb;
         "reset_in_wait": run_reset_in_wait();
         "miss_bound": run_miss_bound();
         "straight_miss": run_straight_miss();
+        "delivery_turns": run_delivery_turns();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
