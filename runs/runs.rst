@@ -494,6 +494,60 @@ abstract, so both are estimates.
      - not kept
      - 0
      - 261.12 x 226.56 um, 13,584 cells
+   * - R30 T0
+     - ``ifu_top``
+     - GDS, line buffer fix without the drive rule; sign-off timing +15.6 ps
+     - +15.0
+     - 0
+     - +12.6
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 11,664 cells
+   * - R30 T2
+     - ``ifu_top``
+     - GDS, drive rule at 6 fF a unit; sign-off timing +12.8 ps
+     - +11.2
+     - 0
+     - +12.9
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 11,668 cells
+   * - R30
+     - ``ifu_thread``
+     - GDS, sign-off PASS, the same layout as R26
+     - +45.6
+     - 0
+     - +8.9
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,516 cells
+   * - R30
+     - ``ifu_top``
+     - GDS, sign-off PASS, drive rule at 4 fF a unit (trial T3's layout)
+     - +9.4
+     - 0
+     - +12.2
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 11,769 cells
+   * - R31
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release, the same layout as R30
+     - +45.6
+     - 0
+     - +8.9
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,516 cells
+   * - R31
+     - ``ifu_top``
+     - GDS, sign-off PASS at release, the same layout as R30
+     - +9.4
+     - 0
+     - +12.2
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 11,769 cells
 
 Records
 -------
@@ -527,3 +581,5 @@ Records
 * *R27 release 2.2 from a fresh clone*
 * *R28 the top with release 2.3's fixes*
 * *R29 release 2.3 from a fresh clone*
+* *R30 the top with release 2.4's fixes*
+* *R31 release 2.4 from a fresh clone*
