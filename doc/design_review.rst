@@ -830,3 +830,17 @@ top's layout. Each now has a run that failed before the fix.
      - ``test=straight_miss`` at seeds 2601 and 7212, which took 33 cycles
        on release 2.3 and take 23 and 22, and the bench's check that
        ``line_ready`` is high at every edge out of reset.
+   * - R30-2
+     - Release 2.3's top missed the crosstalk delay bound by 489.7 ps
+       against release 2.2's 228.0 ps. Its worst paths were long nets
+       behind small inverters, whose coupling to the chip's routes on the
+       reserved M7 tracks no repair of the flow sees.
+     - risk
+     - After the global route's repair every driver of the top gets at
+       least one unit of drive strength for each 4 fF of its wire
+       (*Medaka-IFU specification*, section *Drive of long top nets*).
+     - ``make crosstalk-delay`` and ``make crosstalk-glitch`` (run R30).
+       The top's setup bound is -267.6 ps, against -445.2 ps for the same
+       RTL without the rule. The glitch and hold bounds and the flat port
+       paths are worse than release 2.3's, and none of the bounds reaches
+       release 2.2's figures but the flat hold of register paths.

@@ -11,8 +11,8 @@ arrays, feed it on M9 and route your own wires over it on the tracks it keeps
 free. The ports, protocols and registers are specified in *Medaka-IFU
 interface*, and how the block works inside in *Medaka-IFU specification*.
 
-Where a figure depends on a build, it is taken from run R28, the layouts of
-release 2.3, unless it names another run.
+Where a figure depends on a build, it is taken from run R30, the layouts of
+release 2.4, unless it names another run.
 
 Hand-off views
 ==============
@@ -361,20 +361,20 @@ against these minimum input delays, which are the same in ``func`` and
 
    * - Partition inputs
      - Minimum input delay (ps)
-     - Earliest in the top of run R28 (ps)
+     - Earliest in the top of run R30 (ps)
    * - ``rst_n``, ``cfg_*``, ``fr_take``, ``lb_valid``, ``lb_data``,
        ``lb_epoch``
      - 35
-     - 48.2
+     - 66.4
    * - ``scan_in``
      - -20
-     - 21.3
+     - 27.9
    * - ``rd_valid``, ``rd_pc``
      - 50
-     - 58.0
+     - 69.5
    * - ``pk_take``, ``iss_acc``
      - 0
-     - 39.6
+     - 58.3
    * - ``scan_en``
      - held at 0 in ``func`` and at 1 in ``shift``
      -
@@ -383,7 +383,7 @@ If you lay out the top again, or build your own top around the partition, you
 must keep every partition input unchanged until that long after the clock
 edge, at the fast corner in both modes. An input's arrival counts from the
 early clock arrival at the partition's reference register, 76.9 ps after the
-partition's ``clk`` pin in run R28, and the delay of the ``BUFx4`` driver that
+partition's ``clk`` pin in run R30, and the delay of the ``BUFx4`` driver that
 the partition's constraints assume at the pin (at most 7.5 ps) is taken off
 it, since your arrival already holds your own driver. A short route from a top
 register that is clocked early, or from a top port with a minimum input delay
@@ -397,8 +397,8 @@ Power
 The block has one supply, VDD and VSS at 0.7 V nominal, the voltage of
 sign-off's drop analysis. Its supply pins are the top's M9 straps, and M8 and
 M9 carry nothing but power. Connect every M9 strap, 40 of each rail, because
-the drop was analysed with an ideal supply on each of them. Power in run R28
-was 47.8 mW at the typical corner on the workload, 7.9 mW of it in each
+the drop was analysed with an ideal supply on each of them. Power in run R30
+was 47.4 mW at the typical corner on the workload, 7.9 mW of it in each
 partition.
 
 .. list-table::
@@ -552,7 +552,7 @@ they cross M6, and 3,138.6 fF to 805 nets of the four partition copies on M6
 2,245 fF of it and the top's clock nets 71.6 fF. A wider wire of yours, two
 of your wires on neighbouring free tracks, or a shielded route changes these
 figures, and your own flow must judge them. The figures of the delay bound
-with these aggressors are in section *Release 2.2*.
+with these aggressors are in section *Release 2.4*.
 
 Clocks and resets
 =================
@@ -915,6 +915,34 @@ partition's layout and views are release 2.2's. What changes for you:
   and 2,691 top nets over their thresholds, 10 and 14 of
   them never-glitch nets.
 
+Release 2.4
+===========
+
+Release 2.4 lays the top out again with a fix of the line buffer and a drive
+rule in the top's flow. The partition's layout and views are release 2.2's.
+What changes for you:
+
+* Every view of the top is new. Its outline, notch, ports and spares are
+  those of release 2.0, and the partition's views are unchanged.
+* ``line_ready`` is high at every edge out of the core reset, so the block
+  takes each line at the first edge at which you offer it (*Medaka-IFU
+  interface*, section *Line return*). While your cache returns each line six
+  cycles after accepting the request, the fetch port's bound of ten lines is
+  never reached.
+* A redirect that misses the decoded-packet cache reaches the issue port
+  within 32 cycles also in programs of straight code.
+* ``line_tid`` and ``line_valid`` now also decide whether the line buffer
+  starts a delivery read in the same cycle. Their paths keep +23.1 ps at SS
+  with the 390 ps input delay of the constraints, so if your cache drives
+  them later, these paths fail first together with the ``redirect_tid``
+  paths to the partitions (+9.4 ps).
+* Under the crosstalk delay bound the top misses setup by 267.6 ps, against
+  489.7 ps in release 2.3 and 228.0 ps in release 2.2, and flat by 182.4 ps
+  on register paths and 231.6 ps on port paths. Hold misses by 34.3 ps at
+  the partition, 136.3 ps at the top, and flat by 105.3 ps and 151.6 ps.
+  The glitch bound puts 919 partition nets and 2,825 top nets over their
+  thresholds, 9 and 21 of them never-glitch nets.
+
 Checks on the views
 ===================
 
@@ -929,40 +957,40 @@ Checks on the views
    * - Sign-off (``signoff run``)
      - ``ifu_thread``
      - SIGNOFF PASS with the release bars, setup +45.6 ps, hold +8.9 ps
-     - R29
+     - R31
    * - Sign-off (``signoff run``)
      - ``ifu_top``
-     - SIGNOFF PASS with the release bars, setup +20.0 ps, hold +12.3 ps
-     - R29
+     - SIGNOFF PASS with the release bars, setup +9.4 ps, hold +12.2 ps
+     - R31
    * - Manufacturability rule report
      - both
      - zero exceptions for each rule
-     - R28
+     - R30
    * - Scan shift simulation
      - both
      - every chain without a mismatch (6 at the partition, 28 at the top),
        no SRAM enabled in shift
-     - R28
+     - R30
    * - Flat timing
      - ``ifu_top`` with four partitions
      - ``func`` register paths +61.4 ps setup and +8.9 ps hold, port paths
-       +28.4 ps and +14.0 ps; ``shift`` passes
-     - R28
+       +14.8 ps and +16.8 ps; ``shift`` passes
+     - R30
    * - Partition input budgets (``make check-budgets``)
      - ``ifu_top`` with four partitions
      - every partition input at or above its minimum in both modes, least
-       margin 8.0 ps
-     - R28
+       margin 19.5 ps
+     - R30
    * - Standalone SDC check
      - both
      - every mode and corner read with no unmatched object, worst slack
-       within 1.2 ps of sign-off's
-     - R28
+       within 0.9 ps of sign-off's
+     - R30
    * - Notch check
      - ``ifu_top``
      - PASS, no pin, obstruction, shape or instance of the LEF or GDS in the
        notch
-     - R28
+     - R30
 
 These were not run on the delivered views:
 
@@ -985,7 +1013,7 @@ These were not run on the delivered views:
      - The kit has no antenna rules.
    * - Crosstalk in sign-off
      - Sign-off analyses no crosstalk. The project's own delay and glitch
-       bounds fail (section *Release 2.2*), and the bounds leave out
+       bounds fail (section *Release 2.4*), and the bounds leave out
        inductance, the windows of other clocks and logical correlation.
    * - Chip-level timing with your parasitics
      - The views rest on the block's own extraction, with a ``BUFx4`` driver
