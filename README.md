@@ -8,26 +8,36 @@ one 256-bit decoded packet a cycle to the execution slots. Each thread has a
 The block is closed on ASAP7 at 900 MHz as the top `ifu_top` with four copies
 of one hardened thread partition, `ifu_thread`.
 
-![Routed top of release 2.3 with its spare groups in red and the 40 um that each covers, run R28](runs/pictures/r28_ifu_top_spares.png)
+![Routed top of release 2.4 with its spare groups in red and the 40 um that each covers, run R30](runs/pictures/r30_ifu_top_spares.png)
 
-Release 2.3 mends two faults of the top's RTL and lays the top out again
-(run R28); the partition's layout is release 2.2's, byte for byte. At the
-issue port, a redirect of the thread that the scheduler chose no longer
-leaves the port empty: the next packet in order enters in its place, so
-threads redirected to hit targets in any rhythm no longer starve the others.
-At the fetch port, the first two requests of a restarted thread go ahead of
-the round robin and leave its turn where it was, so a redirect that misses
-the decoded-packet cache reaches the issue port within 32 cycles also in
-programs of straight code (worst 31 cycles over 1,000 such programs and 30
-over 4,000 of the workload's, run R28). Each fault has bench tests that
-failed before its fix. The fixes add about 1,200 cells to the top, beyond
-its 285 spares, so no metal-only change on release 2.2 could carry them.
-Release 2.3 is commit 32b6e47. Run R28 laid the top out and recorded
-sign-off's figures, and run R29 built the release from a fresh clone:
-`signoff run --release` gave SIGNOFF PASS at `ifu_thread` and at `ifu_top`,
-and every other own check, its 46 bad inputs, flat timing, the
+Release 2.4 mends a fault of the line buffer and sizes the top's drivers for
+their wires, in one new layout of the top (run R30); the partition's layout
+is release 2.2's, byte for byte. The line buffer takes a returned line at
+every edge, so `line_ready` is high at every edge out of the core reset, a
+write has the SRAMs before a delivery read, and no read starts while a line
+that can bypass is taken. A redirect that misses the decoded-packet cache
+therefore reaches the issue port within 32 cycles also in programs of
+straight code, where release 2.3 took 33 (worst 26 cycles over 4,000
+programs of straight code and over 4,000 of the workload's, run R30). The
+bench's `test=straight_miss` runs two such programs that failed on release
+2.3, and a new check fails any run in which `line_ready` falls out of
+reset. After the
+global route's repair every driver of the top gets one unit of drive
+strength for each 4 fF of its wire, which takes the top's setup under the
+crosstalk delay bound from -489.7 ps to -267.6 ps. It does not reach
+release 2.2's -228.0 ps, and the glitch and hold bounds get worse (see the
+open items). Release 2.4 is commit 19df844. Run R30 laid the top out and
+recorded sign-off's figures, and run R31 built the release from a fresh
+clone: `signoff run --release` gave SIGNOFF PASS at `ifu_thread` and at
+`ifu_top`, and every other own check, its 46 bad inputs, flat timing, the
 hand-off views and the metal-only change trials passed, while the two
-crosstalk bounds failed.
+crosstalk bounds failed. Later commits add `test=delivery_turns`, which
+catches a mutant that the release's bench missed, and the records.
+
+Release 2.3 is commit 32b6e47 (runs R28 and R29). It mends two faults of the
+top's RTL at the issue port and at the fetch port. The top's change list for
+its metal-only trial names release 2.3's netlist; it stays in
+`eco/release_2_3/` and runs at that commit only.
 
 Release 2.2 is commit 1a925fc. It mends three faults of the RTL and one of
 the clock layer rule and lays both levels out again (runs R26 and R27). The
@@ -47,7 +57,7 @@ Release 2.0 is commit 5e5448a. It carries the per-thread cache disable in
 `rtl/`, and new base layers with the partition's input budgets and the
 top's repair changed at its causes (runs R16 to R20).
 
-Earlier releases build from their own commits: 2.2 is 1a925fc (run R27), 2.1 is d143d76 (run R25),
+Earlier releases build from their own commits: 2.3 is 32b6e47 (run R29), 2.2 is 1a925fc (run R27), 2.1 is d143d76 (run R25),
 2.0 is 5e5448a (run R20), 1.4 is e2d1aea (run R15), 1.3 dc6ba93 (run R13),
 1.2 7fe8862 (run R11), 1.1 702733e (run R09) and 1.0 0ddd2a6 (run R07). Check out the commit and run `make signoff RELEASE=1`.
 An earlier commit's lock check compares the project with the specification's
@@ -61,8 +71,9 @@ needs a reason from a report, a review or a failing test, named in its commit
 message. The changes since are release 1.3's per-thread cache disable,
 folded into `rtl/` for release 2.0 (commit 7db2365), release 2.2's three
 fixes of the issue turn, the AHB-Lite slave and the fetch arbiter (commits
-aebdb94, 81d98c0 and 67962e6), and release 2.3's two fixes of the scheduler
-and the fetch arbiter (commits ca42f3f, 7efb716, e2b8e66 and 7c1db1e), each
+aebdb94, 81d98c0 and 67962e6), release 2.3's two fixes of the scheduler
+and the fetch arbiter (commits ca42f3f, 7efb716, e2b8e66 and 7c1db1e), and
+release 2.4's fix of the line buffer (commits e1252f0 and a2893ef), each
 with the bench test that failed before it. The outline at freeze is 261.12 um
 by 226.56 um, with the top-left corner notched 39.7 % of the width by 45.2 %
 of the height for the instruction-cache arrays, and the specification's
@@ -70,39 +81,39 @@ limits hold it as a die area goal at each level.
 
 ## Targets and results
 
-| Target | Specification | Release 2.3 (runs R28 and R29) | Release 2.2 (runs R26 and R27) | Source |
+| Target | Specification | Release 2.4 (runs R30 and R31) | Release 2.3 (runs R28 and R29) | Source |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 1.111 ns | partition +45.6 ps; top +20.0 ps | partition +45.6 ps; top +42.7 ps | sign-off |
-| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | partition +8.9 ps; top +12.3 ps | partition +8.9 ps; top +12.2 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | func +61.4 ps setup and +8.9 ps hold on register paths, +28.4 ps and +14.0 ps on port paths; shift passes | func +61.4 ps setup and +8.9 ps hold on register paths, +46.8 ps and +12.9 ps on port paths; shift passes | `make flat-timing` |
-| Partition input budgets | the partition's own (specification, section Partition port budgets) | every input at or above its minimum, least margin 8.0 ps | every input at or above its minimum, least margin 9.6 ps | `make check-budgets` |
-| Crosstalk delay bound, setup at SS (own check) | no negative slack | partition -57.5 ps, top -489.7 ps; flat -480.0 ps on register paths and -199.5 ps on port paths; shift passes | partition -42.7 ps, top -228.0 ps; flat -130.3 ps on register paths and -177.3 ps on port paths; shift passes | `make crosstalk-delay` |
-| Crosstalk delay bound, hold at FF (own check) | no negative slack | partition -38.3 ps and top -119.1 ps, the worst in shift; flat -111.8 ps and -117.2 ps | partition -31.6 ps, top -109.3 ps, both in shift; flat -109.3 ps and -91.7 ps | `make crosstalk-delay` |
-| Clock skew under the delay bound |  | setup skew 193.3 ps at the partition and 344.5 ps at the top, against 159.0 ps and 234.2 ps with coupling grounded | setup skew 191.8 ps at the partition and 332.4 ps at the top, against 159.0 ps and 221.5 ps with coupling grounded | `make crosstalk-delay` |
-| Crosstalk glitch at FF (own check) | every net below its receivers' threshold | partition 924 nets over, 10 of them never-glitch nets, worst 422.8 mV of 256 mV on a clock gate enable; top 2,691 over, 14 never-glitch, worst 527.4 mV of 379 mV on a clock leaf net | partition 891 nets over, 8 of them never-glitch nets, worst 429.9 mV of 256 mV on a clock gate enable; top 2,323 over, 10 never-glitch, worst 480.9 mV of 256 mV on an SRAM control net | `make crosstalk-glitch` |
-| Own extraction against sign-off's, coupling grounded |  | capacitance +1.1 % at the partition and +2.2 % at the top, worst slack within 0.4 ps (6.3 ps on the top's 3.6 ns shift slack) | capacitance +1.1 % at the partition and +2.3 % at the top, worst slack within 0.5 ps (2.3 ps on the top's 3.5 ns shift slack) | `make crosstalk-delay` |
-| Sustained throughput | at least 0.95 packets a cycle | 0.996 | 0.997 | bench `test=workload` |
+| Core clock, setup at SS | 1.111 ns | partition +45.6 ps; top +9.4 ps | partition +45.6 ps; top +20.0 ps | sign-off |
+| Hold at FF, each mode | no negative slack; the repair aims at +3 ps | partition +8.9 ps; top +12.2 ps | partition +8.9 ps; top +12.3 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | func +61.4 ps setup and +8.9 ps hold on register paths, +14.8 ps and +16.8 ps on port paths; shift passes | func +61.4 ps setup and +8.9 ps hold on register paths, +28.4 ps and +14.0 ps on port paths; shift passes | `make flat-timing` |
+| Partition input budgets | the partition's own (specification, section Partition port budgets) | every input at or above its minimum, least margin 19.5 ps | every input at or above its minimum, least margin 8.0 ps | `make check-budgets` |
+| Crosstalk delay bound, setup at SS (own check) | no negative slack | partition -52.0 ps, top -267.6 ps; flat -182.4 ps on register paths and -231.6 ps on port paths; shift passes | partition -57.5 ps, top -489.7 ps; flat -480.0 ps on register paths and -199.5 ps on port paths; shift passes | `make crosstalk-delay` |
+| Crosstalk delay bound, hold at FF (own check) | no negative slack | partition -34.3 ps and top -136.3 ps; flat -105.3 ps and -151.6 ps | partition -38.3 ps and top -119.1 ps, the worst in shift; flat -111.8 ps and -117.2 ps | `make crosstalk-delay` |
+| Clock skew under the delay bound |  | setup skew 194.5 ps at the partition and 403.0 ps at the top, against 159.0 ps and 245.6 ps with coupling grounded | setup skew 193.3 ps at the partition and 344.5 ps at the top, against 159.0 ps and 234.2 ps with coupling grounded | `make crosstalk-delay` |
+| Crosstalk glitch at FF (own check) | every net below its receivers' threshold | partition 919 nets over, 9 of them never-glitch nets, worst 433.2 mV of 256 mV on a clock gate enable; top 2,825 over, 21 never-glitch, worst 518.2 mV of 295 mV on a reset net | partition 924 nets over, 10 of them never-glitch nets, worst 422.8 mV of 256 mV on a clock gate enable; top 2,691 over, 14 never-glitch, worst 527.4 mV of 379 mV on a clock leaf net | `make crosstalk-glitch` |
+| Own extraction against sign-off's, coupling grounded |  | capacitance +1.1 % at the partition and +2.2 % at the top, worst slack within 0.7 ps (2.7 ps on the top's 3.6 ns shift slack) | capacitance +1.1 % at the partition and +2.2 % at the top, worst slack within 0.4 ps (6.3 ps on the top's 3.6 ns shift slack) | `make crosstalk-delay` |
+| Sustained throughput | at least 0.95 packets a cycle | 0.999 | 0.996 | bench `test=workload` |
 | Redirect hit to issue | at most 5 cycles | 4 | 4 | bench |
-| Redirect miss to issue under the workload | at most 32 cycles | at most 27 cycles in the eight workload programs and in ten of straight code; 30 over the workload's seeds 1 to 4000 and 31 over 1000 programs of straight code (run R28) | at most 27 cycles in eight workload programs | bench `test=miss_bound` |
+| Redirect miss to issue under the workload | at most 32 cycles | at most 24 cycles in the eight workload programs and at most 23 in twelve of straight code; 26 over the workload's seeds 1 to 4000 and over 4000 programs of straight code (run R30) | at most 27 cycles in the eight workload programs and in ten of straight code; 30 over the workload's seeds 1 to 4000 and 31 over 1000 programs of straight code (run R28) | bench `test=miss_bound` |
 | Spare cells | groups of 15 along the units; every point within 40 um of a group | partition 90 in 6 groups (0.72 %), worst point 35.8 um; top 285 in 19 groups, 39.0 um; none used | partition 90 in 6 groups (0.72 %), worst point 35.8 um; top 285 in 19 groups, 39.0 um; none used | `make check-spares` |
-| Cells added to the top after placement | as few as the causes need (run R16) | 1,935 (140.9 um²): 226 setup, slew and fanout buffers, 1,558 hold cells, 151 clock tree buffers (run R28) | 1,493 (114.6 um²): 104 setup, slew and fanout buffers, 1,287 hold cells, 100 clock tree buffers (run R27) | `make added-cells` |
-| Cells added to the partition after placement |  | 695 (71.0 um²), 3 hold cells after input ports (run R28) | 695 (71.0 um²), 3 hold cells after input ports (run R27) | `make added-cells` |
-| Power at TT on the workload | below release 1.4's | partition 7.900 mW; top 47.8 mW | partition 7.874 mW; top 47.7 mW | sign-off |
-| Placed instances, whole design | about 106,000 | 63,648 (4 x 12,516 and 13,584) | 62,435 (4 x 12,516 and 12,371) | flow export |
-| Cell area |  | partition 2,318.0 um²; top 1,678.7 um² | partition 2,318.0 um²; top 1,597.9 um² | sign-off |
+| Cells added to the top after placement | as few as the causes need (run R16) | 1,753 (144.5 um²): 260 setup, slew and fanout buffers, 1,344 hold cells, 149 clock tree buffers; the drive rule resizes 2,544 drivers (run R30) | 1,935 (140.9 um²): 226 setup, slew and fanout buffers, 1,558 hold cells, 151 clock tree buffers (run R28) | `make added-cells` |
+| Cells added to the partition after placement |  | 695 (71.0 um²), 3 hold cells after input ports (run R30) | 695 (71.0 um²), 3 hold cells after input ports (run R28) | `make added-cells` |
+| Power at TT on the workload | below release 1.4's | partition 7.941 mW; top 47.4 mW | partition 7.900 mW; top 47.8 mW | sign-off |
+| Placed instances, whole design | about 106,000 | 61,833 (4 x 12,516 and 11,769) | 63,648 (4 x 12,516 and 13,584) | flow export |
+| Cell area |  | partition 2,318.0 um²; top 1,575.6 um² | partition 2,318.0 um²; top 1,678.7 um² | sign-off |
 | SRAM macros | 12 | 12 | 12 | layout |
 | Outline | 78.08 um square partition; 261.12 x 226.56 um top | same | same | sign-off goals |
 | Partition utilization | 54 %, within 1.25 points | 55.25 % placed with the spares, 56.9 % routed | 55.25 % placed with the spares, 56.9 % routed | floorplan check, flow export |
 | Channels between partitions | at most 12 um | 10.24, 10.24 and 11.52 um | 10.24, 10.24 and 11.52 um | floorplan check |
-| SLVT share of cells | at most 28 %, the top no higher than release 1.4's | 1.4 % partition, 5.1 % top | 1.4 % partition, 3.1 % top | flow export |
-| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.66 % | 0.31 %; 1.65 % | sign-off |
-| Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels, the trunk rule on every clock net that drives a buffer (45 and 39 nets) | zero for each rule at both levels, the trunk rule on every clock net that drives a buffer (45 and 27 nets) | `make rules` |
+| SLVT share of cells | at most 28 %, the top no higher than release 1.4's | 1.4 % partition, 7.9 % top | 1.4 % partition, 5.1 % top | flow export |
+| Static IR drop | 1 % partition, 2 % top | 0.31 %; 1.67 % | 0.31 %; 1.66 % | sign-off |
+| Manufacturability rules on routed databases | zero exceptions | zero for each rule at both levels, the trunk rule on every clock net that drives a buffer (45 and 36 nets) | zero for each rule at both levels, the trunk rule on every clock net that drives a buffer (45 and 39 nets) | `make rules` |
 | Notch and free tracks in the hand-off views | empty | nothing in the notch, no obstruction over a free track | nothing in the notch, no obstruction over a free track | `make handoff` |
-| Bad inputs of the own checks | each check fails | 46 of 46 | 46 of 46, with rules-clock-gate-trunk | `make check-cases` |
+| Bad inputs of the own checks | each check fails | 46 of 46 | 46 of 46 | `make check-cases` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass at both levels | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top (run R27) | sign-off |
-| Coverage | 90 % of lines and branches | 99.5 % and 99.4 % at the partition; 99.7 % and 99.4 % at the top | 99.5 % and 99.4 % at the partition; 99.7 % and 99.7 % at the top (run R27) | sign-off |
-| A metal-only change on the release's spares | metal and vias only | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M5 and V1 to V4 at each level, frozen check passed (run R28) | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M5 and V1 to V4 at each level, frozen check passed (run R27) | `make eco-trials` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the partition; 29 of 30 (survivor 4) and 19 of 20 (survivor 93) at the top; 30 of 30 at the top with `test=delivery_turns`, added after the release (commit 13092fe) | 30 of 30 and 20 of 20 at the partition; 30 of 30 and 19 of 20 (survivor 93) at the top | sign-off |
+| Coverage | 90 % of lines and branches | 99.5 % and 99.4 % at the partition; 99.7 % and 99.4 % at the top | 99.5 % and 99.4 % at the partition; 99.7 % and 99.4 % at the top | sign-off |
+| A metal-only change on the release's spares | metal and vias only | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M5 and V1 to V4 at the partition and M1 to M4 and V1 to V3 at the top, frozen check passed (run R30) | the inverter pair at each level: no cell added, moved or resized, mask layers M1 to M5 and V1 to V4 at each level, frozen check passed (run R28) | `make eco-trials` |
 
 Figures of paths through the SRAMs rest on their typical-only views and are
 estimates, as are the power figures, which add an assumed power for each
@@ -111,26 +122,34 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 ## Open items
 
 - The crosstalk delay and glitch bounds of the own checks fail at both
-  levels and flat (run R28), so `make signoff` ends with those two steps
-  failed. Release 2.3's top misses the delay bound by 489.7 ps against
-  release 2.2's 228.0 ps, on long nets behind small inverters that the flow,
-  which does not time with switching neighbours, left as they were. The delay bound counts every neighbour whose window meets the
-  victim's at a switch factor of 2 (up to 3 for a faster edge) and the
-  chip's routes on the free tracks as steps. The misses come from weak
-  drivers on long wires and from coupling that is a third of the
-  partition's wire load and two fifths of the top's, not from one class of
-  net. On release 2.0's layouts the router's noise cures made the top worse
+  levels and flat (run R30), so `make signoff` ends with those two steps
+  failed, and release 2.4 does not reach release 2.2's figures, the best so
+  far, except for the flat hold of register paths. The drive rule took the
+  top's setup bound from -445.2 ps (the same RTL without it) to -267.6 ps
+  against release 2.2's -228.0 ps, the flat register paths to -182.4 ps
+  against -130.3 ps, and the partition's to -52.0 ps against -42.7 ps. The
+  flat port paths miss by 231.6 ps for setup (release 2.2: 177.3 ps) and
+  151.6 ps for hold (91.7 ps), the top's hold by 136.3 ps (109.3 ps), the
+  partition's by 34.3 ps (31.6 ps), and the glitch bound puts 919 partition
+  and 2,825 top nets over their thresholds (891 and 2,323), 9 and 21 of them
+  never-glitch nets (8 and 10). Stronger drivers are stronger aggressors,
+  which costs glitch and hold, and the worst hold path, from `line_data` to
+  the line buffer's head register, lost the hold cells of the spare entry
+  that the line buffer's fix took out. The delay bound counts every
+  neighbour whose window meets the victim's at a switch factor of 2 (up to
+  3 for a faster edge) and the chip's routes on the free tracks as steps.
+  On release 2.0's layouts the router's noise cures made the top worse
   under the bound and failed sign-off's electrical check (run R23), and
   repairs timed with switching neighbours cost the top 38 % more cells and
-  its sign-off setup (run R24), so neither is in a release. No fix was
-  found within the limits.
+  its sign-off setup (run R24). Clock skew under the bound and hold margin
+  for the bound's port paths were not tried.
 - The glitch bound counts every data net over its threshold as a miss,
   because it does not judge capture, and takes the chip's routes with a
   4.6 ps edge. Sign-off itself analyses no crosstalk.
 - The partition leaves part of each input's hold to the top. Its minimum
   input delays (specification, section Partition port budgets) were derived
   from run R16's top with a 35 ps margin, and the release top keeps at least
-  8.0 ps above them (run R28); the issue inputs stay at 0 and the scan
+  19.5 ps above them (run R30); the issue inputs stay at 0 and the scan
   inputs take -20 ps. The limits set no partition port budget. Every later layout of
   the top must keep them, which `make check-budgets` checks, and flat timing
   must pass with them.
@@ -140,7 +159,7 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   (713 on 423 endpoints) stay well above what those paths need at the 12 ps
   margin (394 of the median size, run R27, `make top-hold`), measured on
   release 2.2's top and not again. The crosstalk hold bound misses by
-  117.2 ps on the flat top's port paths (run R28), so it leaves no room to
+  151.6 ps on the flat top's port paths (run R30), so it leaves no room to
   take cells off, and a margin of their own was not tried.
 - The partition's spare cells are 0.72 % of its placed cells, below the
   usual 1 to 2 %, because its utilization bound, measured before hold
@@ -149,6 +168,13 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 - The top's spare flops hang on the nearest register leaf, up to 83 um from
   that register. Sign-off's clock checks pass, but a fix that uses a far one
   changes that leaf's skew.
+- Top mutant 4 of the whole draw survived release 2.4's testbench: it
+  stops the line buffer's reads while the only thread with buffered lines
+  is the one before the last thread read, which the four-thread runs only
+  felt as delay. `test=delivery_turns` catches it (run R30). It came after
+  the release commit, so the release run R31 ran without it; `make ci`
+  runs it at both levels. It runs one thread at a time only, so patterns
+  of two or three threads asking for reads are not covered one by one.
 - Control mutant 93 at the top survived in release 1.4. It delays a
   disabled thread's internal fetch stop by one cycle, which the interface
   leaves free (runs R07 and R14).
@@ -162,33 +188,38 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
 - The bench's `HITS` check alone misses a disable that lands one cycle
   late, which the redirect sweep catches.
 - The bound of 32 cycles on a redirect that misses the cache is checked on
-  eight programs of the bench's workload generator and ten of straight code
-  (`test=miss_bound`, `test=straight_miss`). Over the generator's seeds 1
-  to 4000 the worst is 30 cycles, and over 1000 programs of straight code 31
-  (run R28, `make miss-sweep`), so the margin is one cycle. The
-  specification's budget of the 32 cycles leaves 7 to the line-return port
-  and the line buffer, which the design does not bound. Program mixes under
-  which faults were first seen (up to 41 cycles, and 10 lines due ahead of a
-  target) were not reproduced by the bench's generator, so the mends were
-  not run against them, and `test=straight_miss` reaches 27 cycles at most,
-  so it does not watch the last cycle of margin.
+  eight programs of the bench's workload generator and twelve of straight
+  code (`test=miss_bound`, `test=straight_miss`). Over the generator's seeds
+  1 to 4000 the worst is 26 cycles, with straight code and without (run
+  R30, `make miss-sweep`). The specification's budget gives the port bound,
+  the line return and the line buffer no cycle, and leaves 7 cycles of
+  margin, from which requests of threads redirected again, which the design
+  does not bound, take. Program mixes under which faults were first seen
+  (up to 41 cycles, and 10 lines due ahead of a target) were not reproduced
+  by the bench's generator, and `test=straight_miss` reaches 23 cycles at
+  most, so it does not watch the last cycles of margin. Its two newest
+  programs broke the bound by one cycle on release 2.3, so a change of the
+  generator's draws changes what they test.
 - `test=drop_bound` knows a thread's first request after a restart only
   from its address or a redirect, so a restart whose first address is the
   next line is judged as an ordinary request. The port's count of 13 is
   checked but never reached (11 at most).
 - The metal-only change trials check the mask layers, the spares and
   sign-off's frozen check, not the function. The top's change list names a
-  net of the synthesized netlist (`_05028_` since release 2.3), which a new
+  net of the synthesized netlist (`_04865_` since release 2.4), which a new
   synthesis renames, so it is checked by hand at each new layout.
 - `test=issue_rhythm` takes the left-out thread to have a packet ready at
   every edge, since the bench sees only the ports, and runs with
   `issue_ready` high only; the rule for two hit targets in one cycle is not
   tested. `test=fetch_turns` knows a first request by its address, and it
-  never reaches the port bound or `line_ready` low.
-- The top's setup slack fell from +42.7 ps to +20.0 ps. Its worst paths run
+  never reaches the port bound.
+- The top's setup slack is +9.4 ps, against +20.0 ps in release 2.3 and
+  +15.6 ps for the same RTL without the drive rule. Its worst paths run
   from `issue_ready` and `redirect_tid`, 610 ps into the cycle, through the
   scheduler's late select to the partitions' `pk_take` pins, which are
-  clocked about 190 ps before the top's mean arrival.
+  clocked about 190 ps before the top's mean arrival. The line buffer's
+  held-back read adds paths from `line_tid`, 390 ps into the cycle, to the
+  buffered counts, with +23.1 ps.
 - Test patterns are not generated; the project has no pattern generation
   step. Release 2.0's chains hold the eight cache-disable registers.
 - The flow's own timing reads about 6 ps more pessimistic than sign-off's on
@@ -235,8 +266,8 @@ This runs, in order:
 
 The die area goals and the crosstalk steps need the routed layouts, so CI
 leaves them to the whole run. The sign-off checks of the sources run beside
-the layout checks. CI took 17 minutes on 15 cores from a clean clone of
-commit 6d04c62 with an empty home folder, while a release run shared the
+the layout checks. CI took 22 minutes on 15 cores from a clean clone of
+commit 6a162d6 with an empty home folder, while a release run shared the
 machine, and it ends with a line that counts the two groups that passed and
 failed.
 
