@@ -148,8 +148,10 @@ release 2.2's figures, and it costs elsewhere: stronger drivers are
 stronger aggressors, so the glitch bound puts 98 more top nets over their
 thresholds, and hold under the bound loses 11 ps at the top and 5 ps at the
 partition. The flat port paths lose most: their worst, from ``line_data``
-to the line buffer's head register, has no hold cell of its own since the
-spare entry went, and misses by 133.4 ps without the rule. The worst
+to the line buffer's head register, now passes only its input buffer and
+one gate, and misses by 133.4 ps without the rule. Under the bound the
+capture clock of that register arrives 274 ps late for hold, against the
+118 ps from which the port's input delay counts. The worst
 remaining setup path runs from ``cfg_invalidate`` to the partitions'
 inputs, through a chain of slew buffers whose first, a ``BUFx3``, carries
 74.9 fF under the bound.
