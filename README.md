@@ -134,9 +134,9 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   and 2,825 top nets over their thresholds (891 and 2,323), 9 and 21 of them
   never-glitch nets (8 and 10). Stronger drivers are stronger aggressors,
   which costs glitch and hold. The worst hold path under the bound, from
-  `line_data` to the line buffer's head register, now has only its input
-  buffer and one gate, where release 2.3's ran through the spare entry's
-  multiplexer. The delay bound counts every
+  `line_data` to the line buffer's head register, has only its input
+  buffer and one gate, and its capture clock arrives 274 ps late under the
+  bound. The delay bound counts every
   neighbour whose window meets the victim's at a switch factor of 2 (up to
   3 for a faster edge) and the chip's routes on the free tracks as steps.
   On release 2.0's layouts the router's noise cures made the top worse
