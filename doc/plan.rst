@@ -2840,12 +2840,16 @@ without branches, with ``FETCH_LEAD`` at 8. A second thread is redirected 1
 to 6 edges later, and the other two restart ahead of them, in 288 trials. At
 the fetch port the test fails when, between a restarted thread's first
 request and its next line, another thread has two requests accepted that are
-not its first after a restart (*Medaka-IFU interface*, section *Fetch
-request*). A first request is told by an address that is not the next line,
-and the targets lie off word 0. Every target must issue 6 to 32 cycles after
-its redirect. The instruction cache returns every line six cycles after the
-request and ``line_ready`` stays high, so the port bound is not reached in
-this test.
+not its first after a restart, or the threads together have two accepted that
+are neither a first nor a second request after a restart (*Medaka-IFU
+interface*, section *Fetch request*). A thread's second request is the one
+after its first. Only one request can go in turn, at the edge at which the
+restarted thread's holding register takes its next line, because that line
+then goes ahead of the turn. A first request is told by an address that is
+not the next line, and the targets lie off word 0. Every target must issue 6
+to 32 cycles after its redirect. The instruction cache returns every line six
+cycles after the request and ``line_ready`` stays high, so the port bound is
+not reached in this test.
 
 ``test=delivery_turns`` checks line delivery with one thread enabled at a
 time, in straight code with the decoded-packet caches off and no redirects.
@@ -2877,10 +2881,27 @@ thread in turn has one line held for 300 cycles while it is redirected every
 five or six cycles, so that its dropped lines fill the bound and stop the
 other threads, and one of those is then redirected. The test must see a
 request that brings the count to ten, the count at ten or more for 100 edges
-in a row, and a first request beyond the bound. Each thread is then redirected
-at every edge for 100 cycles while the others keep issuing. The counters are
-compared with the testbench's counts, and the instruction cache model fails a
-thread with more than 32 lines outstanding, which a counter would not hold.
+in a row, and a first request beyond the bound.
+
+Each thread in turn then holds the bound with its own lines alone, which the
+instruction cache model keeps, while the other threads have no line due.
+Three of the others are redirected at gaps of 1 and 1, 1 and 2, or 2 and 1
+edges, and two at a gap of 1 or 2 edges, in 20 trials. The test fails unless
+each of their first requests is taken within seven edges of its redirect. The
+cache accepts it at ``k+5`` (section *Redirect that misses, and a line
+returned to issue*), and the first requests of the two other threads that may
+restart with no line due can each go ahead of it by one edge. A thread with a
+request taken up to its flush edge, two edges after its redirect, has a line
+due and is left out, and a trial with a thread left out is repeated up to
+twice. The test fails when no trial of a pattern is complete. The packet
+caches are off in these trials, because a thread that leaves cached code
+restarts at its expected PC, which can be the next line, and the test would
+then take its first request for an ordinary one.
+
+Each thread is then redirected at every edge for 100 cycles while the others
+keep issuing. The counters are compared with the testbench's counts, and the
+instruction cache model fails a thread with more than 32 lines outstanding,
+which a counter would not hold.
 
 ``test=miss_bound`` runs the workload's programs at seeds 53, 75, 172, 57,
 123, 126, 136 and 181, each as ``test=workload`` runs it at that seed, with

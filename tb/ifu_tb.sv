@@ -278,7 +278,9 @@ module ifu_tb;
 
   // Fetch turns. A restarted thread's first request is known from its address, as above.
   // Between its acceptance and that of the thread's next line, every other thread may have
-  // at most one request accepted that is not its own first after a restart. The check
+  // at most one request accepted that is not its own first after a restart, and all threads
+  // together at most one that is neither a first nor a second after a restart. That one
+  // fits while the restarted thread's holding register takes the next line, and the check
   // takes the next line as requested at once, which holds while the fetch lead is above 1.
   typedef struct {
     longint cycle;
@@ -289,6 +291,8 @@ module ifu_tb;
 
   bit fetch_turn_checks = 0;
   bit second_due[4];
+  bit second_pending[4];
+  int plain_requests[4];
   longint first_request_cycle[4];
   longint second_request_cycle[4];
   int turns_taken[4][4];
@@ -298,9 +302,23 @@ module ifu_tb;
   function void check_fetch_turn(bit [1:0] tid, bit [31:0] pc);
     fetch_record_t entry;
     bit first;
+    bit ahead;
     first = pc[4:0] != 5'd0 || pc[31:5] != last_fetch_line[tid] + 27'd1;
 
-    // count the turns taken while a second request waits
+    // Count the requests that took the turn while a second request waits. A redirect ends
+    // the wait but not the thread's own pending second, which may still be launched
+    // until the flush.
+    ahead = first || second_pending[tid];
+    for (int t = 0; t < 4; t++) begin
+      if (second_due[t] && t != int'(tid) && !ahead) begin
+        plain_requests[t]++;
+        if (plain_requests[t] == 2) begin
+          turn_faults++;
+          fail($sformatf("thread %0d request 0x%08h is the second taken in turn between thread %0d's first request at cycle %0d and its next line, but a restarted thread's first two requests go ahead of the turn",
+                         tid, pc, t, first_request_cycle[t]));
+        end
+      end
+    end
     for (int t = 0; t < 4; t++) begin
       if (second_due[t] && t != int'(tid) && !first) begin
         turns_taken[t][tid]++;
@@ -315,10 +333,12 @@ module ifu_tb;
       second_due[tid] = 0;
       second_request_cycle[tid] = cycle;
     end
+    second_pending[tid] = first;
     if (first) begin
       second_due[tid] = 1;
       first_request_cycle[tid] = cycle;
       second_request_cycle[tid] = -1;
+      plain_requests[tid] = 0;
       for (int u = 0; u < 4; u++) begin
         turns_taken[tid][u] = 0;
       end
@@ -2065,6 +2085,138 @@ module ifu_tb;
     run_cycles(300);
   endtask
 
+  // Hold one thread's lines until they alone fill the port bound, then redirect two or three
+  // other threads with no line due at the given gaps. The first request of each must pass
+  // the bound. Like an enable's, it can be taken ENABLE_TO_REQUEST edges after its redirect,
+  // and each of the two other threads that may restart with no line due can put one first
+  // request ahead of it.
+  localparam int HELD_BOUND_FIRST = ENABLE_TO_REQUEST + 2;
+
+  task automatic held_bound_trial(int holder, int threads[3], int gaps[2], int count, output bit complete);
+    bit [29:0] targets[3];
+    longint edges[3];
+    longint fetches[3];
+    int taken[3];
+    bit own_line[3];
+    bit ready;
+    string result;
+    quiet_redirects();
+
+    // Fill the bound with the holder's lines. Restart the holder first, so that its
+    // buffered lines cannot keep it at the fetch lead.
+    icache.slow_latency = 1000;
+    icache.slow_requests[holder] = 1;
+    for (int i = 0; i < 50 && !exec.request_redirect(holder, exec.uncached_target(holder), 0); i++) begin
+      next_cycle();
+    end
+    for (int i = 0; i < 300 && icache.slow_requests[holder] != 0; i++) begin
+      next_cycle();
+    end
+    ready = 0;
+    for (int i = 0; i < 400 && !ready; i++) begin
+      next_cycle();
+      ready = icache.outstanding[holder] >= PORT_LINES;
+      for (int t = 0; t < 4; t++) begin
+        if (t != holder && icache.outstanding[t] != 0) begin
+          ready = 0;
+        end
+      end
+    end
+    if (!ready) begin
+      fail($sformatf("thread %0d's held lines did not fill the port bound alone, %0d of them due", holder,
+                     icache.outstanding[holder]));
+    end
+
+    // plan the redirects, the first one edge from now
+    most_lines_due = 0;
+    edges[0] = cycle + 1;
+    for (int i = 0; i < count; i++) begin
+      targets[i] = exec.uncached_target(threads[i]);
+      if (i > 0) begin
+        edges[i] = edges[i - 1] + gaps[i - 1];
+      end
+      fetches[i] = thread_fetches[threads[i]];
+      taken[i] = -1;
+      own_line[i] = 0;
+    end
+
+    // Send each redirect at its edge and time the next request of its thread. A thread
+    // that restarts on its own, as at a loop back, may have a request taken up to its
+    // flush edge, two edges after the redirect. That line is then due at the flush, so
+    // the thread is left out of the trial.
+    for (int step = 0; step < 40; step++) begin
+      for (int i = 0; i < count; i++) begin
+        if (edges[i] == cycle + 1 && !exec.request_redirect(threads[i], targets[i], 0)) begin
+          fail($sformatf("thread %0d could not be redirected at cycle %0d", threads[i], edges[i]));
+        end
+      end
+      next_cycle();
+      for (int i = 0; i < count; i++) begin
+        if (cycle == edges[i] && last_redirect_cycle[threads[i]] != edges[i]) begin
+          fail($sformatf("thread %0d redirect missed its edge %0d", threads[i], edges[i]));
+        end
+        if (taken[i] < 0 && thread_fetches[threads[i]] != fetches[i]) begin
+          taken[i] = int'(cycle - edges[i]);
+          own_line[i] = taken[i] <= 2;
+          if (!own_line[i] && last_fetch_line[threads[i]] != 27'(targets[i] >> 3)) begin
+            fail($sformatf("thread %0d request for line 0x%08h taken ahead of its first request for 0x%08h",
+                           threads[i], {last_fetch_line[threads[i]], 5'b00000}, {targets[i], 2'b00}));
+          end
+        end
+      end
+    end
+
+    // judge each first request
+    complete = 1;
+    result = "";
+    for (int i = 0; i < count; i++) begin
+      if (own_line[i]) begin
+        complete = 0;
+        result = {result, $sformatf(" %0d@+%0d:left out", threads[i], edges[i] - edges[0])};
+        continue;
+      end
+      result = {result, $sformatf(" %0d@+%0d:%s", threads[i], edges[i] - edges[0],
+                                  taken[i] < 0 ? "none" : $sformatf("%0d", taken[i]))};
+      if (taken[i] < 0 || taken[i] > HELD_BOUND_FIRST) begin
+        fail($sformatf("thread %0d first request after its redirect at cycle %0d not taken within %0d edges while thread %0d's lines hold the port bound, but a restarted thread's first request with no line due passes the bound",
+                       threads[i], edges[i], HELD_BOUND_FIRST, holder));
+      end
+    end
+    if (icache.outstanding[holder] < PORT_LINES) begin
+      complete = 0;
+    end
+    $display("cycle %0d: thread %0d holds %0d lines, edges from redirect to first request%s, at most %0d lines due",
+             cycle, holder, icache.outstanding[holder], result, most_lines_due);
+    if (complete) begin
+      exec.count("first requests of restarted threads beyond one thread's held lines");
+    end
+
+    // return the held lines
+    icache.release_next_line(2'(holder), cycle);
+    resume_redirects();
+    run_cycles(100);
+  endtask
+
+  // Run each pattern of gaps behind one holder, again where a thread had to be left out
+  task automatic held_bound_restarts(int holder);
+    int threads[3];
+    int gap_pairs[5][2] = '{'{1, 1}, '{1, 2}, '{2, 1}, '{1, 0}, '{2, 0}};
+    bit complete;
+    for (int pattern = 0; pattern < 5; pattern++) begin
+      for (int i = 0; i < 3; i++) begin
+        threads[i] = (holder + 1 + (i + pattern) % 3) % 4;
+      end
+      complete = 0;
+      for (int attempt = 0; attempt < 3 && !complete; attempt++) begin
+        held_bound_trial(holder, threads, gap_pairs[pattern], pattern < 3 ? 3 : 2, complete);
+      end
+      if (!complete) begin
+        fail($sformatf("thread %0d holding the port bound: no complete trial of gaps %0d %0d in 3 attempts", holder,
+                       gap_pairs[pattern][0], gap_pairs[pattern][1]));
+      end
+    end
+  endtask
+
   task automatic run_drop_bound();
     build_programs("workload");
     exec.planned_max = 2;
@@ -2077,6 +2229,16 @@ module ifu_tb;
       slow_line_storm(t, 5 + t % 2);
     end
     report_progress("redirects behind a slow line");
+
+    // Turn the packet caches off for the restarts behind held lines. A thread that leaves
+    // its cached code restarts at the expected PC, which can be its next line, and the
+    // port bound check would then take its first request for an ordinary one.
+    write_control(4'hF, 0);
+    for (int t = 0; t < 4; t++) begin
+      held_bound_restarts(t);
+    end
+    write_control(4'hF, 1);
+    report_progress("restarts behind one thread's lines");
     for (int t = 0; t < 4; t++) begin
       redirect_every_cycle(t);
     end
@@ -2086,6 +2248,7 @@ module ifu_tb;
     require_cover("request that fills the port bound");
     require_cover("port bound held for 100 edges");
     require_cover("restarted thread's first request beyond the port bound");
+    require_cover("first requests of restarted threads beyond one thread's held lines");
     require_progress(300);
   endtask
 
@@ -3445,7 +3608,7 @@ module ifu_tb;
         report_progress($sformatf("shape %0d, thread %0d crossing a line at its target", shape, crossing));
       end
     end
-    $display("fetch turns: %0d trials, %0d with a thread served twice before a second request, worst latency %0d cycles for a crossing target and %0d for the others",
+    $display("fetch turns: %0d trials, %0d that broke a turn rule, worst latency %0d cycles for a crossing target and %0d for the others",
              trials, faulted, worst_crossing, worst_other);
     check_counters();
     require_progress(100);
@@ -3729,6 +3892,7 @@ module ifu_tb;
       fetch_restarts[t] = 0;
       last_redirect_cycle[t] = -10000;
       second_due[t] = 0;
+      second_pending[t] = 0;
     end
     test_start_ns = $realtime;
   endtask

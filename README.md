@@ -203,8 +203,9 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   generator's draws changes what they test.
 - `test=drop_bound` knows a thread's first request after a restart only
   from its address or a redirect, so a restart whose first address is the
-  next line is judged as an ordinary request. The port's count of 13 is
-  checked but never reached (11 at most).
+  next line is judged as an ordinary request. Its trials behind one
+  thread's held lines therefore run with the packet caches off, and only
+  they bring the port's count to 13.
 - The metal-only change trials check the mask layers, the spares and
   sign-off's frozen check, not the function. The top's change list names a
   net of the synthesized netlist (`_04865_` since release 2.4), which a new
