@@ -2835,21 +2835,29 @@ counts.
 
 ``test=fetch_turns`` times a restarted thread whose target packet crosses
 into the next line against other threads' first requests. Each thread in turn
-is redirected to the last word of a line that misses its cache, in code
-without branches, with ``FETCH_LEAD`` at 8. A second thread is redirected 1
-to 6 edges later, and the other two restart ahead of them, in 288 trials. At
-the fetch port the test fails when, between a restarted thread's first
-request and its next line, another thread has two requests accepted that are
-not its first after a restart, or the threads together have two accepted that
-are neither a first nor a second request after a restart (*Medaka-IFU
-interface*, section *Fetch request*). A thread's second request is the one
-after its first. Only one request can go in turn, at the edge at which the
-restarted thread's holding register takes its next line, because that line
-then goes ahead of the turn. A first request is told by an address that is
-not the next line, and the targets lie off word 0. Every target must issue 6
-to 32 cycles after its redirect. The instruction cache returns every line six
-cycles after the request and ``line_ready`` stays high, so the port bound is
-not reached in this test.
+is redirected at edge ``k`` to the last word of a line that misses its cache,
+in code without branches, with ``FETCH_LEAD`` at 8. A second thread is
+redirected 1 to 6 edges later, and the other two restart ahead of them, in 288
+trials. The same 288 trials then run with ``fetch_ready`` low for one to three
+edges from ``k+4``, ``k+5`` or ``k+6``, so that the thread's first request or
+its next line waits in the holding register while the port is stalled.
+
+At the fetch port the test fails when, between a restarted thread's first
+request and its next line, a request is accepted that is neither a first nor
+a second request after a restart and was not presented one cycle after the
+first (*Medaka-IFU interface*, section *Fetch request*). The holding register
+is empty from the edge that moves the first request to the port register, and
+the fetch sequencer keeps presenting the next line, so the register takes it
+at the next edge (sections *Fetch arbiter* and *Fetch sequencer*). Only the
+request moved at that edge can come before the next line, which goes ahead of
+the turn from then on, also while the port is stalled. The rule needs a fetch
+lead above 1 and the port bound not reached. A first request is told by an
+address that is not the next line, a second is its thread's next request, and
+the targets lie off word 0. Every target must issue 6 to 32 cycles after its
+redirect, and the test must see a stall that a thread's first request or next
+line waits through. The instruction cache returns every line six cycles after
+the request and ``line_ready`` stays high, so the port bound is not reached in
+this test.
 
 ``test=delivery_turns`` checks line delivery with one thread enabled at a
 time, in straight code with the decoded-packet caches off and no redirects.
@@ -2886,17 +2894,30 @@ in a row, and a first request beyond the bound.
 Each thread in turn then holds the bound with its own lines alone, which the
 instruction cache model keeps, while the other threads have no line due.
 Three of the others are redirected at gaps of 1 and 1, 1 and 2, or 2 and 1
-edges, and two at a gap of 1 or 2 edges, in 20 trials. The test fails unless
-each of their first requests is taken within seven edges of its redirect. The
-cache accepts it at ``k+5`` (section *Redirect that misses, and a line
-returned to issue*), and the first requests of the two other threads that may
-restart with no line due can each go ahead of it by one edge. A thread with a
-request taken up to its flush edge, two edges after its redirect, has a line
-due and is left out, and a trial with a thread left out is repeated up to
-twice. The test fails when no trial of a pattern is complete. The packet
-caches are off in these trials, because a thread that leaves cached code
-restarts at its expected PC, which can be the next line, and the test would
-then take its first request for an ordinary one.
+edges, and two at a gap of 1 or 2 edges, in 20 trials with the port free and
+20 with it stalled. The test fails unless each of their first requests is
+taken within seven edges of its redirect, plus one edge for each stalled edge
+from ``k+4`` on, where ``k`` is the edge of that thread's redirect and a
+stalled edge is one at which a request is presented with ``fetch_ready`` low.
+The request can move to the port register at ``k+4`` and the cache can accept
+it at ``k+5`` (section *Redirect that misses, and a line returned to issue*).
+Until the request moves, each edge from ``k+4`` on either stalls the port or
+moves a first request to it, since only first requests pass the bound, and at
+most two of those are the requests of the other two threads that may restart
+with no line due. The request is then accepted at the first edge after its
+own move at which the port is not stalled.
+
+In the stalled trials ``fetch_ready`` is low from ``k+5`` of the first
+redirect until the second thread's first request has waited one to three
+edges in its holding register, and that request must still pass the bound
+once the port frees. The test must see a complete trial with a first request
+that waited through a stalled edge. A thread with a request taken up to its flush edge,
+two edges after its redirect, has a line due and is left out, and a trial
+with a thread left out is repeated up to twice. The test fails when no trial
+of a pattern is complete. The packet caches are off in these trials, because
+a thread that leaves cached code restarts at its expected PC, which can be
+the next line, and the test would then take its first request for an
+ordinary one.
 
 Each thread is then redirected at every edge for 100 cycles while the others
 keep issuing. The counters are compared with the testbench's counts, and the

@@ -96,8 +96,9 @@ module ifu_tb;
   bit marker_armed[4];
   longint marker_cycle[4];
   longint marker_after_other[4];
-  longint other_request_cycle = -100;
+  longint request_presented_cycle = -100;
   longint port_blocked_cycle = -100;
+  longint stalled_edges = 0;
   longint marker_blocked[4];
   longint landing_earliest;
   longint landing_latest;
@@ -276,12 +277,13 @@ module ifu_tb;
     end
   endfunction
 
-  // Fetch turns. A restarted thread's first request is known from its address, as above.
-  // Between its acceptance and that of the thread's next line, every other thread may have
-  // at most one request accepted that is not its own first after a restart, and all threads
-  // together at most one that is neither a first nor a second after a restart. That one
-  // fits while the restarted thread's holding register takes the next line, and the check
-  // takes the next line as requested at once, which holds while the fetch lead is above 1.
+  // Fetch turns. A restarted thread's first request is known from its address, as above,
+  // and its second is the thread's next request. The holding register takes the next line
+  // one edge after the first moves to the port, and from then on that line goes ahead of
+  // every request in turn. Between the acceptance of the first and that of the next line, a
+  // request that is neither a first nor a second after a restart must therefore have been
+  // presented one cycle after the first, which also holds while the port stalls. The rule
+  // needs a fetch lead above 1 and the port bound not reached, as in test=fetch_turns.
   typedef struct {
     longint cycle;
     bit [1:0] tid;
@@ -292,10 +294,9 @@ module ifu_tb;
   bit fetch_turn_checks = 0;
   bit second_due[4];
   bit second_pending[4];
-  int plain_requests[4];
-  longint first_request_cycle[4];
+  longint first_presented_cycle[4];
   longint second_request_cycle[4];
-  int turns_taken[4][4];
+  longint second_presented_cycle[4];
   int turn_faults = 0;
   fetch_record_t fetch_records[$];
 
@@ -305,43 +306,27 @@ module ifu_tb;
     bit ahead;
     first = pc[4:0] != 5'd0 || pc[31:5] != last_fetch_line[tid] + 27'd1;
 
-    // Count the requests that took the turn while a second request waits. A redirect ends
-    // the wait but not the thread's own pending second, which may still be launched
-    // until the flush.
+    // Judge a request in turn against every second request that waits. A redirect ends the
+    // wait but not the thread's own pending second, which may still be launched until the
+    // flush.
     ahead = first || second_pending[tid];
     for (int t = 0; t < 4; t++) begin
-      if (second_due[t] && t != int'(tid) && !ahead) begin
-        plain_requests[t]++;
-        if (plain_requests[t] == 2) begin
-          turn_faults++;
-          fail($sformatf("thread %0d request 0x%08h is the second taken in turn between thread %0d's first request at cycle %0d and its next line, but a restarted thread's first two requests go ahead of the turn",
-                         tid, pc, t, first_request_cycle[t]));
-        end
-      end
-    end
-    for (int t = 0; t < 4; t++) begin
-      if (second_due[t] && t != int'(tid) && !first) begin
-        turns_taken[t][tid]++;
-        if (turns_taken[t][tid] == 2) begin
-          turn_faults++;
-          fail($sformatf("thread %0d request 0x%08h is its second since thread %0d's first request at cycle %0d, ahead of that thread's next line",
-                         tid, pc, t, first_request_cycle[t]));
-        end
+      if (second_due[t] && t != int'(tid) && !ahead && request_presented_cycle != first_presented_cycle[t] + 1) begin
+        turn_faults++;
+        fail($sformatf("thread %0d request 0x%08h presented at cycle %0d is taken in turn between thread %0d's first request, presented at cycle %0d, and its next line, but only a request presented one cycle after a restarted thread's first can come before its second, which goes ahead of the turn",
+                       tid, pc, request_presented_cycle, t, first_presented_cycle[t]));
       end
     end
     if (second_due[tid] && !first) begin
       second_due[tid] = 0;
       second_request_cycle[tid] = cycle;
+      second_presented_cycle[tid] = request_presented_cycle;
     end
     second_pending[tid] = first;
     if (first) begin
       second_due[tid] = 1;
-      first_request_cycle[tid] = cycle;
+      first_presented_cycle[tid] = request_presented_cycle;
       second_request_cycle[tid] = -1;
-      plain_requests[tid] = 0;
-      for (int u = 0; u < 4; u++) begin
-        turns_taken[tid][u] = 0;
-      end
     end
 
     entry.cycle = cycle;
@@ -416,18 +401,19 @@ module ifu_tb;
         fail($sformatf("new fetch request 0x%08h of thread %0d, which is disabled", fetch_pc, fetch_tid));
       end
 
-      // first request of a thread whose enable a CONTROL write raises
+      // note each new request, and the first of a thread whose enable a CONTROL write raises
       if (fetch_valid === 1'b1 && !fetch_waiting) begin
         if (marker_armed[fetch_tid]) begin
           marker_armed[fetch_tid] = 0;
           marker_cycle[fetch_tid] = cycle;
-          marker_after_other[fetch_tid] = other_request_cycle;
+          marker_after_other[fetch_tid] = request_presented_cycle;
           marker_blocked[fetch_tid] = port_blocked_cycle;
         end
-        other_request_cycle = cycle;
+        request_presented_cycle = cycle;
       end
       if (fetch_valid === 1'b1 && !fetch_ready) begin
         port_blocked_cycle = cycle;
+        stalled_edges++;
       end
 
       fetch_taken = fetch_valid === 1'b1 && fetch_ready;
@@ -2089,16 +2075,22 @@ module ifu_tb;
   // other threads with no line due at the given gaps. The first request of each must pass
   // the bound. Like an enable's, it can be taken ENABLE_TO_REQUEST edges after its redirect,
   // and each of the two other threads that may restart with no line due can put one first
-  // request ahead of it.
+  // request ahead of it. From the edge at which the request can first move to the port,
+  // every edge that stalls the port adds one.
   localparam int HELD_BOUND_FIRST = ENABLE_TO_REQUEST + 2;
+  localparam int REDIRECT_TO_MOVE = ENABLE_TO_REQUEST - 1;
 
-  task automatic held_bound_trial(int holder, int threads[3], int gaps[2], int count, output bit complete);
+  task automatic held_bound_trial(int holder, int threads[3], int gaps[2], int count, int stall,
+                                  output bit complete);
     bit [29:0] targets[3];
     longint edges[3];
     longint fetches[3];
+    longint stalls_before[3];
+    int stalls[3];
     int taken[3];
     bit own_line[3];
     bit ready;
+    bit waited;
     string result;
     quiet_redirects();
 
@@ -2136,8 +2128,17 @@ module ifu_tb;
         edges[i] = edges[i - 1] + gaps[i - 1];
       end
       fetches[i] = thread_fetches[threads[i]];
+      stalls[i] = 0;
       taken[i] = -1;
       own_line[i] = 0;
+    end
+
+    // Stall the port from the edge that can take the first thread's request until the second
+    // thread's request has waited for the given number of edges, so that a first request
+    // waits in its holding register behind a stalled port.
+    if (stall > 0) begin
+      icache.stall_start = edges[0] + ENABLE_TO_REQUEST;
+      icache.stall_edges = int'(edges[1] - edges[0]) + stall - 1;
     end
 
     // Send each redirect at its edge and time the next request of its thread. A thread
@@ -2155,8 +2156,12 @@ module ifu_tb;
         if (cycle == edges[i] && last_redirect_cycle[threads[i]] != edges[i]) begin
           fail($sformatf("thread %0d redirect missed its edge %0d", threads[i], edges[i]));
         end
+        if (cycle == edges[i] + REDIRECT_TO_MOVE - 1) begin
+          stalls_before[i] = stalled_edges;
+        end
         if (taken[i] < 0 && thread_fetches[threads[i]] != fetches[i]) begin
           taken[i] = int'(cycle - edges[i]);
+          stalls[i] = int'(stalled_edges - stalls_before[i]);
           own_line[i] = taken[i] <= 2;
           if (!own_line[i] && last_fetch_line[threads[i]] != 27'(targets[i] >> 3)) begin
             fail($sformatf("thread %0d request for line 0x%08h taken ahead of its first request for 0x%08h",
@@ -2167,7 +2172,9 @@ module ifu_tb;
     end
 
     // judge each first request
+    icache.stall_edges = 0;
     complete = 1;
+    waited = 0;
     result = "";
     for (int i = 0; i < count; i++) begin
       if (own_line[i]) begin
@@ -2175,11 +2182,18 @@ module ifu_tb;
         result = {result, $sformatf(" %0d@+%0d:left out", threads[i], edges[i] - edges[0])};
         continue;
       end
+      if (taken[i] < 0) begin
+        stalls[i] = int'(stalled_edges - stalls_before[i]);
+      end
       result = {result, $sformatf(" %0d@+%0d:%s", threads[i], edges[i] - edges[0],
-                                  taken[i] < 0 ? "none" : $sformatf("%0d", taken[i]))};
-      if (taken[i] < 0 || taken[i] > HELD_BOUND_FIRST) begin
-        fail($sformatf("thread %0d first request after its redirect at cycle %0d not taken within %0d edges while thread %0d's lines hold the port bound, but a restarted thread's first request with no line due passes the bound",
-                       threads[i], edges[i], HELD_BOUND_FIRST, holder));
+                                  taken[i] < 0 ? "none" : $sformatf("%0d", taken[i])),
+                stalls[i] > 0 ? $sformatf(" (%0d stalled)", stalls[i]) : ""};
+      if (taken[i] < 0 || taken[i] > HELD_BOUND_FIRST + stalls[i]) begin
+        fail($sformatf("thread %0d first request after its redirect at cycle %0d not taken within %0d edges, %0d of them stalled, while thread %0d's lines hold the port bound, but a restarted thread's first request with no line due passes the bound",
+                       threads[i], edges[i], HELD_BOUND_FIRST + stalls[i], stalls[i], holder));
+      end
+      if (stalls[i] > 0) begin
+        waited = 1;
       end
     end
     if (icache.outstanding[holder] < PORT_LINES) begin
@@ -2190,6 +2204,9 @@ module ifu_tb;
     if (complete) begin
       exec.count("first requests of restarted threads beyond one thread's held lines");
     end
+    if (complete && waited) begin
+      exec.count("first request beyond one thread's held lines behind a stalled port");
+    end
 
     // return the held lines
     icache.release_next_line(2'(holder), cycle);
@@ -2197,22 +2214,27 @@ module ifu_tb;
     run_cycles(100);
   endtask
 
-  // Run each pattern of gaps behind one holder, again where a thread had to be left out
+  // Run each pattern of gaps behind one holder, with the port free and then stalled for one
+  // to three edges, again where a thread had to be left out
   task automatic held_bound_restarts(int holder);
     int threads[3];
     int gap_pairs[5][2] = '{'{1, 1}, '{1, 2}, '{2, 1}, '{1, 0}, '{2, 0}};
+    int stall;
     bit complete;
-    for (int pattern = 0; pattern < 5; pattern++) begin
-      for (int i = 0; i < 3; i++) begin
-        threads[i] = (holder + 1 + (i + pattern) % 3) % 4;
-      end
-      complete = 0;
-      for (int attempt = 0; attempt < 3 && !complete; attempt++) begin
-        held_bound_trial(holder, threads, gap_pairs[pattern], pattern < 3 ? 3 : 2, complete);
-      end
-      if (!complete) begin
-        fail($sformatf("thread %0d holding the port bound: no complete trial of gaps %0d %0d in 3 attempts", holder,
-                       gap_pairs[pattern][0], gap_pairs[pattern][1]));
+    for (int round = 0; round < 2; round++) begin
+      for (int pattern = 0; pattern < 5; pattern++) begin
+        for (int i = 0; i < 3; i++) begin
+          threads[i] = (holder + 1 + (i + pattern) % 3) % 4;
+        end
+        stall = round == 0 ? 0 : 1 + (holder + pattern) % 3;
+        complete = 0;
+        for (int attempt = 0; attempt < 3 && !complete; attempt++) begin
+          held_bound_trial(holder, threads, gap_pairs[pattern], pattern < 3 ? 3 : 2, stall, complete);
+        end
+        if (!complete) begin
+          fail($sformatf("thread %0d holding the port bound: no complete trial of gaps %0d %0d with %0d stalled edges in 3 attempts",
+                         holder, gap_pairs[pattern][0], gap_pairs[pattern][1], stall));
+        end
       end
     end
   endtask
@@ -2249,6 +2271,7 @@ module ifu_tb;
     require_cover("port bound held for 100 edges");
     require_cover("restarted thread's first request beyond the port bound");
     require_cover("first requests of restarted threads beyond one thread's held lines");
+    require_cover("first request beyond one thread's held lines behind a stalled port");
     require_progress(300);
   endtask
 
@@ -3406,9 +3429,10 @@ module ifu_tb;
   // Redirect the threads of the plan to targets that miss, each at its offset from edge k,
   // where the crossing thread's last redirect goes to a target that needs two lines. A
   // thread may come twice, and then its later redirect wins. The fetch turn check runs
-  // throughout, and each target must reach the issue port within 32 cycles.
-  task automatic fetch_turn_trial(int crossing, int plan_tid[6], int plan_offset[6], int plan_count,
-                                  output int crossing_latency, output int other_latency);
+  // throughout, and each target must reach the issue port within 32 cycles. With stall
+  // above 0 the port is stalled for that many edges from edge k+stall_offset.
+  task automatic fetch_turn_trial(int crossing, int plan_tid[6], int plan_offset[6], int plan_count, int stall_offset,
+                                  int stall, output int crossing_latency, output int other_latency);
     bit [29:0] targets[6];
     longint edges[6];
     bit final_redirect[6];
@@ -3422,6 +3446,8 @@ module ifu_tb;
     longint next_line;
     int pending;
     bit sent;
+    longint stalls_before;
+    int stalls;
     string plan;
     string order;
     quiet_redirects();
@@ -3460,6 +3486,12 @@ module ifu_tb;
     for (int t = 0; t < 4; t++) begin
       stream_index[t] = index[t];
     end
+    if (stall > 0) begin
+      icache.stall_start = k + stall_offset;
+      icache.stall_edges = stall;
+      plan = {plan, $sformatf(", port stalled from k+%0d for %0d", stall_offset, stall)};
+    end
+    stalls = 0;
 
     // send each redirect at its edge and time the target of each thread's last one
     pending = 0;
@@ -3484,6 +3516,11 @@ module ifu_tb;
           fail($sformatf("thread %0d redirect missed its edge %0d", plan_tid[i], edges[i]));
         end
       end
+      if (cycle == k + stall_offset - 1) begin
+        stalls_before = stalled_edges;
+      end else if (cycle == k + stall_offset + stall - 1) begin
+        stalls = int'(stalled_edges - stalls_before);
+      end
       for (int t = 0; t < 4; t++) begin
         if (cycle == measured_edge[t]) begin
           counts[t] = exec.accepted[t];
@@ -3495,8 +3532,14 @@ module ifu_tb;
       end
     end
 
-    // show the requests from the crossing thread's redirect to its next line
+    // count a stall that the crossing thread's first or next line waited through
+    icache.stall_edges = 0;
     next_line = second_request_cycle[crossing];
+    if (stalls > 0 && next_line >= 0 && second_presented_cycle[crossing] >= k + stall_offset + stall) begin
+      exec.count("restarted thread's first two requests behind a stalled port");
+    end
+
+    // show the requests from the crossing thread's redirect to its next line
     order = "";
     foreach (fetch_records[i]) begin
       if (fetch_records[i].cycle >= measured_edge[crossing] && (next_line < 0 || fetch_records[i].cycle <= next_line + 1)) begin
@@ -3544,7 +3587,7 @@ module ifu_tb;
     int worst_crossing;
     int worst_other;
     int trials;
-    int faulted;
+    int faulted[2];
     int faults_before;
     int follower;
     int others[2];
@@ -3561,56 +3604,63 @@ module ifu_tb;
     worst_crossing = 0;
     worst_other = 0;
     trials = 0;
-    faulted = 0;
-    for (int shape = 0; shape < 4; shape++) begin
-      for (int crossing = 0; crossing < 4; crossing++) begin
-        for (int step = 1; step < 4; step++) begin
-          for (int delay = 1; delay <= 6; delay++) begin
-            follower = (crossing + step) % 4;
-            others[0] = (follower + 1) % 4 == crossing ? (follower + 2) % 4 : (follower + 1) % 4;
-            others[1] = 6 - crossing - follower - others[0];
-            case (shape)
-              0: begin
-                plan_tid = '{others[0], others[1], crossing, follower, 0, 0};
-                plan_offset = '{-1 - delay % 3, -4, 0, delay, 0, 0};
-                plan_count = 4;
+    faulted = '{0, 0};
+
+    // run every plan with the port free, then stalled for one to three edges from k+4 to k+6
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      for (int shape = 0; shape < 4; shape++) begin
+        for (int crossing = 0; crossing < 4; crossing++) begin
+          for (int step = 1; step < 4; step++) begin
+            for (int delay = 1; delay <= 6; delay++) begin
+              follower = (crossing + step) % 4;
+              others[0] = (follower + 1) % 4 == crossing ? (follower + 2) % 4 : (follower + 1) % 4;
+              others[1] = 6 - crossing - follower - others[0];
+              case (shape)
+                0: begin
+                  plan_tid = '{others[0], others[1], crossing, follower, 0, 0};
+                  plan_offset = '{-1 - delay % 3, -4, 0, delay, 0, 0};
+                  plan_count = 4;
+                end
+                1: begin
+                  plan_tid = '{others[0], others[1], follower, others[0], crossing, follower};
+                  plan_offset = '{-12, -11, -10, -2, 0, delay};
+                  plan_count = 6;
+                end
+                2: begin
+                  plan_tid = '{others[0], others[1], crossing, follower, others[0], 0};
+                  plan_offset = '{-9, -8, 0, delay, delay + 1, 0};
+                  plan_count = 5;
+                end
+                default: begin
+                  plan_tid = '{others[0], others[1], follower, others[1], crossing, follower};
+                  plan_offset = '{-7, -6, -5, -1, 0, delay};
+                  plan_count = 6;
+                end
+              endcase
+              faults_before = turn_faults;
+              fetch_turn_trial(crossing, plan_tid, plan_offset, plan_count, 4 + delay % 3, stalled ? step : 0,
+                               crossing_latency, other_latency);
+              trials++;
+              if (turn_faults != faults_before) begin
+                faulted[stalled]++;
               end
-              1: begin
-                plan_tid = '{others[0], others[1], follower, others[0], crossing, follower};
-                plan_offset = '{-12, -11, -10, -2, 0, delay};
-                plan_count = 6;
+              if (crossing_latency > worst_crossing) begin
+                worst_crossing = crossing_latency;
               end
-              2: begin
-                plan_tid = '{others[0], others[1], crossing, follower, others[0], 0};
-                plan_offset = '{-9, -8, 0, delay, delay + 1, 0};
-                plan_count = 5;
+              if (other_latency > worst_other) begin
+                worst_other = other_latency;
               end
-              default: begin
-                plan_tid = '{others[0], others[1], follower, others[1], crossing, follower};
-                plan_offset = '{-7, -6, -5, -1, 0, delay};
-                plan_count = 6;
-              end
-            endcase
-            faults_before = turn_faults;
-            fetch_turn_trial(crossing, plan_tid, plan_offset, plan_count, crossing_latency, other_latency);
-            trials++;
-            if (turn_faults != faults_before) begin
-              faulted++;
-            end
-            if (crossing_latency > worst_crossing) begin
-              worst_crossing = crossing_latency;
-            end
-            if (other_latency > worst_other) begin
-              worst_other = other_latency;
             end
           end
+          report_progress($sformatf("shape %0d, thread %0d crossing a line at its target%s", shape, crossing,
+                                    stalled ? ", port stalled" : ""));
         end
-        report_progress($sformatf("shape %0d, thread %0d crossing a line at its target", shape, crossing));
       end
     end
-    $display("fetch turns: %0d trials, %0d that broke a turn rule, worst latency %0d cycles for a crossing target and %0d for the others",
-             trials, faulted, worst_crossing, worst_other);
+    $display("fetch turns: %0d trials, %0d with the port free and %0d with it stalled that broke a turn rule, worst latency %0d cycles for a crossing target and %0d for the others",
+             trials, faulted[0], faulted[1], worst_crossing, worst_other);
     check_counters();
+    require_cover("restarted thread's first two requests behind a stalled port");
     require_progress(100);
   endtask
 

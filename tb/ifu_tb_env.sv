@@ -61,10 +61,12 @@ package ifu_tb_env;
     longint fetches_since_reset;
     longint lines;
 
-    // directed holds: a thread's requests at the port and its returns
+    // directed holds: a thread's requests at the port, the port for a run of edges, and returns
     bit hold_fetch;
     bit [1:0] hold_fetch_tid;
     bit release_fetch;
+    longint stall_start;
+    int stall_edges;
     bit hold_lines[4];
     bit force_line;
     bit [1:0] force_line_tid;
@@ -96,6 +98,8 @@ package ifu_tb_env;
       generation = 0;
       hold_fetch = 0;
       release_fetch = 0;
+      stall_start = 0;
+      stall_edges = 0;
       force_line = 0;
       slow_latency = 100;
       for (int t = 0; t < 4; t++) begin
@@ -253,6 +257,9 @@ package ifu_tb_env;
         fetch_ready = release_fetch;
       end
       release_fetch = 0;
+      if (cycle + 1 >= stall_start && cycle + 1 < stall_start + stall_edges) begin
+        fetch_ready = 0;
+      end
 
       // keep a presented line until it is taken
       if (line_valid) begin

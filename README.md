@@ -206,6 +206,16 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   next line is judged as an ordinary request. Its trials behind one
   thread's held lines therefore run with the packet caches off, and only
   they bring the port's count to 13.
+- The fetch turn rule of `test=fetch_turns` covers only the requests
+  between a restarted thread's first request and its next line, and only
+  with a fetch lead above 1 and the port bound not reached. The round-robin
+  order of other requests at the fetch port, and a second request behind the
+  port bound, are not checked. The fetch tests stall the port only for one
+  to three edges at set places after a redirect. `test=backpressure` stalls
+  it at random but checks no turns and no bound.
+- `test=drop_bound` bounds the wait of a first request behind held lines
+  from above, so the order among the first requests of threads restarted
+  together is not checked.
 - The metal-only change trials check the mask layers, the spares and
   sign-off's frozen check, not the function. The top's change list names a
   net of the synthesized netlist (`_04865_` since release 2.4), which a new
