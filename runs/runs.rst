@@ -548,6 +548,24 @@ abstract, so both are estimates.
      - not kept
      - 0
      - 261.12 x 226.56 um, 11,769 cells
+   * - R32
+     - ``ifu_thread``
+     - GDS, sign-off PASS at release, the same layout as R30, stricter fetch tests
+     - +45.6
+     - 0
+     - +8.9
+     - not kept
+     - 0
+     - 78.08 x 78.08 um, 12,516 cells
+   * - R32
+     - ``ifu_top``
+     - GDS, sign-off PASS at release, the same layout as R30, stricter fetch tests
+     - +9.4
+     - 0
+     - +12.2
+     - not kept
+     - 0
+     - 261.12 x 226.56 um, 11,769 cells
 
 Records
 -------
@@ -583,3 +601,4 @@ Records
 * *R29 release 2.3 from a fresh clone*
 * *R30 the top with release 2.4's fixes*
 * *R31 release 2.4 from a fresh clone*
+* *R32 sign-off of the stricter fetch tests on a new machine*

@@ -31,8 +31,17 @@ recorded sign-off's figures, and run R31 built the release from a fresh
 clone: `signoff run --release` gave SIGNOFF PASS at `ifu_thread` and at
 `ifu_top`, and every other own check, its 46 bad inputs, flat timing, the
 hand-off views and the metal-only change trials passed, while the two
-crosstalk bounds failed. Later commits add `test=delivery_turns`, which
-catches a mutant that the release's bench missed, and the records.
+crosstalk bounds failed. Later commits change only the testbench and the
+records. `test=delivery_turns` catches a mutant that the release's bench
+missed. `test=fetch_turns` and `test=drop_bound` now hold a restarted
+thread's first two requests ahead of the turn exactly, also with the fetch
+port stalled, and time the first requests of threads restarted behind
+another thread's held lines. These catch one-line changes of the fetch
+arbiter's restart marking that the release's bench passed. Run R32 rebuilt
+both levels from a fresh clone of commit 0d924dc on a new machine with the
+same routed DEFs and gave SIGNOFF PASS with the release bars at both levels.
+The checks of a stalled port came after it (commit 104a691) and ran in
+`make ci` and in the simulator's runs of run R32's record.
 
 Release 2.3 is commit 32b6e47 (runs R28 and R29). It mends two faults of the
 top's RTL at the issue port and at the fetch port. The top's change list for
@@ -173,8 +182,8 @@ SRAM. The top's figures rest on the partition's abstract and timing views.
   stops the line buffer's reads while the only thread with buffered lines
   is the one before the last thread read, which the four-thread runs only
   felt as delay. `test=delivery_turns` catches it (run R30). It came after
-  the release commit, so the release run R31 ran without it; `make ci`
-  runs it at both levels. It runs one thread at a time only, so patterns
+  the release commit, so the release run R31 ran without it. Run R32's
+  whole sign-off ran it, with 30 of 30 mutants caught at the top. It runs one thread at a time only, so patterns
   of two or three threads asking for reads are not covered one by one.
 - Control mutant 93 at the top survived in release 1.4. It delays a
   disabled thread's internal fetch stop by one cycle, which the interface
